@@ -1,0 +1,502 @@
+.. ============================================================================
+.. interface.rst : Talc-HPE ports, formats, parsing and registers
+.. ============================================================================
+
+=====================================
+Talc-HPE Interface Specification
+=====================================
+
+1. Design
+=========
+
+Talc-HPE pairs HTTP/1.1 requests with their responses on up to 1,024 TCP
+connections, and histograms the latency of each pair by URL template. It takes
+in-order TCP payload from the reassembly block, 32 bytes a beat, parses both
+directions of every connection, and sends one 64-bit record for each paired
+transaction. Configuration, status counters and histogram readout are reached
+over AHB-Lite on the fabric clock.
+
+This document gives what is seen at the ports and registers. The plan
+(Talc-HPE Implementation Plan) gives units, memories, floorplan and clocking.
+
+2. Ports
+========
+
+The ports are listed below. Ingress and record streams are on ``clk``, the
+AHB-Lite slave is on ``hclk``. All resets are active low.
+
+================  =====  =========  =====  ===========================================
+Port              Dir    Width      Clock  Function
+================  =====  =========  =====  ===========================================
+``clk``           in     1          --     core clock, 1.15 GHz
+``rst_n``         in     1          --     core reset
+``in_valid``      in     1          clk    ingress beat valid
+``in_ready``      out    1          clk    ingress beat accepted when both are 1
+``in_data``       in     256        clk    payload, byte 0 in bits 7:0
+``in_bytes``      in     6          clk    valid bytes, 0 to 32, from byte 0
+``in_flow``       in     10         clk    connection (flow) ID
+``in_dir``        in     1          clk    0 client to server, 1 server to client
+``in_open``       in     1          clk    first beat of a new connection
+``in_fin``        in     1          clk    last beat of this direction
+``in_time``       in     48         clk    capture time in ns
+``out_valid``     out    1          clk    record valid
+``out_ready``     in     1          clk    record accepted when both are 1
+``out_data``      out    64         clk    record (section 7)
+``hclk``          in     1          --     fabric clock, 400 MHz
+``hresetn``       in     1          --     fabric reset
+``hsel``          in     1          hclk   AHB-Lite slave select
+``haddr``         in     16         hclk   byte address
+``htrans``        in     2          hclk   transfer type
+``hwrite``        in     1          hclk   write
+``hsize``         in     3          hclk   transfer size, only 3'b010 is legal
+``hwdata``        in     32         hclk   write data
+``hready``        in     1          hclk   bus ready in
+``hreadyout``     out    1          hclk   slave ready
+``hrdata``        out    32         hclk   read data
+``hresp``         out    1          hclk   0 OKAY, 1 ERROR
+``scan_en``       in     1          --     scan shift enable, 0 in functional mode
+``scan_in``       in     16         --     scan chain inputs
+``scan_out``      out    16         --     scan chain outputs
+================  =====  =========  =====  ===========================================
+
+``in_ready`` and ``out_valid`` come straight from registers, and ``out_ready``
+goes only to a register. In the RTL the scan outputs are tied low, and chains
+are stitched in the layout (chain 0 on ``hclk``, chains 1 to 15 on ``clk``).
+
+3. Ingress Stream
+=================
+
+3.1 Beats
+---------
+
+A beat is accepted in a cycle with ``in_valid`` and ``in_ready`` both 1. Its
+first ``in_bytes`` bytes are payload of direction ``in_dir`` of connection
+``in_flow``, in stream order from byte 0. Values of ``in_bytes`` above 32 are
+taken as 32. A beat may carry no bytes when it only carries ``in_open`` or
+``in_fin``.
+
+``in_open`` clears both directions of the connection and its request queue
+before the beat's bytes are parsed. Requests still outstanding are forgotten
+without a record. ``in_fin`` closes direction ``in_dir`` after the beat's bytes
+are parsed (section 4.8).
+
+3.2 Rate
+--------
+
+Each of the ``LANES`` parser lanes (6 in this design) parses 8 bytes of one
+connection a cycle. The engine accepts one full beat every cycle, 32 bytes a
+cycle, while the following hold for the beat stream:
+
+* no connection has more than one beat in any four on average, and not more
+  than two in any four consecutive beats
+* beats of connections that no lane holds (section 9.1) fall on one flow state
+  bank at most once in any two consecutive beats on average
+
+Flow state banks are selected by ``bank = f[1:0] ^ f[3:2] ^ f[5:4] ^ f[7:6] ^
+f[9:8]`` of the flow ID ``f``, so regular ID sets (strides of 4, 16 or 64)
+spread over the four banks. A longer run of one connection is taken at 8
+bytes a cycle, and ``in_ready`` is low while its lane is full, which holds back
+the beats behind it. The rate is measured by the bench as bytes accepted per
+cycle over a steady window.
+
+4. Parsing
+==========
+
+4.1 General rules
+-----------------
+
+Each direction of a connection is parsed as a byte stream, independently of
+how it is cut into beats. A line ends at a LF byte. Leading CR and LF bytes
+before a request line or a status line are skipped. A header line that holds
+only CR bytes before its LF is an empty line. Where a byte is called
+malformed below, the direction enters the error state (section 4.8), and the
+ERRORS counter counts one.
+
+4.2 Request line (direction 0)
+------------------------------
+
+The request line has three fields separated by one SP each:
+
+=========  =====================================================================
+Field      Rule
+=========  =====================================================================
+method     1 or more bytes up to the first SP. The method is HEAD when the field
+           is exactly ``HEAD``.
+target     1 or more bytes up to the next SP. Its path is hashed (section 5).
+version    the rest of the line, less one CR before the LF when present. It
+           must be exactly ``HTTP/1.0`` or ``HTTP/1.1``.
+=========  =====================================================================
+
+A LF before the first or the second SP, an empty method or target, or a wrong
+version is malformed. The request is complete when the LF of its request line
+is parsed, and it then takes the time ``in_time`` of the beat holding that LF.
+It is queued or dropped at that point (section 6).
+
+4.3 Status line (direction 1)
+-----------------------------
+
+The status line is the version, exactly ``HTTP/1.0`` or ``HTTP/1.1``, one SP,
+three decimal digits of which the first is 1 to 5, then SP, CR or LF. Bytes
+after that up to the LF are the reason phrase and are not read. Anything else
+is malformed. A status of 100 to 199 is interim and 200 to 599 is final. A
+response takes the time ``in_time`` of the beat holding the LF of its status
+line, and it is paired, skipped or counted at that LF (section 6).
+
+4.4 Header lines
+----------------
+
+Header lines follow the start line until an empty line. The name is the bytes
+before the first colon. Two names are recognised, compared without regard to
+case: ``Content-Length`` and ``Transfer-Encoding``. Any other line, a line
+without a colon included, is passed over.
+
+=====================  ========================================================
+Header                 Value rule
+=====================  ========================================================
+Content-Length         SP, HTAB and CR are skipped. The remaining bytes must be
+                       1 to 9 decimal digits after leading zeros are removed
+                       (a value of only zeros is 0). Otherwise malformed. A
+                       later Content-Length replaces an earlier one.
+Transfer-Encoding      SP, HTAB and CR are skipped. The message is chunked when
+                       the remaining bytes are ``chunked`` without regard to
+                       case. Any other value is malformed.
+=====================  ========================================================
+
+4.5 Message body
+----------------
+
+At the empty line that ends the headers, the body is chosen as below. The
+first rule that applies wins.
+
+=====  ========================================================================
+Rule   Body
+=====  ========================================================================
+1      Interim response (1xx): no body. The next status line follows. A status
+       of 101 then stops both directions (section 4.8).
+2      Final response to a HEAD request, or status 204 or 304: no body.
+3      Transfer-Encoding chunked: chunked body (section 4.6).
+4      Content-Length: that many bytes. A length of 0 is no body.
+5      Request without either header: no body.
+6      Response without either header: the body ends at ``in_fin`` of the
+       response direction (close-delimited).
+=====  ========================================================================
+
+A response counts as a response to a HEAD request only when it is paired with
+a queued HEAD request (section 6). When the body ends, the next byte of the
+direction starts the next message.
+
+4.6 Chunked body
+----------------
+
+A chunked body is a sequence of chunks. A chunk-size line holds 1 to 8
+hexadecimal digits (either case), then LF, CR, ``;``, SP or HTAB, after which
+the rest of the line is not read. No digit, a ninth digit or another byte
+after the digits is malformed. A size above 0 is followed by that many data
+bytes and then one line that is not read (normally a lone CRLF). A size of 0
+ends the chunks, and trailer lines follow until an empty line, which ends the
+message. Trailer lines are not interpreted.
+
+4.7 Close-delimited body
+------------------------
+
+A close-delimited body takes every byte of the response direction up to and
+including the beat with ``in_fin``, and the message ends there.
+
+4.8 Direction states
+--------------------
+
+A direction leaves normal parsing in the cases below. Bytes that it receives
+afterwards are ignored until ``in_open`` on the connection.
+
+=========  ====================================================================
+State      Entered when
+=========  ====================================================================
+closed     ``in_fin`` ends the direction. A message still open is abandoned.
+error      a malformed byte (ERRORS counts one).
+stopped    a 101 response ends its headers (both directions), or the response
+           direction starts a status line while the connection is marked
+           unpaired with no request outstanding (section 6).
+=========  ====================================================================
+
+A lane parses one event at most for every 8 bytes: request lines and status
+lines are at least 13 bytes long, and a direction produces at most one
+request, response or counter step per line.
+
+5. URL Template Hash
+===================
+
+The path of a request target is its bytes from the first byte of the target up
+to, but not including, the first ``?`` or the SP that ends the target. The path
+is split into segments at every ``/``: the bytes before the first ``/`` form the
+first segment (empty for a target that starts with ``/``), and the bytes after
+the last ``/`` form the last. Each segment ``s`` of bytes ``b[0] .. b[n-1]``
+gives the 8-bit value
+
+``v(s) = 0x5A`` when ``n >= 1`` and every byte is a decimal digit, and otherwise
+``v(s) = XOR over j of rotl8(b[j], j mod 8)``, which is 0 for an empty segment.
+
+The bucket is ``H`` after the last segment, starting from ``H = 0`` and taking
+``H = rotl8(H, 1) ^ v(s)`` for each segment in order, where ``rotl8`` rotates an
+8-bit value left. Examples:
+
+=================================  ======
+Target                             Bucket
+=================================  ======
+``/``                              0x00
+``/users/42/orders?id=7``          computed by the reference model
+``/users/977/orders``              equal to the row above
+=================================  ======
+
+6. Request Queue and Pairing
+============================
+
+Each connection has a queue of up to four outstanding requests and a pairing
+summary, updated in the order in which the connection's bytes are parsed. The
+summary holds the outstanding count (0 to 4), the head slot, one HEAD flag for
+each slot, the dropped count (0 to 7) and the unpaired mark.
+
+6.1 Requests
+------------
+
+At the end of a request line, the first rule that applies is taken.
+
+====  =============================================  ==============================
+Rule  Condition                                      Action
+====  =============================================  ==============================
+1     unpaired mark set                              DROPPED counts one
+2     dropped count above 0, or 4 outstanding        dropped count rises by 1
+                                                     (saturating at 7), DROPPED
+                                                     counts one; a HEAD request or
+                                                     a count reaching 7 sets the
+                                                     unpaired mark
+3     otherwise                                      queued in slot (head +
+                                                     outstanding) mod 4 with its
+                                                     time, bucket and HEAD flag
+====  =============================================  ==============================
+
+Requests are dropped from the first one that finds the queue full until the
+queue is empty and every dropped request has had its response, so dropped
+requests are always younger than queued ones.
+
+6.2 Final responses
+-------------------
+
+At the end of a final status line (200 to 599), the first rule that applies is
+taken. Interim responses change nothing here.
+
+====  =============================  ==========================================
+Rule  Condition                      Action
+====  =============================  ==========================================
+1     a request outstanding          paired with the head slot's request: one
+                                     record (section 7), the head slot advances
+                                     and the count falls by 1
+2     dropped count above 0          skipped: the dropped count falls by 1,
+                                     SKIPPED counts one
+3     otherwise                      UNPAIRED counts one
+====  =============================  ==========================================
+
+The response direction stops before a status line that starts while the
+unpaired mark is set and no request is outstanding, since the framing of the
+response that follows is then unknown. The queued requests ahead of a dropped
+HEAD request are still paired. The unpaired mark is cleared only by
+``in_open``.
+
+7. Records
+==========
+
+A record is sent for every paired response, in the order in which the
+responses of one connection are parsed. Records of different connections may
+leave in any order. The record layout is given below.
+
+=========  =====  =============================================================
+Bits       Width  Field
+=========  =====  =============================================================
+9:0        10     flow ID
+17:10      8      template bucket of the request
+27:18      10     status code, 200 to 599
+59:28      32     latency in ns
+60         1      the request was HEAD
+61         1      the latency saturated
+62         1      requests of this connection were dropped and not yet
+                  answered (dropped count above 0 or unpaired mark set)
+63         1      0
+=========  =====  =============================================================
+
+The latency is ``(t_response - t_request) mod 2^48``, set to ``2^32 - 1`` with
+bit 61 when it is larger.
+
+The export FIFO holds 512 records. When it is full, a new record is lost and
+LOST counts one, and the histogram still counts it, so the record stream never
+holds back the ingress.
+
+8. Histogram
+============
+
+Every record adds one to the counter of its bucket and bin. There are 256
+buckets of 16 bins. With ``base`` from the CONFIG register, bin 0 counts
+latencies below ``2^(base+1)`` ns, bin ``k`` from 1 to 14 counts latencies of at
+least ``2^(base+k)`` and below ``2^(base+k+1)`` ns, and bin 15 counts all
+latencies of at least ``2^(base+15)`` ns. Counters are 32 bits and saturate at
+``2^32 - 1``.
+
+A counter read sees every update whose record entered the histogram unit
+before the read took its reserved bank cycle. A counter write sets the
+counter, and updates that enter after it add to the written value. In traffic,
+which updates fall before a read or write is free; with no traffic in flight,
+the read sees every record sent.
+
+9. Connections, Lanes and Flow State
+====================================
+
+9.1 Lane binding
+----------------
+
+A lane holds a connection while it holds a beat of it, or its parse state.
+Beats are sent in order of arrival, by the first rule that applies.
+
+====  =========================================  ==============================
+Rule  Beat of a connection that                  Goes to
+====  =========================================  ==============================
+1     a lane holds, where that lane holds no     that lane, when it has a free
+      other connection                           slot (the lane continues from
+                                                 its own state)
+2     a lane holds along with another            waits until the holding lane
+      connection                                 has written its state back
+3     no lane holds                              a lane with a free slot: first
+                                                 one holding no connection,
+                                                 then one holding no beat, then
+                                                 the one with fewest beats
+                                                 (lowest number on a tie)
+====  =========================================  ==============================
+
+While a beat waits, ``in_ready`` stays low for the beats behind it. A lane
+writes a connection's state back when it turns to another connection, and a
+connection stops being held when its state has entered the flow state store
+and its events have entered the pairing unit. So a connection's state is in
+exactly one place, and its events reach the pairing unit in parse order.
+
+9.2 Flow state store
+--------------------
+
+Flow state lives in four banks of 256 words of 128 bits, bank as in section 3.2
+and word ``f[9:2]``. A fetch returns the state within 5 cycles of the beat
+entering its lane, with arbitration. Reads win a bank, and write-backs wait in
+a write buffer of one entry for each lane that every read searches, so a read
+always returns the newest state. After ``rst_n`` every word is cleared, which is
+the state of an opened connection. The word layout is given below.
+
+=========  =====  =============================================================
+Bits       Width  Field
+=========  =====  =============================================================
+56:0       57     request direction context
+113:57     57     response direction context
+116:114    3      outstanding requests, 0 to 4
+118:117    2      head slot
+122:119    4      HEAD flag of each slot
+125:123    3      dropped requests, 0 to 7
+126        1      unpaired mark
+127        1      0
+=========  =====  =============================================================
+
+The contexts hold the parse phase, the line and header lexer state, the
+Content-Length digits (BCD) or remaining byte count or chunk size, the URL
+hash state, and the flags named in section 4. Their bit layout is given in the
+plan, section Parser Lane.
+
+9.3 Request queue entries
+-------------------------
+
+A queued request occupies one 64-bit entry: time in bits 47:0, bucket in 55:48,
+HEAD flag in 56, and 0 above. The entry of flow ``f`` and slot ``s`` lies in
+bank ``{f[1], s}`` of RQ0 to RQ7, word ``f[9:2]``, half ``f[0]``, so the four
+slots of one connection lie in four banks.
+
+10. Registers
+=============
+
+Registers are 32 bits at word addresses. Only word transfers (``hsize`` of 2)
+at aligned addresses are legal. An illegal size, an unaligned or unmapped
+address, and an access to a core-side register while the core is in reset or
+in its clearing sweep, complete with a two-cycle ERROR response. Writes to
+read-only registers are ignored. Fabric-side registers answer with no wait
+state. Core-side registers cross to ``clk`` and hold the transfer in wait
+states until the core answers.
+
+==============  =======  ====  ==========  ==================================
+Address         Name     Side  Access      Content
+==============  =======  ====  ==========  ==================================
+0x0000          ID       fab   RO          0x54414C43
+0x0004          STATUS   fab   RO          bit 0: core ready (out of reset and
+                                           sweep); bits 11:8: LANES
+0x0010          CONFIG   core  RW          bits 3:0: base, reset value 10;
+                                           other bits read 0
+0x0020          BEATS    core  RO, clear   beats accepted
+0x0024          RECORDS  core  RO, clear   records made
+0x0028          LOST     core  RO, clear   records lost at a full export FIFO
+0x002C          DROPPED  core  RO, clear   requests dropped
+0x0030          SKIPPED  core  RO, clear   responses skipped for dropped
+                                           requests
+0x0034          UNPAIRED core  RO, clear   final responses with no request
+0x0038          ERRORS   core  RO, clear   malformed bytes (section 4)
+0x4000-0x7FFC   HIST     core  RW          counter of bucket ``haddr[13:6]``,
+                                           bin ``haddr[5:2]``
+==============  =======  ====  ==========  ==================================
+
+Status counters are 32 bits, wrap, and are cleared by a write of any value.
+
+11. Resets
+==========
+
+11.1 Lengths
+------------
+
+``rst_n`` must be held low for at least 4 ``clk`` cycles and ``hresetn`` for at
+least 4 ``hclk`` cycles, with both clocks running. Each is released through a
+2-stage synchroniser in its own domain, so the logic behind it leaves reset 2
+cycles after the port rises.
+
+11.2 Core reset alone
+---------------------
+
+``rst_n`` clears every core register: lanes, pairing, export FIFO, status
+counters and CONFIG. Records and events in flight are lost. After the release,
+the core clears the flow state and histogram memories in 256 cycles. Until
+that sweep ends, ``in_ready`` and ``out_valid`` are 0, STATUS bit 0 is 0, and
+core-side AHB accesses complete with ERROR. An AHB access to a core-side
+register that the core has not answered when ``rst_n`` falls completes with
+ERROR, never with data from reset. The fabric side keeps running.
+
+11.3 Fabric reset alone
+-----------------------
+
+``hresetn`` returns the AHB slave to idle. A core-side write in its data phase
+when ``hresetn`` falls may or may not take effect, and the outcome is free.
+The core keeps parsing, and no core register changes otherwise. The first
+transfer after the release is served normally.
+
+12. Where Requests Meet
+=======================
+
+The outcome, or that the order is free, is given below for each place where
+two requests can meet on one address or resource.
+
+===========================================  ==================================
+Meeting                                      Outcome
+===========================================  ==================================
+beat of a connection held by a busy lane     section 9.1, rules 1 and 2
+read and write-back on one bank              the read wins and sees the newest
+                                             state
+two write-backs of one connection            the later one replaces the
+                                             earlier in the write buffer
+request enqueue and response on one RQ word  each sees all earlier operations
+                                             in parse order of its connection
+two connections sharing an RQ word           both entries kept
+two records on one histogram counter         both counted
+counter read or write against an update      section 8 (order free in traffic)
+CONFIG write against records in flight       records binned after the write
+                                             takes effect use the new base;
+                                             which ones is free
+record arriving at a full export FIFO        record lost, LOST counts one,
+                                             histogram counts it
+events of two lanes in one cycle             order between connections free
+===========================================  ==================================
