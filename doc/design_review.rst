@@ -1,0 +1,142 @@
+.. ============================================================================
+.. design_review.rst : plan review findings and their cover
+.. ============================================================================
+
+==========================
+Talc-HPE Plan Review
+==========================
+
+1. Findings
+===========
+
+The plan was reviewed twice by readers who had only the requirements and the
+plan, and who worked concrete cases through it. The findings below are kept
+with their failing case, severity, the fix now in the specification or plan,
+and the bench run or flow run that covers each. Bench runs are named by their
+plusargs (Talc-HPE Interface Specification and the bench in tb/).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Segment-ordered ingress (46 beats of one flow, then 46 of the next)
+       stalls behind one lane at about 8 bytes a cycle.
+     - high
+     - The ingress interleaving under which the full rate holds is stated
+       (Interface Specification, section 3.2). Longer runs are taken at 8
+       bytes a cycle with ``in_ready`` low.
+     - ``test=segments``, rate reported and records checked
+   * - R2
+     - Minimum-size exchanges give 1.52 events and 0.76 pairs a cycle. One
+       event path fills the lane FIFOs, and one histogram bank cannot also
+       serve readout.
+     - high
+     - Separate request and response event paths. Request slots of one
+       connection in four banks. Histogram bank by ``bucket[1:0] ^ bin[1:0]``,
+       an open word per bank, and a reserved readout cycle.
+     - ``test=ahb``, minimum-size exchanges on one template with readout
+   * - R3
+     - Four write-backs to one bank delay a read past the 5-cycle limit.
+     - high
+     - Reads win the bank, one fetch starts a cycle at most, write-backs wait
+       in a searched buffer with one entry for each lane.
+     - ``test=onebank`` with the round-trip assertion in the flow state store
+   * - R4
+     - Drops on both sides of a drained queue and a dropped HEAD lose the
+       response framing.
+     - high
+     - Drop every request from the first drop until the queue and the
+       dropped count are both empty. The dropped count and the unpaired mark
+       live in the pairing summary (14 bits).
+     - ``test=drops``
+   * - R5
+     - A short Content-Length body ends before the decimal length is
+       converted.
+     - medium
+     - The conversion latency is stated, and a body that ends within it is
+       found from the BCD digits.
+     - ``test=protocol``, Content-Length sweep at every byte position
+   * - R6
+     - The kit's SRAM model ORs writes, so the clearing sweep, counters and
+       FIFO reuse go wrong, and the histogram was not cleared.
+     - medium
+     - The project's own macro model overwrites and is named to sign-off.
+       The sweep clears HG0 to HG3 with FS0 to FS3.
+     - ``test=export`` (over 512 records), histogram counts from zero after
+       each reset in ``test=resets``, four-state reset simulation
+   * - R7
+     - A core reset during an acknowledged AHB read returns OKAY with reset
+       data.
+     - medium
+     - The core side clears its acknowledge and read data only when it sees
+       the request low. An unanswered request ends with ERROR.
+     - ``test=resets``, ``rst_n`` in each core cycle of a read crossing
+   * - R8
+     - A clock gate closed in reset keeps synchronous resets from its
+       registers, so ``out_valid`` can leave reset as 1.
+     - medium
+     - Every gate's enable is forced on during its domain's reset.
+     - four-state reset simulation of the control outputs
+   * - R9
+     - The buffer allowance was half of what hold, scan and fan-out need.
+     - medium
+     - 14% growth is budgeted, and ``LANES`` is set on the synthesized count
+       with that growth.
+     - first synthesis and placement records in runs/
+   * - R10
+     - A grid capped at a quarter of M6 and M7 everywhere drops 3.4% over a
+       macro row fed only at strap ends.
+     - medium
+     - The grid takes more of M6 and M7 over the macro rows. The quarter cap
+       stands over the logic band.
+     - sign-off IR check, and the grid's track use by region
+   * - S1
+     - With every lane busy, a lane can keep two of four connections, which
+       then alternate in it for good at 16 bytes a cycle.
+     - high
+     - A beat of a connection held by a lane that also holds another waits
+       until the state is written back, and then goes to the best lane
+       (Interface Specification, section 9.1).
+     - ``test=rate``, four connections starting from mixed traffic
+   * - S2
+     - With no metal above M7, the chip reaches the M7 straps only where they
+       cross the north and south edges, but the IR check fed them along
+       their length.
+     - high
+     - The IR check is fed at the strap ends on the north and south edges,
+       and the grid is sized for 3% under that feed.
+     - sign-off IR check with those sources (not yet run)
+   * - S3
+     - The summary could not tell dropped requests older than the queue from
+       younger ones, so a response could pair with the wrong request.
+     - high
+     - Drops continue until the queue and the dropped count are both empty,
+       so dropped requests are always the youngest.
+     - ``test=drops``
+   * - S4
+     - A lane could fetch the state of a connection that it had just parsed
+       itself, before its own write-back, and lose that beat's parse.
+     - high
+     - Same fix as S1. A lane continues a connection only while it holds no
+       other, and otherwise the beat waits for the write-back.
+     - ``test=rate`` mixed traffic, ``test=onebank``
+   * - S5
+     - Sixty-four connections with IDs in steps of 4 all use one flow state
+       bank and halve the rate.
+     - high
+     - The bank is the XOR of the flow ID's bit pairs, and the per-bank limit
+       is stated at the ingress interface.
+     - ``test=rate`` on 64 strided connections
+   * - S6
+     - A dropped HEAD behind four queued requests stopped the response
+       direction at once and lost those four pairs.
+     - medium
+     - The unpaired mark stops queueing at once, but stops response parsing
+       only when no request is outstanding.
+     - ``test=drops``, dropped HEAD behind four queued requests
