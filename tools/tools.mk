@@ -1,0 +1,87 @@
+# =============================================================================
+# tools.mk : tool invocations of the build
+# =============================================================================
+
+THREADS        ?= 8
+
+# -----------------------------------------------------------------------------
+# Kit views
+# -----------------------------------------------------------------------------
+
+PLATFORM_DIR   ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR        := $(PLATFORM_DIR)/lib/NLDM
+
+# Slow corner, LVT first since the first Vt named gives the registers
+SLOW_VTS       ?= LVT RVT SLVT
+slow_libs       = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_SS_nldm_211120.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_SS_nldm_220122.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_OA_$(1)_SS_nldm_211120.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_SS_nldm_211120.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_SS_nldm_220123.lib
+fast_libs       = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_FF_nldm_211120.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_FF_nldm_220122.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_OA_$(1)_FF_nldm_211120.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_FF_nldm_211120.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_FF_nldm_220123.lib
+SLOW_LIBS      := $(foreach vt,$(SLOW_VTS),$(call slow_libs,$(vt)))
+FAST_LIBS      := $(foreach vt,$(SLOW_VTS),$(call fast_libs,$(vt)))
+MACRO_LIBS     := $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram_256x64.lib
+
+CELL_LEFS      := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+                  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+MACRO_LEFS     := $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                  $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+
+# -----------------------------------------------------------------------------
+# Synthesis (gatesyn)
+# -----------------------------------------------------------------------------
+
+# $(1) output folder, $(2) RTL files, $(3) SDC, $(4) technology LEF
+define run_synthesis
+	@echo "synthesis: $(TOP) into $(1)"
+	@mkdir -p $(1)
+	@SYNTH_TOP=$(TOP) SYNTH_RTL="$(2)" SYNTH_SDC=$(3) SYNTH_OUT=$(1) \
+	SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_MACRO_LIBS="$(MACRO_LIBS)" \
+	SYNTH_LEFS="$(4) $(CELL_LEFS) $(MACRO_LEFS)" SYNTH_THREADS=$(THREADS) \
+	gatesyn --run-record $(1)/run.json tools/synth.tcl > $(1)/synth.log 2>&1 \
+	  || { tail -30 $(1)/synth.log; exit 1; }
+endef
+
+# -----------------------------------------------------------------------------
+# Layout (laypnr)
+# -----------------------------------------------------------------------------
+
+# The stage scripts read their inputs from the environment set here.
+# $(1) stage script, $(2) log file
+define run_layout
+	@echo "layout: $(1)"
+	@FLOW_THREADS=$(THREADS) FLOW_BUILD=$(FLOW_BUILD) FLOW_STACK=$(STACK_DIR) \
+	FLOW_NETLIST=$(NETLIST) FLOW_SDC_FUNC=$(abspath constraints/$(TOP)_func.sdc) \
+	FLOW_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" FLOW_LEFS="$(CELL_LEFS) $(MACRO_LEFS)" \
+	laypnr -no_init -no_splash -threads $(THREADS) -exit $(1) > $(2) 2>&1 \
+	  || { tail -30 $(2); exit 1; }
+endef
+
+# Pictures come from OpenROAD, which can read the DEF that laypnr writes.
+# $(1) script, $(2) DEF, $(3) PNG
+define run_picture
+	@echo "picture: $(3)"
+	@QT_QPA_PLATFORM=offscreen FLOW_STACK=$(STACK_DIR) FLOW_LEFS="$(CELL_LEFS) $(MACRO_LEFS)" \
+	PICTURE_DEF=$(2) PICTURE_PNG=$(3) \
+	openroad -no_init -no_splash -threads 4 -exit $(1) > $(3).log 2>&1 \
+	  || { tail -30 $(3).log; exit 1; }
+endef
+
+# -----------------------------------------------------------------------------
+# Tool check
+# -----------------------------------------------------------------------------
+
+.PHONY: tools-check
+tools-check:
+	@for tool in gatesyn laypnr openroad; do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
+	@$(or $(PYTHON_EXE),python3) -c "import klayout.db" || { echo "missing KLayout Python module"; exit 1; }
+	@gatesyn --version | head -1
+	@laypnr --version | head -1
