@@ -1,0 +1,105 @@
+# =============================================================================
+# Makefile : talc_hpe build, from RTL to placement
+# =============================================================================
+
+TOP         := talc_hpe
+BUILD       ?= build/$(TOP)
+PYTHON      ?= python3
+KLAYOUT_PY  ?= $(or $(PYTHON_EXE),$(PYTHON))
+
+FLOW_BUILD   = $(abspath $(BUILD))
+STACK_DIR    = $(FLOW_BUILD)/stack
+STACK        = $(STACK_DIR)/stack.json
+SYNTH_DIR    = $(FLOW_BUILD)/synth
+NETLIST      = $(SYNTH_DIR)/$(TOP).v
+
+RTL_LIST    := rtl/files.f
+RTL_FILES   ?= $(if $(wildcard $(RTL_LIST)),$(shell grep -v '^\s*\(#\|$$\)' $(RTL_LIST)),$(sort $(wildcard rtl/*.sv)))
+SDC_FILES   := $(sort $(wildcard constraints/*.sdc))
+FLOW_COMMON := flow/common.tcl flow/settings.tcl
+
+.DEFAULT_GOAL := all
+include tools/tools.mk
+
+.PHONY: all stack synth cells floorplan place picture check-floorplan \
+        check-floorplan-selftest check-layers-selftest clean FORCE
+all: place
+
+# -----------------------------------------------------------------------------
+# Content stamps
+# -----------------------------------------------------------------------------
+
+# A stage's stamp holds the digest of its inputs and is rewritten only when
+# that changes, so a stage is redone when its inputs' content changes, not
+# their dates.
+$(BUILD)/%.inputs: FORCE
+	@$(PYTHON) scripts/stage_hash.py $@ $(filter-out FORCE,$^)
+
+# -----------------------------------------------------------------------------
+# Seven-metal stack
+# -----------------------------------------------------------------------------
+
+stack: $(STACK)
+
+$(BUILD)/stack.inputs: flow/stack/seven_metal.py $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                       $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/KLayout/asap7.lyt
+$(STACK): $(BUILD)/stack.inputs
+	$(PYTHON) flow/stack/seven_metal.py --kit $(PLATFORM_DIR) --out $(STACK_DIR)
+
+check-layers-selftest: $(STACK)
+	$(KLAYOUT_PY) flow/stack/check_layers_selftest.py --stack $(STACK) --work $(BUILD)/layer_selftest
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+
+synth: $(NETLIST) $(SYNTH_DIR)/cells.rpt
+
+$(BUILD)/synth.inputs: $(RTL_FILES) $(wildcard $(RTL_LIST)) $(SDC_FILES) tools/synth.tcl tools/tools.mk $(STACK)
+$(NETLIST): $(BUILD)/synth.inputs
+	$(call run_synthesis,$(SYNTH_DIR),$(RTL_FILES),constraints/$(TOP)_func.sdc,$(STACK_DIR)/asap7_tech_7m.lef)
+
+$(SYNTH_DIR)/cells.rpt: $(NETLIST) scripts/count_cells.py
+	$(PYTHON) scripts/count_cells.py $(NETLIST) > $@ || { cat $@; exit 1; }
+	@tail -1 $@
+
+cells: $(SYNTH_DIR)/cells.rpt
+
+# -----------------------------------------------------------------------------
+# Layout stages, each from the database of the one before
+# -----------------------------------------------------------------------------
+
+LAYOUT_STAGES := 1_floorplan:floorplan:NETLIST 2_macros:macros:1_floorplan \
+                 3_pins:pins:2_macros 4_taps:taps:3_pins 5_pdn:pdn:4_taps \
+                 6_scan:scan_swap:5_pdn 7_place_first:place_first:6_scan \
+                 8_scan_stitch:scan_stitch:7_place_first 9_place:place:8_scan_stitch
+
+define layout_stage
+$(BUILD)/$(1).inputs: flow/$(2).tcl $(FLOW_COMMON) $(SDC_FILES) $(STACK) \
+                      $(if $(filter NETLIST,$(3)),$(NETLIST),$(BUILD)/$(3).odb)
+$(BUILD)/$(1).odb: $(BUILD)/$(1).inputs
+	$$(call run_layout,flow/$(2).tcl,$(BUILD)/$(1).log)
+	@cat $(BUILD)/$(1).rpt
+endef
+$(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(word 1,$(subst :, ,$(stage))),$(word 2,$(subst :, ,$(stage))),$(word 3,$(subst :, ,$(stage))))))
+
+floorplan: $(BUILD)/6_scan.odb
+place: $(BUILD)/9_place.odb
+
+# -----------------------------------------------------------------------------
+# Checks and pictures
+# -----------------------------------------------------------------------------
+
+check-floorplan: $(BUILD)/9_place.odb
+	$(PYTHON) scripts/check_floorplan.py --build $(BUILD) --settings flow/settings.tcl
+
+check-floorplan-selftest: $(BUILD)/9_place.odb
+	$(PYTHON) scripts/check_floorplan.py --build $(BUILD) --settings flow/settings.tcl --selftest
+
+picture: $(BUILD)/9_place.png
+
+$(BUILD)/9_place.png: $(BUILD)/9_place.odb flow/picture.tcl
+	$(call run_picture,flow/picture.tcl,$(FLOW_BUILD)/9_place.def,$(FLOW_BUILD)/9_place.png)
+
+clean:
+	rm -rf $(BUILD)

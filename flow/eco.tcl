@@ -1,0 +1,216 @@
+# =============================================================================
+# eco.tcl : timing ECO on the routed database
+# =============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/settings_post.tcl
+source $flow_dir/corners.tcl
+open_corner_stage 12_route
+
+set block [ord::get_db_block]
+set_routing_layers -signal $grt_signal_layers -clock $grt_clock_layers
+foreach {layer share} $grt_layer_adjustment {
+  set_global_routing_layer_adjustment $layer $share
+}
+
+# -----------------------------------------------------------------------------
+# Parasitics
+# -----------------------------------------------------------------------------
+
+# Sign-off's own SPEF of each corner where given, else the flow's extraction
+if {[info exists env(ECO_SPEF_DIR)] && $env(ECO_SPEF_DIR) ne ""} {
+  foreach corner $post_corners {
+    set spef [file join $env(ECO_SPEF_DIR) $corner.spef]
+    if {![file exists $spef]} { error "eco: $spef is missing" }
+    read_spef -corner $corner $spef
+  }
+  set parasitics $env(ECO_SPEF_DIR)
+} elseif {[file exists $build_dir/12_route.spef]} {
+  foreach corner $post_corners {
+    read_spef -corner $corner $build_dir/12_route.spef
+  }
+  set parasitics $build_dir/12_route.spef
+} else {
+  error "eco: no SPEF of the routed database"
+}
+
+# -----------------------------------------------------------------------------
+# Endpoints that miss
+# -----------------------------------------------------------------------------
+
+proc slack_summary {} {
+  set summary {}
+  foreach corner $::post_corners {
+    lappend summary [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]
+  }
+  return $summary
+}
+
+set before [slack_summary]
+set setup_worst [tcl::mathfunc::min {*}[lmap {setup hold} $before {set setup}]]
+set hold_worst  [tcl::mathfunc::min {*}[lmap {setup hold} $before {set hold}]]
+set needs_setup [expr {$setup_worst < $eco_setup_margin}]
+set needs_hold  [expr {$hold_worst < $eco_hold_margin}]
+puts [format "eco: worst setup %.1f ps, worst hold %.1f ps (%s)" $setup_worst $hold_worst $parasitics]
+
+# -----------------------------------------------------------------------------
+# Connections and places before the edit
+# -----------------------------------------------------------------------------
+
+proc net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
+  lsort $pins
+}
+
+proc cell_state {inst} {
+  list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]
+}
+
+set inserted_hold 0
+set touched_nets {}
+set changed_cells {}
+if {$needs_setup || $needs_hold} {
+  remove_fillers
+  set net_before [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    dict set net_before [$net getName] [net_signature $net]
+  }
+  set cell_before [dict create]
+  foreach inst [$block getInsts] {
+    dict set cell_before [$inst getName] [cell_state $inst]
+  }
+
+  # ---------------------------------------------------------------------------
+  # Repair
+  # ---------------------------------------------------------------------------
+
+  global_route -start_incremental
+
+  # Sizing and buffering only: no pin swaps, logic rebuilds or moves of
+  # cells that meet timing, so that the wiring around them stays. Hold
+  # repair pads only the ends that miss; with margin kept at every end it
+  # put 792 buffers on 7 failing ends.
+  if {$needs_setup} {
+    repair_timing -setup -setup_margin $eco_setup_margin -sequence $eco_setup_moves
+  }
+  if {$needs_hold} {
+    repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves -hold_missed_only \
+      -max_buffer_percent $repair_max_buffer_pct
+  }
+
+  # Hold repair can leave a few endpoints (RSZ-0064); each gets a delay cell
+  # at its pin.
+  foreach pin [all_registers -data_pins] {
+    if {$inserted_hold >= $eco_hold_max_cells} break
+    set slack [get_property $pin slack_min]
+    if {![string is double -strict $slack] || $slack >= $eco_hold_margin} continue
+    if {[get_property $pin direction] ne "input"} continue
+    insert_buffer -buffer_cell $eco_hold_cell -load_pins $pin \
+      -buffer_name eco_hold -net_name eco_hold_net
+    incr inserted_hold
+  }
+
+  # ---------------------------------------------------------------------------
+  # Legalisation of the new and changed cells alone
+  # ---------------------------------------------------------------------------
+
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cell_before $name] && [dict get $cell_before $name] eq [cell_state $inst]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+    } else {
+      lappend changed_cells $inst
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+  }
+  check_placement
+
+  # ---------------------------------------------------------------------------
+  # Wires of the touched nets
+  # ---------------------------------------------------------------------------
+
+  foreach inst $changed_cells {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} { dict set touched_nets [$net getName] 1 }
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {![dict exists $net_before $name] || [dict get $net_before $name] ne [net_signature $net]} {
+      dict set touched_nets $name 1
+    }
+  }
+  foreach name [dict keys $touched_nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  puts "eco: [llength $changed_cells] cells changed, [dict size $touched_nets] nets rerouted"
+
+  global_route -end_incremental
+
+  # ---------------------------------------------------------------------------
+  # Route, fill and supplies
+  # ---------------------------------------------------------------------------
+
+  lassign [split $grt_signal_layers -] bottom_layer top_layer
+  detailed_route \
+    -output_drc           $build_dir/13_eco_drc.rpt \
+    -droute_end_iter      $drt_end_iteration \
+    -or_seed              $drt_seed \
+    -bottom_routing_layer $bottom_layer \
+    -top_routing_layer    $top_layer \
+    -verbose              1
+  filler_placement $fill_cells
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  global_connect
+  check_placement
+} else {
+  puts "eco: no endpoint misses its margin; the routed database is kept"
+}
+
+# -----------------------------------------------------------------------------
+# Database and reports
+# -----------------------------------------------------------------------------
+
+save_stage 13_eco
+report_stage 13_eco 0
+
+tee -quiet -variable check_log [list detailed_route -check_only -output_drc $build_dir/13_eco_check.rpt]
+if {![regexp {Number of violations = (\d+)} $check_log -> markers]} {
+  error "eco: the router's check printed no violation count"
+}
+
+set rules [file join [stack_kit] rcx_patterns.rules]
+extract_parasitics -ext_model_file $rules
+write_spef $build_dir/13_eco.spef
+foreach corner $post_corners {
+  read_spef -corner $corner $build_dir/13_eco.spef
+}
+set after [slack_summary]
+
+set file [open $build_dir/13_eco.rpt a]
+puts $file [format "%-15s %d" router_drc $markers]
+puts $file [format "%-15s %d" changed_cells [llength $changed_cells]]
+puts $file [format "%-15s %d" hold_cells $inserted_hold]
+puts $file [format "%-15s %d" rerouted_nets [dict size $touched_nets]]
+puts $file ""
+puts $file "Worst slack (ps)     before     after"
+foreach corner $post_corners {setup_before hold_before} $before {setup_after hold_after} $after {
+  puts $file [format "setup %-8s %12.1f %9.1f" $corner $setup_before $setup_after]
+  puts $file [format "hold  %-8s %12.1f %9.1f" $corner $hold_before $hold_after]
+}
+close $file
+
+report_checks -path_delay max -group_path_count 5 -corner slow > $build_dir/13_eco_setup.rpt
+report_checks -path_delay min -group_path_count 5 -corner fast > $build_dir/13_eco_hold.rpt

@@ -1,0 +1,176 @@
+# =============================================================================
+# macros.tcl : SRAM rows, export macros, halos and channels
+# =============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+open_stage 1_floorplan
+
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+
+# -----------------------------------------------------------------------------
+# Find the macros by master and instance path
+# -----------------------------------------------------------------------------
+
+# A bank is named FS0 .. FS3, RQ0 .. RQ7, HG0 .. HG3, EX0, EX1. The path
+# carries either that name (fs2, rq_5) or the unit and a generate index
+# (u_flow_store.g_bank[2], u_flow_store/g_bank_2_).
+proc bank_name {path master} {
+  set lower [string tolower $path]
+  foreach {unit spec} $::macro_units {
+    lassign $spec unit_master keywords
+    if {$master ne $unit_master} continue
+    set code [string tolower $unit]
+    if {[regexp "(?:^|\[^a-z\])${code}_?\\\[?(\\d+)" $lower -> index]} {
+      return $unit$index
+    }
+    foreach keyword $keywords {
+      if {[regexp "(?:^|\[._/\\\\\])(?:u_)?${keyword}(?:\[._/\\\\\]|\$)" $lower]} {
+        set indexes [regexp -all -inline {(?:\[|_)(\d+)(?:\]|_|\.|/|\\|$)} $lower]
+        if {[llength $indexes] == 0} { return "" }
+        return $unit[lindex $indexes end]
+      }
+    }
+  }
+  return ""
+}
+
+set banks [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} continue
+  set name [bank_name [$inst getName] [$master getName]]
+  if {$name eq ""} {
+    error "macros: [$inst getName] ([$master getName]) matches no bank"
+  }
+  if {[dict exists $banks $name]} {
+    error "macros: $name matches both [[dict get $banks $name] getName] and [$inst getName]"
+  }
+  dict set banks $name $inst
+}
+foreach name [concat $macro_row_south $macro_row_north $macro_export] {
+  if {![dict exists $banks $name]} {
+    error "macros: no instance found for $name"
+  }
+}
+if {[dict size $banks] != 18} {
+  error "macros: [dict size $banks] macros found, 18 planned"
+}
+
+# -----------------------------------------------------------------------------
+# Rows of eight along the south and north core edges
+# -----------------------------------------------------------------------------
+
+set core     [$block getCoreArea]
+set core_lx  [expr {double([$core xMin]) / $units}]
+set core_ly  [expr {double([$core yMin]) / $units}]
+set core_ux  [expr {double([$core xMax]) / $units}]
+set core_uy  [expr {double([$core yMax]) / $units}]
+
+proc snap {value step origin} {
+  return [expr {$origin + floor(($value - $origin) / $step + 1e-6) * $step}]
+}
+
+proc macro_size {inst} {
+  set master [$inst getMaster]
+  return [list [expr {double([$master getWidth]) / $::units}] [expr {double([$master getHeight]) / $::units}]]
+}
+
+# Pins face west (R0), so each macro has its channel on its west side. The
+# core width left over by the macros is shared out evenly as channels.
+set row_width 0.0
+foreach name $macro_row_south {
+  lassign [macro_size [dict get $banks $name]] width height
+  set row_width [expr {$row_width + $width}]
+}
+set channel [expr {($core_ux - $core_lx - $row_width) / [llength $macro_row_south]}]
+if {$channel < $macro_pin_channel} {
+  error "macros: channel [format %.2f $channel] um is under $macro_pin_channel um"
+}
+
+proc place_row {names y_of} {
+  set x $::core_lx
+  foreach name $names {
+    set inst [dict get $::banks $name]
+    lassign [macro_size $inst] width height
+    set x [expr {$x + $::channel}]
+    set x_snapped [snap $x $::fp_site_width $::core_lx]
+    set y [{*}$y_of $height]
+    place_macro -macro_name [$inst getName] -location [list $x_snapped $y] -orientation $::macro_row_orient -exact
+    $inst setPlacementStatus FIRM
+    set x [expr {$x + $width}]
+  }
+}
+
+proc south_y {height} { return $::core_ly }
+proc north_y {height} { return [snap [expr {$::core_uy - $height}] $::fp_row_height $::core_ly] }
+
+place_row $macro_row_south south_y
+place_row $macro_row_north north_y
+
+# -----------------------------------------------------------------------------
+# Export macros at the east end of the band, pins to the east
+# -----------------------------------------------------------------------------
+
+lassign [macro_size [dict get $banks FS0]] row_macro_width row_macro_height
+set band_ly  [expr {$core_ly + $row_macro_height}]
+set band_uy  [expr {[north_y $row_macro_height]}]
+set band_mid [expr {($band_ly + $band_uy) / 2.0}]
+
+set stack_height $macro_export_gap
+foreach name $macro_export {
+  lassign [macro_size [dict get $banks $name]] width height
+  set stack_height [expr {$stack_height + $height}]
+}
+set y [snap [expr {$band_mid - $stack_height / 2.0}] $fp_row_height $core_ly]
+foreach name $macro_export {
+  set inst [dict get $banks $name]
+  lassign [macro_size $inst] width height
+  set x [snap [expr {$core_ux - $macro_pin_channel - $width}] $fp_site_width $core_lx]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $macro_export_orient -exact
+  $inst setPlacementStatus FIRM
+  set y [snap [expr {$y + $height + $macro_export_gap}] $fp_row_height $core_ly]
+  set y [expr {$y + $fp_row_height}]
+}
+
+# -----------------------------------------------------------------------------
+# Halos, rows and channel blockages
+# -----------------------------------------------------------------------------
+
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Logic kept out of each pin channel, so that the pin mouths stay open for
+# the SRAM's own nets. The blockage is soft: the repair steps may still put
+# buffers there, which hold fixing at the SRAM inputs needs.
+proc channel_blockage {inst} {
+  set box [$inst getBBox]
+  set width [expr {round($::macro_pin_channel * $::units)}]
+  if {[$inst getOrient] eq "MY"} {
+    set lx [$box xMax]
+    set ux [expr {min([$box xMax] + $width, [$::core xMax])}]
+  } else {
+    set lx [expr {max([$box xMin] - $width, [$::core xMin])}]
+    set ux [$box xMin]
+  }
+  set blockage [odb::dbBlockage_create $::block $lx [$box yMin] $ux [$box yMax]]
+  $blockage setSoft
+}
+
+dict for {name inst} $banks {
+  channel_blockage $inst
+}
+
+# -----------------------------------------------------------------------------
+# Save and report
+# -----------------------------------------------------------------------------
+
+save_stage 2_macros
+report_stage 2_macros 0
+set file [open $build_dir/2_macros.rpt a]
+puts $file [format "pin_channel_um  %.3f" $channel]
+dict for {name inst} [lsort -stride 2 -index 0 $banks] {
+  set box [$inst getBBox]
+  puts $file [format "%-4s %-16s %-4s %9.3f %9.3f  %s" $name [[$inst getMaster] getName] [$inst getOrient] \
+    [expr {double([$box xMin]) / $units}] [expr {double([$box yMin]) / $units}] [$inst getName]]
+}
+close $file

@@ -1,0 +1,96 @@
+# =============================================================================
+# settings.tcl : layout settings by stage
+# =============================================================================
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+
+set fp_site               asap7sc7p5t
+set fp_utilisation        0.66
+set fp_utilisation_tol    0.005
+set fp_die_aspect         1.4
+set fp_core_margin        1.08
+set fp_row_height         0.27
+set fp_site_width         0.054
+
+# -----------------------------------------------------------------------------
+# Macros
+# -----------------------------------------------------------------------------
+
+set macro_pin_channel     7.0
+set macro_halo            1.0
+set macro_row_south       {FS0 FS1 FS2 FS3 RQ0 RQ1 RQ2 RQ3}
+set macro_row_north       {HG0 HG1 HG2 HG3 RQ4 RQ5 RQ6 RQ7}
+set macro_export          {EX0 EX1}
+set macro_row_orient      R0
+set macro_export_orient   MY
+set macro_export_gap      1.08
+set macro_channel_fill_max 0.10
+
+# Unit names in the instance path and the macro that each bank holds
+set macro_units {
+  FS {fakeram_256x128 {fs flow_store flowstore flow}}
+  RQ {fakeram_256x128 {rq pairing pair request}}
+  HG {fakeram_256x128 {hg histogram hist}}
+  EX {fakeram_256x64  {ex export}}
+}
+
+# -----------------------------------------------------------------------------
+# Pins
+# -----------------------------------------------------------------------------
+
+set pin_hor_layers        {M4 M6}
+set pin_ver_layers        {M5}
+set pin_min_distance      2
+set pin_west_span         80.0
+set pin_east_span         60.0
+
+# -----------------------------------------------------------------------------
+# Taps and power grid
+# -----------------------------------------------------------------------------
+
+set tap_master            TAPCELL_ASAP7_75t_L
+set tap_distance          25
+
+set pdn_rail_width        0.018
+set pdn_m5_width          0.12
+set pdn_m5_spacing        0.072
+set pdn_m5_pitch          5.4
+set pdn_m6_width          0.288
+set pdn_m6_spacing        0.096
+set pdn_m6_pitch          5.4
+set pdn_m7_width          0.544
+set pdn_m7_spacing        0.096
+set pdn_m7_pitch          10.8
+set pdn_m7_offset         2.0
+set pdn_macro_m5_width    0.12
+set pdn_macro_m5_pitch    2.16
+set pdn_macro_m6_pitch    2.7
+set pdn_macro_halo        {1.0 0.5 1.0 0.5}
+set pdn_m6_m7_cut_pitch   {0.34 0.08}
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+
+set scan_chains           16
+set scan_flop_map {
+  DFFHQNx1 SDFHx1
+  DFFHQNx2 SDFHx2
+  DFFHQNx3 SDFHx3
+}
+set scan_exclude          {*u_rst_sync* *u_hrst_sync*}
+set scan_first_stage      {*sync_q1*}
+set scan_enable_port      scan_en
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+
+set place_signal_layers   M2-M7
+set place_clock_layers    M4-M7
+set place_first_density   0.70
+set place_density         0.72
+set place_seed            1
+set place_dont_use        {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* BUF*_ASAP7_75t_SL INV*_ASAP7_75t_SL}
