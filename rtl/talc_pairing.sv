@@ -1,0 +1,445 @@
+// =============================================================================
+// talc_pairing.sv : request queue and response pairing
+// =============================================================================
+
+module talc_pairing #(
+  parameter int LANES = 6
+) (
+  input  logic                clk,
+  input  logic                rst,
+  input  logic                scan_en,
+  input  logic [LANES-1:0]    ev_valid,
+  output logic [LANES-1:0]    ev_ready,
+  input  logic [LANES-1:0]    ev_response,
+  input  logic [LANES*10-1:0] ev_flow,
+  input  logic [LANES*2-1:0]  ev_slot,
+  input  logic [LANES*8-1:0]  ev_bucket,
+  input  logic [LANES-1:0]    ev_head,
+  input  logic [LANES*10-1:0] ev_status,
+  input  logic [LANES-1:0]    ev_drops,
+  input  logic [LANES*48-1:0] ev_time,
+  output logic                rec_valid,
+  input  logic                rec_ready,
+  output logic [63:0]         rec_data
+);
+
+  localparam int INDEX = (LANES > 1) ? $clog2(LANES) : 1;
+  localparam int ENTRY = 57;
+  localparam int DEPTH = 4;
+
+  // ===========================================================================
+  // Clock gate
+  // ===========================================================================
+  logic gclk;
+  logic active;
+
+  talc_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (active | rst),
+    .test_enable (scan_en),
+    .gclk        (gclk)
+  );
+
+  // ===========================================================================
+  // Lane arbitration
+  // ===========================================================================
+  logic             request_any;
+  logic [INDEX-1:0] request_lane;
+  logic             response_any;
+  logic [INDEX-1:0] response_lane;
+  logic             request_take;
+  logic             response_take;
+
+  talc_pairing_arbiter #(.WIDTH(LANES)) u_request_arbiter (
+    .clk     (gclk),
+    .rst     (rst),
+    .request (ev_valid & ~ev_response),
+    .advance (request_take),
+    .any     (request_any),
+    .index   (request_lane)
+  );
+
+  talc_pairing_arbiter #(.WIDTH(LANES)) u_response_arbiter (
+    .clk     (gclk),
+    .rst     (rst),
+    .request (ev_valid & ev_response),
+    .advance (response_take),
+    .any     (response_any),
+    .index   (response_lane)
+  );
+
+  // ===========================================================================
+  // Pipeline registers
+  // ===========================================================================
+
+  // request path: s1 accepted, s2 read issued, s3 merge and write
+  logic             req_s1_valid;
+  logic [9:0]       req_s1_flow;
+  logic [1:0]       req_s1_slot;
+  logic [ENTRY-1:0] req_s1_entry;
+  logic             req_s2_valid;
+  logic [9:0]       req_s2_flow;
+  logic [1:0]       req_s2_slot;
+  logic [ENTRY-1:0] req_s2_entry;
+  logic             req_s3_valid;
+  logic [9:0]       req_s3_flow;
+  logic [1:0]       req_s3_slot;
+  logic [ENTRY-1:0] req_s3_entry;
+
+  // last word written, for a merge that read the word before that write
+  logic             last_valid;
+  logic [2:0]       last_bank;
+  logic [7:0]       last_addr;
+  logic [ENTRY-1:0] last_low;
+  logic [ENTRY-1:0] last_high;
+
+  // response path: s1 accepted, s2 read issued, s3 data captured, s4 entry
+  logic             rsp_s1_valid;
+  logic [9:0]       rsp_s1_flow;
+  logic [1:0]       rsp_s1_slot;
+  logic [9:0]       rsp_s1_status;
+  logic             rsp_s1_drops;
+  logic [47:0]      rsp_s1_time;
+  logic             rsp_s2_valid;
+  logic [9:0]       rsp_s2_flow;
+  logic [1:0]       rsp_s2_slot;
+  logic [9:0]       rsp_s2_status;
+  logic             rsp_s2_drops;
+  logic [47:0]      rsp_s2_time;
+  logic             rsp_s2_forward;
+  logic             rsp_s3_valid;
+  logic [9:0]       rsp_s3_flow;
+  logic [1:0]       rsp_s3_slot;
+  logic [9:0]       rsp_s3_status;
+  logic             rsp_s3_drops;
+  logic [47:0]      rsp_s3_time;
+  logic             rsp_s3_forward;
+  logic             rsp_s4_valid;
+  logic [9:0]       rsp_s4_flow;
+  logic [9:0]       rsp_s4_status;
+  logic             rsp_s4_drops;
+  logic [47:0]      rsp_s4_time;
+  logic [ENTRY-1:0] rsp_s4_entry;
+
+  // set while the response in s1 was accepted before the request in s1
+  logic             response_older;
+
+  // record FIFO
+  logic [63:0]      fifo_data [DEPTH];
+  logic [1:0]       fifo_write;
+  logic [1:0]       fifo_read;
+  logic [2:0]       fifo_count;
+
+  // ===========================================================================
+  // Bank scheduling
+  // ===========================================================================
+  logic [2:0] write_bank;
+  logic [2:0] request_bank;
+  logic [2:0] response_bank;
+  logic       request_ready;
+  logic       response_ready;
+  logic       request_issue;
+  logic       response_issue;
+  logic       same_bank;
+  logic       same_entry;
+  logic       credit;
+  logic [2:0] in_flight;
+  logic [2:0] fifo_free;
+  logic       record_taken;
+
+  assign write_bank    = {req_s3_flow[1], req_s3_slot};
+  assign request_bank  = {req_s1_flow[1], req_s1_slot};
+  assign response_bank = {rsp_s1_flow[1], rsp_s1_slot};
+  assign same_bank     = request_bank == response_bank;
+  assign same_entry    = (req_s1_flow == rsp_s1_flow) && (req_s1_slot == rsp_s1_slot);
+
+  // records past their read always find a FIFO entry
+  assign record_taken = rec_valid && rec_ready;
+  assign in_flight    = 3'(rsp_s2_valid) + 3'(rsp_s3_valid) + 3'(rsp_s4_valid);
+  assign fifo_free    = 3'(DEPTH) - fifo_count + 3'(record_taken);
+  assign credit       = fifo_free > in_flight;
+
+  // a write in s3 holds its bank, then the older read wins a shared bank
+  assign request_ready  = req_s1_valid && !(req_s3_valid && write_bank == request_bank);
+  assign response_ready = rsp_s1_valid && credit && !(req_s3_valid && write_bank == response_bank);
+
+  assign response_issue = response_ready && !(request_ready && same_bank && !response_older);
+
+  // A younger request to the response's own entry must not pass it, even
+  // while the response waits for FIFO credit, or the response would forward
+  // that request's entry from s2.
+  assign request_issue = request_ready
+                      && !(response_ready && same_bank && response_older)
+                      && !(rsp_s1_valid && response_older && same_entry);
+
+  assign request_take  = request_any && (!req_s1_valid || request_issue);
+  assign response_take = response_any && (!rsp_s1_valid || response_issue);
+
+  always_comb begin
+    ev_ready = '0;
+    if (request_take) begin
+      ev_ready[request_lane] = 1'b1;
+    end
+    if (response_take) begin
+      ev_ready[response_lane] = 1'b1;
+    end
+  end
+
+  // ===========================================================================
+  // Request queue banks
+  // ===========================================================================
+  logic [127:0]     write_word;
+  logic [ENTRY-1:0] capture_low  [8];
+  logic [ENTRY-1:0] capture_high [8];
+
+  for (genvar i = 0; i < 8; i++) begin : g_bank
+    logic         write_here;
+    logic         request_here;
+    logic         response_here;
+    logic         ce;
+    logic [7:0]   addr;
+    // bits 63:57 and 127:121 of an entry word are always zero
+    // verilator lint_off UNUSEDSIGNAL
+    logic [127:0] rdata;
+    // verilator lint_on UNUSEDSIGNAL
+
+    assign write_here    = req_s3_valid && write_bank == 3'(i);
+    assign request_here  = request_issue && request_bank == 3'(i);
+    assign response_here = response_issue && response_bank == 3'(i);
+    assign ce            = write_here || request_here || response_here;
+
+    always_comb begin
+      if (write_here) begin
+        addr = req_s3_flow[9:2];
+      end else if (request_here) begin
+        addr = req_s1_flow[9:2];
+      end else begin
+        addr = rsp_s1_flow[9:2];
+      end
+    end
+
+    talc_sram_256x128 u_sram (
+      .clk   (gclk),
+      .ce    (ce),
+      .we    (write_here),
+      .addr  (addr),
+      .wdata (write_word),
+      .rdata (rdata)
+    );
+
+    // read data straight into registers, every cycle
+    always_ff @(posedge gclk) begin
+      capture_low[i]  <= rdata[ENTRY-1:0];
+      capture_high[i] <= rdata[64 +: ENTRY];
+    end
+
+    assert property (@(posedge clk) disable iff (rst) !(write_here && (request_here || response_here)));
+    assert property (@(posedge clk) disable iff (rst) !(request_here && response_here));
+  end
+
+  // ===========================================================================
+  // Request merge (s3)
+  // ===========================================================================
+  logic [2:0]       merge_bank;
+  logic             merge_forward;
+  logic [ENTRY-1:0] other_entry;
+
+  assign merge_bank    = {req_s3_flow[1], req_s3_slot};
+  assign merge_forward = last_valid && last_bank == merge_bank && last_addr == req_s3_flow[9:2];
+
+  always_comb begin
+    if (merge_forward) begin
+      other_entry = req_s3_flow[0] ? last_low : last_high;
+    end else begin
+      other_entry = req_s3_flow[0] ? capture_low[merge_bank] : capture_high[merge_bank];
+    end
+  end
+
+  always_comb begin
+    if (req_s3_flow[0]) begin
+      write_word = {7'd0, req_s3_entry, 7'd0, other_entry};
+    end else begin
+      write_word = {7'd0, other_entry, 7'd0, req_s3_entry};
+    end
+  end
+
+  // ===========================================================================
+  // Request path registers
+  // ===========================================================================
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      req_s1_valid <= 1'b0;
+      req_s2_valid <= 1'b0;
+      req_s3_valid <= 1'b0;
+      last_valid   <= 1'b0;
+    end else begin
+      if (request_take) begin
+        req_s1_valid <= 1'b1;
+      end else if (request_issue) begin
+        req_s1_valid <= 1'b0;
+      end
+      req_s2_valid <= request_issue;
+      req_s3_valid <= req_s2_valid;
+      last_valid   <= req_s3_valid;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (request_take) begin
+      req_s1_flow  <= ev_flow[request_lane*10 +: 10];
+      req_s1_slot  <= ev_slot[request_lane*2 +: 2];
+      req_s1_entry <= {ev_head[request_lane], ev_bucket[request_lane*8 +: 8], ev_time[request_lane*48 +: 48]};
+    end
+    if (request_issue) begin
+      req_s2_flow  <= req_s1_flow;
+      req_s2_slot  <= req_s1_slot;
+      req_s2_entry <= req_s1_entry;
+    end
+    if (req_s2_valid) begin
+      req_s3_flow  <= req_s2_flow;
+      req_s3_slot  <= req_s2_slot;
+      req_s3_entry <= req_s2_entry;
+    end
+    if (req_s3_valid) begin
+      last_bank <= merge_bank;
+      last_addr <= req_s3_flow[9:2];
+      last_low  <= write_word[ENTRY-1:0];
+      last_high <= write_word[64 +: ENTRY];
+    end
+  end
+
+  // ===========================================================================
+  // Response path registers
+  // ===========================================================================
+  logic             issue_forward;
+  logic [ENTRY-1:0] read_entry;
+  logic [2:0]       read_bank;
+
+  // Only a request in s2 can hold a newer copy of the response's entry: one
+  // in s3 writes the bank and blocks the read, and an older one in s1 wins
+  // the shared bank first. That request writes one cycle later, so its word
+  // is in last_low and last_high when the response reaches s3.
+  assign issue_forward = req_s2_valid && req_s2_flow == rsp_s1_flow && req_s2_slot == rsp_s1_slot;
+
+  assign read_bank = {rsp_s3_flow[1], rsp_s3_slot};
+
+  always_comb begin
+    if (rsp_s3_forward) begin
+      read_entry = rsp_s3_flow[0] ? last_high : last_low;
+    end else if (rsp_s3_flow[0]) begin
+      read_entry = capture_high[read_bank];
+    end else begin
+      read_entry = capture_low[read_bank];
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      rsp_s1_valid   <= 1'b0;
+      rsp_s2_valid   <= 1'b0;
+      rsp_s3_valid   <= 1'b0;
+      rsp_s4_valid   <= 1'b0;
+      response_older <= 1'b0;
+    end else begin
+      if (response_take) begin
+        rsp_s1_valid <= 1'b1;
+      end else if (response_issue) begin
+        rsp_s1_valid <= 1'b0;
+      end
+      rsp_s2_valid <= response_issue;
+      rsp_s3_valid <= rsp_s2_valid;
+      rsp_s4_valid <= rsp_s3_valid;
+
+      if (response_take) begin
+        response_older <= 1'b0;
+      end else if (request_take) begin
+        response_older <= rsp_s1_valid && !response_issue;
+      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (response_take) begin
+      rsp_s1_flow   <= ev_flow[response_lane*10 +: 10];
+      rsp_s1_slot   <= ev_slot[response_lane*2 +: 2];
+      rsp_s1_status <= ev_status[response_lane*10 +: 10];
+      rsp_s1_drops  <= ev_drops[response_lane];
+      rsp_s1_time   <= ev_time[response_lane*48 +: 48];
+    end
+    if (response_issue) begin
+      rsp_s2_flow    <= rsp_s1_flow;
+      rsp_s2_slot    <= rsp_s1_slot;
+      rsp_s2_status  <= rsp_s1_status;
+      rsp_s2_drops   <= rsp_s1_drops;
+      rsp_s2_time    <= rsp_s1_time;
+      rsp_s2_forward <= issue_forward;
+    end
+    if (rsp_s2_valid) begin
+      rsp_s3_flow    <= rsp_s2_flow;
+      rsp_s3_slot    <= rsp_s2_slot;
+      rsp_s3_status  <= rsp_s2_status;
+      rsp_s3_drops   <= rsp_s2_drops;
+      rsp_s3_time    <= rsp_s2_time;
+      rsp_s3_forward <= rsp_s2_forward;
+    end
+    if (rsp_s3_valid) begin
+      rsp_s4_flow   <= rsp_s3_flow;
+      rsp_s4_status <= rsp_s3_status;
+      rsp_s4_drops  <= rsp_s3_drops;
+      rsp_s4_time   <= rsp_s3_time;
+      rsp_s4_entry  <= read_entry;
+    end
+  end
+
+  // ===========================================================================
+  // Record (s4)
+  // ===========================================================================
+  logic [47:0] elapsed;
+  logic        saturated;
+  logic [31:0] latency;
+  logic [63:0] record;
+
+  assign elapsed   = rsp_s4_time - rsp_s4_entry[47:0];
+  assign saturated = |elapsed[47:32];
+  assign latency   = saturated ? 32'hFFFF_FFFF : elapsed[31:0];
+
+  assign record = {1'b0, rsp_s4_drops, saturated, rsp_s4_entry[56], latency,
+                   rsp_s4_status, rsp_s4_entry[55:48], rsp_s4_flow};
+
+  // ===========================================================================
+  // Record FIFO
+  // ===========================================================================
+  assign rec_valid = fifo_count != 3'd0;
+  assign rec_data  = fifo_data[fifo_read];
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      fifo_write <= '0;
+      fifo_read  <= '0;
+      fifo_count <= '0;
+    end else begin
+      if (rsp_s4_valid) begin
+        fifo_write <= fifo_write + 1'b1;
+      end
+      if (record_taken) begin
+        fifo_read <= fifo_read + 1'b1;
+      end
+      fifo_count <= fifo_count + 3'(rsp_s4_valid) - 3'(record_taken);
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (rsp_s4_valid) begin
+      fifo_data[fifo_write] <= record;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst) !(rsp_s4_valid && fifo_count == 3'(DEPTH) && !record_taken));
+
+  // ===========================================================================
+  // Activity
+  // ===========================================================================
+  assign active = (|ev_valid) || req_s1_valid || req_s2_valid || req_s3_valid || last_valid
+               || rsp_s1_valid || rsp_s2_valid || rsp_s3_valid || rsp_s4_valid || rec_valid;
+
+endmodule
