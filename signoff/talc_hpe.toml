@@ -1,0 +1,74 @@
+# ==============================================================================
+# talc_hpe.toml : sign-off configuration of the Talc-HPE engine
+# ==============================================================================
+
+include = "signoff/talc_hpe.limits.toml"
+design  = "design.json"
+patience = 3
+
+[files]
+synth = "build/talc_hpe/synth/talc_hpe.v"
+def   = "build/talc_hpe/final.def"
+gds   = "build/talc_hpe/talc_hpe.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/talc_hpe_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/talc_hpe_shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Scan ports, added in layout
+# ------------------------------------------------------------------------------
+
+[[timing.port]]
+name      = ["scan_in*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.17]
+
+[[timing.port]]
+name      = ["scan_out*"]
+modes     = ["func"]
+output_ns = [0.0, 0.17]
+
+[[timing.port]]
+name      = ["scan_in*"]
+modes     = ["shift"]
+input_ns  = [0.0, 2.5]
+
+[[timing.port]]
+name      = ["scan_out*"]
+modes     = ["shift"]
+output_ns = [0.0, 2.5]
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are put in by the layout flow after synthesis"
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+# ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+
+[power]
+mode     = "func"
+workload = "test=workload"
