@@ -26,6 +26,9 @@ fast_libs       = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_FF_nldm_211120.lib.gz \
 SLOW_LIBS      := $(foreach vt,$(SLOW_VTS),$(call slow_libs,$(vt)))
 FAST_LIBS      := $(foreach vt,$(SLOW_VTS),$(call fast_libs,$(vt)))
 MACRO_LIBS     := $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram_256x64.lib
+typical_libs    = $(subst _SS_,_TT_,$(call slow_libs,$(1)))
+TYPICAL_LIBS   := $(foreach vt,$(SLOW_VTS),$(call typical_libs,$(vt)))
+ECO_SPEF_DIR   ?=
 
 CELL_LEFS      := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
                   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
@@ -59,6 +62,8 @@ define run_layout
 	@FLOW_THREADS=$(THREADS) FLOW_BUILD=$(FLOW_BUILD) FLOW_STACK=$(STACK_DIR) \
 	FLOW_NETLIST=$(NETLIST) FLOW_SDC_FUNC=$(abspath constraints/$(TOP)_func.sdc) \
 	FLOW_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" FLOW_LEFS="$(CELL_LEFS) $(MACRO_LEFS)" \
+	FLOW_LIBS_FAST="$(FAST_LIBS) $(MACRO_LIBS)" FLOW_LIBS_TYPICAL="$(TYPICAL_LIBS) $(MACRO_LIBS)" \
+	ECO_SPEF_DIR=$(ECO_SPEF_DIR) \
 	laypnr -no_init -no_splash -threads $(THREADS) -exit $(1) > $(2) 2>&1 \
 	  || { tail -30 $(2); exit 1; }
 endef
