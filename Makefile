@@ -21,7 +21,7 @@ FLOW_COMMON := flow/common.tcl flow/settings.tcl
 .DEFAULT_GOAL := all
 include tools/tools.mk
 
-.PHONY: all stack synth cells floorplan place picture check-floorplan \
+.PHONY: all stack synth cells floorplan place cts grt route eco gds clock-report route-picture picture check-floorplan \
         check-floorplan-selftest check-layers-selftest clean FORCE
 all: place
 
@@ -81,10 +81,33 @@ $(BUILD)/$(1).odb: $(BUILD)/$(1).inputs
 	$$(call run_layout,flow/$(2).tcl,$(BUILD)/$(1).log)
 	@cat $(BUILD)/$(1).rpt
 endef
+POST_STAGES   := 10_cts:cts:9_place 11_grt:grt:10_cts 12_route:drt:11_grt 13_eco:eco:12_route
+LAYOUT_STAGES += $(POST_STAGES)
+FLOW_POST     := flow/settings_post.tcl flow/corners.tcl
 $(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(word 1,$(subst :, ,$(stage))),$(word 2,$(subst :, ,$(stage))),$(word 3,$(subst :, ,$(stage))))))
+$(foreach stage,$(POST_STAGES),$(eval $(BUILD)/$(word 1,$(subst :, ,$(stage))).inputs: $(FLOW_POST)))
 
 floorplan: $(BUILD)/6_scan.odb
 place: $(BUILD)/9_place.odb
+cts: $(BUILD)/10_cts.odb
+grt: $(BUILD)/11_grt.odb
+route: $(BUILD)/12_route.odb
+eco: $(BUILD)/13_eco.odb
+gds: $(BUILD)/$(TOP).gds
+clock-report: $(BUILD)/13_eco_clock.rpt
+route-picture: $(BUILD)/13_eco.png
+
+$(BUILD)/%_clock.rpt: $(BUILD)/%.odb flow/clock_report.tcl flow/clock_report.py $(FLOW_POST)
+	for corner in slow typical fast; do \
+	  CLOCK_STAGE=$* CLOCK_CORNER=$$corner $(call run_layout,flow/clock_report.tcl,$(BUILD)/$*_clock_$$corner.log); \
+	done
+	$(PYTHON) flow/clock_report.py --build $(BUILD) --stage $*
+
+$(BUILD)/$(TOP).gds: $(BUILD)/13_eco.odb flow/gds.py flow/stack/check_layers.py $(STACK)
+	$(KLAYOUT_PY) flow/gds.py --stack $(STACK) --def $(FLOW_BUILD)/13_eco.def --top $(TOP) --out $(abspath $@)
+
+$(BUILD)/13_eco.png: $(BUILD)/13_eco.odb flow/route_picture.tcl
+	$(call run_picture,flow/route_picture.tcl,$(FLOW_BUILD)/13_eco.def,$(FLOW_BUILD)/13_eco.png)
 
 # -----------------------------------------------------------------------------
 # Checks and pictures

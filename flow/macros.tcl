@@ -102,8 +102,21 @@ proc place_row {names y_of} {
   }
 }
 
-proc south_y {height} { return $::core_ly }
-proc north_y {height} { return [snap [expr {$::core_uy - $height}] $::fp_row_height $::core_ly] }
+# The macros' M4 pins sit a quarter pitch above a multiple of the M4 pitch
+# inside the macro, so the macro's origin must lie on that pitch or every pin
+# ends half a track off and the router finds no access point.
+proc on_pin_track {y {direction up}} {
+  set steps [expr {$y / $::macro_pin_pitch}]
+  if {$direction eq "up"} {
+    set steps [expr {ceil($steps - 1e-6)}]
+  } else {
+    set steps [expr {floor($steps + 1e-6)}]
+  }
+  return [expr {$steps * $::macro_pin_pitch}]
+}
+
+proc south_y {height} { return [on_pin_track $::core_ly up] }
+proc north_y {height} { return [on_pin_track [snap [expr {$::core_uy - $height}] $::fp_row_height $::core_ly] down] }
 
 place_row $macro_row_south south_y
 place_row $macro_row_north north_y
@@ -127,6 +140,7 @@ foreach name $macro_export {
   set inst [dict get $banks $name]
   lassign [macro_size $inst] width height
   set x [snap [expr {$core_ux - $macro_pin_channel - $width}] $fp_site_width $core_lx]
+  set y [on_pin_track $y]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $macro_export_orient -exact
   $inst setPlacementStatus FIRM
   set y [snap [expr {$y + $height + $macro_export_gap}] $fp_row_height $core_ly]

@@ -20,6 +20,7 @@ set fp_site_width         0.054
 
 set macro_pin_channel     7.0
 set macro_halo            1.0
+set macro_pin_pitch       0.048
 set macro_row_south       {FS0 FS1 FS2 FS3 RQ0 RQ1 RQ2 RQ3}
 set macro_row_north       {HG0 HG1 HG2 HG3 RQ4 RQ5 RQ6 RQ7}
 set macro_export          {EX0 EX1}
