@@ -90,3 +90,17 @@ tools-check:
 	@$(or $(PYTHON_EXE),python3) -c "import klayout.db" || { echo "missing KLayout Python module"; exit 1; }
 	@gatesyn --version | head -1
 	@laypnr --version | head -1
+
+# -----------------------------------------------------------------------------
+# Four-state simulation (poppy)
+# -----------------------------------------------------------------------------
+
+SIM_MODELS     := tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v \
+                  tb/models/ICGx1_ASAP7_75t_L.sv
+
+# $(1) RTL option file, $(2) bench files, $(3) bench top, $(4) log file
+define run_fourstate
+	mkdir -p $(dir $(4))
+	poppy sim --threads 4 -f $(1) $(SIM_MODELS) $(2) --top $(3) --seed 1 > $(4) 2>&1 \
+	  || { tail -30 $(4); exit 1; }
+endef
