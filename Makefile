@@ -126,3 +126,45 @@ $(BUILD)/9_place.png: $(BUILD)/9_place.odb flow/picture.tcl
 
 clean:
 	rm -rf $(BUILD)
+
+# -----------------------------------------------------------------------------
+# Tests and sign-off groups
+# -----------------------------------------------------------------------------
+
+SIGNOFF_CFG  := signoff/$(TOP).toml
+PENDING      := signoff/pending
+SIGNOFF_JOBS ?= 4
+
+# An own check that fails counts as open only while signoff/pending lists
+# its key, as sign-off's own items do.
+open_if_pending = { grep -q '^$(1)[[:space:]]' $(PENDING) && echo "OPEN  $(1) (listed in $(PENDING))"; }
+
+.PHONY: test-model fourstate fourstate-selftest signoff-function early ci
+
+test-model:
+	$(PYTHON) -m unittest discover -s tests -p 'test_*.py' -v
+
+fourstate: $(BUILD)/fourstate/run.log
+	grep -q '^XRESET PASS' $< || { grep XRESET $<; exit 1; }
+
+$(BUILD)/fourstate/run.log: $(RTL_FILES) $(RTL_LIST) tests/xreset/talc_hpe_xreset_tb.sv $(SIM_MODELS)
+	$(call run_fourstate,$(RTL_LIST),tests/xreset/talc_hpe_xreset_tb.sv,talc_hpe_xreset_tb,$@)
+
+# The reset check must fail on a copy whose export clock gate is closed in reset
+fourstate-selftest:
+	rm -rf $(BUILD)/fourstate_fault && mkdir -p $(BUILD)/fourstate_fault
+	git ls-files -z | xargs -0 tar cf - | tar xf - -C $(BUILD)/fourstate_fault
+	cd $(BUILD)/fourstate_fault && patch -s -p1 < tests/faults/export_gate_closed.patch
+	if $(MAKE) -s -C $(BUILD)/fourstate_fault BUILD=build_fault fourstate > $(BUILD)/fourstate_fault.log 2>&1; then \
+	  echo "fourstate-selftest: the reset check passed a design with a closed clock gate"; exit 1; \
+	fi
+	grep -q 'XRESET FAIL' $(BUILD)/fourstate_fault.log
+	@echo "fourstate-selftest: the reset check fails on the faulty copy, as it must"
+
+signoff-function:
+	signoff run $(SIGNOFF_CFG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_function
+
+early: $(BUILD)/9_place.odb
+	signoff run $(SIGNOFF_CFG) --early $(BUILD)/9_place.def -j $(SIGNOFF_JOBS)
+
+ci: test-model check-layers-selftest fourstate fourstate-selftest signoff-function place check-floorplan check-floorplan-selftest early
