@@ -165,7 +165,7 @@ def scan_fanout(placed, masters, net_of, net):
                 outputs.append(pin)
             elif pin == "SI" and master.startswith("SDF"):
                 reached.append(inst)
-            elif pin == "A" and re.match(r"(BUF|INV|HB)", master):
+            elif pin == "A" and re.match(r"(BUF|INV|HB|CKINV)", master):
                 queue.append(net_of.get((inst, "Y")))
     return reached, outputs
 
