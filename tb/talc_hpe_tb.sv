@@ -1,0 +1,893 @@
+// =============================================================================
+// talc_hpe_tb.sv : self-checking testbench of the Talc-HPE engine
+// =============================================================================
+
+`timescale 1ns/1ps
+
+module talc_hpe_tb;
+
+  // ---------------------------------------------------------------------------
+  // Vector format
+  // ---------------------------------------------------------------------------
+
+  localparam int STIM_DEPTH   = 32768;
+  localparam int EXPECT_DEPTH = 8192;
+  localparam int AHB_QUEUE    = 256;
+  localparam int FLOWS        = 1024;
+  localparam int SWEEP_CYCLES = 256;
+  localparam int SWEEP_SLACK  = 16;
+  localparam int QUIET_CYCLES = 100;
+  localparam int STALL_LIMIT  = 20000;
+
+  localparam logic [7:0] OP_END          = 8'h00;
+  localparam logic [7:0] OP_BEAT         = 8'h01;
+  localparam logic [7:0] OP_IDLE         = 8'h02;
+  localparam logic [7:0] OP_OUT_READY    = 8'h03;
+  localparam logic [7:0] OP_AHB          = 8'h04;
+  localparam logic [7:0] OP_AHB_WAIT     = 8'h05;
+  localparam logic [7:0] OP_DRAIN        = 8'h06;
+  localparam logic [7:0] OP_RESET_CORE   = 8'h07;
+  localparam logic [7:0] OP_RESET_FABRIC = 8'h08;
+  localparam logic [7:0] OP_RESET_BOTH   = 8'h09;
+  localparam logic [7:0] OP_RACE_CORE    = 8'h0A;
+  localparam logic [7:0] OP_RACE_FABRIC  = 8'h0B;
+  localparam logic [7:0] OP_HEADER       = 8'h0D;
+  localparam logic [7:0] OP_NOTE         = 8'h0E;
+  localparam logic [7:0] OP_WAIT_IN      = 8'h0F;
+  localparam logic [7:0] OP_POLL_STATUS  = 8'h10;
+
+  localparam logic [3:0] CHECK_EXACT        = 4'd0;
+  localparam logic [3:0] CHECK_OKAY_ANY     = 4'd1;
+  localparam logic [3:0] CHECK_ERROR        = 4'd2;
+  localparam logic [3:0] CHECK_EXACT_OR_ERR = 4'd3;
+  localparam logic [3:0] CHECK_ANYTHING     = 4'd4;
+  localparam logic [3:0] CHECK_EITHER       = 4'd5;
+  localparam logic [3:0] CHECK_RANGE        = 4'd6;
+  localparam logic [3:0] CHECK_MASKED       = 4'd7;
+  localparam logic [3:0] CHECK_OKAY_OR_ERR  = 4'd8;
+
+  localparam logic [1:0] HTRANS_IDLE   = 2'b00;
+  localparam logic [1:0] HTRANS_NONSEQ = 2'b10;
+
+  localparam logic [15:0] ADDR_ID     = 16'h0000;
+  localparam logic [15:0] ADDR_STATUS = 16'h0004;
+  localparam logic [31:0] ID_VALUE    = 32'h54414C43;
+
+  // ---------------------------------------------------------------------------
+  // Clocks
+  // ---------------------------------------------------------------------------
+
+  real  period_ns;
+  logic clk;
+  logic hclk;
+
+  initial begin
+    clk = 1'b0;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.8695;
+    // verilator lint_off ZERODLY
+    forever #(period_ns / 2.0) clk = ~clk;
+    // verilator lint_on ZERODLY
+  end
+
+  initial begin
+    hclk = 1'b0;
+    forever #1.25 hclk = ~hclk;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Device under test
+  // ---------------------------------------------------------------------------
+
+  logic         rst_n;
+  logic         in_valid;
+  logic         in_ready;
+  logic [255:0] in_data;
+  logic [5:0]   in_bytes;
+  logic [9:0]   in_flow;
+  logic         in_dir;
+  logic         in_open;
+  logic         in_fin;
+  logic [47:0]  in_time;
+  logic         out_valid;
+  logic         out_ready;
+  logic [63:0]  out_data;
+  logic         hresetn;
+  logic         hsel;
+  logic [15:0]  haddr;
+  logic [1:0]   htrans;
+  logic         hwrite;
+  logic [2:0]   hsize;
+  logic [31:0]  hwdata;
+  logic         hready;
+  logic         hreadyout;
+  logic [31:0]  hrdata;
+  logic         hresp;
+  logic         scan_en;
+  logic [15:0]  scan_in;
+  // verilator lint_off UNUSEDSIGNAL
+  logic [15:0]  scan_out;
+  // verilator lint_on UNUSEDSIGNAL
+
+  // single slave on the bus
+  assign hready = hreadyout;
+
+  talc_hpe dut (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .in_valid  (in_valid),
+    .in_ready  (in_ready),
+    .in_data   (in_data),
+    .in_bytes  (in_bytes),
+    .in_flow   (in_flow),
+    .in_dir    (in_dir),
+    .in_open   (in_open),
+    .in_fin    (in_fin),
+    .in_time   (in_time),
+    .out_valid (out_valid),
+    .out_ready (out_ready),
+    .out_data  (out_data),
+    .hclk      (hclk),
+    .hresetn   (hresetn),
+    .hsel      (hsel),
+    .haddr     (haddr),
+    .htrans    (htrans),
+    .hwrite    (hwrite),
+    .hsize     (hsize),
+    .hwdata    (hwdata),
+    .hready    (hready),
+    .hreadyout (hreadyout),
+    .hrdata    (hrdata),
+    .hresp     (hresp),
+    .scan_en   (scan_en),
+    .scan_in   (scan_in),
+    .scan_out  (scan_out)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Run state
+  // ---------------------------------------------------------------------------
+
+  logic [383:0] stim     [STIM_DEPTH];
+  logic [79:0]  expected [EXPECT_DEPTH];
+  int           next_entry [EXPECT_DEPTH];
+  logic         consumed   [EXPECT_DEPTH];
+  int           flow_head  [FLOWS];
+  int           flow_tail  [FLOWS];
+
+  string  test_name;
+  string  section;
+  int     pc;
+  int     stim_count;
+  int     expected_count;
+  longint watchdog_cycles;
+  int     epoch;
+  logic   started;
+  logic   failed;
+  logic   records_on;
+  longint cycle;
+  longint last_progress;
+  int     lanes;
+
+  int     records_seen;
+  int     records_lost;
+  int     drain_pointer;
+  int     lost_pointer;
+
+  longint bytes_accepted;
+  longint beats_accepted;
+  longint window_cycle;
+  longint window_bytes;
+
+  int     background_cycles;
+  int     race_okay;
+  int     race_error;
+  int     sweep_count;
+  logic   sweep_wait;
+  int     reset_low_cycles;
+  int     last_sweep;
+
+  // out_ready pattern
+  logic [7:0]  ready_mode;
+  logic [31:0] ready_first;
+  logic [31:0] ready_second;
+  logic [31:0] ready_state;
+  int          ready_count;
+
+  // AHB queue
+  logic [127:0] ahb_queue [AHB_QUEUE];
+  int           ahb_tail;
+  int           ahb_launched;
+  int           ahb_done;
+  logic         ahb_blocked;
+  // verilator lint_off UNUSEDSIGNAL
+  logic [31:0]  ahb_last_rdata;
+  // verilator lint_on UNUSEDSIGNAL
+
+  // ---------------------------------------------------------------------------
+  // Reporting
+  // ---------------------------------------------------------------------------
+
+  task automatic fail(input string message);
+    failed = 1'b1;
+    $display("BENCH FAIL %s: %s (section '%s', op %0d, cycle %0d, %0t)",
+             test_name, message, section, pc, cycle, $time);
+    $finish;
+  endtask
+
+  function automatic string figure_name(input int index);
+    case (index)
+      0:       return "bytes_per_cycle";
+      1:       return "bytes_per_cycle_8";
+      2:       return "bytes_per_cycle_64";
+      3:       return "bytes_per_cycle_mixed";
+      4:       return "bytes_per_cycle_readout";
+      5:       return "bytes_per_cycle_segment";
+      6:       return "bytes_per_cycle_bank_stride";
+      7:       return "bytes_per_cycle_bank_shared";
+      8:       return "bytes_per_cycle_export";
+      9:       return "bytes_per_cycle_segment_4";
+      default: return "bytes_per_cycle_other";
+    endcase
+  endfunction
+
+  function automatic string note_text(input logic [255:0] packed_text);
+    string text;
+    text = "";
+    for (int k = 31; k >= 0; k--) begin
+      if (packed_text[k*8 +: 8] != 8'h00) text = $sformatf("%s%c", text, packed_text[k*8 +: 8]);
+    end
+    return text;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Cycle count and watchdogs
+  // ---------------------------------------------------------------------------
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (started && watchdog_cycles > 0 && cycle > watchdog_cycles)
+      fail("watchdog: run took too many cycles");
+    if (started && cycle - last_progress > longint'(STALL_LIMIT)) begin
+      if (in_valid)
+        fail($sformatf("watchdog: beat %0d of flow %0d not taken in %0d cycles (in_ready %b)",
+                       beats_accepted, in_flow, STALL_LIMIT, in_ready));
+      else if (drain_pointer < expected_count && !consumed[drain_pointer])
+        fail($sformatf("watchdog: no progress for %0d cycles, waiting for record %016h (entry %0d)",
+                       STALL_LIMIT, expected[drain_pointer][63:0], drain_pointer));
+      else
+        fail($sformatf("watchdog: no progress for %0d cycles", STALL_LIMIT));
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Core reset behaviour
+  // ---------------------------------------------------------------------------
+
+  // Ports are judged only once rst_n has been low for three cycles, because
+  // the synchroniser may let the first cycles of a reset pass.
+  initial forever begin
+    @(negedge clk);
+    if (started) begin
+      if (!rst_n) begin
+        reset_low_cycles = reset_low_cycles + 1;
+        sweep_wait = 1'b1;
+        sweep_count = 0;
+        if (reset_low_cycles >= 3 && (in_ready !== 1'b0 || out_valid !== 1'b0))
+          fail("in_ready or out_valid high in core reset");
+      end else begin
+        reset_low_cycles = 0;
+        if (sweep_wait) begin
+          if (in_ready === 1'b1) begin
+            if (sweep_count < SWEEP_CYCLES)
+              fail($sformatf("in_ready rose %0d cycles after the core reset", sweep_count));
+            sweep_wait = 1'b0;
+            last_sweep = sweep_count;
+          end else begin
+            if (out_valid !== 1'b0)
+              fail("out_valid high in the clearing sweep");
+            if (in_ready !== 1'b0)
+              fail("in_ready unknown after the core reset");
+            sweep_count = sweep_count + 1;
+            if (sweep_count > SWEEP_CYCLES + SWEEP_SLACK)
+              fail($sformatf("in_ready still low %0d cycles after the core reset", sweep_count));
+          end
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Record monitor and out_ready patterns
+  // ---------------------------------------------------------------------------
+
+  // Records of one flow arrive in order. Entries of an epoch ended by a core
+  // reset are passed over, and entries lost at a full export FIFO are
+  // settled by the drain that follows.
+  task automatic check_record(input logic [63:0] record);
+    int flow;
+    int index;
+    flow = int'(record[9:0]);
+    index = flow_head[flow];
+    while (index >= 0 && (consumed[index] || int'(expected[index][71:64]) < epoch))
+      index = next_entry[index];
+    flow_head[flow] = index;
+    if (index < 0)
+      fail($sformatf("record %016h of flow %0d not expected", record, flow));
+    if (expected[index][63:0] != record)
+      fail($sformatf("record %016h of flow %0d, expected %016h (entry %0d)",
+                     record, flow, expected[index][63:0], index));
+    consumed[index] = 1'b1;
+    flow_head[flow] = next_entry[index];
+    records_seen = records_seen + 1;
+    last_progress = cycle;
+  endtask
+
+  initial forever begin
+    @(negedge clk);
+    case (ready_mode)
+      8'd0: out_ready = 1'b1;
+      8'd1: out_ready = 1'b0;
+      8'd2: begin
+        ready_state = ready_state ^ (ready_state << 13);
+        ready_state = ready_state ^ (ready_state >> 17);
+        ready_state = ready_state ^ (ready_state << 5);
+        out_ready = ready_state[7:0] < ready_first[7:0];
+      end
+      default: begin
+        ready_count = ready_count + 1;
+        if (ready_count >= int'(ready_first + ready_second)) ready_count = 0;
+        out_ready = ready_count < int'(ready_first);
+      end
+    endcase
+    if (records_on && out_valid === 1'b1 && out_ready)
+      check_record(out_data);
+  end
+
+  // ---------------------------------------------------------------------------
+  // AHB master
+  // ---------------------------------------------------------------------------
+
+  // verilator lint_off UNUSEDSIGNAL
+  task automatic ahb_check(input logic [127:0] op, input logic [31:0] rdata,
+                           input logic resp);
+  // verilator lint_on UNUSEDSIGNAL
+    logic [3:0]  mode;
+    logic [31:0] want;
+    logic [31:0] other;
+    logic        write;
+    string       kind;
+    string       answer;
+    string       what;
+    mode  = op[27:24];
+    want  = op[95:64];
+    other = op[127:96];
+    write = op[16];
+    kind  = "read";
+    if (write) kind = "write";
+    answer = "OKAY";
+    if (resp) answer = "ERROR";
+    what  = $sformatf("%s of %04h size %0d gave %s %08h", kind, op[15:0], op[19:17],
+                      answer, rdata);
+    case (mode)
+      CHECK_EXACT:
+        if (resp || (!write && rdata != want))
+          fail($sformatf("%s, expected OKAY %08h", what, want));
+      CHECK_OKAY_ANY:
+        if (resp) fail($sformatf("%s, expected OKAY", what));
+      CHECK_ERROR:
+        if (!resp) fail($sformatf("%s, expected ERROR", what));
+      CHECK_EXACT_OR_ERR: begin
+        if (!resp && !write && rdata != want)
+          fail($sformatf("%s, expected OKAY %08h or ERROR", what, want));
+        if (op[28] && resp) race_error = race_error + 1;
+        if (op[28] && !resp) race_okay = race_okay + 1;
+      end
+      CHECK_EITHER:
+        if (resp || (rdata != want && rdata != other))
+          fail($sformatf("%s, expected %08h or %08h", what, want, other));
+      CHECK_RANGE:
+        if (resp || rdata < want || rdata > other)
+          fail($sformatf("%s, expected %08h to %08h", what, want, other));
+      CHECK_MASKED:
+        if (resp || (rdata & other) != want)
+          fail($sformatf("%s, expected %08h under mask %08h", what, want, other));
+      CHECK_ANYTHING, CHECK_OKAY_OR_ERR: ;
+      default:
+        fail($sformatf("unknown AHB check %0d", mode));
+    endcase
+  endtask
+
+  task automatic ahb_idle_bus();
+    hsel   = 1'b0;
+    htrans = HTRANS_IDLE;
+    haddr  = 16'h0000;
+    hwrite = 1'b0;
+    hsize  = 3'b010;
+  endtask
+
+  // Signals change at the falling edge of hclk and the slave's outputs are
+  // read there, so every value is stable at the rising edge that takes it.
+  // An operation marked pipelined puts its address out in the last cycle of
+  // the transfer before it.
+  task automatic ahb_master();
+    logic [127:0] op;
+    logic         taken;
+    logic         aborted;
+    logic         first_error;
+    logic         carry;
+    int           waits;
+    carry = 1'b0;
+    forever begin
+      if (!carry) @(negedge hclk);
+      carry = 1'b0;
+      if (hresetn !== 1'b1 || ahb_blocked || ahb_launched == ahb_tail) begin
+        ahb_idle_bus();
+        continue;
+      end
+      op = ahb_queue[ahb_launched % AHB_QUEUE];
+      hsel   = op[20];
+      htrans = HTRANS_NONSEQ;
+      haddr  = op[15:0];
+      hwrite = op[16];
+      hsize  = op[19:17];
+      ahb_launched = ahb_launched + 1;
+      aborted = 1'b0;
+      taken = hready === 1'b1;
+      while (!taken) begin
+        @(negedge hclk);
+        if (hresetn !== 1'b1) begin
+          aborted = 1'b1;
+          break;
+        end
+        taken = hready === 1'b1;
+      end
+      if (!aborted) @(negedge hclk);
+      ahb_idle_bus();
+      hwdata = op[63:32];
+      if (aborted || hresetn !== 1'b1) begin
+        ahb_done = ahb_done + 1;
+        continue;
+      end
+      if (!op[20]) begin
+        ahb_done = ahb_done + 1;
+        last_progress = cycle;
+        continue;
+      end
+      waits = 0;
+      first_error = 1'b0;
+      forever begin
+        if (hresetn !== 1'b1) begin
+          aborted = 1'b1;
+          break;
+        end
+        if (hreadyout === 1'b1) begin
+          if (hresp === 1'b1 && !first_error)
+            fail($sformatf("ERROR response to %04h without its first cycle", op[15:0]));
+          if (hresp !== 1'b1 && first_error)
+            fail($sformatf("ERROR response to %04h not completed", op[15:0]));
+          if (op[22] && waits != 0)
+            fail($sformatf("fabric register %04h took %0d wait states", op[15:0], waits));
+          break;
+        end
+        if (hreadyout !== 1'b0)
+          fail("hreadyout unknown");
+        if (first_error)
+          fail($sformatf("ERROR response to %04h longer than two cycles", op[15:0]));
+        first_error = hresp === 1'b1;
+        waits = waits + 1;
+        if (waits > 4000)
+          fail($sformatf("transfer to %04h never completed", op[15:0]));
+        @(negedge hclk);
+      end
+      if (!aborted) begin
+        ahb_last_rdata = hrdata;
+        ahb_check(op, hrdata, hresp);
+      end
+      ahb_done = ahb_done + 1;
+      last_progress = cycle;
+      carry = !aborted && !ahb_blocked && ahb_launched != ahb_tail
+              && ahb_queue[ahb_launched % AHB_QUEUE][29];
+    end
+  endtask
+
+  // The stream waits on clk, so that beats keep to its falling edges
+  task automatic ahb_push(input logic [127:0] op);
+    while (ahb_tail - ahb_done >= AHB_QUEUE) @(negedge clk);
+    ahb_queue[ahb_tail % AHB_QUEUE] = op;
+    ahb_tail = ahb_tail + 1;
+  endtask
+
+  task automatic ahb_wait_all();
+    while (ahb_done != ahb_tail) @(negedge clk);
+  endtask
+
+  function automatic logic [127:0] ahb_op(input logic [15:0] address, input logic [3:0] mode,
+                                          input logic [31:0] want, input logic [31:0] mask,
+                                          input logic zero_wait);
+    logic [127:0] op;
+    op          = '0;
+    op[15:0]    = address;
+    op[19:17]   = 3'b010;
+    op[20]      = 1'b1;
+    op[22]      = zero_wait;
+    op[27:24]   = mode;
+    op[95:64]   = want;
+    op[127:96]  = mask;
+    return op;
+  endfunction
+
+  task automatic poll_status();
+    int polls;
+    polls = 0;
+    forever begin
+      ahb_push(ahb_op(ADDR_STATUS, CHECK_OKAY_ANY, 32'h0, 32'h0, 1'b1));
+      ahb_wait_all();
+      if (ahb_last_rdata[0]) break;
+      polls = polls + 1;
+      if (polls > 400) fail("STATUS.ready never rose");
+    end
+    lanes = int'(ahb_last_rdata[11:8]);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Resets
+  // ---------------------------------------------------------------------------
+
+  task automatic core_reset(input int cycles);
+    @(negedge clk);
+    rst_n    = 1'b0;
+    in_valid = 1'b0;
+    repeat (cycles) @(negedge clk);
+    rst_n = 1'b1;
+    epoch = epoch + 1;
+    last_progress = cycle;
+  endtask
+
+  // The logic behind hresetn leaves reset two rising edges after the
+  // release, so the first transfer is driven right after the second one.
+  task automatic fabric_reset(input int cycles);
+    ahb_blocked = 1'b1;
+    @(negedge hclk);
+    hresetn = 1'b0;
+    repeat (cycles) @(negedge hclk);
+    if (hreadyout !== 1'b1 || hresp !== 1'b0)
+      fail("AHB slave not idle in fabric reset");
+    hresetn = 1'b1;
+    repeat (2) @(posedge hclk);
+    ahb_blocked = 1'b0;
+    last_progress = cycle;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Ingress
+  // ---------------------------------------------------------------------------
+
+  // verilator lint_off UNUSEDSIGNAL
+  task automatic window_mark(input logic [7:0] mark);
+  // verilator lint_on UNUSEDSIGNAL
+    int     figure;
+    longint cycles;
+    longint bytes;
+    longint floor_rate;
+    real    rate;
+    figure = int'(mark[7:4]);
+    if (mark[0]) begin
+      window_cycle = cycle;
+      window_bytes = bytes_accepted;
+    end
+    if (mark[1]) begin
+      cycles = cycle - window_cycle;
+      bytes  = bytes_accepted - window_bytes;
+      rate   = real'(bytes) / real'(cycles);
+      $display("FIGURE %s %0.2f", figure_name(figure), rate);
+      floor_rate = (lanes * 8 < 32) ? lanes * 8 : 32;
+      if (mark[2] && bytes < floor_rate * cycles)
+        fail($sformatf("%s: %0d bytes in %0d cycles, below %0d a cycle",
+                       figure_name(figure), bytes, cycles, floor_rate));
+    end
+  endtask
+
+  // The beat is driven at a falling edge, and in_ready read there is the
+  // value that the next rising edge samples.
+  // verilator lint_off UNUSEDSIGNAL
+  task automatic drive_beat(input logic [383:0] word);
+  // verilator lint_on UNUSEDSIGNAL
+    logic   ready_now;
+    longint beat_bytes;
+    in_data  = word[255:0];
+    in_bytes = word[261:256];
+    in_flow  = word[273:264];
+    in_dir   = word[274];
+    in_open  = word[275];
+    in_fin   = word[276];
+    in_time  = word[335:288];
+    in_valid = 1'b1;
+    forever begin
+      ready_now = in_ready === 1'b1;
+      @(negedge clk);
+      if (ready_now) break;
+    end
+    beat_bytes = (word[263:256] > 8'd32) ? 32 : longint'(word[263:256]);
+    if (word[336] || word[337]) window_mark(word[343:336]);
+    beats_accepted = beats_accepted + 1;
+    bytes_accepted = bytes_accepted + beat_bytes;
+    last_progress  = cycle;
+    in_valid = 1'b0;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Draining
+  // ---------------------------------------------------------------------------
+
+  task automatic drain(input int limit, input int lost_expected);
+    int quiet;
+    int lost_here;
+    while (drain_pointer < limit) begin
+      if (consumed[drain_pointer] || expected[drain_pointer][72]
+          || int'(expected[drain_pointer][71:64]) < epoch)
+        drain_pointer = drain_pointer + 1;
+      else
+        @(negedge clk);
+    end
+    quiet = 0;
+    while (quiet < QUIET_CYCLES) begin
+      @(negedge clk);
+      quiet = (out_valid === 1'b1) ? 0 : quiet + 1;
+    end
+    lost_here = 0;
+    for (int index = lost_pointer; index < limit; index++) begin
+      if (!consumed[index] && expected[index][72] && int'(expected[index][71:64]) == epoch) begin
+        consumed[index] = 1'b1;
+        lost_here = lost_here + 1;
+      end
+    end
+    lost_pointer = limit;
+    records_lost = records_lost + lost_here;
+    if (lost_here != lost_expected)
+      fail($sformatf("%0d records missing at a full export FIFO, expected %0d",
+                     lost_here, lost_expected));
+    last_progress = cycle;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Stream
+  // ---------------------------------------------------------------------------
+
+  // rst_n falls offset + 1 falling edges of clk after the rising edge of
+  // hclk that takes the address of the read queued last
+  task automatic race_core(input int offset);
+    while (ahb_launched != ahb_tail) @(negedge hclk);
+    @(posedge hclk);
+    repeat (offset) @(negedge clk);
+    core_reset(4);
+    ahb_wait_all();
+  endtask
+
+  task automatic race_fabric(input int offset);
+    while (ahb_launched != ahb_tail) @(negedge hclk);
+    @(posedge hclk);
+    repeat (offset) @(negedge hclk);
+    fabric_reset(4);
+    ahb_wait_all();
+  endtask
+
+  task automatic run_stream();
+    logic [383:0] word;
+    logic [7:0]   opcode;
+    logic [127:0] op;
+    for (pc = 1; pc < stim_count; pc++) begin
+      word   = stim[pc];
+      opcode = word[383:376];
+      case (opcode)
+        OP_BEAT:
+          drive_beat(word);
+        OP_IDLE: begin
+          in_valid = 1'b0;
+          repeat (int'(word[31:0])) @(negedge clk);
+        end
+        OP_OUT_READY: begin
+          ready_mode   = word[7:0];
+          ready_first  = word[63:32];
+          ready_second = word[95:64];
+          ready_state  = word[95:64] | 32'h1;
+          ready_count  = 0;
+        end
+        OP_AHB: begin
+          op = word[127:0];
+          ahb_push(op);
+          if (op[21]) ahb_wait_all();
+        end
+        OP_AHB_WAIT:
+          ahb_wait_all();
+        OP_DRAIN:
+          drain(int'(word[31:0]), int'(word[63:32]));
+        OP_RESET_CORE:
+          core_reset(int'(word[15:0]));
+        OP_RESET_FABRIC: begin
+          background_cycles = int'(word[15:0]);
+          if (word[16]) begin
+            fork
+              fabric_reset(background_cycles);
+            join_none
+          end else begin
+            fabric_reset(background_cycles);
+            @(negedge clk);
+          end
+        end
+        OP_RESET_BOTH: begin
+          if (word[32]) begin
+            fork
+              fabric_reset(int'(word[31:16]));
+              begin
+                repeat (2) @(negedge hclk);
+                core_reset(int'(word[15:0]));
+              end
+            join
+          end else begin
+            fork
+              core_reset(int'(word[15:0]));
+              fabric_reset(int'(word[31:16]));
+            join
+          end
+          @(negedge clk);
+        end
+        OP_RACE_CORE:
+          race_core(int'(word[15:0]));
+        OP_RACE_FABRIC: begin
+          race_fabric(int'(word[15:0]));
+          @(negedge clk);
+        end
+        OP_NOTE:
+          section = note_text(word[255:0]);
+        OP_WAIT_IN: begin
+          in_valid = 1'b0;
+          while (in_ready !== 1'b1) @(negedge clk);
+        end
+        OP_POLL_STATUS:
+          poll_status();
+        OP_END:
+          break;
+        default:
+          fail($sformatf("unknown stimulus word %02h", opcode));
+      endcase
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Main sequence
+  // ---------------------------------------------------------------------------
+
+  initial begin
+    started          = 1'b0;
+    failed           = 1'b0;
+    records_on       = 1'b0;
+    cycle            = 0;
+    last_progress    = 0;
+    watchdog_cycles  = 0;
+    epoch            = 0;
+    lanes            = 0;
+    records_seen     = 0;
+    records_lost     = 0;
+    drain_pointer    = 0;
+    lost_pointer     = 0;
+    bytes_accepted   = 0;
+    beats_accepted   = 0;
+    window_cycle     = 0;
+    window_bytes     = 0;
+    background_cycles = 0;
+    race_okay        = 0;
+    race_error       = 0;
+    sweep_count      = 0;
+    sweep_wait       = 1'b0;
+    reset_low_cycles = 0;
+    last_sweep       = 0;
+    ready_mode       = 8'd1;
+    ready_first      = 32'd0;
+    ready_second     = 32'd0;
+    ready_state      = 32'd1;
+    ready_count      = 0;
+    ahb_tail         = 0;
+    ahb_launched     = 0;
+    ahb_done         = 0;
+    ahb_blocked      = 1'b1;
+    ahb_last_rdata   = 32'h0;
+    section          = "start";
+    pc               = 0;
+
+    // inputs held at rest and both resets asserted from the start
+    rst_n     = 1'b0;
+    hresetn   = 1'b0;
+    in_valid  = 1'b0;
+    in_data   = '0;
+    in_bytes  = '0;
+    in_flow   = '0;
+    in_dir    = 1'b0;
+    in_open   = 1'b0;
+    in_fin    = 1'b0;
+    in_time   = '0;
+    out_ready = 1'b0;
+    hwdata    = '0;
+    scan_en   = 1'b0;
+    scan_in   = '0;
+    ahb_idle_bus();
+
+    // vectors
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "none";
+      fail("no +test given");
+    end
+    stim[0] = '0;
+    $readmemh($sformatf("tests/cases/%s_stim.hex", test_name), stim);
+    if (stim[0][383:376] != OP_HEADER)
+      fail("stimulus vectors missing");
+    stim_count      = int'(stim[0][31:0]);
+    expected_count  = int'(stim[0][63:32]);
+    watchdog_cycles = longint'(stim[0][95:64]);
+    if (stim_count > STIM_DEPTH || expected_count > EXPECT_DEPTH)
+      fail("vectors larger than the testbench memories");
+    if (expected_count > 0) begin
+      expected[expected_count - 1] = '0;
+      $readmemh($sformatf("tests/cases/%s_expect.hex", test_name), expected, 0, expected_count - 1);
+    end
+    for (int flow = 0; flow < FLOWS; flow++) begin
+      flow_head[flow] = -1;
+      flow_tail[flow] = -1;
+    end
+    for (int index = 0; index < expected_count; index++) begin
+      logic [9:0] flow;
+      flow = expected[index][9:0];
+      next_entry[index] = -1;
+      consumed[index]   = 1'b0;
+      if (flow_tail[flow] < 0) flow_head[flow] = index;
+      else next_entry[flow_tail[flow]] = index;
+      flow_tail[flow] = index;
+    end
+
+    // power-up reset at the minimum lengths
+    started = 1'b1;
+    fork
+      ahb_master();
+    join_none
+    fork
+      begin
+        repeat (4) @(negedge clk);
+        rst_n = 1'b1;
+      end
+      begin
+        repeat (4) @(negedge hclk);
+        hresetn = 1'b1;
+        repeat (2) @(posedge hclk);
+        ahb_blocked = 1'b0;
+      end
+    join
+    // outputs are judged from the release of the power-up reset on
+    records_on = 1'b1;
+    ready_mode = 8'd0;
+    ahb_push(ahb_op(ADDR_ID, CHECK_EXACT, ID_VALUE, 32'h0, 1'b1));
+    ahb_wait_all();
+    while (in_ready !== 1'b1) @(negedge clk);
+    poll_status();
+    if (lanes < 3 || lanes > 8)
+      fail($sformatf("STATUS gives %0d lanes", lanes));
+    $display("LANES %0d, clearing sweep %0d cycles", lanes, last_sweep);
+    @(negedge clk);
+
+    section = "stream";
+    run_stream();
+
+    // every expected record has arrived or was allowed to be lost
+    drain(expected_count, 0);
+    for (int index = 0; index < expected_count; index++) begin
+      if (!consumed[index] && int'(expected[index][71:64]) == epoch)
+        fail($sformatf("expected record %016h never arrived", expected[index][63:0]));
+    end
+    if (race_okay + race_error > 0)
+      $display("core reset across a read: %0d OKAY with data, %0d ERROR", race_okay, race_error);
+    $display("records %0d checked, %0d lost at a full FIFO, %0d beats, %0d cycles",
+             records_seen, records_lost, beats_accepted, cycle);
+    $display("FIGURE cycles %0d", cycle);
+    if (!failed) $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,1538 @@
+#!/usr/bin/env python3
+# =============================================================================
+# generate.py : builds the testbench vectors with the reference model
+# =============================================================================
+
+import os
+import random
+import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, os.path.join(HERE, "..", "..", "model"))
+
+from talc_model import (BASE_RESET, COUNTERS, COUNTER_ADDRESS,    # noqa: E402
+                        EXPORT_DEPTH, Engine, histogram_address,
+                        histogram_bin, url_bucket)
+
+# -----------------------------------------------------------------------------
+# Vector format
+# -----------------------------------------------------------------------------
+
+# Sizes of the testbench memories
+STIM_DEPTH   = 32768
+EXPECT_DEPTH = 8192
+AHB_QUEUE    = 256
+
+STIM_HEX   = 96
+EXPECT_HEX = 20
+
+OP_END          = 0x00
+OP_BEAT         = 0x01
+OP_IDLE         = 0x02
+OP_OUT_READY    = 0x03
+OP_AHB          = 0x04
+OP_AHB_WAIT     = 0x05
+OP_DRAIN        = 0x06
+OP_RESET_CORE   = 0x07
+OP_RESET_FABRIC = 0x08
+OP_RESET_BOTH   = 0x09
+OP_RACE_CORE    = 0x0A
+OP_RACE_FABRIC  = 0x0B
+OP_HEADER       = 0x0D
+OP_NOTE         = 0x0E
+OP_WAIT_IN      = 0x0F
+OP_POLL_STATUS  = 0x10
+
+# AHB checks
+EXACT         = 0
+OKAY_ANY      = 1
+ERROR         = 2
+EXACT_OR_ERR  = 3
+ANYTHING      = 4
+EITHER        = 5
+RANGE         = 6
+MASKED        = 7
+OKAY_OR_ERR   = 8
+
+# Out ready patterns
+READY_HIGH     = 0
+READY_LOW      = 1
+READY_RANDOM   = 2
+READY_PERIODIC = 3
+
+# Rate windows: the testbench prints FIGURE with the name of the index
+FIGURES = ["bytes_per_cycle", "bytes_per_cycle_8", "bytes_per_cycle_64",
+           "bytes_per_cycle_mixed", "bytes_per_cycle_readout",
+           "bytes_per_cycle_segment", "bytes_per_cycle_bank_stride",
+           "bytes_per_cycle_bank_shared", "bytes_per_cycle_export",
+           "bytes_per_cycle_segment_4"]
+
+MARK_START = 0x01
+MARK_END   = 0x02
+MARK_CHECK = 0x04
+
+ID_VALUE    = 0x54414C43
+CONFIG      = 0x0010
+STATUS      = 0x0004
+ID_ADDRESS  = 0x0000
+
+
+def field(value, low, width):
+    assert 0 <= value < (1 << width), (value, low, width)
+    return value << low
+
+
+def bank_of(flow):
+    return ((flow ^ flow >> 2 ^ flow >> 4 ^ flow >> 6 ^ flow >> 8) & 3)
+
+
+# -----------------------------------------------------------------------------
+# Messages
+# -----------------------------------------------------------------------------
+
+class Message:
+    """Bytes of one message and the offsets of its start-line LFs."""
+
+    def __init__(self, data, events):
+        self.data = bytes(data)
+        self.events = list(events)
+
+
+def request(method, target, headers=(), body=b"", version="HTTP/1.1",
+            lead=b"", eol=b"\r\n"):
+    line = lead + ("%s %s %s" % (method, target, version)).encode() + eol
+    text = line + b"".join(h + eol for h in headers) + eol + body
+    return Message(text, [len(line) - 1])
+
+
+def response(status, reason="OK", headers=(), body=b"", interims=(),
+             version="HTTP/1.1", eol=b"\r\n", lead=b""):
+    text = bytearray(lead)
+    events = []
+    for code in interims:
+        line = ("%s %d Continue" % (version, code)).encode() + eol
+        events.append(len(text) + len(line) - 1)
+        text += line + eol
+    line = ("%s %d %s" % (version, status, reason)).encode() if reason \
+        else ("%s %d" % (version, status)).encode()
+    line += eol
+    events.append(len(text) + len(line) - 1)
+    text += line + b"".join(h + eol for h in headers) + eol + body
+    return Message(text, events)
+
+
+def chunked(parts, extension=b"", trailers=(), upper=False, eol=b"\r\n"):
+    text = bytearray()
+    for part in parts:
+        size = ("%X" if upper else "%x") % len(part)
+        text += size.encode() + extension + eol + part + eol
+    text += b"0" + extension + eol
+    text += b"".join(t + eol for t in trailers) + eol
+    return bytes(text)
+
+
+def printable(rng, count):
+    return bytes(rng.choice(b"abcdefghijklmnopqrstuvwxyz0123456789 {}:,\"")
+                 for _ in range(count))
+
+
+# -----------------------------------------------------------------------------
+# Connections and beat packing
+# -----------------------------------------------------------------------------
+
+class Conversation:
+    """Both byte streams of one connection and their ordering gates."""
+
+    def __init__(self, flow, open_=True):
+        self.flow = flow
+        self.open = open_
+        self.data = [bytearray(), bytearray()]
+        self.request_events = []
+        self.response_events = []
+        self.gates = [[], []]
+        self.fin = [False, False]
+        self.beat_starts = [[], []]
+
+    def exchange(self, req, resp=None):
+        index = len(self.request_events)
+        base = len(self.data[0])
+        self.data[0] += req.data
+        self.request_events += [base + e for e in req.events]
+        if resp is not None:
+            self.answer(resp, index)
+        return index
+
+    def answer(self, resp, index):
+        base = len(self.data[1])
+        self.data[1] += resp.data
+        last = len(resp.events) - 1
+        for number, event in enumerate(resp.events):
+            self.response_events.append((base + event, index, number == last))
+
+    def position_in_beat(self, direction, offset):
+        starts = self.beat_starts[direction]
+        index = max(k for k, start in enumerate(starts) if start <= offset)
+        return offset - starts[index]
+
+    def raw(self, direction, data, after_other=False):
+        """Bytes with no event; with after_other they wait for the other
+        direction to be sent up to its present length."""
+        if after_other:
+            other = len(self.data[1 - direction])
+            self.gates[direction].append((len(self.data[direction]), other))
+        self.data[direction] += data
+
+
+def sizes_full():
+    while True:
+        yield 32
+
+
+def sizes_shift(first):
+    yield first
+    while True:
+        yield 32
+
+
+def sizes_random(rng, low=1, high=32):
+    while True:
+        yield rng.randint(low, high)
+
+
+def pack(conversation, rng, sizes=None, max_outstanding=4, prefer=0.6):
+    """Order the beats of one connection so that every status line follows
+    its request and no more than max_outstanding requests wait."""
+    data = conversation.data
+    sizes = sizes or (sizes_full(), sizes_full())
+    position = [0, 0]
+    pending = [None, None]
+    beats = []
+    requests = conversation.request_events
+    responses = conversation.response_events
+
+    def sent_requests():
+        return sum(1 for e in requests if e < position[0])
+
+    def sent_finals():
+        return sum(1 for e, i, final in responses
+                   if final and i is not None and e < position[1])
+
+    def allowed(direction, length):
+        start = position[direction]
+        limit = length
+        for offset, required in conversation.gates[direction]:
+            if start <= offset < start + limit and position[1 - direction] < required:
+                limit = offset - start
+        if direction == 0:
+            room = max_outstanding - (sent_requests() - sent_finals())
+            for event in requests:
+                if start <= event < start + limit:
+                    if room <= 0:
+                        limit = event - start
+                        break
+                    room -= 1
+        else:
+            for event, index, final in responses:
+                if start <= event < start + limit and index is not None:
+                    if requests[index] >= position[0]:
+                        limit = event - start
+                        break
+        return limit
+
+    while position[0] < len(data[0]) or position[1] < len(data[1]):
+        options = {}
+        for direction in (0, 1):
+            left = len(data[direction]) - position[direction]
+            if left <= 0:
+                continue
+            if pending[direction] is None:
+                pending[direction] = next(sizes[direction])
+            length = min(pending[direction], left)
+            options[direction] = (length, allowed(direction, length))
+        full = [d for d in options if options[d][0] == options[d][1]]
+        if len(full) == 2:
+            outstanding = sent_requests() - sent_finals()
+            chosen = 1 if outstanding and rng.random() < prefer else 0
+        elif full:
+            chosen = full[0]
+        else:
+            chosen = max(options, key=lambda d: options[d][1])
+            if options[chosen][1] <= 0:
+                raise RuntimeError("conversation of flow %d cannot proceed"
+                                   % conversation.flow)
+        length = options[chosen][1]
+        start = position[chosen]
+        conversation.beat_starts[chosen].append(start)
+        beats.append([chosen, bytes(data[chosen][start:start + length]),
+                      False, False])
+        position[chosen] += length
+        if length == options[chosen][0]:
+            pending[chosen] = None
+        else:
+            pending[chosen] -= length
+    if conversation.open and beats:
+        beats[0][2] = True
+    for direction in (0, 1):
+        if conversation.fin[direction]:
+            last = [b for b in beats if b[0] == direction]
+            if last:
+                last[-1][3] = True
+            else:
+                beats.append([direction, b"", False, True])
+    return [(conversation.flow,) + tuple(b) for b in beats]
+
+
+def round_robin(lists):
+    """Interleave beat lists one beat each in turn; a list that runs out
+    leaves the rotation."""
+    queues = [list(x) for x in lists if x]
+    index = [0] * len(queues)
+    out = []
+    active = list(range(len(queues)))
+    while active:
+        still = []
+        for q in active:
+            out.append(queues[q][index[q]])
+            index[q] += 1
+            if index[q] < len(queues[q]):
+                still.append(q)
+        active = still
+    return out
+
+
+def common_window(lists, skip):
+    """Start and end of the round-robin span in which every list still has
+    full beats to send."""
+    rounds = []
+    for beats in lists:
+        short = [k for k, b in enumerate(beats) if k >= skip and len(b[2]) < 32]
+        rounds.append(min(short + [len(beats) - 1]))
+    return skip * len(lists), min(rounds) * len(lists)
+
+
+# -----------------------------------------------------------------------------
+# Run builder
+# -----------------------------------------------------------------------------
+
+def log_step(rng, low=0, high=17):
+    return int(2 ** rng.uniform(low, high))
+
+
+class Run:
+    def __init__(self, name, seed):
+        self.name = name
+        self.rng = random.Random(seed)
+        self.engine = Engine()
+        self.ops = []
+        self.expected = []
+        self.epoch = 0
+        self.lossy = False
+        self.time = self.rng.randrange(1 << 40)
+        self.step = lambda: log_step(self.rng)
+        self.cycles = 0
+        self.junk = True
+        self.hist_pending = False
+
+    # stream words
+    def op(self, opcode, value=0):
+        self.ops.append(field(opcode, 376, 8) | value)
+
+    def note(self, text):
+        text = text.encode()[:32]
+        self.op(OP_NOTE, int.from_bytes(text.ljust(32, b"\0"), "big"))
+
+    def beat(self, flow, direction, data, open_=False, fin=False,
+             time=None, in_bytes=None, mark=0):
+        if time is None:
+            self.time = (self.time + self.step()) & ((1 << 48) - 1)
+            time = self.time
+        data = bytes(data)
+        if in_bytes is None:
+            in_bytes = len(data)
+        made = self.engine.beat(data, flow, direction, open_, fin, time,
+                                in_bytes)
+        for record in made:
+            self.expected.append((record, self.epoch, self.lossy))
+        fill = data
+        if self.junk:
+            fill = data + bytes(self.rng.randrange(256)
+                                for _ in range(32 - len(data)))
+        word = (int.from_bytes(fill.ljust(32, b"\0"), "little")
+                | field(in_bytes, 256, 8)
+                | field(flow, 264, 10)
+                | field(direction, 274, 1)
+                | field(int(open_), 275, 1)
+                | field(int(fin), 276, 1)
+                | field(time, 288, 48)
+                | field(mark, 336, 8))
+        self.op(OP_BEAT, word)
+        self.cycles += 1
+        return made
+
+    def beats(self, beat_list, window=None, figure=0, check=False):
+        start, end = window if window else (None, None)
+        for index, (flow, direction, data, open_, fin) in enumerate(beat_list):
+            mark = 0
+            if index == start:
+                mark = MARK_START | figure << 4 | (MARK_CHECK if check else 0)
+            if index == end:
+                mark = MARK_END | figure << 4 | (MARK_CHECK if check else 0)
+            self.beat(flow, direction, data, open_, fin, mark=mark)
+        if window:
+            self.check_window(beat_list, start, end, check)
+
+    def check_window(self, beat_list, start, end, check):
+        assert 0 <= start < end <= len(beat_list), (self.name, start, end)
+        if not check:
+            return
+        span = beat_list[start:end]
+        for index, item in enumerate(span):
+            assert len(item[2]) == 32, (self.name, "short beat in window",
+                                        start + index)
+            following = [b[0] for b in span[index:index + 4]]
+            assert following.count(item[0]) <= 2, (self.name, "run", index)
+            if index:
+                assert bank_of(item[0]) != bank_of(span[index - 1][0]), \
+                    (self.name, "bank", index)
+        flows = set(b[0] for b in span)
+        for flow in flows:
+            share = sum(1 for b in span if b[0] == flow) / len(span)
+            assert share <= 0.25 + 1e-9, (self.name, "share", flow, share)
+
+    def idle(self, cycles):
+        self.op(OP_IDLE, field(cycles, 0, 32))
+        self.cycles += cycles
+
+    def out_ready(self, mode, first=0, second=0):
+        self.op(OP_OUT_READY, field(mode, 0, 8) | field(first, 32, 32)
+                | field(second, 64, 32))
+
+    def ahb(self, address, write=False, data=0, mode=EXACT, expect=0,
+            alternate=0, size=2, select=True, block=True, zero_wait=False,
+            race=False, pipelined=False):
+        value = (field(address, 0, 16)
+                 | field(int(write), 16, 1)
+                 | field(size, 17, 3)
+                 | field(int(select), 20, 1)
+                 | field(int(block), 21, 1)
+                 | field(int(zero_wait), 22, 1)
+                 | field(mode, 24, 4)
+                 | field(int(race), 28, 1)
+                 | field(int(pipelined), 29, 1)
+                 | field(data, 32, 32)
+                 | field(expect, 64, 32)
+                 | field(alternate, 96, 32))
+        self.op(OP_AHB, value)
+        self.cycles += 30
+
+    def read(self, address, expect, **options):
+        self.ahb(address, expect=expect, **options)
+
+    def write(self, address, data, **options):
+        self.ahb(address, write=True, data=data, mode=options.pop("mode", EXACT),
+                 **options)
+
+    def ahb_wait(self):
+        self.op(OP_AHB_WAIT)
+
+    def drain(self, lost=0):
+        self.op(OP_DRAIN, field(len(self.expected), 0, 32) | field(lost, 32, 32))
+        self.cycles += 400
+
+    # model-side register operations
+    def set_base(self, base):
+        self.write(CONFIG, base)
+        self.engine.write_config(base)
+
+    def clear_counters(self, names=COUNTERS):
+        for name in names:
+            self.write(COUNTER_ADDRESS[name], self.rng.randrange(1 << 32))
+            self.engine.clear_counter(name)
+
+    def check_counters(self):
+        for name in COUNTERS:
+            self.read(COUNTER_ADDRESS[name], self.engine.counters[name])
+
+    def check_histogram(self, full_buckets=8, extra=4):
+        """Read every bin of the busiest buckets, the other nonzero
+        counters, and a few counters that must be zero."""
+        counts = self.engine.nonzero_histogram()
+        buckets = sorted(set(b for b, _ in counts),
+                         key=lambda b: -sum(v for (x, _), v in counts.items()
+                                            if x == b))
+        done = set()
+        for bucket in buckets[:full_buckets]:
+            for hist_bin in range(16):
+                done.add((bucket, hist_bin))
+                self.read(histogram_address(bucket, hist_bin),
+                          self.engine.histogram_value(bucket, hist_bin))
+        for key, value in counts.items():
+            if key not in done:
+                done.add(key)
+                self.read(histogram_address(*key), value)
+        for _ in range(extra):
+            key = (self.rng.randrange(256), self.rng.randrange(16))
+            if key not in done:
+                done.add(key)
+                self.read(histogram_address(*key),
+                          self.engine.histogram_value(*key))
+
+    def check_all(self):
+        self.out_ready(READY_HIGH)
+        self.drain()
+        self.check_counters()
+        self.check_histogram()
+
+    # resets
+    def reset_core(self, cycles=4):
+        self.op(OP_RESET_CORE, field(cycles, 0, 16))
+        self.epoch += 1
+        assert self.epoch < 256
+        self.engine.reset()
+        self.cycles += 400
+
+    def reset_fabric(self, cycles=4, background=False):
+        self.op(OP_RESET_FABRIC, field(cycles, 0, 16) | field(int(background), 16, 1))
+        self.cycles += 20
+
+    def reset_both(self, core_cycles=4, fabric_cycles=4):
+        self.op(OP_RESET_BOTH, field(core_cycles, 0, 16)
+                | field(fabric_cycles, 16, 16))
+        self.epoch += 1
+        self.engine.reset()
+        self.cycles += 400
+
+    def wait_in_ready(self):
+        self.op(OP_WAIT_IN)
+        self.cycles += 300
+
+    def poll_status(self):
+        self.op(OP_POLL_STATUS)
+        self.cycles += 100
+
+    # output
+    def write_files(self):
+        self.op(OP_END)
+        watchdog = self.cycles * 3 + 50000
+        header = (field(OP_HEADER, 376, 8) | field(len(self.ops) + 1, 0, 32)
+                  | field(len(self.expected), 32, 32)
+                  | field(watchdog, 64, 32))
+        words = [header] + self.ops
+        assert len(words) <= STIM_DEPTH, (self.name, len(words))
+        assert len(self.expected) <= EXPECT_DEPTH, (self.name,
+                                                     len(self.expected))
+        banner = ("// Generated by tests/cases/generate.py from the reference "
+                  "model; do not edit.\n")
+        with open(os.path.join(HERE, self.name + "_stim.hex"), "w") as out:
+            out.write(banner)
+            out.write("// Stimulus of the %s run, %d words\n"
+                      % (self.name, len(words)))
+            for word in words:
+                out.write("%0*x\n" % (STIM_HEX, word))
+        with open(os.path.join(HERE, self.name + "_expect.hex"), "w") as out:
+            out.write(banner)
+            out.write("// Records expected in the %s run, %d entries\n"
+                      % (self.name, len(self.expected)))
+            for record, epoch, lossy in self.expected:
+                out.write("%0*x\n" % (EXPECT_HEX, record | epoch << 64
+                                      | int(lossy) << 72))
+        beats = sum(1 for w in self.ops if w >> 376 == OP_BEAT)
+        print("%-10s %6d words %5d beats %5d records %7d cycles estimated"
+              % (self.name, len(words), beats, len(self.expected),
+                 self.cycles))
+
+
+# -----------------------------------------------------------------------------
+# Traffic
+# -----------------------------------------------------------------------------
+
+TEMPLATES = ["/", "/index.html", "/api/v1/users/{id}",
+             "/api/v1/users/{id}/orders", "/api/v1/orders/{id}/items?page={n}",
+             "/static/css/site.css", "/static/js/app.{n}.js",
+             "/search?q=probe+latency", "/cart/{id}", "/login",
+             "/images/{id}.png", "/api/v2/metrics"]
+
+AGENTS = [b"User-Agent: curl/8.5.0", b"User-Agent: Mozilla/5.0 (X11; Linux)",
+          b"User-Agent: okhttp/4.12.0"]
+
+
+def target(rng):
+    path = rng.choice(TEMPLATES)
+    return path.replace("{id}", str(rng.randrange(1, 100000))).replace(
+        "{n}", str(rng.randrange(1, 50)))
+
+
+def workload_exchange(rng, body_high=900):
+    """One realistic request and response, each at least 32 bytes."""
+    kind = rng.random()
+    path = target(rng)
+    headers = [b"Host: shop.example.net", rng.choice(AGENTS),
+               b"Accept: */*"]
+    if rng.random() < 0.3:
+        headers.append(b"Cookie: session=" + printable(rng, 24))
+    method = "GET"
+    body = b""
+    if kind < 0.25:
+        method = rng.choice(["POST", "PUT"])
+        body = printable(rng, rng.randint(16, 400))
+        headers += [b"Content-Type: application/json",
+                    b"Content-Length: %d" % len(body)]
+    elif kind < 0.3:
+        method = "HEAD"
+    elif kind < 0.33:
+        method = "DELETE"
+    req = request(method, path, headers, body)
+    choice = rng.random()
+    if method == "HEAD":
+        resp = response(200, "OK", [b"Content-Type: text/html",
+                                    b"Content-Length: %d" % rng.randint(100, 90000)])
+    elif choice < 0.08:
+        resp = response(204, "No Content", [b"Server: talc-test"])
+    elif choice < 0.14:
+        resp = response(304, "Not Modified", [b"ETag: \"" + printable(rng, 8) + b"\""])
+    elif choice < 0.3:
+        parts = [printable(rng, rng.randint(1, body_high // 3)) for _ in range(rng.randint(1, 3))]
+        resp = response(200, "OK", [b"Content-Type: application/json",
+                                    b"Transfer-Encoding: chunked"], chunked(parts))
+    else:
+        status = rng.choice([200, 200, 200, 201, 404, 500]) if method != "GET" else rng.choice([200, 200, 200, 404])
+        body = printable(rng, rng.randint(20, body_high))
+        resp = response(status, "OK", [b"Content-Type: text/html",
+                                       b"Content-Length: %d" % len(body)], body)
+    return req, resp
+
+
+def minimum_exchange(path="/"):
+    req = request("GET", path, [b"Host:"])
+    return req, Message(b"HTTP/1.1 204 \r\n\r\n", [14])
+
+
+def conversation_of(flow, exchanges, open_=True):
+    conversation = Conversation(flow, open_)
+    for req, resp in exchanges:
+        conversation.exchange(req, resp)
+    return conversation
+
+
+def traffic(run, flows, count, maker, prefer=0.6, open_=True):
+    """Beat lists of one conversation on each flow. The request stream ends
+    in CR and LF bytes up to a whole beat, which the parser skips before a
+    request line, so that it leaves no short beat before the responses end."""
+    lists = []
+    for flow in flows:
+        conversation = conversation_of(
+            flow, [maker(run.rng) for _ in range(count)], open_)
+        short = -len(conversation.data[0]) % 32
+        conversation.raw(0, (b"\r\n" * 16)[:short])
+        lists.append(pack(conversation, run.rng, prefer=prefer))
+    return lists
+
+
+def split_long(beats):
+    """Cut beats longer than 32 bytes; in_open stays on the first part and
+    in_fin on the last."""
+    out = []
+    for flow, direction, data, open_, fin in beats:
+        parts = [data[k:k + 32] for k in range(0, len(data), 32)] or [b""]
+        for index, part in enumerate(parts):
+            out.append((flow, direction, part, open_ and index == 0,
+                        fin and index == len(parts) - 1))
+    return out
+
+
+def ordered_by_bank(flows):
+    """Order flows so that neighbours, the last and first included, lie in
+    different banks."""
+    groups = {b: [f for f in flows if bank_of(f) == b] for b in range(4)}
+    out = []
+    last = None
+    while any(groups.values()):
+        options = sorted((b for b in groups if groups[b] and b != last),
+                         key=lambda b: -len(groups[b]))
+        if not options:
+            raise RuntimeError("flows cannot be spread over the banks")
+        last = options[0]
+        out.append(groups[last].pop(0))
+    assert bank_of(out[0]) != bank_of(out[-1]) or len(out) < 2
+    return out
+
+
+def four_flows(start):
+    """Four flows from start upward, one in each bank, in bank order."""
+    flows = []
+    flow = start
+    while len(flows) < 4:
+        if bank_of(flow) == len(flows):
+            flows.append(flow)
+        flow += 1
+    return flows
+
+
+def settle(run, base=None):
+    run.out_ready(READY_HIGH)
+    run.drain()
+    if base is not None:
+        run.set_base(base)
+
+
+# -----------------------------------------------------------------------------
+# Runs
+# -----------------------------------------------------------------------------
+
+def build_workload():
+    run = Run("workload", 1)
+    run.note("workload four flows")
+    flows = [0x011, 0x010, 0x32C, 0x0A6]
+    assert sorted(bank_of(f) for f in flows) == [0, 1, 2, 3]
+    lists = traffic(run, flows, 40, workload_exchange, prefer=0.55)
+    order = ordered_by_bank(flows)
+    lists = [lists[flows.index(f)] for f in order]
+    beats = round_robin(lists)
+    window = common_window(lists, 60)
+    run.out_ready(READY_RANDOM, 230, 7)
+    run.beats(beats, window, figure=0, check=True)
+    assert run.engine.counters["DROPPED"] == 0
+    assert run.engine.counters["UNPAIRED"] == 0
+    run.check_all()
+    return run
+
+
+def build_rate():
+    run = Run("rate", 2)
+    run.junk = False
+
+    run.note("rate eight flows")
+    flows = ordered_by_bank([0x010, 0x021, 0x032, 0x043, 0x104, 0x215,
+                             0x326, 0x037])
+    lists = traffic(run, flows, 10, workload_exchange)
+    run.beats(round_robin(lists), common_window(lists, 12), figure=1,
+              check=True)
+    settle(run)
+
+    run.note("rate sixty-four flows")
+    flows = ordered_by_bank(list(range(0, 256, 4)))
+    maker = lambda rng: workload_exchange(rng, body_high=200)
+    lists = traffic(run, flows, 3, maker)
+    run.beats(round_robin(lists), common_window(lists, 3), figure=2,
+              check=True)
+    settle(run)
+
+    run.note("rate from mixed traffic")
+    mixed_flows = [0x100 + 13 * k for k in range(12)]
+    mixed = traffic(run, mixed_flows, 1, workload_exchange)
+    order = []
+    rng = run.rng
+    while any(mixed):
+        choice = rng.choice([m for m in mixed if m])
+        take = rng.randint(1, 3)
+        order += choice[:take]
+        del choice[:take]
+    run.beats(order)
+    flows = ordered_by_bank([0x100, 0x10D, 0x11A, 0x2F0])
+    four = traffic(run, flows, 8, workload_exchange)
+    run.beats(round_robin(four), common_window(four, 16), figure=3,
+              check=True)
+    assert run.engine.counters["DROPPED"] == 0
+    run.check_all()
+    return run
+
+
+def build_protocol():
+    run = Run("protocol", 3)
+    rng = run.rng
+
+    def session_pipelined(flow):
+        c = Conversation(flow)
+        c.exchange(request("GET", "/index.html", [b"Host: a.example", b"Accept: text/html"]),
+                   response(200, "OK", [b"Content-Length: 10"], b"0123456789"))
+        c.exchange(request("HEAD", "/big/file.iso", [b"Host: a.example"]),
+                   response(200, "OK", [b"Content-Length: 700000"]))
+        body = b'{"name":"widget","qty":3}'
+        c.exchange(request("POST", "/api/v1/items", [b"Host: a.example", b"Expect: 100-continue",
+                                                     b"content-length: %d" % len(body)], body),
+                   response(201, "Created", [b"Content-Length: 2"], b"ok", interims=[100]))
+        upload = chunked([b"first-part;", b"x" * 17, b"the end"], extension=b";sig=abc",
+                         trailers=[b"Checksum: 77"])
+        c.exchange(request("PUT", "/upload/7", [b"Host: a.example", b"Transfer-Encoding: chunked"], upload),
+                   response(200, "OK", [b"Transfer-Encoding: Chunked"],
+                            chunked([b"A" * 26, b"b" * 255, b"c"], upper=True, extension=b" ; q=1",
+                                    trailers=[b"Expires: never", b"X-Trace: 5"])))
+        c.exchange(request("GET", "/users/42/orders?id=7", [b"Host: a.example"]),
+                   response(204, "No Content", [b"Content-Length: 15"]))
+        c.exchange(request("GET", "/static/css/site.css", [b"If-None-Match: \"x\""]),
+                   response(304, "Not Modified", [b"Transfer-Encoding: chunked", b"Content-Length: 9"]))
+        c.exchange(request("GET", "/users/977/orders", [b"Host: a.example"]),
+                   response(200, "OK", [b"Content-Length: 0"]))
+        c.exchange(request("GET", "/stream", [b"Host: a.example"]),
+                   response(200, "OK", [b"Content-Type: text/plain"],
+                            b"close delimited body with HTTP/1.1 200 OK\r\n\r\ninside"))
+        c.fin[1] = True
+        return c
+
+    def session_upgrade(flow):
+        c = Conversation(flow)
+        c.exchange(request("GET", "/chat", [b"Upgrade: websocket", b"Connection: Upgrade"]),
+                   response(101, "Switching Protocols", [b"Upgrade: websocket"]))
+        c.raw(1, b"\x81\x05hello HTTP/1.1 200 OK\r\n\r\n", after_other=False)
+        c.raw(0, b"GET /after HTTP/1.1\r\n\r\n\x81\x85abcd", after_other=True)
+        return c
+
+    def session_headers(flow):
+        c = Conversation(flow)
+        c.exchange(request("GET", "/a", [b"content-LENGTH: 0", b"no colon here", b"X-Content-Length: 5",
+                                         b"Content-Length : 7"], lead=b"\r\n\r\n"),
+                   response(200, "OK", [b"Content-Length: 3", b"Content-Length:  0005"], b"12345",
+                            lead=b"\r\n"))
+        c.exchange(request("POST", "/b", [b"Content-Length: 4", b"Transfer-Encoding: \tchunked \r"],
+                           chunked([b"data"]), eol=b"\n"),
+                   response(200, "", [b"Transfer-Encoding: chunked", b"Content-Length: 99"],
+                            chunked([b"xy"], extension=b"\t"), eol=b"\n"))
+        c.exchange(request("GET", "/c", [b"Content-Length: 000000000000"], version="HTTP/1.0"),
+                   response(404, "Not Found", [b"Content-Length: 3"], b"abc", version="HTTP/1.0"))
+        c.exchange(request("DELETE", "/d/1", [b"Host: x"]),
+                   Message(b"\r\nHTTP/1.1 200\rno reason\r\nContent-Length: 1\r\n\r\r\nZ", [25]))
+        c.exchange(request("OPTIONS", "*", [b"Host: x"]),
+                   Message(b"\n\r\nHTTP/1.1 202\nContent-Length:1\n\nQ", [15]))
+        c.exchange(request("GET", "/e", [b"Host: x"]),
+                   response(200, "OK", [], b"", interims=[100, 102, 103]))
+        c.fin[0] = True
+        return c
+
+    def session_head_chunked(flow):
+        c = Conversation(flow)
+        c.exchange(request("HEAD", "/h", [b"Host: x"]),
+                   response(200, "OK", [b"Transfer-Encoding: chunked"]))
+        c.exchange(request("head", "/lower", [b"Content-Length: 0"]),
+                   response(200, "OK", [b"Content-Length: 4"], b"body"))
+        c.exchange(request("GET", "/after/head", []),
+                   response(500, "Error", [b"Content-Length: 1"], b"!"))
+        c.exchange(request("HEAD", "/h2", []),
+                   response(404, "Not Found", [b"Content-Length: 1234"]))
+        c.exchange(request("GET", "/last", []),
+                   response(599, "X", [b"Content-Length: 2"], b"--"))
+        return c
+
+    sessions = [session_pipelined, session_upgrade, session_headers,
+                session_head_chunked]
+    lists = []
+    flow = 0x040
+    for variant in range(40):
+        for make in sessions:
+            conversation = make(flow)
+            if variant < 32:
+                sizes = (sizes_shift(variant + 1), sizes_shift(32 - variant))
+            else:
+                sizes = (sizes_random(rng), sizes_random(rng, 1, 9))
+            lists.append(pack(conversation, rng, sizes))
+            flow = (flow + 37) % 1024
+    for beats in lists:
+        if rng.random() < 0.3:
+            beats.append((beats[-1][0], 0, b"", False, True))
+    run.note("protocol sessions")
+    for group in range(0, len(lists), 8):
+        chunk = round_robin(lists[group:group + 8])
+        for flow_id, direction, data, open_, fin in chunk:
+            in_bytes = len(data)
+            if in_bytes == 32 and rng.random() < 0.1:
+                in_bytes = rng.randint(33, 63)
+            run.beat(flow_id, direction, data, open_, fin, in_bytes=in_bytes)
+
+    run.note("latency edges")
+    edge = 0x3FF
+    t0 = (1 << 48) - 300
+    cases = [((1 << 48) - 300, 200), (5, 5), (1000, 1000 + (1 << 32) - 1),
+             (1000, 1000 + (1 << 32)), (7, 6), (0, (1 << 48) - 1)]
+    for k, (t_request, t_response) in enumerate(cases):
+        run.beat(edge, 0, b"GET /edge/%d HTTP/1.1\r\n\r\n" % k, open_=(k == 0),
+                 time=t_request)
+        run.beat(edge, 1, b"HTTP/1.1 204 OK\r\n\r\n", time=t_response)
+    run.beat(edge, 0, b"", open_=True, time=t0)
+    assert len(run.engine.records[edge]) == len(cases)
+    run.check_all()
+
+    run.clear_counters()
+    length_sweeps(run)
+    run.check_all()
+
+    # CR and LF after a body, ended at every byte of a beat, then a
+    # pipelined message
+    run.note("line ends after a body")
+    run.clear_counters()
+    lists = []
+    for end in range(1, 32):
+        flow = 0x1C0 + end
+        pad = (b"\r\n" * 16)[:32 - end] if end % 2 else (b"\n" + b"\r\n" * 16)[:32 - end]
+        lists.append(split_long([
+            (flow, 0, b"POST /pad HTTP/1.1\r\n", True, False),
+            (flow, 0, b"Content-Length: %02d\r\n\r\n" % end, False, False),
+            (flow, 0, b"q" * end + pad, False, False),
+            (flow, 0, b"GET /after/pad HTTP/1.1\r\n\r\n", False, False),
+            (flow, 1, b"HTTP/1.1 200 OK\r\n", False, False),
+            (flow, 1, b"Content-Length: %02d\r\n\r\n" % end, False, False),
+            (flow, 1, b"r" * end + pad, False, False),
+            (flow, 1, b"HTTP/1.1 202 OK\r\n\r\n", False, False)]))
+    made = len(run.expected)
+    run.beats(round_robin(lists))
+    assert run.engine.counters["ERRORS"] == 0
+    assert len(run.expected) - made == 62
+    run.check_all()
+    return run
+
+
+def length_sweeps(run):
+    """Content-Length with its last digit at every byte position of a beat,
+    and chunk sizes across positions, each followed by a pipelined message."""
+    rng = run.rng
+    run.note("content length sweep")
+    flows = [0x080 + 9 * k for k in range(8)]
+    conversations = [Conversation(f) for f in flows]
+    count = 0
+    digits_at = []
+    for length in range(0, 49):
+        for position in range(32):
+            c = conversations[count % len(conversations)]
+            count += 1
+            # response: last digit of the length at byte position of its beat
+            digits = b"%d" % length
+            offset = len(c.data[1])
+            fixed = len(b"HTTP/1.1 200 ") + len(b"\r\nContent-Length: ") + len(digits) - 1
+            pad = (position - offset - fixed) % 32
+            pad_response = pad
+            body = bytes(rng.choice(b"0123456789\r\nHTTP/1.1 ") for _ in range(length))
+            first = Message(b"HTTP/1.1 200 " + b"r" * pad + b"\r\nContent-Length: " + digits
+                            + b"\r\n\r\n" + body, [len(b"HTTP/1.1 200 ") + pad + 1])
+            second = response((201, 202, 203, 205, 206, 207, 208)[position % 7], "Next",
+                              [b"Content-Length: 1"], b"!")
+            # request: the same length at the same byte position
+            request_offset = len(c.data[0])
+            fixed = len(b"POST /len/") + len(b" HTTP/1.1\r\nContent-Length: ") + len(digits) - 1
+            pad = (position - request_offset - fixed - 1) % 32
+            name = b"p" * (pad + 1)
+            rbody = bytes(rng.choice(b"GET / HTTP/1.1\r\n") for _ in range(length))
+            post = Message(b"POST /len/" + name + b" HTTP/1.1\r\nContent-Length: " + digits
+                           + b"\r\n\r\n" + rbody, [len(b"POST /len/") + len(name) + 10])
+            follow = request("GET", "/next/%d" % length, [])
+            response_digit = offset + len(b"HTTP/1.1 200 ") + pad_response + 17 + len(digits)
+            request_digit = request_offset + len(b"POST /len/") + len(name) + 26 + len(digits)
+            digits_at.append((c, 1, response_digit, length, position))
+            digits_at.append((c, 0, request_digit, length, position))
+            c.exchange(post, first)
+            c.exchange(follow, second)
+    lists = [pack(c, rng) for c in conversations]
+    for direction in (0, 1):
+        covered = set((length, c.position_in_beat(d, offset))
+                      for c, d, offset, length, position in digits_at if d == direction)
+        missing = [(n, p) for n in range(49) for p in range(32) if (n, p) not in covered]
+        print("protocol: direction %d, last digit at %d of %d length and position pairs"
+              % (direction, 49 * 32 - len(missing), 49 * 32))
+        assert not missing, missing[:10]
+    run.beats(round_robin(lists))
+    assert run.engine.counters["ERRORS"] == 0
+    assert run.engine.counters["UNPAIRED"] == 0
+    assert run.engine.counters["DROPPED"] == 0
+
+    run.note("chunk size sweep")
+    conversations = [Conversation(0x300 + 5 * k) for k in range(8)]
+    count = 0
+    for size in range(1, 41):
+        for position in range(0, 32, 3):
+            c = conversations[count % len(conversations)]
+            count += 1
+            head = b"HTTP/1.1 200 "
+            tail = b"\r\nTransfer-Encoding: chunked\r\n\r\n"
+            digits = b"%x" % size
+            offset = len(c.data[1])
+            pad = (position - offset - len(head) - len(tail) - len(digits) + 1) % 32
+            body = digits + b"\r\n" + b"z" * size + b"\r\n0\r\n\r\n"
+            first = Message(head + b"r" * pad + tail + body, [len(head) + pad + 1])
+            c.exchange(request("GET", "/chunk/%d" % size, [b"Host: y"]), first)
+            c.exchange(request("GET", "/chunk/next", []),
+                       response(202, "Next", [b"Content-Length: 0"]))
+    lists = [pack(c, rng) for c in conversations]
+    run.beats(round_robin(lists))
+    assert run.engine.counters["ERRORS"] == 0
+
+
+def build_drops():
+    run = Run("drops", 5)
+    rng = run.rng
+
+    def get(path):
+        return request("GET", path, [b"Host: d"]).data
+
+    def head(path):
+        return request("HEAD", path, [b"Host: d"]).data
+
+    def ok(status=200, length=5):
+        return (b"HTTP/1.1 %d OK\r\nContent-Length: %d\r\n\r\n" % (status, length)
+                + b"x" * length)
+
+    def script(flow, steps):
+        """Beats of one connection in the given order of directions."""
+        beats = []
+        first = True
+        for direction, data in steps:
+            for k in range(0, max(len(data), 1), 32):
+                beats.append((flow, direction, data[k:k + 32], first, False))
+                first = False
+        return beats
+
+    cases = []
+    # queue overflow, and drops go on until the queue drains
+    cases.append(script(0x201, [
+        (0, b"".join(get("/o/%d" % k) for k in range(6))),
+        (1, ok(200) + ok(201)),
+        (0, get("/o/late")),
+        (1, ok(202) + ok(203) + ok(204) + ok(205) + ok(206)),
+        (0, get("/o/fresh")),
+        (1, ok(207))]))
+    # a dropped HEAD behind four queued GETs
+    cases.append(script(0x202, [
+        (0, b"".join(get("/h/%d" % k) for k in range(4)) + head("/h/head")),
+        (0, get("/h/after")),
+        (1, ok(200, 3) + ok(201, 300) + ok(202, 0) + ok(203, 1)),
+        (1, b"HTTP/1.1 200 OK\r\nContent-Length: 9\r\n\r\n"),
+        (0, get("/h/more"))]))
+    # drops on both sides of a drained queue
+    cases.append(script(0x203, [
+        (0, b"".join(get("/b/%d" % k) for k in range(5))),
+        (1, ok(200) + ok(201) + ok(202) + ok(203)),
+        (0, get("/b/after-drain")),
+        (1, ok(204)),
+        (0, get("/b/still")),
+        (1, ok(205) + ok(206)),
+        (0, get("/b/clean")),
+        (1, ok(207))]))
+    # eight drops in a row saturate the count
+    cases.append(script(0x204, [
+        (0, b"".join(get("/s/%d" % k) for k in range(12))),
+        (1, ok(200) + ok(201) + ok(202) + ok(203)),
+        (1, ok(204) + ok(205)),
+        (0, get("/s/more"))]))
+    # unpaired responses, before and between requests
+    cases.append(script(0x205, [
+        (1, ok(200, 40) + ok(201, 0)),
+        (0, get("/u/1")),
+        (1, ok(202) + ok(203, 2)),
+        (0, get("/u/2") + get("/u/3")),
+        (1, ok(204) + ok(205) + ok(206))]))
+    # reopen after the unpaired mark
+    cases.append(script(0x206, [
+        (0, b"".join(get("/r/%d" % k) for k in range(4)) + head("/r/h")),
+        (1, ok(200) + ok(201) + ok(202) + ok(203) + ok(204)),
+        (0, get("/r/ignored"))]))
+    cases[-1] += split_long([(0x206, 0, get("/r/reopened"), True, False),
+                             (0x206, 1, ok(210), False, False)])
+    # a queued HEAD keeps the response after it in frame
+    cases.append(script(0x207, [
+        (0, get("/q/1") + head("/q/2") + get("/q/3")),
+        (1, ok(200, 6) + b"HTTP/1.1 200 OK\r\nContent-Length: 700\r\n\r\n" + ok(202, 2))]))
+    # drop count and the unpaired mark in one connection over time
+    cases.append(script(0x208, [
+        (0, b"".join(get("/m/%d" % k) for k in range(4))),
+        (0, get("/m/d1") + head("/m/d2")),
+        (1, ok(200) + ok(201)),
+        (1, ok(202) + ok(203) + ok(204)),
+        (0, get("/m/last"))]))
+
+    run.note("drop cases")
+    run.step = lambda: rng.randint(1, 5000)
+    for beats in cases:
+        run.beats(beats)
+    run.out_ready(READY_HIGH)
+    run.drain()
+    counters = run.engine.counters
+    assert counters["DROPPED"] > 0 and counters["SKIPPED"] > 0 and counters["UNPAIRED"] > 0
+    run.check_counters()
+
+    run.note("drop cases interleaved")
+    run.clear_counters()
+    moved = []
+    for beats in cases:
+        moved.append([(f + 0x80, d, data, o, fin) for f, d, data, o, fin in beats])
+    run.beats(round_robin(moved))
+    run.check_all()
+    return run
+
+
+def build_export():
+    run = Run("export", 6)
+    rng = run.rng
+    flows = four_flows(0x051)
+    run.step = lambda: rng.randint(1, 400)
+
+    patterns = [(READY_RANDOM, 128, 11), (READY_PERIODIC, 3, 5),
+                (READY_RANDOM, 30, 12), (READY_PERIODIC, 1, 1)]
+    for mode, first, second in patterns:
+        run.note("out ready pattern %d" % mode)
+        run.out_ready(mode, first, second)
+        lists = traffic(run, flows, 40, lambda r: minimum_exchange("/p/%d" % r.randrange(9)))
+        run.beats(round_robin(lists))
+        run.out_ready(READY_HIGH)
+        run.drain()
+
+    run.note("export overflow")
+    run.out_ready(READY_LOW)
+    made = len(run.expected)
+    run.lossy = True
+    lists = traffic(run, flows, 190, lambda r: minimum_exchange("/f/%d" % r.randrange(5)))
+    run.beats(round_robin(lists), common_window(lists, 20), figure=8, check=True)
+    run.lossy = False
+    overflow = len(run.expected) - made
+    assert overflow > EXPORT_DEPTH + 100
+    run.idle(50)
+    run.out_ready(READY_HIGH)
+    run.engine.lose(overflow - EXPORT_DEPTH)
+    run.drain(lost=overflow - EXPORT_DEPTH)
+    run.check_counters()
+
+    run.note("export after overflow")
+    run.out_ready(READY_RANDOM, 200, 3)
+    lists = traffic(run, flows, 30, workload_exchange)
+    run.beats(round_robin(lists))
+    run.check_all()
+    return run
+
+
+def build_malformed():
+    run = Run("malformed", 7)
+    rng = run.rng
+    bad_requests = [
+        b"GET\r\n\r\n",
+        b"GET /path\r\n\r\n",
+        b" / HTTP/1.1\r\n\r\n",
+        b"GET  HTTP/1.1\r\n\r\n",
+        b"GET / HTTP/2.0\r\n\r\n",
+        b"GET / http/1.1\r\n\r\n",
+        b"GET / HTTP/1.1 \r\n\r\n",
+        b"GET / HTTP/1.1\r\r\n\r\n",
+        b"GET / HTTP/1.11\r\n\r\n",
+        b"GET / HTTP/1.1\r\nContent-Length: 12a\r\n\r\n",
+        b"GET / HTTP/1.1\r\nContent-Length: 1234567890\r\n\r\n",
+        b"GET / HTTP/1.1\r\nContent-Length:\r\n\r\n",
+        b"GET / HTTP/1.1\r\nContent-Length: -1\r\n\r\n",
+        b"GET / HTTP/1.1\r\nContent-Length: +5\r\n\r\n",
+        b"GET / HTTP/1.1\r\nTransfer-Encoding: gzip, chunked\r\n\r\n",
+        b"GET / HTTP/1.1\r\nTransfer-Encoding: chunk\r\n\r\n",
+        b"POST / HTTP/1.1\r\nTransfer-Encoding: chunked\r\n\r\nzz\r\n",
+        b"POST / HTTP/1.1\r\nTransfer-Encoding: chunked\r\n\r\n\r\n",
+        b"POST / HTTP/1.1\r\nTransfer-Encoding: chunked\r\n\r\n000000001\r\n",
+        b"POST / HTTP/1.1\r\nTransfer-Encoding: chunked\r\n\r\n5x\r\n",
+    ]
+    good_requests = [
+        b"GET / HTTP/1.1\r\nContent-Length: 0000000000000000003\r\n\r\nabc",
+        b"GET / HTTP/1.1\r\nContent-Length: 1 2\r\n\r\n" + b"q" * 12,
+        b"GET / HTTP/1.1\r\nContent-Length: 999999999\r\n\r\n",
+        b"POST / HTTP/1.1\r\nTransfer-Encoding: cHuNkEd\r\n\r\n00000003\r\nabc\r\n0\r\n\r\n",
+    ]
+    bad_responses = [
+        b"HTTP/1.2 200 OK\r\n\r\n",
+        b"HTTP/1.1 600 OK\r\n\r\n",
+        b"HTTP/1.1 099 OK\r\n\r\n",
+        b"HTTP/1.1 20x OK\r\n\r\n",
+        b"HTTP/1.1 2000 OK\r\n\r\n",
+        b"HTTP/1.1  200 OK\r\n\r\n",
+        b"http/1.1 200 OK\r\n\r\n",
+        b"HTTP/1.1\r\n\r\n",
+        b"HTTP/1.1 200\tOK\r\n\r\n",
+        b"XTTP/1.1 200 OK\r\n\r\n",
+        b"HTTP/1.1 200 OK\r\nContent-Length: x\r\n\r\n",
+        b"HTTP/1.1 200 OK\r\nTransfer-Encoding: identity\r\n\r\n",
+        b"HTTP/1.1 200 OK\r\nTransfer-Encoding: chunked\r\n\r\n123456789\r\n",
+        b"HTTP/1.1 200 OK\r\nTransfer-Encoding: chunked\r\n\r\n;ext\r\n",
+    ]
+    good = b"GET /ok HTTP/1.1\r\n\r\n"
+    reply = b"HTTP/1.1 200 OK\r\nContent-Length: 2\r\n\r\nhi"
+    flow = 0x120
+    cases = []
+    for bad in bad_requests:
+        # a queued request first, then the malformed one, then one that is ignored
+        cases.append([(flow, 0, good + bad + good, True, False),
+                      (flow, 1, reply + reply, False, False),
+                      (flow, 0, b"GET /reopen HTTP/1.1\r\n\r\n", True, False),
+                      (flow, 1, reply, False, False)])
+        flow += 1
+    for text in good_requests:
+        cases.append([(flow, 0, text + good, True, False),
+                      (flow, 1, reply + reply, False, False)])
+        flow += 1
+    for bad in bad_responses:
+        cases.append([(flow, 0, good + good + good, True, False),
+                      (flow, 1, reply + bad + reply, False, False),
+                      (flow, 0, good, False, False),
+                      (flow, 1, b"", True, False),
+                      (flow, 0, good, False, False),
+                      (flow, 1, reply, False, False)])
+        flow += 1
+    # an error in the response direction leaves requests to fill the queue
+    cases.append([(flow, 0, good, True, False),
+                  (flow, 1, b"HTTP/1.1 200 OK\r\nContent-Length: 1a\r\n\r\n", False, False),
+                  (flow, 0, good * 6, False, False)])
+    flow += 1
+    run.note("malformed cases")
+    run.step = lambda: rng.randint(1, 3000)
+    for group in range(0, len(cases), 4):
+        beats = []
+        for case in cases[group:group + 4]:
+            beats += split_long(case)
+        cut = []
+        for flow_id, direction, data, open_, fin in beats:
+            # split some beats to move the malformed byte across boundaries
+            if len(data) > 8 and rng.random() < 0.5:
+                split = rng.randint(1, len(data) - 1)
+                cut.append((flow_id, direction, data[:split], open_, False))
+                cut.append((flow_id, direction, data[split:], False, fin))
+            else:
+                cut.append((flow_id, direction, data, open_, fin))
+        run.beats(cut)
+        run.drain()
+        run.read(COUNTER_ADDRESS["ERRORS"], run.engine.counters["ERRORS"])
+    assert run.engine.counters["ERRORS"] == len(bad_requests) + len(bad_responses) + 1
+    run.check_all()
+    return run
+
+
+def build_ahb():
+    run = Run("ahb", 8)
+    rng = run.rng
+    run.note("register access")
+    run.read(ID_ADDRESS, ID_VALUE, zero_wait=True)
+    run.read(STATUS, 0x001, mode=MASKED, alternate=0x001, zero_wait=True)
+    run.read(CONFIG, BASE_RESET)
+    for name in COUNTERS:
+        run.read(COUNTER_ADDRESS[name], 0)
+    run.write(CONFIG, 0xFFFFFFF3)
+    run.engine.write_config(3)
+    run.read(CONFIG, 3)
+    run.write(ID_ADDRESS, 0x12345678)
+    run.write(STATUS, 0xFFFFFFFF)
+    run.read(ID_ADDRESS, ID_VALUE, zero_wait=True)
+    run.read(STATUS, 0x001, mode=MASKED, alternate=0x001)
+
+    run.note("illegal accesses")
+    for size in (0, 1, 3, 4, 5, 6, 7):
+        run.ahb(CONFIG, mode=ERROR, size=size)
+        run.ahb(CONFIG, write=True, data=9, mode=ERROR, size=size)
+        run.ahb(ID_ADDRESS, mode=ERROR, size=size)
+    for address in (0x0001, 0x0002, 0x0003, 0x0011, 0x0006, 0x4002, 0x7FFF):
+        run.ahb(address, mode=ERROR)
+        run.ahb(address, write=True, data=9, mode=ERROR)
+    for address in (0x0008, 0x000C, 0x0014, 0x0018, 0x001C, 0x003C, 0x0040,
+                    0x0100, 0x1000, 0x3FFC, 0x8000, 0xC010, 0xFFFC):
+        run.ahb(address, mode=ERROR)
+        run.ahb(address, write=True, data=9, mode=ERROR)
+    run.ahb(CONFIG, write=True, data=12, select=False)
+    run.read(CONFIG, 3)
+    # queued without waiting for each answer
+    for _ in range(4):
+        run.ahb(0x0008, mode=ERROR, block=False, pipelined=True)
+        run.ahb(CONFIG, mode=EXACT, expect=3, block=False, pipelined=True)
+        run.ahb(ID_ADDRESS, mode=EXACT, expect=ID_VALUE, block=False, pipelined=True)
+        run.ahb(STATUS, write=True, data=5, block=False, pipelined=True)
+        run.ahb(CONFIG, write=True, data=3, block=False, pipelined=True)
+        run.ahb(ID_ADDRESS, mode=EXACT, expect=ID_VALUE, block=False, pipelined=True)
+        run.ahb(0x4001, write=True, data=1, mode=ERROR, block=False, pipelined=True)
+    run.ahb_wait()
+
+    run.note("histogram write and read")
+    for bucket, hist_bin, value in ((0, 0, 0x11111111), (255, 15, 0xFFFFFFFF),
+                                    (17, 6, 5), (64, 1, 0xFFFFFFFE)):
+        run.write(histogram_address(bucket, hist_bin), value)
+        run.engine.write_histogram(bucket, hist_bin, value)
+        run.read(histogram_address(bucket, hist_bin), value)
+
+    # saturation: three records into a counter one below the top
+    run.note("histogram saturation")
+    run.set_base(4)
+    bucket = url_bucket("/")
+    flow = 0x0C1
+    run.write(histogram_address(bucket, 3), 0xFFFFFFFE)
+    run.engine.write_histogram(bucket, 3, 0xFFFFFFFE)
+    for k in range(3):
+        run.beat(flow, 0, b"GET / HTTP/1.1\r\n\r\n", open_=(k == 0), time=1000)
+        run.beat(flow, 1, b"HTTP/1.1 204 OK\r\n\r\n", time=1000 + 140)
+    assert run.engine.histogram_value(bucket, 3) == 0xFFFFFFFF
+    run.drain()
+    run.read(histogram_address(bucket, 3), 0xFFFFFFFF)
+
+    run.note("config base change")
+    flows = four_flows(0x0C4)
+    for base in (10, 0, 15, 7):
+        run.set_base(base)
+        run.step = lambda: log_step(rng, 0, 14)
+        lists = traffic(run, flows, 12, workload_exchange)
+        run.beats(round_robin(lists))
+        settle(run)
+        run.check_histogram(full_buckets=3, extra=2)
+
+    run.note("counter clears")
+    run.check_counters()
+    run.clear_counters()
+    run.check_counters()
+
+    run.note("readout in minimum exchanges")
+    run.set_base(10)
+    run.step = lambda: 1
+    for bucket_other in (4, 8, 128):
+        run.write(histogram_address(bucket_other, 0), 1000 + bucket_other)
+        run.engine.write_histogram(bucket_other, 0, 1000 + bucket_other)
+    template = url_bucket("/")
+    flows = four_flows(0x0E0)
+    lists = traffic(run, flows, 330, lambda r: minimum_exchange("/"))
+    for k in range(120):
+        hist_bin = k % 16
+        run.ahb(histogram_address(template if k % 3 else rng.randrange(256), hist_bin),
+                mode=OKAY_ANY, block=False, pipelined=k % 2 == 1)
+        if k == 40:
+            run.ahb(histogram_address(template, 0), write=True, data=1 << 20,
+                    mode=EXACT, block=False)
+        if k == 60:
+            run.ahb(histogram_address(4, 0), write=True, data=77, mode=EXACT,
+                    block=False)
+            run.engine.write_histogram(4, 0, 77)
+    before = run.engine.histogram_value(template, 0)
+    run.beats(round_robin(lists), common_window(lists, 40), figure=4,
+              check=True)
+    updates = run.engine.histogram_value(template, 0) - before
+    run.ahb_wait()
+    settle(run)
+    run.read(histogram_address(template, 0), 1 << 20, mode=RANGE,
+             alternate=(1 << 20) + updates)
+    run.write(histogram_address(template, 0), 5)
+    run.engine.write_histogram(template, 0, 5)
+    run.check_all()
+    return run
+
+
+def segment_beats(lists, run_length):
+    out = []
+    index = [0] * len(lists)
+    while any(index[k] < len(lists[k]) for k in range(len(lists))):
+        for k, beats in enumerate(lists):
+            out += beats[index[k]:index[k] + run_length]
+            index[k] += run_length
+    return out
+
+
+def build_segments():
+    run = Run("segments", 9)
+    run.junk = False
+
+    def large(r):
+        req = request("GET", "/media/%d/segment" % r.randrange(99), [b"Host: cdn.example", b"Range: bytes=0-"])
+        body = printable(r, r.randint(2500, 4000))
+        return req, response(200, "OK", [b"Content-Type: video/mp4", b"Content-Length: %d" % len(body)], body)
+
+    run.note("segments of two flows")
+    flows = [0x2A0, 0x2A5]
+    lists = traffic(run, flows, 4, large, prefer=0.9)
+    beats = segment_beats(lists, 46)
+    run.beats(beats, (46, 46 * 5), figure=5)
+    settle(run)
+
+    run.note("segments of four flows")
+    flows = [0x2B0, 0x2B5, 0x2BA, 0x2BF]
+    lists = traffic(run, flows, 3, large, prefer=0.9)
+    beats = segment_beats(lists, 46)
+    run.beats(beats, (46, 46 * 7), figure=9)
+    run.check_all()
+    return run
+
+
+def build_onebank():
+    run = Run("onebank", 10)
+    rng = run.rng
+    run.junk = False
+    run.step = lambda: rng.randint(1, 64)
+
+    run.note("stride of four")
+    flows = list(range(0, 64, 4))
+    lists = traffic(run, flows, 40, lambda r: minimum_exchange("/b/%d" % r.randrange(3)))
+    run.beats(round_robin(lists), common_window(lists, 8), figure=6)
+    settle(run)
+
+    run.note("one bank under the xor")
+    shared = [f for f in range(1024) if bank_of(f) == 2][::16][:16]
+    assert len(set(f >> 2 for f in shared)) == len(shared)
+    lists = traffic(run, shared, 40, lambda r: minimum_exchange("/b/%d" % r.randrange(3)))
+    run.beats(round_robin(lists), common_window(lists, 8), figure=7)
+    settle(run)
+
+    run.note("one bank, workload")
+    lists = traffic(run, shared[:8], 6, workload_exchange)
+    run.beats(round_robin(lists))
+    run.check_all()
+    return run
+
+
+def build_resets():
+    run = Run("resets", 11)
+    rng = run.rng
+    flows = four_flows(0x061)
+    run.step = lambda: log_step(rng, 0, 12)
+
+    def burst(count):
+        return round_robin(traffic(run, flows, count,
+                                   lambda r: workload_exchange(r, body_high=200)))
+
+    # STATUS bit 0 is the fabric's view of the end of the sweep, and it
+    # follows in_ready through a synchroniser, so a read between the two may
+    # still be refused
+    def after_core_reset(beats=()):
+        run.ahb(CONFIG, mode=ERROR, block=False)
+        run.wait_in_ready()
+        run.ahb(CONFIG, mode=EXACT_OR_ERR, expect=BASE_RESET, block=False)
+        run.beats(beats[:1])
+        run.poll_status()
+        run.ahb(CONFIG, mode=EXACT, expect=BASE_RESET, block=False)
+        run.beats(beats[1:])
+
+    run.note("core reset in traffic")
+    run.set_base(6)
+    beats = burst(8)
+    run.beats(beats[:len(beats) // 2])
+    for k in range(6):
+        run.ahb(COUNTER_ADDRESS["BEATS"], mode=OKAY_OR_ERR, block=False)
+    run.out_ready(READY_RANDOM, 100, 5)
+    run.reset_core()
+    run.out_ready(READY_HIGH)
+    after_core_reset(beats[len(beats) // 2:])
+    run.check_all()
+
+    run.note("fabric reset in traffic")
+    run.set_base(8)
+    beats = burst(8)
+    run.beats(beats[:len(beats) // 2])
+    run.ahb(CONFIG, mode=ANYTHING, block=False)
+    run.reset_fabric()
+    run.read(ID_ADDRESS, ID_VALUE, zero_wait=True)
+    run.read(CONFIG, 8)
+    # a second fabric reset while beats keep arriving
+    half = len(beats) // 2
+    run.beats(beats[half:half + 40])
+    run.reset_fabric(background=True)
+    run.read(ID_ADDRESS, ID_VALUE, zero_wait=True, block=False)
+    run.read(CONFIG, 8, block=False)
+    run.beats(beats[half + 40:])
+    run.ahb_wait()
+    run.check_all()
+
+    run.note("both resets together")
+    beats = burst(6)
+    run.beats(beats[:len(beats) // 3])
+    run.reset_both()
+    run.read(ID_ADDRESS, ID_VALUE, zero_wait=True)
+    after_core_reset(beats[len(beats) // 3:])
+    run.check_all()
+
+    run.note("both resets, fabric first")
+    run.op(OP_RESET_BOTH, field(4, 0, 16) | field(4, 16, 16) | field(1, 32, 1))
+    run.epoch += 1
+    run.engine.reset()
+    run.cycles += 400
+    run.read(ID_ADDRESS, ID_VALUE, zero_wait=True)
+    after_core_reset()
+
+    run.note("core reset across a read")
+    for k in range(0, 40):
+        value = 3 if k % 2 else 12
+        run.set_base(value)
+        run.ahb(CONFIG, mode=EXACT_OR_ERR, expect=value, block=False, race=True)
+        run.op(OP_RACE_CORE, field(k, 0, 16))
+        run.epoch += 1
+        run.engine.reset()
+        run.cycles += 400
+        run.wait_in_ready()
+        run.poll_status()
+        run.read(CONFIG, BASE_RESET)
+
+    run.note("fabric reset across a write")
+    for k in range(0, 6):
+        old = run.engine.base
+        new = (old + 5) % 16
+        run.ahb(CONFIG, write=True, data=new, mode=ANYTHING, block=False)
+        run.op(OP_RACE_FABRIC, field(k, 0, 16))
+        run.cycles += 100
+        run.read(CONFIG, old, mode=EITHER, alternate=new)
+        run.set_base((old + 3) % 16)
+
+    run.note("traffic after the resets")
+    run.poll_status()
+    beats = burst(6)
+    run.beats(beats)
+    run.check_all()
+    return run
+
+
+def build_random():
+    run = Run("random", 12)
+    rng = run.rng
+    run.note("random mix")
+
+    def mixed_exchange(r):
+        choice = r.random()
+        if choice < 0.5:
+            return workload_exchange(r, body_high=300)
+        if choice < 0.8:
+            return minimum_exchange("/r/%d" % r.randrange(40))
+        req, resp = workload_exchange(r, body_high=120)
+        if choice < 0.9:
+            data = bytearray(resp.data)
+            data[r.randrange(len(data))] = r.choice(b"\n :x")
+            return req, Message(bytes(data), resp.events)
+        data = bytearray(req.data)
+        data[r.randrange(len(data))] = r.choice(b"\n :x")
+        return Message(bytes(data), req.events), resp
+
+    flows = rng.sample(range(1024), 24)
+    for _ in range(3):
+        out_mode = rng.choice([(READY_HIGH, 0, 0), (READY_RANDOM, 160, 9),
+                               (READY_PERIODIC, 5, 2)])
+        run.out_ready(*out_mode)
+        lists = []
+        for flow in flows:
+            conversation = conversation_of(
+                flow, [mixed_exchange(rng) for _ in range(rng.randint(2, 10))])
+            low = rng.choice([1, 8, 24, 32])
+            sizes = (sizes_random(rng, low, 32), sizes_random(rng, low, 32))
+            limit = 4 if rng.random() < 0.7 else 7
+            lists.append(pack(conversation, rng, sizes, max_outstanding=limit))
+        order = []
+        while any(lists):
+            choice = rng.choice([x for x in lists if x])
+            take = rng.choice([1, 1, 1, 2, 4])
+            order += choice[:take]
+            del choice[:take]
+        for flow, direction, data, open_, fin in order:
+            in_bytes = len(data)
+            if in_bytes == 32 and rng.random() < 0.05:
+                in_bytes = rng.randint(33, 63)
+            if rng.random() < 0.01:
+                run.beat(flow, direction, b"", fin=rng.random() < 0.5)
+            if rng.random() < 0.02:
+                run.idle(rng.randint(1, 20))
+            if rng.random() < 0.01:
+                run.ahb(COUNTER_ADDRESS["RECORDS"], mode=OKAY_ANY, block=False)
+            run.beat(flow, direction, data, open_, fin, in_bytes=in_bytes)
+        run.check_all()
+    counters = run.engine.counters
+    assert counters["ERRORS"] and counters["DROPPED"] and counters["RECORDS"] > 300, counters
+    return run
+
+
+BUILDERS = [build_workload, build_rate, build_protocol, build_drops,
+            build_export, build_malformed, build_ahb, build_segments,
+            build_onebank, build_resets, build_random]
+
+
+def main():
+    names = sys.argv[1:]
+    for builder in BUILDERS:
+        name = builder.__name__[len("build_"):]
+        if names and name not in names:
+            continue
+        builder().write_files()
+
+
+if __name__ == "__main__":
+    main()
