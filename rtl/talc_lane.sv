@@ -121,6 +121,7 @@ module talc_lane (
   logic         cur_valid;
   logic [9:0]   cur_flow;
   logic [127:0] cur_state;
+  logic         cur_dir;
   logic         next_valid;
   logic         next_have;
   logic [9:0]   next_flow;
@@ -134,9 +135,12 @@ module talc_lane (
   logic         turn;
   logic         need_fetch;
 
+  logic         turn_pending;
+  logic         turn_now;
+
   assign head_valid   = (slot_fill != 2'd0);
   assign head_flow    = slot_flow[slot_rd];
-  assign head_current = cur_valid && (head_flow == cur_flow);
+  assign head_current = turn_pending ? (head_flow == next_flow) : (cur_valid && head_flow == cur_flow);
   assign need_fetch   = !(cur_valid && beat_flow == cur_flow) && !(next_valid && beat_flow == next_flow);
 
   // ---------------------------------------------------------------------------
@@ -150,15 +154,17 @@ module talc_lane (
   logic         chunk_fin;
   logic [9:0]   chunk_flow;
   logic [47:0]  chunk_time;
+  logic         chunk_turn;
   logic [63:0]  issue_data;
   logic         fifo_full;
+  logic         step_valid;
   logic         advance;
   logic         step;
 
   assign issue_data = slot_data[slot_rd][64*chunk +: 64];
-  assign step    = chunk_valid && !fifo_full;
-  assign advance    = !chunk_valid || !fifo_full;
-  assign turn       = head_valid && !head_current && next_valid && next_have
+  assign step       = step_valid && !fifo_full;
+  assign advance    = !step_valid || !fifo_full;
+  assign turn       = head_valid && !head_current && !turn_pending && next_valid && next_have
                       && (next_flow == head_flow) && !wb_valid && !drain_valid;
   assign issue      = advance && head_valid && (head_current || turn);
 
@@ -179,13 +185,159 @@ module talc_lane (
       chunk_fin   <= slot_fin[slot_rd] && last_chunk;
       chunk_flow  <= head_flow;
       chunk_time  <= slot_time[slot_rd];
+      chunk_turn  <= turn;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Middle register, first half of the scan
+  // ---------------------------------------------------------------------------
+  logic         mid_valid;
+  logic [3:0]   mid_count;
+  logic         mid_dir;
+  logic         mid_open;
+  logic         mid_fin;
+  logic [9:0]   mid_flow;
+  logic [47:0]  mid_time;
+  logic         mid_turn;
+  logic         load_mid;
+
+  assign load_mid = advance && chunk_valid;
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      mid_valid <= 1'b0;
+    end else if (advance) begin
+      mid_valid <= chunk_valid;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (load_mid) begin
+      mid_count <= chunk_count;
+      mid_dir   <= chunk_dir;
+      mid_open  <= chunk_open;
+      mid_fin   <= chunk_fin;
+      mid_flow  <= chunk_flow;
+      mid_time  <= chunk_time;
+      mid_turn  <= chunk_turn;
+    end
+  end
+
+  // A turn travels with the first chunk of the new connection and takes effect
+  // when that chunk enters the step register, so chunks of the old connection
+  // still ahead of it finish on the old state.
+  assign turn_pending = (chunk_valid && chunk_turn) || (mid_valid && mid_turn);
+  assign turn_now     = advance && mid_valid && mid_turn;
+
+  // ---------------------------------------------------------------------------
+  // Step register, scan tables
+  // ---------------------------------------------------------------------------
+  logic [3:0]   step_count;
+  logic         step_dir;
+  logic         step_fin;
+  logic [9:0]   step_flow;
+  logic [47:0]  step_time;
+  logic         load_step;
+
+  assign load_step = advance && mid_valid;
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      step_valid <= 1'b0;
+    end else if (advance) begin
+      step_valid <= mid_valid;
+    end
+  end
+
+  logic [3:0]          first_lf;
+  logic                lead_cr;
+  logic [7:0][3:0]     nibble;
+  logic [8:0][3:0]     start_at;
+  logic [8:0][7:0]     after_dend;
+  logic [8:0][7:0]     after_size;
+  logic [7:0]          lf_trailer;
+  logic [7:0]          lf_size;
+  logic [7:0]          lf_start;
+  logic [3:0]          lf_room;
+  logic [7:0][7:0]     lf_dend;
+  logic [7:0]          hdr_line;
+  logic [7:0]          hdr_cr;
+  logic [7:0]          hdr_next;
+  logic [3:0]          sp_first;
+  logic [3:0]          sp_second;
+  logic [4:0]          head_full;
+  logic [4:0]          head_part;
+  logic [9:0]          version_ok;
+  logic [8:0]          version_fresh;
+  logic [13:0]         status_ok;
+  logic [7:0]          status_fresh;
+  logic [14:1]         cl_full;
+  logic [14:1]         cl_part;
+  logic [17:1]         te_full;
+  logic [17:1]         te_part;
+  logic [3:0]          cl_digits;
+  logic [3:0]          cl_zeros;
+  logic [31:0]         cl_packed;
+  logic [8:0]          cl_bad_from;
+  logic [2:0]          te_first;
+  logic                te_rest;
+  logic [3:0]          te_count;
+  logic [8:1]          te_fresh;
+  logic [8:1][3:0]     te_fresh_count;
+  logic [3:0]          hex_run;
+  logic [31:0]         hex_value;
+  logic                hex_term;
+  logic [8:0][3:0]     size_digits;
+  logic [8:0]          size_ext;
+  logic [8:0][31:0]    size_value;
+  logic [8:0][2:0]     size_left;
+  logic [3:0]          tg_bound;
+  logic [7:0]          tg_xor;
+  logic                tg_digits;
+  logic [7:0]          tg_later;
+  logic [2:0]          tg_count;
+  logic [1:0]          tg_phase;
+  logic [3:0]          tg_version;
+  logic [7:0]          tg_part;
+  logic [2:0]          tg_part_len;
+  logic                tg_part_digits;
+  logic                tg_part_used;
+  logic [7:0][1:0]     rq_phase;
+  logic [7:0][3:0]     rq_sub;
+  logic [7:0]          rq_head;
+  logic [7:0]          rq_nonempty;
+  logic [7:0][7:0]     rq_hash;
+  logic [7:0][2:0]     rq_segments;
+  logic [7:0][7:0]     rq_part;
+  logic [7:0][2:0]     rq_part_len;
+  logic [7:0]          rq_part_digits;
+  logic [7:0]          rq_part_used;
+  logic [7:0]          rq_bad;
+  logic [7:0]          rq_error;
+
+  talc_lane_class u_class (
+    .clk         (gclk),
+    .load_first  (load_mid),
+    .load_second (load_step),
+    .in_data     (chunk_data),
+    .in_count    (chunk_count),
+    .*
+  );
+
+  always_ff @(posedge gclk) begin
+    if (load_step) begin
+      step_count <= mid_count;
+      step_dir   <= mid_dir;
+      step_fin   <= mid_fin;
+      step_flow  <= mid_flow;
+      step_time  <= mid_time;
     end
   end
 
   // ---------------------------------------------------------------------------
   // Parse step
   // ---------------------------------------------------------------------------
-  logic [127:0] base_state;
   logic [56:0]  parse_ctx;
   logic [56:0]  parse_other;
   logic [56:0]  parse_ctx_out;
@@ -204,18 +356,18 @@ module talc_lane (
   logic         pcnt_unpaired;
   logic         pcnt_errors;
 
-  assign base_state  = chunk_open ? 128'd0 : cur_state;
-  assign parse_ctx   = chunk_dir ? base_state[113:57] : base_state[56:0];
-  assign parse_other = chunk_dir ? base_state[56:0] : base_state[113:57];
+  // cur_state holds the context of direction cur_dir in its low half, and the
+  // step register always finds it arranged for its own chunk
+  assign parse_ctx   = cur_state[56:0];
+  assign parse_other = cur_state[113:57];
 
   talc_lane_parse u_parse (
-    .dir          (chunk_dir),
-    .count        (chunk_count),
-    .fin          (chunk_fin),
-    .data         (chunk_data),
+    .dir          (step_dir),
+    .count        (step_count),
+    .fin          (step_fin),
     .ctx_in       (parse_ctx),
     .other_in     (parse_other),
-    .summary_in   (base_state[127:114]),
+    .summary_in   (cur_state[127:114]),
     .ctx_out      (parse_ctx_out),
     .other_out    (parse_other_out),
     .summary_out  (parse_summary),
@@ -229,11 +381,11 @@ module talc_lane (
     .cnt_dropped  (pcnt_dropped),
     .cnt_skipped  (pcnt_skipped),
     .cnt_unpaired (pcnt_unpaired),
-    .cnt_errors   (pcnt_errors)
+    .cnt_errors   (pcnt_errors),
+    .*
   );
 
-  assign parse_state = chunk_dir ? {parse_summary, parse_ctx_out, parse_other_out}
-                                 : {parse_summary, parse_other_out, parse_ctx_out};
+  assign parse_state = {parse_summary, parse_other_out, parse_ctx_out};
 
   // ---------------------------------------------------------------------------
   // State, fetch and write-back
@@ -241,8 +393,16 @@ module talc_lane (
   logic         fifo_has_drain;
   logic         drain_clear;
   logic [127:0] leaving_state;
+  logic [127:0] kept_state;
+  logic         kept_dir;
 
-  assign leaving_state = step ? parse_state : cur_state;
+  function automatic logic [127:0] swap_halves(input logic [127:0] s, input logic swap);
+    return swap ? {s[127:114], s[56:0], s[113:57]} : s;
+  endfunction
+
+  assign kept_state    = turn_now ? next_state : step ? parse_state : cur_state;
+  assign kept_dir      = turn_now ? 1'b0 : step ? step_dir : cur_dir;
+  assign leaving_state = step ? swap_halves(parse_state, step_dir) : swap_halves(cur_state, cur_dir);
   assign drain_clear   = drain_valid && !wb_valid && !fifo_has_drain;
 
   always_ff @(posedge gclk) begin
@@ -258,13 +418,13 @@ module talc_lane (
       if (accept && need_fetch) begin
         next_valid <= 1'b1;
         next_have  <= 1'b0;
-      end else if (issue && turn) begin
+      end else if (turn_now) begin
         next_valid <= 1'b0;
         next_have  <= 1'b0;
       end else if (fetch_done) begin
         next_have  <= 1'b1;
       end
-      if (issue && turn) begin
+      if (turn_now) begin
         cur_valid   <= 1'b1;
         drain_valid <= cur_valid;
         wb_valid    <= cur_valid;
@@ -287,14 +447,21 @@ module talc_lane (
     if (fetch_done && next_valid && !next_have) begin
       next_state <= fetch_data;
     end
-    if (issue && turn) begin
+    if (turn_now) begin
       cur_flow   <= next_flow;
-      cur_state  <= next_state;
       drain_flow <= cur_flow;
       wb_flow    <= cur_flow;
       wb_data    <= leaving_state;
+    end
+    if (load_step && mid_open) begin
+      cur_state  <= 128'd0;
+      cur_dir    <= mid_dir;
+    end else if (load_step) begin
+      cur_state  <= swap_halves(kept_state, kept_dir != mid_dir);
+      cur_dir    <= mid_dir;
     end else if (step) begin
       cur_state  <= parse_state;
+      cur_dir    <= step_dir;
     end
   end
 
@@ -308,9 +475,9 @@ module talc_lane (
   logic [1:0] held_d;
 
   always_comb begin
-    cur_valid_d   = cur_valid || (issue && turn);
-    next_valid_d  = (accept && need_fetch) || (next_valid && !(issue && turn));
-    drain_valid_d = (issue && turn) ? cur_valid : (drain_valid && !drain_clear);
+    cur_valid_d   = cur_valid || turn_now;
+    next_valid_d  = (accept && need_fetch) || (next_valid && !turn_now);
+    drain_valid_d = turn_now ? cur_valid : (drain_valid && !drain_clear);
     fill_d        = slot_fill + {1'b0, accept} - {1'b0, issue && last_chunk};
     held_d        = {1'b0, cur_valid_d} + {1'b0, next_valid_d} + {1'b0, drain_valid_d};
   end
@@ -326,10 +493,10 @@ module talc_lane (
       beat_count    <= fill_d;
       hold_valid[0] <= cur_valid_d;
       hold_valid[1] <= next_valid_d || drain_valid_d;
-      hold_flow[9:0]   <= (issue && turn) ? next_flow : cur_flow;
+      hold_flow[9:0]   <= turn_now ? next_flow : cur_flow;
       if (accept && need_fetch) begin
         hold_flow[19:10] <= beat_flow;
-      end else if (issue && turn) begin
+      end else if (turn_now) begin
         hold_flow[19:10] <= cur_flow;
       end
     end
@@ -338,19 +505,15 @@ module talc_lane (
   // ---------------------------------------------------------------------------
   // Events and counters
   // ---------------------------------------------------------------------------
-  localparam int EW = 81;
-
-  logic [EW-1:0]   push_data;
-  logic [EW-1:0]   head_entry;
+  logic [80:0]     push_data;
+  logic [80:0]     head_entry;
   logic [3:0]      entry_valid;
-  logic [4*EW-1:0] entry_data;
+  logic [3:0][9:0] entry_flow;
 
-  assign push_data = {pev_response, chunk_flow, pev_slot, pev_bucket, pev_head, pev_status,
-                      pev_drops, chunk_time};
+  assign push_data = {pev_response, step_flow, pev_slot, pev_bucket, pev_head, pev_status,
+                      pev_drops, step_time};
 
-  talc_lane_event_fifo #(
-    .WIDTH (EW)
-  ) u_event_fifo (
+  talc_lane_event_fifo u_event_fifo (
     .clk         (gclk),
     .rst         (rst),
     .push        (step && pev_valid),
@@ -360,7 +523,7 @@ module talc_lane (
     .out_data    (head_entry),
     .full        (fifo_full),
     .entry_valid (entry_valid),
-    .entry_data  (entry_data)
+    .entry_flow  (entry_flow)
   );
 
   assign {ev_response, ev_flow, ev_slot, ev_bucket, ev_head, ev_status, ev_drops, ev_time} = head_entry;
@@ -368,7 +531,7 @@ module talc_lane (
   always_comb begin
     fifo_has_drain = 1'b0;
     for (int i = 0; i < 4; i++) begin
-      if (entry_valid[i] && entry_data[EW*i + 70 +: 10] == drain_flow) begin
+      if (entry_valid[i] && entry_flow[i] == drain_flow) begin
         fifo_has_drain = 1'b1;
       end
     end
@@ -391,8 +554,8 @@ module talc_lane (
   // ---------------------------------------------------------------------------
   // Activity for the clock gate
   // ---------------------------------------------------------------------------
-  assign busy = !beat_ready || beat_valid || fetch_done || (slot_fill != 2'd0) || chunk_valid || fetch_valid
-                || (next_valid && !next_have) || wb_valid || drain_valid || ev_valid
+  assign busy = !beat_ready || beat_valid || fetch_done || (slot_fill != 2'd0) || chunk_valid || mid_valid || step_valid || fetch_valid
+                || (next_valid && !next_have) || wb_valid || drain_valid || (entry_valid != 4'd0)
                 || cnt_dropped || cnt_skipped || cnt_unpaired || cnt_errors;
 
   // ---------------------------------------------------------------------------
@@ -401,5 +564,11 @@ module talc_lane (
   assert property (@(posedge clk) disable iff (rst) !(next_valid && drain_valid));
   assert property (@(posedge clk) disable iff (rst) !turn || !head_current);
   assert property (@(posedge clk) disable iff (rst) !fetch_done || (next_valid && !next_have));
+
+  // the step always finds the state arranged for its own direction
+  assert property (@(posedge clk) disable iff (rst) !step_valid || cur_dir == step_dir);
+
+  // a turn waits in the pipeline with the fetched state ready and unchanged
+  assert property (@(posedge clk) disable iff (rst) !turn_pending || (next_valid && next_have));
 
 endmodule

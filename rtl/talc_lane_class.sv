@@ -1,17 +1,24 @@
 // =============================================================================
-// talc_lane_class.sv : state-independent scan of one 8-byte chunk
+// talc_lane_class.sv : two-stage scan of one 8-byte chunk
 // =============================================================================
 
 module talc_lane_class (
-  input  logic [63:0]        data,
-  input  logic [3:0]         count,
+  input  logic               clk,
+  input  logic               load_first,
+  input  logic               load_second,
+  input  logic [63:0]        in_data,
+  input  logic [3:0]         in_count,
   output logic [3:0]         first_lf,
   output logic               lead_cr,
   output logic [7:0][3:0]    nibble,
   output logic [8:0][3:0]    start_at,
   output logic [8:0][7:0]    after_dend,
   output logic [8:0][7:0]    after_size,
-  output logic [8:0][7:0]    after_trailer,
+  output logic [7:0]         lf_trailer,
+  output logic [7:0]         lf_size,
+  output logic [7:0]         lf_start,
+  output logic [3:0]         lf_room,
+  output logic [7:0][7:0]    lf_dend,
   output logic [7:0]         hdr_line,
   output logic [7:0]         hdr_cr,
   output logic [7:0]         hdr_next,
@@ -69,6 +76,82 @@ module talc_lane_class (
 );
 
   // ---------------------------------------------------------------------------
+  // Chunk in the second stage
+  // ---------------------------------------------------------------------------
+  logic [63:0] data;
+  logic [3:0]  count;
+
+  // ---------------------------------------------------------------------------
+  // Table outputs ahead of their register
+  // ---------------------------------------------------------------------------
+  logic [3:0]          scan_first_lf;
+  logic                scan_lead_cr;
+  logic [7:0][3:0]     scan_nibble;
+  logic [8:0][3:0]     scan_start_at;
+  logic [8:0][7:0]     scan_after_dend;
+  logic [8:0][7:0]     scan_after_size;
+  logic [8:0][7:0]     scan_after_trailer;
+  logic [7:0]          scan_lf_trailer;
+  logic [7:0]          scan_lf_size;
+  logic [7:0]          scan_lf_start;
+  logic [3:0]          scan_lf_room;
+  logic [7:0][7:0]     scan_lf_dend;
+  logic [7:0]          scan_hdr_line;
+  logic [7:0]          scan_hdr_cr;
+  logic [7:0]          scan_hdr_next;
+  logic [3:0]          scan_sp_first;
+  logic [3:0]          scan_sp_second;
+  logic [4:0]          scan_head_full;
+  logic [4:0]          scan_head_part;
+  logic [9:0]          scan_version_ok;
+  logic [8:0]          scan_version_fresh;
+  logic [13:0]         scan_status_ok;
+  logic [7:0]          scan_status_fresh;
+  logic [14:1]         scan_cl_full;
+  logic [14:1]         scan_cl_part;
+  logic [17:1]         scan_te_full;
+  logic [17:1]         scan_te_part;
+  logic [3:0]          scan_cl_digits;
+  logic [3:0]          scan_cl_zeros;
+  logic [31:0]         scan_cl_packed;
+  logic [8:0]          scan_cl_bad_from;
+  logic [2:0]          scan_te_first;
+  logic                scan_te_rest;
+  logic [3:0]          scan_te_count;
+  logic [8:1]          scan_te_fresh;
+  logic [8:1][3:0]     scan_te_fresh_count;
+  logic [3:0]          scan_hex_run;
+  logic [31:0]         scan_hex_value;
+  logic                scan_hex_term;
+  logic [8:0][3:0]     scan_size_digits;
+  logic [8:0]          scan_size_ext;
+  logic [8:0][31:0]    scan_size_value;
+  logic [8:0][2:0]     scan_size_left;
+  logic [3:0]          scan_tg_bound;
+  logic [7:0]          scan_tg_xor;
+  logic                scan_tg_digits;
+  logic [7:0]          scan_tg_later;
+  logic [2:0]          scan_tg_count;
+  logic [1:0]          scan_tg_phase;
+  logic [3:0]          scan_tg_version;
+  logic [7:0]          scan_tg_part;
+  logic [2:0]          scan_tg_part_len;
+  logic                scan_tg_part_digits;
+  logic                scan_tg_part_used;
+  logic [7:0][1:0]     scan_rq_phase;
+  logic [7:0][3:0]     scan_rq_sub;
+  logic [7:0]          scan_rq_head;
+  logic [7:0]          scan_rq_nonempty;
+  logic [7:0][7:0]     scan_rq_hash;
+  logic [7:0][2:0]     scan_rq_segments;
+  logic [7:0][7:0]     scan_rq_part;
+  logic [7:0][2:0]     scan_rq_part_len;
+  logic [7:0]          scan_rq_part_digits;
+  logic [7:0]          scan_rq_part_used;
+  logic [7:0]          scan_rq_bad;
+  logic [7:0]          scan_rq_error;
+
+  // ---------------------------------------------------------------------------
   // Descriptor kinds
   // ---------------------------------------------------------------------------
   localparam logic [3:0] K_MS    = 4'd0;
@@ -94,6 +177,27 @@ module talc_lane_class (
 
   function automatic logic [7:0] rotl8(input logic [7:0] x, input int s);
     return (x << (s % 8)) | (x >> ((8 - (s % 8)) % 8));
+  endfunction
+
+  // nine-entry tables, read with a four-bit index that never exceeds 8
+  function automatic logic [7:0] pick8(input logic [8:0][7:0] table_in, input logic [3:0] index);
+    return index[3] ? table_in[8] : table_in[{1'b0, index[2:0]}];
+  endfunction
+
+  function automatic logic [3:0] pick4(input logic [8:0][3:0] table_in, input logic [3:0] index);
+    return index[3] ? table_in[8] : table_in[{1'b0, index[2:0]}];
+  endfunction
+
+  function automatic logic [2:0] pick3(input logic [8:0][2:0] table_in, input logic [3:0] index);
+    return index[3] ? table_in[8] : table_in[{1'b0, index[2:0]}];
+  endfunction
+
+  function automatic logic [1:0] pick2(input logic [8:0][1:0] table_in, input logic [3:0] index);
+    return index[3] ? table_in[8] : table_in[{1'b0, index[2:0]}];
+  endfunction
+
+  function automatic logic pick1(input logic [8:0] table_in, input logic [3:0] index);
+    return index[3] ? table_in[8] : table_in[{1'b0, index[2:0]}];
   endfunction
 
   function automatic logic [7:0] rotr8(input logic [7:0] x, input int s);
@@ -143,7 +247,7 @@ module talc_lane_class (
       hex[i]     = digit[i] || (valid[i] && low >= 8'h61 && low <= 8'h66);
       term[i]    = valid[i] && (b == 8'h0A || b == 8'h0D || b == 8'h3B || b == 8'h20 || b == 8'h09);
       d01[i]     = b == 8'h30 || b == 8'h31;
-      nibble[i]  = (b >= 8'h30 && b <= 8'h39) ? b[3:0] : (b[3:0] + 4'd9);
+      scan_nibble[i]  = (b >= 8'h30 && b <= 8'h39) ? b[3:0] : (b[3:0] + 4'd9);
       for (int k = 0; k < 14; k++) begin
         m_cl[i][k] = valid[i] && low == NAME_CL[8*(13-k) +: 8];
       end
@@ -173,115 +277,304 @@ module talc_lane_class (
   logic [3:0]      line_end;
 
   always_comb begin
-    next_lf[8] = 4'd8;
-    for (int x = 7; x >= 0; x--) begin
-      next_lf[x] = lf[x] ? 4'(x) : next_lf[x+1];
+    for (int x = 0; x < 9; x++) begin
+      next_lf[x] = 4'd8;
+      for (int i = 7; i >= x; i--) begin
+        if (lf[i]) begin
+          next_lf[x] = 4'(i);
+        end
+      end
     end
-    first_lf = next_lf[0];
-    line_end = (first_lf == 4'd8) ? count : first_lf;
-    lead_cr  = 1'b1;
+    scan_first_lf = next_lf[0];
+    line_end = (scan_first_lf == 4'd8) ? count : scan_first_lf;
+    scan_lead_cr  = 1'b1;
     for (int i = 0; i < 8; i++) begin
       if (4'(i) < line_end && !cr[i]) begin
-        lead_cr = 1'b0;
+        scan_lead_cr = 1'b0;
       end
     end
   end
 
   // ---------------------------------------------------------------------------
-  // Fresh line tables, filled from the back
+  // First stage: byte classes for the line hops
   // ---------------------------------------------------------------------------
-  logic [8:0][3:0] run;
-  logic [8:0]      low_value;
-  logic [8:0][7:0] f_tskip;
-  logic [8:0][7:0] f_line;
-  logic [8:0][7:0] f_cr;
-  logic [8:0][7:0] f_skip;
-  logic [8:0]      name_cl;
-  logic [8:0]      name_te;
+  logic [7:0]       s1_valid;
+  logic [7:0]       s1_lf;
+  logic [7:0]       s1_cr;
+  logic [7:0]       s1_hex;
+  logic [7:0]       s1_term;
+  logic [7:0][3:0]  s1_nibble;
+  logic [7:0][13:0] s1_m_cl;
+  logic [7:0][16:0] s1_m_te;
 
   always_comb begin
-    run[8]   = 4'd0;
-    low_value[8] = 1'b0;
-    for (int x = 7; x >= 0; x--) begin
-      run[x]   = hex[x] ? run[x+1] + 4'd1 : 4'd0;
-      low_value[x] = hex[x] && (x == 7 || !hex[x+1] || (nibble[x] == 4'd0 && low_value[x+1]));
+    for (int i = 0; i < 8; i++) begin
+      logic [7:0] b;
+      logic [7:0] low;
+      b            = in_data[8*i +: 8];
+      low          = (b >= 8'h41 && b <= 8'h5A) ? (b | 8'h20) : b;
+      s1_valid[i]  = (4'(i) < in_count);
+      s1_lf[i]     = s1_valid[i] && b == 8'h0A;
+      s1_cr[i]     = s1_valid[i] && b == 8'h0D;
+      s1_hex[i]    = s1_valid[i] && ((b >= 8'h30 && b <= 8'h39) || (low >= 8'h61 && low <= 8'h66));
+      s1_term[i]   = s1_valid[i] && (b == 8'h0A || b == 8'h0D || b == 8'h3B || b == 8'h20 || b == 8'h09);
+      s1_nibble[i] = (b >= 8'h30 && b <= 8'h39) ? b[3:0] : (b[3:0] + 4'd9);
+      for (int k = 0; k < 14; k++) begin
+        s1_m_cl[i][k] = s1_valid[i] && low == NAME_CL[8*(13-k) +: 8];
+      end
+      for (int k = 0; k < 17; k++) begin
+        s1_m_te[i][k] = s1_valid[i] && low == NAME_TE[8*(16-k) +: 8];
+      end
     end
+  end
 
-    // names from each position to the chunk end
+  // ---------------------------------------------------------------------------
+  // First stage: line hops
+  // ---------------------------------------------------------------------------
+  // Every line type first hops to the next line it hands over to, then the
+  // hops are doubled, so the depth grows with log2 of the hops in a chunk.
+  // Trailer and header hops cover at least two bytes, chunk-size hops through
+  // a data-end line at least four.
+  logic [8:0][3:0] s1_next_lf;
+  logic [8:0][3:0] s1_start;
+  logic [8:0][3:0] non_cr;
+  logic [8:0][3:0] run;
+  logic [8:0]      low_value;
+  logic [8:0]      name_cl;
+  logic [8:0]      name_te;
+  logic [8:0][7:0] hop_tr;
+  logic [8:0][7:0] tr_two;
+  logic [8:0][7:0] hop_dend;
+  logic [8:0][7:0] hop_size;
+  logic [8:0][7:0] hop_skip;
+  logic [8:0][7:0] hop_cr;
+  logic [8:0][7:0] hop_line;
+  logic [8:0][7:0] line_two;
+
+  always_comb begin
     for (int x = 0; x < 9; x++) begin
-      name_cl[x] = (4'(x) < count);
-      name_te[x] = (4'(x) < count);
+      logic alive;
+      logic stop;
+      s1_next_lf[x] = 4'd8;
+      s1_start[x]   = 4'd8;
+      non_cr[x]     = 4'd8;
+      run[x]        = 4'd0;
+      stop          = 1'b0;
+      for (int i = 7; i >= x; i--) begin
+        if (s1_lf[i]) begin
+          s1_next_lf[x] = 4'(i);
+        end
+        if (s1_valid[i] && !s1_lf[i] && !s1_cr[i]) begin
+          s1_start[x] = 4'(i);
+        end
+        if (!s1_cr[i]) begin
+          non_cr[x] = 4'(i);
+        end
+      end
       for (int i = x; i < 8; i++) begin
-        if (4'(i) < count) begin
-          if (!m_cl[i][i-x]) name_cl[x] = 1'b0;
-          if (!m_te[i][i-x]) name_te[x] = 1'b0;
+        if (!s1_hex[i]) begin
+          stop = 1'b1;
+        end
+        if (!stop) begin
+          run[x] = run[x] + 4'd1;
+        end
+      end
+      low_value[x] = (x < 8) && s1_hex[x % 8];
+      alive        = 1'b1;
+      for (int i = x; i < 7; i++) begin
+        alive = alive && s1_hex[i];
+        if (alive && s1_hex[i+1] && s1_nibble[i] != 4'd0) begin
+          low_value[x] = 1'b0;
         end
       end
     end
 
-    start_at[8]      = 4'd8;
-    after_dend[8]    = {K_DEND, 4'd8};
-    after_size[8]    = {K_SIZE, 4'd8};
-    after_trailer[8] = {K_TR, 4'd8};
-    f_tskip[8]       = {K_TSKIP, 4'd8};
-    f_line[8]        = {K_HS, 4'd8};
-    f_cr[8]          = {K_HCR, 4'd8};
-    f_skip[8]        = {K_HSKIP, 4'd8};
-    for (int x = 7; x >= 0; x--) begin
+    // names from each position to the chunk end
+    for (int x = 0; x < 9; x++) begin
+      name_cl[x] = (4'(x) < in_count);
+      name_te[x] = (4'(x) < in_count);
+      for (int i = x; i < 8; i++) begin
+        if (4'(i) < in_count) begin
+          if (!s1_m_cl[i][i-x]) name_cl[x] = 1'b0;
+          if (!s1_m_te[i][i-x]) name_te[x] = 1'b0;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int x = 0; x < 9; x++) begin
+      logic [3:0] y;
+      y = non_cr[x];
+      if (y >= in_count) begin
+        hop_tr[x] = {K_TR, y};
+        hop_cr[x] = {K_HCR, y};
+      end else if (s1_lf[y[2:0]]) begin
+        hop_tr[x] = (pick4(s1_start, y + 4'd1) == 4'd8) ? {K_MS, 4'd8} : {K_START, pick4(s1_start, y + 4'd1)};
+        hop_cr[x] = {K_HE, y};
+      end else if (s1_next_lf[y] != 4'd8) begin
+        hop_tr[x] = {K_TR, s1_next_lf[y] + 4'd1};
+        hop_cr[x] = {K_HS, s1_next_lf[y] + 4'd1};
+      end else begin
+        hop_tr[x] = {K_TSKIP, in_count};
+        hop_cr[x] = {K_HSKIP, in_count};
+      end
+
+      if (4'(x) >= in_count) begin
+        hop_dend[x] = {K_DEND, 4'(x)};
+        hop_skip[x] = {K_HSKIP, 4'(x)};
+      end else if (s1_next_lf[x] != 4'd8) begin
+        hop_dend[x] = {K_SIZE, s1_next_lf[x] + 4'd1};
+        hop_skip[x] = {K_HS, s1_next_lf[x] + 4'd1};
+      end else begin
+        hop_dend[x] = {K_DEND, in_count};
+        hop_skip[x] = {K_HSKIP, in_count};
+      end
+    end
+  end
+
+  always_comb begin
+    hop_line[8] = {K_HS, 4'd8};
+    for (int x = 0; x < 8; x++) begin
+      if (4'(x) >= in_count) begin
+        hop_line[x] = {K_HS, 4'(x)};
+      end else if (s1_lf[x]) begin
+        hop_line[x] = {K_HE, 4'(x)};
+      end else if (s1_cr[x]) begin
+        hop_line[x] = hop_cr[x+1];
+      end else if (s1_next_lf[x] == 4'd8 && name_cl[x]) begin
+        hop_line[x] = {K_HNCL, 4'(x)};
+      end else if (s1_next_lf[x] == 4'd8 && name_te[x]) begin
+        hop_line[x] = {K_HNTE, 4'(x)};
+      end else begin
+        hop_line[x] = hop_skip[x+1];
+      end
+    end
+  end
+
+  // chunk-size lines: a zero size points at its trailer line, which the
+  // second stage resolves
+  always_comb begin
+    for (int x = 0; x < 9; x++) begin
       logic [3:0] t;
       logic [3:0] e;
       logic [3:0] v;
       logic [4:0] land;
-
-      // message start
-      start_at[x] = (valid[x] && !lf[x] && !cr[x]) ? 4'(x) : start_at[x+1];
-
-      // chunk-size line
-      t = 4'(x) + run[x];
-      e = (t < 4'd8) ? next_lf[t] : 4'd8;
-      v = (t == 4'(x)) ? 4'd0 : nibble[t-4'd1];
+      t    = 4'(x) + run[x];
+      e    = (t < 4'd8) ? s1_next_lf[t] : 4'd8;
+      v    = (t == 4'(x) || t > 4'd8) ? 4'd0 : s1_nibble[3'(t - 4'd1)];
       land = {1'b0, e} + 5'd1 + {1'b0, v};
-      if (!valid[x] || t >= count) begin
-        after_size[x] = {K_SIZE, 4'(x)};
-      end else if (t == 4'(x) || !term[t[2:0]]) begin
-        after_size[x] = {K_ERR, 4'(x)};
+      if (4'(x) >= in_count || t >= in_count) begin
+        hop_size[x] = {K_SIZE, 4'(x)};
+      end else if (t == 4'(x) || !s1_term[t[2:0]]) begin
+        hop_size[x] = {K_ERR, 4'(x)};
       end else if (e == 4'd8) begin
-        after_size[x] = {K_SIZE, 4'(x)};
+        hop_size[x] = {K_SIZE, 4'(x)};
       end else if (low_value[x] && v == 4'd0) begin
-        after_size[x] = after_trailer[e+1];
-      end else if (low_value[x] && land <= {1'b0, count}) begin
-        after_size[x] = after_dend[land[3:0]];
+        hop_size[x] = {K_TR, e + 4'd1};
+      end else if (low_value[x] && land <= {1'b0, in_count}) begin
+        hop_size[x] = pick8(hop_dend, land[3:0]);
       end else begin
-        after_size[x] = {K_DATA, 4'(x)};
-      end
-
-      // data-end line
-      after_dend[x] = !valid[x] ? {K_DEND, 4'(x)} : lf[x] ? after_size[x+1] : after_dend[x+1];
-
-      // trailer lines
-      f_tskip[x]       = !valid[x] ? {K_TSKIP, 4'(x)} : lf[x] ? after_trailer[x+1] : f_tskip[x+1];
-      after_trailer[x] = !valid[x] ? {K_TR, 4'(x)} : lf[x] ? ((start_at[x+1] == 4'd8) ? {K_MS, 4'd8} : {K_START, start_at[x+1]}) : cr[x] ? after_trailer[x+1] : f_tskip[x+1];
-
-      // header lines
-      f_skip[x] = !valid[x] ? {K_HSKIP, 4'(x)} : lf[x] ? f_line[x+1] : f_skip[x+1];
-      f_cr[x]   = !valid[x] ? {K_HCR, 4'(x)} : lf[x] ? {K_HE, 4'(x)} : cr[x] ? f_cr[x+1] : f_skip[x+1];
-      if (!valid[x]) begin
-        f_line[x] = {K_HS, 4'(x)};
-      end else if (lf[x]) begin
-        f_line[x] = {K_HE, 4'(x)};
-      end else if (cr[x]) begin
-        f_line[x] = f_cr[x+1];
-      end else if (next_lf[x] == 4'd8 && name_cl[x]) begin
-        f_line[x] = {K_HNCL, 4'(x)};
-      end else if (next_lf[x] == 4'd8 && name_te[x]) begin
-        f_line[x] = {K_HNTE, 4'(x)};
-      end else begin
-        f_line[x] = f_skip[x+1];
+        hop_size[x] = {K_DATA, 4'(x)};
       end
     end
-    hdr_line = f_line[0];
-    hdr_cr   = f_cr[0];
-    hdr_next = f_skip[0];
+  end
+
+  // first doubling
+  always_comb begin
+    for (int x = 0; x < 9; x++) begin
+      tr_two[x]   = (hop_tr[x][7:4] == K_TR) ? pick8(hop_tr, hop_tr[x][3:0]) : hop_tr[x];
+      line_two[x] = (hop_line[x][7:4] == K_HS) ? pick8(hop_line, hop_line[x][3:0]) : hop_line[x];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Stage register
+  // ---------------------------------------------------------------------------
+  logic [8:0][7:0] tr_two_q;
+  logic [8:0][7:0] line_two_q;
+  logic [8:0][7:0] hop_dend_q;
+  logic [8:0][7:0] hop_size_q;
+  logic [7:0]      hop_cr_q;
+  logic [7:0]      hop_skip_q;
+
+  always_ff @(posedge clk) begin
+    if (load_first) begin
+      data       <= in_data;
+      count      <= in_count;
+      tr_two_q   <= tr_two;
+      line_two_q <= line_two;
+      hop_dend_q <= hop_dend;
+      hop_size_q <= hop_size;
+      hop_cr_q   <= hop_cr[0];
+      hop_skip_q <= hop_skip[0];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Second stage: fresh line tables
+  // ---------------------------------------------------------------------------
+  logic [8:0][7:0] tr_four;
+  logic [8:0][7:0] line_four;
+  logic [8:0][7:0] size_one;
+
+  always_comb begin
+    for (int x = 0; x < 9; x++) begin
+      tr_four[x]   = (tr_two_q[x][7:4] == K_TR) ? pick8(tr_two_q, tr_two_q[x][3:0]) : tr_two_q[x];
+      line_four[x] = (line_two_q[x][7:4] == K_HS) ? pick8(line_two_q, line_two_q[x][3:0]) : line_two_q[x];
+    end
+  end
+
+  always_comb begin
+    for (int x = 0; x < 9; x++) begin
+      size_one[x] = (hop_size_q[x][7:4] == K_TR) ? pick8(tr_four, hop_size_q[x][3:0]) : hop_size_q[x];
+    end
+  end
+
+  always_comb begin
+    for (int x = 0; x < 9; x++) begin
+      scan_after_size[x] = (size_one[x][7:4] == K_SIZE) ? pick8(size_one, size_one[x][3:0]) : size_one[x];
+    end
+  end
+
+  always_comb begin
+    for (int x = 0; x < 9; x++) begin
+      scan_after_dend[x] = (hop_dend_q[x][7:4] == K_SIZE) ? pick8(scan_after_size, hop_dend_q[x][3:0]) : hop_dend_q[x];
+    end
+  end
+
+  assign scan_after_trailer = tr_four;
+  assign scan_hdr_line      = line_four[0];
+  assign scan_hdr_cr        = (hop_cr_q[7:4] == K_HS) ? pick8(line_four, hop_cr_q[3:0]) : hop_cr_q;
+  assign scan_hdr_next      = (hop_skip_q[7:4] == K_HS) ? pick8(line_four, hop_skip_q[3:0]) : hop_skip_q;
+
+  // ---------------------------------------------------------------------------
+  // Second stage: message starts, from the back
+  // ---------------------------------------------------------------------------
+  always_comb begin
+    for (int x = 0; x < 9; x++) begin
+      scan_start_at[x] = 4'd8;
+      for (int i = 7; i >= x; i--) begin
+        if (valid[i] && !lf[i] && !cr[i]) begin
+          scan_start_at[x] = 4'(i);
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Line after the first line end
+  // ---------------------------------------------------------------------------
+  always_comb begin
+    logic [3:0] p;
+    p               = (next_lf[0] == 4'd8) ? 4'd8 : next_lf[0] + 4'd1;
+    scan_lf_trailer = pick8(scan_after_trailer, p);
+    scan_lf_size    = pick8(scan_after_size, p);
+    scan_lf_start   = (pick4(scan_start_at, p) == 4'd8) ? {K_MS, 4'd8} : {K_START, pick4(scan_start_at, p)};
+    scan_lf_room    = count - p;
+    for (int k = 0; k < 8; k++) begin
+      scan_lf_dend[k] = (p + 4'(k) > 4'd8) ? {K_DEND, 4'd8} : pick8(scan_after_dend, p + 4'(k));
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -291,45 +584,51 @@ module talc_lane_class (
   logic [8:0]      lf_from;
 
   always_comb begin
-    next_sp[8] = 4'd8;
-    lf_from[8] = 1'b0;
-    for (int x = 7; x >= 0; x--) begin
-      next_sp[x] = sp[x] ? 4'(x) : next_sp[x+1];
-      lf_from[x] = lf[x] || lf_from[x+1];
+    for (int x = 0; x < 9; x++) begin
+      next_sp[x] = 4'd8;
+      lf_from[x] = 1'b0;
+      for (int i = 7; i >= x; i--) begin
+        if (sp[i]) begin
+          next_sp[x] = 4'(i);
+        end
+        if (lf[i]) begin
+          lf_from[x] = 1'b1;
+        end
+      end
     end
-    sp_first  = next_sp[0];
-    sp_second = (sp_first < 4'd8) ? next_sp[sp_first+1] : 4'd8;
+    scan_sp_first  = next_sp[0];
+    scan_sp_second = (scan_sp_first < 4'd8) ? pick4(next_sp, scan_sp_first + 4'd1) : 4'd8;
 
     for (int k = 0; k < 5; k++) begin
-      head_full[k] = (sp_first == 4'(4 - k));
-      head_part[k] = (sp_first == 4'd8) && (4'(k) + count <= 4'd4);
+      scan_head_full[k] = (scan_sp_first == 4'(4 - k));
+      scan_head_part[k] = (scan_sp_first == 4'd8) && (4'(k) + count <= 4'd4);
       for (int i = 0; i < 4; i++) begin
         if (i + k < 4) begin
-          if (4'(i) < sp_first && !m_hd[i][i+k]) head_full[k] = 1'b0;
-          if (4'(i) < count && !m_hd[i][i+k]) head_part[k] = 1'b0;
+          if (4'(i) < scan_sp_first && !m_hd[i][i+k]) scan_head_full[k] = 1'b0;
+          if (4'(i) < count && !m_hd[i][i+k]) scan_head_part[k] = 1'b0;
         end
       end
     end
 
     for (int o = 0; o < 10; o++) begin
-      version_ok[o] = 1'b1;
+      scan_version_ok[o] = 1'b1;
       for (int i = 0; i < 8; i++) begin
         if (4'(i) < line_end) begin
           if (o + i < 8) begin
-            if (!m_vr[i][o+i]) version_ok[o] = 1'b0;
+            if (!m_vr[i][o+i]) scan_version_ok[o] = 1'b0;
           end else if (o + i == 8) begin
-            if (!cr[i]) version_ok[o] = 1'b0;
+            if (!cr[i]) scan_version_ok[o] = 1'b0;
           end else begin
-            version_ok[o] = 1'b0;
+            scan_version_ok[o] = 1'b0;
           end
         end
       end
     end
 
     for (int w = 0; w < 9; w++) begin
-      version_fresh[w] = 1'b1;
+      scan_version_fresh[w] = 1'b1;
       for (int i = w; i < 8; i++) begin
-        if (4'(i) < count && !m_vr[i][i-w]) version_fresh[w] = 1'b0;
+        if (4'(i) < count && !m_vr[i][i-w]) scan_version_fresh[w] = 1'b0;
       end
     end
   end
@@ -353,15 +652,15 @@ module talc_lane_class (
 
   always_comb begin
     for (int o = 0; o < 14; o++) begin
-      status_ok[o] = 1'b1;
+      scan_status_ok[o] = 1'b1;
       for (int i = 0; i < 8; i++) begin
-        if (4'(i) < line_end && !status_char(byte_at[i], o + i)) status_ok[o] = 1'b0;
+        if (4'(i) < line_end && !status_char(byte_at[i], o + i)) scan_status_ok[o] = 1'b0;
       end
     end
     for (int s = 0; s < 8; s++) begin
-      status_fresh[s] = 1'b1;
+      scan_status_fresh[s] = 1'b1;
       for (int i = s; i < 8; i++) begin
-        if (4'(i) < count && (lf[i] || !status_char(byte_at[i], i - s))) status_fresh[s] = 1'b0;
+        if (4'(i) < count && (lf[i] || !status_char(byte_at[i], i - s))) scan_status_fresh[s] = 1'b0;
       end
     end
   end
@@ -371,22 +670,22 @@ module talc_lane_class (
   // ---------------------------------------------------------------------------
   always_comb begin
     for (int k = 1; k < 15; k++) begin
-      cl_full[k] = (4'(14 - k) < line_end) && colon[14-k];
-      cl_part[k] = (first_lf == 4'd8) && (5'(k) + {1'b0, count} <= 5'd14);
+      scan_cl_full[k] = (14 - k < 8) && (4'(14 - k) < line_end) && colon[(14-k)%8];
+      scan_cl_part[k] = (scan_first_lf == 4'd8) && (5'(k) + {1'b0, count} <= 5'd14);
       for (int i = 0; i < 8; i++) begin
         if (i + k < 14) begin
-          if (i < 14 - k && !m_cl[i][i+k]) cl_full[k] = 1'b0;
-          if (4'(i) < count && !m_cl[i][i+k]) cl_part[k] = 1'b0;
+          if (i < 14 - k && !m_cl[i][i+k]) scan_cl_full[k] = 1'b0;
+          if (4'(i) < count && !m_cl[i][i+k]) scan_cl_part[k] = 1'b0;
         end
       end
     end
     for (int k = 1; k < 18; k++) begin
-      te_full[k] = (17 - k < 8) && (4'(17 - k) < line_end) && colon[(17-k)%8];
-      te_part[k] = (first_lf == 4'd8) && (5'(k) + {1'b0, count} <= 5'd17);
+      scan_te_full[k] = (17 - k < 8) && (4'(17 - k) < line_end) && colon[(17-k)%8];
+      scan_te_part[k] = (scan_first_lf == 4'd8) && (5'(k) + {1'b0, count} <= 5'd17);
       for (int i = 0; i < 8; i++) begin
         if (i + k < 17) begin
-          if (i < 17 - k && !m_te[i][i+k]) te_full[k] = 1'b0;
-          if (4'(i) < count && !m_te[i][i+k]) te_part[k] = 1'b0;
+          if (i < 17 - k && !m_te[i][i+k]) scan_te_full[k] = 1'b0;
+          if (4'(i) < count && !m_te[i][i+k]) scan_te_part[k] = 1'b0;
         end
       end
     end
@@ -396,56 +695,60 @@ module talc_lane_class (
     logic       seen;
     logic [2:0] prev;
     logic       chain;
-    cl_digits = 4'd0;
-    cl_zeros  = 4'd0;
-    cl_packed = 32'd0;
+    scan_cl_digits = 4'd0;
+    scan_cl_zeros  = 4'd0;
+    scan_cl_packed = 32'd0;
     seen      = 1'b0;
     for (int i = 0; i < 8; i++) begin
       if (4'(i) < line_end && digit[i]) begin
-        cl_digits = cl_digits + 4'd1;
-        cl_packed = {cl_packed[27:0], byte_at[i][3:0]};
+        scan_cl_digits = scan_cl_digits + 4'd1;
+        scan_cl_packed = {scan_cl_packed[27:0], byte_at[i][3:0]};
         if (byte_at[i][3:0] != 4'd0) seen = 1'b1;
-        if (!seen) cl_zeros = cl_zeros + 4'd1;
+        if (!seen) scan_cl_zeros = scan_cl_zeros + 4'd1;
       end
     end
-    cl_bad_from[8] = 1'b0;
-    for (int a = 7; a >= 0; a--) begin
-      cl_bad_from[a] = cl_bad_from[a+1] || (4'(a) < line_end && !digit[a] && !ws[a]);
+    for (int a = 0; a < 9; a++) begin
+      scan_cl_bad_from[a] = 1'b0;
+      for (int i = a; i < 8; i++) begin
+        if (4'(i) < line_end && !digit[i] && !ws[i]) begin
+          scan_cl_bad_from[a] = 1'b1;
+        end
+      end
     end
 
     // value from position 0 continues a partial word
-    te_first = 3'd7;
-    te_rest  = 1'b1;
-    te_count = 4'd0;
+    scan_te_first = 3'd7;
+    scan_te_rest  = 1'b1;
+    scan_te_count = 4'd0;
     prev     = 3'd7;
     for (int i = 0; i < 8; i++) begin
       if (4'(i) < line_end && !ws[i]) begin
-        if (te_count == 4'd0) begin
-          te_first = ch_idx[i];
+        if (scan_te_count == 4'd0) begin
+          scan_te_first = ch_idx[i];
         end else if (ch_idx[i] != prev + 3'd1 || prev == 3'd7) begin
-          te_rest = 1'b0;
+          scan_te_rest = 1'b0;
         end
         prev     = ch_idx[i];
-        te_count = te_count + 4'd1;
+        scan_te_count = scan_te_count + 4'd1;
       end
     end
 
     // fresh value after the colon
     for (int a = 1; a < 9; a++) begin
-      te_fresh[a]       = 1'b1;
-      te_fresh_count[a] = 4'd0;
+      scan_te_fresh[a]       = 1'b1;
+      scan_te_fresh_count[a] = 4'd0;
       chain             = 1'b1;
       prev              = 3'd7;
       for (int i = a; i < 8; i++) begin
         if (4'(i) < line_end && !ws[i]) begin
-          if (ch_idx[i] != ((te_fresh_count[a] == 4'd0) ? 3'd0 : prev + 3'd1) || (te_fresh_count[a] != 4'd0 && prev == 3'd7)) begin
+          if (ch_idx[i] != ((scan_te_fresh_count[a] == 4'd0) ? 3'd0 : prev + 3'd1) || (scan_te_fresh_count[a] != 4'd0 && prev == 3'd7)) begin
             chain = 1'b0;
           end
           prev              = ch_idx[i];
-          te_fresh_count[a] = te_fresh_count[a] + 4'd1;
+          scan_te_fresh_count[a] = scan_te_fresh_count[a] + 4'd1;
         end
       end
-      te_fresh[a] = chain;
+      scan_te_fresh[a] = chain;
     end
   end
 
@@ -461,23 +764,41 @@ module talc_lane_class (
     return v;
   endfunction
 
+  logic [8:0][3:0] digit_run;
+
   always_comb begin
-    hex_run     = run[0];
-    hex_term    = (run[0] < count) && term[run[0][2:0]];
-    hex_value   = 32'd0;
+    for (int x = 0; x < 9; x++) begin
+      logic stop;
+      digit_run[x] = 4'd0;
+      stop         = 1'b0;
+      for (int i = x; i < 8; i++) begin
+        if (!hex[i]) begin
+          stop = 1'b1;
+        end
+        if (!stop) begin
+          digit_run[x] = digit_run[x] + 4'd1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    scan_hex_run     = digit_run[0];
+    scan_hex_term    = (digit_run[0] < count) && term[digit_run[0][2:0]];
+    scan_hex_value   = 32'd0;
     for (int k = 1; k < 9; k++) begin
-      if (run[0] == 4'(k)) hex_value = pack_hex(nibble, 0, k);
+      if (digit_run[0] == 4'(k)) scan_hex_value = pack_hex(scan_nibble, 0, k);
     end
     for (int x = 0; x < 9; x++) begin
       logic [3:0] t;
-      t              = 4'(x) + run[x];
-      size_digits[x] = run[x];
-      size_ext[x]    = (t < count);
-      size_value[x]  = 32'd0;
+      t              = 4'(x) + digit_run[x];
+      scan_size_digits[x] = digit_run[x];
+      scan_size_ext[x]    = (t < count);
+      scan_size_value[x]  = 32'd0;
       for (int b = x + 1; b < 9; b++) begin
-        if (t == 4'(b)) size_value[x] = pack_hex(nibble, x, b);
+        if (t == 4'(b)) scan_size_value[x] = pack_hex(scan_nibble, x, b);
       end
-      size_left[x] = 3'(count - 4'd1 - ((t < 4'd8) ? next_lf[t] : 4'd8));
+      scan_size_left[x] = 3'(count - 4'd1 - ((t < 4'd8) ? next_lf[t] : 4'd8));
     end
   end
 
@@ -493,6 +814,17 @@ module talc_lane_class (
   logic [3:0]      last_bound;
 
   always_comb begin
+    for (int x = 0; x < 9; x++) begin
+      next_tend[x] = 4'd8;
+      for (int i = 7; i >= x; i--) begin
+        if (tend[i]) begin
+          next_tend[x] = 4'(i);
+        end
+      end
+    end
+  end
+
+  always_comb begin
     logic [7:0] acc;
     logic       acc_digits;
     logic       acc_used;
@@ -506,17 +838,16 @@ module talc_lane_class (
     have_next     = 1'b0;
     q_next        = 8'd0;
     m_next        = 4'd0;
+    v             = 8'd0;
     seg_xor[8]    = 8'd0;
     seg_digits[8] = 1'b1;
     next_bound[8] = 4'd8;
-    next_tend[8]  = 4'd8;
     later[8]      = 8'd0;
     later_count[8] = 4'd0;
     last_bound    = 4'd8;
     for (int i = 7; i >= 0; i--) begin
       later[i]       = 8'd0;
       later_count[i] = 4'd0;
-      next_tend[i]   = tend[i] ? 4'(i) : next_tend[i+1];
       if (bound[i]) begin
         if (last_bound == 4'd8) last_bound = 4'(i);
         if (tend[i]) begin
@@ -585,23 +916,23 @@ module talc_lane_class (
         t_version[t] = 4'd8;
       end
       pa = (last_bound != 4'd8 && last_bound >= 4'(t)) ? last_bound + 4'd1 : 4'(t);
-      t_part[t]        = rotr8(seg_xor[pa], int'(count));
+      t_part[t]        = rotr8(pick8(seg_xor, pa), int'(count));
       t_part_len[t]    = 3'(count - pa);
-      t_part_digits[t] = seg_digits[pa];
+      t_part_digits[t] = pick1(seg_digits, pa);
       t_part_used[t]   = (pa < count);
     end
 
-    tg_bound       = next_bound[0];
-    tg_xor         = seg_xor[0];
-    tg_digits      = seg_digits[0];
-    tg_later       = (next_bound[0] == 4'd8) ? 8'd0 : later[next_bound[0][2:0]];
-    tg_count       = (next_bound[0] == 4'd8) ? 3'd0 : 3'(later_count[next_bound[0][2:0]]);
-    tg_phase       = t_phase[0];
-    tg_version     = t_version[0];
-    tg_part        = t_part[0];
-    tg_part_len    = t_part_len[0];
-    tg_part_digits = t_part_digits[0];
-    tg_part_used   = t_part_used[0];
+    scan_tg_bound       = next_bound[0];
+    scan_tg_xor         = seg_xor[0];
+    scan_tg_digits      = seg_digits[0];
+    scan_tg_later       = (next_bound[0] == 4'd8) ? 8'd0 : later[next_bound[0][2:0]];
+    scan_tg_count       = (next_bound[0] == 4'd8) ? 3'd0 : 3'(later_count[next_bound[0][2:0]]);
+    scan_tg_phase       = t_phase[0];
+    scan_tg_version     = t_version[0];
+    scan_tg_part        = t_part[0];
+    scan_tg_part_len    = t_part_len[0];
+    scan_tg_part_digits = t_part_digits[0];
+    scan_tg_part_used   = t_part_used[0];
   end
 
   // fresh request line from each start position
@@ -612,36 +943,109 @@ module talc_lane_class (
       logic [3:0] t;
       logic       match;
       s1    = next_sp[s];
-      s2    = (s1 < 4'd8) ? next_sp[s1+1] : 4'd8;
+      s2    = (s1 < 4'd8) ? pick4(next_sp, s1 + 4'd1) : 4'd8;
       t     = s1 + 4'd1;
       match = 1'b1;
       for (int i = s; i < 8; i++) begin
         if (4'(i) < count && (i - s >= 4 || !m_hd[i][(i-s)%4]) && 4'(i) < s1) match = 1'b0;
       end
-      rq_error[s]       = sp[s] || lf_from[s] || (s2 != 4'd8 && s2 == s1 + 4'd1);
-      rq_head[s]        = match && (s1 == 4'(s + 4));
-      rq_nonempty[s]    = (t < count);
-      rq_hash[s]        = 8'd0;
-      rq_segments[s]    = 3'd0;
-      rq_part[s]        = 8'd0;
-      rq_part_len[s]    = 3'd0;
-      rq_part_digits[s] = 1'b1;
-      rq_part_used[s]   = 1'b0;
-      rq_bad[s]         = 1'b0;
+      scan_rq_error[s]       = sp[s] || lf_from[s] || (s2 != 4'd8 && s2 == s1 + 4'd1);
+      scan_rq_head[s]        = match && (s1 == 4'(s + 4));
+      scan_rq_nonempty[s]    = (t < count);
+      scan_rq_hash[s]        = 8'd0;
+      scan_rq_segments[s]    = 3'd0;
+      scan_rq_part[s]        = 8'd0;
+      scan_rq_part_len[s]    = 3'd0;
+      scan_rq_part_digits[s] = 1'b1;
+      scan_rq_part_used[s]   = 1'b0;
+      scan_rq_bad[s]         = 1'b0;
       if (s1 == 4'd8) begin
-        rq_phase[s] = 2'd0;
-        rq_sub[s]   = (match && count - 4'(s) <= 4'd4) ? count - 4'(s) : 4'd5;
+        scan_rq_phase[s] = 2'd0;
+        scan_rq_sub[s]   = (match && count - 4'(s) <= 4'd4) ? count - 4'(s) : 4'd5;
       end else begin
-        rq_phase[s]       = t_phase[t];
-        rq_sub[s]         = count - t_version[t];
-        rq_bad[s]         = !version_fresh[t_version[t]];
-        rq_hash[s]        = t_hash[t];
-        rq_segments[s]    = t_count[t];
-        rq_part[s]        = t_part[t];
-        rq_part_len[s]    = t_part_len[t];
-        rq_part_digits[s] = t_part_digits[t];
-        rq_part_used[s]   = t_part_used[t];
+        scan_rq_phase[s]       = pick2(t_phase, t);
+        scan_rq_sub[s]         = count - pick4(t_version, t);
+        scan_rq_bad[s]         = !pick1(scan_version_fresh, pick4(t_version, t));
+        scan_rq_hash[s]        = pick8(t_hash, t);
+        scan_rq_segments[s]    = pick3(t_count, t);
+        scan_rq_part[s]        = pick8(t_part, t);
+        scan_rq_part_len[s]    = pick3(t_part_len, t);
+        scan_rq_part_digits[s] = pick1(t_part_digits, t);
+        scan_rq_part_used[s]   = pick1(t_part_used, t);
       end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Output register
+  // ---------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (load_second) begin
+      first_lf        <= scan_first_lf;
+      lead_cr         <= scan_lead_cr;
+      nibble          <= scan_nibble;
+      start_at        <= scan_start_at;
+      after_dend      <= scan_after_dend;
+      after_size      <= scan_after_size;
+      lf_trailer      <= scan_lf_trailer;
+      lf_size         <= scan_lf_size;
+      lf_start        <= scan_lf_start;
+      lf_room         <= scan_lf_room;
+      lf_dend         <= scan_lf_dend;
+      hdr_line        <= scan_hdr_line;
+      hdr_cr          <= scan_hdr_cr;
+      hdr_next        <= scan_hdr_next;
+      sp_first        <= scan_sp_first;
+      sp_second       <= scan_sp_second;
+      head_full       <= scan_head_full;
+      head_part       <= scan_head_part;
+      version_ok      <= scan_version_ok;
+      version_fresh   <= scan_version_fresh;
+      status_ok       <= scan_status_ok;
+      status_fresh    <= scan_status_fresh;
+      cl_full         <= scan_cl_full;
+      cl_part         <= scan_cl_part;
+      te_full         <= scan_te_full;
+      te_part         <= scan_te_part;
+      cl_digits       <= scan_cl_digits;
+      cl_zeros        <= scan_cl_zeros;
+      cl_packed       <= scan_cl_packed;
+      cl_bad_from     <= scan_cl_bad_from;
+      te_first        <= scan_te_first;
+      te_rest         <= scan_te_rest;
+      te_count        <= scan_te_count;
+      te_fresh        <= scan_te_fresh;
+      te_fresh_count  <= scan_te_fresh_count;
+      hex_run         <= scan_hex_run;
+      hex_value       <= scan_hex_value;
+      hex_term        <= scan_hex_term;
+      size_digits     <= scan_size_digits;
+      size_ext        <= scan_size_ext;
+      size_value      <= scan_size_value;
+      size_left       <= scan_size_left;
+      tg_bound        <= scan_tg_bound;
+      tg_xor          <= scan_tg_xor;
+      tg_digits       <= scan_tg_digits;
+      tg_later        <= scan_tg_later;
+      tg_count        <= scan_tg_count;
+      tg_phase        <= scan_tg_phase;
+      tg_version      <= scan_tg_version;
+      tg_part         <= scan_tg_part;
+      tg_part_len     <= scan_tg_part_len;
+      tg_part_digits  <= scan_tg_part_digits;
+      tg_part_used    <= scan_tg_part_used;
+      rq_phase        <= scan_rq_phase;
+      rq_sub          <= scan_rq_sub;
+      rq_head         <= scan_rq_head;
+      rq_nonempty     <= scan_rq_nonempty;
+      rq_hash         <= scan_rq_hash;
+      rq_segments     <= scan_rq_segments;
+      rq_part         <= scan_rq_part;
+      rq_part_len     <= scan_rq_part_len;
+      rq_part_digits  <= scan_rq_part_digits;
+      rq_part_used    <= scan_rq_part_used;
+      rq_bad          <= scan_rq_bad;
+      rq_error        <= scan_rq_error;
     end
   end
 

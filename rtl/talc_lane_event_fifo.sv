@@ -3,7 +3,8 @@
 // =============================================================================
 
 module talc_lane_event_fifo #(
-  parameter int WIDTH = 81
+  parameter int WIDTH    = 81,
+  parameter int FLOW_LSB = 70
 ) (
   input  logic             clk,
   input  logic             rst,
@@ -14,7 +15,7 @@ module talc_lane_event_fifo #(
   output logic [WIDTH-1:0] out_data,
   output logic             full,
   output logic [3:0]       entry_valid,
-  output logic [4*WIDTH-1:0] entry_data
+  output logic [3:0][9:0]  entry_flow
 );
 
   logic [WIDTH-1:0] mem [4];
@@ -25,13 +26,19 @@ module talc_lane_event_fifo #(
   logic             pop_now;
   logic [1:0]       rd_next;
   logic [2:0]       fill_next;
+  logic [2:0]       stored_next;
 
-  assign pop_now   = pop && out_valid;
-  assign rd_next   = rd_ptr + {1'b0, pop_now};
-  assign fill_next = fill + {2'd0, push} - {2'd0, pop_now};
-  assign full      = (fill == 3'd4);
+  assign pop_now     = pop && out_valid;
+  assign rd_next     = rd_ptr + {1'b0, pop_now};
+  assign fill_next   = fill + {2'd0, push} - {2'd0, pop_now};
+  assign stored_next = fill - {2'd0, pop_now};
+  assign full        = (fill == 3'd4);
 
-  // pointers and occupancy
+  // ---------------------------------------------------------------------------
+  // Pointers and occupancy
+  // ---------------------------------------------------------------------------
+  // The head register shows only entries written in an earlier cycle, so the
+  // step output never reaches the head register in the cycle of its push.
   always_ff @(posedge clk) begin
     if (rst) begin
       rd_ptr    <= 2'd0;
@@ -40,7 +47,7 @@ module talc_lane_event_fifo #(
       used      <= 4'd0;
       out_valid <= 1'b0;
     end else begin
-      out_valid <= (fill_next != 3'd0);
+      out_valid <= (stored_next != 3'd0);
       if (push) begin
         wr_ptr <= wr_ptr + 2'd1;
       end
@@ -63,17 +70,13 @@ module talc_lane_event_fifo #(
     end
   end
 
-  // head entry held in its own register so the outputs come from flops
+  // head register, so the outputs come from flops
   always_ff @(posedge clk) begin
-    if (push && wr_ptr == rd_next) begin
-      out_data <= push_data;
-    end else begin
-      out_data <= mem[rd_next];
-    end
+    out_data <= mem[rd_next];
   end
 
   for (genvar i = 0; i < 4; i++) begin : g_entry
-    assign entry_data[WIDTH*i +: WIDTH] = mem[i];
+    assign entry_flow[i] = mem[i][FLOW_LSB +: 10];
   end
   assign entry_valid = used;
 

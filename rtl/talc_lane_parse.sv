@@ -6,12 +6,76 @@ module talc_lane_parse (
   input  logic         dir,
   input  logic [3:0]   count,
   input  logic         fin,
-  input  logic [63:0]  data,
+  input  logic [3:0]          first_lf,
+  input  logic                lead_cr,
+  input  logic [7:0][3:0]     nibble,
+  input  logic [8:0][3:0]     start_at,
+  input  logic [8:0][7:0]     after_dend,
+  input  logic [8:0][7:0]     after_size,
+  input  logic [7:0]          hdr_line,
+  input  logic [7:0]          hdr_cr,
+  input  logic [7:0]          hdr_next,
+  input  logic [3:0]          sp_first,
+  input  logic [3:0]          sp_second,
+  input  logic [4:0]          head_full,
+  input  logic [4:0]          head_part,
+  input  logic [9:0]          version_ok,
+  input  logic [8:0]          version_fresh,
+  input  logic [13:0]         status_ok,
+  input  logic [7:0]          status_fresh,
+  input  logic [14:1]         cl_full,
+  input  logic [14:1]         cl_part,
+  input  logic [17:1]         te_full,
+  input  logic [17:1]         te_part,
+  input  logic [3:0]          cl_digits,
+  input  logic [3:0]          cl_zeros,
+  input  logic [31:0]         cl_packed,
+  input  logic [8:0]          cl_bad_from,
+  input  logic [2:0]          te_first,
+  input  logic                te_rest,
+  input  logic [3:0]          te_count,
+  input  logic [8:1]          te_fresh,
+  input  logic [8:1][3:0]     te_fresh_count,
+  input  logic [3:0]          hex_run,
+  input  logic [31:0]         hex_value,
+  input  logic                hex_term,
+  input  logic [8:0][3:0]     size_digits,
+  input  logic [8:0]          size_ext,
+  input  logic [8:0][31:0]    size_value,
+  input  logic [8:0][2:0]     size_left,
+  input  logic [3:0]          tg_bound,
+  input  logic [7:0]          tg_xor,
+  input  logic                tg_digits,
+  input  logic [7:0]          tg_later,
+  input  logic [2:0]          tg_count,
+  input  logic [1:0]          tg_phase,
+  input  logic [3:0]          tg_version,
+  input  logic [7:0]          tg_part,
+  input  logic [2:0]          tg_part_len,
+  input  logic                tg_part_digits,
+  input  logic                tg_part_used,
+  input  logic [7:0][1:0]     rq_phase,
+  input  logic [7:0][3:0]     rq_sub,
+  input  logic [7:0]          rq_head,
+  input  logic [7:0]          rq_nonempty,
+  input  logic [7:0][7:0]     rq_hash,
+  input  logic [7:0][2:0]     rq_segments,
+  input  logic [7:0][7:0]     rq_part,
+  input  logic [7:0][2:0]     rq_part_len,
+  input  logic [7:0]          rq_part_digits,
+  input  logic [7:0]          rq_part_used,
+  input  logic [7:0]          rq_bad,
+  input  logic [7:0]          rq_error,
   input  logic [56:0]  ctx_in,
   input  logic [56:0]  other_in,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [13:0]  summary_in,
   /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [7:0]         lf_trailer,
+  input  logic [7:0]         lf_size,
+  input  logic [7:0]         lf_start,
+  input  logic [3:0]         lf_room,
+  input  logic [7:0][7:0]    lf_dend,
   output logic [56:0]  ctx_out,
   output logic [56:0]  other_out,
   output logic [13:0]  summary_out,
@@ -99,84 +163,28 @@ module talc_lane_parse (
       borrow = 1'b0;
     end
     for (int d = 2; d < 9; d++) begin
-      if (borrow) begin
-        if (x[4*d +: 4] == 4'd0) begin
-          y[4*d +: 4] = 4'd9;
-        end else begin
-          y[4*d +: 4] = x[4*d +: 4] - 4'd1;
-          borrow = 1'b0;
-        end
+      if (borrow && (x & (36'((72'd1 << (4 * d)) - 1) & ~36'hff)) == 36'd0) begin
+        y[4*d +: 4] = (x[4*d +: 4] == 4'd0) ? 4'd9 : x[4*d +: 4] - 4'd1;
       end
     end
     return y;
   endfunction
 
-  // ---------------------------------------------------------------------------
-  // Chunk scan
-  // ---------------------------------------------------------------------------
-  logic [3:0]       first_lf;
-  logic             lead_cr;
-  logic [7:0][3:0]  nibble;
-  logic [8:0][3:0]  start_at;
-  logic [8:0][7:0]  after_dend;
-  logic [8:0][7:0]  after_size;
-  logic [8:0][7:0]  after_trailer;
-  logic [7:0]       hdr_line;
-  logic [7:0]       hdr_cr;
-  logic [7:0]       hdr_next;
-  logic [3:0]       sp_first;
-  logic [3:0]       sp_second;
-  logic [4:0]       head_full;
-  logic [4:0]       head_part;
-  logic [9:0]       version_ok;
-  logic [8:0]       version_fresh;
-  logic [13:0]      status_ok;
-  logic [7:0]       status_fresh;
-  logic [14:1]      cl_full;
-  logic [14:1]      cl_part;
-  logic [17:1]      te_full;
-  logic [17:1]      te_part;
-  logic [3:0]       cl_digits;
-  logic [3:0]       cl_zeros;
-  logic [31:0]      cl_packed;
-  logic [8:0]       cl_bad_from;
-  logic [2:0]       te_first;
-  logic             te_rest;
-  logic [3:0]       te_count;
-  logic [8:1]       te_fresh;
-  logic [8:1][3:0]  te_fresh_count;
-  logic [3:0]       hex_run;
-  logic [31:0]      hex_value;
-  logic             hex_term;
-  logic [8:0][3:0]  size_digits;
-  logic [8:0]       size_ext;
-  logic [8:0][31:0] size_value;
-  logic [8:0][2:0]  size_left;
-  logic [3:0]       tg_bound;
-  logic [7:0]       tg_xor;
-  logic             tg_digits;
-  logic [7:0]       tg_later;
-  logic [2:0]       tg_count;
-  logic [1:0]       tg_phase;
-  logic [3:0]       tg_version;
-  logic [7:0]       tg_part;
-  logic [2:0]       tg_part_len;
-  logic             tg_part_digits;
-  logic             tg_part_used;
-  logic [7:0][1:0]  rq_phase;
-  logic [7:0][3:0]  rq_sub;
-  logic [7:0]       rq_head;
-  logic [7:0]       rq_nonempty;
-  logic [7:0][7:0]  rq_hash;
-  logic [7:0][2:0]  rq_segments;
-  logic [7:0][7:0]  rq_part;
-  logic [7:0][2:0]  rq_part_len;
-  logic [7:0]       rq_part_digits;
-  logic [7:0]       rq_part_used;
-  logic [7:0]       rq_bad;
-  logic [7:0]       rq_error;
 
-  talc_lane_class u_class (.*);
+  // borrow into the upper bits is resolved from zero runs, not rippled
+  function automatic logic [31:0] hex_minus(input logic [31:0] x, input logic [4:0] m);
+    logic [5:0]  low;
+    logic [31:0] y;
+    low      = {1'b0, x[4:0]} - {1'b0, m};
+    y        = x;
+    y[4:0]   = low[4:0];
+    for (int i = 5; i < 32; i++) begin
+      if (low[5] && (x & (32'((64'd1 << i) - 1) & ~32'h1f)) == 32'd0) begin
+        y[i] = !x[i];
+      end
+    end
+    return y;
+  endfunction
 
   // ---------------------------------------------------------------------------
   // State step
@@ -201,6 +209,11 @@ module talc_lane_parse (
   logic [3:0]  dig0;
   logic [3:0]  dig1;
   logic [3:0]  dig2;
+  logic        first_one;
+  logic        first_two;
+  logic        second_0;
+  logic        third_one;
+  logic        third_four;
 
   logic [2:0]  outstanding;
   logic [1:0]  head;
@@ -215,12 +228,79 @@ module talc_lane_parse (
   logic        req_end;
   logic        rsp_end;
   logic        kill_other;
-  logic [9:0]  status;
   logic [3:0]  pos;
+
+  // nine-entry tables, read with a four-bit index that never exceeds 8
+  function automatic logic [7:0] pick8(input logic [8:0][7:0] table_in, input logic [3:0] index);
+    return index[3] ? table_in[8] : table_in[{1'b0, index[2:0]}];
+  endfunction
+
+  function automatic logic [31:0] pick32(input logic [8:0][31:0] table_in, input logic [3:0] index);
+    return index[3] ? table_in[8] : table_in[{1'b0, index[2:0]}];
+  endfunction
+
+  function automatic logic [3:0] pick4(input logic [8:0][3:0] table_in, input logic [3:0] index);
+    return index[3] ? table_in[8] : table_in[{1'b0, index[2:0]}];
+  endfunction
+
+  function automatic logic [2:0] pick3(input logic [8:0][2:0] table_in, input logic [3:0] index);
+    return index[3] ? table_in[8] : table_in[{1'b0, index[2:0]}];
+  endfunction
+
+  function automatic logic pick1(input logic [8:0] table_in, input logic [3:0] index);
+    return index[3] ? table_in[8] : table_in[{1'b0, index[2:0]}];
+  endfunction
+
+  // match tables widened to a power of two, so offsets past them read as no match
+  logic [15:0]      version_ok_all;
+  logic [15:0]      version_fresh_all;
+  logic [15:0]      status_ok_all;
+  logic [15:0]      cl_full_all;
+  logic [15:0]      cl_part_all;
+  logic [15:0]      cl_bad_all;
+  logic [31:0]      te_full_all;
+  logic [31:0]      te_part_all;
+  logic [15:0]      te_fresh_all;
+  logic [15:0][3:0] te_fresh_count_all;
+
+  always_comb begin
+    version_ok_all     = {6'd0, version_ok};
+    version_fresh_all  = {7'd0, version_fresh};
+    status_ok_all      = {2'd0, status_ok};
+    cl_full_all        = {1'b0, cl_full, 1'b0};
+    cl_part_all        = {1'b0, cl_part, 1'b0};
+    cl_bad_all         = {7'd0, cl_bad_from};
+    te_full_all        = {14'd0, te_full, 1'b0};
+    te_part_all        = {14'd0, te_part, 1'b0};
+    te_fresh_all       = {7'd0, te_fresh, 1'b0};
+    te_fresh_count_all = {28'd0, te_fresh_count, 4'd0};
+  end
 
   function automatic logic [7:0] start_desc(input logic [3:0] s);
     return (s == 4'd8) ? {K_MS, 4'd8} : {K_START, s};
   endfunction
+
+  // ---------------------------------------------------------------------------
+  // Empty line that ends the headers
+  // ---------------------------------------------------------------------------
+  // A header end can only come from the header line table that the phase
+  // picks, so the lines after it are looked up from the phase alone, apart
+  // from the late choice of the body.
+  logic [3:0]      he_line;
+  logic [3:0]      he_next;
+  logic [3:0]      he_room;
+  logic [7:0]      he_size;
+  logic [7:0][7:0] he_start;
+
+  always_comb begin
+    he_line   = (ctx_in[4:0] == P_HSTART) ? hdr_line[3:0] : (ctx_in[4:0] == P_HCR) ? hdr_cr[3:0] : hdr_next[3:0];
+    he_next   = (he_line >= 4'd8) ? 4'd8 : he_line + 4'd1;
+    he_room   = count - he_next;
+    he_size   = pick8(after_size, he_next);
+    for (int k = 0; k < 8; k++) begin
+      he_start[k] = (he_next + 4'(k) > 4'd8) ? {K_MS, 4'd8} : start_desc(start_at[he_next + 4'(k)]);
+    end
+  end
 
   always_comb begin
     ph          = ctx_in[4:0];
@@ -262,13 +342,31 @@ module talc_lane_parse (
     ev_valid     = 1'b0;
     ev_response  = dir;
     ev_slot      = 2'd0;
-    ev_bucket    = 8'd0;
     ev_head      = 1'b0;
-    ev_status    = 10'd0;
     ev_drops     = 1'b0;
     cnt_dropped  = 1'b0;
     cnt_skipped  = 1'b0;
     cnt_unpaired = 1'b0;
+
+    // status class flags, taken per digit before the digits are combined
+    first_one  = (dig0 == 4'd1);
+    first_two  = (dig0 == 4'd2 || dig0 == 4'd3);
+    second_0   = (dig1 == 4'd0);
+    third_one  = (dig2 == 4'd1);
+    third_four = (dig2 == 4'd4);
+    for (int i = 0; i < 8; i++) begin
+      if ({1'b0, sub} + 6'(i) == 6'd9 && 4'(i) < count) begin
+        first_one = (nibble[i] == 4'd1);
+        first_two = (nibble[i] == 4'd2 || nibble[i] == 4'd3);
+      end
+      if ({1'b0, sub} + 6'(i) == 6'd10 && 4'(i) < count) begin
+        second_0 = (nibble[i] == 4'd0);
+      end
+      if ({1'b0, sub} + 6'(i) == 6'd11 && 4'(i) < count) begin
+        third_one  = (nibble[i] == 4'd1);
+        third_four = (nibble[i] == 4'd4);
+      end
+    end
 
     // status digits seen in this chunk
     for (int j = 0; j < 3; j++) begin
@@ -282,7 +380,11 @@ module talc_lane_parse (
         end
       end
     end
-    status = 10'(dig0 * 7'd100) + 10'(dig1 * 4'd10) + {6'd0, dig2};
+
+    // event data, worked out whether or not an event is sent; it feeds only
+    // the event FIFO, not the state
+    ev_bucket = rotl8(hash_g, segments);
+    ev_status = 10'(dig0 * 7'd100) + 10'({dig1, 3'd0} + {dig1, 1'b0}) + {6'd0, dig2};
 
     // ---- carried line ----
     case (ph)
@@ -335,7 +437,7 @@ module talc_lane_parse (
           stay[35]    = tg_part_used;
           stay[12]    = 1'b1;
           stay[9:5]   = 5'(count - tg_version);
-          stay[55]    = !version_fresh[tg_version];
+          stay[55]    = !version_fresh_all[tg_version];
         end
       end
 
@@ -345,25 +447,25 @@ module talc_lane_parse (
         end else if (sp_first != 4'd8) begin
           stay[4:0] = P_VERSION;
           stay[9:5] = 5'(count - sp_first - 4'd1);
-          stay[55]  = !version_fresh[sp_first + 4'd1];
+          stay[55]  = !version_fresh_all[sp_first + 4'd1];
         end
       end
 
       P_VERSION: begin
         if (first_lf != 4'd8) begin
-          if (!bad && version_ok[sub[3:0]] && sub + 5'(first_lf) >= 5'd8) begin
+          if (!bad && version_ok_all[sub[3:0]] && sub + 5'(first_lf) >= 5'd8) begin
             req_end = 1'b1;
           end else begin
             error = 1'b1;
           end
         end else begin
-          stay[55]  = bad || !version_ok[sub[3:0]];
+          stay[55]  = bad || !version_ok_all[sub[3:0]];
           stay[9:5] = (sub + 5'(count) > 5'd9) ? 5'd9 : sub + 5'(count);
         end
       end
 
       P_STATUS: begin
-        if (!status_ok[sub[3:0]]) begin
+        if (!status_ok_all[sub[3:0]]) begin
           error = 1'b1;
         end else if (first_lf != 4'd8) begin
           if (sub + 5'(first_lf) >= 5'd12) begin
@@ -392,12 +494,12 @@ module talc_lane_parse (
       end
 
       P_HNAME_CL: begin
-        if (sub >= 5'd1 && sub <= 5'd14 && cl_full[sub[3:0]]) begin
+        if (sub >= 5'd1 && sub <= 5'd14 && cl_full_all[sub[3:0]]) begin
           fb  = 1'b1;
           fa  = (cl_digits != 4'd0);
           sig = cl_digits - cl_zeros;
           bcd = {4'd0, cl_packed};
-          bad = cl_bad_from[4'd15 - sub[3:0]];
+          bad = cl_bad_all[4'd15 - sub[3:0]];
           if (first_lf != 4'd8) begin
             if (!bad && fa) begin
               use_desc = 1'b1;
@@ -413,7 +515,7 @@ module talc_lane_parse (
             stay[54:19] = bcd;
             stay[55]    = bad;
           end
-        end else if (sub >= 5'd1 && sub <= 5'd14 && cl_part[sub[3:0]]) begin
+        end else if (sub >= 5'd1 && sub <= 5'd14 && cl_part_all[sub[3:0]]) begin
           stay[9:5] = sub + 5'(count);
         end else if (first_lf != 4'd8) begin
           use_desc = 1'b1;
@@ -424,11 +526,11 @@ module talc_lane_parse (
       end
 
       P_HNAME_TE: begin
-        if (sub >= 5'd1 && sub <= 5'd17 && te_full[sub]) begin
+        if (sub >= 5'd1 && sub <= 5'd17 && te_full_all[sub]) begin
           logic [3:0] a;
           a = 4'(5'd18 - sub);
           if (first_lf != 4'd8) begin
-            if (te_fresh[a] && te_fresh_count[a] == 4'd7) begin
+            if (te_fresh_all[a] && te_fresh_count_all[a] == 4'd7) begin
               fc       = 1'b1;
               use_desc = 1'b1;
               desc     = hdr_next;
@@ -437,10 +539,10 @@ module talc_lane_parse (
             end
           end else begin
             stay[4:0] = P_TE_VALUE;
-            stay[9:5] = {1'b0, te_fresh_count[a]};
-            stay[55]  = !te_fresh[a];
+            stay[9:5] = {1'b0, te_fresh_count_all[a]};
+            stay[55]  = !te_fresh_all[a];
           end
-        end else if (sub >= 5'd1 && sub <= 5'd17 && te_part[sub]) begin
+        end else if (sub >= 5'd1 && sub <= 5'd17 && te_part_all[sub]) begin
           stay[9:5] = sub + 5'(count);
         end else if (first_lf != 4'd8) begin
           use_desc = 1'b1;
@@ -506,7 +608,7 @@ module talc_lane_parse (
         low = 7'(bcd[7:4] * 4'd10) + {3'd0, bcd[3:0]};
         if (bcd[35:8] == 28'd0 && low <= 7'(count) + 7'(pend)) begin
           use_desc = 1'b1;
-          desc     = start_desc(4'(low - 7'(pend)));
+          desc     = start_desc(pick4(start_at, 4'(low - 7'(pend))));
         end else begin
           stay[54:19] = bcd_minus(bcd, 5'(count) + 5'(pend));
           stay[17:15] = 3'd0;
@@ -516,9 +618,9 @@ module talc_lane_parse (
       P_BODY_DATA: begin
         if (hex[31:5] == 27'd0 && hex[4:0] <= 5'(count) + 5'(pend)) begin
           use_desc = 1'b1;
-          desc     = after_dend[4'(hex[4:0] - 5'(pend))];
+          desc     = pick8(after_dend, 4'(hex[4:0] - 5'(pend)));
         end else begin
-          stay[46:15] = hex - 32'(count) - 32'(pend);
+          stay[46:15] = hex_minus(hex, 5'(count) + 5'(pend));
           stay[49:47] = 3'd0;
         end
       end
@@ -527,6 +629,9 @@ module talc_lane_parse (
         logic [31:0] v;
         logic        ended;
         logic [3:0]  e;
+        logic        v_zero;
+        logic        v_small;
+        logic [3:0]  v_low;
         if (ph == P_SIZE_EXT) begin
           v     = hex;
           ended = (first_lf != 4'd8);
@@ -550,12 +655,23 @@ module talc_lane_parse (
           end
         end
         e = first_lf;
+        // size flags from the stored digits and this chunk's digits apart,
+        // since a size that reaches this point has at most eight digits
+        if (ph == P_SIZE_EXT || hex_run == 4'd0) begin
+          v_zero  = (hex == 32'd0);
+          v_small = (hex[31:4] == 28'd0);
+          v_low   = hex[3:0];
+        end else begin
+          v_zero  = (hex == 32'd0) && (hex_value == 32'd0);
+          v_small = (hex == 32'd0) && (hex_value[31:4] == 28'd0);
+          v_low   = hex_value[3:0];
+        end
         if (ended && !error) begin
           use_desc = 1'b1;
-          if (v == 32'd0) begin
-            desc = after_trailer[e+4'd1];
-          end else if (v[31:4] == 28'd0 && v[3:0] <= count - e - 4'd1) begin
-            desc = after_dend[e + 4'd1 + v[3:0]];
+          if (v_zero) begin
+            desc = lf_trailer;
+          end else if (v_small && v_low <= lf_room) begin
+            desc = lf_dend[v_low[2:0]];
           end else begin
             use_desc    = 1'b0;
             stay        = '0;
@@ -569,14 +685,14 @@ module talc_lane_parse (
       P_DATA_END: begin
         if (first_lf != 4'd8) begin
           use_desc = 1'b1;
-          desc     = after_size[first_lf + 4'd1];
+          desc     = lf_size;
         end
       end
 
       P_TRAILER, P_TSKIP: begin
         if (first_lf != 4'd8) begin
           use_desc = 1'b1;
-          desc     = (ph == P_TRAILER && lead_cr) ? start_desc(start_at[first_lf + 4'd1]) : after_trailer[first_lf + 4'd1];
+          desc     = (ph == P_TRAILER && lead_cr) ? lf_start : lf_trailer;
         end else if (!(ph == P_TRAILER && lead_cr)) begin
           stay[4:0] = P_TSKIP;
         end
@@ -605,7 +721,6 @@ module talc_lane_parse (
       end else begin
         ev_valid    = 1'b1;
         ev_slot     = head + outstanding[1:0];
-        ev_bucket   = rotl8(hash_g, segments);
         ev_head     = ctx_in[11];
         head_flags[head + outstanding[1:0]] = ctx_in[11];
         outstanding = outstanding + 3'd1;
@@ -618,14 +733,13 @@ module talc_lane_parse (
       fb  = 1'b0;
       fc  = 1'b0;
       bcd = 36'd0;
-      if (status < 10'd200) begin
-        bclass = (status == 10'd101) ? B_SWITCH : B_INTERIM;
+      if (first_one) begin
+        bclass = (second_0 && third_one) ? B_SWITCH : B_INTERIM;
       end else begin
-        bclass = (status == 10'd204 || status == 10'd304) ? B_NONE : B_NORMAL;
+        bclass = (first_two && second_0 && third_four) ? B_NONE : B_NORMAL;
         if (outstanding != 3'd0) begin
           ev_valid  = 1'b1;
           ev_slot   = head;
-          ev_status = status;
           ev_drops  = (dropped != 3'd0) || unpaired;
           if (head_flags[head]) begin
             bclass = B_NONE;
@@ -645,33 +759,31 @@ module talc_lane_parse (
 
     // ---- end of headers: body choice ----
     if (use_desc && desc[7:4] == K_HE) begin
-      logic [3:0] p;
-      p = desc[3:0] + 4'd1;
       if (dir && bclass == B_SWITCH) begin
         use_desc   = 1'b0;
         stay       = {52'd0, P_DEAD};
         kill_other = 1'b1;
       end else if (dir && bclass != B_NORMAL) begin
-        desc = start_desc(start_at[p]);
+        desc = he_start[0];
       end else if (fc) begin
-        desc = after_size[p];
+        desc = he_size;
       end else if (fb) begin
         if (bcd == 36'd0) begin
-          desc = start_desc(start_at[p]);
-        end else if (bcd[35:4] == 32'd0 && bcd[3:0] <= count - p) begin
-          desc = start_desc(start_at[p + bcd[3:0]]);
+          desc = he_start[0];
+        end else if (bcd[35:4] == 32'd0 && bcd[3:0] <= he_room) begin
+          desc = he_start[bcd[2:0]];
         end else begin
           use_desc    = 1'b0;
           stay        = '0;
           stay[4:0]   = P_BODY_CL;
           stay[54:19] = bcd;
-          stay[17:15] = 3'(count - p);
+          stay[17:15] = he_room[2:0];
         end
       end else if (dir) begin
         use_desc  = 1'b0;
         stay      = {52'd0, P_BODY_EOF};
       end else begin
-        desc = start_desc(start_at[p]);
+        desc = he_start[0];
       end
     end
 
@@ -711,14 +823,14 @@ module talc_lane_parse (
           end
         end
         K_SIZE: begin
-          ctx_out[4:0]   = size_ext[pos] ? P_SIZE_EXT : P_SIZE;
-          ctx_out[9:5]   = {1'b0, size_digits[pos]};
-          ctx_out[46:15] = size_value[pos];
+          ctx_out[4:0]   = pick1(size_ext, pos) ? P_SIZE_EXT : P_SIZE;
+          ctx_out[9:5]   = {1'b0, pick4(size_digits, pos)};
+          ctx_out[46:15] = pick32(size_value, pos);
         end
         K_DATA: begin
           ctx_out[4:0]   = P_BODY_DATA;
-          ctx_out[46:15] = size_value[pos];
-          ctx_out[49:47] = size_left[pos];
+          ctx_out[46:15] = pick32(size_value, pos);
+          ctx_out[49:47] = pick3(size_left, pos);
         end
         K_DEND: begin
           ctx_out[4:0] = P_DATA_END;
