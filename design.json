@@ -63,14 +63,14 @@
       "+test=workload",
       "+test=rate",
       "+test=protocol",
-      "+test=lengths",
       "+test=drops",
       "+test=export",
       "+test=malformed",
       "+test=ahb",
-      "+test=segment",
-      "+test=bank",
-      "+test=resets"
+      "+test=segments",
+      "+test=onebank",
+      "+test=resets",
+      "+test=random"
     ]
   },
   "spec": "doc/interface.rst",

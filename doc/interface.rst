@@ -243,8 +243,8 @@ The bucket is ``H`` after the last segment, starting from ``H = 0`` and taking
 Target                             Bucket
 =================================  ======
 ``/``                              0x00
-``/users/42/orders?id=7``          computed by the reference model
-``/users/977/orders``              equal to the row above
+``/users/42/orders?id=7``          0x46
+``/users/977/orders``              0x46
 =================================  ======
 
 6. Request Queue and Pairing
@@ -417,7 +417,10 @@ slots of one connection lie in four banks.
 Registers are 32 bits at word addresses. Only word transfers (``hsize`` of 2)
 at aligned addresses are legal. An illegal size, an unaligned or unmapped
 address, and an access to a core-side register while the core is in reset or
-in its clearing sweep, complete with a two-cycle ERROR response. Writes to
+in its clearing sweep, complete with a two-cycle ERROR response. STATUS bit 0
+marks the end of the sweep for the AHB side: every core-side access that
+starts after STATUS bit 0 has been read as 1 is served, and one that starts
+earlier may complete with ERROR. Writes to
 read-only registers are ignored. Fabric-side registers answer with no wait
 state. Core-side registers cross to ``clk`` and hold the transfer in wait
 states until the core answers.
