@@ -83,7 +83,7 @@ are parsed (section 4.8).
 3.2 Rate
 --------
 
-Each of the ``LANES`` parser lanes (6 in this design) parses 8 bytes of one
+Each of the ``LANES`` parser lanes (4 in this design) parses 8 bytes of one
 connection a cycle. The engine accepts one full beat every cycle, 32 bytes a
 cycle, while the following hold for the beat stream:
 
@@ -401,7 +401,7 @@ Bits       Width  Field
 The contexts hold the parse phase, the line and header lexer state, the
 Content-Length digits (BCD) or remaining byte count or chunk size, the URL
 hash state, and the flags named in section 4. Their bit layout is given in the
-plan, section Parser Lane.
+Talc-HPE Implementation Plan, section 2.1.
 
 9.3 Request queue entries
 -------------------------

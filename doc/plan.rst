@@ -1,0 +1,308 @@
+.. ============================================================================
+.. plan.rst : Talc-HPE implementation plan and floorplan
+.. ============================================================================
+
+=================================
+Talc-HPE Implementation Plan
+=================================
+
+1. Design
+=========
+
+Talc-HPE is one HTTP/1.1 transaction pairing engine of the application
+performance probe. It is built flat, as one level named ``talc_hpe``, on ASAP7
+with routing and supplies on M1 to M7 only, at 1.15 GHz. What is seen at its
+ports and registers is given in the Talc-HPE Interface Specification. This
+plan gives the units, memories, clocking, floorplan, power grid and timing
+budget, and derives the main sizes and margins.
+
+2. Units
+========
+
+A beat enters the ingress register at the west edge. The segment distributor
+sends it to the lane that holds its connection, or picks a lane for it. A
+lane fetches the connection's 128-bit state from the flow state store, lexes
+the beat 8 bytes a cycle and writes the state back when it turns to another
+connection. Request and response events go to the pairing unit, which queues
+requests in SRAM and pairs each final response with the oldest request. The
+record goes to the histogram unit and to the record export FIFO.
+
+The units are listed below with their planned synthesized size at
+``LANES = 6``, the plan's starting point. Measured sizes are kept in the run
+records and section 2.2.
+
+==============================  =====================  ======  ==============  =========
+Unit                            Module                 Copies  Memories        Cells
+==============================  =====================  ======  ==============  =========
+Ingress and distributor         ``talc_distributor``   1       none            4,000
+Parser lane                     ``talc_lane``          6       none            9,000
+Flow state store                ``talc_flow_store``    1       FS0 to FS3      5,000
+Pairing unit                    ``talc_pairing``       1       RQ0 to RQ7      5,000
+Histogram unit                  ``talc_histogram``     1       HG0 to HG3      3,500
+Record export FIFO              ``talc_export``        1       EX0, EX1        1,500
+AHB slave, registers, crossing  ``talc_ahb``           1       none            3,000
+Total                                                                          76,000
+==============================  =====================  ======  ==============  =========
+
+Every SRAM, clock gate and synchronizer stands behind a wrapper
+(``talc_sram_256x128``, ``talc_sram_256x64``, ``talc_clock_gate``, ``talc_sync``,
+``talc_reset_sync``).
+
+2.1 Parser lane
+---------------
+
+A lane holds two beat slots, the state of the connection that it parses and
+the state of the next one while it is fetched. Each chunk of 8 bytes passes
+three registers. The first holds the raw bytes. The next two stages scan the
+bytes without the parse state: for each byte position and each kind of line
+that can start there (message start, header, chunk size, the line after
+chunk data, trailer) they find where parsing ends up, and they match header
+names, versions, digits and hexadecimal digits at every offset that a line
+carried in from the previous chunk can have. The state step then resolves
+only that carried-in line, picks the body at an end of headers, and looks up
+the state at the end of the chunk from the tables. Start lines are at least
+13 bytes and the two recognised header names at least 15, so an event or a
+wide value (hash, length, status) can only come from the carried-in line.
+Body counts are decremented with borrow lookahead, and the status code and
+the bucket are formed on the event FIFO's path, outside the state loop. No
+conversion of the Content-Length is needed, since the body count stays in BCD
+and each body end is found from its digits.
+
+Each direction's 57-bit context in the flow state word is laid out as below.
+Bit positions count from the start of the context (bit 0 of the word for the
+request direction, bit 57 for the response direction). A context of zeros is
+the start of a fresh message.
+
+==========================  ========  =========================================
+Phases                      Bits      Field
+==========================  ========  =========================================
+all                         4:0       phase (0 message start, 1 method, 2
+                                      target path, 3 query, 4 request version,
+                                      5 status line, 6 reason phrase, 7 header
+                                      line start, 8 line of CRs only, 9 and 10
+                                      header name match, 11 skip to LF, 12
+                                      Content-Length value, 13
+                                      Transfer-Encoding value, 14 body by
+                                      length, 15 chunk data, 16 body to close,
+                                      17 chunk size, 18 chunk extension, 19
+                                      line after chunk data, 20 trailer start,
+                                      21 trailer line, 22 closed, error or
+                                      stopped)
+all                         9:5       letters or digits matched in the field
+request line                11, 12    HEAD, target not empty
+request line                22:15     folded path hash
+request line                30:23     value of the open segment
+request line                33:31     open segment length, modulo 8
+request line                34, 35    segment all digits, segment not empty
+request line                38:36     segments folded, modulo 8
+status line                 26:15     status code, three BCD digits
+headers                     10-12     length has a digit, length seen,
+                                      chunked
+headers                     14:13     response body class (normal, none,
+                                      interim, 101)
+headers                     18:15     significant length digits
+headers, body by length     54:19     length or bytes left, nine BCD digits
+body by length              17:15     bytes still to subtract
+chunked phases              46:15     chunk size or bytes left, binary
+chunked phases              49:47     bytes still to subtract
+all                         55        line already malformed
+all                         56        0
+==========================  ========  =========================================
+
+2.2 Lane count
+--------------
+
+Parse capacity is ``LANES`` x 8 bytes a cycle. Four lanes are the least that
+carry 32 bytes a cycle, and six leave room for state fetches and for a lane
+that holds two connections for a while. Hold buffers on the 2,356 SRAM
+inputs (about 4,700), shift-mode hold (about 4,000), the ingress fan-out
+(about 1,000) and the clock trees (about 700) add about 14% to the
+synthesized count. ``LANES`` is set so that the synthesized count with this
+growth comes nearest 80,000 placed instances, within 3 to 8.
+
+The first synthesis gave the counts below (runs 01 and 03). A lane came to
+about 24,800 cells, 2.7 times the planned 9,000, because of the scan
+pipeline that lets its state step close at 869.5 ps.
+
+=====  ===================  ==========================  ===========================
+LANES  Synthesized cells    With 14% growth             Peak bytes a cycle
+=====  ===================  ==========================  ===========================
+3      about 88,500         about 101,000               24
+4      113,321              about 129,000               32
+6      162,989              about 186,000               48
+=====  ===================  ==========================  ===========================
+
+Three lanes would come nearest 80,000 instances but cannot carry the 32
+bytes a cycle that the specification's goal asks of four connections. Six
+lanes exceed the ceiling of 160,000 cells. ``LANES`` is therefore 4, the
+fewest lanes that meet the rate, and the engine is about 60% above its
+planned size until the lane is made smaller.
+
+3. Memories
+===========
+
+The eighteen macros are listed below. Every macro output goes into a register
+with no logic between them, and read data is used only in the cycle after a
+read.
+
+=========  ===============  =====  ====================  ======================
+Macros     Kit macro        Count  Address               Use
+=========  ===============  =====  ====================  ======================
+FS0-FS3    fakeram_256x128  4      ``f[9:2]``            flow state, bank by
+                                                         XOR of flow ID pairs
+RQ0-RQ7    fakeram_256x128  8      ``f[9:2]``            request queue entries,
+                                                         bank ``{f[1], slot}``
+HG0-HG3    fakeram_256x128  4      ``{bucket[7:2],       histogram counters,
+                                   bin[3:2]}``           bank
+                                                         ``bucket[1:0]^bin[1:0]``
+EX0, EX1   fakeram_256x64   2      entry / 2             record export FIFO
+=========  ===============  =====  ====================  ======================
+
+The kit's macro models OR write data into the array and drive X on read data
+after an idle cycle. The project simulates a model in which a write replaces
+the word, and names that model to sign-off.
+
+4. Clocks, Resets and Crossings
+===============================
+
+The clocks are listed below. The scan shift clock is applied on ``clk`` and
+``hclk`` in mode ``shift``, with ``scan_en`` at 1.
+
+=====  ======  =====  =========  ===========  ==========
+Clock  Port    Mode   Period     Setup unc.   Hold unc.
+=====  ======  =====  =========  ===========  ==========
+core   clk     func   869.5 ps   26 ps        8 ps
+fabric hclk    func   2.5 ns     75 ps        8 ps
+shift  both    shift  10 ns      75 ps        8 ps
+=====  ======  =====  =========  ===========  ==========
+
+``clk`` and ``hclk`` are asynchronous. Register accesses cross by a four-phase
+request and acknowledge handshake with 2-stage synchronizers, the request and
+its data held stable while the handshake is in flight. Every crossing path is
+bounded by ``set_max_delay -ignore_clock_latency`` of one core period, with
+its hold check removed. ``rst_n`` and ``hresetn`` are each released through a
+2-stage reset synchronizer in their own domain. All other flip-flops reset
+synchronously, because ASAP7 has no scan flip-flop with an asynchronous
+reset. Every clock gate is forced on while its domain's reset is asserted.
+
+Clock gates (``ICGx1`` behind ``talc_clock_gate``, test enable on ``scan_en``)
+gate each lane, the pairing unit, the histogram, the export FIFO and the AHB
+registers. Full scan uses 16 chains, chain 0 on ``hclk`` and chains 1 to 15
+on ``clk``, stitched by placement. The reset synchronizers stay out of the
+chains, and no chain ends on a synchronizer's first stage.
+
+5. Floorplan
+============
+
+5.1 Size
+--------
+
+The core area follows from the starting utilization of 66%, counting macros
+and standard cells, as derived below.
+
+==============================================  =============
+Item                                            Area (um2)
+==============================================  =============
+16 macros 256x128 (16.72 x 84.00 um)            22,472
+2 macros 256x64 (16.72 x 42.00 um)              1,404
+Standard cells, about 80,000 with scan          12,000
+Total                                           35,876
+Core at 66%                                     54,358
+==============================================  =============
+
+With height 1.4 times the width, the core is about 197 um wide and 276 um
+tall. The flow computes the core from the synthesized cell area at the same
+66%, and keeps the die's height to width at 1.4.
+
+5.2 Macro rows
+--------------
+
+Sixteen 256x128 macros stand in two rows of eight, one along the south edge
+and one along the north edge. Each macro has its pins on its west edge
+(orientation R0) and a 7 um channel on that side, so a row takes 8 x (16.72 +
+7) = 190 um of the 197 um width. The south row holds FS0 to FS3 in its west
+half and RQ0 to RQ3 in its east half. The north row holds HG0 to HG3 in its
+west half and RQ4 to RQ7 in its east half. The 108 um band between the rows
+holds the logic. EX0 and EX1 stand at the east end of the band, mirrored so
+that their pins face the record stream pins.
+
+5.3 Logic placement
+-------------------
+
+The distributor sits at the middle of the west edge by the ingress pins.
+The lanes fill the west two thirds of the band, and the flow store
+controller lies along the top of FS0 to FS3. The pairing unit lies in the
+east third, between the two halves of the request queue, and the AHB slave
+lies below HG0 to HG3.
+
+5.4 Pins
+--------
+
+Pin sides follow the data flow, as listed below. AHB and scan signals cross
+the macro rows on M5 and M7, which the macros leave free.
+
+=========  =============================================================
+Edge       Pins
+=========  =============================================================
+west       ``clk``, ``rst_n``, ``in_*`` (328 pins), within the logic band
+east       ``out_*`` (66 pins), within the logic band
+north      ``hclk``, ``hresetn``, ``h*`` AHB-Lite (89 pins)
+south      ``scan_en``, ``scan_in``, ``scan_out`` (33 pins)
+=========  =============================================================
+
+6. Power Grid
+=============
+
+The grid uses M1 and M2 rails, M5 and M7 vertical straps and M6 horizontal
+straps. Macro supply pins on M4 are joined by M5 straps over each macro.
+Over the logic band the grid takes at most a quarter of the M6 and M7
+tracks, since the 256-bit ingress and the lane to flow store buses need the
+rest. Over the macro rows, where only AHB and scan wires cross, the grid
+takes more of M6 and M7 to carry the macros' current.
+
+With no metal above M7 in the chip, the chip's grid reaches the block's
+vertical M7 straps only where they cross the north and south edges. The IR
+check is therefore fed at those strap ends, and the grid is sized for a
+static drop of at most 3% a rail under that feed, with 3.0 mW for each
+256x128 and 1.8 mW for each 256x64 macro. The chip's own drop adds to the
+block's, as the integration notes state.
+
+7. Timing Budget
+================
+
+Every path at the slow corner (SS, 0.63 V, 100 C) is timed with 5% derates
+early and late. The SRAM macros have only a typical view and take a 10%
+derate. The stage budget is derived below.
+
+======================================  ==========  ==========
+Item                                    Register    After SRAM
+======================================  ==========  ==========
+Period                                  869.5 ps    869.5 ps
+Setup uncertainty                       26          26
+Launch (clock to output, derated)       55          240
+Setup of the capture register           20          20
+Derate on logic and wire (5%)           37          29
+Left for logic and wire                 731         554
+======================================  ==========  ==========
+
+The port budgets are the specification's limits, counted from the mean clock
+arrival at the registers. The ingress has 350 ps of input delay, so ``in_*``
+pins feed registers at the west edge with about 470 ps for pin to register.
+``in_ready`` has 350 ps of output delay. The record stream has 435 ps of
+output delay and 435 ps on ``out_ready``, so the output registers and the
+``out_ready`` register stand at the east edge with about 400 ps from the clock
+to the pin. AHB pins have 1.1 ns of input and output delay on the 2.5 ns
+fabric period.
+
+SLVT cells are at most 25% of instances. LVT is the base, and RVT is allowed.
+
+8. Verification
+===============
+
+The reference model (model/) is written from the specification. The bench
+(tb/) is self-checking against results that the model computes for each run,
+and is written from the specification alone. Its runs are listed in the
+README. Sign-off runs the bench on RTL and netlists, with coverage and
+mutants. The project's own scripts add a scan shift simulation through every
+chain, a four-state reset simulation in which no control output is unknown
+after each reset, and a check of each target that sign-off does not measure.
