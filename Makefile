@@ -21,7 +21,7 @@ FLOW_COMMON := flow/common.tcl flow/settings.tcl
 .DEFAULT_GOAL := all
 include tools/tools.mk
 
-.PHONY: all stack synth cells floorplan place cts grt route eco gds clock-report route-picture picture check-floorplan \
+.PHONY: all stack synth cells floorplan place mode-timing cts grt route eco gds clock-report route-picture picture check-floorplan \
         check-floorplan-selftest check-layers-selftest clean FORCE
 all: place
 
@@ -95,12 +95,17 @@ route: $(BUILD)/12_route.odb
 eco: $(BUILD)/13_eco.odb
 gds: $(BUILD)/$(TOP).gds
 clock-report: $(BUILD)/13_eco_clock.rpt
+mode-timing: $(BUILD)/9_place_func_timing.rpt $(BUILD)/9_place_shift_timing.rpt
+
+$(BUILD)/9_place_%_timing.rpt: $(BUILD)/9_place.odb flow/mode_timing.tcl $(SDC_FILES)
+	$(call run_layout,flow/mode_timing.tcl,$(BUILD)/9_place_$*_timing.log,TIMING_STAGE=9_place TIMING_MODE=$*)
+	@head -5 $@
 route-picture: $(BUILD)/13_eco.png
 
 $(BUILD)/%_clock.rpt: $(BUILD)/%.odb flow/clock_report.tcl flow/clock_report.py $(FLOW_POST)
-	for corner in slow typical fast; do \
-	  CLOCK_STAGE=$* CLOCK_CORNER=$$corner $(call run_layout,flow/clock_report.tcl,$(BUILD)/$*_clock_$$corner.log); \
-	done
+	$(call run_layout,flow/clock_report.tcl,$(BUILD)/$*_clock_slow.log,CLOCK_STAGE=$* CLOCK_CORNER=slow)
+	$(call run_layout,flow/clock_report.tcl,$(BUILD)/$*_clock_typical.log,CLOCK_STAGE=$* CLOCK_CORNER=typical)
+	$(call run_layout,flow/clock_report.tcl,$(BUILD)/$*_clock_fast.log,CLOCK_STAGE=$* CLOCK_CORNER=fast)
 	$(PYTHON) flow/clock_report.py --build $(BUILD) --stage $*
 
 $(BUILD)/$(TOP).gds: $(BUILD)/13_eco.odb flow/gds.py flow/stack/check_layers.py $(STACK)
