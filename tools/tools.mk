@@ -56,10 +56,10 @@ endef
 # -----------------------------------------------------------------------------
 
 # The stage scripts read their inputs from the environment set here.
-# $(1) stage script, $(2) log file
+# $(1) stage script, $(2) log file, $(3) more environment settings
 define run_layout
 	@echo "layout: $(1)"
-	@FLOW_THREADS=$(THREADS) FLOW_BUILD=$(FLOW_BUILD) FLOW_STACK=$(STACK_DIR) \
+	@$(3) FLOW_THREADS=$(THREADS) FLOW_BUILD=$(FLOW_BUILD) FLOW_STACK=$(STACK_DIR) \
 	FLOW_NETLIST=$(NETLIST) FLOW_SDC_FUNC=$(abspath constraints/$(TOP)_func.sdc) \
 	FLOW_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" FLOW_LEFS="$(CELL_LEFS) $(MACRO_LEFS)" \
 	FLOW_LIBS_FAST="$(FAST_LIBS) $(MACRO_LIBS)" FLOW_LIBS_TYPICAL="$(TYPICAL_LIBS) $(MACRO_LIBS)" \
