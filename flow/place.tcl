@@ -18,6 +18,13 @@ global_placement -timing_driven -skip_initial_place -density $place_density -ran
 estimate_parasitics -placement
 buffer_ports
 repair_design
+
+# Setup repair in functional mode. The flow leaves scan_en free, and its
+# paths to every scan flop would otherwise lead the repair until the clock
+# tree stage gives scan_en its buffer tree.
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -skip_pin_swap -max_utilization $place_max_utilisation
+unset_case_analysis [get_ports scan_en]
 detailed_placement
 check_placement
 

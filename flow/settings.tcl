@@ -94,4 +94,5 @@ set place_clock_layers    M4-M7
 set place_first_density   0.70
 set place_density         0.72
 set place_seed            1
+set place_max_utilisation 80
 set place_dont_use        {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* BUF*_ASAP7_75t_SL INV*_ASAP7_75t_SL}
