@@ -1,0 +1,5 @@
+run,commit,stage,lanes,synth_cells,placed_instances,wns_ps,tns_ps,hold_ps,overflow,drc,core_area_um2,utilisation_pct,note
+01,before e11c14e,synthesis,6,132060,,-2820,,,,,,,first synthesis; lane state step of eight byte steps in series
+02,ec4c1d3,placement,6,131097,164148,-3709,-5695662,,0,,63640,71.17,first full-size placement; taps 13454 of the instances; lane scan tables in the state loop
+03,a5cbf21,placement,4,113321,140691,-107,-60260,8,0,,60903,71.10,pipelined lane scan; func mode at the slow corner; shift mode +608 ps
+04,d6f9585,placement,4,113321,140936,-18.2,-2972,16.6,0,,60903,71.25,setup repair in func mode at placement; shift mode +607.9 ps
