@@ -50,12 +50,15 @@ set grt_clock_layers           M4-M7
 # design a flat 0.25 left 41 overflowing edges, all on horizontal layers (M2,
 # M4, M6) around x = 100 to 140 um, y = 90 to 102 um in the logic band,
 # while the upright layers had none and M2 was only 17% used. M4 and M6 at
-# 0.10 and M2 at 0.20 cleared them.
+# 0.10 and M2 at 0.20 cleared them. On the four-lane engine, after the clock
+# tree, three edges still overflowed by one track, two of them upright, at
+# x = 162 to 166 um and y = 110 to 113 um where the pairing unit meets the
+# band; total use was 30%, so M3 and M5 keep back 0.15.
 set grt_layer_adjustment {
   M2 0.20
-  M3 0.25
+  M3 0.15
   M4 0.10
-  M5 0.25
+  M5 0.15
   M6 0.10
   M7 0.25
 }
