@@ -144,7 +144,7 @@ SIGNOFF_JOBS ?= 4
 # its key, as sign-off's own items do.
 open_if_pending = { grep -q '^$(1)[[:space:]]' $(PENDING) && echo "OPEN  $(1) (listed in $(PENDING))"; }
 
-.PHONY: test-model fourstate fourstate-selftest signoff-function early ci
+.PHONY: test-model power-sources fourstate fourstate-selftest signoff-function early ci
 
 test-model:
 	$(PYTHON) -m unittest discover -s tests -p 'test_*.py' -v
@@ -169,7 +169,14 @@ fourstate-selftest:
 signoff-function:
 	signoff run $(SIGNOFF_CFG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_function
 
+# IR feed points follow the grid, so they are written from the placed DEF and
+# held equal to the committed copy that sign-off reads.
+power-sources: $(BUILD)/9_place.odb scripts/ir_sources.py
+	$(PYTHON) scripts/ir_sources.py $(BUILD)/9_place.def --out $(BUILD)/power_sources.toml
+	cmp $(BUILD)/power_sources.toml signoff/power_sources.toml \
+	  || { echo "signoff/power_sources.toml differs from the grid: copy $(BUILD)/power_sources.toml"; exit 1; }
+
 early: $(BUILD)/9_place.odb
 	signoff run $(SIGNOFF_CFG) --early $(BUILD)/9_place.def -j $(SIGNOFF_JOBS)
 
-ci: test-model check-layers-selftest fourstate fourstate-selftest signoff-function place check-floorplan check-floorplan-selftest early
+ci: test-model check-layers-selftest fourstate fourstate-selftest signoff-function place check-floorplan check-floorplan-selftest power-sources early

@@ -2,7 +2,7 @@
 # talc_hpe.toml : sign-off configuration of the Talc-HPE engine
 # ==============================================================================
 
-include = "signoff/talc_hpe.limits.toml"
+include = ["signoff/talc_hpe.limits.toml", "signoff/power_sources.toml"]
 design  = "design.json"
 patience = 3
 
