@@ -8,7 +8,7 @@ patience = 3
 
 [files]
 synth = "build/talc_hpe/synth/talc_hpe.v"
-def   = "build/talc_hpe/final.def"
+def   = "build/talc_hpe/13_eco.def"
 gds   = "build/talc_hpe/talc_hpe.gds"
 
 # ------------------------------------------------------------------------------
