@@ -53,12 +53,14 @@ set grt_clock_layers           M4-M7
 # 0.10 and M2 at 0.20 cleared them. On the four-lane engine, after the clock
 # tree, three edges still overflowed by one track, two of them upright, at
 # x = 162 to 166 um and y = 110 to 113 um where the pairing unit meets the
-# band; total use was 30%, so M3 and M5 keep back 0.15.
+# band; total use was 30%, so M3 keeps back 0.15. M5 keeps back 0.10, since
+# one track of M5 still overflowed at x = 49 to 51 um, y = 5 to 7 um, in the
+# mouth of a flow state macro's pin channel.
 set grt_layer_adjustment {
   M2 0.20
   M3 0.15
   M4 0.10
-  M5 0.15
+  M5 0.10
   M6 0.10
   M7 0.25
 }

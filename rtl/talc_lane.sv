@@ -164,8 +164,8 @@ module talc_lane (
   assign issue_data = slot_data[slot_rd][64*chunk +: 64];
   assign step       = step_valid && !fifo_full;
   assign advance    = !step_valid || !fifo_full;
-  assign turn       = head_valid && !head_current && !turn_pending && next_valid && next_have
-                      && (next_flow == head_flow) && !wb_valid && !drain_valid;
+  assign turn       = head_valid && !head_current && !turn_pending && next_valid && (next_have || fetch_done)
+                      && (next_flow == head_flow) && (!cur_valid || (!wb_valid && !drain_valid));
   assign issue      = advance && head_valid && (head_current || turn);
 
   always_ff @(posedge gclk) begin
@@ -392,6 +392,7 @@ module talc_lane (
   // ---------------------------------------------------------------------------
   logic         fifo_has_drain;
   logic         drain_clear;
+  logic         idle_release;
   logic [127:0] leaving_state;
   logic [127:0] kept_state;
   logic         kept_dir;
@@ -403,7 +404,15 @@ module talc_lane (
   assign kept_state    = turn_now ? next_state : step ? parse_state : cur_state;
   assign kept_dir      = turn_now ? 1'b0 : step ? step_dir : cur_dir;
   assign leaving_state = step ? swap_halves(parse_state, step_dir) : swap_halves(cur_state, cur_dir);
-  assign drain_clear   = drain_valid && !wb_valid && !fifo_has_drain;
+  assign drain_clear   = drain_valid && (!wb_valid || wb_ready) && !fifo_has_drain;
+
+  // An idle connection is written back as soon as a beat of another one is
+  // waiting, so that its next beat can go to another lane instead of waiting
+  // for the turn. The turn then has no state to write back and does not wait
+  // for this write-back.
+  assign idle_release = cur_valid && !drain_valid && !wb_valid && !chunk_valid && !mid_valid && advance
+                        && ((accept && need_fetch && (slot_fill == 2'd0))
+                            || (next_valid && (slot_fill == 2'd1)));
 
   always_ff @(posedge gclk) begin
     if (rst) begin
@@ -424,11 +433,17 @@ module talc_lane (
       end else if (fetch_done) begin
         next_have  <= 1'b1;
       end
-      if (turn_now) begin
-        cur_valid   <= 1'b1;
-        drain_valid <= cur_valid;
-        wb_valid    <= cur_valid;
+      if (turn_now && cur_valid) begin
+        drain_valid <= 1'b1;
+        wb_valid    <= 1'b1;
+      end else if (idle_release) begin
+        cur_valid   <= 1'b0;
+        drain_valid <= 1'b1;
+        wb_valid    <= 1'b1;
       end else begin
+        if (turn_now) begin
+          cur_valid <= 1'b1;
+        end
         if (wb_valid && wb_ready) begin
           wb_valid <= 1'b0;
         end
@@ -449,6 +464,8 @@ module talc_lane (
     end
     if (turn_now) begin
       cur_flow   <= next_flow;
+    end
+    if ((turn_now && cur_valid) || idle_release) begin
       drain_flow <= cur_flow;
       wb_flow    <= cur_flow;
       wb_data    <= leaving_state;
@@ -473,11 +490,12 @@ module talc_lane (
   logic       drain_valid_d;
   logic [1:0] fill_d;
   logic [1:0] held_d;
+  logic       turn_soon;
 
   always_comb begin
-    cur_valid_d   = cur_valid || turn_now;
+    cur_valid_d   = (cur_valid && !idle_release) || turn_now;
     next_valid_d  = (accept && need_fetch) || (next_valid && !turn_now);
-    drain_valid_d = turn_now ? cur_valid : (drain_valid && !drain_clear);
+    drain_valid_d = (turn_now && cur_valid) || idle_release || (drain_valid && !drain_clear);
     fill_d        = slot_fill + {1'b0, accept} - {1'b0, issue && last_chunk};
     held_d        = {1'b0, cur_valid_d} + {1'b0, next_valid_d} + {1'b0, drain_valid_d};
   end
@@ -489,10 +507,10 @@ module talc_lane (
       hold_flow  <= 20'd0;
       beat_count <= 2'd0;
     end else begin
-      beat_ready    <= (fill_d != 2'd2) && (held_d < 2'd2) && !next_valid_d;
+      beat_ready    <= (fill_d != 2'd2) && (held_d < 2'd2) && (!next_valid_d || turn_soon);
       beat_count    <= fill_d;
-      hold_valid[0] <= cur_valid_d;
-      hold_valid[1] <= next_valid_d || drain_valid_d;
+      hold_valid[0] <= cur_valid_d || drain_valid_d;
+      hold_valid[1] <= next_valid_d || (drain_valid_d && cur_valid_d);
       hold_flow[9:0]   <= turn_now ? next_flow : cur_flow;
       if (accept && need_fetch) begin
         hold_flow[19:10] <= beat_flow;
@@ -528,6 +546,12 @@ module talc_lane (
 
   assign {ev_response, ev_flow, ev_slot, ev_bucket, ev_head, ev_status, ev_drops, ev_time} = head_entry;
 
+  // A turn whose chunk moves to the middle register now, with no old state to
+  // write back and room for one more event, takes effect next cycle. The next
+  // register is then free before a beat offered on this promise can arrive.
+  assign turn_soon = chunk_valid && chunk_turn && advance && !cur_valid && !drain_valid
+                     && ($countones(entry_valid) <= 2);
+
   always_comb begin
     fifo_has_drain = 1'b0;
     for (int i = 0; i < 4; i++) begin
@@ -561,7 +585,11 @@ module talc_lane (
   // ---------------------------------------------------------------------------
   // Assertions
   // ---------------------------------------------------------------------------
-  assert property (@(posedge clk) disable iff (rst) !(next_valid && drain_valid));
+  assert property (@(posedge clk) disable iff (rst) !(next_valid && drain_valid && cur_valid));
+  assert property (@(posedge clk) disable iff (rst) !drain_valid || cur_valid || next_valid);
+  assert property (@(posedge clk) disable iff (rst) !(idle_release && turn_pending));
+  assert property (@(posedge clk) disable iff (rst) !(turn_now && cur_valid && (wb_valid || drain_valid)));
+  assert property (@(posedge clk) disable iff (rst) !(accept && need_fetch && next_valid && !turn_now));
   assert property (@(posedge clk) disable iff (rst) !turn || !head_current);
   assert property (@(posedge clk) disable iff (rst) !fetch_done || (next_valid && !next_have));
 
