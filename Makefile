@@ -144,7 +144,7 @@ SIGNOFF_JOBS ?= 4
 # its key, as sign-off's own items do.
 open_if_pending = { grep -q '^$(1)[[:space:]]' $(PENDING) && echo "OPEN  $(1) (listed in $(PENDING))"; }
 
-.PHONY: test-model power-sources fourstate fourstate-selftest signoff-function early ci
+.PHONY: test-model check-route check-route-selftest power-sources fourstate fourstate-selftest signoff-function early ci
 
 test-model:
 	$(PYTHON) -m unittest discover -s tests -p 'test_*.py' -v
@@ -169,6 +169,18 @@ fourstate-selftest:
 signoff-function:
 	signoff run $(SIGNOFF_CFG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_function
 
+check-route: $(BUILD)/13_eco.odb scripts/check_route.py
+	$(PYTHON) scripts/check_route.py --route $(BUILD)/12_route.rpt --eco $(BUILD)/13_eco.rpt --pending $(PENDING)
+
+# The route check must fail on a copy of the ECO report with a hold miss
+check-route-selftest: $(BUILD)/13_eco.odb scripts/check_route.py
+	sed -E 's/^(hold  fast +[-0-9.]+ +)[-0-9.]+$$/\1-3.0/' $(BUILD)/13_eco.rpt > $(BUILD)/13_eco_fault.rpt
+	grep -q -- '-3.0$$' $(BUILD)/13_eco_fault.rpt
+	if $(PYTHON) scripts/check_route.py --route $(BUILD)/12_route.rpt --eco $(BUILD)/13_eco_fault.rpt --pending /dev/null; then \
+	  echo "check-route-selftest: the route check passed a hold miss"; exit 1; \
+	fi
+	@echo "check-route-selftest: the route check fails on the faulty report, as it must"
+
 # IR feed points follow the grid, so they are written from the placed DEF and
 # held equal to the committed copy that sign-off reads.
 power-sources: $(BUILD)/9_place.odb scripts/ir_sources.py
@@ -179,4 +191,4 @@ power-sources: $(BUILD)/9_place.odb scripts/ir_sources.py
 early: $(BUILD)/9_place.odb
 	signoff run $(SIGNOFF_CFG) --early $(BUILD)/9_place.def -j $(SIGNOFF_JOBS)
 
-ci: test-model check-layers-selftest fourstate fourstate-selftest signoff-function place check-floorplan check-floorplan-selftest power-sources early
+ci: test-model check-layers-selftest fourstate fourstate-selftest signoff-function place check-floorplan check-floorplan-selftest power-sources gds check-route check-route-selftest early

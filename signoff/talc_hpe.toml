@@ -72,3 +72,13 @@ model = ["tb/models/fakeram_256x64.v"]
 [power]
 mode     = "func"
 workload = "test=workload"
+
+# ------------------------------------------------------------------------------
+# Seven-metal platform, derived from the kit at build time
+# ------------------------------------------------------------------------------
+
+[platform]
+lef = ["build/talc_hpe/stack/asap7_tech_7m.lef",
+       "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef",
+       "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef",
+       "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef"]
