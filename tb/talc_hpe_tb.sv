@@ -179,6 +179,7 @@ module talc_hpe_tb;
   longint window_bytes;
 
   int     background_cycles;
+  bit     fabric_busy;
   int     race_okay;
   int     race_error;
   int     sweep_count;
@@ -715,20 +716,19 @@ module talc_hpe_tb;
           end
         end
         OP_RESET_BOTH: begin
-          if (word[32]) begin
-            fork
-              fabric_reset(int'(word[31:16]));
-              begin
-                repeat (2) @(negedge hclk);
-                core_reset(int'(word[15:0]));
-              end
-            join
-          end else begin
-            fork
-              core_reset(int'(word[15:0]));
-              fabric_reset(int'(word[31:16]));
-            join
-          end
+          // fork-join with a wait on a flag, which the coverage build takes
+          background_cycles = int'(word[31:16]);
+          fabric_busy = 1'b1;
+          fork
+            begin
+              fabric_reset(background_cycles);
+              fabric_busy = 1'b0;
+            end
+          join_none
+          if (word[32])
+            repeat (2) @(negedge hclk);
+          core_reset(int'(word[15:0]));
+          wait (!fabric_busy);
           @(negedge clk);
         end
         OP_RACE_CORE:
@@ -853,13 +853,12 @@ module talc_hpe_tb;
         repeat (4) @(negedge clk);
         rst_n = 1'b1;
       end
-      begin
-        repeat (4) @(negedge hclk);
-        hresetn = 1'b1;
-        repeat (2) @(posedge hclk);
-        ahb_blocked = 1'b0;
-      end
-    join
+    join_none
+    repeat (4) @(negedge hclk);
+    hresetn = 1'b1;
+    repeat (2) @(posedge hclk);
+    ahb_blocked = 1'b0;
+    wait (rst_n === 1'b1);
     // outputs are judged from the release of the power-up reset on
     records_on = 1'b1;
     ready_mode = 8'd0;
