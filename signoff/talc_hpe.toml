@@ -82,3 +82,39 @@ lef = ["build/talc_hpe/stack/asap7_tech_7m.lef",
        "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef",
        "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef",
        "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef"]
+
+# ------------------------------------------------------------------------------
+# Structure and crossings
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["htrans[0]"]
+reason = "SEQ and NONSEQ transfers are served alike, so only htrans[1] is read"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_rst_sync.sync_q1", "u_rst_sync.sync_q2"]
+reason = "the core reset enters only through its 2-stage reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["hresetn"]
+to     = ["u_hrst_sync.sync_q1", "u_hrst_sync.sync_q2"]
+reason = "the fabric reset enters only through its 2-stage reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["core_ready", "u_ahb.u_core.ack", "u_ahb.u_fabric.request"]
+reason = "core ready flag and the four-phase request and acknowledge, each through a 2-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb.u_fabric.cross_write", "u_ahb.u_fabric.cross_wdata", "u_ahb.u_fabric.cross_addr"]
+reason = "held stable while the request is high, and taken by the core only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb.u_core.rdata"]
+reason = "held stable while the acknowledge is high, and taken by the fabric only after the synchronized acknowledge"
