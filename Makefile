@@ -167,7 +167,7 @@ fourstate-selftest:
 	@echo "fourstate-selftest: the reset check fails on the faulty copy, as it must"
 
 signoff-function:
-	signoff run $(SIGNOFF_CFG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_function
+	signoff run $(SIGNOFF_CFG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_function
 
 check-route: $(BUILD)/13_eco.odb scripts/check_route.py
 	$(PYTHON) scripts/check_route.py --route $(BUILD)/12_route.rpt --eco $(BUILD)/13_eco.rpt --pending $(PENDING)

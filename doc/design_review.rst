@@ -95,7 +95,8 @@ plusargs (Talc-HPE Interface Specification and the bench in tb/).
      - medium
      - The grid takes more of M6 and M7 over the macro rows. The quarter cap
        stands over the logic band.
-     - sign-off IR check, and the grid's track use by region
+     - sign-off IR check (run 06: 7.26% under the strap-end feed, open);
+       the grid's track use by region is reported by the power grid stage
    * - S1
      - With every lane busy, a lane can keep two of four connections, which
        then alternate in it for good at 16 bytes a cycle.
@@ -111,7 +112,7 @@ plusargs (Talc-HPE Interface Specification and the bench in tb/).
      - high
      - The IR check is fed at the strap ends on the north and south edges,
        and the grid is sized for 3% under that feed.
-     - sign-off IR check with those sources (not yet run)
+     - sign-off IR check fed at the strap ends (run 06: 7.26%, open)
    * - S3
      - The summary could not tell dropped requests older than the queue from
        younger ones, so a response could pair with the wrong request.

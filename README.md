@@ -1,0 +1,110 @@
+<!-- ========================================================================
+     README.md : Talc-HPE engine, status and use
+     ======================================================================== -->
+
+# Talc-HPE
+
+Talc-HPE is the HTTP/1.1 transaction pairing engine of the application
+performance probe. One engine takes in-order TCP payload of up to 1,024
+connections, 32 bytes a beat, parses both directions in parser lanes, pairs
+each final response with the oldest outstanding request, sends a 64-bit
+record for each pair and keeps a latency histogram of 16 log-scaled bins for
+each of 256 URL templates. It is built flat as the level `talc_hpe`, on ASAP7
+with routing and supplies on M1 to M7 only, at 1.15 GHz, with 18 SRAM macros.
+
+![Placed layout](doc/figures/talc_hpe_placed.png)
+
+The picture shows run 05 after placement: request-queue, flow-state and
+histogram macros in the north and south rows, the export FIFO at the east
+end of the band, and the M5 to M7 grid.
+
+## Status
+
+The design is **not signed off**. The full-size RTL, the bench, the
+constraints and the flow from RTL to GDS exist and run; a first whole
+sign-off run has been made on the routed layout. The targets are listed
+below against the latest measured figure and the run that made it.
+
+The figures come from commit bddc240 and the runs named in `runs/`; the whole sign-off run (run 06) is on the same layout.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Core clock, slow corner setup | 869.5 ps, WNS >= 0 | placed func -24.6 ps; routed +5.9 ps (flow's own timing) | 05 |
+| Hold, fast corner | >= 0 | routed +10.1 ps (flow's own timing) | 05 |
+| Fabric clock | 2.5 ns | within the func figures above | 05 |
+| Scan shift clock | 10 ns | placed +510.0 ps | 05 |
+| Port budgets (west 350 ps, east 435 ps, north 1.1 ns) | in the SDC, from the mean clock arrival | early sign-off PASS (sdc, constrained) | 05 |
+| Sustained workload, four connections | 32 bytes a cycle | 32.00 | bench `test=workload` |
+| Rate on 8 and 64 connections | 32 bytes a cycle | 18.04 and 17.87 (open) | bench `test=rate` |
+| SLVT share | at most 25% of instances | 17.4% after ECO | 05 |
+| Outline | 1.4:1, taller than wide | die 210.5 x 294.7 um, 1.400 | 05 |
+| Starting utilization | 66% | 66.04% | 05 |
+| Layers | M1 to M7 only | GDS layer check PASS, 0 shapes above M7 | 05 |
+| Static IR drop | at most 3% a rail | 7.26% VDD, 6.91% VSS, fed at the M7 strap ends (open) | 06 |
+| Size | about 80,000 placed instances | 113,652 synthesized; 127,827 placed without taps (open) | 05 |
+| SRAM macros | 18 | 18 | 05 |
+| Router DRC, overflow | 0 | 0, 0 | 05 |
+| Timing with extracted parasitics | all modes and corners | sign-off slack PASS, 42 of 42 items | 06 |
+| Equivalence | final netlist equal to synthesis and RTL | sign-off equiv and rtl PASS | 06 |
+| Sign-off | SIGNOFF PASS | not signed off: ir, gatesim, coverage, mutants and three bench runs open | 06 |
+
+What is closed and what is open:
+
+- Closed: the full-size RTL and its bench (8 of 11 runs pass, and the
+  workload measures 32.00 bytes a cycle on four connections); the reference
+  model; constraints for both modes, which pass the early sign-off; the
+  seven-metal set-up and the GDS layer check; the designed floorplan, grid
+  and scan chains, which pass the floorplan check; placement within 5% of
+  the period in func mode and met in shift mode; clock trees, routing with
+  no overflow and no router DRC marker, the ECO stage and the GDS.
+- Open: the rate on 8 and 64 connections (18.04 and 17.87 bytes a cycle)
+  and minimum-size exchanges on several templates (31.02 and 31.68); the
+  size, 113,652 synthesized cells at four lanes against about 80,000 placed
+  instances planned, because a lane came to about 24,800 cells; mutants and
+  coverage, which need every bench run to pass; the static IR drop; the
+  equivalence run in CI, the scan shift simulation, the hand-off views, and the sign-off items listed in
+  `signoff/pending`. The RTL is not frozen.
+- The design is one flat level, so no flat timing across a hierarchy is
+  needed.
+
+Every failing item of sign-off stands in `signoff/pending` with its figure
+and cause.
+
+## Use
+
+The test command, which CI runs, is:
+
+    make ci
+
+It runs the model's unit tests, the GDS layer check and the four-state reset
+check with their self-tests, `signoff run signoff/talc_hpe.toml --only
+lock,design,bench`, synthesis and placement at full size, the floorplan
+check with its self-test, and `signoff run --early` on the placed design.
+`make place`, `make route`, `make gds` and `make picture` build the stages
+one by one under `build/talc_hpe/`.
+
+## Tools
+
+The build needs the machine's `signoff` command, which is the project's
+sign-off, and the installed synthesis, place-and-route, simulation and
+equivalence tools named in [tools/README.rst](tools/README.rst), with
+OpenROAD, Yosys, Verilator, KLayout (with its Python module) and Python 3.
+The ASAP7 kit is used as installed, through `$FLOW_HOME/platforms/asap7`,
+and the seven-metal technology view is derived from it at build time by
+`flow/stack/seven_metal.py`.
+
+## Contents
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog of the engine, one module per file |
+| `tb/` | self-checking testbench and the macro and clock gate models |
+| `model/` | Python reference model |
+| `tests/` | model tests, generated bench vectors, reset check, fault patches |
+| `constraints/` | functional and shift mode constraints |
+| `flow/` | layout stages, seven-metal set-up and GDS merge |
+| `tools/` | tool invocations and tool notes |
+| `scripts/` | floorplan check, cell count, stage digests |
+| `signoff/` | sign-off configuration, locked limits, open items |
+| `doc/` | interface specification, plan, review table |
+| `runs/` | run table and run records |
