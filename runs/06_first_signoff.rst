@@ -79,6 +79,13 @@ The band is well below its quarter of M6 and M7, so wider or denser straps
 there are the next step, together with M6 straps that carry the current to
 more strap ends.
 
-Not run or not read: drc, routing, clocks and the timing groups' remaining
-checks had not finished when this record was written; crossings and
-structure were not yet run again with their new entries.
+With their new entries, ``--only structure,crossings`` was run again on the
+same layout:
+
+.. code-block:: text
+
+   PASS  structure    7 of 7 items passed
+   PASS  crossings    7 of 7 items passed
+
+Not read: drc, routing, clocks and the timing groups' remaining checks had
+not finished when this record was written.
