@@ -34,6 +34,11 @@ was written.
    PASS  power        4 of 4 items passed
    FAIL  gatesim      8 of 12 items passed
    FAIL  ir           0 of 2 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  sdc          23 of 23 items passed
+   PASS  drc          3 of 3 items passed
    N/A   antenna      the kit has no antenna rules
 
 Setup, hold, recovery, removal, gating and pulse width are met in both modes
@@ -87,5 +92,6 @@ same layout:
    PASS  structure    7 of 7 items passed
    PASS  crossings    7 of 7 items passed
 
-Not read: drc, routing, clocks and the timing groups' remaining checks had
-not finished when this record was written.
+Not read: the routing check (router rules, opens and shorts) had not
+finished when this record was written, so the run's verdict is not recorded
+here.

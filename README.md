@@ -44,6 +44,8 @@ The figures come from commit bddc240 and the runs named in `runs/`; the whole si
 | Size | about 80,000 placed instances | 113,652 synthesized; 127,827 placed without taps (open) | 05 |
 | SRAM macros | 18 | 18 | 05 |
 | Router DRC, overflow | 0 | 0, 0 | 05 |
+| DRC (kit deck), LVS | clean | sign-off drc and lvs PASS | 06 |
+| Clock trees | built, slew and port-register skew in limits | sign-off clocks PASS, 16 of 16 items | 06 |
 | Timing with extracted parasitics | all modes and corners | sign-off slack PASS, 42 of 42 items | 06 |
 | Equivalence | final netlist equal to synthesis and RTL | sign-off equiv and rtl PASS | 06 |
 | Sign-off | SIGNOFF PASS | not signed off: ir, gatesim, coverage, mutants and three bench runs open | 06 |
