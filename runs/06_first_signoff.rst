@@ -39,6 +39,11 @@ was written.
    PASS  constrained  19 of 19 items passed
    PASS  sdc          23 of 23 items passed
    PASS  drc          3 of 3 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  goals        3 of 3 items passed
+   FAIL  record       runs/signoff.csv is not written yet
+   SIGNOFF FAIL talc_hpe (not signed off): 21 passed; failed: coverage,
+     mutants, gatesim, structure, crossings, ir, record; open: bench
    N/A   antenna      the kit has no antenna rules
 
 Setup, hold, recovery, removal, gating and pulse width are met in both modes
@@ -92,6 +97,6 @@ same layout:
    PASS  structure    7 of 7 items passed
    PASS  crossings    7 of 7 items passed
 
-Not read: the routing check (router rules, opens and shorts) had not
-finished when this record was written, so the run's verdict is not recorded
-here.
+The run took 81 minutes on 4 jobs. The record check fails because the
+figures were not yet written to runs/signoff.csv, which a run with
+``--record`` does; that run is still to be made.

@@ -48,7 +48,8 @@ The figures come from commit bddc240 and the runs named in `runs/`; the whole si
 | Clock trees | built, slew and port-register skew in limits | sign-off clocks PASS, 16 of 16 items | 06 |
 | Timing with extracted parasitics | all modes and corners | sign-off slack PASS, 42 of 42 items | 06 |
 | Equivalence | final netlist equal to synthesis and RTL | sign-off equiv and rtl PASS | 06 |
-| Sign-off | SIGNOFF PASS | not signed off: ir, gatesim, coverage, mutants and three bench runs open | 06 |
+| Routing check | no rule marker, open or short | sign-off routing PASS | 06 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: ir, gatesim, coverage, mutants, record and three bench runs; structure and crossings pass with their entries since | 06 |
 
 What is closed and what is open:
 
