@@ -184,6 +184,7 @@ if {$needs_setup || $needs_hold} {
 # -----------------------------------------------------------------------------
 
 save_stage 13_eco
+write_verilog $build_dir/13_eco.v
 report_stage 13_eco 0
 
 tee -quiet -variable check_log [list detailed_route -check_only -output_drc $build_dir/13_eco_check.rpt]
