@@ -172,14 +172,20 @@ signoff-function:
 check-route: $(BUILD)/13_eco.odb scripts/check_route.py
 	$(PYTHON) scripts/check_route.py --route $(BUILD)/12_route.rpt --eco $(BUILD)/13_eco.rpt --pending $(PENDING)
 
-# The route check must fail on a copy of the ECO report with a hold miss
+# The route check must fail on copies of the ECO report with a hold miss,
+# an open supply pin and an illegal macro
+ROUTE_FAULTS := 's/^(hold  fast +[-0-9.]+ +)[-0-9.]+$$/\1-3.0/' 's/^(open_supply +)0$$/\11/' 's/^(illegal_macros +)0$$/\11/'
 check-route-selftest: $(BUILD)/13_eco.odb scripts/check_route.py
-	sed -E 's/^(hold  fast +[-0-9.]+ +)[-0-9.]+$$/\1-3.0/' $(BUILD)/13_eco.rpt > $(BUILD)/13_eco_fault.rpt
-	grep -q -- '-3.0$$' $(BUILD)/13_eco_fault.rpt
-	if $(PYTHON) scripts/check_route.py --route $(BUILD)/12_route.rpt --eco $(BUILD)/13_eco_fault.rpt --pending /dev/null; then \
-	  echo "check-route-selftest: the route check passed a hold miss"; exit 1; \
-	fi
-	@echo "check-route-selftest: the route check fails on the faulty report, as it must"
+	@for fault in $(ROUTE_FAULTS); do \
+	  sed -E "$$fault" $(BUILD)/13_eco.rpt > $(BUILD)/13_eco_fault.rpt; \
+	  if cmp -s $(BUILD)/13_eco.rpt $(BUILD)/13_eco_fault.rpt; then \
+	    echo "check-route-selftest: '$$fault' changed nothing in the report"; exit 1; \
+	  fi; \
+	  if $(PYTHON) scripts/check_route.py --route $(BUILD)/12_route.rpt --eco $(BUILD)/13_eco_fault.rpt --pending /dev/null; then \
+	    echo "check-route-selftest: the route check passed the fault '$$fault'"; exit 1; \
+	  fi; \
+	done
+	@echo "check-route-selftest: the route check fails on each faulty report, as it must"
 
 # IR feed points follow the grid, so they are written from the placed DEF and
 # held equal to the committed copy that sign-off reads.

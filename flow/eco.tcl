@@ -192,6 +192,36 @@ if {![regexp {Number of violations = (\d+)} $check_log -> markers]} {
   error "eco: the router's check printed no violation count"
 }
 
+# Supply pins left open and macros off their legal places
+set supply_pins 0
+set open_supply 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ne "POWER" && $type ne "GROUND"} { continue }
+    incr supply_pins
+    if {[$iterm getNet] eq "NULL"} { incr open_supply }
+  }
+}
+
+set core [$block getCoreArea]
+set macro_boxes {}
+set illegal_macros 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} { continue }
+  set box [$inst getBBox]
+  set legal [expr {[$inst getPlacementStatus] in {FIRM LOCKED FIXED}}]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    set legal 0
+  }
+  foreach other $macro_boxes {
+    lassign $other x0 y0 x1 y1
+    if {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]} { set legal 0 }
+  }
+  lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  if {!$legal} { incr illegal_macros }
+}
+
 set rules [file join [stack_kit] rcx_patterns.rules]
 extract_parasitics -ext_model_file $rules
 write_spef $build_dir/13_eco.spef
@@ -202,6 +232,9 @@ set after [slack_summary]
 
 set file [open $build_dir/13_eco.rpt a]
 puts $file [format "%-15s %d" router_drc $markers]
+puts $file [format "%-15s %d" supply_pins $supply_pins]
+puts $file [format "%-15s %d" open_supply $open_supply]
+puts $file [format "%-15s %d" illegal_macros $illegal_macros]
 puts $file [format "%-15s %d" changed_cells [llength $changed_cells]]
 puts $file [format "%-15s %d" hold_cells $inserted_hold]
 puts $file [format "%-15s %d" rerouted_nets [dict size $touched_nets]]

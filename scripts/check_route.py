@@ -2,9 +2,10 @@
 # =============================================================================
 # check_route.py : routed stage held to DRC, wiring and slack
 # =============================================================================
-"""Fail unless the routed stage has no router DRC marker, no unrouted net
-and no negative slack at either corner, except where signoff/pending lists
-the item under its key (route_drc, route_unrouted, route_setup, route_hold)."""
+"""Fail unless the routed stage has no router DRC marker, no unrouted net,
+no open supply pin, no illegal macro and no negative slack at either corner,
+except where signoff/pending lists the item under its key (route_drc,
+route_unrouted, route_supply, route_macros, route_setup, route_hold)."""
 
 import argparse
 import re
@@ -41,11 +42,15 @@ def main():
 
     checks = []
     for key, name, value in (("route_drc", "router DRC markers", eco.get("router_drc")),
-                             ("route_unrouted", "unrouted nets", route.get("unrouted_nets"))):
+                             ("route_unrouted", "unrouted nets", route.get("unrouted_nets")),
+                             ("route_supply", "open supply pins", eco.get("open_supply")),
+                             ("route_macros", "illegal macros", eco.get("illegal_macros"))):
         if value is None:
             checks.append((key, False, f"{name}: not in the report"))
         else:
             checks.append((key, value == 0, f"{name}: {value:.0f}"))
+    supply_pins = eco.get("supply_pins")
+    checks.append(("route_supply", bool(supply_pins), f"supply pins counted: {supply_pins}"))
     for kind in ("setup", "hold"):
         found = [(corner, slack[(kind, corner)]) for corner in ("slow", "fast") if (kind, corner) in slack]
         if len(found) != 2:
