@@ -104,3 +104,17 @@ define run_fourstate
 	poppy sim --threads 4 -f $(1) $(SIM_MODELS) $(2) --top $(3) --seed 1 > $(4) 2>&1 \
 	  || { tail -30 $(4); exit 1; }
 endef
+
+# -----------------------------------------------------------------------------
+# Scan shift simulation of the final netlist (poppy)
+# -----------------------------------------------------------------------------
+
+SCAN_SHIFT_MODELS  := tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v
+SCAN_SHIFT_TIMEOUT ?= 1200
+
+# Zero-delay run from X. The exit status is left to the caller, since the
+# self-test expects a failure.
+# $(1) folder with netlist.f and chains.svh, $(2) log file
+run_scan_shift = timeout $(SCAN_SHIFT_TIMEOUT) poppy sim --threads 4 -nospecify -f $(1)/netlist.f \
+                 $(SCAN_SHIFT_MODELS) +incdir+$(1) tests/scan/talc_hpe_scan_tb.sv \
+                 --top talc_hpe_scan_tb --seed 1 > $(2) 2>&1
