@@ -188,6 +188,49 @@ power-sources: $(BUILD)/9_place.odb scripts/ir_sources.py
 	cmp $(BUILD)/power_sources.toml signoff/power_sources.toml \
 	  || { echo "signoff/power_sources.toml differs from the grid: copy $(BUILD)/power_sources.toml"; exit 1; }
 
+# The final netlist is shifted through every chain from the chain list
+SCAN_SHIFT_DIR  = $(BUILD)/scan_shift
+SCAN_SHIFT_PREP = $(PYTHON) tests/scan/scan_shift.py --netlist $(BUILD)/13_eco.v \
+                  --chains $(BUILD)/scan_chains.txt --kit $(PLATFORM_DIR)/verilog/stdcell
+SCAN_FAULTS    := bypass invert swap
+
+.PHONY: scan-shift scan-shift-selftest scan-en-tree scan-en-tree-selftest
+
+scan-shift: $(BUILD)/13_eco.odb
+	$(SCAN_SHIFT_PREP) --out $(SCAN_SHIFT_DIR)
+	$(call run_scan_shift,$(SCAN_SHIFT_DIR),$(SCAN_SHIFT_DIR)/run.log) || { tail -30 $(SCAN_SHIFT_DIR)/run.log; exit 1; }
+	grep -q '^SCAN SHIFT PASS' $(SCAN_SHIFT_DIR)/run.log || { tail -30 $(SCAN_SHIFT_DIR)/run.log; exit 1; }
+	@sed -n '/^chain  length/,/^SCAN SHIFT/p' $(SCAN_SHIFT_DIR)/run.log
+
+# Each fault must fail chain 5 in the simulation itself, not by a crash or
+# a time-out
+scan-shift-selftest: $(BUILD)/13_eco.odb
+	@for fault in $(SCAN_FAULTS); do \
+	  folder=$(SCAN_SHIFT_DIR)_$$fault; \
+	  $(SCAN_SHIFT_PREP) --out $$folder --fault $$fault --fault-chain 5 || exit 1; \
+	  if $(call run_scan_shift,$$folder,$$folder/run.log); then \
+	    echo "scan-shift-selftest: the shift simulation passed a netlist with a $$fault fault"; exit 1; \
+	  fi; \
+	  grep -Eq '^ +5 .* FAIL$$' $$folder/run.log && grep -Eq 'SCAN SHIFT FAIL: [0-9]+ of [0-9]+ chains wrong' $$folder/run.log \
+	    || { echo "scan-shift-selftest: the $$fault run ended without failing chain 5"; tail -20 $$folder/run.log; exit 1; }; \
+	  grep -E '^ +5 .* FAIL$$' $$folder/run.log; \
+	  echo "scan-shift-selftest: chain 5 with the $$fault fault fails, as it must"; \
+	done
+
+SCAN_EN_FANOUT := $(shell sed -n 's/^set scan_en_max_fanout  *//p' flow/settings_post.tcl)
+
+scan-en-tree: $(BUILD)/13_eco.odb
+	$(PYTHON) tests/scan/scan_en_tree.py $(BUILD)/13_eco.v --max-fanout $(SCAN_EN_FANOUT)
+
+# The tree check must fail on a copy where the port drives every enable pin
+scan-en-tree-selftest: $(BUILD)/13_eco.odb
+	sed -E 's/\.SE\([^)]*\)/.SE(scan_en)/' $(BUILD)/13_eco.v > $(BUILD)/13_eco_flat_scan_en.v
+	if $(PYTHON) tests/scan/scan_en_tree.py $(BUILD)/13_eco_flat_scan_en.v --max-fanout $(SCAN_EN_FANOUT) > $(BUILD)/scan_en_tree_fault.log 2>&1; then \
+	  echo "scan-en-tree-selftest: the tree check passed an enable without a tree"; exit 1; \
+	fi
+	grep 'scan_en_tree: FAIL .*above $(SCAN_EN_FANOUT)' $(BUILD)/scan_en_tree_fault.log
+	@echo "scan-en-tree-selftest: the tree check fails on the unbuffered copy, as it must"
+
 early: $(BUILD)/9_place.odb
 	signoff run $(SIGNOFF_CFG) --early $(BUILD)/9_place.def -j $(SIGNOFF_JOBS)
 
