@@ -192,7 +192,7 @@ power-sources: $(BUILD)/9_place.odb scripts/ir_sources.py
 SCAN_SHIFT_DIR  = $(BUILD)/scan_shift
 SCAN_SHIFT_PREP = $(PYTHON) tests/scan/scan_shift.py --netlist $(BUILD)/13_eco.v \
                   --chains $(BUILD)/scan_chains.txt --kit $(PLATFORM_DIR)/verilog/stdcell
-SCAN_FAULTS    := bypass invert swap
+SCAN_FAULTS    := bypass invert swap relist
 
 .PHONY: scan-shift scan-shift-selftest scan-en-tree scan-en-tree-selftest
 

@@ -3,13 +3,14 @@
 # scan_shift.py : inputs of the scan shift simulation
 # =============================================================================
 """Usage: scan_shift.py --netlist V --chains TXT --kit DIR --out DIR
-                     [--fault bypass|invert|swap [--fault-chain N]]
+                     [--fault bypass|invert|swap|relist [--fault-chain N]]
 
 Writes into DIR the chain expectations (chains.svh), the cell models of the
 masters that the netlist uses (cells.v) and the file list (netlist.f). With
 --fault, a copy of the netlist (netlist.v) carries one fault: chain N skips
 its middle flop (bypass), has an inverter before its middle flop (invert), or
-takes the scan input of chain N + 1 (swap).
+takes the scan input of chain N + 1 (swap). The relist fault leaves the
+netlist alone and moves the last flop of chain N to chain N + 1 in the list.
 """
 
 import argparse
@@ -204,13 +205,25 @@ def break_chain(text, chains, instances, fault, chain):
     return text
 
 
+def relist(chains, chain):
+    """Moves the last flop of a chain to the next chain in the list alone."""
+    if chain not in chains or chain + 1 not in chains:
+        fail(f"chain {chain} and the one after it must exist")
+    scan_in, scan_out, length, flops = chains[chain]
+    moved = flops.pop()
+    chains[chain] = (scan_in, scan_out, length - 1, flops)
+    scan_in, scan_out, length, flops = chains[chain + 1]
+    chains[chain + 1] = (scan_in, scan_out, length + 1, flops + [moved])
+    print(f"scan_shift: {moved} listed in chain {chain + 1} instead of chain {chain}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", type=Path, required=True)
     parser.add_argument("--chains", type=Path, required=True)
     parser.add_argument("--kit", type=Path, required=True)
     parser.add_argument("--out", type=Path, required=True)
-    parser.add_argument("--fault", choices=["bypass", "invert", "swap"])
+    parser.add_argument("--fault", choices=["bypass", "invert", "swap", "relist"])
     parser.add_argument("--fault-chain", type=int, default=5)
     args = parser.parse_args()
 
@@ -220,6 +233,8 @@ def main():
     text = args.netlist.read_text()
     chains = read_chains(args.chains)
     instances = read_netlist(text)
+    if args.fault == "relist":
+        relist(chains, args.fault_chain)
     ports = port_width(text, "input", "scan_in")
     if port_width(text, "output", "scan_out") != ports:
         fail("scan_in and scan_out differ in width")
@@ -230,7 +245,7 @@ def main():
     masters = {master for master, _, _ in instances.values()} | {"INVx1_ASAP7_75t_R"}
     write_cells(args.out / "cells.v", args.kit, masters)
     netlist = args.netlist.resolve()
-    if args.fault:
+    if args.fault in ("bypass", "invert", "swap"):
         netlist = args.out / "netlist.v"
         netlist.write_text(break_chain(text, chains, instances, args.fault, args.fault_chain))
     (args.out / "netlist.f").write_text(f"{args.out.resolve() / 'cells.v'}\n{netlist}\n")
