@@ -152,19 +152,28 @@ estimate_parasitics -placement
 repair_clock_nets
 
 # -----------------------------------------------------------------------------
+# Timing repair at both corners
+# -----------------------------------------------------------------------------
+
+repair_timing -setup -setup_margin $repair_setup_margin
+repair_timing -hold -hold_margin $repair_hold_margin -max_buffer_percent $repair_max_buffer_pct
+
+detailed_placement
+
+# -----------------------------------------------------------------------------
 # Scan enable tree
 # -----------------------------------------------------------------------------
 
-# scan_en reaches every scan flop and clock gate. The tree is measured here
-# through buffers and inverters; a net that still drives too many loads is
-# split by a repair under a fanout limit on the enable alone.
+# scan_en reaches every scan flop and clock gate. Timing repair rebuilds its
+# tree, so it is measured after that, through buffers, inverters and delay
+# cells of every kind, and a net that still drives too many loads is split
+# by a repair under a fanout limit.
 proc scan_enable_tree {port} {
   set block [ord::get_db_block]
   set queue [list [[$block findBTerm $port] getNet]]
   set cells 0
   set widest 0
   set depth 0
-  set level 0
   while {[llength $queue]} {
     set next {}
     foreach net $queue {
@@ -173,7 +182,7 @@ proc scan_enable_tree {port} {
         if {[$iterm isOutputSignal]} continue
         incr loads
         set inst [$iterm getInst]
-        if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        if {[regexp {^(BUF|INV|HB|CKINV|CKBUF)} [[$inst getMaster] getName]]} {
           incr cells
           set out [$inst findITerm Y]
           if {[$out getNet] ne "NULL"} { lappend next [$out getNet] }
@@ -189,23 +198,16 @@ proc scan_enable_tree {port} {
 
 lassign [scan_enable_tree $scan_enable_port] scan_cells scan_depth scan_widest
 if {$scan_widest > $scan_en_max_fanout} {
-  puts "cts: scan_en net drives $scan_widest loads; repairing its tree"
-  set_max_fanout $scan_en_max_fanout [get_ports $scan_enable_port]
+  puts "cts: scan_en net drives $scan_widest loads; repairing under a fanout limit"
+  set_max_fanout $scan_en_max_fanout [current_design]
   repair_design
+  detailed_placement
   lassign [scan_enable_tree $scan_enable_port] scan_cells scan_depth scan_widest
 }
 if {$scan_widest > $scan_en_max_fanout} {
   error "cts: scan_en tree still has a net of $scan_widest loads"
 }
 
-# -----------------------------------------------------------------------------
-# Timing repair at both corners
-# -----------------------------------------------------------------------------
-
-repair_timing -setup -setup_margin $repair_setup_margin
-repair_timing -hold -hold_margin $repair_hold_margin -max_buffer_percent $repair_max_buffer_pct
-
-detailed_placement
 check_placement
 estimate_parasitics -placement
 
