@@ -51,8 +51,9 @@ module talc_histogram (
   // ===========================================================================
   // Host slot
   // ===========================================================================
-  // A host item takes the input queue every 8 cycles at most, in a cycle with
-  // rec_ready low, so it is ordered after every record accepted before it.
+  // A host item enters the input queue every 8 cycles at most, behind the
+  // record accepted in the same cycle, so it is ordered after every record
+  // accepted before it and never takes a record's place.
   logic [2:0] slot;
   logic       slot_due;
   logic       host_busy;
@@ -70,47 +71,54 @@ module talc_histogram (
   // ===========================================================================
   // Input queue
   // ===========================================================================
-  logic        queue_host  [2];
-  logic [7:0]  queue_bucket[2];
-  logic [31:0] queue_latency[2];
-  logic        queue_write;
-  logic        queue_read;
-  logic [1:0]  queue_count;
-  logic [1:0]  queue_count_next;
+  logic        queue_host   [4];
+  logic [7:0]  queue_bucket [4];
+  logic [31:0] queue_latency[4];
+  logic [1:0]  queue_write;
+  logic [1:0]  queue_read;
+  logic [2:0]  queue_count;
+  logic [2:0]  queue_count_next;
+  logic        queue_room;
   logic        push;
   logic        pop;
+  logic [1:0]  host_write_at;
 
-  assign push = (rec_valid && rec_ready) || reserve;
+  assign push          = rec_valid && rec_ready;
+  assign host_write_at = queue_write + 2'(push);
 
   always_ff @(posedge gclk) begin
     if (push) begin
-      queue_host[queue_write]    <= reserve;
       queue_bucket[queue_write]  <= rec_bucket;
       queue_latency[queue_write] <= rec_latency;
     end
+    for (int i = 0; i < 4; i++) begin
+      if (push && queue_write == 2'(i)) begin
+        queue_host[i] <= 1'b0;
+      end else if (reserve && host_write_at == 2'(i)) begin
+        queue_host[i] <= 1'b1;
+      end
+    end
   end
 
-  assign queue_count_next = queue_count + 2'(push) - 2'(pop);
+  assign queue_count_next = queue_count + 3'(push) + 3'(reserve) - 3'(pop);
 
   always_ff @(posedge gclk) begin
     if (rst) begin
-      queue_write <= 1'b0;
-      queue_read  <= 1'b0;
+      queue_write <= '0;
+      queue_read  <= '0;
       queue_count <= '0;
     end else begin
-      if (push) begin
-        queue_write <= !queue_write;
-      end
+      queue_write <= queue_write + 2'(push) + 2'(reserve);
       if (pop) begin
-        queue_read <= !queue_read;
+        queue_read <= queue_read + 1'b1;
       end
       queue_count <= queue_count_next;
     end
   end
 
-  // rec_ready promises room for one push in the next cycle
-  assign reserve_next = (slot_due || slot == 3'd7) && host_req && !host_busy && !host_ack
-                     && sweep_done && queue_count_next != 2'd2;
+  // rec_ready and reserve each promise room for a record and a host item
+  assign queue_room   = sweep_done && queue_count_next <= 3'd2;
+  assign reserve_next = (slot_due || slot == 3'd7) && host_req && !host_busy && !host_ack && queue_room;
 
   always_ff @(posedge gclk) begin
     if (rst) begin
@@ -119,7 +127,7 @@ module talc_histogram (
       slot_due  <= 1'b0;
       host_busy <= 1'b0;
     end else begin
-      rec_ready <= sweep_done && queue_count_next != 2'd2 && !reserve_next;
+      rec_ready <= queue_room;
       reserve   <= reserve_next;
       if (reserve_next) begin
         slot_due <= 1'b0;
@@ -164,13 +172,13 @@ module talc_histogram (
   assign s1_lane = s1_bucket[1:0];
 
   assign stall = |bank_stall;
-  assign pop   = queue_count != 2'd0 && (!s1_valid || !stall);
+  assign pop   = queue_count != 3'd0 && (!s1_valid || !stall);
 
   always_ff @(posedge gclk) begin
     if (rst) begin
       s1_valid <= 1'b0;
     end else if (!s1_valid || !stall) begin
-      s1_valid <= queue_count != 2'd0;
+      s1_valid <= queue_count != 3'd0;
     end
   end
 
@@ -248,15 +256,14 @@ module talc_histogram (
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst) !(rec_valid && rec_ready && reserve));
-  assert property (@(posedge clk) disable iff (rst) !(push && queue_count == 2'd2 && !pop));
+  assert property (@(posedge clk) disable iff (rst) queue_count + 3'(push) + 3'(reserve) <= 3'd4);
   assert property (@(posedge clk) disable iff (rst) (bank_done & (bank_done - 4'd1)) == 4'd0);
 
   // ===========================================================================
   // Activity
   // ===========================================================================
   // the clock also runs until rec_ready has risen after a stall
-  assign active = rec_valid || !rec_ready || !sweep_done || queue_count != 2'd0 || s1_valid
+  assign active = rec_valid || !rec_ready || !sweep_done || queue_count != 3'd0 || s1_valid
                || (|bank_busy) || host_req || host_busy || host_ack || reserve;
 
 endmodule
