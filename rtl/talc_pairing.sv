@@ -26,6 +26,7 @@ module talc_pairing #(
   localparam int INDEX = (LANES > 1) ? $clog2(LANES) : 1;
   localparam int ENTRY = 57;
   localparam int DEPTH = 4;
+  localparam int WAIT  = 3;
 
   // ===========================================================================
   // Clock gate
@@ -49,11 +50,19 @@ module talc_pairing #(
   logic [INDEX-1:0] response_lane;
   logic             request_take;
   logic             response_take;
+  logic [LANES-1:0] request_heads;
+  logic [LANES-1:0] response_heads;
+  logic             request_spare_any;
+  logic [INDEX-1:0] request_spare_lane;
+  logic             request_spare_take;
+  logic             response_spare_any;
+  logic [INDEX-1:0] response_spare_lane;
+  logic             response_spare_take;
 
   talc_pairing_arbiter #(.WIDTH(LANES)) u_request_arbiter (
     .clk     (gclk),
     .rst     (rst),
-    .request (ev_valid & ~ev_response),
+    .request (request_heads),
     .advance (request_take),
     .any     (request_any),
     .index   (request_lane)
@@ -62,11 +71,42 @@ module talc_pairing #(
   talc_pairing_arbiter #(.WIDTH(LANES)) u_response_arbiter (
     .clk     (gclk),
     .rst     (rst),
-    .request (ev_valid & ev_response),
+    .request (response_heads),
     .advance (response_take),
     .any     (response_any),
     .index   (response_lane)
   );
+
+  // Second event of each kind in a cycle: the highest lane, else the lowest,
+  // that the arbiter did not take.
+  always_comb begin
+    logic [INDEX-1:0] request_top;
+    logic [INDEX-1:0] request_bottom;
+    logic [INDEX-1:0] response_top;
+    logic [INDEX-1:0] response_bottom;
+    request_top     = '0;
+    request_bottom  = '0;
+    response_top    = '0;
+    response_bottom = '0;
+    for (int i = 0; i < LANES; i++) begin
+      if (request_heads[i]) begin
+        request_top = INDEX'(i);
+      end
+      if (request_heads[LANES-1-i]) begin
+        request_bottom = INDEX'(LANES-1-i);
+      end
+      if (response_heads[i]) begin
+        response_top = INDEX'(i);
+      end
+      if (response_heads[LANES-1-i]) begin
+        response_bottom = INDEX'(LANES-1-i);
+      end
+    end
+    request_spare_lane  = (request_top != request_lane) ? request_top : request_bottom;
+    response_spare_lane = (response_top != response_lane) ? response_top : response_bottom;
+    request_spare_any   = request_any && request_spare_lane != request_lane;
+    response_spare_any  = response_any && response_spare_lane != response_lane;
+  end
 
   // ===========================================================================
   // Pipeline registers
@@ -121,8 +161,26 @@ module talc_pairing #(
   logic [47:0]      rsp_s4_time;
   logic [ENTRY-1:0] rsp_s4_entry;
 
-  // set while the response in s1 was accepted before the request in s1
+  // set while the response in s1 entered s1 before the request in s1
   logic             response_older;
+
+  // events waiting behind s1, oldest at the read pointer
+  logic [9:0]       request_wait_flow  [WAIT];
+  logic [1:0]       request_wait_slot  [WAIT];
+  logic [ENTRY-1:0] request_wait_entry [WAIT];
+  logic [WAIT-1:0]  request_wait_valid;
+  logic [1:0]       request_wait_read;
+  logic [1:0]       request_wait_write;
+  logic [2:0]       request_wait_count;
+  logic [9:0]       response_wait_flow   [WAIT];
+  logic [1:0]       response_wait_slot   [WAIT];
+  logic [9:0]       response_wait_status [WAIT];
+  logic             response_wait_drops  [WAIT];
+  logic [47:0]      response_wait_time   [WAIT];
+  logic [WAIT-1:0]  response_wait_valid;
+  logic [1:0]       response_wait_read;
+  logic [1:0]       response_wait_write;
+  logic [2:0]       response_wait_count;
 
   // record FIFO
   logic [63:0]      fifo_data [DEPTH];
@@ -141,7 +199,7 @@ module talc_pairing #(
   logic       request_issue;
   logic       response_issue;
   logic       same_bank;
-  logic       same_entry;
+  logic       request_before;
   logic       credit;
   logic [2:0] in_flight;
   logic [2:0] fifo_free;
@@ -151,7 +209,16 @@ module talc_pairing #(
   assign request_bank  = {req_s1_flow[1], req_s1_slot};
   assign response_bank = {rsp_s1_flow[1], rsp_s1_slot};
   assign same_bank     = request_bank == response_bank;
-  assign same_entry    = (req_s1_flow == rsp_s1_flow) && (req_s1_slot == rsp_s1_slot);
+
+  // a request to the response's entry that has not issued is older than it
+  always_comb begin
+    request_before = req_s1_valid && req_s1_flow == rsp_s1_flow && req_s1_slot == rsp_s1_slot;
+    for (int k = 0; k < WAIT; k++) begin
+      if (request_wait_valid[k] && request_wait_flow[k] == rsp_s1_flow && request_wait_slot[k] == rsp_s1_slot) begin
+        request_before = 1'b1;
+      end
+    end
+  end
 
   // records past their read always find a FIFO entry
   assign record_taken = rec_valid && rec_ready;
@@ -161,27 +228,67 @@ module talc_pairing #(
 
   // a write in s3 holds its bank, then the older read wins a shared bank
   assign request_ready  = req_s1_valid && !(req_s3_valid && write_bank == request_bank);
-  assign response_ready = rsp_s1_valid && credit && !(req_s3_valid && write_bank == response_bank);
+  assign response_ready = rsp_s1_valid && credit && !(req_s3_valid && write_bank == response_bank)
+                       && !request_before;
 
   assign response_issue = response_ready && !(request_ready && same_bank && !response_older);
+  assign request_issue  = request_ready && !(response_ready && same_bank && response_older);
 
-  // A younger request to the response's own entry must not pass it, even
-  // while the response waits for FIFO credit, or the response would forward
-  // that request's entry from s2.
-  assign request_issue = request_ready
-                      && !(response_ready && same_bank && response_older)
-                      && !(rsp_s1_valid && response_older && same_entry);
+  // ---------------------------------------------------------------------------
+  // Taking events from the lanes
+  // ---------------------------------------------------------------------------
+  // A request waits in its lane while a response to its own entry has not
+  // issued, so a request that waits before issue is always older than a
+  // response to its entry, and that response waits for it.
+  logic [LANES-1:0] request_open;
+  logic [LANES-1:0] response_open;
+  logic [2:0]       request_count;
+  logic [2:0]       response_count;
 
-  assign request_take  = request_any && (!req_s1_valid || request_issue);
-  assign response_take = response_any && (!rsp_s1_valid || response_issue);
+  for (genvar i = 0; i < LANES; i++) begin : g_lane_match
+    logic [11:0] entry;
+    logic        response_waits;
+
+    assign entry = {ev_flow[i*10 +: 10], ev_slot[i*2 +: 2]};
+
+    always_comb begin
+      response_waits = rsp_s1_valid && {rsp_s1_flow, rsp_s1_slot} == entry;
+      for (int k = 0; k < WAIT; k++) begin
+        if (response_wait_valid[k] && {response_wait_flow[k], response_wait_slot[k]} == entry) begin
+          response_waits = 1'b1;
+        end
+      end
+    end
+
+    assign request_open[i]  = ev_valid[i] && !ev_response[i] && !response_waits;
+    assign response_open[i] = ev_valid[i] && ev_response[i];
+  end
+
+  assign request_heads  = request_open;
+  assign response_heads = response_open;
+
+  // Each kind is taken while s1 and its wait queue have room, two in a cycle
+  // where two lanes offer one, so that a lane whose head waits frees its FIFO.
+  assign request_count       = 3'(req_s1_valid) + request_wait_count;
+  assign response_count      = 3'(rsp_s1_valid) + response_wait_count;
+  assign request_take        = request_any && request_count < 3'(WAIT + 1);
+  assign response_take       = response_any && response_count < 3'(WAIT + 1);
+  assign request_spare_take  = request_take && request_spare_any && request_count < 3'(WAIT);
+  assign response_spare_take = response_take && response_spare_any && response_count < 3'(WAIT);
 
   always_comb begin
     ev_ready = '0;
     if (request_take) begin
       ev_ready[request_lane] = 1'b1;
     end
+    if (request_spare_take) begin
+      ev_ready[request_spare_lane] = 1'b1;
+    end
     if (response_take) begin
       ev_ready[response_lane] = 1'b1;
+    end
+    if (response_spare_take) begin
+      ev_ready[response_spare_lane] = 1'b1;
     end
   end
 
@@ -266,6 +373,68 @@ module talc_pairing #(
   // ===========================================================================
   // Request path registers
   // ===========================================================================
+  // s1 takes the oldest waiting request, else the arbiter's lane
+  logic       request_s1_free;
+  logic       request_from_wait;
+  logic       request_from_lane;
+  logic       request_push;
+  logic       request_spare_push;
+  logic [1:0] request_spare_write;
+  logic [1:0] request_lane_write;
+
+  function automatic logic [1:0] wait_step(input logic [1:0] pointer, input logic [1:0] step);
+    logic [2:0] sum;
+    sum = 3'(pointer) + 3'(step);
+    return (sum >= 3'(WAIT)) ? 2'(sum - 3'(WAIT)) : sum[1:0];
+  endfunction
+
+  assign request_s1_free     = !req_s1_valid || request_issue;
+  assign request_from_wait   = request_s1_free && request_wait_count != 3'd0;
+  assign request_from_lane   = request_s1_free && request_wait_count == 3'd0 && request_take;
+  assign request_push        = request_take && !request_from_lane;
+  assign request_spare_push  = request_spare_take;
+  assign request_lane_write  = request_wait_write;
+  assign request_spare_write = wait_step(request_wait_write, 2'(request_push));
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      request_wait_valid <= '0;
+      request_wait_read  <= '0;
+      request_wait_write <= '0;
+      request_wait_count <= '0;
+    end else begin
+      for (int i = 0; i < WAIT; i++) begin
+        if ((request_push && request_lane_write == 2'(i))
+            || (request_spare_push && request_spare_write == 2'(i))) begin
+          request_wait_valid[i] <= 1'b1;
+        end else if (request_from_wait && request_wait_read == 2'(i)) begin
+          request_wait_valid[i] <= 1'b0;
+        end
+      end
+      request_wait_read  <= wait_step(request_wait_read, 2'(request_from_wait));
+      request_wait_write <= wait_step(request_wait_write, 2'(request_push) + 2'(request_spare_push));
+      request_wait_count <= request_wait_count + 3'(request_push) + 3'(request_spare_push)
+                          - 3'(request_from_wait);
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    for (int i = 0; i < WAIT; i++) begin
+      if (request_push && request_lane_write == 2'(i)) begin
+        request_wait_flow[i]  <= ev_flow[request_lane*10 +: 10];
+        request_wait_slot[i]  <= ev_slot[request_lane*2 +: 2];
+        request_wait_entry[i] <= {ev_head[request_lane], ev_bucket[request_lane*8 +: 8],
+                                  ev_time[request_lane*48 +: 48]};
+      end
+      if (request_spare_push && request_spare_write == 2'(i)) begin
+        request_wait_flow[i]  <= ev_flow[request_spare_lane*10 +: 10];
+        request_wait_slot[i]  <= ev_slot[request_spare_lane*2 +: 2];
+        request_wait_entry[i] <= {ev_head[request_spare_lane], ev_bucket[request_spare_lane*8 +: 8],
+                                  ev_time[request_spare_lane*48 +: 48]};
+      end
+    end
+  end
+
   always_ff @(posedge gclk) begin
     if (rst) begin
       req_s1_valid <= 1'b0;
@@ -273,7 +442,7 @@ module talc_pairing #(
       req_s3_valid <= 1'b0;
       last_valid   <= 1'b0;
     end else begin
-      if (request_take) begin
+      if (request_from_wait || request_from_lane) begin
         req_s1_valid <= 1'b1;
       end else if (request_issue) begin
         req_s1_valid <= 1'b0;
@@ -285,7 +454,11 @@ module talc_pairing #(
   end
 
   always_ff @(posedge gclk) begin
-    if (request_take) begin
+    if (request_from_wait) begin
+      req_s1_flow  <= request_wait_flow[request_wait_read];
+      req_s1_slot  <= request_wait_slot[request_wait_read];
+      req_s1_entry <= request_wait_entry[request_wait_read];
+    end else if (request_from_lane) begin
       req_s1_flow  <= ev_flow[request_lane*10 +: 10];
       req_s1_slot  <= ev_slot[request_lane*2 +: 2];
       req_s1_entry <= {ev_head[request_lane], ev_bucket[request_lane*8 +: 8], ev_time[request_lane*48 +: 48]};
@@ -316,9 +489,9 @@ module talc_pairing #(
   logic [2:0]       read_bank;
 
   // Only a request in s2 can hold a newer copy of the response's entry: one
-  // in s3 writes the bank and blocks the read, and an older one in s1 wins
-  // the shared bank first. That request writes one cycle later, so its word
-  // is in last_low and last_high when the response reaches s3.
+  // in s3 writes the bank and blocks the read, and one not yet issued holds
+  // the response in s1. That request writes one cycle later, so its word is
+  // in last_low and last_high when the response reaches s3.
   assign issue_forward = req_s2_valid && req_s2_flow == rsp_s1_flow && req_s2_slot == rsp_s1_slot;
 
   assign read_bank = {rsp_s3_flow[1], rsp_s3_slot};
@@ -333,6 +506,64 @@ module talc_pairing #(
     end
   end
 
+  // s1 takes the oldest waiting response, else the arbiter's lane
+  logic       response_s1_free;
+  logic       response_from_wait;
+  logic       response_from_lane;
+  logic       response_push;
+  logic       response_spare_push;
+  logic [1:0] response_spare_write;
+  logic [1:0] response_lane_write;
+
+  assign response_s1_free     = !rsp_s1_valid || response_issue;
+  assign response_from_wait   = response_s1_free && response_wait_count != 3'd0;
+  assign response_from_lane   = response_s1_free && response_wait_count == 3'd0 && response_take;
+  assign response_push        = response_take && !response_from_lane;
+  assign response_spare_push  = response_spare_take;
+  assign response_lane_write  = response_wait_write;
+  assign response_spare_write = wait_step(response_wait_write, 2'(response_push));
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      response_wait_valid <= '0;
+      response_wait_read  <= '0;
+      response_wait_write <= '0;
+      response_wait_count <= '0;
+    end else begin
+      for (int i = 0; i < WAIT; i++) begin
+        if ((response_push && response_lane_write == 2'(i))
+            || (response_spare_push && response_spare_write == 2'(i))) begin
+          response_wait_valid[i] <= 1'b1;
+        end else if (response_from_wait && response_wait_read == 2'(i)) begin
+          response_wait_valid[i] <= 1'b0;
+        end
+      end
+      response_wait_read  <= wait_step(response_wait_read, 2'(response_from_wait));
+      response_wait_write <= wait_step(response_wait_write, 2'(response_push) + 2'(response_spare_push));
+      response_wait_count <= response_wait_count + 3'(response_push) + 3'(response_spare_push)
+                           - 3'(response_from_wait);
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    for (int i = 0; i < WAIT; i++) begin
+      if (response_push && response_lane_write == 2'(i)) begin
+        response_wait_flow[i]   <= ev_flow[response_lane*10 +: 10];
+        response_wait_slot[i]   <= ev_slot[response_lane*2 +: 2];
+        response_wait_status[i] <= ev_status[response_lane*10 +: 10];
+        response_wait_drops[i]  <= ev_drops[response_lane];
+        response_wait_time[i]   <= ev_time[response_lane*48 +: 48];
+      end
+      if (response_spare_push && response_spare_write == 2'(i)) begin
+        response_wait_flow[i]   <= ev_flow[response_spare_lane*10 +: 10];
+        response_wait_slot[i]   <= ev_slot[response_spare_lane*2 +: 2];
+        response_wait_status[i] <= ev_status[response_spare_lane*10 +: 10];
+        response_wait_drops[i]  <= ev_drops[response_spare_lane];
+        response_wait_time[i]   <= ev_time[response_spare_lane*48 +: 48];
+      end
+    end
+  end
+
   always_ff @(posedge gclk) begin
     if (rst) begin
       rsp_s1_valid   <= 1'b0;
@@ -341,7 +572,7 @@ module talc_pairing #(
       rsp_s4_valid   <= 1'b0;
       response_older <= 1'b0;
     end else begin
-      if (response_take) begin
+      if (response_from_wait || response_from_lane) begin
         rsp_s1_valid <= 1'b1;
       end else if (response_issue) begin
         rsp_s1_valid <= 1'b0;
@@ -350,16 +581,22 @@ module talc_pairing #(
       rsp_s3_valid <= rsp_s2_valid;
       rsp_s4_valid <= rsp_s3_valid;
 
-      if (response_take) begin
+      if (response_from_wait || response_from_lane) begin
         response_older <= 1'b0;
-      end else if (request_take) begin
-        response_older <= rsp_s1_valid && !response_issue;
+      end else if (request_from_wait || request_from_lane) begin
+        response_older <= 1'b1;
       end
     end
   end
 
   always_ff @(posedge gclk) begin
-    if (response_take) begin
+    if (response_from_wait) begin
+      rsp_s1_flow   <= response_wait_flow[response_wait_read];
+      rsp_s1_slot   <= response_wait_slot[response_wait_read];
+      rsp_s1_status <= response_wait_status[response_wait_read];
+      rsp_s1_drops  <= response_wait_drops[response_wait_read];
+      rsp_s1_time   <= response_wait_time[response_wait_read];
+    end else if (response_from_lane) begin
       rsp_s1_flow   <= ev_flow[response_lane*10 +: 10];
       rsp_s1_slot   <= ev_slot[response_lane*2 +: 2];
       rsp_s1_status <= ev_status[response_lane*10 +: 10];
@@ -436,10 +673,23 @@ module talc_pairing #(
 
   assert property (@(posedge clk) disable iff (rst) !(rsp_s4_valid && fifo_count == 3'(DEPTH) && !record_taken));
 
+  // wait queues
+  assert property (@(posedge clk) disable iff (rst) request_wait_count == 3'($countones(request_wait_valid)));
+  assert property (@(posedge clk) disable iff (rst) response_wait_count == 3'($countones(response_wait_valid)));
+  assert property (@(posedge clk) disable iff (rst) request_wait_count == 3'd0 || req_s1_valid);
+  assert property (@(posedge clk) disable iff (rst) response_wait_count == 3'd0 || rsp_s1_valid);
+  assert property (@(posedge clk) disable iff (rst) !(request_spare_take && request_spare_lane == request_lane));
+  assert property (@(posedge clk) disable iff (rst) !(response_spare_take && response_spare_lane == response_lane));
+
+  // a response never issues ahead of a request to its own entry
+  assert property (@(posedge clk) disable iff (rst)
+                   !(response_issue && req_s1_valid && req_s1_flow == rsp_s1_flow && req_s1_slot == rsp_s1_slot));
+
   // ===========================================================================
   // Activity
   // ===========================================================================
   assign active = (|ev_valid) || req_s1_valid || req_s2_valid || req_s3_valid || last_valid
-               || rsp_s1_valid || rsp_s2_valid || rsp_s3_valid || rsp_s4_valid || rec_valid;
+               || rsp_s1_valid || rsp_s2_valid || rsp_s3_valid || rsp_s4_valid || rec_valid
+               || request_wait_count != 3'd0 || response_wait_count != 3'd0;
 
 endmodule
