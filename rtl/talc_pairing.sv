@@ -455,9 +455,13 @@ module talc_pairing #(
 
   always_ff @(posedge gclk) begin
     if (request_from_wait) begin
-      req_s1_flow  <= request_wait_flow[request_wait_read];
-      req_s1_slot  <= request_wait_slot[request_wait_read];
-      req_s1_entry <= request_wait_entry[request_wait_read];
+      for (int k = 0; k < WAIT; k++) begin
+        if (request_wait_read == 2'(k)) begin
+          req_s1_flow  <= request_wait_flow[k];
+          req_s1_slot  <= request_wait_slot[k];
+          req_s1_entry <= request_wait_entry[k];
+        end
+      end
     end else if (request_from_lane) begin
       req_s1_flow  <= ev_flow[request_lane*10 +: 10];
       req_s1_slot  <= ev_slot[request_lane*2 +: 2];
@@ -591,11 +595,15 @@ module talc_pairing #(
 
   always_ff @(posedge gclk) begin
     if (response_from_wait) begin
-      rsp_s1_flow   <= response_wait_flow[response_wait_read];
-      rsp_s1_slot   <= response_wait_slot[response_wait_read];
-      rsp_s1_status <= response_wait_status[response_wait_read];
-      rsp_s1_drops  <= response_wait_drops[response_wait_read];
-      rsp_s1_time   <= response_wait_time[response_wait_read];
+      for (int k = 0; k < WAIT; k++) begin
+        if (response_wait_read == 2'(k)) begin
+          rsp_s1_flow   <= response_wait_flow[k];
+          rsp_s1_slot   <= response_wait_slot[k];
+          rsp_s1_status <= response_wait_status[k];
+          rsp_s1_drops  <= response_wait_drops[k];
+          rsp_s1_time   <= response_wait_time[k];
+        end
+      end
     end else if (response_from_lane) begin
       rsp_s1_flow   <= ev_flow[response_lane*10 +: 10];
       rsp_s1_slot   <= ev_slot[response_lane*2 +: 2];
