@@ -70,7 +70,8 @@
       "+test=segments",
       "+test=onebank",
       "+test=resets",
-      "+test=random"
+      "+test=random",
+      "+test=order"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1051,6 +1051,22 @@ def build_drops():
     for beats in cases:
         moved.append([(f + 0x80, d, data, o, fin) for f, d, data, o, fin in beats])
     run.beats(round_robin(moved))
+
+    # Four connections on request queue bank 0, reopened with their
+    # responses right behind, so that a request to slot 0 meets a response to
+    # the same entry that has not issued yet.
+    run.note("responses behind waiting requests")
+    flows = [0x100, 0x104, 0x108, 0x10C]
+    assert len({bank_of(f) for f in flows}) == 4
+    for pad in (14, 12, 10, 8, 6, 4):
+        sent = run.time
+        for k, flow in enumerate(flows):
+            data = b"\r\n" * (pad // 2) + b"GET / HTTP/1.1\r\n\r\n"
+            run.beat(flow, 0, data, open_=True, time=sent + k)
+        for k, flow in enumerate(flows):
+            run.beat(flow, 1, b"HTTP/1.1 204 \r\n\r\n", time=sent + 1000 * (k + 1))
+        run.time = sent + 5000
+    run.drain()
     run.check_all()
     return run
 
@@ -1090,6 +1106,28 @@ def build_export():
     run.out_ready(READY_RANDOM, 200, 3)
     lists = traffic(run, flows, 30, workload_exchange)
     run.beats(round_robin(lists))
+    run.check_all()
+    return run
+
+
+def build_order():
+    """Minimum-size exchanges on six sets of four connections, each under the
+    four record back-pressure patterns, so that responses reach the pairing
+    unit while requests to their own entries still wait to issue."""
+    run = Run("order", 72)
+    rng = run.rng
+    run.step = lambda: rng.randint(1, 400)
+    patterns = [(READY_RANDOM, 128, 11), (READY_PERIODIC, 3, 5),
+                (READY_RANDOM, 30, 12), (READY_PERIODIC, 1, 1)]
+    for start in (0x051, 0x100, 0x0E0, 0x2A4, 0x051, 0x311):
+        flows = four_flows(start)
+        for mode, first, second in patterns:
+            run.note("order %03x pattern %d" % (start, mode))
+            run.out_ready(mode, first, second)
+            lists = traffic(run, flows, 40, lambda r: minimum_exchange("/p/%d" % r.randrange(9)))
+            run.beats(round_robin(lists))
+            run.out_ready(READY_HIGH)
+            run.drain()
     run.check_all()
     return run
 
@@ -1522,7 +1560,7 @@ def build_random():
 
 BUILDERS = [build_workload, build_rate, build_protocol, build_drops,
             build_export, build_malformed, build_ahb, build_segments,
-            build_onebank, build_resets, build_random]
+            build_onebank, build_resets, build_random, build_order]
 
 
 def main():
