@@ -37,10 +37,14 @@ plusargs (Talc-HPE Interface Specification and the bench in tb/).
        event path fills the lane FIFOs, and one histogram bank cannot also
        serve readout.
      - high
-     - Separate request and response event paths. Request slots of one
+     - Separate request and response event paths, each with three wait
+       entries and two takes a cycle, and order rules for events of one
+       connection (Implementation Plan, section 2.3). Request slots of one
        connection in four banks. Histogram bank by ``bucket[1:0] ^ bin[1:0]``,
-       an open word per bank, and a reserved readout cycle.
-     - ``test=ahb``, minimum-size exchanges on one template with readout
+       an open word per bank, and a readout slot that enters beside a record.
+     - ``test=ahb``, minimum-size exchanges on one template with readout;
+       ``test=export``, five templates; ``test=order`` and the drops section
+       on one request queue bank for the order rules
    * - R3
      - Four write-backs to one bank delay a read past the 5-cycle limit.
      - high

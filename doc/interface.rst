@@ -339,11 +339,13 @@ least ``2^(base+k)`` and below ``2^(base+k+1)`` ns, and bin 15 counts all
 latencies of at least ``2^(base+15)`` ns. Counters are 32 bits and saturate at
 ``2^32 - 1``.
 
-A counter read sees every update whose record entered the histogram unit
-before the read took its reserved bank cycle. A counter write sets the
-counter, and updates that enter after it add to the written value. In traffic,
-which updates fall before a read or write is free; with no traffic in flight,
-the read sees every record sent.
+A counter read or write enters the histogram unit in a reserved slot, at most
+one every 8 cycles, beside the record taken in the same cycle and behind it.
+The slot never holds back a record. A counter read sees every update whose
+record entered the unit before or with its slot. A counter write sets the
+counter, and updates that enter after its slot add to the written value. In
+traffic, which updates fall before a read or write is free; with no traffic in
+flight, the read sees every record sent.
 
 9. Connections, Lanes and Flow State
 ====================================

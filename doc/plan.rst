@@ -138,6 +138,65 @@ lanes exceed the ceiling of 160,000 cells. ``LANES`` is therefore 4, the
 fewest lanes that meet the rate, and the engine is about 60% above its
 planned size until the lane is made smaller.
 
+2.3 Pairing unit
+----------------
+
+Requests and responses take separate paths, and each path issues at most one
+event a cycle to the request queue banks. A request reads the word of its
+entry, merges its entry with the other connection's half two cycles later
+and writes the word back, and the write holds its bank in that cycle. A
+response reads its entry and forms the record three cycles after the read.
+
+Minimum-size exchanges (25-byte request, 17-byte response) at 32 bytes a
+cycle give 0.76 requests and 0.76 responses a cycle. The four lanes often
+parse the same direction at once: a 32-byte response beat holds up to two
+responses, so four lanes can offer eight responses in the four cycles of a
+beat while four issue. Each path therefore has three wait entries behind its
+s1 register and takes up to two events of its kind a cycle, one from its
+round-robin arbiter and one from the highest or lowest other lane. The head
+event of a lane then leaves the lane's event FIFO while its path is busy, and
+the events of the other kind behind it reach the other path.
+
+Events of one connection keep their parse order by the rules below, which
+hold across the two paths and their wait entries.
+
+==========================================  ===================================
+Case                                        Rule
+==========================================  ===================================
+request to an entry whose response has      the request stays in its lane until
+not issued (slot reused, or ``in_open``)    that response has issued
+response to an entry whose request has      the response waits in s1 until the
+not issued                                  request has issued
+response that issues while its request      the entry is taken from the word
+is in s2                                    that the request writes
+request and response of one bank in s1      the one that reached s1 first
+                                            issues, the request on a tie
+==========================================  ===================================
+
+2.4 Histogram unit
+------------------
+
+Records enter an input queue of four entries. The bin is found from the
+latency at the queue head, and the update passes one register (s1) to the
+bank ``bucket[1:0] ^ bin[1:0]``, word ``{bucket[7:2], bin[3:2]}``, counter
+``bucket[1:0]`` of the word. Each bank holds one open word in registers, and
+an update to the open word is added there with saturation. An update to
+another word reads that word, writes the open word back in the next cycle,
+and merges the read data with the updates of that word that arrived
+meanwhile in the cycle after, so a bank starts a new word every second cycle
+at most. Updates leave s1 in order, and one that its bank cannot take yet
+(another word while the open word is written back, or a counter access while
+a word is filled) holds those behind it.
+
+A counter read or write from the AHB side takes a reserved slot at most every
+8 cycles. It enters the input queue in the same cycle as a record, behind
+it, and is served by its bank like an update: a read of the open word
+answers from the registers, and a read of another word opens it. The
+registered ``rec_ready`` promises room for a record and a host item in the
+next cycle, so it is high while the queue holds two entries or fewer, and
+four entries cover both pushes. The readout of a counter therefore never
+costs a record cycle.
+
 3. Memories
 ===========
 
