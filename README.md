@@ -53,16 +53,17 @@ The figures come from commit bddc240 and the runs named in `runs/`; the whole si
 
 What is closed and what is open:
 
-- Closed: the full-size RTL and its bench (8 of 11 runs pass, and the
-  workload measures 32.00 bytes a cycle on four connections); the reference
+- Closed: the full-size RTL and its bench (11 of 12 runs pass, the
+  workload measures 32.00 bytes a cycle on four connections, and
+  minimum-size exchanges 32.00 on five templates and during histogram
+  readout, bench `test=export` and `test=ahb`); the reference
   model; constraints for both modes, which pass the early sign-off; the
   seven-metal set-up and the GDS layer check; the designed floorplan, grid
   and scan chains, which pass the floorplan check; placement within 5% of
   the period in func mode and met in shift mode; clock trees, routing with
   no overflow and no router DRC marker, the ECO stage and the GDS.
-- Open: the rate on 8 and 64 connections (18.04 and 17.87 bytes a cycle)
-  and minimum-size exchanges on several templates (31.02 and 31.68); the
-  size, 113,652 synthesized cells at four lanes against about 80,000 placed
+- Open: the rate on 8 and 64 connections (18.04 and 17.87 bytes a cycle);
+  the size, 113,652 synthesized cells at four lanes against about 80,000 placed
   instances planned, because a lane came to about 24,800 cells; mutants and
   coverage, which need every bench run to pass; the static IR drop; the
   equivalence run in CI, the scan shift simulation, the hand-off views, and the sign-off items listed in
