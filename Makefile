@@ -133,6 +133,80 @@ clean:
 	rm -rf $(BUILD)
 
 # -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+
+VIEW_DIR       = $(BUILD)/views
+VIEW_CORNERS  := slow typical fast
+VIEW_MODES    := func shift
+VIEW_LOG_DIR   = $(BUILD)/views_log
+MODEL_SDC_DIR  = $(BUILD)/model_sdc
+VIEW_INPUTS    = $(BUILD)/13_eco.odb flow/views.tcl $(FLOW_COMMON)
+VIEW_LIBS      = $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(corner).lib)
+VIEW_SDCS      = $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/$(TOP)_$(mode).sdc)
+
+.PHONY: views view-abstract view-models view-sdc view-spef view-gds check-abstract check-abstract-selftest
+
+views: view-abstract view-models view-sdc view-spef view-gds check-abstract
+	@ls -l $(VIEW_DIR)
+view-abstract: $(VIEW_DIR)/$(TOP).lef
+view-models: $(VIEW_LIBS)
+view-sdc: $(VIEW_SDCS) $(VIEW_DIR)/constraints/$(TOP)_func.sdc
+view-spef: $(VIEW_DIR)/$(TOP).spef
+view-gds: $(VIEW_DIR)/$(TOP).gds
+
+# The abstract session also writes both netlists
+$(VIEW_DIR)/$(TOP).lef: $(VIEW_INPUTS)
+	@mkdir -p $(VIEW_LOG_DIR)
+	$(call run_layout,flow/views.tcl,$(VIEW_LOG_DIR)/abstract.log,VIEW_KIND=abstract)
+
+# The models are written from a copy of the constraints without
+# set_driving_cell, since the model would count the driver into every arc.
+$(MODEL_SDC_DIR)/$(TOP)_func.sdc: $(SDC_FILES)
+	rm -rf $(MODEL_SDC_DIR) && mkdir -p $(MODEL_SDC_DIR)
+	grep -q '^[[:space:]]*set_driving_cell' $(SDC_FILES)
+	for sdc in $(SDC_FILES); do \
+	  sed '/^[[:space:]]*set_driving_cell[[:space:]]/d' $$sdc > $(MODEL_SDC_DIR)/$$(basename $$sdc); \
+	done
+	! grep -n 'set_driving_cell' $(MODEL_SDC_DIR)/*.sdc
+
+$(VIEW_DIR)/$(TOP)_%.lib: $(VIEW_INPUTS) $(MODEL_SDC_DIR)/$(TOP)_func.sdc
+	@mkdir -p $(VIEW_LOG_DIR)
+	$(call run_layout,flow/views.tcl,$(VIEW_LOG_DIR)/model_$*.log,VIEW_KIND=model VIEW_CORNER=$* VIEW_SDC=$(abspath $(MODEL_SDC_DIR)/$(TOP)_func.sdc))
+	@grep -m1 '^views:' $(VIEW_LOG_DIR)/model_$*.log
+
+# The committed constraints, as sign-off reads them, and each mode written out
+$(VIEW_DIR)/constraints/$(TOP)_func.sdc: $(SDC_FILES)
+	@mkdir -p $(VIEW_DIR)/constraints
+	cp $(SDC_FILES) $(VIEW_DIR)/constraints/
+
+$(VIEW_DIR)/$(TOP)_%.sdc: $(VIEW_INPUTS) $(SDC_FILES)
+	@mkdir -p $(VIEW_LOG_DIR)
+	$(call run_layout,flow/views.tcl,$(VIEW_LOG_DIR)/sdc_$*.log,VIEW_KIND=sdc VIEW_MODE=$*)
+
+$(VIEW_DIR)/$(TOP).spef: $(BUILD)/13_eco.odb
+	@mkdir -p $(VIEW_DIR)
+	cp $(BUILD)/13_eco.spef $@
+
+$(VIEW_DIR)/$(TOP).gds: $(BUILD)/$(TOP).gds
+	@mkdir -p $(VIEW_DIR)
+	cp $< $@
+
+check-abstract: $(VIEW_DIR)/$(TOP).lef scripts/check_abstract.py
+	$(PYTHON) scripts/check_abstract.py $(VIEW_DIR)/$(TOP).lef --tech $(STACK_DIR)/asap7_tech_7m.lef --netlist $(VIEW_DIR)/$(TOP).v --top-metal 7
+
+# The abstract check must fail on a copy with one pin shape moved to M8
+check-abstract-selftest: $(VIEW_DIR)/$(TOP).lef scripts/check_abstract.py
+	@mkdir -p $(VIEW_LOG_DIR)
+	awk '/^ *PIN /{pin=1} pin && !done && /LAYER M[57] ;/{sub(/LAYER M[57] ;/, "LAYER M8 ;"); done=1} {print}' \
+	  $(VIEW_DIR)/$(TOP).lef > $(VIEW_LOG_DIR)/$(TOP)_fault.lef
+	grep -q 'LAYER M8 ;' $(VIEW_LOG_DIR)/$(TOP)_fault.lef
+	if $(PYTHON) scripts/check_abstract.py $(VIEW_LOG_DIR)/$(TOP)_fault.lef --tech $(STACK_DIR)/asap7_tech_7m.lef --netlist $(VIEW_DIR)/$(TOP).v --top-metal 7; then \
+	  echo "check-abstract-selftest: the abstract check passed a pin on M8"; exit 1; \
+	fi
+	@echo "check-abstract-selftest: the abstract check fails on the faulty abstract, as it must"
+
+# -----------------------------------------------------------------------------
 # Tests and sign-off groups
 # -----------------------------------------------------------------------------
 

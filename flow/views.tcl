@@ -1,0 +1,115 @@
+# =============================================================================
+# views.tcl : hand-off views of the ECO database
+# =============================================================================
+
+source [file join [file dirname [file normalize [info script]]] common.tcl]
+
+set kind     [need_env VIEW_KIND]
+set view_dir [file join $build_dir views]
+set stage    13_eco
+file mkdir $view_dir
+
+proc read_physical {} {
+  read_lef $::stack_dir/asap7_tech_7m.lef
+  foreach lef $::env(FLOW_LEFS) { read_lef $lef }
+}
+
+# One corner's libraries, the database and that corner's parasitics
+proc open_timing {corner} {
+  switch -- $corner {
+    slow    { set libs [need_env FLOW_LIBS] }
+    typical { set libs [need_env FLOW_LIBS_TYPICAL] }
+    fast    { set libs [need_env FLOW_LIBS_FAST] }
+    default { error "views: unknown corner $corner" }
+  }
+  read_physical
+  foreach lib $libs { read_liberty $lib }
+  read_db $::build_dir/$::stage.odb
+}
+
+# Sign-off's own SPEF of the corner where given, else the ECO's extraction,
+# which is the kit's one rule set and so stands for every corner
+proc read_corner_spef {corner} {
+  if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
+    set spef [file join $::env(ECO_SPEF_DIR) $corner.spef]
+  } else {
+    set spef $::build_dir/$::stage.spef
+  }
+  if {![file exists $spef]} { error "views: $spef is missing" }
+  read_spef $spef
+  return $spef
+}
+
+if {$kind eq "abstract"} {
+
+  # ---------------------------------------------------------------------------
+  # Abstract and netlists
+  # ---------------------------------------------------------------------------
+
+  read_physical
+  read_db $build_dir/$stage.odb
+
+  set lef $view_dir/talc_hpe.lef
+  write_abstract_lef -bloat_occupied_layers $lef
+  if {![file exists $lef] || [file size $lef] == 0} { error "views: no abstract written" }
+
+  write_verilog -include_pwr_gnd $view_dir/talc_hpe_physical.v
+
+  # Fill, decap and tap cells have no Liberty view, so timing and simulation
+  # take a netlist without them. They are removed from this session's copy
+  # of the database only, which is never saved.
+  set removed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^(FILLER|DECAP|TAPCELL)} [[$inst getMaster] getName]]} {
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+  }
+  if {$removed == 0} { error "views: no fill, decap or tap cells found" }
+  write_verilog $view_dir/talc_hpe.v
+  puts "views: abstract and netlists of $stage written, $removed physical-only cells left out of talc_hpe.v"
+
+} elseif {$kind eq "model"} {
+
+  # ---------------------------------------------------------------------------
+  # Timing model, one corner a session
+  # ---------------------------------------------------------------------------
+
+  # With several corners loaded, the fast model took the slow corner's clock
+  # to output. The SDC is a copy without set_driving_cell, because the model
+  # counts the clock port's driver into every arc.
+  set corner [need_env VIEW_CORNER]
+  open_timing $corner
+  set ::clock_tree_built 1
+  read_sdc [need_env VIEW_SDC]
+  set spef [read_corner_spef $corner]
+
+  set lib $view_dir/talc_hpe_$corner.lib
+  write_timing_model -library_name talc_hpe_$corner -cell_name talc_hpe $lib
+  if {![file exists $lib] || [file size $lib] == 0} { error "views: no timing model written" }
+  puts [format "views: %s model from %s, setup %.1f ps, hold %.1f ps" $corner $spef \
+    [sta::worst_slack -max] [sta::worst_slack -min]]
+
+} elseif {$kind eq "sdc"} {
+
+  # ---------------------------------------------------------------------------
+  # Constraints of a mode as sign-off reads them, written out
+  # ---------------------------------------------------------------------------
+
+  set mode [need_env VIEW_MODE]
+  open_timing slow
+  set ::clock_tree_built 1
+  set ::talc_scan_en_free 0
+  read_sdc [file join [file dirname [need_env FLOW_SDC_FUNC]] talc_hpe_$mode.sdc]
+  read_corner_spef slow
+
+  # Port delays refer to the clock pin of a register at the mean arrival,
+  # which the layout decides, so the written file holds this layout's pin.
+  set sdc $view_dir/talc_hpe_$mode.sdc
+  write_sdc -digits 4 $sdc
+  if {![file exists $sdc] || [file size $sdc] == 0} { error "views: no SDC written for $mode" }
+  puts "views: $mode constraints written"
+
+} else {
+  error "views: unknown view kind $kind"
+}
