@@ -266,3 +266,52 @@ early: $(BUILD)/9_place.odb
 	signoff run $(SIGNOFF_CFG) --early $(BUILD)/9_place.def -j $(SIGNOFF_JOBS)
 
 ci: test-model check-layers-selftest fourstate fourstate-selftest signoff-function place check-floorplan check-floorplan-selftest power-sources gds check-route check-route-selftest early
+
+# -----------------------------------------------------------------------------
+# Final layout checks and sign-off
+# -----------------------------------------------------------------------------
+
+.PHONY: check-vt-share check-vt-share-selftest signoff
+
+check-vt-share: $(BUILD)/13_eco.odb scripts/check_vt_share.py
+	$(PYTHON) scripts/check_vt_share.py --netlist $(BUILD)/13_eco.v --report $(BUILD)/13_eco.rpt
+
+# The share check must fail on a made-up layout whose logic is 30% SLVT,
+# though fill brings the share of every cell down to 25%.
+VT_SELFTEST = $(BUILD)/vt_selftest
+check-vt-share-selftest: scripts/check_vt_share.py
+	rm -rf $(VT_SELFTEST) && mkdir -p $(VT_SELFTEST)
+	{ echo 'module talc_hpe (a, y);'; echo ' input a;'; echo ' output y;'; \
+	  for n in 0 1 2 3 4 5 6; do echo " INVx1_ASAP7_75t_L lvt_$$n (.A(a), .Y(y));"; done; \
+	  for n in 0 1 2; do echo " INVx1_ASAP7_75t_SL slvt_$$n (.A(a), .Y(y));"; done; \
+	  for n in 0 1; do echo " FILLER_ASAP7_75t_R fill_$$n ();"; done; \
+	  echo 'endmodule'; } > $(VT_SELFTEST)/fault.v
+	printf 'vt_L_pct        58.3\nvt_R_pct        16.7\nvt_SL_pct       25.0\n' > $(VT_SELFTEST)/fault.rpt
+	if $(PYTHON) scripts/check_vt_share.py --netlist $(VT_SELFTEST)/fault.v --report $(VT_SELFTEST)/fault.rpt \
+	  > $(VT_SELFTEST)/fault.log; then \
+	  cat $(VT_SELFTEST)/fault.log; echo "check-vt-share-selftest: the share check passed 30% SLVT"; exit 1; \
+	fi
+	cat $(VT_SELFTEST)/fault.log
+	grep -q 'SLVT is 30.0% of 10 logic cells, over 25%' $(VT_SELFTEST)/fault.log
+	@echo "check-vt-share-selftest: the share check fails on the made-up layout, as it must"
+
+# Own checks of what sign-off does not measure. Each runs even when one
+# before it fails, and one that fails is open only while signoff/pending
+# lists its target.
+OWN_CHECKS := check-floorplan power-sources check-route clock-report fourstate \
+              check-vt-share check-abstract
+
+# From a clean checkout this builds every stage to the GDS and the views.
+# Only SIGNOFF PASS with every own check passing signs the design off. The
+# run rewrites runs/signoff.csv, which is committed after it. The command
+# stands on a recipe line of its own, so that make -n never starts it.
+OWN_FAILED = $(BUILD)/own_checks_failed.txt
+signoff: gds views
+	@mkdir -p $(BUILD) && : > $(OWN_FAILED); \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { $(call open_if_pending,$$check) || true; echo $$check >> $(OWN_FAILED); }; \
+	done
+	signoff run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) --record runs/signoff.csv 2>&1 | tee $(BUILD)/signoff.log
+	@verdict=$$(grep '^SIGNOFF ' $(BUILD)/signoff.log | tail -1); failed=$$(tr '\n' ' ' < $(OWN_FAILED)); \
+	echo "signoff: $${verdict:-no verdict}, own checks failing: $${failed:-none}"; \
+	[ "$$verdict" = "SIGNOFF PASS" ] && [ -z "$$failed" ]
