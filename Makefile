@@ -133,6 +133,80 @@ clean:
 	rm -rf $(BUILD)
 
 # -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+
+VIEW_DIR       = $(BUILD)/views
+VIEW_CORNERS  := slow typical fast
+VIEW_MODES    := func shift
+VIEW_LOG_DIR   = $(BUILD)/views_log
+MODEL_SDC_DIR  = $(BUILD)/model_sdc
+VIEW_INPUTS    = $(BUILD)/13_eco.odb flow/views.tcl $(FLOW_COMMON)
+VIEW_LIBS      = $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(corner).lib)
+VIEW_SDCS      = $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/$(TOP)_$(mode).sdc)
+
+.PHONY: views view-abstract view-models view-sdc view-spef view-gds check-abstract check-abstract-selftest
+
+views: view-abstract view-models view-sdc view-spef view-gds check-abstract
+	@ls -l $(VIEW_DIR)
+view-abstract: $(VIEW_DIR)/$(TOP).lef
+view-models: $(VIEW_LIBS)
+view-sdc: $(VIEW_SDCS) $(VIEW_DIR)/constraints/$(TOP)_func.sdc
+view-spef: $(VIEW_DIR)/$(TOP).spef
+view-gds: $(VIEW_DIR)/$(TOP).gds
+
+# The abstract session also writes both netlists
+$(VIEW_DIR)/$(TOP).lef: $(VIEW_INPUTS)
+	@mkdir -p $(VIEW_LOG_DIR)
+	$(call run_layout,flow/views.tcl,$(VIEW_LOG_DIR)/abstract.log,VIEW_KIND=abstract)
+
+# The models are written from a copy of the constraints without
+# set_driving_cell, since the model would count the driver into every arc.
+$(MODEL_SDC_DIR)/$(TOP)_func.sdc: $(SDC_FILES)
+	rm -rf $(MODEL_SDC_DIR) && mkdir -p $(MODEL_SDC_DIR)
+	grep -q '^[[:space:]]*set_driving_cell' $(SDC_FILES)
+	for sdc in $(SDC_FILES); do \
+	  sed '/^[[:space:]]*set_driving_cell[[:space:]]/d' $$sdc > $(MODEL_SDC_DIR)/$$(basename $$sdc); \
+	done
+	! grep -n 'set_driving_cell' $(MODEL_SDC_DIR)/*.sdc
+
+$(VIEW_DIR)/$(TOP)_%.lib: $(VIEW_INPUTS) $(MODEL_SDC_DIR)/$(TOP)_func.sdc
+	@mkdir -p $(VIEW_LOG_DIR)
+	$(call run_layout,flow/views.tcl,$(VIEW_LOG_DIR)/model_$*.log,VIEW_KIND=model VIEW_CORNER=$* VIEW_SDC=$(abspath $(MODEL_SDC_DIR)/$(TOP)_func.sdc))
+	@grep -m1 '^views:' $(VIEW_LOG_DIR)/model_$*.log
+
+# The committed constraints, as sign-off reads them, and each mode written out
+$(VIEW_DIR)/constraints/$(TOP)_func.sdc: $(SDC_FILES)
+	@mkdir -p $(VIEW_DIR)/constraints
+	cp $(SDC_FILES) $(VIEW_DIR)/constraints/
+
+$(VIEW_DIR)/$(TOP)_%.sdc: $(VIEW_INPUTS) $(SDC_FILES)
+	@mkdir -p $(VIEW_LOG_DIR)
+	$(call run_layout,flow/views.tcl,$(VIEW_LOG_DIR)/sdc_$*.log,VIEW_KIND=sdc VIEW_MODE=$*)
+
+$(VIEW_DIR)/$(TOP).spef: $(BUILD)/13_eco.odb
+	@mkdir -p $(VIEW_DIR)
+	cp $(BUILD)/13_eco.spef $@
+
+$(VIEW_DIR)/$(TOP).gds: $(BUILD)/$(TOP).gds
+	@mkdir -p $(VIEW_DIR)
+	cp $< $@
+
+check-abstract: $(VIEW_DIR)/$(TOP).lef scripts/check_abstract.py
+	$(PYTHON) scripts/check_abstract.py $(VIEW_DIR)/$(TOP).lef --tech $(STACK_DIR)/asap7_tech_7m.lef --netlist $(VIEW_DIR)/$(TOP).v --top-metal 7
+
+# The abstract check must fail on a copy with one pin shape moved to M8
+check-abstract-selftest: $(VIEW_DIR)/$(TOP).lef scripts/check_abstract.py
+	@mkdir -p $(VIEW_LOG_DIR)
+	awk '/^ *PIN /{pin=1} pin && !done && /LAYER M[57] ;/{sub(/LAYER M[57] ;/, "LAYER M8 ;"); done=1} {print}' \
+	  $(VIEW_DIR)/$(TOP).lef > $(VIEW_LOG_DIR)/$(TOP)_fault.lef
+	grep -q 'LAYER M8 ;' $(VIEW_LOG_DIR)/$(TOP)_fault.lef
+	if $(PYTHON) scripts/check_abstract.py $(VIEW_LOG_DIR)/$(TOP)_fault.lef --tech $(STACK_DIR)/asap7_tech_7m.lef --netlist $(VIEW_DIR)/$(TOP).v --top-metal 7; then \
+	  echo "check-abstract-selftest: the abstract check passed a pin on M8"; exit 1; \
+	fi
+	@echo "check-abstract-selftest: the abstract check fails on the faulty abstract, as it must"
+
+# -----------------------------------------------------------------------------
 # Tests and sign-off groups
 # -----------------------------------------------------------------------------
 
@@ -240,4 +314,53 @@ scan-en-tree-selftest: $(BUILD)/13_eco.odb
 early: $(BUILD)/9_place.odb
 	signoff run $(SIGNOFF_CFG) --early $(BUILD)/9_place.def -j $(SIGNOFF_JOBS)
 
-ci: test-model check-layers-selftest fourstate fourstate-selftest signoff-function place check-floorplan check-floorplan-selftest power-sources gds check-route check-route-selftest scan-shift scan-shift-selftest scan-en-tree scan-en-tree-selftest early
+ci: test-model check-layers-selftest fourstate fourstate-selftest signoff-function place check-floorplan check-floorplan-selftest power-sources gds check-route check-route-selftest scan-shift scan-shift-selftest scan-en-tree scan-en-tree-selftest check-vt-share check-vt-share-selftest check-abstract check-abstract-selftest early
+
+# -----------------------------------------------------------------------------
+# Final layout checks and sign-off
+# -----------------------------------------------------------------------------
+
+.PHONY: check-vt-share check-vt-share-selftest signoff
+
+check-vt-share: $(BUILD)/13_eco.odb scripts/check_vt_share.py
+	$(PYTHON) scripts/check_vt_share.py --netlist $(BUILD)/13_eco.v --report $(BUILD)/13_eco.rpt
+
+# The share check must fail on a made-up layout whose logic is 30% SLVT,
+# though fill brings the share of every cell down to 25%.
+VT_SELFTEST = $(BUILD)/vt_selftest
+check-vt-share-selftest: scripts/check_vt_share.py
+	rm -rf $(VT_SELFTEST) && mkdir -p $(VT_SELFTEST)
+	{ echo 'module talc_hpe (a, y);'; echo ' input a;'; echo ' output y;'; \
+	  for n in 0 1 2 3 4 5 6; do echo " INVx1_ASAP7_75t_L lvt_$$n (.A(a), .Y(y));"; done; \
+	  for n in 0 1 2; do echo " INVx1_ASAP7_75t_SL slvt_$$n (.A(a), .Y(y));"; done; \
+	  for n in 0 1; do echo " FILLER_ASAP7_75t_R fill_$$n ();"; done; \
+	  echo 'endmodule'; } > $(VT_SELFTEST)/fault.v
+	printf 'vt_L_pct        58.3\nvt_R_pct        16.7\nvt_SL_pct       25.0\n' > $(VT_SELFTEST)/fault.rpt
+	if $(PYTHON) scripts/check_vt_share.py --netlist $(VT_SELFTEST)/fault.v --report $(VT_SELFTEST)/fault.rpt \
+	  > $(VT_SELFTEST)/fault.log; then \
+	  cat $(VT_SELFTEST)/fault.log; echo "check-vt-share-selftest: the share check passed 30% SLVT"; exit 1; \
+	fi
+	cat $(VT_SELFTEST)/fault.log
+	grep -q 'SLVT is 30.0% of 10 logic cells, over 25%' $(VT_SELFTEST)/fault.log
+	@echo "check-vt-share-selftest: the share check fails on the made-up layout, as it must"
+
+# Own checks of what sign-off does not measure. Each runs even when one
+# before it fails, and one that fails is open only while signoff/pending
+# lists its target.
+OWN_CHECKS := check-floorplan power-sources check-route clock-report fourstate \
+              check-vt-share check-abstract scan-shift scan-en-tree
+
+# From a clean checkout this builds every stage to the GDS and the views.
+# Only SIGNOFF PASS with every own check passing signs the design off. The
+# run rewrites runs/signoff.csv, which is committed after it. The command
+# stands on a recipe line of its own, so that make -n never starts it.
+OWN_FAILED = $(BUILD)/own_checks_failed.txt
+signoff: gds views
+	@mkdir -p $(BUILD) && : > $(OWN_FAILED); \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { $(call open_if_pending,$$check) || true; echo $$check >> $(OWN_FAILED); }; \
+	done
+	signoff run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) --record runs/signoff.csv 2>&1 | tee $(BUILD)/signoff.log
+	@verdict=$$(grep '^SIGNOFF ' $(BUILD)/signoff.log | tail -1); failed=$$(tr '\n' ' ' < $(OWN_FAILED)); \
+	echo "signoff: $${verdict:-no verdict}, own checks failing: $${failed:-none}"; \
+	[ "$$verdict" = "SIGNOFF PASS" ] && [ -z "$$failed" ]
