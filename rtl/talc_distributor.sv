@@ -33,9 +33,14 @@ module talc_distributor #(
   output logic [LANES*48-1:0]  beat_time,
 
   // what each lane holds
-  input  logic [LANES*2-1:0]   hold_valid,
-  input  logic [LANES*20-1:0]  hold_flow,
+  input  logic [LANES*5-1:0]   hold_valid,
+  input  logic [LANES*5-1:0]   hold_keep,
+  input  logic [LANES*50-1:0]  hold_flow,
   input  logic [LANES*2-1:0]   beat_count,
+  input  logic [LANES-1:0]     open_ready,
+  input  logic [LANES-1:0]     queue_mixed,
+  output logic [LANES-1:0]     release_valid,
+  output logic [9:0]           release_flow,
 
   output logic                 cnt_beats
 );
@@ -133,84 +138,96 @@ module talc_distributor #(
 
   // The beat sent last cycle is not yet in the lane's hold and count registers
   logic [LANES-1:0] sent_q;
+  logic [LANES-1:0] sent_new_q;
   logic [9:0]       sent_flow_q;
 
   logic [LANES-1:0] holds_head;
-  logic [LANES-1:0] holds_other;
+  logic [LANES-1:0] keeps_head;
   logic [LANES-1:0] holds_any;
   logic [LANES-1:0] slot_free;
   logic [LANES-1:0] has_beat;
+  logic [LANES-1:0] one_beat;
   logic [LANES-1:0] has_room;
 
   for (genvar i = 0; i < LANES; i++) begin : g_lane_state
-    logic       valid0;
-    logic       valid1;
-    logic [9:0] flow0;
-    logic [9:0] flow1;
-    logic [1:0] count;
-    logic       match0;
-    logic       match1;
+    logic [4:0] valid;
+    logic [4:0] keep;
+    logic [4:0] match;
     logic       match_sent;
-    logic       sent_new;
-    logic [1:0] held;
+    logic [1:0] count;
+    logic [2:0] fill;
 
-    assign valid0 = hold_valid[2*i];
-    assign valid1 = hold_valid[2*i+1];
-    assign flow0  = hold_flow[20*i +: 10];
-    assign flow1  = hold_flow[20*i+10 +: 10];
-    assign count  = beat_count[2*i +: 2];
+    assign valid = hold_valid[5*i +: 5];
+    assign keep  = hold_keep[5*i +: 5];
+    assign count = beat_count[2*i +: 2];
 
-    assign match0     = valid0 && (flow0 == head_flow);
-    assign match1     = valid1 && (flow1 == head_flow);
+    for (genvar e = 0; e < 5; e++) begin : g_entry
+      assign match[e] = valid[e] && (hold_flow[50*i+10*e +: 10] == head_flow);
+    end
+
     assign match_sent = sent_q[i] && (sent_flow_q == head_flow);
 
-    assign holds_head[i]  = match0 || match1 || match_sent;
-    assign holds_other[i] = (valid0 && !match0) || (valid1 && !match1) || (sent_q[i] && !match_sent);
-    assign holds_any[i]   = valid0 || valid1 || sent_q[i];
+    assign holds_head[i] = (match != '0) || match_sent;
+    assign keeps_head[i] = ((match & keep) != '0) || match_sent;
+    assign holds_any[i]  = (valid != '0) || sent_q[i];
 
-    // Connections held once the beat in flight lands
-    assign sent_new = sent_q[i] && !(valid0 && (flow0 == sent_flow_q)) && !(valid1 && (flow1 == sent_flow_q));
-    assign held     = 2'(valid0) + 2'(valid1) + 2'(sent_new);
+    // Three slots, one of which a beat in flight may take
+    assign fill         = 3'(count) + 3'(sent_q[i]);
+    assign slot_free[i] = (fill < 3'd3);
+    assign has_beat[i]  = (fill != 3'd0);
+    assign one_beat[i]  = (fill == 3'd1);
 
-    // A beat in flight takes one of the two slots. A lane may refuse beats
-    // while it fetches, so nothing follows a beat of a new connection until
-    // the lane's own registers show it.
-    assign slot_free[i] = beat_ready[i] && !sent_new && ((count == 2'd0) || ((count == 2'd1) && !sent_q[i]));
-    assign has_beat[i]  = (count != 2'd0) || sent_q[i];
-    assign has_room[i]  = slot_free[i] && (held < 2'd2);
+    // A lane opens one connection at a time, so a new connection waits until
+    // the lane's registers show the one sent before it
+    assign has_room[i] = slot_free[i] && open_ready[i] && !sent_new_q[i];
   end
 
-  // Rules 1 and 2, a lane that also holds another connection is never taken
+  // Rule 1, a held connection continues in its lane. A connection that its
+  // lane is writing back waits (rule 2).
   logic             bound;
   logic [LANES-1:0] bound_lane;
+  logic             migrate_q;
+  logic [LANES-1:0] release_lane_q;
+  logic             migrate_set;
 
   assign bound      = |holds_head;
-  assign bound_lane = holds_head & ~holds_other & slot_free;
+  assign bound_lane = migrate_q ? '0 : (keeps_head & slot_free);
 
-  // Rule 3, three classes in order, lowest number first in each
+  // A full lane that alternates between this connection and others is asked
+  // to write it back, so that the connection can move to a less loaded lane.
+  // The beat waits until then, and no rule 1 send is made meanwhile.
+  assign migrate_set = head_valid && !migrate_q && !pop && ((keeps_head & ~slot_free & queue_mixed) != '0);
+
+  // Rule 3, four classes in order, lowest number first in each
   logic [LANES-1:0] class_empty;
   logic [LANES-1:0] class_idle;
-  logic [LANES-1:0] class_busy;
+  logic [LANES-1:0] class_one;
+  logic [LANES-1:0] class_two;
   logic [LANES-1:0] pick_empty;
   logic [LANES-1:0] pick_idle;
-  logic [LANES-1:0] pick_busy;
+  logic [LANES-1:0] pick_one;
+  logic [LANES-1:0] pick_two;
   logic [LANES-1:0] free_lane;
 
   assign class_empty = has_room & ~holds_any;
   assign class_idle  = has_room & holds_any & ~has_beat;
-  assign class_busy  = has_room & has_beat;
+  assign class_one   = has_room & one_beat;
+  assign class_two   = has_room & has_beat & ~one_beat;
 
   assign pick_empty = class_empty & (~class_empty + 1'b1);
   assign pick_idle  = class_idle & (~class_idle + 1'b1);
-  assign pick_busy  = class_busy & (~class_busy + 1'b1);
+  assign pick_one   = class_one & (~class_one + 1'b1);
+  assign pick_two   = class_two & (~class_two + 1'b1);
 
   always_comb begin
     if (class_empty != '0) begin
       free_lane = pick_empty;
     end else if (class_idle != '0) begin
       free_lane = pick_idle;
+    end else if (class_one != '0) begin
+      free_lane = pick_one;
     end else begin
-      free_lane = pick_busy;
+      free_lane = pick_two;
     end
   end
 
@@ -230,9 +247,20 @@ module talc_distributor #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      sent_q <= '0;
+      sent_q         <= '0;
+      sent_new_q     <= '0;
+      migrate_q      <= 1'b0;
+      release_lane_q <= '0;
     end else begin
-      sent_q <= target;
+      sent_q     <= target;
+      sent_new_q <= bound ? '0 : target;
+      if (pop) begin
+        migrate_q      <= 1'b0;
+        release_lane_q <= '0;
+      end else if (migrate_set) begin
+        migrate_q      <= 1'b1;
+        release_lane_q <= keeps_head;
+      end
     end
   end
 
@@ -240,7 +268,12 @@ module talc_distributor #(
     if (pop) begin
       sent_flow_q <= head_flow;
     end
+    if (migrate_set) begin
+      release_flow <= head_flow;
+    end
   end
+
+  assign release_valid = release_lane_q;
 
   // ===========================================================================
   // Lane copies
@@ -281,5 +314,9 @@ module talc_distributor #(
   // One beat a cycle, and only into a lane with room
   a_one_beat : assert property (@(posedge clk) disable iff (rst) (beat_valid & (beat_valid - 1'b1)) == '0);
   a_lane_ready : assert property (@(posedge clk) disable iff (rst) (beat_valid & ~beat_ready) == '0);
+
+  // A release is asked for the waiting beat's connection only
+  a_release_head : assert property (@(posedge clk) disable iff (rst) !migrate_q || (head_valid && head_flow == release_flow));
+  a_release_one : assert property (@(posedge clk) disable iff (rst) (release_valid & (release_valid - 1'b1)) == '0);
 
 endmodule

@@ -106,9 +106,14 @@ module talc_hpe #(
   logic [LANES-1:0]     beat_open;
   logic [LANES-1:0]     beat_fin;
   logic [LANES*48-1:0]  beat_time;
-  logic [LANES*2-1:0]   hold_valid;
-  logic [LANES*20-1:0]  hold_flow;
+  logic [LANES*5-1:0]   hold_valid;
+  logic [LANES*5-1:0]   hold_keep;
+  logic [LANES*50-1:0]  hold_flow;
   logic [LANES*2-1:0]   beat_count;
+  logic [LANES-1:0]     open_ready;
+  logic [LANES-1:0]     queue_mixed;
+  logic [LANES-1:0]     release_valid;
+  logic [9:0]           release_flow;
   logic                 cnt_beats;
 
   talc_distributor #(
@@ -136,9 +141,14 @@ module talc_hpe #(
     .beat_open  (beat_open),
     .beat_fin   (beat_fin),
     .beat_time  (beat_time),
-    .hold_valid (hold_valid),
-    .hold_flow  (hold_flow),
-    .beat_count (beat_count),
+    .hold_valid    (hold_valid),
+    .hold_keep     (hold_keep),
+    .hold_flow     (hold_flow),
+    .beat_count    (beat_count),
+    .open_ready    (open_ready),
+    .queue_mixed   (queue_mixed),
+    .release_valid (release_valid),
+    .release_flow  (release_flow),
     .cnt_beats  (cnt_beats)
   );
 
@@ -185,9 +195,14 @@ module talc_hpe #(
       .beat_open    (beat_open[i]),
       .beat_fin     (beat_fin[i]),
       .beat_time    (beat_time[48*i +: 48]),
-      .hold_valid   (hold_valid[2*i +: 2]),
-      .hold_flow    (hold_flow[20*i +: 20]),
-      .beat_count   (beat_count[2*i +: 2]),
+      .hold_valid    (hold_valid[5*i +: 5]),
+      .hold_keep     (hold_keep[5*i +: 5]),
+      .hold_flow     (hold_flow[50*i +: 50]),
+      .beat_count    (beat_count[2*i +: 2]),
+      .open_ready    (open_ready[i]),
+      .queue_mixed   (queue_mixed[i]),
+      .release_valid (release_valid[i]),
+      .release_flow  (release_flow),
       .fetch_valid  (fetch_valid[i]),
       .fetch_flow   (fetch_flow[10*i +: 10]),
       .fetch_done   (fetch_done[i]),

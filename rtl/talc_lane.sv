@@ -1,5 +1,5 @@
 // =============================================================================
-// talc_lane.sv : parser lane, two beat slots and one connection
+// talc_lane.sv : parser lane, three beat slots and connection contexts
 // =============================================================================
 
 module talc_lane (
@@ -15,9 +15,14 @@ module talc_lane (
   input  logic         beat_open,
   input  logic         beat_fin,
   input  logic [47:0]  beat_time,
-  output logic [1:0]   hold_valid,
-  output logic [19:0]  hold_flow,
+  output logic [4:0]   hold_valid,
+  output logic [4:0]   hold_keep,
+  output logic [49:0]  hold_flow,
   output logic [1:0]   beat_count,
+  output logic         open_ready,
+  output logic         queue_mixed,
+  input  logic         release_valid,
+  input  logic [9:0]   release_flow,
   output logic         fetch_valid,
   output logic [9:0]   fetch_flow,
   input  logic         fetch_done,
@@ -42,6 +47,9 @@ module talc_lane (
   output logic         cnt_errors
 );
 
+  localparam int SLOTS    = 3;
+  localparam int CONTEXTS = 3;
+
   // ---------------------------------------------------------------------------
   // Clock gate
   // ---------------------------------------------------------------------------
@@ -58,30 +66,37 @@ module talc_lane (
   // ---------------------------------------------------------------------------
   // Beat slots
   // ---------------------------------------------------------------------------
-  logic [255:0] slot_data  [2];
-  logic [5:0]   slot_bytes [2];
-  logic [9:0]   slot_flow  [2];
-  logic [1:0]   slot_dir;
-  logic [1:0]   slot_open;
-  logic [1:0]   slot_fin;
-  logic [47:0]  slot_time  [2];
-  logic         slot_wr;
-  logic         slot_rd;
-  logic [1:0]   slot_fill;
-  logic [1:0]   chunk;
+  logic [255:0]     slot_data  [SLOTS];
+  logic [5:0]       slot_bytes [SLOTS];
+  logic [9:0]       slot_flow  [SLOTS];
+  logic [SLOTS-1:0] slot_dir;
+  logic [SLOTS-1:0] slot_open;
+  logic [SLOTS-1:0] slot_fin;
+  logic [47:0]      slot_time  [SLOTS];
+  logic [SLOTS-1:0] slot_used;
+  logic [1:0]       slot_wr;
+  logic [1:0]       slot_rd;
+  logic [1:0]       slot_fill;
+  logic [1:0]       chunk;
 
-  logic         accept;
-  logic         issue;
-  logic         last_chunk;
-  logic [5:0]   head_bytes;
-  logic [5:0]   left_bytes;
-  logic [3:0]   issue_count;
+  logic             accept;
+  logic             issue;
+  logic             last_chunk;
+  logic             slot_done;
+  logic [5:0]       head_bytes;
+  logic [5:0]       left_bytes;
+  logic [3:0]       issue_count;
 
-  assign accept     = beat_valid && beat_ready;
-  assign head_bytes = slot_bytes[slot_rd];
-  assign left_bytes = head_bytes - {chunk, 3'd0};
-  assign last_chunk = (left_bytes <= 6'd8);
+  function automatic logic [1:0] slot_after(input logic [1:0] index);
+    return (index == 2'(SLOTS - 1)) ? 2'd0 : index + 2'd1;
+  endfunction
+
+  assign accept      = beat_valid && beat_ready;
+  assign head_bytes  = slot_bytes[slot_rd];
+  assign left_bytes  = head_bytes - {chunk, 3'd0};
+  assign last_chunk  = (left_bytes <= 6'd8);
   assign issue_count = last_chunk ? left_bytes[3:0] : 4'd8;
+  assign slot_done   = issue && last_chunk;
 
   always_ff @(posedge gclk) begin
     if (accept) begin
@@ -97,51 +112,91 @@ module talc_lane (
 
   always_ff @(posedge gclk) begin
     if (rst) begin
-      slot_wr   <= 1'b0;
-      slot_rd   <= 1'b0;
+      slot_wr   <= 2'd0;
+      slot_rd   <= 2'd0;
       slot_fill <= 2'd0;
+      slot_used <= '0;
       chunk     <= 2'd0;
     end else begin
       if (accept) begin
-        slot_wr <= ~slot_wr;
+        slot_wr <= slot_after(slot_wr);
       end
-      if (issue && last_chunk) begin
-        slot_rd <= ~slot_rd;
+      if (slot_done) begin
+        slot_rd <= slot_after(slot_rd);
         chunk   <= 2'd0;
       end else if (issue) begin
         chunk   <= chunk + 2'd1;
       end
-      slot_fill <= slot_fill + {1'b0, accept} - {1'b0, issue && last_chunk};
+      for (int k = 0; k < SLOTS; k++) begin
+        if (accept && slot_wr == 2'(k)) begin
+          slot_used[k] <= 1'b1;
+        end else if (slot_done && slot_rd == 2'(k)) begin
+          slot_used[k] <= 1'b0;
+        end
+      end
+      slot_fill <= slot_fill + {1'b0, accept} - {1'b0, slot_done};
     end
   end
 
   // ---------------------------------------------------------------------------
   // Connection registers
   // ---------------------------------------------------------------------------
-  logic         cur_valid;
-  logic [9:0]   cur_flow;
-  logic [127:0] cur_state;
-  logic         cur_dir;
-  logic         next_valid;
-  logic         next_have;
-  logic [9:0]   next_flow;
-  logic [127:0] next_state;
-  logic         drain_valid;
-  logic [9:0]   drain_flow;
+  // cur is the connection whose state the step register updates. A context
+  // holds the state of a queued connection, fetched ahead, or of one parked
+  // at a turn. drain is the connection being written back.
+  logic                cur_valid;
+  logic [9:0]          cur_flow;
+  logic [127:0]        cur_state;
+  logic                cur_dir;
 
-  logic         head_valid;
-  logic [9:0]   head_flow;
-  logic         head_current;
-  logic         turn;
-  logic         need_fetch;
+  logic [CONTEXTS-1:0] ctx_valid;
+  logic [CONTEXTS-1:0] ctx_have;
+  logic [CONTEXTS-1:0] ctx_leave;
+  logic [9:0]          ctx_flow  [CONTEXTS];
+  logic [127:0]        ctx_state [CONTEXTS];
 
-  logic         turn_pending;
-  logic         turn_now;
+  logic                drain_valid;
+  logic [9:0]          drain_flow;
 
-  assign head_valid   = (slot_fill != 2'd0);
-  assign head_flow    = slot_flow[slot_rd];
-  assign head_current = turn_pending ? (head_flow == next_flow) : (cur_valid && head_flow == cur_flow);
-  assign need_fetch   = !(cur_valid && beat_flow == cur_flow) && !(next_valid && beat_flow == next_flow);
+  logic [1:0]          pend_ctx;
+  logic [9:0]          pend_flow;
+
+  logic                head_valid;
+  logic [9:0]          head_flow;
+  logic                head_current;
+  logic                head_ready;
+  logic [CONTEXTS-1:0] head_hit;
+  logic [CONTEXTS-1:0] beat_hit;
+  logic [CONTEXTS-1:0] queued;
+  logic [1:0]          head_ctx;
+  logic                turn;
+  logic                need_fetch;
+  logic                turn_pending;
+  logic                turn_now;
+
+  assign head_valid = (slot_fill != 2'd0);
+  assign head_flow  = slot_flow[slot_rd];
+
+  always_comb begin
+    head_ctx = 2'd0;
+    for (int j = 0; j < CONTEXTS; j++) begin
+      head_hit[j] = ctx_valid[j] && (ctx_flow[j] == head_flow);
+      beat_hit[j] = ctx_valid[j] && (ctx_flow[j] == beat_flow);
+      queued[j]   = beat_valid && beat_hit[j];
+      for (int k = 0; k < SLOTS; k++) begin
+        if (slot_used[k] && slot_flow[k] == ctx_flow[j]) begin
+          queued[j] = 1'b1;
+        end
+      end
+      if (head_hit[j]) begin
+        head_ctx = 2'(j);
+      end
+    end
+  end
+
+  assign head_current = turn_pending ? (head_flow == pend_flow) : (cur_valid && head_flow == cur_flow);
+  assign head_ready   = |(head_hit & ctx_have);
+  assign need_fetch   = !(cur_valid && beat_flow == cur_flow) && (beat_hit == '0);
 
   // ---------------------------------------------------------------------------
   // Chunk register, classified bytes
@@ -164,8 +219,7 @@ module talc_lane (
   assign issue_data = slot_data[slot_rd][64*chunk +: 64];
   assign step       = step_valid && !fifo_full;
   assign advance    = !step_valid || !fifo_full;
-  assign turn       = head_valid && !head_current && !turn_pending && next_valid && (next_have || fetch_done)
-                      && (next_flow == head_flow) && (!cur_valid || (!wb_valid && !drain_valid));
+  assign turn       = head_valid && !head_current && !turn_pending && head_ready;
   assign issue      = advance && head_valid && (head_current || turn);
 
   always_ff @(posedge gclk) begin
@@ -388,62 +442,132 @@ module talc_lane (
   assign parse_state = {parse_summary, parse_other_out, parse_ctx_out};
 
   // ---------------------------------------------------------------------------
-  // State, fetch and write-back
+  // Contexts, fetch and write-back
   // ---------------------------------------------------------------------------
-  logic         fifo_has_drain;
-  logic         drain_clear;
-  logic         idle_release;
-  logic [127:0] leaving_state;
-  logic [127:0] kept_state;
-  logic         kept_dir;
+  logic                alloc;
+  logic [1:0]          alloc_ctx;
+  logic                ctx_full;
+  logic [CONTEXTS-1:0] evictable;
+  logic [CONTEXTS-1:0] release_hit;
+  logic [CONTEXTS-1:0] victims;
+  logic [CONTEXTS-1:0] mark;
+  logic [CONTEXTS-1:0] commit;
+  logic [CONTEXTS-1:0] cancel;
+  logic [1:0]          commit_ctx;
+  logic                lane_idle;
+  logic                cur_release;
+  logic                fifo_has_drain;
+  logic                drain_clear;
+  logic [127:0]        leaving_state;
+  logic [127:0]        kept_state;
+  logic                kept_dir;
+  logic [1:0]          fetch_ctx   [4];
+  logic [CONTEXTS-1:0] ctx_valid_next;
 
   function automatic logic [127:0] swap_halves(input logic [127:0] s, input logic swap);
     return swap ? {s[127:114], s[56:0], s[113:57]} : s;
   endfunction
 
-  assign kept_state    = turn_now ? next_state : step ? parse_state : cur_state;
+  assign alloc    = accept && need_fetch;
+  assign ctx_full = (ctx_valid == '1);
+
+  always_comb begin
+    alloc_ctx = 2'd0;
+    for (int j = CONTEXTS - 1; j >= 0; j--) begin
+      if (!ctx_valid[j]) begin
+        alloc_ctx = 2'(j);
+      end
+    end
+  end
+
+  // Eviction. A context is written back when every context is taken, or when
+  // the distributor asks for its connection. The victim is first marked, and
+  // is written back a cycle later only if no beat of it arrived meanwhile,
+  // because the distributor may have sent one before it saw the mark.
+  always_comb begin
+    for (int j = 0; j < CONTEXTS; j++) begin
+      evictable[j]   = ctx_valid[j] && ctx_have[j] && !queued[j] && !(turn_pending && pend_ctx == 2'(j));
+      release_hit[j] = release_valid && ctx_valid[j] && (ctx_flow[j] == release_flow);
+      commit[j]      = ctx_leave[j] && !queued[j] && !drain_valid;
+      cancel[j]      = ctx_leave[j] && queued[j];
+    end
+    if ((evictable & release_hit) != '0) begin
+      victims = evictable & release_hit;
+    end else if (ctx_full) begin
+      victims = evictable;
+    end else begin
+      victims = '0;
+    end
+    mark = (ctx_leave == '0) ? (victims & (~victims + 1'b1)) : '0;
+    commit_ctx = 2'd0;
+    for (int j = 0; j < CONTEXTS; j++) begin
+      if (commit[j]) begin
+        commit_ctx = 2'(j);
+      end
+    end
+  end
+
+  // An idle connection in cur is written back only when the distributor asks
+  // for it, which it does only while it holds that connection's beats back.
+  assign lane_idle   = (slot_fill == 2'd0) && !chunk_valid && !mid_valid && !step_valid && !beat_valid;
+  assign cur_release = release_valid && cur_valid && (cur_flow == release_flow) && lane_idle
+                       && !drain_valid && (commit == '0);
+
+  assign kept_state    = turn_now ? ctx_state[pend_ctx] : step ? parse_state : cur_state;
   assign kept_dir      = turn_now ? 1'b0 : step ? step_dir : cur_dir;
   assign leaving_state = step ? swap_halves(parse_state, step_dir) : swap_halves(cur_state, cur_dir);
   assign drain_clear   = drain_valid && (!wb_valid || wb_ready) && !fifo_has_drain;
 
-  // An idle connection is written back as soon as a beat of another one is
-  // waiting, so that its next beat can go to another lane instead of waiting
-  // for the turn. The turn then has no state to write back and does not wait
-  // for this write-back.
-  assign idle_release = cur_valid && !drain_valid && !wb_valid && !chunk_valid && !mid_valid && advance
-                        && ((accept && need_fetch && (slot_fill == 2'd0))
-                            || (next_valid && (slot_fill == 2'd1)));
+  always_comb begin
+    ctx_valid_next = ctx_valid;
+    for (int j = 0; j < CONTEXTS; j++) begin
+      if (alloc && alloc_ctx == 2'(j)) begin
+        ctx_valid_next[j] = 1'b1;
+      end else if (turn_now && pend_ctx == 2'(j)) begin
+        ctx_valid_next[j] = cur_valid;
+      end else if (commit[j]) begin
+        ctx_valid_next[j] = 1'b0;
+      end
+    end
+  end
 
   always_ff @(posedge gclk) begin
     if (rst) begin
       cur_valid   <= 1'b0;
-      next_valid  <= 1'b0;
-      next_have   <= 1'b0;
+      ctx_valid   <= '0;
+      ctx_have    <= '0;
+      ctx_leave   <= '0;
       drain_valid <= 1'b0;
       fetch_valid <= 1'b0;
       wb_valid    <= 1'b0;
+      open_ready  <= 1'b0;
     end else begin
-      fetch_valid <= accept && need_fetch;
-      if (accept && need_fetch) begin
-        next_valid <= 1'b1;
-        next_have  <= 1'b0;
-      end else if (turn_now) begin
-        next_valid <= 1'b0;
-        next_have  <= 1'b0;
-      end else if (fetch_done) begin
-        next_have  <= 1'b1;
+      fetch_valid <= alloc;
+      ctx_valid   <= ctx_valid_next;
+      open_ready  <= !alloc && (ctx_valid_next != '1);
+      for (int j = 0; j < CONTEXTS; j++) begin
+        if (alloc && alloc_ctx == 2'(j)) begin
+          ctx_have[j]  <= 1'b0;
+        end else if (turn_now && pend_ctx == 2'(j)) begin
+          ctx_have[j]  <= 1'b1;
+        end else if (fetch_done && fetch_ctx[3] == 2'(j)) begin
+          ctx_have[j]  <= 1'b1;
+        end
+        if (commit[j] || cancel[j] || (turn_now && pend_ctx == 2'(j))) begin
+          ctx_leave[j] <= 1'b0;
+        end else if (mark[j]) begin
+          ctx_leave[j] <= 1'b1;
+        end
       end
-      if (turn_now && cur_valid) begin
-        drain_valid <= 1'b1;
-        wb_valid    <= 1'b1;
-      end else if (idle_release) begin
-        cur_valid   <= 1'b0;
+      if (cur_release) begin
+        cur_valid <= 1'b0;
+      end else if (turn_now) begin
+        cur_valid <= 1'b1;
+      end
+      if ((commit != '0) || cur_release) begin
         drain_valid <= 1'b1;
         wb_valid    <= 1'b1;
       end else begin
-        if (turn_now) begin
-          cur_valid <= 1'b1;
-        end
         if (wb_valid && wb_ready) begin
           wb_valid <= 1'b0;
         end
@@ -454,69 +578,89 @@ module talc_lane (
     end
   end
 
+  // fetch_done comes exactly three cycles after fetch_valid
   always_ff @(posedge gclk) begin
-    if (accept && need_fetch) begin
-      fetch_flow <= beat_flow;
-      next_flow  <= beat_flow;
+    if (alloc) begin
+      fetch_flow   <= beat_flow;
+      fetch_ctx[0] <= alloc_ctx;
     end
-    if (fetch_done && next_valid && !next_have) begin
-      next_state <= fetch_data;
+    fetch_ctx[1] <= fetch_ctx[0];
+    fetch_ctx[2] <= fetch_ctx[1];
+    fetch_ctx[3] <= fetch_ctx[2];
+  end
+
+  always_ff @(posedge gclk) begin
+    for (int j = 0; j < CONTEXTS; j++) begin
+      if (alloc && alloc_ctx == 2'(j)) begin
+        ctx_flow[j]  <= beat_flow;
+      end else if (turn_now && pend_ctx == 2'(j)) begin
+        ctx_flow[j]  <= cur_flow;
+      end
+      if (turn_now && pend_ctx == 2'(j)) begin
+        ctx_state[j] <= leaving_state;
+      end else if (fetch_done && fetch_ctx[3] == 2'(j)) begin
+        ctx_state[j] <= fetch_data;
+      end
+    end
+    if (issue && turn) begin
+      pend_ctx  <= head_ctx;
+      pend_flow <= head_flow;
     end
     if (turn_now) begin
-      cur_flow   <= next_flow;
+      cur_flow <= pend_flow;
     end
-    if ((turn_now && cur_valid) || idle_release) begin
+    if (commit != '0) begin
+      drain_flow <= ctx_flow[commit_ctx];
+      wb_flow    <= ctx_flow[commit_ctx];
+      wb_data    <= ctx_state[commit_ctx];
+    end else if (cur_release) begin
       drain_flow <= cur_flow;
       wb_flow    <= cur_flow;
-      wb_data    <= leaving_state;
+      wb_data    <= swap_halves(cur_state, cur_dir);
     end
     if (load_step && mid_open) begin
-      cur_state  <= 128'd0;
-      cur_dir    <= mid_dir;
+      cur_state <= 128'd0;
+      cur_dir   <= mid_dir;
     end else if (load_step) begin
-      cur_state  <= swap_halves(kept_state, kept_dir != mid_dir);
-      cur_dir    <= mid_dir;
+      cur_state <= swap_halves(kept_state, kept_dir != mid_dir);
+      cur_dir   <= mid_dir;
     end else if (step) begin
-      cur_state  <= parse_state;
-      cur_dir    <= step_dir;
+      cur_state <= parse_state;
+      cur_dir   <= step_dir;
     end
   end
 
   // ---------------------------------------------------------------------------
   // Hold report and slot credit
   // ---------------------------------------------------------------------------
-  logic       cur_valid_d;
-  logic       next_valid_d;
-  logic       drain_valid_d;
-  logic [1:0] fill_d;
-  logic [1:0] held_d;
-  logic       turn_soon;
+  logic [1:0] fill_next;
+  logic       mixed;
+
+  assign hold_valid = {drain_valid, ctx_valid, cur_valid};
+  assign hold_keep  = {1'b0, ctx_valid & ~ctx_leave, cur_valid};
+  assign hold_flow  = {drain_flow, ctx_flow[2], ctx_flow[1], ctx_flow[0], cur_flow};
 
   always_comb begin
-    cur_valid_d   = (cur_valid && !idle_release) || turn_now;
-    next_valid_d  = (accept && need_fetch) || (next_valid && !turn_now);
-    drain_valid_d = (turn_now && cur_valid) || idle_release || (drain_valid && !drain_clear);
-    fill_d        = slot_fill + {1'b0, accept} - {1'b0, issue && last_chunk};
-    held_d        = {1'b0, cur_valid_d} + {1'b0, next_valid_d} + {1'b0, drain_valid_d};
+    fill_next = slot_fill + {1'b0, accept} - {1'b0, slot_done};
+    mixed     = 1'b0;
+    for (int a = 0; a < SLOTS; a++) begin
+      for (int b = a + 1; b < SLOTS; b++) begin
+        if (slot_used[a] && slot_used[b] && slot_flow[a] != slot_flow[b]) begin
+          mixed = 1'b1;
+        end
+      end
+    end
   end
 
   always_ff @(posedge gclk) begin
     if (rst) begin
-      beat_ready <= 1'b0;
-      hold_valid <= 2'b00;
-      hold_flow  <= 20'd0;
-      beat_count <= 2'd0;
+      beat_ready  <= 1'b0;
+      beat_count  <= 2'd0;
+      queue_mixed <= 1'b0;
     end else begin
-      beat_ready    <= (fill_d != 2'd2) && (held_d < 2'd2) && (!next_valid_d || turn_soon);
-      beat_count    <= fill_d;
-      hold_valid[0] <= cur_valid_d || drain_valid_d;
-      hold_valid[1] <= next_valid_d || (drain_valid_d && cur_valid_d);
-      hold_flow[9:0]   <= turn_now ? next_flow : cur_flow;
-      if (accept && need_fetch) begin
-        hold_flow[19:10] <= beat_flow;
-      end else if (turn_now) begin
-        hold_flow[19:10] <= cur_flow;
-      end
+      beat_ready  <= (fill_next != 2'(SLOTS));
+      beat_count  <= fill_next;
+      queue_mixed <= mixed;
     end
   end
 
@@ -546,12 +690,6 @@ module talc_lane (
 
   assign {ev_response, ev_flow, ev_slot, ev_bucket, ev_head, ev_status, ev_drops, ev_time} = head_entry;
 
-  // A turn whose chunk moves to the middle register now, with no old state to
-  // write back and room for one more event, takes effect next cycle. The next
-  // register is then free before a beat offered on this promise can arrive.
-  assign turn_soon = chunk_valid && chunk_turn && advance && !cur_valid && !drain_valid
-                     && ($countones(entry_valid) <= 2);
-
   always_comb begin
     fifo_has_drain = 1'b0;
     for (int i = 0; i < 4; i++) begin
@@ -578,25 +716,39 @@ module talc_lane (
   // ---------------------------------------------------------------------------
   // Activity for the clock gate
   // ---------------------------------------------------------------------------
-  assign busy = !beat_ready || beat_valid || fetch_done || (slot_fill != 2'd0) || chunk_valid || mid_valid || step_valid || fetch_valid
-                || (next_valid && !next_have) || wb_valid || drain_valid || (entry_valid != 4'd0)
+  assign busy = !beat_ready || !open_ready || beat_valid || fetch_done || fetch_valid || (slot_fill != 2'd0)
+                || chunk_valid || mid_valid || step_valid || ((ctx_valid & ~ctx_have) != '0) || (ctx_leave != '0)
+                || ctx_full || release_valid || wb_valid || drain_valid || (entry_valid != 4'd0)
                 || cnt_dropped || cnt_skipped || cnt_unpaired || cnt_errors;
 
   // ---------------------------------------------------------------------------
   // Assertions
   // ---------------------------------------------------------------------------
-  assert property (@(posedge clk) disable iff (rst) !(next_valid && drain_valid && cur_valid));
-  assert property (@(posedge clk) disable iff (rst) !drain_valid || cur_valid || next_valid);
-  assert property (@(posedge clk) disable iff (rst) !(idle_release && turn_pending));
-  assert property (@(posedge clk) disable iff (rst) !(turn_now && cur_valid && (wb_valid || drain_valid)));
-  assert property (@(posedge clk) disable iff (rst) !(accept && need_fetch && next_valid && !turn_now));
+  // a new connection always finds a free context
+  assert property (@(posedge clk) disable iff (rst) !alloc || !ctx_full);
+  assert property (@(posedge clk) disable iff (rst) !fetch_done || (ctx_valid[fetch_ctx[3]] && !ctx_have[fetch_ctx[3]]));
+
+  // a connection is held in one place in the lane
+  for (genvar j = 0; j < CONTEXTS; j++) begin : g_one_place
+    assert property (@(posedge clk) disable iff (rst) !(ctx_valid[j] && cur_valid && ctx_flow[j] == cur_flow));
+    assert property (@(posedge clk) disable iff (rst) !(ctx_valid[j] && drain_valid && ctx_flow[j] == drain_flow));
+    for (genvar k = j + 1; k < CONTEXTS; k++) begin : g_pair
+      assert property (@(posedge clk) disable iff (rst) !(ctx_valid[j] && ctx_valid[k] && ctx_flow[j] == ctx_flow[k]));
+    end
+  end
+  assert property (@(posedge clk) disable iff (rst) !(cur_valid && drain_valid && cur_flow == drain_flow));
+
+  // a beat never arrives for a connection being written back
+  assert property (@(posedge clk) disable iff (rst) !(beat_valid && drain_valid && beat_flow == drain_flow));
+  assert property (@(posedge clk) disable iff (rst) !(commit != '0 && cur_release));
+  assert property (@(posedge clk) disable iff (rst) $countones(ctx_leave) <= 1);
+
+  // a turn starts only on fetched state, and waits in the pipeline unchanged
   assert property (@(posedge clk) disable iff (rst) !turn || !head_current);
-  assert property (@(posedge clk) disable iff (rst) !fetch_done || (next_valid && !next_have));
+  assert property (@(posedge clk) disable iff (rst) !turn_pending
+                   || (ctx_valid[pend_ctx] && ctx_have[pend_ctx] && !ctx_leave[pend_ctx] && ctx_flow[pend_ctx] == pend_flow));
 
   // the step always finds the state arranged for its own direction
   assert property (@(posedge clk) disable iff (rst) !step_valid || cur_dir == step_dir);
-
-  // a turn waits in the pipeline with the fetched state ready and unchanged
-  assert property (@(posedge clk) disable iff (rst) !turn_pending || (next_valid && next_have));
 
 endmodule
