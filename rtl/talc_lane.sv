@@ -143,7 +143,7 @@ module talc_lane (
   // ---------------------------------------------------------------------------
   // cur is the connection whose state the step register updates. A context
   // holds the state of a queued connection, fetched ahead, or of one parked
-  // at a turn. drain is the connection being written back.
+  // at a turn. drain marks the write-back in flight, of connection wb_flow.
   logic                cur_valid;
   logic [9:0]          cur_flow;
   logic [127:0]        cur_state;
@@ -156,7 +156,10 @@ module talc_lane (
   logic [127:0]        ctx_state [CONTEXTS];
 
   logic                drain_valid;
-  logic [9:0]          drain_flow;
+
+  logic                park_valid;
+  logic [1:0]          park_ctx;
+  logic [127:0]        park_state;
 
   logic [1:0]          pend_ctx;
   logic [9:0]          pend_flow;
@@ -513,6 +516,9 @@ module talc_lane (
   assign cur_release = release_valid && cur_valid && (cur_flow == release_flow) && lane_idle
                        && !drain_valid && (commit == '0);
 
+  // The state left at a turn goes to the park register first and reaches its
+  // context a cycle later, which keeps the step's result off the context
+  // registers' input multiplexers.
   assign kept_state    = turn_now ? ctx_state[pend_ctx] : step ? parse_state : cur_state;
   assign kept_dir      = turn_now ? 1'b0 : step ? step_dir : cur_dir;
   assign leaving_state = step ? swap_halves(parse_state, step_dir) : swap_halves(cur_state, cur_dir);
@@ -538,19 +544,21 @@ module talc_lane (
       ctx_have    <= '0;
       ctx_leave   <= '0;
       drain_valid <= 1'b0;
+      park_valid  <= 1'b0;
       fetch_valid <= 1'b0;
       wb_valid    <= 1'b0;
       open_ready  <= 1'b0;
     end else begin
       fetch_valid <= alloc;
+      park_valid  <= turn_now && cur_valid;
       ctx_valid   <= ctx_valid_next;
       open_ready  <= !alloc && (ctx_valid_next != '1);
       for (int j = 0; j < CONTEXTS; j++) begin
         if (alloc && alloc_ctx == 2'(j)) begin
           ctx_have[j]  <= 1'b0;
         end else if (turn_now && pend_ctx == 2'(j)) begin
-          ctx_have[j]  <= 1'b1;
-        end else if (fetch_done && fetch_ctx[3] == 2'(j)) begin
+          ctx_have[j]  <= 1'b0;
+        end else if ((park_valid && park_ctx == 2'(j)) || (fetch_done && fetch_ctx[3] == 2'(j))) begin
           ctx_have[j]  <= 1'b1;
         end
         if (commit[j] || cancel[j] || (turn_now && pend_ctx == 2'(j))) begin
@@ -596,11 +604,15 @@ module talc_lane (
       end else if (turn_now && pend_ctx == 2'(j)) begin
         ctx_flow[j]  <= cur_flow;
       end
-      if (turn_now && pend_ctx == 2'(j)) begin
-        ctx_state[j] <= leaving_state;
+      if (park_valid && park_ctx == 2'(j)) begin
+        ctx_state[j] <= park_state;
       end else if (fetch_done && fetch_ctx[3] == 2'(j)) begin
         ctx_state[j] <= fetch_data;
       end
+    end
+    if (turn_now) begin
+      park_ctx   <= pend_ctx;
+      park_state <= leaving_state;
     end
     if (issue && turn) begin
       pend_ctx  <= head_ctx;
@@ -610,13 +622,11 @@ module talc_lane (
       cur_flow <= pend_flow;
     end
     if (commit != '0) begin
-      drain_flow <= ctx_flow[commit_ctx];
-      wb_flow    <= ctx_flow[commit_ctx];
-      wb_data    <= ctx_state[commit_ctx];
+      wb_flow <= ctx_flow[commit_ctx];
+      wb_data <= ctx_state[commit_ctx];
     end else if (cur_release) begin
-      drain_flow <= cur_flow;
-      wb_flow    <= cur_flow;
-      wb_data    <= swap_halves(cur_state, cur_dir);
+      wb_flow <= cur_flow;
+      wb_data <= leaving_state;
     end
     if (load_step && mid_open) begin
       cur_state <= 128'd0;
@@ -638,7 +648,7 @@ module talc_lane (
 
   assign hold_valid = {drain_valid, ctx_valid, cur_valid};
   assign hold_keep  = {1'b0, ctx_valid & ~ctx_leave, cur_valid};
-  assign hold_flow  = {drain_flow, ctx_flow[2], ctx_flow[1], ctx_flow[0], cur_flow};
+  assign hold_flow  = {wb_flow, ctx_flow[2], ctx_flow[1], ctx_flow[0], cur_flow};
 
   always_comb begin
     fill_next = slot_fill + {1'b0, accept} - {1'b0, slot_done};
@@ -693,7 +703,7 @@ module talc_lane (
   always_comb begin
     fifo_has_drain = 1'b0;
     for (int i = 0; i < 4; i++) begin
-      if (entry_valid[i] && entry_flow[i] == drain_flow) begin
+      if (entry_valid[i] && entry_flow[i] == wb_flow) begin
         fifo_has_drain = 1'b1;
       end
     end
@@ -717,7 +727,7 @@ module talc_lane (
   // Activity for the clock gate
   // ---------------------------------------------------------------------------
   assign busy = !beat_ready || !open_ready || beat_valid || fetch_done || fetch_valid || (slot_fill != 2'd0)
-                || chunk_valid || mid_valid || step_valid || ((ctx_valid & ~ctx_have) != '0) || (ctx_leave != '0)
+                || chunk_valid || mid_valid || step_valid || ((ctx_valid & ~ctx_have) != '0) || (ctx_leave != '0) || park_valid
                 || ctx_full || release_valid || wb_valid || drain_valid || (entry_valid != 4'd0)
                 || cnt_dropped || cnt_skipped || cnt_unpaired || cnt_errors;
 
@@ -726,20 +736,22 @@ module talc_lane (
   // ---------------------------------------------------------------------------
   // a new connection always finds a free context
   assert property (@(posedge clk) disable iff (rst) !alloc || !ctx_full);
+  assert property (@(posedge clk) disable iff (rst) fetch_done == $past(fetch_valid, 3));
   assert property (@(posedge clk) disable iff (rst) !fetch_done || (ctx_valid[fetch_ctx[3]] && !ctx_have[fetch_ctx[3]]));
+  assert property (@(posedge clk) disable iff (rst) !(fetch_done && park_valid && fetch_ctx[3] == park_ctx));
 
   // a connection is held in one place in the lane
   for (genvar j = 0; j < CONTEXTS; j++) begin : g_one_place
     assert property (@(posedge clk) disable iff (rst) !(ctx_valid[j] && cur_valid && ctx_flow[j] == cur_flow));
-    assert property (@(posedge clk) disable iff (rst) !(ctx_valid[j] && drain_valid && ctx_flow[j] == drain_flow));
+    assert property (@(posedge clk) disable iff (rst) !(ctx_valid[j] && drain_valid && ctx_flow[j] == wb_flow));
     for (genvar k = j + 1; k < CONTEXTS; k++) begin : g_pair
       assert property (@(posedge clk) disable iff (rst) !(ctx_valid[j] && ctx_valid[k] && ctx_flow[j] == ctx_flow[k]));
     end
   end
-  assert property (@(posedge clk) disable iff (rst) !(cur_valid && drain_valid && cur_flow == drain_flow));
+  assert property (@(posedge clk) disable iff (rst) !(cur_valid && drain_valid && cur_flow == wb_flow));
 
   // a beat never arrives for a connection being written back
-  assert property (@(posedge clk) disable iff (rst) !(beat_valid && drain_valid && beat_flow == drain_flow));
+  assert property (@(posedge clk) disable iff (rst) !(beat_valid && drain_valid && beat_flow == wb_flow));
   assert property (@(posedge clk) disable iff (rst) !(commit != '0 && cur_release));
   assert property (@(posedge clk) disable iff (rst) $countones(ctx_leave) <= 1);
 
