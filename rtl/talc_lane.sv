@@ -458,7 +458,7 @@ module talc_lane (
   logic [CONTEXTS-1:0] cancel;
   logic [1:0]          commit_ctx;
   logic                lane_idle;
-  logic                cur_release;
+  logic                cur_park;
   logic                fifo_has_drain;
   logic                drain_clear;
   logic [127:0]        leaving_state;
@@ -510,11 +510,11 @@ module talc_lane (
     end
   end
 
-  // An idle connection in cur is written back only when the distributor asks
-  // for it, which it does only while it holds that connection's beats back.
-  assign lane_idle   = (slot_fill == 2'd0) && !chunk_valid && !mid_valid && !step_valid && !beat_valid;
-  assign cur_release = release_valid && cur_valid && (cur_flow == release_flow) && lane_idle
-                       && !drain_valid && (commit == '0);
+  // An idle connection in cur moves to a free context only when the
+  // distributor asks for it, which it does only while it holds that
+  // connection's beats back. The context is then written back as usual.
+  assign lane_idle = (slot_fill == 2'd0) && !chunk_valid && !mid_valid && !step_valid && !beat_valid;
+  assign cur_park  = release_valid && cur_valid && (cur_flow == release_flow) && lane_idle && !ctx_full;
 
   // The state left at a turn goes to the park register first and reaches its
   // context a cycle later, which keeps the step's result off the context
@@ -527,7 +527,7 @@ module talc_lane (
   always_comb begin
     ctx_valid_next = ctx_valid;
     for (int j = 0; j < CONTEXTS; j++) begin
-      if (alloc && alloc_ctx == 2'(j)) begin
+      if ((alloc || cur_park) && alloc_ctx == 2'(j)) begin
         ctx_valid_next[j] = 1'b1;
       end else if (turn_now && pend_ctx == 2'(j)) begin
         ctx_valid_next[j] = cur_valid;
@@ -550,13 +550,13 @@ module talc_lane (
       open_ready  <= 1'b0;
     end else begin
       fetch_valid <= alloc;
-      park_valid  <= turn_now && cur_valid;
+      park_valid  <= (turn_now && cur_valid) || cur_park;
       ctx_valid   <= ctx_valid_next;
       open_ready  <= !alloc && (ctx_valid_next != '1);
       for (int j = 0; j < CONTEXTS; j++) begin
         if (alloc && alloc_ctx == 2'(j)) begin
           ctx_have[j]  <= 1'b0;
-        end else if (turn_now && pend_ctx == 2'(j)) begin
+        end else if ((turn_now && pend_ctx == 2'(j)) || (cur_park && alloc_ctx == 2'(j))) begin
           ctx_have[j]  <= 1'b0;
         end else if ((park_valid && park_ctx == 2'(j)) || (fetch_done && fetch_ctx[3] == 2'(j))) begin
           ctx_have[j]  <= 1'b1;
@@ -567,12 +567,12 @@ module talc_lane (
           ctx_leave[j] <= 1'b1;
         end
       end
-      if (cur_release) begin
+      if (cur_park) begin
         cur_valid <= 1'b0;
       end else if (turn_now) begin
         cur_valid <= 1'b1;
       end
-      if ((commit != '0) || cur_release) begin
+      if (commit != '0) begin
         drain_valid <= 1'b1;
         wb_valid    <= 1'b1;
       end else begin
@@ -601,7 +601,7 @@ module talc_lane (
     for (int j = 0; j < CONTEXTS; j++) begin
       if (alloc && alloc_ctx == 2'(j)) begin
         ctx_flow[j]  <= beat_flow;
-      end else if (turn_now && pend_ctx == 2'(j)) begin
+      end else if ((turn_now && pend_ctx == 2'(j)) || (cur_park && alloc_ctx == 2'(j))) begin
         ctx_flow[j]  <= cur_flow;
       end
       if (park_valid && park_ctx == 2'(j)) begin
@@ -610,8 +610,8 @@ module talc_lane (
         ctx_state[j] <= fetch_data;
       end
     end
-    if (turn_now) begin
-      park_ctx   <= pend_ctx;
+    if (turn_now || cur_park) begin
+      park_ctx   <= turn_now ? pend_ctx : alloc_ctx;
       park_state <= leaving_state;
     end
     if (issue && turn) begin
@@ -624,9 +624,6 @@ module talc_lane (
     if (commit != '0) begin
       wb_flow <= ctx_flow[commit_ctx];
       wb_data <= ctx_state[commit_ctx];
-    end else if (cur_release) begin
-      wb_flow <= cur_flow;
-      wb_data <= leaving_state;
     end
     if (load_step && mid_open) begin
       cur_state <= 128'd0;
@@ -752,7 +749,7 @@ module talc_lane (
 
   // a beat never arrives for a connection being written back
   assert property (@(posedge clk) disable iff (rst) !(beat_valid && drain_valid && beat_flow == wb_flow));
-  assert property (@(posedge clk) disable iff (rst) !(commit != '0 && cur_release));
+  assert property (@(posedge clk) disable iff (rst) !(cur_park && (alloc || turn_now)));
   assert property (@(posedge clk) disable iff (rst) $countones(ctx_leave) <= 1);
 
   // a turn starts only on fetched state, and waits in the pipeline unchanged
