@@ -23,7 +23,8 @@ module talc_distributor #(
 
   // lane beat bus, one registered copy per lane
   output logic [LANES-1:0]     beat_valid,
-  input  logic [LANES-1:0]     beat_ready,
+  output logic [LANES-1:0]     beat_new,
+  input  logic [LANES-1:0]     beat_take,
   output logic [LANES*256-1:0] beat_data,
   output logic [LANES*6-1:0]   beat_bytes,
   output logic [LANES*10-1:0]  beat_flow,
@@ -171,9 +172,11 @@ module talc_distributor #(
     assign keeps_head[i] = ((match & keep) != '0) || match_sent;
     assign holds_any[i]  = (valid != '0) || sent_q[i];
 
-    // Three slots, one of which a beat in flight may take
-    assign fill         = 3'(count) + 3'(sent_q[i]);
-    assign slot_free[i] = (fill < 3'd3);
+    // The copy register is a lane's third slot. The lane takes a beat from
+    // it whenever both of its own slots are not full, so the copy is free
+    // for the next cycle when it is empty or the lane has room.
+    assign fill         = 3'(count) + 3'(beat_valid[i]);
+    assign slot_free[i] = !beat_valid[i] || (count != 2'd2);
     assign has_beat[i]  = (fill != 3'd0);
     assign one_beat[i]  = (fill == 3'd1);
 
@@ -281,7 +284,7 @@ module talc_distributor #(
 
   // Each lane has its own copy so that the placer can put it beside the lane.
   // The copy loads only on a beat for its lane, which also keeps synthesis
-  // from merging the copies.
+  // from merging the copies, and holds it until the lane takes it.
   for (genvar i = 0; i < LANES; i++) begin : g_copy
     always_ff @(posedge clk) begin
       if (target[i]) begin
@@ -300,9 +303,11 @@ module talc_distributor #(
     if (rst) begin
       beat_valid <= '0;
     end else begin
-      beat_valid <= target;
+      beat_valid <= target | (beat_valid & ~beat_take);
     end
   end
+
+  assign beat_new = sent_q;
 
   // ===========================================================================
   // Assertions
@@ -311,9 +316,9 @@ module talc_distributor #(
   // One lane at most holds a connection
   a_one_holder : assert property (@(posedge clk) disable iff (rst) !head_valid || ((holds_head & (holds_head - 1'b1)) == '0));
 
-  // One beat a cycle, and only into a lane with room
-  a_one_beat : assert property (@(posedge clk) disable iff (rst) (beat_valid & (beat_valid - 1'b1)) == '0);
-  a_lane_ready : assert property (@(posedge clk) disable iff (rst) (beat_valid & ~beat_ready) == '0);
+  // One beat a cycle, and only into a free copy
+  a_one_beat : assert property (@(posedge clk) disable iff (rst) (target & (target - 1'b1)) == '0);
+  a_lane_ready : assert property (@(posedge clk) disable iff (rst) (target & beat_valid & ~beat_take) == '0);
 
   // A release is asked for the waiting beat's connection only
   a_release_head : assert property (@(posedge clk) disable iff (rst) !migrate_q || (head_valid && head_flow == release_flow));

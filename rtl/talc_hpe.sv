@@ -98,7 +98,8 @@ module talc_hpe #(
   // ===========================================================================
 
   logic [LANES-1:0]     beat_valid;
-  logic [LANES-1:0]     beat_ready;
+  logic [LANES-1:0]     beat_new;
+  logic [LANES-1:0]     beat_take;
   logic [LANES*256-1:0] beat_data;
   logic [LANES*6-1:0]   beat_bytes;
   logic [LANES*10-1:0]  beat_flow;
@@ -133,7 +134,8 @@ module talc_hpe #(
     .in_fin        (in_fin),
     .in_time       (in_time),
     .beat_valid    (beat_valid),
-    .beat_ready    (beat_ready),
+    .beat_new      (beat_new),
+    .beat_take     (beat_take),
     .beat_data     (beat_data),
     .beat_bytes    (beat_bytes),
     .beat_flow     (beat_flow),
@@ -187,7 +189,8 @@ module talc_hpe #(
       .rst           (rst),
       .scan_en       (scan_en),
       .beat_valid    (beat_valid[i]),
-      .beat_ready    (beat_ready[i]),
+      .beat_new      (beat_new[i]),
+      .beat_take     (beat_take[i]),
       .beat_data     (beat_data[256*i +: 256]),
       .beat_bytes    (beat_bytes[6*i +: 6]),
       .beat_flow     (beat_flow[10*i +: 10]),

@@ -1,5 +1,5 @@
 // =============================================================================
-// talc_lane.sv : parser lane, three beat slots and connection contexts
+// talc_lane.sv : parser lane, beat slots and connection contexts
 // =============================================================================
 
 module talc_lane (
@@ -7,7 +7,8 @@ module talc_lane (
   input  logic         rst,
   input  logic         scan_en,
   input  logic         beat_valid,
-  output logic         beat_ready,
+  input  logic         beat_new,
+  output logic         beat_take,
   input  logic [255:0] beat_data,
   input  logic [5:0]   beat_bytes,
   input  logic [9:0]   beat_flow,
@@ -47,7 +48,7 @@ module talc_lane (
   output logic         cnt_errors
 );
 
-  localparam int SLOTS    = 3;
+  localparam int SLOTS    = 2;
   localparam int CONTEXTS = 3;
 
   // ---------------------------------------------------------------------------
@@ -74,8 +75,8 @@ module talc_lane (
   logic [SLOTS-1:0] slot_fin;
   logic [47:0]      slot_time  [SLOTS];
   logic [SLOTS-1:0] slot_used;
-  logic [1:0]       slot_wr;
-  logic [1:0]       slot_rd;
+  logic             slot_wr;
+  logic             slot_rd;
   logic [1:0]       slot_fill;
   logic [1:0]       chunk;
 
@@ -87,11 +88,10 @@ module talc_lane (
   logic [5:0]       left_bytes;
   logic [3:0]       issue_count;
 
-  function automatic logic [1:0] slot_after(input logic [1:0] index);
-    return (index == 2'(SLOTS - 1)) ? 2'd0 : index + 2'd1;
-  endfunction
-
-  assign accept      = beat_valid && beat_ready;
+  // The distributor's copy register holds a beat until a slot takes it, and
+  // acts as a third slot. The state fetch starts when the beat arrives there.
+  assign accept      = beat_valid && (slot_fill != 2'(SLOTS));
+  assign beat_take   = accept;
   assign head_bytes  = slot_bytes[slot_rd];
   assign left_bytes  = head_bytes - {chunk, 3'd0};
   assign last_chunk  = (left_bytes <= 6'd8);
@@ -112,25 +112,25 @@ module talc_lane (
 
   always_ff @(posedge gclk) begin
     if (rst) begin
-      slot_wr   <= 2'd0;
-      slot_rd   <= 2'd0;
+      slot_wr   <= 1'b0;
+      slot_rd   <= 1'b0;
       slot_fill <= 2'd0;
       slot_used <= '0;
       chunk     <= 2'd0;
     end else begin
       if (accept) begin
-        slot_wr <= slot_after(slot_wr);
+        slot_wr <= ~slot_wr;
       end
       if (slot_done) begin
-        slot_rd <= slot_after(slot_rd);
+        slot_rd <= ~slot_rd;
         chunk   <= 2'd0;
       end else if (issue) begin
         chunk   <= chunk + 2'd1;
       end
       for (int k = 0; k < SLOTS; k++) begin
-        if (accept && slot_wr == 2'(k)) begin
+        if (accept && slot_wr == 1'(k)) begin
           slot_used[k] <= 1'b1;
-        end else if (slot_done && slot_rd == 2'(k)) begin
+        end else if (slot_done && slot_rd == 1'(k)) begin
           slot_used[k] <= 1'b0;
         end
       end
@@ -160,8 +160,10 @@ module talc_lane (
   logic                park_valid;
   logic [1:0]          park_ctx;
   logic [127:0]        park_state;
+  logic                park_dir;
 
   logic [1:0]          pend_ctx;
+  logic [CONTEXTS-1:0] pend_sel;
   logic [9:0]          pend_flow;
 
   logic                head_valid;
@@ -462,8 +464,11 @@ module talc_lane (
   logic                fifo_has_drain;
   logic                drain_clear;
   logic [127:0]        leaving_state;
+  logic [127:0]        parked_state;
   logic [127:0]        kept_state;
-  logic                kept_dir;
+  logic [127:0]        step_state;
+  logic [127:0]        turn_state;
+  logic                use_step;
   logic [1:0]          fetch_ctx   [4];
   logic [CONTEXTS-1:0] ctx_valid_next;
 
@@ -471,7 +476,7 @@ module talc_lane (
     return swap ? {s[127:114], s[56:0], s[113:57]} : s;
   endfunction
 
-  assign alloc    = accept && need_fetch;
+  assign alloc    = beat_new && need_fetch;
   assign ctx_full = (ctx_valid == '1);
 
   always_comb begin
@@ -516,12 +521,25 @@ module talc_lane (
   assign lane_idle = (slot_fill == 2'd0) && !chunk_valid && !mid_valid && !step_valid && !beat_valid;
   assign cur_park  = release_valid && cur_valid && (cur_flow == release_flow) && lane_idle && !ctx_full;
 
-  // The state left at a turn goes to the park register first and reaches its
-  // context a cycle later, which keeps the step's result off the context
-  // registers' input multiplexers.
-  assign kept_state    = turn_now ? ctx_state[pend_ctx] : step ? parse_state : cur_state;
-  assign kept_dir      = turn_now ? 1'b0 : step ? step_dir : cur_dir;
-  assign leaving_state = step ? swap_halves(parse_state, step_dir) : swap_halves(cur_state, cur_dir);
+  // The state left at a turn goes to the park register as the step leaves it,
+  // and reaches its context, arranged, a cycle later. This keeps the step's
+  // result off the context registers' input multiplexers.
+  // The step's result reaches cur_state through two multiplexers only, with
+  // every other source of the next state merged ahead of it.
+  always_comb begin
+    turn_state = '0;
+    for (int j = 0; j < CONTEXTS; j++) begin
+      turn_state = turn_state | (ctx_state[j] & {128{pend_sel[j]}});
+    end
+  end
+
+  assign kept_state    = (load_step && mid_open) ? 128'd0
+                       : turn_now ? swap_halves(turn_state, mid_dir)
+                       : swap_halves(cur_state, load_step && (cur_dir != mid_dir));
+  assign step_state    = swap_halves(parse_state, load_step && (step_dir != mid_dir));
+  assign use_step      = step && !(load_step && (mid_open || turn_now));
+  assign leaving_state = step ? parse_state : cur_state;
+  assign parked_state  = swap_halves(park_state, park_dir);
   assign drain_clear   = drain_valid && (!wb_valid || wb_ready) && !fifo_has_drain;
 
   always_comb begin
@@ -605,7 +623,7 @@ module talc_lane (
         ctx_flow[j]  <= cur_flow;
       end
       if (park_valid && park_ctx == 2'(j)) begin
-        ctx_state[j] <= park_state;
+        ctx_state[j] <= parked_state;
       end else if (fetch_done && fetch_ctx[3] == 2'(j)) begin
         ctx_state[j] <= fetch_data;
       end
@@ -613,9 +631,11 @@ module talc_lane (
     if (turn_now || cur_park) begin
       park_ctx   <= turn_now ? pend_ctx : alloc_ctx;
       park_state <= leaving_state;
+      park_dir   <= step ? step_dir : cur_dir;
     end
     if (issue && turn) begin
       pend_ctx  <= head_ctx;
+      pend_sel  <= head_hit;
       pend_flow <= head_flow;
     end
     if (turn_now) begin
@@ -625,15 +645,9 @@ module talc_lane (
       wb_flow <= ctx_flow[commit_ctx];
       wb_data <= ctx_state[commit_ctx];
     end
-    if (load_step && mid_open) begin
-      cur_state <= 128'd0;
-      cur_dir   <= mid_dir;
-    end else if (load_step) begin
-      cur_state <= swap_halves(kept_state, kept_dir != mid_dir);
-      cur_dir   <= mid_dir;
-    end else if (step) begin
-      cur_state <= parse_state;
-      cur_dir   <= step_dir;
+    if (load_step || step) begin
+      cur_state <= use_step ? step_state : kept_state;
+      cur_dir   <= load_step ? mid_dir : step_dir;
     end
   end
 
@@ -651,6 +665,9 @@ module talc_lane (
     fill_next = slot_fill + {1'b0, accept} - {1'b0, slot_done};
     mixed     = 1'b0;
     for (int a = 0; a < SLOTS; a++) begin
+      if (slot_used[a] && beat_valid && slot_flow[a] != beat_flow) begin
+        mixed = 1'b1;
+      end
       for (int b = a + 1; b < SLOTS; b++) begin
         if (slot_used[a] && slot_used[b] && slot_flow[a] != slot_flow[b]) begin
           mixed = 1'b1;
@@ -661,11 +678,9 @@ module talc_lane (
 
   always_ff @(posedge gclk) begin
     if (rst) begin
-      beat_ready  <= 1'b0;
       beat_count  <= 2'd0;
       queue_mixed <= 1'b0;
     end else begin
-      beat_ready  <= (fill_next != 2'(SLOTS));
       beat_count  <= fill_next;
       queue_mixed <= mixed;
     end
@@ -723,7 +738,7 @@ module talc_lane (
   // ---------------------------------------------------------------------------
   // Activity for the clock gate
   // ---------------------------------------------------------------------------
-  assign busy = !beat_ready || !open_ready || beat_valid || fetch_done || fetch_valid || (slot_fill != 2'd0)
+  assign busy = !open_ready || beat_valid || fetch_done || fetch_valid || (slot_fill != 2'd0)
                 || chunk_valid || mid_valid || step_valid || ((ctx_valid & ~ctx_have) != '0) || (ctx_leave != '0) || park_valid
                 || ctx_full || release_valid || wb_valid || drain_valid || (entry_valid != 4'd0)
                 || cnt_dropped || cnt_skipped || cnt_unpaired || cnt_errors;
