@@ -101,9 +101,10 @@ plusargs (Talc-HPE Interface Specification and the bench in tb/).
      - With every lane busy, a lane can keep two of four connections, which
        then alternate in it for good at 16 bytes a cycle.
      - high
-     - A beat of a connection held by a lane that also holds another waits
-       until the state is written back, and then goes to the best lane
-       (Interface Specification, section 9.1).
+     - A beat of a connection whose lane has its slots full with beats of
+       more than one connection waits, and the lane is asked to write that
+       connection back. The beat then goes to the best lane (Interface
+       Specification, section 9.1).
      - ``test=rate``, four connections starting from mixed traffic
    * - S2
      - With no metal above M7, the chip reaches the M7 straps only where they
@@ -124,9 +125,11 @@ plusargs (Talc-HPE Interface Specification and the bench in tb/).
      - A lane could fetch the state of a connection that it had just parsed
        itself, before its own write-back, and lose that beat's parse.
      - high
-     - Same fix as S1. A lane continues a connection only while it holds no
-       other, and otherwise the beat waits for the write-back.
-     - ``test=rate`` mixed traffic, ``test=onebank``
+     - A lane continues a connection that it holds from its own copy of the
+       state and never fetches it. A beat of a connection that a lane is
+       writing back waits until the state has entered the flow state store.
+     - ``test=rate`` mixed traffic, ``test=onebank``, and the lane's
+       assertions that a connection is held in one place
    * - S5
      - Sixty-four connections with IDs in steps of 4 all use one flow state
        bank and halve the rate.

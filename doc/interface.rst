@@ -92,6 +92,17 @@ cycle, while the following hold for the beat stream:
 * beats of connections that no lane holds (section 9.1) fall on one flow state
   bank at most once in any two consecutive beats on average
 
+A lane fetches a connection's state while it parses the beats ahead, so it
+turns from one connection to the next with no idle cycle. With four lanes
+the parse capacity equals the beat rate, and the full rate also needs every
+lane to take one beat in four. That holds when the connections divide
+evenly among the lanes, three at most to a lane, so that each keeps its lane
+(four, eight or twelve connections in turn), and when there are so many
+connections that each beat is fetched afresh (20 or more in turn). Streams
+between these, which leave some lane more busy connections than another,
+are taken at less than 32 bytes a cycle: five to eleven connections in turn
+other than eight, and sixteen, gave 11 to 26 bytes a cycle in run 07.
+
 Flow state banks are selected by ``bank = f[1:0] ^ f[3:2] ^ f[5:4] ^ f[7:6] ^
 f[9:8]`` of the flow ID ``f``, so regular ID sets (strides of 4, 16 or 64)
 spread over the four banks. A longer run of one connection is taken at 8
@@ -351,29 +362,56 @@ the read sees every record sent.
 9.1 Lane binding
 ----------------
 
-A lane holds a connection while it holds a beat of it, or its parse state.
-Beats are sent in order of arrival, by the first rule that applies.
+A lane has room for three beats, one in its register at the distributor and
+two in its own slots, and keeps the state of up to four connections: the one
+that it parses and three contexts. A context holds the state of a connection
+with a beat waiting in the lane, fetched when that beat arrived, or the
+state of a connection that the lane has turned away from. A lane holds a
+connection while it has the connection's state, its beat, or a write-back of
+its state in flight. Beats are sent in order of arrival, by the first rule
+that applies.
 
 ====  =========================================  ==============================
 Rule  Beat of a connection that                  Goes to
 ====  =========================================  ==============================
-1     a lane holds, where that lane holds no     that lane, when it has a free
-      other connection                           slot (the lane continues from
+1     a lane holds in its parse register or a    that lane, when it has a free
+      context                                    slot (the lane continues from
                                                  its own state)
-2     a lane holds along with another            waits until the holding lane
-      connection                                 has written its state back
-3     no lane holds                              a lane with a free slot: first
-                                                 one holding no connection,
-                                                 then one holding no beat, then
-                                                 the one with fewest beats
-                                                 (lowest number on a tie)
+2     a lane is writing back                     waits until the connection is
+                                                 no longer held
+3     no lane holds                              a lane with a free slot and a
+                                                 free context that was sent no
+                                                 other new connection in the
+                                                 two cycles before: first one
+                                                 holding no connection, then
+                                                 one holding no beat, then the
+                                                 one with fewest beats (lowest
+                                                 number on a tie)
 ====  =========================================  ==============================
 
-While a beat waits, ``in_ready`` stays low for the beats behind it. A lane
-writes a connection's state back when it turns to another connection, and a
-connection stops being held when its state has entered the flow state store
-and its events have entered the pairing unit. So a connection's state is in
-exactly one place, and its events reach the pairing unit in parse order.
+While a beat waits, ``in_ready`` stays low for the beats behind it.
+
+When a lane turns to another connection, the state that it leaves takes the
+context that the new connection frees, so a turn never waits for a
+write-back. A lane writes a context back in two cases:
+
+* all three contexts are taken. The lowest-numbered context whose connection
+  has no beat in the lane and is not being turned to is written back.
+* the distributor asks for the connection. It does so when a beat of that
+  connection finds the holding lane's slots full with beats of more than one
+  connection. The beat then waits, as under rule 2, and takes rule 3 once
+  the state is written back, so two busy connections cannot share one lane
+  for good. A connection that the lane parses is written back on this
+  request once the lane has no beat left.
+
+A context chosen for write-back is marked one cycle before its write-back
+starts, and from the mark on its connection's beats wait as under rule 2. A
+beat sent in the cycle of the mark keeps the state in the lane instead.
+
+A connection stops being held when its state has entered the flow state
+store and its events have entered the pairing unit. So a connection's state
+is in exactly one place, and its events reach the pairing unit in parse
+order.
 
 9.2 Flow state store
 --------------------

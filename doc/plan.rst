@@ -22,10 +22,11 @@ budget, and derives the main sizes and margins.
 A beat enters the ingress register at the west edge. The segment distributor
 sends it to the lane that holds its connection, or picks a lane for it. A
 lane fetches the connection's 128-bit state from the flow state store, lexes
-the beat 8 bytes a cycle and writes the state back when it turns to another
-connection. Request and response events go to the pairing unit, which queues
-requests in SRAM and pairs each final response with the oldest request. The
-record goes to the histogram unit and to the record export FIFO.
+the beat 8 bytes a cycle, and keeps the state of up to four connections,
+writing one back when it needs the room. Request and response events go to
+the pairing unit, which queues requests in SRAM and pairs each final
+response with the oldest request. The record goes to the histogram unit and
+to the record export FIFO.
 
 The units are listed below with their planned synthesized size at
 ``LANES = 6``, the plan's starting point. Measured sizes are kept in the run
@@ -51,10 +52,26 @@ Every SRAM, clock gate and synchronizer stands behind a wrapper
 2.1 Parser lane
 ---------------
 
-A lane holds two beat slots, the state of the connection that it parses and
-the state of the next one while it is fetched. Each chunk of 8 bytes passes
-three registers. The first holds the raw bytes. The next two stages scan the
-bytes without the parse state: for each byte position and each kind of line
+A lane holds three beats, the state of the connection that it parses, and
+three contexts of 128 bits, each tagged with its flow ID. The lane's register
+in the distributor holds a beat until one of the lane's two slots takes it,
+so it serves as the third slot. Both counts follow from a lane that takes a
+beat of a new connection every four cycles. The state is fetched in 4 cycles
+from the beat's arrival, so each fetch runs while the beat ahead is parsed.
+In the cycle in which the last chunk of a beat issues, the next beat waits
+with its state fetched and the beat after it has arrived. The two waiting
+beats take two contexts, and the third context takes the state parked at
+the turn until it is written back. A connection whose next beat arrives
+while the lane still holds it needs no fetch and no write-back, which is the
+steady state with two connections to a lane.
+
+The state that a lane leaves at a turn passes through a park register on its
+way to a context, and the step's result reaches ``cur_state`` through two
+multiplexers, since the state step is the lane's longest loop.
+
+Each chunk of 8 bytes passes three registers. The first holds the raw
+bytes. The next two stages scan the bytes without the parse state: for each
+byte position and each kind of line
 that can start there (message start, header, chunk size, the line after
 chunk data, trailer) they find where parsing ends up, and they match header
 names, versions, digits and hexadecimal digits at every offset that a line
@@ -136,7 +153,12 @@ Three lanes would come nearest 80,000 instances but cannot carry the 32
 bytes a cycle that the specification's goal asks of four connections. Six
 lanes exceed the ceiling of 160,000 cells. ``LANES`` is therefore 4, the
 fewest lanes that meet the rate, and the engine is about 60% above its
-planned size until the lane is made smaller.
+planned size until the lane is made smaller. The connection contexts of run
+07 bring the synthesized count at four lanes to 120,867.
+
+With four lanes the parse capacity equals the beat rate, so the full rate
+holds only while the busy connections divide evenly among the lanes or move
+between them with every beat (Interface Specification, section 3.2).
 
 3. Memories
 ===========

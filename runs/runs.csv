@@ -4,3 +4,4 @@ run,commit,stage,lanes,synth_cells,placed_instances,wns_ps,tns_ps,hold_ps,overfl
 03,a5cbf21,placement,4,113321,140691,-107,-60260,8,0,,60903,71.10,pipelined lane scan; func mode at the slow corner; shift mode +608 ps
 04,d6f9585,placement,4,113321,140936,-18.2,-2972,16.6,0,,60903,71.25,setup repair in func mode at placement; shift mode +607.9 ps
 05,bddc240,ECO,4,113652,,+5.9,0,+10.1,0,0,60918,72.24,early idle write-back in the lane; placed func -24.6 ps and shift +510.0 ps; clock tree to ECO and GDS; flow's own slack at both corners
+07,90447ee,placement,4,120867,146708,-22.5,-703.5,15.8,,,62626.6,71.14,lane contexts and the distributor copy as third slot; rate 32.00 on 8 64 and mixed; shift mode +540.1 ps

@@ -25,23 +25,24 @@ constraints and the flow from RTL to GDS exist and run; a first whole
 sign-off run has been made on the routed layout. The targets are listed
 below against the latest measured figure and the run that made it.
 
-The figures come from commit bddc240 and the runs named in `runs/`; the whole sign-off run (run 06) is on the same layout.
+The figures come from the runs named in `runs/`. Run 07 (commit 90447ee) changed the lane and was taken to placement only, so the routed and sign-off figures still come from runs 05 and 06, on the lane before it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner setup | 869.5 ps, WNS >= 0 | placed func -24.6 ps; routed +5.9 ps (flow's own timing) | 05 |
+| Core clock, slow corner setup | 869.5 ps, WNS >= 0 | placed func -22.5 ps (07); routed +5.9 ps on the run 05 layout (flow's own timing) | 07, 05 |
 | Hold, fast corner | >= 0 | routed +10.1 ps (flow's own timing) | 05 |
 | Fabric clock | 2.5 ns | within the func figures above | 05 |
-| Scan shift clock | 10 ns | placed +510.0 ps | 05 |
+| Scan shift clock | 10 ns | placed +540.1 ps | 07 |
 | Port budgets (west 350 ps, east 435 ps, north 1.1 ns) | in the SDC, from the mean clock arrival | early sign-off PASS (sdc, constrained) | 05 |
 | Sustained workload, four connections | 32 bytes a cycle | 32.00 | bench `test=workload` |
-| Rate on 8 and 64 connections | 32 bytes a cycle | 18.04 and 17.87 (open) | bench `test=rate` |
+| Rate on 8 and 64 connections | 32 bytes a cycle | 32.00 and 32.00, and 32.00 on four after mixed traffic | bench `test=rate`, 07 |
+| Rate on other numbers of connections in turn | 32 bytes a cycle | 32.00 on 12 and on 20 or more; 11.43 to 25.60 on 5 to 11 other than 8, and on 16 (open) | 07, outside the bench |
 | SLVT share | at most 25% of instances | 17.4% after ECO | 05 |
 | Outline | 1.4:1, taller than wide | die 210.5 x 294.7 um, 1.400 | 05 |
 | Starting utilization | 66% | 66.04% | 05 |
 | Layers | M1 to M7 only | GDS layer check PASS, 0 shapes above M7 | 05 |
 | Static IR drop | at most 3% a rail | 7.26% VDD, 6.91% VSS, fed at the M7 strap ends (open) | 06 |
-| Size | about 80,000 placed instances | 113,652 synthesized; 127,827 placed without taps (open) | 05 |
+| Size | about 80,000 placed instances | 120,867 synthesized; 133,308 placed without taps (open) | 07 |
 | SRAM macros | 18 | 18 | 05 |
 | Router DRC, overflow | 0 | 0, 0 | 05 |
 | DRC (kit deck), LVS | clean | sign-off drc and lvs PASS | 06 |
@@ -53,17 +54,22 @@ The figures come from commit bddc240 and the runs named in `runs/`; the whole si
 
 What is closed and what is open:
 
-- Closed: the full-size RTL and its bench (8 of 11 runs pass, and the
-  workload measures 32.00 bytes a cycle on four connections); the reference
+- Closed: the full-size RTL and its bench (9 of 11 runs pass, the workload
+  measures 32.00 bytes a cycle on four connections, and the rate run 32.00
+  on eight, sixty-four and mixed connections); the reference
   model; constraints for both modes, which pass the early sign-off; the
   seven-metal set-up and the GDS layer check; the designed floorplan, grid
   and scan chains, which pass the floorplan check; placement within 5% of
   the period in func mode and met in shift mode; clock trees, routing with
   no overflow and no router DRC marker, the ECO stage and the GDS.
-- Open: the rate on 8 and 64 connections (18.04 and 17.87 bytes a cycle)
-  and minimum-size exchanges on several templates (31.02 and 31.68); the
-  size, 113,652 synthesized cells at four lanes against about 80,000 placed
-  instances planned, because a lane came to about 24,800 cells; mutants and
+- Open: the rate on numbers of connections that do not divide evenly among
+  four lanes (11.43 to 25.60 bytes a cycle on five to eleven other than
+  eight, and on sixteen connections in turn, run 07), since four lanes leave
+  no spare parse capacity; minimum-size exchanges on several templates
+  (31.61 and 31.52 in run 07); the size, 120,867 synthesized cells at four
+  lanes against about 80,000 placed instances planned, because a lane came
+  to about 24,800 cells before its contexts were added; the lane of run 07
+  through clock trees, routing and sign-off; mutants and
   coverage, which need every bench run to pass; the static IR drop; the
   equivalence run in CI, the scan shift simulation, the hand-off views, and the sign-off items listed in
   `signoff/pending`. The RTL is not frozen.
