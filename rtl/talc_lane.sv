@@ -521,11 +521,7 @@ module talc_lane (
   assign lane_idle = (slot_fill == 2'd0) && !chunk_valid && !mid_valid && !step_valid && !beat_valid;
   assign cur_park  = release_valid && cur_valid && (cur_flow == release_flow) && lane_idle && !ctx_full;
 
-  // The state left at a turn goes to the park register as the step leaves it,
-  // and reaches its context, arranged, a cycle later. This keeps the step's
-  // result off the context registers' input multiplexers.
-  // The step's result reaches cur_state through two multiplexers only, with
-  // every other source of the next state merged ahead of it.
+  // Turn context, one-hot select
   always_comb begin
     turn_state = '0;
     for (int j = 0; j < CONTEXTS; j++) begin
@@ -533,11 +529,18 @@ module talc_lane (
     end
   end
 
+  // The step's result reaches cur_state through two multiplexers only, with
+  // every other source of the next state merged ahead of it, because the
+  // state step is the lane's longest loop.
   assign kept_state    = (load_step && mid_open) ? 128'd0
                        : turn_now ? swap_halves(turn_state, mid_dir)
                        : swap_halves(cur_state, load_step && (cur_dir != mid_dir));
   assign step_state    = swap_halves(parse_state, load_step && (step_dir != mid_dir));
   assign use_step      = step && !(load_step && (mid_open || turn_now));
+
+  // The state left at a turn goes to the park register as the step leaves it,
+  // and reaches its context, arranged, a cycle later. This keeps the step's
+  // result off the context registers' input multiplexers.
   assign leaving_state = step ? parse_state : cur_state;
   assign parked_state  = swap_halves(park_state, park_dir);
   assign drain_clear   = drain_valid && (!wb_valid || wb_ready) && !fifo_has_drain;
