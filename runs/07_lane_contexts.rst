@@ -127,6 +127,12 @@ lane's second scan stage::
     The worst path runs from g_lane\[3\].u_lane.u_class.data\[56\]$_DFFE_PP_/CLK
     to g_lane\[3\].u_lane.u_class.rq_hash\[1\]$_DFFE_PP_/D, with slack -19.979.
 
+Sign-off's gate-level check (``--only gatesim``) ran the bench on the
+synthesized netlist from three random starts and from all ones. Nine runs
+pass, the rate run among them, so its open-item row is removed. The export
+and ahb runs fail as in RTL. The final netlist was not simulated, because
+this run has no routed layout.
+
 Not run: clock trees, routing, the ECO stage and sign-off timing on the new
-layout; gate-level simulation, coverage and mutants; the equivalence proof.
-The README's routed figures still come from run 05.
+layout; coverage and mutants; the equivalence proof. The README's routed
+figures still come from run 05.
