@@ -98,7 +98,8 @@ module talc_hpe #(
   // ===========================================================================
 
   logic [LANES-1:0]     beat_valid;
-  logic [LANES-1:0]     beat_ready;
+  logic [LANES-1:0]     beat_new;
+  logic [LANES-1:0]     beat_take;
   logic [LANES*256-1:0] beat_data;
   logic [LANES*6-1:0]   beat_bytes;
   logic [LANES*10-1:0]  beat_flow;
@@ -106,40 +107,51 @@ module talc_hpe #(
   logic [LANES-1:0]     beat_open;
   logic [LANES-1:0]     beat_fin;
   logic [LANES*48-1:0]  beat_time;
-  logic [LANES*2-1:0]   hold_valid;
-  logic [LANES*20-1:0]  hold_flow;
+  logic [LANES*5-1:0]   hold_valid;
+  logic [LANES*5-1:0]   hold_keep;
+  logic [LANES*50-1:0]  hold_flow;
   logic [LANES*2-1:0]   beat_count;
+  logic [LANES-1:0]     open_ready;
+  logic [LANES-1:0]     queue_mixed;
+  logic [LANES-1:0]     release_valid;
+  logic [9:0]           release_flow;
   logic                 cnt_beats;
 
   talc_distributor #(
     .LANES (LANES)
   ) u_distributor (
-    .clk        (clk),
-    .rst        (rst),
-    .scan_en    (scan_en),
-    .core_ready (core_ready),
-    .in_valid   (in_valid),
-    .in_ready   (in_ready),
-    .in_data    (in_data),
-    .in_bytes   (in_bytes),
-    .in_flow    (in_flow),
-    .in_dir     (in_dir),
-    .in_open    (in_open),
-    .in_fin     (in_fin),
-    .in_time    (in_time),
-    .beat_valid (beat_valid),
-    .beat_ready (beat_ready),
-    .beat_data  (beat_data),
-    .beat_bytes (beat_bytes),
-    .beat_flow  (beat_flow),
-    .beat_dir   (beat_dir),
-    .beat_open  (beat_open),
-    .beat_fin   (beat_fin),
-    .beat_time  (beat_time),
-    .hold_valid (hold_valid),
-    .hold_flow  (hold_flow),
-    .beat_count (beat_count),
-    .cnt_beats  (cnt_beats)
+    .clk           (clk),
+    .rst           (rst),
+    .scan_en       (scan_en),
+    .core_ready    (core_ready),
+    .in_valid      (in_valid),
+    .in_ready      (in_ready),
+    .in_data       (in_data),
+    .in_bytes      (in_bytes),
+    .in_flow       (in_flow),
+    .in_dir        (in_dir),
+    .in_open       (in_open),
+    .in_fin        (in_fin),
+    .in_time       (in_time),
+    .beat_valid    (beat_valid),
+    .beat_new      (beat_new),
+    .beat_take     (beat_take),
+    .beat_data     (beat_data),
+    .beat_bytes    (beat_bytes),
+    .beat_flow     (beat_flow),
+    .beat_dir      (beat_dir),
+    .beat_open     (beat_open),
+    .beat_fin      (beat_fin),
+    .beat_time     (beat_time),
+    .hold_valid    (hold_valid),
+    .hold_keep     (hold_keep),
+    .hold_flow     (hold_flow),
+    .beat_count    (beat_count),
+    .open_ready    (open_ready),
+    .queue_mixed   (queue_mixed),
+    .release_valid (release_valid),
+    .release_flow  (release_flow),
+    .cnt_beats     (cnt_beats)
   );
 
   // ===========================================================================
@@ -173,43 +185,49 @@ module talc_hpe #(
 
   for (genvar i = 0; i < LANES; i++) begin : g_lane
     talc_lane u_lane (
-      .clk          (clk),
-      .rst          (rst),
-      .scan_en      (scan_en),
-      .beat_valid   (beat_valid[i]),
-      .beat_ready   (beat_ready[i]),
-      .beat_data    (beat_data[256*i +: 256]),
-      .beat_bytes   (beat_bytes[6*i +: 6]),
-      .beat_flow    (beat_flow[10*i +: 10]),
-      .beat_dir     (beat_dir[i]),
-      .beat_open    (beat_open[i]),
-      .beat_fin     (beat_fin[i]),
-      .beat_time    (beat_time[48*i +: 48]),
-      .hold_valid   (hold_valid[2*i +: 2]),
-      .hold_flow    (hold_flow[20*i +: 20]),
-      .beat_count   (beat_count[2*i +: 2]),
-      .fetch_valid  (fetch_valid[i]),
-      .fetch_flow   (fetch_flow[10*i +: 10]),
-      .fetch_done   (fetch_done[i]),
-      .fetch_data   (fetch_data),
-      .wb_valid     (wb_valid[i]),
-      .wb_flow      (wb_flow[10*i +: 10]),
-      .wb_data      (wb_data[128*i +: 128]),
-      .wb_ready     (wb_ready[i]),
-      .ev_valid     (ev_valid[i]),
-      .ev_ready     (ev_ready[i]),
-      .ev_response  (ev_response[i]),
-      .ev_flow      (ev_flow[10*i +: 10]),
-      .ev_slot      (ev_slot[2*i +: 2]),
-      .ev_bucket    (ev_bucket[8*i +: 8]),
-      .ev_head      (ev_head[i]),
-      .ev_status    (ev_status[10*i +: 10]),
-      .ev_drops     (ev_drops[i]),
-      .ev_time      (ev_time[48*i +: 48]),
-      .cnt_dropped  (cnt_dropped[i]),
-      .cnt_skipped  (cnt_skipped[i]),
-      .cnt_unpaired (cnt_unpaired[i]),
-      .cnt_errors   (cnt_errors[i])
+      .clk           (clk),
+      .rst           (rst),
+      .scan_en       (scan_en),
+      .beat_valid    (beat_valid[i]),
+      .beat_new      (beat_new[i]),
+      .beat_take     (beat_take[i]),
+      .beat_data     (beat_data[256*i +: 256]),
+      .beat_bytes    (beat_bytes[6*i +: 6]),
+      .beat_flow     (beat_flow[10*i +: 10]),
+      .beat_dir      (beat_dir[i]),
+      .beat_open     (beat_open[i]),
+      .beat_fin      (beat_fin[i]),
+      .beat_time     (beat_time[48*i +: 48]),
+      .hold_valid    (hold_valid[5*i +: 5]),
+      .hold_keep     (hold_keep[5*i +: 5]),
+      .hold_flow     (hold_flow[50*i +: 50]),
+      .beat_count    (beat_count[2*i +: 2]),
+      .open_ready    (open_ready[i]),
+      .queue_mixed   (queue_mixed[i]),
+      .release_valid (release_valid[i]),
+      .release_flow  (release_flow),
+      .fetch_valid   (fetch_valid[i]),
+      .fetch_flow    (fetch_flow[10*i +: 10]),
+      .fetch_done    (fetch_done[i]),
+      .fetch_data    (fetch_data),
+      .wb_valid      (wb_valid[i]),
+      .wb_flow       (wb_flow[10*i +: 10]),
+      .wb_data       (wb_data[128*i +: 128]),
+      .wb_ready      (wb_ready[i]),
+      .ev_valid      (ev_valid[i]),
+      .ev_ready      (ev_ready[i]),
+      .ev_response   (ev_response[i]),
+      .ev_flow       (ev_flow[10*i +: 10]),
+      .ev_slot       (ev_slot[2*i +: 2]),
+      .ev_bucket     (ev_bucket[8*i +: 8]),
+      .ev_head       (ev_head[i]),
+      .ev_status     (ev_status[10*i +: 10]),
+      .ev_drops      (ev_drops[i]),
+      .ev_time       (ev_time[48*i +: 48]),
+      .cnt_dropped   (cnt_dropped[i]),
+      .cnt_skipped   (cnt_skipped[i]),
+      .cnt_unpaired  (cnt_unpaired[i]),
+      .cnt_errors    (cnt_errors[i])
     );
   end
 
