@@ -142,6 +142,7 @@ module talc_distributor #(
   logic [LANES-1:0] sent_new_q;
   logic [9:0]       sent_flow_q;
 
+  logic [LANES-1:0] release_lane_q;
   logic [LANES-1:0] holds_head;
   logic [LANES-1:0] keeps_head;
   logic [LANES-1:0] holds_any;
@@ -181,8 +182,10 @@ module talc_distributor #(
     assign one_beat[i]  = (fill == 3'd1);
 
     // A lane opens one connection at a time, so a new connection waits until
-    // the lane's registers show the one sent before it
-    assign has_room[i] = slot_free[i] && open_ready[i] && !sent_new_q[i];
+    // the lane's registers show the one sent before it. A lane asked to write
+    // the waiting beat's connection back is passed over, or the connection
+    // can return to it and the two busy connections share it again.
+    assign has_room[i] = slot_free[i] && open_ready[i] && !sent_new_q[i] && !release_lane_q[i];
   end
 
   // Rule 1, a held connection continues in its lane. A connection that its
@@ -190,7 +193,6 @@ module talc_distributor #(
   logic             bound;
   logic [LANES-1:0] bound_lane;
   logic             migrate_q;
-  logic [LANES-1:0] release_lane_q;
   logic             migrate_set;
 
   assign bound      = |holds_head;
@@ -323,5 +325,8 @@ module talc_distributor #(
   // A release is asked for the waiting beat's connection only
   a_release_head : assert property (@(posedge clk) disable iff (rst) !migrate_q || (head_valid && head_flow == release_flow));
   a_release_one : assert property (@(posedge clk) disable iff (rst) (release_valid & (release_valid - 1'b1)) == '0);
+
+  // A connection written back on request moves to another lane
+  a_release_moves : assert property (@(posedge clk) disable iff (rst) !(migrate_q && (target & release_lane_q) != '0));
 
 endmodule
