@@ -63,7 +63,9 @@ read_sdc -read_dir /opt/signoff [need SYNTH_SDC]
 # Synthesis and results
 # -----------------------------------------------------------------------------
 
-synthesize -stages $out/stages
+# High effort, because at the default one the netlist of the lane's state
+# loop shifts with unrelated edits and can miss the clock by a further 60 ps.
+synthesize -effort high -stages $out/stages
 write_hints $out/hints
 
 write_netlist $out/$top.v
