@@ -402,9 +402,10 @@ write-back. A lane writes a context back in two cases:
 * the distributor asks for the connection. It does so when a beat of that
   connection finds the holding lane's slots full with beats of more than one
   connection. The beat then waits, as under rule 2, and takes rule 3 once
-  the state is written back, so two busy connections cannot share one lane
-  for good. A connection that the lane parses is written back on this
-  request once the lane has no beat left.
+  the state is written back, among the lanes other than the one that wrote
+  it back, so two busy connections cannot share one lane for good. A
+  connection that the lane parses is written back on this request once the
+  lane has no beat left.
 
 A context chosen for write-back is marked one cycle before its write-back
 starts, and from the mark on its connection's beats wait as under rule 2. A

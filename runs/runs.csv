@@ -6,3 +6,4 @@ run,commit,stage,lanes,synth_cells,placed_instances,wns_ps,tns_ps,hold_ps,overfl
 05,bddc240,ECO,4,113652,,+5.9,0,+10.1,0,0,60918,72.24,early idle write-back in the lane; placed func -24.6 ps and shift +510.0 ps; clock tree to ECO and GDS; flow's own slack at both corners
 07,606c9d6,placement,4,116377,143334,-25.6,-6337.5,16.6,,,61605,71.24,pairing wait entries and two takes a cycle; histogram readout slot beside a record; shift mode +540.2 ps
 08,90447ee,placement,4,120867,146708,-22.5,-703.5,15.8,,,62626.6,71.14,lane contexts and the distributor copy as third slot; rate 32.00 on 8 64 and mixed; shift mode +540.1 ps
+09,061519c,placement,4,114959,141919,-0.3,-0.8,19.7,,,62263.9,71.40,rule 3 passes over the lane asked for a write-back; synthesis at high effort; rate 32.00 on four after mixed traffic; shift mode +537.8 ps

@@ -25,24 +25,24 @@ constraints and the flow from RTL to GDS exist and run; a first whole
 sign-off run has been made on the routed layout. The targets are listed
 below against the latest measured figure and the run that made it.
 
-The figures come from the runs named in `runs/`. Run 07 (commit 90447ee) changed the lane and was taken to placement only, so the routed and sign-off figures still come from runs 05 and 06, on the lane before it.
+The figures come from the runs named in `runs/`. Runs 07 to 09 changed the lane, the pairing unit, the distributor and the synthesis effort, and were taken to placement only, so the routed and sign-off figures still come from runs 05 and 06, on the RTL before them.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner setup | 869.5 ps, WNS >= 0 | placed func -22.5 ps (07); routed +5.9 ps on the run 05 layout (flow's own timing) | 07, 05 |
+| Core clock, slow corner setup | 869.5 ps, WNS >= 0 | placed func -0.3 ps (09); routed +5.9 ps on the run 05 layout (flow's own timing) | 09, 05 |
 | Hold, fast corner | >= 0 | routed +10.1 ps (flow's own timing) | 05 |
 | Fabric clock | 2.5 ns | within the func figures above | 05 |
-| Scan shift clock | 10 ns | placed +540.1 ps | 07 |
+| Scan shift clock | 10 ns | placed +537.8 ps | 09 |
 | Port budgets (west 350 ps, east 435 ps, north 1.1 ns) | in the SDC, from the mean clock arrival | early sign-off PASS (sdc, constrained) | 05 |
 | Sustained workload, four connections | 32 bytes a cycle | 32.00 | bench `test=workload` |
-| Rate on 8 and 64 connections | 32 bytes a cycle | 32.00 and 32.00, and 32.00 on four after mixed traffic | bench `test=rate`, 07 |
+| Rate on 8 and 64 connections | 32 bytes a cycle | 32.00 and 32.00, and 32.00 on four after mixed traffic | bench `test=rate`, 09 |
 | Rate on other numbers of connections in turn | 32 bytes a cycle | 32.00 on 12 and on 20 or more; 11.43 to 25.60 on 5 to 11 other than 8, and on 16 (open) | 07, outside the bench |
 | SLVT share | at most 25% of instances | 17.4% after ECO | 05 |
 | Outline | 1.4:1, taller than wide | die 210.5 x 294.7 um, 1.400 | 05 |
 | Starting utilization | 66% | 66.04% | 05 |
 | Layers | M1 to M7 only | GDS layer check PASS, 0 shapes above M7 | 05 |
 | Static IR drop | at most 3% a rail | 7.26% VDD, 6.91% VSS, fed at the M7 strap ends (open) | 06 |
-| Size | about 80,000 placed instances | 120,867 synthesized; 133,308 placed without taps (open) | 07 |
+| Size | about 80,000 placed instances | 114,959 synthesized; 128,537 placed without taps (open) | 09 |
 | SRAM macros | 18 | 18 | 05 |
 | Router DRC, overflow | 0 | 0, 0 | 05 |
 | DRC (kit deck), LVS | clean | sign-off drc and lvs PASS | 06 |
@@ -54,7 +54,7 @@ The figures come from the runs named in `runs/`. Run 07 (commit 90447ee) changed
 
 What is closed and what is open:
 
-- Closed: the full-size RTL and its bench (9 of 11 runs pass, the workload
+- Closed: the full-size RTL and its bench (all 12 runs pass, the workload
   measures 32.00 bytes a cycle on four connections, and the rate run 32.00
   on eight, sixty-four and mixed connections); the reference
   model; constraints for both modes, which pass the early sign-off; the
@@ -65,12 +65,11 @@ What is closed and what is open:
 - Open: the rate on numbers of connections that do not divide evenly among
   four lanes (11.43 to 25.60 bytes a cycle on five to eleven other than
   eight, and on sixteen connections in turn, run 07), since four lanes leave
-  no spare parse capacity; minimum-size exchanges on several templates
-  (31.61 and 31.52 in run 07); the size, 120,867 synthesized cells at four
+  no spare parse capacity; the size, 114,959 synthesized cells at four
   lanes against about 80,000 placed instances planned, because a lane came
-  to about 24,800 cells before its contexts were added; the lane of run 07
+  to about 24,800 cells before its contexts were added; the RTL of run 09
   through clock trees, routing and sign-off; mutants and
-  coverage, which need every bench run to pass; the static IR drop; the
+  coverage, not yet judged on this RTL; the static IR drop; the
   equivalence run in CI, the scan shift simulation, the hand-off views, and the sign-off items listed in
   `signoff/pending`. The RTL is not frozen.
 - The design is one flat level, so no flat timing across a hierarchy is
