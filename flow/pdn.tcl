@@ -34,13 +34,13 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $pdn_m6_m7_cut_pitch
 # -----------------------------------------------------------------------------
 
 # Only AHB and scan wires cross the macro rows, so the grid takes more of
-# M6 there to carry the SRAM current (M7 gets added straps below). The halo
-# is half the row halo upright, so that the core's M5 straps still reach the
-# first rail beside each macro.
+# M5 and M6 there to carry the SRAM current (M7 gets added straps below).
+# The halo is half the row halo upright, so that the core's M5 straps still
+# reach the first rail beside each macro.
 define_pdn_grid -name sram -macro -cells {fakeram_256x128 fakeram_256x64} \
   -voltage_domains CORE -halo $pdn_macro_halo
 add_pdn_stripe -grid sram -layer M5 -width $pdn_macro_m5_width -pitch $pdn_macro_m5_pitch -offset 1.0
-add_pdn_stripe -grid sram -layer M6 -width $pdn_m6_width -pitch $pdn_macro_m6_pitch -offset 1.0
+add_pdn_stripe -grid sram -layer M6 -width $pdn_macro_m6_width -pitch $pdn_macro_m6_pitch -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch $pdn_m6_m7_cut_pitch
@@ -55,10 +55,8 @@ set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set tech  [ord::get_db_tech]
 set core  [$block getCoreArea]
+set die   [$block getDieArea]
 
-# A macro grid's M7 straps would end at its halo, apart from the M7 pins, so
-# the rows get straps of their own halfway between the core grid's, tied to
-# the M6 straps below by via arrays at the pitch that V6 spacing needs.
 proc row_span {upper} {
   set mid [expr {([$::core yMin] + [$::core yMax]) / 2}]
   set span {}
@@ -75,50 +73,81 @@ proc row_span {upper} {
 
 proc um {value} { return [expr {round($value * $::units)}] }
 
-set m6_layer  [$tech findLayer M6]
+# Each row gets straps of its own, evenly between the core grid's, from the
+# die edge to the band, since a macro grid's M7 would end at its halo. They
+# reach the edge so that the chip's M7 meets them as it meets the core
+# straps, and they are pins like those. Via arrays tie them to every M6 strap
+# they cross, at the cut pitch that V6 spacing needs.
 set m7_layer  [$tech findLayer M7]
 set via67     [$tech findVia VIA67]
 lassign $pdn_m6_m7_cut_pitch cut_x cut_y
+# A cut of 32 nm with 11 nm of metal round it
+set via_span  0.054
 set added_straps 0
 set added_cuts   0
 foreach upper {0 1} {
   lassign [row_span $upper] row_lo row_hi
-  foreach {net_name shift} [list VDD 0.0 VSS [expr {$pdn_m7_width + $pdn_m7_spacing}]] {
+  if {$upper} {
+    set strap_lo $row_lo
+    set strap_hi [$die yMax]
+  } else {
+    set strap_lo [$die yMin]
+    set strap_hi $row_hi
+  }
+  foreach net_name {VDD VSS} {
     set net [$block findNet $net_name]
     set m6_boxes {}
+    set core_straps {}
     foreach swire [$net getSWires] {
       foreach box [$swire getWires] {
-        if {![$box isVia] && [[$box getTechLayer] getName] eq "M6"
-            && [$box yMin] >= $row_lo && [$box yMax] <= $row_hi} {
+        if {[$box isVia]} continue
+        set layer_name [[$box getTechLayer] getName]
+        if {$layer_name eq "M6" && [$box yMin] >= $strap_lo && [$box yMax] <= $strap_hi} {
           lappend m6_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        if {$layer_name eq "M7" && [$box yMin] == [$die yMin] && [$box yMax] == [$die yMax]} {
+          lappend core_straps [$box xMin]
         }
       }
     }
+    set port [lindex [$net getBTerms] 0]
     set swire [odb::dbSWire_create $net ROUTED]
-    set x [expr {[$core xMin] + [um [expr {$pdn_m7_offset + $pdn_m7_pitch / 2.0 + $shift}]]}]
-    while {$x + [um $pdn_m7_width] <= [$core xMax]} {
+    set starts {}
+    foreach first [lsort -integer -unique $core_straps] {
+      for {set step 1} {$step <= $pdn_row_m7_straps} {incr step} {
+        lappend starts [expr {$first + [um [expr {$pdn_m7_pitch * $step / ($pdn_row_m7_straps + 1.0)}]]}]
+      }
+    }
+    foreach x $starts {
+      if {$x + [um $pdn_m7_width] > [$core xMax]} continue
       set x_hi [expr {$x + [um $pdn_m7_width]}]
       set x_mid [expr {($x + $x_hi) / 2}]
-      set crossings [lmap m6 $m6_boxes {
+      set crossings {}
+      foreach m6 $m6_boxes {
         lassign $m6 bx0 by0 bx1 by1
-        if {$bx0 > $x || $bx1 < $x_hi} continue
-        expr {($by0 + $by1) / 2}
-      }]
-      # A strap over a pin channel meets no M6 strap of the macros; it is left out.
+        if {$bx0 <= $x && $bx1 >= $x_hi} { lappend crossings [list $by0 $by1] }
+      }
       if {[llength $crossings] > 0} {
-        odb::dbSBox_create $swire $m7_layer $x $row_lo $x_hi $row_hi STRIPE
+        odb::dbSBox_create $swire $m7_layer $x $strap_lo $x_hi $strap_hi STRIPE
+        set pin [odb::dbBPin_create $port]
+        odb::dbBox_create $pin $m7_layer $x $strap_lo $x_hi $strap_hi
+        $pin setPlacementStatus FIRM
         incr added_straps
-        foreach y_mid $crossings {
-          foreach dx {-0.5 0.5} {
-            foreach dy {-1 0 1} {
-              odb::dbSBox_create $swire $via67 [expr {$x_mid + round($dx * $cut_x * $units)}] \
-                [expr {$y_mid + round($dy * $cut_y * $units)}] STRIPE
+        foreach crossing $crossings {
+          lassign $crossing by0 by1
+          set rows [expr {max(1, int((($by1 - $by0) / double($units) - $via_span) / $cut_y) + 1)}]
+          set cols [expr {max(1, int(($pdn_m7_width - $via_span) / $cut_x) + 1)}]
+          set y0 [expr {($by0 + $by1) / 2 - round(($rows - 1) * $cut_y * $units / 2)}]
+          set x0 [expr {$x_mid - round(($cols - 1) * $cut_x * $units / 2)}]
+          for {set row 0} {$row < $rows} {incr row} {
+            for {set col 0} {$col < $cols} {incr col} {
+              odb::dbSBox_create $swire $via67 [expr {$x0 + round($col * $cut_x * $units)}] \
+                [expr {$y0 + round($row * $cut_y * $units)}] STRIPE
               incr added_cuts
             }
           }
         }
       }
-      set x [expr {$x + [um $pdn_m7_pitch]}]
     }
   }
 }

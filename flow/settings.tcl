@@ -55,18 +55,22 @@ set tap_master            TAPCELL_ASAP7_75t_L
 set tap_distance          25
 
 set pdn_rail_width        0.018
-set pdn_m5_width          0.12
+set pdn_m5_width          0.312
 set pdn_m5_spacing        0.072
 set pdn_m5_pitch          5.4
-set pdn_m6_width          0.288
+set pdn_m6_width          0.544
 set pdn_m6_spacing        0.096
 set pdn_m6_pitch          5.4
 set pdn_m7_width          0.544
 set pdn_m7_spacing        0.096
-set pdn_m7_pitch          10.8
+set pdn_m7_pitch          4.9
 set pdn_m7_offset         2.0
-set pdn_macro_m5_width    0.12
+set pdn_row_m7_straps     2
+set pdn_macro_m5_width    0.792
 set pdn_macro_m5_pitch    2.16
+# Wires that cross a macro sideways have only M6 there. Wider M6 straps over
+# the macros pushed them into the strip below the south row, which overflowed.
+set pdn_macro_m6_width    0.288
 set pdn_macro_m6_pitch    2.7
 set pdn_macro_halo        {1.0 0.5 1.0 0.5}
 set pdn_m6_m7_cut_pitch   {0.34 0.08}
