@@ -93,9 +93,12 @@ plusargs (Talc-HPE Interface Specification and the bench in tb/).
      - A grid capped at a quarter of M6 and M7 everywhere drops 3.4% over a
        macro row fed only at strap ends.
      - medium
-     - The grid takes more of M6 and M7 over the macro rows. The quarter cap
-       stands over the logic band.
-     - sign-off IR check (run 06: 7.26% under the strap-end feed, open);
+     - The grid takes more of M6 and M7 over the macro rows, where M7 has
+       three strap pairs in 4.9 um that run from the die edge to the band
+       (61.3% of M7 at run 06's 18.4%, measured along the south row). The
+       quarter cap stands over the logic band (M7 24.8%, M6 22.5%).
+     - sign-off IR check (run 06: 7.26% under the strap-end feed, open;
+       run 07: 2.88% estimated on the placed layout, not yet signed off);
        the grid's track use by region is reported by the power grid stage
    * - S1
      - With every lane busy, a lane can keep two of four connections, which

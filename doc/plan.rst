@@ -267,6 +267,67 @@ static drop of at most 3% a rail under that feed, with 3.0 mW for each
 256x128 and 1.8 mW for each 256x64 macro. The chip's own drop adds to the
 block's, as the integration notes state.
 
+6.1 Straps
+----------
+
+The straps of each rail are listed below. A pitch is that of one VDD and VSS
+pair. Every M7 strap that reaches the north or south edge is a supply pin.
+
+=====  =====================================  ==========  ==========
+Layer  Where                                  Width (um)  Pitch (um)
+=====  =====================================  ==========  ==========
+M1/M2  every cell row (rails)                 0.018       0.54
+M5     band and macro channels                0.312       5.4
+M5     over each macro                        0.792       2.16
+M6     band and macro channels                0.544       5.4
+M6     over each macro                        0.288       2.7
+M7     die height, both edges                 0.544       4.9
+M7     macro rows, die edge to band, added    0.544       two a pitch
+=====  =====================================  ==========  ==========
+
+The M6 straps over the macros stay at 0.288 um because the wires that cross
+a macro row sideways have only M6 over the macros. Wider ones there pushed
+those wires into the strip below the south row, which overflowed.
+
+6.2 Track Share
+---------------
+
+A strap takes its width and one spacing (0.032 um on M6 and M7) on each
+side. Over the band the M7 straps then take 2 x 0.608 / 4.9 = 24.8% of the
+tracks and the M6 straps 2 x 0.608 / 5.4 = 22.5%, both within the quarter.
+Over the macro rows the added M7 straps bring M7 to three pairs in 4.9 um,
+or 74% of the width where they stand; measured along the middle of the
+south row, channels and edges included, M7 is 61.3% taken and M6 over the
+macros 26.0%.
+
+6.3 Drop Estimate
+-----------------
+
+The drop follows mostly from the vertical path: the band's current crosses
+a macro row of 85 um to reach the strap ends, and the band's middle lies 62
+um further in. At the workload's 101.5 mW (run 06) a rail carries 145 mA at
+0.7 V: 41 mA in the band with the export macros, 60 mA in the south row and
+45 mA in the north row. A layer's straps act as a sheet of resistance
+rho x pitch / width, with rho = 0.401 ohm a square on M7 and 0.463 on M5.
+
+==============================  =============  =============
+Item                            Run 06 grid    This grid
+==============================  =============  =============
+Band, M7 and M5 in parallel     5.76 ohm/sq    2.49 ohm/sq
+Macro rows, M7 and macro M5     3.04 ohm/sq    0.75 ohm/sq
+Band, edge to middle            17 mV          8 mV
+Row, band's half current        25 mV          6 mV
+Row, own macros' current        37 mV          9 mV
+Sum                             79 mV          23 mV
+==============================  =============  =============
+
+The sum overstates the measured drop (50.8 mV for the run 06 grid), since it
+leaves out the spreading over M6 and the M5 straps in the macro channels. It shows the
+cause, and the grid was sized on the static analysis of the placed layout
+with the workload's power, which gives 2.88% on VDD and 2.69% on VSS (run
+07). Global routing with this grid still overflows by 2 tracks at the mouth
+of a north row pin channel, so the grid is not yet signed off.
+
 7. Timing Budget
 ================
 

@@ -4,3 +4,4 @@ run,commit,stage,lanes,synth_cells,placed_instances,wns_ps,tns_ps,hold_ps,overfl
 03,a5cbf21,placement,4,113321,140691,-107,-60260,8,0,,60903,71.10,pipelined lane scan; func mode at the slow corner; shift mode +608 ps
 04,d6f9585,placement,4,113321,140936,-18.2,-2972,16.6,0,,60903,71.25,setup repair in func mode at placement; shift mode +607.9 ps
 05,bddc240,ECO,4,113652,,+5.9,0,+10.1,0,0,60918,72.24,early idle write-back in the lane; placed func -24.6 ps and shift +510.0 ps; clock tree to ECO and GDS; flow's own slack at both corners
+07,d2193a9,global route,4,113652,,,,,2,,60918,,grid for the strap-end feed; static drop estimated 2.88% VDD and 2.69% VSS on the placed layout; global route 2 tracks over at HG2's pin channel; not routed or signed off
