@@ -7,3 +7,4 @@ run,commit,stage,lanes,synth_cells,placed_instances,wns_ps,tns_ps,hold_ps,overfl
 07,606c9d6,placement,4,116377,143334,-25.6,-6337.5,16.6,,,61605,71.24,pairing wait entries and two takes a cycle; histogram readout slot beside a record; shift mode +540.2 ps
 08,90447ee,placement,4,120867,146708,-22.5,-703.5,15.8,,,62626.6,71.14,lane contexts and the distributor copy as third slot; rate 32.00 on 8 64 and mixed; shift mode +540.1 ps
 09,061519c,placement,4,114959,141919,-0.3,-0.8,19.7,,,62263.9,71.40,rule 3 passes over the lane asked for a write-back; synthesis at high effort; rate 32.00 on four after mixed traffic; shift mode +537.8 ps
+10,d2193a9,global route,4,113652,,,,,2,,60918,,grid for the strap-end feed; static drop estimated 2.88% VDD and 2.69% VSS on the placed layout; global route 2 tracks over at HG2's pin channel; not routed or signed off
