@@ -84,12 +84,13 @@ endef
 
 .PHONY: tools-check
 tools-check:
-	@for tool in gatesyn laypnr openroad; do \
+	@for tool in gatesyn laypnr openroad eqcheck; do \
 	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
 	@$(or $(PYTHON_EXE),python3) -c "import klayout.db" || { echo "missing KLayout Python module"; exit 1; }
 	@gatesyn --version | head -1
 	@laypnr --version | head -1
+	@eqcheck --version | head -1
 
 # -----------------------------------------------------------------------------
 # Four-state simulation (poppy)
@@ -104,3 +105,58 @@ define run_fourstate
 	poppy sim --threads 4 -f $(1) $(SIM_MODELS) $(2) --top $(3) --seed 1 > $(4) 2>&1 \
 	  || { tail -30 $(4); exit 1; }
 endef
+
+# -----------------------------------------------------------------------------
+# Equivalence (eqcheck)
+# -----------------------------------------------------------------------------
+
+EQCHECK_JOB     := tools/eqcheck_job.py
+EQCHECK_BUDGET  ?= 1800
+EQCHECK_THREADS ?= $(THREADS)
+EQCHECK_CLOCKS  := clk hclk
+EQCHECK_RESETS  := rst_n=0 hresetn=0
+EQCHECK_PORTS   := scan_out
+
+# eqcheck refuses a path through a symbolic link and inputs in its own
+# folder, so it runs in the resolved build folder with every input in in/.
+# The RTL reads counter 7 of the fabric, which does not exist, as x, so the
+# job takes x of the reference as don't care.
+# $(1) work folder, $(2) netlist, $(3) more options of the netlist copy
+define run_eqcheck
+	@echo "equivalence: $(2) against the RTL"
+	@rm -rf $(1) && mkdir -p $(1)/in
+	@set -e; work=$$(cd $(1) && pwd -P); \
+	gatesyn ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS) $(MACRO_LIBS)) \
+	  $(addprefix --remove-port ,$(EQCHECK_PORTS)) --findings $$work/in/ref.findings \
+	  -o $$work/in/ref.v $(RTL_FILES) > $$work/ref.log 2>&1 \
+	  || { tail -20 $$work/ref.log; exit 1; }; \
+	grep -E '^(x|z|undriven|full_case|parallel_case) ' $$work/in/ref.findings | sed 's/^/  reference: /'; \
+	$(PYTHON) $(EQCHECK_JOB) netlist $(2) $$work/in/net.v $(addprefix --remove-port ,$(EQCHECK_PORTS)) $(3); \
+	cp -al $(SYNTH_DIR)/hints $$work/in/hints 2> /dev/null || cp -r $(SYNTH_DIR)/hints $$work/in/hints; \
+	$(PYTHON) $(EQCHECK_JOB) job $$work/job.yaml --golden in/ref.v --candidate in/net.v \
+	  --boxes in/ref.v.boxes --top $(TOP) --hints in/hints --budget $(EQCHECK_BUDGET) \
+	  --threads $(EQCHECK_THREADS) $(addprefix --clock ,$(EQCHECK_CLOCKS)) --constant scan_en=0 \
+	  $(addprefix --reset ,$(EQCHECK_RESETS)) --unset-registers chosen_after_reset \
+	  --golden-x dont_care $(SLOW_LIBS) $(MACRO_LIBS); \
+	cd $$work; \
+	eqcheck --config job.yaml > run.log 2>&1 && echo 0 > exit_code || echo $$? > exit_code; \
+	grep -E 'Verdict|diagnosis' run.log | cut -c1-400 | sed 's/^/  /'
+endef
+
+.PHONY: eqcheck eqcheck-selftest
+
+# The netlist of the ECO stage against the RTL, with scan held off
+eqcheck: $(BUILD)/13_eco.odb $(NETLIST)
+	$(call run_eqcheck,$(BUILD)/eqcheck,$(FLOW_BUILD)/13_eco.v)
+	$(PYTHON) $(EQCHECK_JOB) verdict $(BUILD)/eqcheck/report.json $$(cat $(BUILD)/eqcheck/exit_code)
+
+# The same job must find the difference in a copy with one inverter made a
+# buffer, the first that feeds an output port
+eqcheck-selftest: EQCHECK_BUDGET = 900
+eqcheck-selftest: $(BUILD)/13_eco.odb $(NETLIST)
+	$(call run_eqcheck,$(BUILD)/eqcheck_fault,$(FLOW_BUILD)/13_eco.v,--fault)
+	@if $(PYTHON) $(EQCHECK_JOB) verdict $(BUILD)/eqcheck_fault/report.json $$(cat $(BUILD)/eqcheck_fault/exit_code); then \
+	  echo "eqcheck-selftest: the check passed a netlist with an inverter made a buffer"; exit 1; \
+	fi
+	$(PYTHON) $(EQCHECK_JOB) verdict --difference $(BUILD)/eqcheck_fault/report.json $$(cat $(BUILD)/eqcheck_fault/exit_code)
+	@echo "eqcheck-selftest: the check fails on the faulty netlist, as it must"
