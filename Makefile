@@ -191,4 +191,10 @@ power-sources: $(BUILD)/9_place.odb scripts/ir_sources.py
 early: $(BUILD)/9_place.odb
 	signoff run $(SIGNOFF_CFG) --early $(BUILD)/9_place.def -j $(SIGNOFF_JOBS)
 
+# The ECO netlist against the RTL with scan held off, and its self-test on a
+# faulty copy. The rules are in tools/tools.mk.
+.PHONY: equivalence equivalence-selftest
+equivalence: eqcheck
+equivalence-selftest: eqcheck-selftest
+
 ci: test-model check-layers-selftest fourstate fourstate-selftest signoff-function place check-floorplan check-floorplan-selftest power-sources gds check-route check-route-selftest early
