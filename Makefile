@@ -314,7 +314,14 @@ scan-en-tree-selftest: $(BUILD)/13_eco.odb
 early: $(BUILD)/9_place.odb
 	signoff run $(SIGNOFF_CFG) --early $(BUILD)/9_place.def -j $(SIGNOFF_JOBS)
 
-ci: test-model check-layers-selftest fourstate fourstate-selftest signoff-function place check-floorplan check-floorplan-selftest power-sources gds check-route check-route-selftest scan-shift scan-shift-selftest scan-en-tree scan-en-tree-selftest check-vt-share check-vt-share-selftest check-abstract check-abstract-selftest early
+# The ECO netlist against the RTL with scan held off, and its self-test on a
+# faulty copy. The rules are in tools/tools.mk.
+.PHONY: equivalence equivalence-selftest
+equivalence: eqcheck
+equivalence-selftest: eqcheck-selftest
+
+
+ci: test-model check-layers-selftest fourstate fourstate-selftest signoff-function place check-floorplan check-floorplan-selftest power-sources gds check-route check-route-selftest scan-shift scan-shift-selftest scan-en-tree scan-en-tree-selftest check-vt-share check-vt-share-selftest check-abstract check-abstract-selftest equivalence early
 
 # -----------------------------------------------------------------------------
 # Final layout checks and sign-off
@@ -348,7 +355,7 @@ check-vt-share-selftest: scripts/check_vt_share.py
 # before it fails, and one that fails is open only while signoff/pending
 # lists its target.
 OWN_CHECKS := check-floorplan power-sources check-route clock-report fourstate \
-              check-vt-share check-abstract scan-shift scan-en-tree
+              check-vt-share check-abstract scan-shift scan-en-tree equivalence
 
 # From a clean checkout this builds every stage to the GDS and the views.
 # Only SIGNOFF PASS with every own check passing signs the design off. The
