@@ -180,6 +180,81 @@ if {$needs_setup || $needs_hold} {
 }
 
 # -----------------------------------------------------------------------------
+# Threshold recovery
+# -----------------------------------------------------------------------------
+
+# Synthesis and repair reach for SLVT wherever it is faster, which left more
+# than a quarter of the logic cells in SLVT. Cells whose paths keep margin
+# take their LVT twin, which has the same footprint and pins, so the routes
+# stand. Batches go from the most slack down.
+proc logic_cell_count {} {
+  set count 0
+  foreach inst [$::block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [cell_kind [$master getName]] in {fill tap}} continue
+    incr count
+  }
+  return $count
+}
+
+proc worst_setup {} {
+  tcl::mathfunc::min {*}[lmap corner $::post_corners {sta::worst_slack -max -corner $corner}]
+}
+
+set slvt_cells {}
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {![regexp {^(.*)_ASAP7_75t_SL$} $name -> base] || [cell_kind $name] in {fill tap}} continue
+  set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_L]
+  if {$twin eq "NULL"} continue
+  set slack 1e9
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set pin_slack [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_max]
+    if {[string is double -strict $pin_slack]} { set slack [expr {min($slack, $pin_slack)}] }
+  }
+  if {$slack >= $eco_vt_slack} { lappend slvt_cells [list $slack [$inst getName] ${base}_ASAP7_75t_L $name] }
+}
+set logic_cells [logic_cell_count]
+set slvt_before 0
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[string match *_ASAP7_75t_SL $name] && [cell_kind $name] ni {fill tap}} { incr slvt_before }
+}
+set wanted [expr {$slvt_before - int($eco_vt_share * $logic_cells)}]
+set swapped 0
+# A batch that costs the margin is split in halves and tried again, down to
+# single cells, which are then left in SLVT.
+set ranked [lsort -real -decreasing -index 0 $slvt_cells]
+set queue {}
+for {set first 0} {$first < [llength $ranked]} {incr first $eco_vt_batch} {
+  lappend queue [lrange $ranked $first [expr {$first + $eco_vt_batch - 1}]]
+}
+while {$swapped < $wanted && [llength $queue]} {
+  set batch [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  foreach cell $batch {
+    lassign $cell slack name twin own
+    replace_cell $name $twin
+  }
+  if {[worst_setup] >= $eco_vt_margin} {
+    incr swapped [llength $batch]
+    continue
+  }
+  foreach cell $batch {
+    lassign $cell slack name twin own
+    replace_cell $name $own
+  }
+  if {[llength $batch] > 1} {
+    set half [expr {[llength $batch] / 2}]
+    set queue [linsert $queue 0 [lrange $batch 0 [expr {$half - 1}]] [lrange $batch $half end]]
+  }
+}
+set slvt_after [expr {$slvt_before - $swapped}]
+puts [format "eco: %d SLVT cells took their LVT twin, SLVT %.1f%% of %d logic cells" \
+  $swapped [expr {100.0 * $slvt_after / $logic_cells}] $logic_cells]
+
+# -----------------------------------------------------------------------------
 # Database and reports
 # -----------------------------------------------------------------------------
 
@@ -237,6 +312,7 @@ puts $file [format "%-15s %d" open_supply $open_supply]
 puts $file [format "%-15s %d" illegal_macros $illegal_macros]
 puts $file [format "%-15s %d" changed_cells [llength $changed_cells]]
 puts $file [format "%-15s %d" hold_cells $inserted_hold]
+puts $file [format "%-15s %d" vt_swapped $swapped]
 puts $file [format "%-15s %d" rerouted_nets [dict size $touched_nets]]
 puts $file ""
 puts $file "Worst slack (ps)     before     after"

@@ -72,6 +72,17 @@ tee -variable route_log [list global_route -end_incremental -verbose \
   -congestion_report_file $congestion_file]
 set overflow [route_overflow $route_log]
 set table [congestion_table $route_log]
+
+# The incremental pass reroutes only the repaired nets, without the rip-up
+# rounds that spread the first route. Where it leaves a track over, every
+# net is routed again with them.
+if {$overflow > 0} {
+  puts "grt: $overflow tracks of overflow after repair; routing every net again"
+  tee -variable route_log [list global_route -verbose \
+    -congestion_iterations $grt_congestion_iterations -congestion_report_file $congestion_file]
+  set overflow [route_overflow $route_log]
+  set table [congestion_table $route_log]
+}
 if {$overflow > 0} {
   error "grt: $overflow tracks of overflow after repair; see $congestion_file"
 }

@@ -73,6 +73,18 @@ proc row_span {upper} {
 
 proc um {value} { return [expr {round($value * $::units)}] }
 
+# True where a strap lies over a macro of the row, not over a pin channel
+proc over_macro {upper x_lo x_hi} {
+  set mid [expr {([$::core yMin] + [$::core yMax]) / 2}]
+  foreach inst [$::block getInsts] {
+    if {![[$inst getMaster] isBlock] || [$inst getOrient] ne $::macro_row_orient} continue
+    set box [$inst getBBox]
+    if {([$box yMin] > $mid) != $upper} continue
+    if {[$box xMin] <= $x_lo && [$box xMax] >= $x_hi} { return 1 }
+  }
+  return 0
+}
+
 # Each row gets straps of its own, evenly between the core grid's, from the
 # die edge to the band, since a macro grid's M7 would end at its halo. They
 # reach the edge so that the chip's M7 meets them as it meets the core
@@ -87,12 +99,13 @@ set added_straps 0
 set added_cuts   0
 foreach upper {0 1} {
   lassign [row_span $upper] row_lo row_hi
+  # The straps stop short of the band, where wires turn into the rows
   if {$upper} {
-    set strap_lo $row_lo
+    set strap_lo [expr {$row_lo + [um $pdn_row_m7_setback]}]
     set strap_hi [$die yMax]
   } else {
     set strap_lo [$die yMin]
-    set strap_hi $row_hi
+    set strap_hi [expr {$row_hi - [um $pdn_row_m7_setback]}]
   }
   foreach net_name {VDD VSS} {
     set net [$block findNet $net_name]
@@ -127,7 +140,9 @@ foreach upper {0 1} {
         lassign $m6 bx0 by0 bx1 by1
         if {$bx0 <= $x && $bx1 >= $x_hi} { lappend crossings [list $by0 $by1] }
       }
-      if {[llength $crossings] > 0} {
+      # Wires into the macros' pins come down the pin channels on M3 to M7,
+      # so the channels get no added strap.
+      if {[llength $crossings] > 0 && [over_macro $upper $x $x_hi]} {
         odb::dbSBox_create $swire $m7_layer $x $strap_lo $x_hi $strap_hi STRIPE
         set pin [odb::dbBPin_create $port]
         odb::dbBox_create $pin $m7_layer $x $strap_lo $x_hi $strap_hi

@@ -66,7 +66,8 @@ set pdn_m7_spacing        0.096
 set pdn_m7_pitch          4.9
 set pdn_m7_offset         2.0
 set pdn_row_m7_straps     2
-set pdn_macro_m5_width    0.792
+set pdn_row_m7_setback    3.0
+set pdn_macro_m5_width    0.6
 set pdn_macro_m5_pitch    2.16
 # Wires that cross a macro sideways have only M6 there. Wider M6 straps over
 # the macros pushed them into the strip below the south row, which overflowed.

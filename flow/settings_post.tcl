@@ -46,23 +46,20 @@ set scan_en_max_fanout         64
 
 set grt_signal_layers          M2-M7
 set grt_clock_layers           M4-M7
-# Share of each layer's tracks kept back from global routing. On the placed
-# design a flat 0.25 left 41 overflowing edges, all on horizontal layers (M2,
-# M4, M6) around x = 100 to 140 um, y = 90 to 102 um in the logic band,
-# while the upright layers had none and M2 was only 17% used. M4 and M6 at
-# 0.10 and M2 at 0.20 cleared them. On the four-lane engine, after the clock
-# tree, three edges still overflowed by one track, two of them upright, at
-# x = 162 to 166 um and y = 110 to 113 um where the pairing unit meets the
-# band; total use was 30%, so M3 keeps back 0.15. M5 keeps back 0.10, since
-# one track of M5 still overflowed at x = 49 to 51 um, y = 5 to 7 um, in the
-# mouth of a flow state macro's pin channel.
+# Share of each layer's tracks kept back from global routing. The grid for
+# the strap-end feed takes a quarter of M6 and M7 over the band and more over
+# the rows, and with the earlier shares (M2 0.20, M3 0.15, M4 to M6 0.10, M7
+# 0.25) 2 to 12 edges overflowed by one track, at the band's edges over the
+# request-queue macros and on M2 in the strip below the south row. Total use
+# was 30 to 34% and M2 only 20%, so the shares were lowered where the
+# misses were, and M2 keeps back none.
 set grt_layer_adjustment {
-  M2 0.20
-  M3 0.15
-  M4 0.10
-  M5 0.10
+  M2 0.00
+  M3 0.05
+  M4 0.05
+  M5 0.03
   M6 0.10
-  M7 0.25
+  M7 0.15
 }
 set grt_congestion_iterations  100
 
@@ -88,3 +85,7 @@ set eco_hold_margin            $repair_hold_margin
 set eco_setup_moves            {size buffer vt_swap}
 set eco_hold_cell              HB1xp67_ASAP7_75t_L
 set eco_hold_max_cells         200
+set eco_vt_share               0.23
+set eco_vt_slack               10.0
+set eco_vt_margin              5.0
+set eco_vt_batch               500
