@@ -186,6 +186,7 @@ module talc_hpe_tb;
   logic   sweep_wait;
   int     reset_low_cycles;
   int     last_sweep;
+  int     first_sweep;
 
   // out_ready pattern
   logic [7:0]  ready_mode;
@@ -281,6 +282,13 @@ module talc_hpe_tb;
           if (in_ready === 1'b1) begin
             if (sweep_count < SWEEP_CYCLES)
               fail($sformatf("in_ready rose %0d cycles after the core reset", sweep_count));
+            // the synchroniser and the sweep have fixed lengths, so every
+            // release takes as long as the power-up one
+            if (first_sweep < 0)
+              first_sweep = sweep_count;
+            else if (sweep_count != first_sweep)
+              fail($sformatf("in_ready rose %0d cycles after the core reset, %0d after power-up",
+                             sweep_count, first_sweep));
             sweep_wait = 1'b0;
             last_sweep = sweep_count;
           end else begin
@@ -781,6 +789,7 @@ module talc_hpe_tb;
     sweep_wait       = 1'b0;
     reset_low_cycles = 0;
     last_sweep       = 0;
+    first_sweep      = -1;
     ready_mode       = 8'd1;
     ready_first      = 32'd0;
     ready_second     = 32'd0;
