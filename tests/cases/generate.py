@@ -1227,7 +1227,49 @@ def build_malformed():
         run.read(COUNTER_ADDRESS["ERRORS"], run.engine.counters["ERRORS"])
     assert run.engine.counters["ERRORS"] == len(bad_requests) + len(bad_responses) + 1
     run.check_all()
+
+    # Each malformed line below turns into a valid request if its bad byte
+    # is missed, so a miss shows as a record and not only in ERRORS.
+    run.note("request lines at every start")
+    answer = b"HTTP/1.1 200 OK\r\nContent-Length: 0\r\n\r\n"
+    cases = []
+    for start in range(8):
+        lead = (b"\r\n" * 4)[:start]
+        lines = [lead + b" /m HTTP/1.1\r\n\r\n"]
+        for end in range(start + 1, 8):
+            lines.append(lead + b"G" * (end - start) + b"\nET /m HTTP/1.1\r\n\r\n")
+        cases += lines
+    malformed_sweep(run, cases, answer, 0x140)
+
+    # colon of Content-Length at every byte of a chunk, and a bad byte at
+    # every later byte of the value
+    run.note("content length bad byte sweep")
+    cases = []
+    for colon in range(8):
+        shift = (colon - 30) % 8
+        head = b"GET /" + b"c" * shift + b" HTTP/1.1\r\nContent-Length:"
+        assert len(head) % 8 == (colon + 1) % 8
+        value_start = (colon + 1) % 8
+        for bad in range(value_start, 8):
+            cases.append(head + b"0" * (bad - value_start) + b"x0\r\n\r\n")
+    malformed_sweep(run, cases, answer, 0x180)
+    run.check_all()
     return run
+
+
+def malformed_sweep(run, lines, answer, first_flow):
+    """Every request line on eight connections sent side by side, so that
+    it reaches every lane, each reopened for its line and answered once."""
+    flows = four_flows(first_flow) + four_flows(first_flow + 0x20)
+    before = run.engine.counters["ERRORS"]
+    for text in lines:
+        beats = []
+        for flow in flows:
+            beats.append(split_long([(flow, 0, text, True, False),
+                                     (flow, 1, answer, False, False)]))
+        run.beats(round_robin(beats))
+    assert run.engine.counters["ERRORS"] - before == len(flows) * len(lines)
+    run.drain()
 
 
 def build_ahb():
