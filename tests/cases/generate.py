@@ -876,7 +876,45 @@ def build_protocol():
     assert run.engine.counters["ERRORS"] == 0
     assert len(run.expected) - made == 62
     run.check_all()
+
+    chunk_position_sweep(run)
+    run.check_all()
     return run
+
+
+def chunk_position_sweep(run):
+    """Chunk sizes with letter digits behind short chunks that end in
+    their own chunk of bytes, empty chunked bodies and 204
+    status lines that end in the chunk of their last digit, after a 200,
+    each shifted over every byte of a chunk. The
+    chunk data is all LF bytes, so a size read too small ends the data
+    early and the next size line is malformed."""
+    rng = run.rng
+    run.note("chunk letters and 204 sweep")
+    sizes = [0xA, 0xB, 0xC, 0xD, 0xE, 0xF, 0x1A, 0x2B, 0xFC, 0xAD, 0x3E]
+    lists = []
+    for group in range(2):
+        conversations = [Conversation(0x240 + 8 * group + k) for k in range(8)]
+        for index, c in enumerate(conversations):
+            for lead in range(8):
+                for number, size in enumerate(sizes):
+                    digits = (b"%X" if (number + lead + index) % 2 else b"%x") % size
+                    body = (b"1\nQ\n2\r\nQQ\r\n" + digits + b"\r\n" + b"\n" * size
+                            + b"\r\n0\r\n\r\n")
+                    c.exchange(request("GET", "/hex/%d" % size, []),
+                               response(200, "OK", [b"Transfer-Encoding: chunked"], body,
+                                        lead=(b"\r\n" * 4)[:lead]))
+                    c.exchange(request("GET", "/none", []),
+                               response(204, "", [b"Content-Length: 7"],
+                                        eol=b"\n" if number % 2 else b"\r\n",
+                                        lead=(b"\r\n" * 4)[:(lead + number) % 8]))
+                c.exchange(request("GET", "/empty", []),
+                           response(200, "OK", [b"Transfer-Encoding: chunked"],
+                                    b"0\r\n\r\n", lead=(b"\r\n" * 4)[:lead]))
+        lists += [pack(c, rng) for c in conversations]
+    for group in range(0, len(lists), 4):
+        run.beats(round_robin(lists[group:group + 4]))
+    assert run.engine.counters["ERRORS"] == 0
 
 
 def length_sweeps(run):
