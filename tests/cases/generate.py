@@ -1418,6 +1418,30 @@ def build_ahb():
              alternate=(1 << 20) + updates)
     run.write(histogram_address(template, 0), 5)
     run.engine.write_histogram(template, 0, 5)
+
+    # Records alternate between two words of one bank, so that each one
+    # misses, and reads of the first word queue behind them. The other word
+    # holds a far larger count in the same lane, so a read answered from
+    # the word being replaced falls outside the range.
+    run.note("readout beside misses")
+    paths = ["/miss/a", "/z"]
+    read_bucket, other_bucket = (url_bucket(p) for p in paths)
+    assert read_bucket & 3 == other_bucket & 3 and read_bucket >> 2 != other_bucket >> 2
+    run.write(histogram_address(other_bucket, 0), 0x40000000)
+    run.engine.write_histogram(other_bucket, 0, 0x40000000)
+    turn = iter(range(1 << 20))
+    flows = four_flows(0x0F0)
+    exchanges = 200
+    lists = traffic(run, flows, exchanges,
+                    lambda r: minimum_exchange(paths[next(turn) % 2]))
+    low = run.engine.histogram_value(read_bucket, 0)
+    high = low + len(flows) * exchanges // 2
+    for k in range(40):
+        run.ahb(histogram_address(read_bucket, 0), mode=RANGE, expect=low,
+                alternate=high, block=False, pipelined=k % 2 == 1)
+    run.beats(round_robin(lists))
+    assert run.engine.histogram_value(read_bucket, 0) == high
+    run.ahb_wait()
     run.check_all()
     return run
 
