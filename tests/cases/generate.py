@@ -1503,6 +1503,24 @@ def build_onebank():
     run.note("one bank, workload")
     lists = traffic(run, shared[:8], 6, workload_exchange)
     run.beats(round_robin(lists))
+    settle(run)
+
+    # Two messages in a beat, so that every other start line ends in the
+    # last chunk of its beat, and records that alternate between two words
+    # of one histogram bank, so that each one misses and the event FIFOs
+    # fill. An event then waits while the next chunk, often of another
+    # connection of the lane, is already behind it.
+    run.note("one bank, events at beat ends")
+    paths = ["/c", "/G"]
+    assert url_bucket(paths[0]) & 3 == url_bucket(paths[1]) & 3
+    turn = iter(range(1 << 20))
+
+    def short_exchange(r):
+        return (request("G", paths[next(turn) % 2], [], eol=b"\n"),
+                response(204, "", [], eol=b"\n"))
+
+    lists = traffic(run, shared, 40, short_exchange)
+    run.beats(round_robin(lists))
     run.check_all()
     return run
 
