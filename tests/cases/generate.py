@@ -883,12 +883,11 @@ def build_protocol():
 
 
 def chunk_position_sweep(run):
-    """Chunk sizes with letter digits behind short chunks that end in
-    their own chunk of bytes, empty chunked bodies and 204
-    status lines that end in the chunk of their last digit, after a 200,
-    each shifted over every byte of a chunk. The
-    chunk data is all LF bytes, so a size read too small ends the data
-    early and the next size line is malformed."""
+    """Chunk sizes with letter digits behind short chunks that end within
+    their own chunk of bytes, empty chunked bodies, and 204 status lines
+    that end in the chunk of their last digit after a 200, each shifted over
+    every byte of a chunk. The chunk data is all LF bytes, so a size read
+    too small ends the data early and the next size line is malformed."""
     rng = run.rng
     run.note("chunk letters and 204 sweep")
     sizes = [0xA, 0xB, 0xC, 0xD, 0xE, 0xF, 0x1A, 0x2B, 0xFC, 0xAD, 0x3E]
