@@ -876,7 +876,44 @@ def build_protocol():
     assert run.engine.counters["ERRORS"] == 0
     assert len(run.expected) - made == 62
     run.check_all()
+
+    chunk_position_sweep(run)
+    run.check_all()
     return run
+
+
+def chunk_position_sweep(run):
+    """Chunk sizes with letter digits behind short chunks that end within
+    their own chunk of bytes, empty chunked bodies, and 204 status lines
+    that end in the chunk of their last digit after a 200, each shifted over
+    every byte of a chunk. The chunk data is all LF bytes, so a size read
+    too small ends the data early and the next size line is malformed."""
+    rng = run.rng
+    run.note("chunk letters and 204 sweep")
+    sizes = [0xA, 0xB, 0xC, 0xD, 0xE, 0xF, 0x1A, 0x2B, 0xFC, 0xAD, 0x3E]
+    lists = []
+    for group in range(2):
+        conversations = [Conversation(0x240 + 8 * group + k) for k in range(8)]
+        for index, c in enumerate(conversations):
+            for lead in range(8):
+                for number, size in enumerate(sizes):
+                    digits = (b"%X" if (number + lead + index) % 2 else b"%x") % size
+                    body = (b"1\nQ\n2\r\nQQ\r\n" + digits + b"\r\n" + b"\n" * size
+                            + b"\r\n0\r\n\r\n")
+                    c.exchange(request("GET", "/hex/%d" % size, []),
+                               response(200, "OK", [b"Transfer-Encoding: chunked"], body,
+                                        lead=(b"\r\n" * 4)[:lead]))
+                    c.exchange(request("GET", "/none", []),
+                               response(204, "", [b"Content-Length: 7"],
+                                        eol=b"\n" if number % 2 else b"\r\n",
+                                        lead=(b"\r\n" * 4)[:(lead + number) % 8]))
+                c.exchange(request("GET", "/empty", []),
+                           response(200, "OK", [b"Transfer-Encoding: chunked"],
+                                    b"0\r\n\r\n", lead=(b"\r\n" * 4)[:lead]))
+        lists += [pack(c, rng) for c in conversations]
+    for group in range(0, len(lists), 4):
+        run.beats(round_robin(lists[group:group + 4]))
+    assert run.engine.counters["ERRORS"] == 0
 
 
 def length_sweeps(run):
@@ -1227,7 +1264,49 @@ def build_malformed():
         run.read(COUNTER_ADDRESS["ERRORS"], run.engine.counters["ERRORS"])
     assert run.engine.counters["ERRORS"] == len(bad_requests) + len(bad_responses) + 1
     run.check_all()
+
+    # Each malformed line below turns into a valid request if its bad byte
+    # is missed, so a miss shows as a record and not only in ERRORS.
+    run.note("request lines at every start")
+    answer = b"HTTP/1.1 200 OK\r\nContent-Length: 0\r\n\r\n"
+    cases = []
+    for start in range(8):
+        lead = (b"\r\n" * 4)[:start]
+        lines = [lead + b" /m HTTP/1.1\r\n\r\n"]
+        for end in range(start + 1, 8):
+            lines.append(lead + b"G" * (end - start) + b"\nET /m HTTP/1.1\r\n\r\n")
+        cases += lines
+    malformed_sweep(run, cases, answer, 0x140)
+
+    # colon of Content-Length at every byte of a chunk, and a bad byte at
+    # every later byte of the value
+    run.note("content length bad byte sweep")
+    cases = []
+    for colon in range(8):
+        shift = (colon - 30) % 8
+        head = b"GET /" + b"c" * shift + b" HTTP/1.1\r\nContent-Length:"
+        assert len(head) % 8 == (colon + 1) % 8
+        value_start = (colon + 1) % 8
+        for bad in range(value_start, 8):
+            cases.append(head + b"0" * (bad - value_start) + b"x0\r\n\r\n")
+    malformed_sweep(run, cases, answer, 0x180)
+    run.check_all()
     return run
+
+
+def malformed_sweep(run, lines, answer, first_flow):
+    """Every request line on eight connections sent side by side, so that
+    it reaches every lane, each reopened for its line and answered once."""
+    flows = four_flows(first_flow) + four_flows(first_flow + 0x20)
+    before = run.engine.counters["ERRORS"]
+    for text in lines:
+        beats = []
+        for flow in flows:
+            beats.append(split_long([(flow, 0, text, True, False),
+                                     (flow, 1, answer, False, False)]))
+        run.beats(round_robin(beats))
+    assert run.engine.counters["ERRORS"] - before == len(flows) * len(lines)
+    run.drain()
 
 
 def build_ahb():
@@ -1338,6 +1417,30 @@ def build_ahb():
              alternate=(1 << 20) + updates)
     run.write(histogram_address(template, 0), 5)
     run.engine.write_histogram(template, 0, 5)
+
+    # Records alternate between two words of one bank, so that each one
+    # misses, and reads of the first word queue behind them. The other word
+    # holds a far larger count in the same lane, so a read answered from
+    # the word being replaced falls outside the range.
+    run.note("readout beside misses")
+    paths = ["/miss/a", "/z"]
+    read_bucket, other_bucket = (url_bucket(p) for p in paths)
+    assert read_bucket & 3 == other_bucket & 3 and read_bucket >> 2 != other_bucket >> 2
+    run.write(histogram_address(other_bucket, 0), 0x40000000)
+    run.engine.write_histogram(other_bucket, 0, 0x40000000)
+    turn = iter(range(1 << 20))
+    flows = four_flows(0x0F0)
+    exchanges = 200
+    lists = traffic(run, flows, exchanges,
+                    lambda r: minimum_exchange(paths[next(turn) % 2]))
+    low = run.engine.histogram_value(read_bucket, 0)
+    high = low + len(flows) * exchanges // 2
+    for k in range(40):
+        run.ahb(histogram_address(read_bucket, 0), mode=RANGE, expect=low,
+                alternate=high, block=False, pipelined=k % 2 == 1)
+    run.beats(round_robin(lists))
+    assert run.engine.histogram_value(read_bucket, 0) == high
+    run.ahb_wait()
     run.check_all()
     return run
 
@@ -1398,6 +1501,24 @@ def build_onebank():
 
     run.note("one bank, workload")
     lists = traffic(run, shared[:8], 6, workload_exchange)
+    run.beats(round_robin(lists))
+    settle(run)
+
+    # Two messages in a beat, so that every other start line ends in the
+    # last chunk of its beat, and records that alternate between two words
+    # of one histogram bank, so that each one misses and the event FIFOs
+    # fill. An event then waits while the next chunk, often of another
+    # connection of the lane, is already behind it.
+    run.note("one bank, events at beat ends")
+    paths = ["/c", "/G"]
+    assert url_bucket(paths[0]) & 3 == url_bucket(paths[1]) & 3
+    turn = iter(range(1 << 20))
+
+    def short_exchange(r):
+        return (request("G", paths[next(turn) % 2], [], eol=b"\n"),
+                response(204, "", [], eol=b"\n"))
+
+    lists = traffic(run, shared, 40, short_exchange)
     run.beats(round_robin(lists))
     run.check_all()
     return run
