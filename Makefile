@@ -367,7 +367,7 @@ signoff: gds views
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { $(call open_if_pending,$$check) || true; echo $$check >> $(OWN_FAILED); }; \
 	done
-	signoff run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) --record runs/signoff.csv 2>&1 | tee $(BUILD)/signoff.log
+	signoff run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) --record 2>&1 | tee $(BUILD)/signoff.log
 	@verdict=$$(grep '^SIGNOFF ' $(BUILD)/signoff.log | tail -1); failed=$$(tr '\n' ' ' < $(OWN_FAILED)); \
 	echo "signoff: $${verdict:-no verdict}, own checks failing: $${failed:-none}"; \
 	[ "$$verdict" = "SIGNOFF PASS" ] && [ -z "$$failed" ]

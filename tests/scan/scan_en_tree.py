@@ -18,7 +18,7 @@ from pathlib import Path
 
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
 PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]+)\s*\)")
-REPEATER = re.compile(r"^(BUF|HB|INV)")
+REPEATER = re.compile(r"^(BUF|HB|INV|CKBUF|CKINV)")
 PORT = "scan_en"
 
 
@@ -72,7 +72,7 @@ def main():
                 if REPEATER.match(master) and pin == "A":
                     kinds[REPEATER.match(master).group(1)] += 1
                     repeaters += 1
-                    following.append((output, inversions + master.startswith("INV")))
+                    following.append((output, inversions + master.startswith(("INV", "CKINV"))))
                 else:
                     kinds[f"{master.split('_')[0]}.{pin}"] += 1
         levels.append((len(widths), max(widths, default=0), sum(widths), kinds, repeaters))
