@@ -126,6 +126,12 @@ check-floorplan-selftest: $(BUILD)/9_place.odb
 
 picture: $(BUILD)/9_place.png
 
+# The small copies that the README and the run records show
+.PHONY: figures
+figures: $(BUILD)/9_place.png $(BUILD)/13_eco.png
+	convert $(BUILD)/9_place.png -resize 420x -colors 128 doc/figures/talc_hpe_placed.png
+	convert $(BUILD)/13_eco.png -resize 420x -colors 128 doc/figures/talc_hpe_routed.png
+
 $(BUILD)/9_place.png: $(BUILD)/9_place.odb flow/picture.tcl
 	$(call run_picture,flow/picture.tcl,$(FLOW_BUILD)/9_place.def,$(FLOW_BUILD)/9_place.png)
 
