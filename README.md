@@ -14,66 +14,69 @@ with routing and supplies on M1 to M7 only, at 1.15 GHz, with 18 SRAM macros.
 
 ![Placed layout](doc/figures/talc_hpe_placed.png)
 
-The picture shows run 05 after placement: request-queue, flow-state and
-histogram macros in the north and south rows, the export FIFO at the east
-end of the band, and the M5 to M7 grid.
+The picture shows run 11 after placement (drawn by `make picture` and
+reduced by `make figures`): flow-state and request-queue macros in the south
+row, histogram and request-queue macros in the north row, the export FIFO at
+the east end of the band, and the M5 to M7 grid. The routed layout is in
+`doc/figures/talc_hpe_routed.png`.
 
 ## Status
 
-The design is **not signed off**. The full-size RTL, the bench, the
-constraints and the flow from RTL to GDS exist and run; a first whole
-sign-off run has been made on the routed layout. The targets are listed
-below against the latest measured figure and the run that made it.
+The design is **not signed off**. The whole sign-off run of run 12 passed 27 checks and failed only `ir`, on two rows of `signoff/pending` that its own figures no longer needed (2.69% and 2.72% against 3%); the rows were removed after the run, and SIGNOFF PASS has not yet been seen in one run.
 
-The figures come from the runs named in `runs/`. Runs 07 to 09 changed the lane, the pairing unit, the distributor and the synthesis effort, and were taken to placement only, so the routed and sign-off figures still come from runs 05 and 06, on the RTL before them.
+The figures below come from commit de99dcb (layout of run 11, RTL
+frozen at fdad833) and the runs named in `runs/`. Run 12 is the whole
+sign-off run on that layout, recorded in `runs/signoff.csv`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner setup | 869.5 ps, WNS >= 0 | placed func -0.3 ps (09); routed +5.9 ps on the run 05 layout (flow's own timing) | 09, 05 |
-| Hold, fast corner | >= 0 | routed +10.1 ps (flow's own timing) | 05 |
-| Fabric clock | 2.5 ns | within the func figures above | 05 |
-| Scan shift clock | 10 ns | placed +537.8 ps | 09 |
-| Port budgets (west 350 ps, east 435 ps, north 1.1 ns) | in the SDC, from the mean clock arrival | early sign-off PASS (sdc, constrained) | 05 |
+| Core clock, slow corner setup | 869.5 ps, WNS >= 0 | sign-off +16.2 ps (func, slow corner, extracted); flow +5.1 ps | 12 |
+| Hold, fast corner | >= 0 | sign-off +7.3 ps; flow +8.3 ps | 12 |
+| Fabric clock | 2.5 ns | within the sign-off slack above | 12 |
+| Scan shift clock | 10 ns | placed +533.0 ps; sign-off slack in shift mode as above | 11, 12 |
+| Port budgets (west 350 ps, east 435 ps, north 1.1 ns) | in the SDC, from the mean clock arrival | sign-off sdc, constrained and exceptions PASS | 12 |
 | Sustained workload, four connections | 32 bytes a cycle | 32.00 | bench `test=workload` |
-| Rate on 8 and 64 connections | 32 bytes a cycle | 32.00 and 32.00, and 32.00 on four after mixed traffic | bench `test=rate`, 09 |
-| Rate on other numbers of connections in turn | 32 bytes a cycle | 32.00 on 12 and on 20 or more; 11.43 to 25.60 on 5 to 11 other than 8, and on 16 (open) | 07, outside the bench |
-| SLVT share | at most 25% of instances | 17.4% after ECO | 05 |
-| Outline | 1.4:1, taller than wide | die 210.5 x 294.7 um, 1.400 | 05 |
-| Starting utilization | 66% | 66.04% | 05 |
-| Layers | M1 to M7 only | GDS layer check PASS, 0 shapes above M7 | 05 |
-| Static IR drop | at most 3% a rail | 7.26% VDD, 6.91% VSS, fed at the M7 strap ends (open) | 06 |
-| Size | about 80,000 placed instances | 114,959 synthesized; 128,537 placed without taps (open) | 09 |
-| SRAM macros | 18 | 18 | 05 |
-| Router DRC, overflow | 0 | 0, 0 | 05 |
-| DRC (kit deck), LVS | clean | sign-off drc and lvs PASS | 06 |
-| Clock trees | built, slew and port-register skew in limits | sign-off clocks PASS, 16 of 16 items | 06 |
-| Timing with extracted parasitics | all modes and corners | sign-off slack PASS, 42 of 42 items | 06 |
-| Equivalence | final netlist equal to synthesis and RTL | sign-off equiv and rtl PASS | 06 |
-| Routing check | no rule marker, open or short | sign-off routing PASS | 06 |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: ir, gatesim, coverage, mutants, record and three bench runs; structure and crossings pass with their entries since | 06 |
+| Rate on 8 and 64 connections in turn, and after mixed traffic | 32 bytes a cycle | 32.00, 32.00, 32.00 | bench `test=rate` |
+| Minimum-size exchanges, export full and histogram readout | 32 bytes a cycle | 32.00, 32.00 | bench `test=export`, `test=ahb` |
+| SLVT share | at most 25% of instances | 23.0% of logic cells (`make check-vt-share`) | 11 |
+| Outline | 1.4:1, taller than wide | die 212.8 x 297.9 um, 1.400 | 11 |
+| Starting utilization | 66% | 66.03% | 11 |
+| Layers | M1 to M7 only | GDS layer check PASS, 0 shapes above M7 | 11 |
+| Static IR drop | at most 3% a rail | 2.69% VDD (18.9 mV), 2.72% VSS (19.0 mV), fed only at the 176 and 184 M7 strap ends on the north and south edges (estimate, macro power as stated) | 12 |
+| Size | about 80,000 placed instances | 114,959 synthesized; 128,695 placed without taps (open) | 11 |
+| SRAM macros | 18 | 18 | 11 |
+| Global route overflow, router DRC | 0 | 0, 0 | 11 |
+| DRC (kit deck), LVS | clean | sign-off drc and lvs PASS | 12 |
+| Clock trees | built, slew and port-register skew in limits | sign-off clocks PASS, 16 of 16 items | 12 |
+| Equivalence | final netlist equal to the RTL | sign-off equiv and rtl PASS; own equivalence run PASS (2,501 points) | 12 |
+| Scan | 16 chains, shift through every chain | 16 chains of 86 to 1,648 flops, shift simulation PASS | 12 |
+| Coverage, mutants | 90% lines and branches; mutant bars | coverage PASS; mutants 27 of 30 and 18 of 20 caught (PASS) | 12 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL on the stale IR rows alone (27 passed); not yet PASS | 12 |
 
 What is closed and what is open:
 
-- Closed: the full-size RTL and its bench (all 12 runs pass, the workload
-  measures 32.00 bytes a cycle on four connections, and the rate run 32.00
-  on eight, sixty-four and mixed connections); the reference
-  model; constraints for both modes, which pass the early sign-off; the
+- Closed: the full-size RTL and its bench, all 12 runs passing (32.00 bytes
+  a cycle on the sustained workload, on 8 and 64 connections in turn and
+  after mixed traffic, and with minimum-size exchanges); coverage and
+  mutants in CI; the reference model; constraints for both modes; the
   seven-metal set-up and the GDS layer check; the designed floorplan, grid
-  and scan chains, which pass the floorplan check; placement within 5% of
-  the period in func mode and met in shift mode; clock trees, routing with
-  no overflow and no router DRC marker, the ECO stage and the GDS.
-- Open: the rate on numbers of connections that do not divide evenly among
-  four lanes (11.43 to 25.60 bytes a cycle on five to eleven other than
-  eight, and on sixteen connections in turn, run 07), since four lanes leave
-  no spare parse capacity; the size, 114,959 synthesized cells at four
-  lanes against about 80,000 placed instances planned, because a lane came
-  to about 24,800 cells before its contexts were added; the RTL of run 09
-  through clock trees, routing and sign-off; mutants and
-  coverage, not yet judged on this RTL; the static IR drop; the
-  equivalence run in CI, the scan shift simulation, the hand-off views, and the sign-off items listed in
-  `signoff/pending`. The RTL is not frozen.
+  and scan chains; placement, clock trees, routing with no overflow and no
+  router DRC marker, the ECO stage with threshold recovery, and the GDS;
+  the equivalence run, the scan shift simulation and the scan_en tree
+  check in CI; the hand-off views and `make signoff`.
+- Open: SIGNOFF PASS in one whole run (the next run has no pending IR row); the size (below); five surviving mutants, listed with their reasons: 8 and 24 change no output, 19 (a reset synchronizer's first stage without reset) shows only from a zero start, 100 (a lane idle with all contexts taken while its connection is asked back) is not reached by any run, and 106 (the histogram's clock gate held open) changes only timing that the specification leaves free. The macros have typical timing and stated power only, so the figures that rest on them are estimates.
+- The rate falls short of 32 bytes a cycle on some numbers of connections
+  in turn that do not divide evenly among four lanes (5 to 11 other than
+  8, and 16; 11.4 to 25.6 in run 08), since four lanes leave no spare
+  parse capacity. The Interface Specification, section 3.2, states it.
+- The size is about 44% over the planned 80,000 placed instances, because a
+  lane came to about 25,000 cells; 6 lanes would exceed the cell ceiling,
+  and 3 lanes cannot reach 32 bytes a cycle (run 03).
 - The design is one flat level, so no flat timing across a hierarchy is
   needed.
+
+The RTL is frozen at commit fdad833. A later RTL change must cite the
+report, review or failing test that needs it.
 
 Every failing item of sign-off stands in `signoff/pending` with its figure
 and cause.
@@ -82,24 +85,28 @@ and cause.
 
 The test command, which CI runs, is:
 
-    make ci
+    make -j2 ci
 
 It runs the model's unit tests, the GDS layer check and the four-state reset
 check with their self-tests, `signoff run signoff/talc_hpe.toml --only
-lock,design,bench`, synthesis and placement at full size, the floorplan
-check with its self-test, and `signoff run --early` on the placed design.
-`make place`, `make route`, `make gds` and `make picture` build the stages
-one by one under `build/talc_hpe/`.
+lock,design,bench,coverage,mutants`, the flow at full size through detailed
+routing, the ECO stage and the GDS, the floorplan, route, SLVT, abstract,
+scan shift and scan_en tree checks with their self-tests, the equivalence
+run of the ECO netlist against the RTL, and `signoff run --early` on the
+placed design. `make place`, `make route`, `make eco`, `make gds` and `make
+views` build the stages and the hand-off views one by one under
+`build/talc_hpe/`. `make signoff` builds everything from a clean checkout,
+runs the project's own checks and the whole sign-off with `--record`.
 
 ## Tools
 
 The build needs the machine's `signoff` command, which is the project's
 sign-off, and the installed synthesis, place-and-route, simulation and
 equivalence tools named in [tools/README.rst](tools/README.rst), with
-OpenROAD, Yosys, Verilator, KLayout (with its Python module) and Python 3.
-The ASAP7 kit is used as installed, through `$FLOW_HOME/platforms/asap7`,
-and the seven-metal technology view is derived from it at build time by
-`flow/stack/seven_metal.py`.
+OpenROAD, Yosys, Verilator, KLayout (with its Python module), ImageMagick
+for `make figures`, and Python 3. The ASAP7 kit is used as installed,
+through `$FLOW_HOME/platforms/asap7`, and the seven-metal technology view is
+derived from it at build time by `flow/stack/seven_metal.py`.
 
 ## Contents
 
@@ -108,11 +115,11 @@ and the seven-metal technology view is derived from it at build time by
 | `rtl/` | SystemVerilog of the engine, one module per file |
 | `tb/` | self-checking testbench and the macro and clock gate models |
 | `model/` | Python reference model |
-| `tests/` | model tests, generated bench vectors, reset check, fault patches |
+| `tests/` | model tests, generated bench vectors, reset check, scan shift simulation, fault patches |
 | `constraints/` | functional and shift mode constraints |
-| `flow/` | layout stages, seven-metal set-up and GDS merge |
+| `flow/` | layout stages, hand-off views, seven-metal set-up and GDS merge |
 | `tools/` | tool invocations and tool notes |
-| `scripts/` | floorplan check, cell count, stage digests |
+| `scripts/` | floorplan, route, SLVT and abstract checks, IR feed points, cell count, stage digests |
 | `signoff/` | sign-off configuration, locked limits, open items |
-| `doc/` | interface specification, plan, review table |
-| `runs/` | run table and run records |
+| `doc/` | interface specification, plan, review table, integration notes, figures |
+| `runs/` | run table, run records and the sign-off record |
