@@ -1480,6 +1480,101 @@ def build_segments():
     return run
 
 
+# Single-letter paths whose buckets lie in histogram bank 3, each in a word of
+# its own, so that consecutive records seldom share a word
+BANK_THREE_PATHS = ["/c", "/G", "/k", "/s", "/w", "/O"]
+
+
+def full_contexts_at_release(run, lead):
+    """Lane 2 goes idle with all three contexts taken while the distributor
+    asks for the connection that it parses. lead is the number of stream
+    beats that build the event backlog first."""
+    saved_step = run.step
+    run.step = lambda: 1
+    run.reset_core()
+    run.poll_status()
+    run.note("one bank, contexts full, lead %d" % lead)
+
+    for path in BANK_THREE_PATHS:
+        assert url_bucket(path) & 3 == 3
+    cycle = iter(range(1 << 20))
+
+    def ask(count=1):
+        return b"".join(request("G", BANK_THREE_PATHS[next(cycle) % 6], [],
+                                eol=b"\n").data for _ in range(count))
+
+    answer = response(204, "", [], eol=b"\n").data
+
+    # Twelve connections opened back to back take the lanes in turn, so
+    # lane 2 holds the third, seventh and eleventh.
+    flows = [0x200 + 5 * k for k in range(14)]
+    for flow in flows[:12]:
+        run.beat(flow, 0, ask(), open_=True)
+    run.idle(30)
+
+    # Roles
+    streams = [flows[0], flows[1], flows[3]]
+    written_back, turned_to, quiet = flows[2], flows[6], flows[10]
+    newcomer, asked = flows[12], flows[13]
+    run.beat(written_back, 0, ask(2))
+    run.beat(written_back, 0, ask())
+
+    # Backlog streams, lanes 0, 1 and 3
+    outstanding = {flow: 1 for flow in streams}
+    turn = iter(range(1 << 20))
+
+    def stream(count):
+        for _ in range(count):
+            flow = streams[next(turn) % 3]
+            if outstanding[flow] <= 2:
+                run.beat(flow, 0, ask(2))
+                outstanding[flow] += 2
+            else:
+                run.beat(flow, 1, answer * 2)
+                outstanding[flow] -= 2
+
+    stream(lead)
+
+    # The four status lines leave their events in lane 2's FIFO behind the
+    # backlog. When the next connection opens, all three contexts are
+    # taken and this one is written back, but it stays held until its
+    # events enter the pairing unit, so the lane's next write-back waits.
+    run.beat(written_back, 1, answer * 2)
+    run.beat(written_back, 1, answer * 2)
+    stream(3)
+    run.beat(turned_to, 0, b"G /q")
+    stream(3)
+    run.idle(4)
+    run.beat(asked, 0, b"G /f", open_=True)
+    stream(4)
+    run.beat(newcomer, 0, b"G /lo", open_=True)
+
+    # The last beat finds lane 2's slots full with beats of two
+    # connections, so the distributor asks for the one that it continues.
+    # The lane parses that one last and goes idle with three contexts taken,
+    # so it can write that one back only after the held write-back ends.
+    run.beat(newcomer, 0, b"ng")
+    run.beat(asked, 0, b"ile")
+    run.beat(asked, 0, b"/x")
+    stream(6)
+    run.idle(200)
+
+    # Close lines and answer
+    run.beat(newcomer, 0, b" HTTP/1.1\n\n")
+    run.beat(newcomer, 1, answer)
+    run.beat(asked, 0, b" HTTP/1.1\n\n")
+    run.beat(asked, 1, answer)
+    run.beat(turned_to, 0, b" HTTP/1.1\n\n")
+    run.beat(turned_to, 1, answer * 2)
+    run.beat(quiet, 1, answer)
+    for flow in streams:
+        while outstanding[flow]:
+            count = min(2, outstanding[flow])
+            run.beat(flow, 1, answer * count)
+            outstanding[flow] -= count
+    run.step = saved_step
+
+
 def build_onebank():
     run = Run("onebank", 10)
     rng = run.rng
@@ -1521,6 +1616,12 @@ def build_onebank():
     lists = traffic(run, shared, 40, short_exchange)
     run.beats(round_robin(lists))
     run.check_all()
+
+    # The idle lane with full contexts lasts a few cycles, so two lead-in
+    # lengths are played.
+    for lead in (40, 60):
+        full_contexts_at_release(run, lead)
+        run.check_all()
     return run
 
 
