@@ -506,9 +506,13 @@ cycles after the port rises.
 counters and CONFIG. Records and events in flight are lost. After the release,
 the core clears the flow state and histogram memories in 256 cycles. Until
 that sweep ends, ``in_ready`` and ``out_valid`` are 0, STATUS bit 0 is 0, and
-core-side AHB accesses complete with ERROR. An AHB access to a core-side
-register that the core has not answered when ``rst_n`` falls completes with
-ERROR, never with data from reset. The fabric side keeps running.
+core-side AHB accesses complete with ERROR. ``in_ready`` first rises at the
+260th rising edge of ``clk`` after ``rst_n`` rises clear of such an edge,
+whether or not a beat is offered. These are the 2 cycles of the synchroniser,
+the 256 of the sweep, and one each for the core's ready register and the
+``in_ready`` register. An AHB access to a core-side register that the core has
+not answered when ``rst_n`` falls completes with ERROR, never with data from
+reset. The fabric side keeps running.
 
 11.3 Fabric reset alone
 -----------------------
