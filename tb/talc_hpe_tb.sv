@@ -14,10 +14,12 @@ module talc_hpe_tb;
   localparam int EXPECT_DEPTH = 8192;
   localparam int AHB_QUEUE    = 256;
   localparam int FLOWS        = 1024;
-  localparam int SWEEP_CYCLES = 256;
-  localparam int SWEEP_SLACK  = 16;
   localparam int QUIET_CYCLES = 100;
   localparam int STALL_LIMIT  = 20000;
+
+  // Rising edges of clk from rst_n to in_ready, made of 2 synchroniser
+  // stages, the 256-cycle sweep, and the core ready and in_ready registers
+  localparam int RELEASE_CYCLES = 260;
 
   localparam logic [7:0] OP_END          = 8'h00;
   localparam logic [7:0] OP_BEAT         = 8'h01;
@@ -182,11 +184,12 @@ module talc_hpe_tb;
   bit     fabric_busy;
   int     race_okay;
   int     race_error;
-  int     sweep_count;
-  logic   sweep_wait;
+  longint release_cycle;
+  int     release_count;
+  int     releases;
+  int     releases_timed;
+  logic   release_wait;
   int     reset_low_cycles;
-  int     last_sweep;
-  int     first_sweep;
 
   // out_ready pattern
   logic [7:0]  ready_mode;
@@ -265,6 +268,13 @@ module talc_hpe_tb;
   // Core reset behaviour
   // ---------------------------------------------------------------------------
 
+  // The release is timed from the clk edge count held when rst_n rises, so
+  // it does not hang on which process runs first at that falling edge.
+  always @(posedge rst_n) begin
+    release_cycle = cycle;
+    releases      = releases + 1;
+  end
+
   // Ports are judged only once rst_n has been low for three cycles, because
   // the synchroniser may let the first cycles of a reset pass.
   initial forever begin
@@ -272,33 +282,27 @@ module talc_hpe_tb;
     if (started) begin
       if (!rst_n) begin
         reset_low_cycles = reset_low_cycles + 1;
-        sweep_wait = 1'b1;
-        sweep_count = 0;
+        release_wait = 1'b1;
         if (reset_low_cycles >= 3 && (in_ready !== 1'b0 || out_valid !== 1'b0))
           fail("in_ready or out_valid high in core reset");
       end else begin
         reset_low_cycles = 0;
-        if (sweep_wait) begin
+        if (release_wait) begin
+          release_count = int'(cycle - release_cycle);
           if (in_ready === 1'b1) begin
-            if (sweep_count < SWEEP_CYCLES)
-              fail($sformatf("in_ready rose %0d cycles after the core reset", sweep_count));
-            // the synchroniser and the sweep have fixed lengths, so every
-            // release takes as long as the power-up one
-            if (first_sweep < 0)
-              first_sweep = sweep_count;
-            else if (sweep_count != first_sweep)
-              fail($sformatf("in_ready rose %0d cycles after the core reset, %0d after power-up",
-                             sweep_count, first_sweep));
-            sweep_wait = 1'b0;
-            last_sweep = sweep_count;
+            if (release_count != RELEASE_CYCLES)
+              fail($sformatf("in_ready rose %0d clk cycles after rst_n, not %0d",
+                             release_count, RELEASE_CYCLES));
+            release_wait   = 1'b0;
+            releases_timed = releases_timed + 1;
           end else begin
             if (out_valid !== 1'b0)
               fail("out_valid high in the clearing sweep");
             if (in_ready !== 1'b0)
               fail("in_ready unknown after the core reset");
-            sweep_count = sweep_count + 1;
-            if (sweep_count > SWEEP_CYCLES + SWEEP_SLACK)
-              fail($sformatf("in_ready still low %0d cycles after the core reset", sweep_count));
+            if (release_count >= RELEASE_CYCLES)
+              fail($sformatf("in_ready still low %0d clk cycles after rst_n, not up at %0d",
+                             release_count, RELEASE_CYCLES));
           end
         end
       end
@@ -785,11 +789,12 @@ module talc_hpe_tb;
     background_cycles = 0;
     race_okay        = 0;
     race_error       = 0;
-    sweep_count      = 0;
-    sweep_wait       = 1'b0;
+    release_cycle    = 0;
+    release_count    = 0;
+    releases         = 0;
+    releases_timed   = 0;
+    release_wait     = 1'b0;
     reset_low_cycles = 0;
-    last_sweep       = 0;
-    first_sweep      = -1;
     ready_mode       = 8'd1;
     ready_first      = 32'd0;
     ready_second     = 32'd0;
@@ -877,7 +882,7 @@ module talc_hpe_tb;
     poll_status();
     if (lanes < 3 || lanes > 8)
       fail($sformatf("STATUS gives %0d lanes", lanes));
-    $display("LANES %0d, clearing sweep %0d cycles", lanes, last_sweep);
+    $display("LANES %0d, in_ready up %0d clk cycles after rst_n", lanes, release_count);
     @(negedge clk);
 
     section = "stream";
@@ -889,10 +894,15 @@ module talc_hpe_tb;
       if (!consumed[index] && int'(expected[index][71:64]) == epoch)
         fail($sformatf("expected record %016h never arrived", expected[index][63:0]));
     end
+    // A release cut short by a second reset is never timed, and fails here
+    if (releases_timed != releases)
+      fail($sformatf("in_ready timed after %0d of %0d releases of rst_n",
+                     releases_timed, releases));
     if (race_okay + race_error > 0)
       $display("core reset across a read: %0d OKAY with data, %0d ERROR", race_okay, race_error);
     $display("records %0d checked, %0d lost at a full FIFO, %0d beats, %0d cycles",
              records_seen, records_lost, beats_accepted, cycle);
+    $display("rst_n released %0d times, in_ready timed after each", releases);
     $display("FIGURE cycles %0d", cycle);
     if (!failed) $display("BENCH PASS");
     $finish;
