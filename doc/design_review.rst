@@ -101,8 +101,9 @@ plusargs (Talc-HPE Interface Specification and the bench in tb/).
        three strap pairs in 4.9 um that run from the die edge to the band
        (61.3% of M7 at run 06's 18.4%, measured along the south row). The
        quarter cap stands over the logic band (M7 24.8%, M6 22.5%).
-     - sign-off IR check (run 06: 7.26% under the strap-end feed; run 12:
-       2.69% VDD and 2.72% VSS on the routed grid of run 11, under 3%);
+     - sign-off IR check (run 06: 7.26% under the strap-end feed; runs 12
+       and 13: 2.69% VDD and 2.72% VSS on the routed grid of run 11, under
+       3%, and PASS in run 13);
        the grid's track use by region is reported by the power grid stage
    * - S1
      - With every lane busy, a lane can keep two of four connections, which
