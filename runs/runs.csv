@@ -11,3 +11,4 @@ run,commit,stage,lanes,synth_cells,placed_instances,wns_ps,tns_ps,hold_ps,overfl
 11,6ff11e8,ECO,4,114959,142077,+5.1,0,+8.3,0,0,62263.9,71.41,strap-end grid routed: row straps out of pin channels and 3 um short of the band; global route shares lowered; SLVT 29.6% -> 23.0% of logic cells by slack in the ECO; placed func -2.2 ps and shift +533.0 ps
 12,de99dcb,sign-off,4,114959,142077,+16.2,0,+7.3,0,0,62263.9,71.41,whole sign-off on run 11: 27 checks pass; ir fails only on stale pending rows at 2.69% VDD and 2.72% VSS; gatesim 24 of 24; mutants 27 of 30 and 18 of 20
 13,c275b04,sign-off,4,114959,142077,+16.2,0,+7.3,0,0,62263.9,71.41,whole sign-off from a clean checkout: SIGNOFF PASS with every own check passing; layout of run 11 rebuilt unchanged; mutants 27 of 30 and 19 of 20
+14,7237fba,sign-off,4,114959,142077,+16.2,0,+7.3,0,0,62263.9,71.41,whole sign-off from a clean checkout with the core reset release timed at 260 cycles: SIGNOFF PASS with every own check passing; mutants 28 of 30 and 19 of 20
