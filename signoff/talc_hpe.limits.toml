@@ -5,8 +5,8 @@
 kind  = "block"
 kit   = "asap7"
 
-# Ceiling, twice the planned 80,000 placed instances
-cells = 160000
+# Planned size, about 80,000 placed instances (the size check allows 1.5 times)
+cells = 80000
 
 [limits]
 ir_drop_pct = 3.0
@@ -94,3 +94,8 @@ figure = "die_aspect"
 value  = "die_height_um / die_width_um"
 min    = 1.386
 max    = 1.414
+
+# Outline at RTL freeze, 66% starting utilization of the frozen netlist
+[[goal]]
+figure = "die_area_um2"
+max    = 63400
