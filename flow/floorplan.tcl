@@ -1,5 +1,5 @@
 # =============================================================================
-# floorplan.tcl : die, core, rows and tracks from the netlist
+# floorplan.tcl : die, core, rows and tracks of the frozen outline
 # =============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
@@ -25,19 +25,12 @@ foreach inst [$block getInsts] {
 # Die and core
 # -----------------------------------------------------------------------------
 
-# The core holds the netlist at the starting utilisation. The die, with an
-# even margin, is exactly 1.4 times as tall as wide, so the core is found
-# from (w + 2m)(a(w + 2m) - 2m) = area, solved for the die width.
-set core_target [expr {$netlist_area / $fp_utilisation}]
+# The die is the outline frozen with the RTL, 1.4 times as tall as wide. A
+# later netlist must still fill the core at the starting utilisation, which
+# the check below holds within its tolerance.
 set margin      $fp_core_margin
-set aspect      $fp_die_aspect
-set quad_b      [expr {-2.0 * $margin * (1.0 + $aspect)}]
-set quad_c      [expr {4.0 * $margin * $margin - $core_target}]
-set die_width   [expr {(-$quad_b + sqrt($quad_b * $quad_b - 4.0 * $aspect * $quad_c)) / (2.0 * $aspect)}]
-
-# Snap the die to 0.005 um so that 1.4 times it stays on the 0.001 um grid
-set die_width   [expr {round($die_width / 0.005) * 0.005}]
-set die_height  [expr {round($die_width * $aspect * 1000.0) / 1000.0}]
+set die_width   $fp_die_width
+set die_height  $fp_die_height
 
 # Rows fill the core from its lower edge; the rest of the core height stays
 # inside the margin.
