@@ -9,52 +9,36 @@ set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 
 # -----------------------------------------------------------------------------
-# Find the macros by master and instance path
+# Banks of each unit, by instance name
 # -----------------------------------------------------------------------------
 
-# A bank is named FS0 .. FS3, RQ0 .. RQ7, HG0 .. HG3, EX0, EX1. The path
-# carries either that name (fs2, rq_5) or the unit and a generate index
-# (u_flow_store.g_bank[2], u_flow_store/g_bank_2_).
-proc bank_name {path master} {
-  set lower [string tolower $path]
-  foreach {unit spec} $::macro_units {
-    lassign $spec unit_master keywords
-    if {$master ne $unit_master} continue
-    set code [string tolower $unit]
-    if {[regexp "(?:^|\[^a-z\])${code}_?\\\[?(\\d+)" $lower -> index]} {
-      return $unit$index
+set banks [dict create]
+dict for {code spec} $macro_units {
+  lassign $spec master unit count
+  for {set index 0} {$index < $count} {incr index} {
+    set path [format {%s.g_bank\[%d\].u_sram.u_macro} $unit $index]
+    set inst [$block findInst $path]
+    if {$inst eq "" || $inst eq "NULL"} {
+      error "macros: $code$index not found as $path"
     }
-    foreach keyword $keywords {
-      if {[regexp "(?:^|\[._/\\\\\])(?:u_)?${keyword}(?:\[._/\\\\\]|\$)" $lower]} {
-        set indexes [regexp -all -inline {(?:\[|_)(\d+)(?:\]|_|\.|/|\\|$)} $lower]
-        if {[llength $indexes] == 0} { return "" }
-        return $unit[lindex $indexes end]
-      }
+    if {[[$inst getMaster] getName] ne $master} {
+      error "macros: $path is a [[$inst getMaster] getName], not a $master"
     }
+    dict set banks $code$index $inst
   }
-  return ""
 }
 
-set banks [dict create]
+set macro_count 0
 foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![$master isBlock]} continue
-  set name [bank_name [$inst getName] [$master getName]]
-  if {$name eq ""} {
-    error "macros: [$inst getName] ([$master getName]) matches no bank"
-  }
-  if {[dict exists $banks $name]} {
-    error "macros: $name matches both [[dict get $banks $name] getName] and [$inst getName]"
-  }
-  dict set banks $name $inst
+  if {[[$inst getMaster] isBlock]} { incr macro_count }
 }
 foreach name [concat $macro_row_south $macro_row_north $macro_export] {
   if {![dict exists $banks $name]} {
-    error "macros: no instance found for $name"
+    error "macros: $name is planned but no unit has it"
   }
 }
-if {[dict size $banks] != 18} {
-  error "macros: [dict size $banks] macros found, 18 planned"
+if {$macro_count != 18 || [dict size $banks] != 18} {
+  error "macros: $macro_count macros in the netlist and [dict size $banks] banks found, 18 planned"
 }
 
 # -----------------------------------------------------------------------------

@@ -31,12 +31,12 @@ set macro_export_orient   MY
 set macro_export_gap      1.08
 set macro_channel_fill_max 0.10
 
-# Unit names in the instance path and the macro that each bank holds
+# Each unit's banks, named by the hierarchy as UNIT.g_bank[N].u_sram.u_macro
 set macro_units {
-  FS {fakeram_256x128 {fs flow_store flowstore flow}}
-  RQ {fakeram_256x128 {rq pairing pair request}}
-  HG {fakeram_256x128 {hg histogram hist}}
-  EX {fakeram_256x64  {ex export}}
+  FS {fakeram_256x128 u_flow_store 4}
+  RQ {fakeram_256x128 u_pairing    8}
+  HG {fakeram_256x128 u_histogram  4}
+  EX {fakeram_256x64  u_export     2}
 }
 
 # -----------------------------------------------------------------------------

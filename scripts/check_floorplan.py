@@ -127,27 +127,18 @@ def core_box(design):
     return lx, ly, ux, uy
 
 
-def bank_name(path, master, units):
-    lower = path.lower().replace("\\", "")
-    for code, (unit_master, keywords) in units.items():
-        if master != unit_master:
-            continue
-        literal = re.search(rf"(?:^|[^a-z]){code.lower()}_?\[?(\d+)", lower)
-        if literal:
-            return f"{code}{literal.group(1)}"
-        for keyword in keywords:
-            if re.search(rf"(?:^|[._/])(?:u_)?{keyword}(?:[._/]|$)", lower):
-                indexes = re.findall(r"(?:\[|_)(\d+)(?:\]|_|\.|/|$)", lower)
-                return f"{code}{indexes[-1]}" if indexes else ""
-    return ""
-
-
-def parse_units(settings_text):
+def bank_paths(settings_text):
+    """Bank name of each macro instance path, from the units' settings."""
     block = re.search(r"set macro_units \{(.*?)\n\}", settings_text, re.S)
-    units = {}
-    for code, master, keywords in re.findall(r"(\w+)\s+\{(\S+)\s+\{([^}]*)\}\}", block.group(1)):
-        units[code] = (master, keywords.split())
-    return units
+    if not block:
+        raise SystemExit("check_floorplan: no macro_units in the settings")
+    paths = {}
+    for code, master, unit, count in re.findall(r"(\w+)\s+\{(\S+)\s+(\S+)\s+(\d+)\}", block.group(1)):
+        for index in range(int(count)):
+            paths[f"{unit}.g_bank[{index}].u_sram.u_macro"] = (f"{code}{index}", master)
+    if not paths:
+        raise SystemExit("check_floorplan: macro_units names no bank")
+    return paths
 
 
 def scan_fanout(placed, masters, net_of, net):
@@ -172,7 +163,7 @@ def scan_fanout(placed, masters, net_of, net):
 
 def check_all(build, settings_path, placed_path):
     settings = read_settings(settings_path)
-    units = parse_units(settings_path.read_text())
+    paths = bank_paths(settings_path.read_text())
     stack = json.loads((build / "stack" / "stack.json").read_text())
     sizes = lef_sizes([c["lef"] for c in stack["cells"].values()] +
                       [m["lef"] for m in stack["macros"].values()])
@@ -204,7 +195,9 @@ def check_all(build, settings_path, placed_path):
     banks = {}
     for name, (master, x, y, orient) in placed.components.items():
         if master in ("fakeram_256x128", "fakeram_256x64"):
-            bank = bank_name(name, master, units)
+            bank, planned_master = paths.get(name.replace("\\", ""), (name, ""))
+            if planned_master != master:
+                bank = name
             banks[bank] = (name, master, x, y, orient)
     planned = settings["macro_row_south"] + settings["macro_row_north"] + settings["macro_export"]
     checks.expect("macros_found", sorted(banks) == sorted(planned) and len(banks) == 18,
