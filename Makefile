@@ -22,7 +22,7 @@ FLOW_COMMON := flow/common.tcl flow/settings.tcl
 include tools/tools.mk
 
 .PHONY: all stack synth cells floorplan place mode-timing cts grt route eco gds clock-report route-picture picture check-floorplan \
-        check-floorplan-selftest check-layers-selftest clean FORCE
+        check-floorplan-selftest check-layers-selftest stack-selftest clean FORCE
 all: place
 
 # -----------------------------------------------------------------------------
@@ -39,12 +39,20 @@ $(BUILD)/%.inputs: FORCE
 # Seven-metal stack
 # -----------------------------------------------------------------------------
 
+STACK_MACROS := fakeram_256x128 fakeram_256x64
+
 stack: $(STACK)
 
 $(BUILD)/stack.inputs: flow/stack/seven_metal.py $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
-                       $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/KLayout/asap7.lyt
+                       $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/openRoad/make_tracks.tcl \
+                       $(PLATFORM_DIR)/KLayout/asap7.lyt $(PLATFORM_DIR)/KLayout/asap7.lyp \
+                       $(PLATFORM_DIR)/config.mk
 $(STACK): $(BUILD)/stack.inputs
-	$(PYTHON) flow/stack/seven_metal.py --kit $(PLATFORM_DIR) --out $(STACK_DIR)
+	$(PYTHON) flow/stack/seven_metal.py --kit $(PLATFORM_DIR) --out $(STACK_DIR) $(addprefix --macro ,$(STACK_MACROS))
+
+# The set-up check must pass the written stack and fail on each faulty copy
+stack-selftest: $(STACK) flow/stack/seven_metal_selftest.py
+	$(PYTHON) flow/stack/seven_metal_selftest.py --kit $(PLATFORM_DIR) --stack $(STACK_DIR) --work $(BUILD)/stack_selftest
 
 check-layers-selftest: $(STACK)
 	$(KLAYOUT_PY) flow/stack/check_layers_selftest.py --stack $(STACK) --work $(BUILD)/layer_selftest
@@ -327,7 +335,7 @@ equivalence: eqcheck
 equivalence-selftest: eqcheck-selftest
 
 
-ci: test-model check-layers-selftest fourstate fourstate-selftest signoff-function place check-floorplan check-floorplan-selftest power-sources gds check-route check-route-selftest scan-shift scan-shift-selftest scan-en-tree scan-en-tree-selftest check-vt-share check-vt-share-selftest check-abstract check-abstract-selftest equivalence early
+ci: test-model stack-selftest check-layers-selftest fourstate fourstate-selftest signoff-function place check-floorplan check-floorplan-selftest power-sources gds check-route check-route-selftest scan-shift scan-shift-selftest scan-en-tree scan-en-tree-selftest check-vt-share check-vt-share-selftest check-abstract check-abstract-selftest equivalence early
 
 # -----------------------------------------------------------------------------
 # Final layout checks and sign-off
