@@ -113,8 +113,8 @@ The test command, which CI runs, is:
 
     make -j2 ci
 
-It runs the model's unit tests, the GDS layer check and the four-state reset
-check with their self-tests, `signoff run signoff/talc_hpe.toml --only
+It runs the model's unit tests, the seven-metal set-up check, the GDS layer
+check and the four-state reset check with their self-tests, `signoff run signoff/talc_hpe.toml --only
 lock,design,bench,coverage,mutants`, the flow at full size through detailed
 routing, the ECO stage and the GDS, the floorplan, route, SLVT, abstract,
 scan shift and scan_en tree checks with their self-tests, the equivalence
@@ -132,7 +132,8 @@ equivalence tools named in [tools/README.rst](tools/README.rst), with
 OpenROAD, Yosys, Verilator, KLayout (with its Python module), ImageMagick
 for `make figures`, and Python 3. The ASAP7 kit is used as installed,
 through `$FLOW_HOME/platforms/asap7`, and the seven-metal technology view is
-derived from it at build time by `flow/stack/seven_metal.py`.
+derived from it at build time by `flow/stack/seven_metal.py`, whose use and
+self-test the integration guide gives (section 12).
 
 ## Contents
 
@@ -147,5 +148,5 @@ derived from it at build time by `flow/stack/seven_metal.py`.
 | `tools/` | tool invocations and tool notes |
 | `scripts/` | floorplan, route, SLVT and abstract checks, IR feed points, cell count, stage digests |
 | `signoff/` | sign-off configuration, locked limits, open items |
-| `doc/` | interface specification, plan, review table, integration notes, figures |
+| `doc/` | interface specification, plan, review table, integration guide, figures |
 | `runs/` | run table, run records and the sign-off record |
