@@ -40,8 +40,9 @@ Worst hold, fast corner         +7.3 ps                             13, 14
 2. Outline and Floorplan
 ========================
 
-The die is 1.4 times as tall as it is wide. The core is set from the
-synthesized cell and macro area at 66% utilization. Its edge lies 1.080 um
+The die is 1.4 times as tall as it is wide. Its size was set from the
+synthesized cell and macro area at 66% utilization when the RTL was frozen,
+and the floorplan keeps that outline for every later netlist. Its edge lies 1.080 um
 inside the die on the west and south, 1.100 um on the east and 1.162 um on
 the north, from the cell rows of run 11.
 
