@@ -66,6 +66,34 @@ $(SYNTH_DIR)/cells.rpt: $(NETLIST) scripts/count_cells.py
 cells: $(SYNTH_DIR)/cells.rpt
 
 # -----------------------------------------------------------------------------
+# Size by unit and lane function
+# -----------------------------------------------------------------------------
+
+.PHONY: size-report size-report-selftest
+size-report: $(SYNTH_DIR)/size.rpt
+
+$(SYNTH_DIR)/size.rpt: $(NETLIST) scripts/size_report.py
+	$(PYTHON) scripts/size_report.py $(NETLIST) --lef $(CELL_LEFS) $(MACRO_LEFS) > $@ || { cat $@; exit 1; }
+	@cat $@
+
+# The report must fail on a copy with every lane renamed, and on one in
+# which lanes 2 and 3 are renamed, so that their cells stay unclassified
+SIZE_SELFTEST = $(BUILD)/size_selftest
+size-report-selftest: $(NETLIST) scripts/size_report.py
+	rm -rf $(SIZE_SELFTEST) && mkdir -p $(SIZE_SELFTEST)
+	sed -E 's/g_lane\[([0-9]+)\]\.u_lane/g_pipe[\1].u_pipe/g' $(NETLIST) > $(SIZE_SELFTEST)/no_lane.v
+	sed -E 's/g_lane\[([23])\]/g_pipe[\1]/g' $(NETLIST) > $(SIZE_SELFTEST)/two_lanes.v
+	@for fault in no_lane two_lanes; do \
+	  if $(PYTHON) scripts/size_report.py $(SIZE_SELFTEST)/$$fault.v > $(SIZE_SELFTEST)/$$fault.log; then \
+	    echo "size-report-selftest: the report passed the $$fault netlist"; exit 1; \
+	  fi; \
+	  cat $(SIZE_SELFTEST)/$$fault.log; \
+	done
+	grep -q 'no parser lane found' $(SIZE_SELFTEST)/no_lane.log
+	grep -Eq 'cells \([0-9.]+%\) unclassified, over' $(SIZE_SELFTEST)/two_lanes.log
+	@echo "size-report-selftest: the report fails on both faulty netlists, as it must"
+
+# -----------------------------------------------------------------------------
 # Layout stages, each from the database of the one before
 # -----------------------------------------------------------------------------
 
@@ -327,7 +355,7 @@ equivalence: eqcheck
 equivalence-selftest: eqcheck-selftest
 
 
-ci: test-model check-layers-selftest fourstate fourstate-selftest signoff-function place check-floorplan check-floorplan-selftest power-sources gds check-route check-route-selftest scan-shift scan-shift-selftest scan-en-tree scan-en-tree-selftest check-vt-share check-vt-share-selftest check-abstract check-abstract-selftest equivalence early
+ci: test-model check-layers-selftest size-report size-report-selftest fourstate fourstate-selftest signoff-function place check-floorplan check-floorplan-selftest power-sources gds check-route check-route-selftest scan-shift scan-shift-selftest scan-en-tree scan-en-tree-selftest check-vt-share check-vt-share-selftest check-abstract check-abstract-selftest equivalence early
 
 # -----------------------------------------------------------------------------
 # Final layout checks and sign-off
