@@ -28,22 +28,25 @@ the pairing unit, which queues requests in SRAM and pairs each final
 response with the oldest request. The record goes to the histogram unit and
 to the record export FIFO.
 
-The units are listed below with their planned synthesized size at
-``LANES = 6``, the plan's starting point. Measured sizes are kept in the run
-records and section 2.2.
+The units are listed below with the cells of one copy. The estimate is the
+plan's original one, made for six lanes. The measured count is that of the
+synthesized netlist of run 11 at four lanes, in which a macro counts as one
+cell. The lane's figure is the mean of the four, and section 2.2 breaks it
+down by function.
 
-==============================  =====================  ======  ==============  =========
-Unit                            Module                 Copies  Memories        Cells
-==============================  =====================  ======  ==============  =========
-Ingress and distributor         ``talc_distributor``   1       none            4,000
-Parser lane                     ``talc_lane``          6       none            9,000
-Flow state store                ``talc_flow_store``    1       FS0 to FS3      5,000
-Pairing unit                    ``talc_pairing``       1       RQ0 to RQ7      5,000
-Histogram unit                  ``talc_histogram``     1       HG0 to HG3      3,500
-Record export FIFO              ``talc_export``        1       EX0, EX1        1,500
-AHB slave, registers, crossing  ``talc_ahb``           1       none            3,000
-Total                                                                          76,000
-==============================  =====================  ======  ==============  =========
+==============================  =====================  ======  ==============  ========  ========
+Unit                            Module                 Copies  Memories        Estimate  Measured
+==============================  =====================  ======  ==============  ========  ========
+Ingress and distributor         ``talc_distributor``   1       none            4,000     3,058
+Parser lane                     ``talc_lane``          4       none            9,000     22,286
+Flow state store                ``talc_flow_store``    1       FS0 to FS3      5,000     7,138
+Pairing unit                    ``talc_pairing``       1       RQ0 to RQ7      5,000     6,941
+Histogram unit                  ``talc_histogram``     1       HG0 to HG3      3,500     5,700
+Record export FIFO              ``talc_export``        1       EX0, EX1        1,500     1,388
+AHB slave, registers, crossing  ``talc_ahb``           1       none            3,000     1,565
+Reset synchronizers, top        ``talc_hpe``           1       none            none      24
+Total, six and four lanes                                                      76,000    114,959
+==============================  =====================  ======  ==============  ========  ========
 
 Every SRAM, clock gate and synchronizer stands behind a wrapper
 (``talc_sram_256x128``, ``talc_sram_256x64``, ``talc_clock_gate``, ``talc_sync``,
@@ -133,13 +136,11 @@ Parse capacity is ``LANES`` x 8 bytes a cycle. Four lanes are the least that
 carry 32 bytes a cycle, and six leave room for state fetches and for a lane
 that holds two connections for a while. Hold buffers on the 2,356 SRAM
 inputs (about 4,700), shift-mode hold (about 4,000), the ingress fan-out
-(about 1,000) and the clock trees (about 700) add about 14% to the
-synthesized count. ``LANES`` is set so that the synthesized count with this
-growth comes nearest 80,000 placed instances, within 3 to 8.
+(about 1,000) and the clock trees (about 700) were expected to add about 14%
+to the synthesized count. ``LANES`` was to be set so that the synthesized
+count with this growth comes nearest 80,000 placed instances, within 3 to 8.
 
-The first synthesis gave the counts below (runs 01 and 03). A lane came to
-about 24,800 cells, 2.7 times the planned 9,000, because of the scan
-pipeline that lets its state step close at 869.5 ps.
+The first synthesis gave the counts below (runs 01 and 03).
 
 =====  ===================  ==========================  ===========================
 LANES  Synthesized cells    With 14% growth             Peak bytes a cycle
@@ -152,9 +153,58 @@ LANES  Synthesized cells    With 14% growth             Peak bytes a cycle
 Three lanes would come nearest 80,000 instances but cannot carry the 32
 bytes a cycle that the specification's goal asks of four connections. Six
 lanes exceed the ceiling of 160,000 cells. ``LANES`` is therefore 4, the
-fewest lanes that meet the rate, and the engine is about 60% above its
-planned size until the lane is made smaller. The connection contexts of run
-07 bring the synthesized count at four lanes to 120,867.
+fewest lanes that meet the rate.
+
+The measured size at four lanes is listed below with the original
+estimate.
+
+=========================================  ========  ============
+Item                                       Runs      Count
+=========================================  ========  ============
+Synthesized cells, macros included         09, 11    114,959
+Placed instances with taps                 11        142,077
+Placed instances without taps              11        128,695
+Original estimate, placed instances        plan      about 80,000
+=========================================  ========  ============
+
+Placement adds 13,382 tap and row end cells, and its buffers, inverters,
+tie cells and resized logic add 13,736 (12%) to the synthesized count, close
+to the growth expected. Without taps the engine is 61% above the original estimate.
+
+The lane's cells are counted by function below, in the synthesized netlist
+of run 11 (``make size-report``). Registers are assigned by their names.
+Every other cell is assigned to the function whose cells it drives most
+often, so the split between the contexts and the state step, which share the
+multiplexers in front of the state registers, varies by up to 1,000 cells
+from lane to lane.
+
+===========  ================  ======  ======  ======  ======
+Function     Registers a lane  Lane 0  Lane 1  Lane 2  Lane 3
+===========  ================  ======  ======  ======  ======
+Beat slots   787               1,683   1,678   1,672   1,668
+Contexts     729               3,636   3,450   2,659   2,985
+Scan stages  1,445             10,366  10,273  10,185  10,454
+Hash         315               2,968   2,787   2,729   2,877
+State step   140               2,829   3,072   3,491   3,178
+Event FIFO   417               1,085   1,049   1,067   1,059
+Other        6                 58      63      63      61
+Lane         3,839             22,625  22,372  21,866  22,282
+===========  ================  ======  ======  ======  ======
+
+The beat slots include the chunk register that reads them. The scan stages
+hold the stage and output registers of ``talc_lane_class`` and the flow,
+time and count registers that travel beside them. The hash is the part of
+those stages that scans request targets (``rq_*`` and ``tg_*``), and the
+state step is ``cur_state`` with the logic of ``talc_lane_parse`` that
+feeds it.
+
+The two scan stages with their hash take about 13,200 of the lane's 22,300
+cells (59%). They resolve every kind of line at every byte position of the
+chunk and register the results twice (1,760 registers a lane), which lets
+the state step close at 869.5 ps (section 2.1). The estimate of 9,000 cells
+a lane left out this scan, and the four lanes alone (89,145 cells) exceed
+the 76,000 estimated for the whole engine. The other units come to 25,814
+cells against their estimate of 22,000.
 
 With four lanes the parse capacity equals the beat rate, so the full rate
 holds only while the busy connections divide evenly among the lanes or move
@@ -249,13 +299,13 @@ the word, and names that model to sign-off.
 The clocks are listed below. The scan shift clock is applied on ``clk`` and
 ``hclk`` in mode ``shift``, with ``scan_en`` at 1.
 
-=====  ======  =====  =========  ===========  ==========
-Clock  Port    Mode   Period     Setup unc.   Hold unc.
-=====  ======  =====  =========  ===========  ==========
-core   clk     func   869.5 ps   26 ps        8 ps
-fabric hclk    func   2.5 ns     75 ps        8 ps
-shift  both    shift  10 ns      75 ps        8 ps
-=====  ======  =====  =========  ===========  ==========
+======  ======  =====  =========  ===========  ==========
+Clock   Port    Mode   Period     Setup unc.   Hold unc.
+======  ======  =====  =========  ===========  ==========
+core    clk     func   869.5 ps   26 ps        8 ps
+fabric  hclk    func   2.5 ns     75 ps        8 ps
+shift   both    shift  10 ns      75 ps        8 ps
+======  ======  =====  =========  ===========  ==========
 
 ``clk`` and ``hclk`` are asynchronous. Register accesses cross by a four-phase
 request and acknowledge handshake with 2-stage synchronizers, the request and
@@ -279,33 +329,37 @@ chains, and no chain ends on a synchronizer's first stage.
 --------
 
 The core area follows from the starting utilization of 66%, counting macros
-and standard cells, as derived below.
+and standard cells. The derivation below takes the measured cell area of
+the synthesized netlist of run 11.
 
 ==============================================  =============
 Item                                            Area (um2)
 ==============================================  =============
 16 macros 256x128 (16.72 x 84.00 um)            22,472
 2 macros 256x64 (16.72 x 42.00 um)              1,404
-Standard cells, about 80,000 with scan          12,000
-Total                                           35,876
-Core at 66%                                     54,358
+Standard cells, 114,941 synthesized             17,234
+Total                                           41,110
+Core at 66%                                     62,288
 ==============================================  =============
 
-With height 1.4 times the width, the core is about 197 um wide and 276 um
-tall. The flow computes the core from the synthesized cell area at the same
-66%, and keeps the die's height to width at 1.4.
+The original estimate took about 80,000 cells of 12,000 um2, which gave a
+core of 54,358 um2, about 197 um wide and 276 um tall. The flow computes the
+core from the synthesized cell area at the same 66%, with an even margin and
+a die 1.4 times as tall as wide. In run 11 the core is 210.6 x 295.65 um
+(62,264 um2, 66.03%) in a die of 212.78 x 297.89 um. Placement raises the
+cell area to 20,589 um2 with taps and buffers, or 71.4% of the core.
 
 5.2 Macro rows
 --------------
 
 Sixteen 256x128 macros stand in two rows of eight, one along the south edge
 and one along the north edge. Each macro has its pins on its west edge
-(orientation R0) and a 7 um channel on that side, so a row takes 8 x (16.72 +
-7) = 190 um of the 197 um width. The south row holds FS0 to FS3 in its west
-half and RQ0 to RQ3 in its east half. The north row holds HG0 to HG3 in its
-west half and RQ4 to RQ7 in its east half. The 108 um band between the rows
-holds the logic. EX0 and EX1 stand at the east end of the band, mirrored so
-that their pins face the record stream pins.
+(orientation R0) and a channel of at least 7 um on that side, so a row needs
+8 x (16.72 + 7) = 190 um of the 210.6 um core width. The south row holds FS0
+to FS3 in its west half and RQ0 to RQ3 in its east half. The north row holds
+HG0 to HG3 in its west half and RQ4 to RQ7 in its east half. The band of
+about 127 um between the rows holds the logic. EX0 and EX1 stand at the east
+end of the band, mirrored so that their pins face the record stream pins.
 
 5.3 Logic placement
 -------------------
