@@ -153,15 +153,32 @@ check-floorplan-selftest: $(BUILD)/9_place.odb
 	$(PYTHON) scripts/check_floorplan.py --build $(BUILD) --settings flow/settings.tcl --selftest
 
 picture: $(BUILD)/9_place.png
+unit-picture: $(BUILD)/9_place_units.png
 
 # The small copies that the README and the run records show
-.PHONY: figures
-figures: $(BUILD)/9_place.png $(BUILD)/13_eco.png
-	convert $(BUILD)/9_place.png -resize 420x -colors 128 doc/figures/talc_hpe_placed.png
+.PHONY: figures unit-picture unit-picture-selftest
+figures: $(BUILD)/9_place_units.png $(BUILD)/9_place.png $(BUILD)/13_eco.png
+	convert $(BUILD)/9_place_units.png -resize 560x -colors 64 doc/figures/talc_hpe_placed.png
+	convert $(BUILD)/9_place.png -resize 420x -colors 128 doc/figures/talc_hpe_grid.png
 	convert $(BUILD)/13_eco.png -resize 420x -colors 128 doc/figures/talc_hpe_routed.png
 
 $(BUILD)/9_place.png: $(BUILD)/9_place.odb flow/picture.tcl
 	$(call run_picture,flow/picture.tcl,$(FLOW_BUILD)/9_place.def,$(FLOW_BUILD)/9_place.png)
+
+$(BUILD)/9_place_units.png: $(BUILD)/9_place.odb flow/unit_picture.py scripts/size_report.py
+	$(KLAYOUT_PY) flow/unit_picture.py $(BUILD)/9_place.def --lef $(CELL_LEFS) $(MACRO_LEFS) --out $@
+
+# The picture must fail on a copy of the placed DEF without lane 2
+unit-picture-selftest: $(BUILD)/9_place.odb flow/unit_picture.py
+	sed -E 's/g_lane\\\[2\\\]/g_pipe\\[2\\]/g' $(BUILD)/9_place.def > $(BUILD)/9_place_no_lane.def
+	grep -q 'g_pipe' $(BUILD)/9_place_no_lane.def
+	if $(KLAYOUT_PY) flow/unit_picture.py $(BUILD)/9_place_no_lane.def --lef $(CELL_LEFS) $(MACRO_LEFS) \
+	  --out $(BUILD)/9_place_no_lane.png > $(BUILD)/9_place_no_lane.log; then \
+	  echo "unit-picture-selftest: the picture was drawn without lane 2"; exit 1; \
+	fi
+	cat $(BUILD)/9_place_no_lane.log
+	grep -q "unit 'lane 2' .* matches no instance" $(BUILD)/9_place_no_lane.log
+	@echo "unit-picture-selftest: the picture fails on the DEF without lane 2, as it must"
 
 clean:
 	rm -rf $(BUILD)
@@ -355,7 +372,7 @@ equivalence: eqcheck
 equivalence-selftest: eqcheck-selftest
 
 
-ci: test-model check-layers-selftest size-report size-report-selftest fourstate fourstate-selftest signoff-function place check-floorplan check-floorplan-selftest power-sources gds check-route check-route-selftest scan-shift scan-shift-selftest scan-en-tree scan-en-tree-selftest check-vt-share check-vt-share-selftest check-abstract check-abstract-selftest equivalence early
+ci: test-model check-layers-selftest size-report size-report-selftest fourstate fourstate-selftest signoff-function place check-floorplan check-floorplan-selftest unit-picture unit-picture-selftest power-sources gds check-route check-route-selftest scan-shift scan-shift-selftest scan-en-tree scan-en-tree-selftest check-vt-share check-vt-share-selftest check-abstract check-abstract-selftest equivalence early
 
 # -----------------------------------------------------------------------------
 # Final layout checks and sign-off

@@ -122,7 +122,11 @@ def plurality(labels):
     return min(label for label, count in counts.items() if count == top)
 
 
-def classify(cells, outputs):
+def synthesis_name(name):
+    return name.startswith(("_", "clockgate$"))
+
+
+def classify(cells, outputs, anonymous_name=synthesis_name):
     unit_patterns = [(unit, re.compile(pattern)) for unit, pattern in UNITS]
     function_patterns = [(function, re.compile(pattern)) for function, pattern in FUNCTIONS]
 
@@ -142,7 +146,7 @@ def classify(cells, outputs):
     labels = [None] * len(cells)
     how = ["unclassified"] * len(cells)
     matched = Counter()
-    anonymous = [name.startswith(("_", "clockgate$")) for _, name, _ in cells]
+    anonymous = [anonymous_name(name) for _, name, _ in cells]
     for index, (master, name, pins) in enumerate(cells):
         if anonymous[index]:
             continue
@@ -150,7 +154,7 @@ def classify(cells, outputs):
         if label:
             labels[index] = label
             how[index] = "named"
-            matched[label[0].split()[0]] += 1
+            matched[label[0]] += 1
     port_labels = {}
     for port in outputs:
         for unit, pattern in PORTS:
@@ -249,7 +253,7 @@ def main():
     if not lanes:
         fail("no parser lane found (no register named g_lane[N].u_lane.*)")
     for unit, _ in UNITS:
-        if unit != "lane" and not matched[unit.split()[0]]:
+        if unit != "lane" and not matched[unit]:
             fail(f"no register of unit '{unit}' found")
     total = len(cells)
     unclassified = how.count("unclassified")
