@@ -168,8 +168,10 @@ Original estimate, placed instances        plan      about 80,000
 =========================================  ========  ============
 
 Placement adds 13,382 tap and row end cells, and its buffers, inverters,
-tie cells and resized logic add 13,736 (12%) to the synthesized count, close
-to the growth expected. Without taps the engine is 61% above the original estimate.
+tie cells and 69 logic cells add 13,736 (12%) to the synthesized count,
+close to the growth expected. Without taps the engine is 61% above the original
+estimate. Counted by the same rules in the placed design (``make
+unit-picture``), a lane holds 24,079 to 25,356 instances.
 
 The lane's cells are counted by function below, in the synthesized netlist
 of run 11 (``make size-report``). Registers are assigned by their names.
