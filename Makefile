@@ -74,6 +74,34 @@ $(SYNTH_DIR)/cells.rpt: $(NETLIST) scripts/count_cells.py
 cells: $(SYNTH_DIR)/cells.rpt
 
 # -----------------------------------------------------------------------------
+# Size by unit and lane function
+# -----------------------------------------------------------------------------
+
+.PHONY: size-report size-report-selftest
+size-report: $(SYNTH_DIR)/size.rpt
+
+$(SYNTH_DIR)/size.rpt: $(NETLIST) scripts/size_report.py
+	$(PYTHON) scripts/size_report.py $(NETLIST) --lef $(CELL_LEFS) $(MACRO_LEFS) > $@ || { cat $@; exit 1; }
+	@cat $@
+
+# The report must fail on a copy with every lane renamed, and on one in
+# which lanes 2 and 3 are renamed, so that their cells stay unclassified
+SIZE_SELFTEST = $(BUILD)/size_selftest
+size-report-selftest: $(NETLIST) scripts/size_report.py
+	rm -rf $(SIZE_SELFTEST) && mkdir -p $(SIZE_SELFTEST)
+	sed -E 's/g_lane\[([0-9]+)\]\.u_lane/g_pipe[\1].u_pipe/g' $(NETLIST) > $(SIZE_SELFTEST)/no_lane.v
+	sed -E 's/g_lane\[([23])\]/g_pipe[\1]/g' $(NETLIST) > $(SIZE_SELFTEST)/two_lanes.v
+	@for fault in no_lane two_lanes; do \
+	  if $(PYTHON) scripts/size_report.py $(SIZE_SELFTEST)/$$fault.v > $(SIZE_SELFTEST)/$$fault.log; then \
+	    echo "size-report-selftest: the report passed the $$fault netlist"; exit 1; \
+	  fi; \
+	  cat $(SIZE_SELFTEST)/$$fault.log; \
+	done
+	grep -q 'no parser lane found' $(SIZE_SELFTEST)/no_lane.log
+	grep -Eq 'cells \([0-9.]+%\) unclassified, over' $(SIZE_SELFTEST)/two_lanes.log
+	@echo "size-report-selftest: the report fails on both faulty netlists, as it must"
+
+# -----------------------------------------------------------------------------
 # Layout stages, each from the database of the one before
 # -----------------------------------------------------------------------------
 
@@ -133,15 +161,32 @@ check-floorplan-selftest: $(BUILD)/9_place.odb
 	$(PYTHON) scripts/check_floorplan.py --build $(BUILD) --settings flow/settings.tcl --selftest
 
 picture: $(BUILD)/9_place.png
+unit-picture: $(BUILD)/9_place_units.png
 
 # The small copies that the README and the run records show
-.PHONY: figures
-figures: $(BUILD)/9_place.png $(BUILD)/13_eco.png
-	convert $(BUILD)/9_place.png -resize 420x -colors 128 doc/figures/talc_hpe_placed.png
+.PHONY: figures unit-picture unit-picture-selftest
+figures: $(BUILD)/9_place_units.png $(BUILD)/9_place.png $(BUILD)/13_eco.png
+	convert $(BUILD)/9_place_units.png -resize 560x -colors 64 doc/figures/talc_hpe_placed.png
+	convert $(BUILD)/9_place.png -resize 420x -colors 128 doc/figures/talc_hpe_grid.png
 	convert $(BUILD)/13_eco.png -resize 420x -colors 128 doc/figures/talc_hpe_routed.png
 
 $(BUILD)/9_place.png: $(BUILD)/9_place.odb flow/picture.tcl
 	$(call run_picture,flow/picture.tcl,$(FLOW_BUILD)/9_place.def,$(FLOW_BUILD)/9_place.png)
+
+$(BUILD)/9_place_units.png: $(BUILD)/9_place.odb flow/unit_picture.py scripts/size_report.py
+	$(KLAYOUT_PY) flow/unit_picture.py $(BUILD)/9_place.def --lef $(CELL_LEFS) $(MACRO_LEFS) --out $@
+
+# The picture must fail on a copy of the placed DEF without lane 2
+unit-picture-selftest: $(BUILD)/9_place.odb flow/unit_picture.py
+	sed -E 's/g_lane\\\[2\\\]/g_pipe\\[2\\]/g' $(BUILD)/9_place.def > $(BUILD)/9_place_no_lane.def
+	grep -q 'g_pipe' $(BUILD)/9_place_no_lane.def
+	if $(KLAYOUT_PY) flow/unit_picture.py $(BUILD)/9_place_no_lane.def --lef $(CELL_LEFS) $(MACRO_LEFS) \
+	  --out $(BUILD)/9_place_no_lane.png > $(BUILD)/9_place_no_lane.log; then \
+	  echo "unit-picture-selftest: the picture was drawn without lane 2"; exit 1; \
+	fi
+	cat $(BUILD)/9_place_no_lane.log
+	grep -q "unit 'lane 2' .* matches no instance" $(BUILD)/9_place_no_lane.log
+	@echo "unit-picture-selftest: the picture fails on the DEF without lane 2, as it must"
 
 clean:
 	rm -rf $(BUILD)
@@ -335,7 +380,7 @@ equivalence: eqcheck
 equivalence-selftest: eqcheck-selftest
 
 
-ci: test-model stack-selftest check-layers-selftest fourstate fourstate-selftest signoff-function place check-floorplan check-floorplan-selftest power-sources gds check-route check-route-selftest scan-shift scan-shift-selftest scan-en-tree scan-en-tree-selftest check-vt-share check-vt-share-selftest check-abstract check-abstract-selftest equivalence early
+ci: test-model stack-selftest check-layers-selftest size-report size-report-selftest fourstate fourstate-selftest signoff-function place check-floorplan check-floorplan-selftest unit-picture unit-picture-selftest power-sources gds check-route check-route-selftest scan-shift scan-shift-selftest scan-en-tree scan-en-tree-selftest check-vt-share check-vt-share-selftest check-abstract check-abstract-selftest equivalence early
 
 # -----------------------------------------------------------------------------
 # Final layout checks and sign-off
