@@ -152,7 +152,8 @@ LANES  Synthesized cells    With 14% growth             Peak bytes a cycle
 
 Three lanes would come nearest 80,000 instances but cannot carry the 32
 bytes a cycle that the specification's goal asks of four connections. Six
-lanes exceed the ceiling of 160,000 cells. ``LANES`` is therefore 4, the
+lanes exceed the 120,000 synthesized cells that the size limit allows (1.5
+times the planned 80,000). ``LANES`` is therefore 4, the
 fewest lanes that meet the rate.
 
 The measured size at four lanes is listed below with the original
