@@ -8,8 +8,9 @@
                  --hints DIR --budget SECONDS --threads N [--clock NAME]...
                  [--constant NAME=VALUE]... [--reset NAME=VALUE]... [--reset-cycles N]
                  [--unset-registers fixed|chosen_after_reset]
-                 [--golden-x free|dont_care] LIBERTY...
+                 [--golden-x free|dont_care] [--report FILE] [--log FILE] LIBERTY...
   eqcheck_job.py verdict [--difference] REPORT EXIT_CODE
+  eqcheck_job.py outcome REPORT EXIT_CODE
 """
 
 import argparse
@@ -115,8 +116,8 @@ def write_job(args):
         f"hints: {quoted([args.hints])}",
         f"threads: {args.threads}",
         f"budget_wall_s: {args.budget}",
-        "report_json: 'report.json'",
-        "log_file: 'eqcheck.log'",
+        f"report_json: '{args.report}'",
+        f"log_file: '{args.log}'",
     ]
     Path(args.out).write_text("\n".join(lines) + "\n")
 
@@ -125,24 +126,36 @@ def write_job(args):
 # Verdict
 # -----------------------------------------------------------------------------
 
-# A proof is exit 0 with a report that agrees and compared points. With
-# --difference the run must instead have ended on a difference (exit 1).
-def check_verdict(args):
-    report_path = Path(args.report)
+def read_report(path):
+    report_path = Path(path)
     if not report_path.is_file():
         sys.exit(f"eqcheck_job: no report {report_path}")
-    report = json.loads(report_path.read_text())
+    return json.loads(report_path.read_text())
+
+
+# A proof is exit 0 with a report that agrees and compared points, and a
+# difference is exit 1 with at least one difference in the report.
+def outcome_of(report, exit_code):
     verdict = report.get("verdict", "")
     compared = report.get("comparison", {}).get("compare_points_compared", 0)
     differences = report.get("comparison", {}).get("differences_found", 0)
     wall = report.get("resources", {}).get("wall_s") or 0
-    print(f"eqcheck_job: exit {args.exit_code}, verdict {verdict}, {compared} points compared, "
-          f"{differences} differences, {wall:.0f} s")
-    if args.difference:
-        proved = args.exit_code == 1 and report.get("exit_code") == 1 and differences > 0
-    else:
-        proved = (args.exit_code == 0 and report.get("exit_code") == 0 and verdict == "EQUIVALENT"
-                  and compared > 0)
+    print(f"eqcheck_job: exit {exit_code}, verdict {verdict}, {compared} points compared, "
+          f"{differences} differences, {wall:.0f} s", file=sys.stderr)
+    if exit_code == 0 and report.get("exit_code") == 0 and verdict == "EQUIVALENT" and compared > 0:
+        return "equivalent"
+    if exit_code == 1 and report.get("exit_code") == 1 and differences > 0:
+        return "different"
+    return "undecided"
+
+
+def print_outcome(args):
+    print(outcome_of(read_report(args.report), args.exit_code))
+
+
+def check_verdict(args):
+    report = read_report(args.report)
+    proved = outcome_of(report, args.exit_code) == ("different" if args.difference else "equivalent")
     if not proved:
         for reason in report.get("reasons", []):
             print(f"  {reason.get('code')}: {reason.get('detail')}")
@@ -175,14 +188,22 @@ def main():
     job.add_argument("--reset-cycles", default="4")
     job.add_argument("--unset-registers", default="fixed", choices=["fixed", "chosen_after_reset"])
     job.add_argument("--golden-x", default="free", choices=["free", "dont_care"])
+    job.add_argument("--report", default="report.json")
+    job.add_argument("--log", default="eqcheck.log")
 
     verdict = actions.add_parser("verdict")
     verdict.add_argument("--difference", action="store_true")
     verdict.add_argument("report")
     verdict.add_argument("exit_code", type=int)
 
+    outcome = actions.add_parser("outcome")
+    outcome.add_argument("report")
+    outcome.add_argument("exit_code", type=int)
+
     args = parser.parse_args()
-    {"netlist": write_netlist, "job": write_job, "verdict": check_verdict}[args.action](args)
+    actions_by_name = {"netlist": write_netlist, "job": write_job, "verdict": check_verdict,
+                       "outcome": print_outcome}
+    actions_by_name[args.action](args)
 
 
 if __name__ == "__main__":

@@ -157,20 +157,79 @@ define run_eqcheck
 	grep -E 'Verdict|diagnosis' run.log | cut -c1-400 | sed 's/^/  /'
 endef
 
-.PHONY: eqcheck eqcheck-selftest
+.PHONY: equivalence equivalence-selftest
 
 # The netlist of the ECO stage against the RTL, with scan held off
-eqcheck: $(BUILD)/13_eco.odb $(NETLIST)
+equivalence: $(BUILD)/13_eco.odb $(NETLIST)
 	$(call run_eqcheck,$(BUILD)/eqcheck,$(FLOW_BUILD)/13_eco.v)
 	$(PYTHON) $(EQCHECK_JOB) verdict $(BUILD)/eqcheck/report.json $$(cat $(BUILD)/eqcheck/exit_code)
 
 # The same job must find the difference in a copy with one inverter made a
 # buffer, the first that feeds an output port
-eqcheck-selftest: EQCHECK_BUDGET = 900
-eqcheck-selftest: $(BUILD)/13_eco.odb $(NETLIST)
+equivalence-selftest: EQCHECK_BUDGET = 900
+equivalence-selftest: $(BUILD)/13_eco.odb $(NETLIST)
 	$(call run_eqcheck,$(BUILD)/eqcheck_fault,$(FLOW_BUILD)/13_eco.v,--fault)
 	@if $(PYTHON) $(EQCHECK_JOB) verdict $(BUILD)/eqcheck_fault/report.json $$(cat $(BUILD)/eqcheck_fault/exit_code); then \
-	  echo "eqcheck-selftest: the check passed a netlist with an inverter made a buffer"; exit 1; \
+	  echo "equivalence-selftest: the check passed a netlist with an inverter made a buffer"; exit 1; \
 	fi
 	$(PYTHON) $(EQCHECK_JOB) verdict --difference $(BUILD)/eqcheck_fault/report.json $$(cat $(BUILD)/eqcheck_fault/exit_code)
-	@echo "eqcheck-selftest: the check fails on the faulty netlist, as it must"
+	@echo "equivalence-selftest: the check fails on the faulty netlist, as it must"
+
+# -----------------------------------------------------------------------------
+# Mutant proofs at module scope (eqcheck, or Yosys and ABC)
+# -----------------------------------------------------------------------------
+
+MUTANT_BUDGET  ?= 600
+MUTANT_PERIOD  := 870
+MUTANT_MITER   := tools/mutant_miter.tcl
+
+# On talc_ahb_core eqcheck's register pairing finds no relation and ends
+# with exit 2, because the proof needs an invariant (ack and rdata are 0 in
+# IDLE and BUSY). Its proofs run as a miter under ABC's pdr instead.
+MUTANT_ENGINE_talc_ahb_core := miter
+mutant_engine = $(or $(MUTANT_ENGINE_$(1)),eqcheck)
+
+# Each run ends in one line "mutant-proof: NAME VERDICT in N s", with VERDICT
+# equivalent, different or undecided, and fails unless VERDICT is $(5). It is
+# one subshell, so that a self-test can expect it to fail.
+# $(1) work folder, $(2) name, $(3) top module, $(4) original source,
+# $(5) recorded verdict, $(6) mutated source
+run_mutant_proof = ( set -e; rm -rf $(1); mkdir -p $(1)/in; \
+	work=$$(cd $(1) && pwd -P); start=$$(date +%s); \
+	$(call mutant_$(call mutant_engine,$(3)),$(3),$(4),$(6)); \
+	echo "mutant-proof: $(2) $$verdict in $$(( $$(date +%s) - start )) s" | tee $$work/verdict.txt; \
+	[ "$$verdict" = "$(5)" ] || { echo "mutant-proof: $(2) is recorded as $(5)"; exit 1; } )
+
+# Golden is the reference of the original module, candidate a synthesis of
+# the mutated copy. The copy is also proven against its own reference, so a
+# difference cannot come from synthesis.
+mutant_eqcheck = \
+	gatesyn ref --top $(1) --findings $$work/in/ref.findings -o $$work/in/ref.v $(2) > $$work/ref.log 2>&1 \
+	  || { tail -20 $$work/ref.log; exit 1; }; \
+	gatesyn ref --top $(1) -o $$work/in/self.v $(3) > $$work/self_ref.log 2>&1 \
+	  || { tail -20 $$work/self_ref.log; exit 1; }; \
+	gatesyn --top $(1) $(addprefix --lib ,$(SLOW_LIBS)) --threads 1 --period $(MUTANT_PERIOD) \
+	  --same-polarity --registers keep --dont-use 'SDF*' --dont-use 'ICG*' \
+	  --stages $$work/in/stages -o $$work/in/net.v $(3) > $$work/synth.log 2>&1 \
+	  || { tail -20 $$work/synth.log; exit 1; }; \
+	for golden in ref self; do \
+	  $(PYTHON) $(EQCHECK_JOB) job $$work/$$golden.yaml --golden in/$$golden.v --candidate in/net.v \
+	    --boxes in/$$golden.v.boxes --top $(1) --hints in/stages --budget $(MUTANT_BUDGET) --threads 1 \
+	    --clock clk --golden-x dont_care --report $$golden.json --log $$golden.eqcheck.log $(SLOW_LIBS); \
+	  (cd $$work && eqcheck --config $$golden.yaml > $$golden.out 2>&1 && echo 0 > $$golden.exit || echo $$? > $$golden.exit); \
+	done; \
+	$(PYTHON) $(EQCHECK_JOB) verdict $$work/self.json $$(cat $$work/self.exit) \
+	  || { echo "mutant-proof: the synthesis of the mutated copy is not proven equal to it"; exit 1; }; \
+	verdict=$$($(PYTHON) $(EQCHECK_JOB) outcome $$work/ref.json $$(cat $$work/ref.exit))
+
+# Both copies start from the all-zero state, which a reset reaches, and rst
+# stays a free input. ABC's verdict lines are read as they are printed.
+mutant_miter = \
+	MITER_TOP=$(1) MITER_GOLDEN=$(2) MITER_MUTANT=$(3) MITER_AIGER=$$work/miter.aig \
+	  yosys -q -l $$work/miter.log -c $(MUTANT_MITER) > /dev/null 2>&1 || { tail -20 $$work/miter.log; exit 1; }; \
+	timeout $(MUTANT_BUDGET) yosys-abc -c "read_aiger $$work/miter.aig; print_stats; strash; pdr -T $(MUTANT_BUDGET)" \
+	  > $$work/pdr.log 2>&1 || true; \
+	if grep -q '^Property proved' $$work/pdr.log; then verdict=equivalent; \
+	elif grep -q 'was asserted in frame' $$work/pdr.log; then verdict=different; \
+	else verdict=undecided; fi; \
+	grep -E '^Property proved|was asserted in frame|^Invariant' $$work/pdr.log | sed 's/^/  /'
