@@ -320,14 +320,56 @@ scan-en-tree-selftest: $(BUILD)/13_eco.odb
 early: $(BUILD)/9_place.odb
 	signoff run $(SIGNOFF_CFG) --early $(BUILD)/9_place.def -j $(SIGNOFF_JOBS)
 
-# The ECO netlist against the RTL with scan held off, and its self-test on a
-# faulty copy. The rules are in tools/tools.mk.
-.PHONY: equivalence equivalence-selftest
-equivalence: eqcheck
-equivalence-selftest: eqcheck-selftest
+# The ECO netlist against the RTL with scan held off (equivalence), and its
+# self-test on a faulty copy (equivalence-selftest), are ruled in tools/tools.mk.
 
+# -----------------------------------------------------------------------------
+# Mutant proofs
+# -----------------------------------------------------------------------------
 
-ci: test-model check-layers-selftest fourstate fourstate-selftest signoff-function place check-floorplan check-floorplan-selftest power-sources gds check-route check-route-selftest scan-shift scan-shift-selftest scan-en-tree scan-en-tree-selftest check-vt-share check-vt-share-selftest check-abstract check-abstract-selftest equivalence early
+# Surviving mutants of sign-off, each proven against the original module as
+# NAME:module:source:recorded verdict. The mutated copy is made in the build
+# folder from tests/faults/NAME.patch.
+MUTANT_PROOFS := mutant08_ack_clear:talc_ahb_core:rtl/talc_ahb_core.sv:equivalent \
+                 mutant24_low_value:talc_lane_class:rtl/talc_lane_class.sv:different
+MUTANT_FAULT  := ack_clear_at_once:talc_ahb_core:rtl/talc_ahb_core.sv:equivalent
+MUTANT_DIR     = $(BUILD)/mutants
+
+mutant_field  = $(word $(2),$(subst :, ,$(1)))
+mutant_name   = $(call mutant_field,$(1),1)
+mutant_source = $(MUTANT_DIR)/$(call mutant_name,$(1)).sv
+
+# $(1) proof as in MUTANT_PROOFS
+define mutant_copy
+	@mkdir -p $(MUTANT_DIR)
+	cp $(call mutant_field,$(1),3) $(call mutant_source,$(1))
+	patch -s $(call mutant_source,$(1)) < tests/faults/$(call mutant_name,$(1)).patch
+	! cmp -s $(call mutant_field,$(1),3) $(call mutant_source,$(1))
+endef
+mutant_run = $(call run_mutant_proof,$(MUTANT_DIR)/$(call mutant_name,$(1)),$(call mutant_name,$(1)),$(call mutant_field,$(1),2),$(abspath $(call mutant_field,$(1),3)),$(call mutant_field,$(1),4),$(abspath $(call mutant_source,$(1))))
+
+define mutant_proof
+.PHONY: mutant-proof-$(call mutant_name,$(1))
+mutant-proof-$(call mutant_name,$(1)):
+	$$(call mutant_copy,$(1))
+	@$$(call mutant_run,$(1))
+endef
+$(foreach proof,$(MUTANT_PROOFS),$(eval $(call mutant_proof,$(proof))))
+
+.PHONY: mutant-proofs mutant-proofs-selftest
+mutant-proofs: $(foreach proof,$(MUTANT_PROOFS),mutant-proof-$(call mutant_name,$(proof)))
+
+# A fault that cuts every answer to one cycle, recorded here as equivalent,
+# must fail the proof and be found different
+mutant-proofs-selftest:
+	$(call mutant_copy,$(MUTANT_FAULT))
+	@if $(call mutant_run,$(MUTANT_FAULT)); then \
+	  echo "mutant-proofs-selftest: the proof passed a fault recorded as equivalent"; exit 1; \
+	fi
+	grep -q '^mutant-proof: $(call mutant_name,$(MUTANT_FAULT)) different ' $(MUTANT_DIR)/$(call mutant_name,$(MUTANT_FAULT))/verdict.txt
+	@echo "mutant-proofs-selftest: the proof finds the fault different, as it must"
+
+ci: test-model check-layers-selftest fourstate fourstate-selftest signoff-function place check-floorplan check-floorplan-selftest power-sources gds check-route check-route-selftest scan-shift scan-shift-selftest scan-en-tree scan-en-tree-selftest check-vt-share check-vt-share-selftest check-abstract check-abstract-selftest equivalence mutant-proofs mutant-proofs-selftest early
 
 # -----------------------------------------------------------------------------
 # Final layout checks and sign-off
