@@ -101,7 +101,10 @@ evenly among the lanes, three at most to a lane, so that each keeps its lane
 connections that each beat is fetched afresh (20 or more in turn). Streams
 between these, which leave some lane more busy connections than another,
 are taken at less than 32 bytes a cycle: five to eleven connections in turn
-other than eight, and sixteen, gave 11 to 26 bytes a cycle in run 08.
+other than eight, and sixteen, gave 11 to 26 bytes a cycle in run 08. The
+bench's rate run measures every count of connections named here and a random
+interleaving of four to sixteen, and holds the floor of 32 bytes a cycle only
+on eight and sixty-four connections and on four after mixed traffic.
 
 Flow state banks are selected by ``bank = f[1:0] ^ f[3:2] ^ f[5:4] ^ f[7:6] ^
 f[9:8]`` of the flow ID ``f``, so regular ID sets (strides of 4, 16 or 64)

@@ -231,6 +231,17 @@ module talc_hpe_tb;
       7:       return "bytes_per_cycle_bank_shared";
       8:       return "bytes_per_cycle_export";
       9:       return "bytes_per_cycle_segment_4";
+      10:      return "bytes_per_cycle_4";
+      11:      return "bytes_per_cycle_5";
+      12:      return "bytes_per_cycle_6";
+      13:      return "bytes_per_cycle_7";
+      14:      return "bytes_per_cycle_9";
+      15:      return "bytes_per_cycle_10";
+      16:      return "bytes_per_cycle_11";
+      17:      return "bytes_per_cycle_12";
+      18:      return "bytes_per_cycle_16";
+      19:      return "bytes_per_cycle_20";
+      20:      return "bytes_per_cycle_interleaved";
       default: return "bytes_per_cycle_other";
     endcase
   endfunction
@@ -576,14 +587,14 @@ module talc_hpe_tb;
   // ---------------------------------------------------------------------------
 
   // verilator lint_off UNUSEDSIGNAL
-  task automatic window_mark(input logic [7:0] mark);
+  task automatic window_mark(input logic [15:0] mark);
   // verilator lint_on UNUSEDSIGNAL
     int     figure;
     longint cycles;
     longint bytes;
     longint floor_rate;
     real    rate;
-    figure = int'(mark[7:4]);
+    figure = int'(mark[15:4]);
     if (mark[0]) begin
       window_cycle = cycle;
       window_bytes = bytes_accepted;
@@ -621,7 +632,7 @@ module talc_hpe_tb;
       if (ready_now) break;
     end
     beat_bytes = (word[263:256] > 8'd32) ? 32 : longint'(word[263:256]);
-    if (word[336] || word[337]) window_mark(word[343:336]);
+    if (word[336] || word[337]) window_mark(word[351:336]);
     beats_accepted = beats_accepted + 1;
     bytes_accepted = bytes_accepted + beat_bytes;
     last_progress  = cycle;

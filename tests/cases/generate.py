@@ -65,7 +65,11 @@ FIGURES = ["bytes_per_cycle", "bytes_per_cycle_8", "bytes_per_cycle_64",
            "bytes_per_cycle_mixed", "bytes_per_cycle_readout",
            "bytes_per_cycle_segment", "bytes_per_cycle_bank_stride",
            "bytes_per_cycle_bank_shared", "bytes_per_cycle_export",
-           "bytes_per_cycle_segment_4"]
+           "bytes_per_cycle_segment_4", "bytes_per_cycle_4",
+           "bytes_per_cycle_5", "bytes_per_cycle_6", "bytes_per_cycle_7",
+           "bytes_per_cycle_9", "bytes_per_cycle_10", "bytes_per_cycle_11",
+           "bytes_per_cycle_12", "bytes_per_cycle_16", "bytes_per_cycle_20",
+           "bytes_per_cycle_interleaved"]
 
 MARK_START = 0x01
 MARK_END   = 0x02
@@ -364,13 +368,14 @@ class Run:
                 | field(int(open_), 275, 1)
                 | field(int(fin), 276, 1)
                 | field(time, 288, 48)
-                | field(mark, 336, 8))
+                | field(mark, 336, 16))
         self.op(OP_BEAT, word)
         self.cycles += 1
         return made
 
     def beats(self, beat_list, window=None, figure=0, check=False):
         start, end = window if window else (None, None)
+        assert 0 <= figure < len(FIGURES), (self.name, figure)
         for index, (flow, direction, data, open_, fin) in enumerate(beat_list):
             mark = 0
             if index == start:
@@ -697,24 +702,82 @@ def build_workload():
     return run
 
 
+def spread_flows(count, start):
+    """count flows from start upward, taking the banks in turn, in an order
+    that puts neighbours in different banks where the counts allow it."""
+    flows = []
+    flow = start
+    while len(flows) < count:
+        if bank_of(flow) == len(flows) % 4:
+            flows.append(flow)
+        flow += 1
+    try:
+        return ordered_by_bank(flows)
+    except (AssertionError, RuntimeError):
+        return flows
+
+
+def full_window(beats, skip):
+    """Start and end of the span after skip that holds only full beats."""
+    short = [k for k, b in enumerate(beats) if k >= skip and len(b[2]) < 32]
+    return skip, min(short + [len(beats) - 1])
+
+
+def interleaved(rng, lists, phase=48, low=4, high=16):
+    """Beats of the lists in phases, each phase on a random set of low to
+    high connections, one beat of a connection drawn at random in turn."""
+    queues = [list(x) for x in lists]
+    out = []
+    while True:
+        live = [q for q in queues if q]
+        if len(live) < low:
+            break
+        chosen = rng.sample(live, rng.randint(low, min(high, len(live))))
+        last = None
+        for _ in range(phase):
+            options = [q for q in chosen if q and q is not last]
+            if not options:
+                break
+            last = rng.choice(options)
+            out.append(last.pop(0))
+    return out
+
+
+# Rate sweep: connections in turn, figure index, lead-in rounds, exchanges
+# of each connection
+SWEEP = [(4, 10, 8, 8), (5, 11, 8, 8), (6, 12, 8, 8), (7, 13, 8, 6),
+         (8, 1, 12, 10), (9, 14, 6, 5), (10, 15, 6, 5), (11, 16, 6, 5),
+         (12, 17, 6, 4), (16, 18, 4, 3), (20, 19, 4, 3), (64, 2, 3, 3)]
+
+
 def build_rate():
     run = Run("rate", 2)
     run.junk = False
-
-    run.note("rate eight flows")
-    flows = ordered_by_bank([0x010, 0x021, 0x032, 0x043, 0x104, 0x215,
-                             0x326, 0x037])
-    lists = traffic(run, flows, 10, workload_exchange)
-    run.beats(round_robin(lists), common_window(lists, 12), figure=1,
-              check=True)
-    settle(run)
-
-    run.note("rate sixty-four flows")
-    flows = ordered_by_bank(list(range(0, 256, 4)))
     maker = lambda rng: workload_exchange(rng, body_high=200)
+
+    # The floor of 32 bytes a cycle is checked on 8 and 64 connections, the
+    # other counts are measured only.
+    for count, figure, skip, exchanges in SWEEP:
+        run.note("rate %d flows in turn" % count)
+        if count == 8:
+            flows = ordered_by_bank([0x010, 0x021, 0x032, 0x043, 0x104,
+                                     0x215, 0x326, 0x037])
+            lists = traffic(run, flows, exchanges, workload_exchange)
+        elif count == 64:
+            flows = ordered_by_bank(list(range(0, 256, 4)))
+            lists = traffic(run, flows, exchanges, maker)
+        else:
+            flows = spread_flows(count, 0x080 + 0x40 * (count % 8))
+            lists = traffic(run, flows, exchanges, maker)
+        run.beats(round_robin(lists), common_window(lists, skip),
+                  figure=figure, check=count in (8, 64))
+        settle(run)
+
+    run.note("rate interleaved, 4 to 16 flows")
+    flows = spread_flows(16, 0x300)
     lists = traffic(run, flows, 3, maker)
-    run.beats(round_robin(lists), common_window(lists, 3), figure=2,
-              check=True)
+    beats = interleaved(run.rng, lists)
+    run.beats(beats, full_window(beats, 32), figure=20)
     settle(run)
 
     run.note("rate from mixed traffic")
