@@ -522,8 +522,14 @@ reset. The fabric side keeps running.
 
 ``hresetn`` returns the AHB slave to idle. A core-side write in its data phase
 when ``hresetn`` falls may or may not take effect, and the outcome is free.
-The core keeps parsing, and no core register changes otherwise. The first
-transfer after the release is served normally.
+The core keeps parsing, and no core register changes otherwise.
+
+The slave takes its first address phase at the third rising edge of ``hclk``
+after ``hresetn`` rises clear of such an edge. These are the 2 cycles of the
+synchroniser and the edge that samples the transfer. A transfer whose address
+phase falls on the first or second of these edges is not taken, and no
+register changes. Its data phase shows ``hreadyout`` 1, ``hresp`` 0 and
+``hrdata`` 0. The first transfer taken is served normally.
 
 12. Where Requests Meet
 =======================

@@ -21,6 +21,10 @@ module talc_hpe_tb;
   // stages, the 256-cycle sweep, and the core ready and in_ready registers
   localparam int RELEASE_CYCLES = 260;
 
+  // Rising edges of hclk from hresetn to the first address phase taken, made
+  // of 2 synchroniser stages and the edge that samples the transfer
+  localparam int FABRIC_RELEASE_EDGES = 3;
+
   localparam logic [7:0] OP_END          = 8'h00;
   localparam logic [7:0] OP_BEAT         = 8'h01;
   localparam logic [7:0] OP_IDLE         = 8'h02;
@@ -190,6 +194,8 @@ module talc_hpe_tb;
   int     releases_timed;
   logic   release_wait;
   int     reset_low_cycles;
+  logic   bus_probe;
+  int     fabric_releases;
 
   // out_ready pattern
   logic [7:0]  ready_mode;
@@ -422,6 +428,7 @@ module talc_hpe_tb;
   endtask
 
   task automatic ahb_idle_bus();
+    if (bus_probe) return;
     hsel   = 1'b0;
     htrans = HTRANS_IDLE;
     haddr  = 16'h0000;
@@ -567,8 +574,35 @@ module talc_hpe_tb;
     last_progress = cycle;
   endtask
 
-  // The logic behind hresetn leaves reset two rising edges after the
-  // release, so the first transfer is driven right after the second one.
+  // hresetn rises at a falling edge of hclk with a read of ID on the bus for
+  // each of the next FABRIC_RELEASE_EDGES rising edges. Only the last may be
+  // taken, and the ones before it complete with OKAY and read data 0.
+  task automatic fabric_release();
+    bus_probe = 1'b1;
+    hresetn   = 1'b1;
+    hsel      = 1'b1;
+    htrans    = HTRANS_NONSEQ;
+    haddr     = ADDR_ID;
+    hwrite    = 1'b0;
+    hsize     = 3'b010;
+    for (int edge_count = 1; edge_count <= FABRIC_RELEASE_EDGES; edge_count++) begin
+      @(negedge hclk);
+      if (hreadyout !== 1'b1 || hresp !== 1'b0)
+        fail($sformatf("AHB slave not ready with OKAY after hclk edge %0d of the fabric release",
+                       edge_count));
+      if (edge_count < FABRIC_RELEASE_EDGES && hrdata !== 32'h0)
+        fail($sformatf("read of ID taken at hclk edge %0d after hresetn, not %0d (hrdata %08h)",
+                       edge_count, FABRIC_RELEASE_EDGES, hrdata));
+      if (edge_count == FABRIC_RELEASE_EDGES && hrdata !== ID_VALUE)
+        fail($sformatf("read of ID not taken at hclk edge %0d after hresetn (hrdata %08h)",
+                       edge_count, hrdata));
+    end
+    bus_probe = 1'b0;
+    ahb_idle_bus();
+    fabric_releases = fabric_releases + 1;
+    ahb_blocked = 1'b0;
+  endtask
+
   task automatic fabric_reset(input int cycles);
     ahb_blocked = 1'b1;
     @(negedge hclk);
@@ -576,9 +610,7 @@ module talc_hpe_tb;
     repeat (cycles) @(negedge hclk);
     if (hreadyout !== 1'b1 || hresp !== 1'b0)
       fail("AHB slave not idle in fabric reset");
-    hresetn = 1'b1;
-    repeat (2) @(posedge hclk);
-    ahb_blocked = 1'b0;
+    fabric_release();
     last_progress = cycle;
   endtask
 
@@ -806,6 +838,8 @@ module talc_hpe_tb;
     releases_timed   = 0;
     release_wait     = 1'b0;
     reset_low_cycles = 0;
+    bus_probe        = 1'b0;
+    fabric_releases  = 0;
     ready_mode       = 8'd1;
     ready_first      = 32'd0;
     ready_second     = 32'd0;
@@ -880,9 +914,7 @@ module talc_hpe_tb;
       end
     join_none
     repeat (4) @(negedge hclk);
-    hresetn = 1'b1;
-    repeat (2) @(posedge hclk);
-    ahb_blocked = 1'b0;
+    fabric_release();
     wait (rst_n === 1'b1);
     // outputs are judged from the release of the power-up reset on
     records_on = 1'b1;
@@ -914,6 +946,7 @@ module talc_hpe_tb;
     $display("records %0d checked, %0d lost at a full FIFO, %0d beats, %0d cycles",
              records_seen, records_lost, beats_accepted, cycle);
     $display("rst_n released %0d times, in_ready timed after each", releases);
+    $display("hresetn released %0d times, first transfer timed after each", fabric_releases);
     $display("FIGURE cycles %0d", cycle);
     if (!failed) $display("BENCH PASS");
     $finish;
