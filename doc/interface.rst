@@ -557,3 +557,21 @@ record arriving at a full export FIFO        record lost, LOST counts one,
                                              histogram counts it
 events of two lanes in one cycle             order between connections free
 ===========================================  ==================================
+
+13. Clock Gating
+================
+
+Each lane, the pairing unit, the histogram, the export FIFO and both sides of
+the AHB registers run on a gated clock, which is enabled while the unit has
+work and while its domain is in reset. The state of a unit does not change in
+cycles in which its clock is stopped. The histogram unit has work while a
+record is offered or held in its queue or pipeline, while a counter access is
+in progress, and during the clearing sweep.
+
+The histogram's reserved slot (section 8) counts only cycles in which the
+unit's clock runs. A counter read that starts at the same phase of ``clk``
+and ``hclk``, from the same state of the unit, therefore takes the same
+number of wait states however long the unit was idle before it. The bench
+checks this on reads that follow a core reset, each started at a point where
+the edges of the two clocks line up, with idle gaps that differ between two
+passes.

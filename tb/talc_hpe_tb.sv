@@ -41,6 +41,7 @@ module talc_hpe_tb;
   localparam logic [7:0] OP_NOTE         = 8'h0E;
   localparam logic [7:0] OP_WAIT_IN      = 8'h0F;
   localparam logic [7:0] OP_POLL_STATUS  = 8'h10;
+  localparam logic [7:0] OP_GATE_PROBE   = 8'h11;
 
   localparam logic [3:0] CHECK_EXACT        = 4'd0;
   localparam logic [3:0] CHECK_OKAY_ANY     = 4'd1;
@@ -197,6 +198,11 @@ module talc_hpe_tb;
   logic   bus_probe;
   int     fabric_releases;
 
+  longint hclk_rises;
+  longint grid_cycle;
+  int     gate_waits [16];
+  int     gate_reads;
+
   // out_ready pattern
   logic [7:0]  ready_mode;
   logic [31:0] ready_first;
@@ -213,6 +219,7 @@ module talc_hpe_tb;
   // verilator lint_off UNUSEDSIGNAL
   logic [31:0]  ahb_last_rdata;
   // verilator lint_on UNUSEDSIGNAL
+  int           ahb_last_waits;
 
   // ---------------------------------------------------------------------------
   // Reporting
@@ -512,6 +519,7 @@ module talc_hpe_tb;
       end
       if (!aborted) begin
         ahb_last_rdata = hrdata;
+        ahb_last_waits = waits;
         ahb_check(op, hrdata, hresp);
       end
       ahb_done = ahb_done + 1;
@@ -558,6 +566,79 @@ module talc_hpe_tb;
       if (polls > 400) fail("STATUS.ready never rose");
     end
     lanes = int'(ahb_last_rdata[11:8]);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Histogram clock gate
+  // ---------------------------------------------------------------------------
+
+  // clk and hclk come back to the same phase every grid_hclk rising edges of
+  // hclk, which are grid_clk rising edges of clk. Both follow from the
+  // periods in whole picoseconds, as the simulator rounds the delays.
+  function automatic longint gcd(input longint a, input longint b);
+    while (b != 0) begin
+      longint r;
+      r = a % b;
+      a = b;
+      b = r;
+    end
+    return a;
+  endfunction
+
+  always @(posedge hclk) hclk_rises <= hclk_rises + 1;
+
+  // Waits for the given number of grid points, each at a falling edge of
+  // hclk, where no clk edge races the count
+  task automatic align_edges(input int count);
+    longint clk_ps;
+    longint grid_hclk;
+    longint grid_clk;
+    int     found;
+    clk_ps    = 2 * longint'(period_ns * 500.0);
+    grid_hclk = clk_ps / gcd(clk_ps, 2500);
+    grid_clk  = 2500 / gcd(clk_ps, 2500);
+    found     = 0;
+    while (found < count) begin
+      @(negedge hclk);
+      if (hclk_rises % grid_hclk == 0) begin
+        found = found + 1;
+        if (grid_cycle >= 0 && (cycle - grid_cycle) % grid_clk != 0)
+          fail($sformatf("clk and hclk phase grid broken: %0d clk cycles since the last point",
+                         cycle - grid_cycle));
+        grid_cycle = cycle;
+      end
+    end
+    @(posedge hclk);
+  endtask
+
+  // Reads of one counter, each started at the falling edge of hclk after a
+  // grid point. The first call keeps the wait states of each read, and a second
+  // one with other idle gaps must give the same ones, because the
+  // histogram's state, its slot phase included, must not advance while it
+  // has no work.
+  task automatic gate_probe(input logic [383:0] word);
+    logic [15:0] address;
+    logic        compare;
+    int          reads;
+    string       seen;
+    address = word[15:0];
+    compare = word[16];
+    reads   = int'(word[67:64]);
+    seen    = "";
+    if (compare && reads != gate_reads)
+      fail($sformatf("clock gate probe of %0d reads against %0d", reads, gate_reads));
+    for (int k = 0; k < reads; k++) begin
+      align_edges(int'(word[32 + 4*k +: 4]));
+      ahb_push(ahb_op(address, CHECK_EXACT, 32'h0, 32'h0, 1'b0));
+      ahb_wait_all();
+      seen = $sformatf("%s %0d", seen, ahb_last_waits);
+      if (compare && ahb_last_waits != gate_waits[k])
+        fail($sformatf("read %0d of %04h after idle took %0d wait states, %0d with shorter idle time",
+                       k, address, ahb_last_waits, gate_waits[k]));
+      if (!compare) gate_waits[k] = ahb_last_waits;
+    end
+    gate_reads = reads;
+    $display("histogram reads after idle time, wait states:%s", seen);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -650,6 +731,7 @@ module talc_hpe_tb;
   // verilator lint_on UNUSEDSIGNAL
     logic   ready_now;
     longint beat_bytes;
+    int     waited;
     in_data  = word[255:0];
     in_bytes = word[261:256];
     in_flow  = word[273:264];
@@ -658,10 +740,12 @@ module talc_hpe_tb;
     in_fin   = word[276];
     in_time  = word[335:288];
     in_valid = 1'b1;
+    waited   = 0;
     forever begin
       ready_now = in_ready === 1'b1;
       @(negedge clk);
       if (ready_now) break;
+      waited = waited + 1;
     end
     beat_bytes = (word[263:256] > 8'd32) ? 32 : longint'(word[263:256]);
     if (word[336] || word[337]) window_mark(word[351:336]);
@@ -800,6 +884,8 @@ module talc_hpe_tb;
         end
         OP_POLL_STATUS:
           poll_status();
+        OP_GATE_PROBE:
+          gate_probe(word);
         OP_END:
           break;
         default:
@@ -840,6 +926,10 @@ module talc_hpe_tb;
     reset_low_cycles = 0;
     bus_probe        = 1'b0;
     fabric_releases  = 0;
+    gate_reads       = 0;
+    hclk_rises       = 0;
+    grid_cycle       = -1;
+    ahb_last_waits   = 0;
     ready_mode       = 8'd1;
     ready_first      = 32'd0;
     ready_second     = 32'd0;

@@ -42,6 +42,7 @@ OP_HEADER       = 0x0D
 OP_NOTE         = 0x0E
 OP_WAIT_IN      = 0x0F
 OP_POLL_STATUS  = 0x10
+OP_GATE_PROBE   = 0x11
 
 # AHB checks
 EXACT         = 0
@@ -514,6 +515,16 @@ class Run:
     def poll_status(self):
         self.op(OP_POLL_STATUS)
         self.cycles += 100
+
+    def gate_probe(self, address, gaps, compare):
+        """Reads of a counter, each after gaps[k] shared rising edges of clk
+        and hclk (250 clk cycles apart)."""
+        value = (field(address, 0, 16) | field(int(compare), 16, 1)
+                 | field(len(gaps), 64, 4))
+        for index, gap in enumerate(gaps):
+            value |= field(gap, 32 + 4 * index, 4)
+        self.op(OP_GATE_PROBE, value)
+        self.cycles += 260 * sum(gaps) + 40 * len(gaps)
 
     # output
     def write_files(self):
@@ -1505,6 +1516,17 @@ def build_ahb():
     assert run.engine.histogram_value(read_bucket, 0) == high
     run.ahb_wait()
     run.check_all()
+
+    # The same reads from a core reset, with other idle gaps between them,
+    # must take the same wait states while the histogram's clock is gated.
+    run.note("histogram clock gate")
+    address = histogram_address(0x5A, 7)
+    for gaps, compare in (((1, 1, 1, 1, 1, 1), False),
+                          ((1, 2, 3, 4, 5, 6), True)):
+        run.reset_core()
+        run.wait_in_ready()
+        run.poll_status()
+        run.gate_probe(address, gaps, compare)
     return run
 
 
