@@ -106,6 +106,15 @@ define run_fourstate
 	  || { tail -30 $(4); exit 1; }
 endef
 
+# The bench with probes bound into the RTL, for one run
+# $(1) RTL option file, $(2) bench and probe files, $(3) bench top,
+# $(4) plusargs, $(5) log file
+define run_bench_probe
+	mkdir -p $(dir $(5))
+	poppy sim --threads 4 -f $(1) $(SIM_MODELS) $(2) --top $(3) --timescale 1ns/1ps \
+	  --seed 1 $(4) > $(5) 2>&1 || { tail -30 $(5); exit 1; }
+endef
+
 # -----------------------------------------------------------------------------
 # Scan shift simulation of the final netlist (poppy)
 # -----------------------------------------------------------------------------
