@@ -224,7 +224,7 @@ SIGNOFF_JOBS ?= 4
 # its key, as sign-off's own items do.
 open_if_pending = { grep -q '^$(1)[[:space:]]' $(PENDING) && echo "OPEN  $(1) (listed in $(PENDING))"; }
 
-.PHONY: test-model check-route check-route-selftest power-sources fourstate fourstate-selftest signoff-function early ci
+.PHONY: test-model check-route check-route-selftest power-sources fourstate fourstate-selftest lane-probe signoff-function early ci
 
 test-model:
 	$(PYTHON) -m unittest discover -s tests -p 'test_*.py' -v
@@ -245,6 +245,22 @@ fourstate-selftest:
 	fi
 	grep -q 'XRESET FAIL' $(BUILD)/fourstate_fault.log
 	@echo "fourstate-selftest: the reset check fails on the faulty copy, as it must"
+
+# Each contexts-full section of the onebank run must bring a lane to the
+# state that it is written for: idle, all three contexts taken, and asked
+# for the connection that it parses. The probe binds into the lanes, so the
+# check runs on the RTL alone.
+LANE_PROBE_LOG   := $(BUILD)/lane_probe/run.log
+LANE_PROBE_LEADS := 40 60
+
+lane-probe: $(RTL_FILES) $(RTL_LIST) tb/talc_hpe_tb.sv tests/probes/talc_lane_probe.sv tests/cases/onebank_stim.hex
+	$(call run_bench_probe,$(RTL_LIST),tb/talc_hpe_tb.sv tests/probes/talc_lane_probe.sv,talc_hpe_tb,+test=onebank,$(LANE_PROBE_LOG))
+	grep -q '^BENCH PASS' $(LANE_PROBE_LOG) || { tail -5 $(LANE_PROBE_LOG); exit 1; }
+	@for lead in $(LANE_PROBE_LEADS); do \
+	  grep -q "^LANE PROBE .*section 'one bank, contexts full, lead $$lead'" $(LANE_PROBE_LOG) \
+	    || { echo "lane-probe: no lane reached the state in the section with lead $$lead"; exit 1; }; \
+	done
+	@grep '^LANE PROBE' $(LANE_PROBE_LOG)
 
 signoff-function:
 	signoff run $(SIGNOFF_CFG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_function
@@ -327,7 +343,7 @@ equivalence: eqcheck
 equivalence-selftest: eqcheck-selftest
 
 
-ci: test-model check-layers-selftest fourstate fourstate-selftest signoff-function place check-floorplan check-floorplan-selftest power-sources gds check-route check-route-selftest scan-shift scan-shift-selftest scan-en-tree scan-en-tree-selftest check-vt-share check-vt-share-selftest check-abstract check-abstract-selftest equivalence early
+ci: test-model check-layers-selftest fourstate fourstate-selftest lane-probe signoff-function place check-floorplan check-floorplan-selftest power-sources gds check-route check-route-selftest scan-shift scan-shift-selftest scan-en-tree scan-en-tree-selftest check-vt-share check-vt-share-selftest check-abstract check-abstract-selftest equivalence early
 
 # -----------------------------------------------------------------------------
 # Final layout checks and sign-off

@@ -1703,7 +1703,8 @@ def build_onebank():
     run.check_all()
 
     # The idle lane with full contexts lasts a few cycles, so two lead-in
-    # lengths are played.
+    # lengths are played. The ports do not show the state, so the
+    # lane-probe check of the Makefile confirms that each lead reaches it.
     for lead in (40, 60):
         full_contexts_at_release(run, lead)
         run.check_all()
