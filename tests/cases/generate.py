@@ -1523,6 +1523,9 @@ def build_ahb():
     address = histogram_address(0x5A, 7)
     for gaps, compare in (((1, 1, 1, 1, 1, 1), False),
                           ((1, 2, 3, 4, 5, 6), True)):
+        # in_ready is awaited before STATUS, because STATUS can still show
+        # the ready bit of before the reset for a few hclk cycles after
+        # rst_n rises, and a counter read then ends in ERROR.
         run.reset_core()
         run.wait_in_ready()
         run.poll_status()
