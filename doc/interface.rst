@@ -237,7 +237,7 @@ lines are at least 13 bytes long, and a direction produces at most one
 request, response or counter step per line.
 
 5. URL Template Hash
-===================
+====================
 
 The path of a request target is its bytes from the first byte of the target up
 to, but not including, the first ``?`` or the SP that ends the target. The path
@@ -469,25 +469,25 @@ read-only registers are ignored. Fabric-side registers answer with no wait
 state. Core-side registers cross to ``clk`` and hold the transfer in wait
 states until the core answers.
 
-==============  =======  ====  ==========  ==================================
-Address         Name     Side  Access      Content
-==============  =======  ====  ==========  ==================================
-0x0000          ID       fab   RO          0x54414C43
-0x0004          STATUS   fab   RO          bit 0: core ready (out of reset and
-                                           sweep); bits 11:8: LANES
-0x0010          CONFIG   core  RW          bits 3:0: base, reset value 10;
-                                           other bits read 0
-0x0020          BEATS    core  RO, clear   beats accepted
-0x0024          RECORDS  core  RO, clear   records made
-0x0028          LOST     core  RO, clear   records lost at a full export FIFO
-0x002C          DROPPED  core  RO, clear   requests dropped
-0x0030          SKIPPED  core  RO, clear   responses skipped for dropped
-                                           requests
-0x0034          UNPAIRED core  RO, clear   final responses with no request
-0x0038          ERRORS   core  RO, clear   malformed bytes (section 4)
-0x4000-0x7FFC   HIST     core  RW          counter of bucket ``haddr[13:6]``,
-                                           bin ``haddr[5:2]``
-==============  =======  ====  ==========  ==================================
+==============  ========  ====  ==========  ==================================
+Address         Name      Side  Access      Content
+==============  ========  ====  ==========  ==================================
+0x0000          ID        fab   RO          0x54414C43
+0x0004          STATUS    fab   RO          bit 0: core ready (out of reset and
+                                            sweep); bits 11:8: LANES
+0x0010          CONFIG    core  RW          bits 3:0: base, reset value 10;
+                                            other bits read 0
+0x0020          BEATS     core  RO, clear   beats accepted
+0x0024          RECORDS   core  RO, clear   records made
+0x0028          LOST      core  RO, clear   records lost at a full export FIFO
+0x002C          DROPPED   core  RO, clear   requests dropped
+0x0030          SKIPPED   core  RO, clear   responses skipped for dropped
+                                            requests
+0x0034          UNPAIRED  core  RO, clear   final responses with no request
+0x0038          ERRORS    core  RO, clear   malformed bytes (section 4)
+0x4000-0x7FFC   HIST      core  RW          counter of bucket ``haddr[13:6]``,
+                                            bin ``haddr[5:2]``
+==============  ========  ====  ==========  ==================================
 
 Status counters are 32 bits, wrap, and are cleared by a write of any value.
 
