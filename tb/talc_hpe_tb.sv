@@ -731,7 +731,6 @@ module talc_hpe_tb;
   // verilator lint_on UNUSEDSIGNAL
     logic   ready_now;
     longint beat_bytes;
-    int     waited;
     in_data  = word[255:0];
     in_bytes = word[261:256];
     in_flow  = word[273:264];
@@ -740,12 +739,10 @@ module talc_hpe_tb;
     in_fin   = word[276];
     in_time  = word[335:288];
     in_valid = 1'b1;
-    waited   = 0;
     forever begin
       ready_now = in_ready === 1'b1;
       @(negedge clk);
       if (ready_now) break;
-      waited = waited + 1;
     end
     beat_bytes = (word[263:256] > 8'd32) ? 32 : longint'(word[263:256]);
     if (word[336] || word[337]) window_mark(word[351:336]);
