@@ -101,7 +101,10 @@ evenly among the lanes, three at most to a lane, so that each keeps its lane
 connections that each beat is fetched afresh (20 or more in turn). Streams
 between these, which leave some lane more busy connections than another,
 are taken at less than 32 bytes a cycle: five to eleven connections in turn
-other than eight, and sixteen, gave 11 to 26 bytes a cycle in run 08.
+other than eight, and sixteen, gave 11 to 26 bytes a cycle in run 08. The
+bench's rate run measures every count of connections named here and a random
+interleaving of four to sixteen, and holds the floor of 32 bytes a cycle only
+on eight and sixty-four connections and on four after mixed traffic.
 
 Flow state banks are selected by ``bank = f[1:0] ^ f[3:2] ^ f[5:4] ^ f[7:6] ^
 f[9:8]`` of the flow ID ``f``, so regular ID sets (strides of 4, 16 or 64)
@@ -234,7 +237,7 @@ lines are at least 13 bytes long, and a direction produces at most one
 request, response or counter step per line.
 
 5. URL Template Hash
-===================
+====================
 
 The path of a request target is its bytes from the first byte of the target up
 to, but not including, the first ``?`` or the SP that ends the target. The path
@@ -466,25 +469,25 @@ read-only registers are ignored. Fabric-side registers answer with no wait
 state. Core-side registers cross to ``clk`` and hold the transfer in wait
 states until the core answers.
 
-==============  =======  ====  ==========  ==================================
-Address         Name     Side  Access      Content
-==============  =======  ====  ==========  ==================================
-0x0000          ID       fab   RO          0x54414C43
-0x0004          STATUS   fab   RO          bit 0: core ready (out of reset and
-                                           sweep); bits 11:8: LANES
-0x0010          CONFIG   core  RW          bits 3:0: base, reset value 10;
-                                           other bits read 0
-0x0020          BEATS    core  RO, clear   beats accepted
-0x0024          RECORDS  core  RO, clear   records made
-0x0028          LOST     core  RO, clear   records lost at a full export FIFO
-0x002C          DROPPED  core  RO, clear   requests dropped
-0x0030          SKIPPED  core  RO, clear   responses skipped for dropped
-                                           requests
-0x0034          UNPAIRED core  RO, clear   final responses with no request
-0x0038          ERRORS   core  RO, clear   malformed bytes (section 4)
-0x4000-0x7FFC   HIST     core  RW          counter of bucket ``haddr[13:6]``,
-                                           bin ``haddr[5:2]``
-==============  =======  ====  ==========  ==================================
+==============  ========  ====  ==========  ==================================
+Address         Name      Side  Access      Content
+==============  ========  ====  ==========  ==================================
+0x0000          ID        fab   RO          0x54414C43
+0x0004          STATUS    fab   RO          bit 0: core ready (out of reset and
+                                            sweep); bits 11:8: LANES
+0x0010          CONFIG    core  RW          bits 3:0: base, reset value 10;
+                                            other bits read 0
+0x0020          BEATS     core  RO, clear   beats accepted
+0x0024          RECORDS   core  RO, clear   records made
+0x0028          LOST      core  RO, clear   records lost at a full export FIFO
+0x002C          DROPPED   core  RO, clear   requests dropped
+0x0030          SKIPPED   core  RO, clear   responses skipped for dropped
+                                            requests
+0x0034          UNPAIRED  core  RO, clear   final responses with no request
+0x0038          ERRORS    core  RO, clear   malformed bytes (section 4)
+0x4000-0x7FFC   HIST      core  RW          counter of bucket ``haddr[13:6]``,
+                                            bin ``haddr[5:2]``
+==============  ========  ====  ==========  ==================================
 
 Status counters are 32 bits, wrap, and are cleared by a write of any value.
 
@@ -519,8 +522,14 @@ reset. The fabric side keeps running.
 
 ``hresetn`` returns the AHB slave to idle. A core-side write in its data phase
 when ``hresetn`` falls may or may not take effect, and the outcome is free.
-The core keeps parsing, and no core register changes otherwise. The first
-transfer after the release is served normally.
+The core keeps parsing, and no core register changes otherwise.
+
+The slave takes its first address phase at the third rising edge of ``hclk``
+after ``hresetn`` rises clear of such an edge. These are the 2 cycles of the
+synchroniser and the edge that samples the transfer. A transfer whose address
+phase falls on the first or second of these edges is not taken, and no
+register changes. Its data phase shows ``hreadyout`` 1, ``hresp`` 0 and
+``hrdata`` 0. The first transfer taken is served normally.
 
 12. Where Requests Meet
 =======================
@@ -548,3 +557,21 @@ record arriving at a full export FIFO        record lost, LOST counts one,
                                              histogram counts it
 events of two lanes in one cycle             order between connections free
 ===========================================  ==================================
+
+13. Clock Gating
+================
+
+Each lane, the pairing unit, the histogram, the export FIFO and both sides of
+the AHB registers run on a gated clock, which is enabled while the unit has
+work and while its domain is in reset. The state of a unit does not change in
+cycles in which its clock is stopped. The histogram unit has work while a
+record is offered or held in its queue or pipeline, while a counter access is
+in progress, and during the clearing sweep.
+
+The histogram's reserved slot (section 8) counts only cycles in which the
+unit's clock runs. A counter read that starts at the same phase of ``clk``
+and ``hclk``, from the same state of the unit, therefore takes the same
+number of wait states however long the unit was idle before it. The bench
+checks this on reads that follow a core reset, each started at a point where
+the edges of the two clocks line up, with idle gaps that differ between two
+passes.
