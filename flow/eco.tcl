@@ -223,8 +223,12 @@ foreach inst [$block getInsts] {
 }
 set wanted [expr {$slvt_before - int($eco_vt_share * $logic_cells)}]
 set swapped 0
+
 # A batch that costs the margin is split in halves and tried again, down to
-# single cells, which are then left in SLVT.
+# single cells, which are then left in SLVT. Where the repair left less than
+# the margin, a batch must keep the worst slack where it was instead, or
+# every batch would be split down to single cells and none taken.
+set vt_floor [expr {min($eco_vt_margin, [worst_setup])}]
 set ranked [lsort -real -decreasing -index 0 $slvt_cells]
 set queue {}
 for {set first 0} {$first < [llength $ranked]} {incr first $eco_vt_batch} {
@@ -237,7 +241,7 @@ while {$swapped < $wanted && [llength $queue]} {
     lassign $cell slack name twin own
     replace_cell $name $twin
   }
-  if {[worst_setup] >= $eco_vt_margin} {
+  if {[worst_setup] >= $vt_floor} {
     incr swapped [llength $batch]
     continue
   }
@@ -251,8 +255,8 @@ while {$swapped < $wanted && [llength $queue]} {
   }
 }
 set slvt_after [expr {$slvt_before - $swapped}]
-puts [format "eco: %d SLVT cells took their LVT twin, SLVT %.1f%% of %d logic cells" \
-  $swapped [expr {100.0 * $slvt_after / $logic_cells}] $logic_cells]
+puts [format "eco: %d SLVT cells took their LVT twin, SLVT %.1f%% of %d logic cells, worst setup kept at %.1f ps or more" \
+  $swapped [expr {100.0 * $slvt_after / $logic_cells}] $logic_cells $vt_floor]
 
 # -----------------------------------------------------------------------------
 # Database and reports
