@@ -146,8 +146,10 @@ VIEW_DIR       = $(BUILD)/views
 VIEW_CORNERS  := slow typical fast
 VIEW_MODES    := func shift
 VIEW_LOG_DIR   = $(BUILD)/views_log
+VIEW_CHECK_DIR = $(BUILD)/views_check
 MODEL_SDC_DIR  = $(BUILD)/model_sdc
 VIEW_INPUTS    = $(BUILD)/13_eco.odb flow/views.tcl $(FLOW_COMMON)
+VIEW_NETLIST   = $(VIEW_DIR)/$(TOP).v
 VIEW_LIBS      = $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(corner).lib)
 VIEW_SDCS      = $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/$(TOP)_$(mode).sdc)
 
@@ -198,19 +200,38 @@ $(VIEW_DIR)/$(TOP).gds: $(BUILD)/$(TOP).gds
 	@mkdir -p $(VIEW_DIR)
 	cp $< $@
 
-check-abstract: $(VIEW_DIR)/$(TOP).lef scripts/check_abstract.py
-	$(PYTHON) scripts/check_abstract.py $(VIEW_DIR)/$(TOP).lef --tech $(STACK_DIR)/asap7_tech_7m.lef --netlist $(VIEW_DIR)/$(TOP).v --top-metal 7
+# Abstract against the DEF, the plan's pin edges and the stack
+ABSTRACT_EDGES := west=clk,rst_n,in_* east=out_* north=hclk,hresetn,h* south=scan_*
+CHECK_ABSTRACT  = $(PYTHON) scripts/check_abstract.py --tech $(STACK_DIR)/asap7_tech_7m.lef \
+                  --netlist $(VIEW_NETLIST) --def $(BUILD)/13_eco.def --settings flow/settings.tcl \
+                  $(addprefix --edge ,$(ABSTRACT_EDGES)) --top-metal 7
 
-# The abstract check must fail on a copy with one pin shape moved to M8
+check-abstract: $(VIEW_DIR)/$(TOP).lef scripts/check_abstract.py
+	$(CHECK_ABSTRACT) $(VIEW_DIR)/$(TOP).lef
+
+# The abstract check must fail on each faulty copy: a pin shape on M8, an
+# ingress pin moved to the east edge, a wrong height, an implant
+# obstruction, and a supply pin cut short of the south edge.
+ABSTRACT_FAULTS := \
+  pin_m8:'/^ *PIN /{pin=1} pin && !done && /LAYER M[57] ;/{sub(/LAYER M[57] ;/, "LAYER M8 ;"); done=1} {print}' \
+  pin_edge:'/^ *PIN in_valid$$/{pin=1} pin && /^ *RECT / && !done {$$2 = 212.696; $$4 = 212.78; done=1} {print}' \
+  size:'/^ *SIZE /{$$4 = 300.0} {print}' \
+  implant_obs:'/^ *OBS/{print; print "    LAYER SLVTN ;"; print "     RECT  0 0 212.78 297.892 ;"; next} {print}' \
+  supply_short:'/^ *PIN VSS$$/{pin=1} pin && /^ *RECT / && $$3 == 0 {$$3 = 1.0} /^ *END VSS/{pin=0} {print}'
 check-abstract-selftest: $(VIEW_DIR)/$(TOP).lef scripts/check_abstract.py
-	@mkdir -p $(VIEW_LOG_DIR)
-	awk '/^ *PIN /{pin=1} pin && !done && /LAYER M[57] ;/{sub(/LAYER M[57] ;/, "LAYER M8 ;"); done=1} {print}' \
-	  $(VIEW_DIR)/$(TOP).lef > $(VIEW_LOG_DIR)/$(TOP)_fault.lef
-	grep -q 'LAYER M8 ;' $(VIEW_LOG_DIR)/$(TOP)_fault.lef
-	if $(PYTHON) scripts/check_abstract.py $(VIEW_LOG_DIR)/$(TOP)_fault.lef --tech $(STACK_DIR)/asap7_tech_7m.lef --netlist $(VIEW_DIR)/$(TOP).v --top-metal 7; then \
-	  echo "check-abstract-selftest: the abstract check passed a pin on M8"; exit 1; \
-	fi
-	@echo "check-abstract-selftest: the abstract check fails on the faulty abstract, as it must"
+	@mkdir -p $(VIEW_CHECK_DIR)
+	@for entry in $(ABSTRACT_FAULTS); do \
+	  fault=$${entry%%:*}; program=$${entry#*:}; \
+	  awk "$$program" $(VIEW_DIR)/$(TOP).lef > $(VIEW_CHECK_DIR)/$(TOP)_$$fault.lef; \
+	  if cmp -s $(VIEW_DIR)/$(TOP).lef $(VIEW_CHECK_DIR)/$(TOP)_$$fault.lef; then \
+	    echo "check-abstract-selftest: the $$fault fault changed nothing"; exit 1; \
+	  fi; \
+	  if $(CHECK_ABSTRACT) $(VIEW_CHECK_DIR)/$(TOP)_$$fault.lef > $(VIEW_CHECK_DIR)/abstract_$$fault.log; then \
+	    echo "check-abstract-selftest: the abstract check passed the $$fault fault"; exit 1; \
+	  fi; \
+	  grep -m2 '^check_abstract: ' $(VIEW_CHECK_DIR)/abstract_$$fault.log; \
+	done
+	@echo "check-abstract-selftest: the abstract check fails on every faulty abstract, as it must"
 
 # -----------------------------------------------------------------------------
 # Tests and sign-off groups

@@ -53,6 +53,34 @@ if {$kind eq "abstract"} {
   write_abstract_lef -bloat_occupied_layers $lef
   if {![file exists $lef] || [file size $lef] == 0} { error "views: no abstract written" }
 
+  # Obstructions on M1 to M7 only
+  # The bloated abstract also blocks the threshold implants over the whole
+  # outline. The chip routes on metal only, so those entries are dropped.
+  set file [open $lef]
+  set lines [split [read $file] \n]
+  close $file
+  set kept {}
+  set in_obs 0
+  set skip 0
+  set dropped {}
+  foreach line $lines {
+    if {[regexp {^\s*OBS\s*$} $line]} { set in_obs 1 }
+    if {$in_obs && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+      set skip [expr {![regexp {^M[1-7]$} $layer]}]
+      if {$skip} { lappend dropped $layer }
+    }
+    if {$in_obs && [regexp {^\s*END\s*$} $line]} {
+      set in_obs 0
+      set skip 0
+    }
+    if {!$skip} { lappend kept $line }
+  }
+  set file [open $lef w]
+  puts -nonewline $file [join $kept \n]
+  close $file
+  puts "views: obstructions dropped from the abstract on [join [lsort -unique $dropped] {, }]"
+
+
   write_verilog -include_pwr_gnd $view_dir/talc_hpe_physical.v
 
   # Fill, decap and tap cells have no Liberty view, so timing and simulation
