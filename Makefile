@@ -151,22 +151,50 @@ MODEL_SDC_DIR  = $(BUILD)/model_sdc
 VIEW_INPUTS    = $(BUILD)/13_eco.odb flow/views.tcl $(FLOW_COMMON)
 VIEW_NETLIST   = $(VIEW_DIR)/$(TOP).v
 VIEW_LIBS      = $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(corner).lib)
+VIEW_SPEFS     = $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(corner).spef)
 VIEW_SDCS      = $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/$(TOP)_$(mode).sdc)
+HANDOFF_SDCS   = $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/$(TOP)_handoff_$(mode).sdc)
+ARRIVALS       = $(foreach mode,$(VIEW_MODES),$(foreach corner,slow fast,$(VIEW_LOG_DIR)/arrival_$(mode)_$(corner).txt))
+corner_libs    = $(if $(filter slow,$(1)),$(SLOW_LIBS),$(if $(filter fast,$(1)),$(FAST_LIBS),$(TYPICAL_LIBS))) $(MACRO_LIBS)
 
-.PHONY: views view-abstract view-models view-sdc view-spef view-gds check-abstract check-abstract-selftest
+.PHONY: views view-abstract view-models view-sdc view-spef view-gds views-check views-selftest \
+        check-abstract check-abstract-selftest
 
 views: view-abstract view-models view-sdc view-spef view-gds check-abstract
 	@ls -l $(VIEW_DIR)
 view-abstract: $(VIEW_DIR)/$(TOP).lef
 view-models: $(VIEW_LIBS)
-view-sdc: $(VIEW_SDCS) $(VIEW_DIR)/constraints/$(TOP)_func.sdc
-view-spef: $(VIEW_DIR)/$(TOP).spef
+view-sdc: $(VIEW_SDCS) $(HANDOFF_SDCS) $(VIEW_DIR)/constraints/$(TOP)_func.sdc
+view-spef: $(VIEW_SPEFS)
 view-gds: $(VIEW_DIR)/$(TOP).gds
+
+# Timing sessions of the routed netlist in OpenSTA, one corner each.
+# $(1) session kind, $(2) corner, $(3) output, $(4) log, $(5) more environment
+define run_sta
+	@echo "timing: $(1) session, $(2) corner, into $(3)"
+	@mkdir -p $(dir $(3)) $(dir $(4))
+	@$(5) VIEW_KIND=$(1) VIEW_CORNER=$(2) VIEW_OUT=$(abspath $(3)) VIEW_LIBS="$(call corner_libs,$(2))" \
+	VIEW_NETLIST=$(abspath $(VIEW_NETLIST)) \
+	sta -no_init -no_splash -threads $(THREADS) -exit flow/views_sta.tcl > $(4) 2>&1 \
+	  || { grep -v '^Warning 1212' $(4) | tail -30; exit 1; }
+endef
 
 # The abstract session also writes both netlists
 $(VIEW_DIR)/$(TOP).lef: $(VIEW_INPUTS)
 	@mkdir -p $(VIEW_LOG_DIR)
 	$(call run_layout,flow/views.tcl,$(VIEW_LOG_DIR)/abstract.log,VIEW_KIND=abstract)
+	@grep '^views:' $(VIEW_LOG_DIR)/abstract.log
+
+$(VIEW_NETLIST): $(VIEW_DIR)/$(TOP).lef
+	@test -s $@
+
+# The kit has one set of extraction rules, so the three corners' SPEF
+# files carry the same parasitics and differ only in their comment line.
+$(VIEW_SPEFS): $(VIEW_DIR)/$(TOP)_%.spef: $(BUILD)/13_eco.odb
+	@mkdir -p $(VIEW_DIR)
+	sed '1a // $* corner. The kit has one set of extraction rules, so every corner holds the same parasitics.' \
+	  $(BUILD)/13_eco.spef > $@
+	@test $$(sed -n 2p $@ | grep -c '^// $* corner') -eq 1
 
 # The models are written from a copy of the constraints without
 # set_driving_cell, since the model would count the driver into every arc.
@@ -178,27 +206,50 @@ $(MODEL_SDC_DIR)/$(TOP)_func.sdc: $(SDC_FILES)
 	done
 	! grep -n 'set_driving_cell' $(MODEL_SDC_DIR)/*.sdc
 
-$(VIEW_DIR)/$(TOP)_%.lib: $(VIEW_INPUTS) $(MODEL_SDC_DIR)/$(TOP)_func.sdc
+$(VIEW_LIBS): $(VIEW_DIR)/$(TOP)_%.lib: $(VIEW_INPUTS) $(MODEL_SDC_DIR)/$(TOP)_func.sdc $(VIEW_DIR)/$(TOP)_%.spef
 	@mkdir -p $(VIEW_LOG_DIR)
-	$(call run_layout,flow/views.tcl,$(VIEW_LOG_DIR)/model_$*.log,VIEW_KIND=model VIEW_CORNER=$* VIEW_SDC=$(abspath $(MODEL_SDC_DIR)/$(TOP)_func.sdc))
+	$(call run_layout,flow/views.tcl,$(VIEW_LOG_DIR)/model_$*.log,VIEW_KIND=model VIEW_CORNER=$* \
+	  VIEW_SDC=$(abspath $(MODEL_SDC_DIR)/$(TOP)_func.sdc) VIEW_SPEF=$(abspath $(VIEW_DIR)/$(TOP)_$*.spef))
 	@grep -m1 '^views:' $(VIEW_LOG_DIR)/model_$*.log
 
-# The committed constraints, as sign-off reads them, and each mode written out
+# The committed constraints, as sign-off reads them
 $(VIEW_DIR)/constraints/$(TOP)_func.sdc: $(SDC_FILES)
 	@mkdir -p $(VIEW_DIR)/constraints
 	cp $(SDC_FILES) $(VIEW_DIR)/constraints/
 
-$(VIEW_DIR)/$(TOP)_%.sdc: $(VIEW_INPUTS) $(SDC_FILES)
-	@mkdir -p $(VIEW_LOG_DIR)
-	$(call run_layout,flow/views.tcl,$(VIEW_LOG_DIR)/sdc_$*.log,VIEW_KIND=sdc VIEW_MODE=$*)
+# Each mode's constraints, read with the tree counted at the slow corner
+# and written out
+$(VIEW_SDCS): $(VIEW_DIR)/$(TOP)_%.sdc: $(VIEW_NETLIST) $(VIEW_DIR)/$(TOP)_slow.spef flow/views_sta.tcl $(SDC_FILES)
+	$(call run_sta,sdc,slow,$(VIEW_LOG_DIR)/written_$*.txt,$(VIEW_LOG_DIR)/sdc_$*.log,\
+	  VIEW_MODE=$* VIEW_SDC=$(abspath constraints/$(TOP)_$*.sdc) VIEW_SPEF=$(abspath $(VIEW_DIR)/$(TOP)_slow.spef) \
+	  VIEW_SDC_OUT=$(abspath $@))
+	@test -s $@
 
-$(VIEW_DIR)/$(TOP).spef: $(BUILD)/13_eco.odb
-	@mkdir -p $(VIEW_DIR)
-	cp $(BUILD)/13_eco.spef $@
+# The mean clock arrival of each mode at the slow and fast corners, counted
+# from the clock pin itself. The copy without set_driving_cell is read, since
+# the chip's own tree drives the clock pins.
+$(ARRIVALS): $(VIEW_LOG_DIR)/arrival_%.txt: $(VIEW_NETLIST) $(VIEW_SPEFS) flow/views_sta.tcl $(MODEL_SDC_DIR)/$(TOP)_func.sdc
+	$(call run_sta,sdc,$(lastword $(subst _, ,$*)),$@,$(VIEW_LOG_DIR)/arrival_$*.log,\
+	  VIEW_MODE=$(firstword $(subst _, ,$*)) \
+	  VIEW_SDC=$(abspath $(MODEL_SDC_DIR)/$(TOP)_$(firstword $(subst _, ,$*)).sdc) \
+	  VIEW_SPEF=$(abspath $(VIEW_DIR)/$(TOP)_$(lastword $(subst _, ,$*)).spef))
+	@cat $@
+
+$(HANDOFF_SDCS): $(VIEW_DIR)/$(TOP)_handoff_%.sdc: $(VIEW_DIR)/$(TOP)_%.sdc $(VIEW_LOG_DIR)/arrival_%_slow.txt \
+                 $(VIEW_LOG_DIR)/arrival_%_fast.txt scripts/handoff_sdc.py
+	$(PYTHON) scripts/handoff_sdc.py --mode $* --sdc $< --slow $(VIEW_LOG_DIR)/arrival_$*_slow.txt \
+	  --fast $(VIEW_LOG_DIR)/arrival_$*_fast.txt --out $@
 
 $(VIEW_DIR)/$(TOP).gds: $(BUILD)/$(TOP).gds
 	@mkdir -p $(VIEW_DIR)
 	cp $< $@
+
+# -----------------------------------------------------------------------------
+# Checks of the hand-off views
+# -----------------------------------------------------------------------------
+
+views-check: check-abstract
+views-selftest: check-abstract-selftest
 
 # Abstract against the DEF, the plan's pin edges and the stack
 ABSTRACT_EDGES := west=clk,rst_n,in_* east=out_* north=hclk,hresetn,h* south=scan_*

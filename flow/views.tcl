@@ -14,7 +14,7 @@ proc read_physical {} {
   foreach lef $::env(FLOW_LEFS) { read_lef $lef }
 }
 
-# One corner's libraries, the database and that corner's parasitics
+# One corner's libraries and the database
 proc open_timing {corner} {
   switch -- $corner {
     slow    { set libs [need_env FLOW_LIBS] }
@@ -25,19 +25,6 @@ proc open_timing {corner} {
   read_physical
   foreach lib $libs { read_liberty $lib }
   read_db $::build_dir/$::stage.odb
-}
-
-# Sign-off's own SPEF of the corner where given, else the ECO's extraction,
-# which is the kit's one rule set and so stands for every corner
-proc read_corner_spef {corner} {
-  if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
-    set spef [file join $::env(ECO_SPEF_DIR) $corner.spef]
-  } else {
-    set spef $::build_dir/$::stage.spef
-  }
-  if {![file exists $spef]} { error "views: $spef is missing" }
-  read_spef $spef
-  return $spef
 }
 
 if {$kind eq "abstract"} {
@@ -80,7 +67,6 @@ if {$kind eq "abstract"} {
   close $file
   puts "views: obstructions dropped from the abstract on [join [lsort -unique $dropped] {, }]"
 
-
   write_verilog -include_pwr_gnd $view_dir/talc_hpe_physical.v
 
   # Fill, decap and tap cells have no Liberty view, so timing and simulation
@@ -110,33 +96,15 @@ if {$kind eq "abstract"} {
   open_timing $corner
   set ::clock_tree_built 1
   read_sdc [need_env VIEW_SDC]
-  set spef [read_corner_spef $corner]
+  set spef [need_env VIEW_SPEF]
+  if {![file exists $spef]} { error "views: $spef is missing" }
+  read_spef $spef
 
   set lib $view_dir/talc_hpe_$corner.lib
   write_timing_model -library_name talc_hpe_$corner -cell_name talc_hpe $lib
   if {![file exists $lib] || [file size $lib] == 0} { error "views: no timing model written" }
   puts [format "views: %s model from %s, setup %.1f ps, hold %.1f ps" $corner $spef \
     [sta::worst_slack -max] [sta::worst_slack -min]]
-
-} elseif {$kind eq "sdc"} {
-
-  # ---------------------------------------------------------------------------
-  # Constraints of a mode as sign-off reads them, written out
-  # ---------------------------------------------------------------------------
-
-  set mode [need_env VIEW_MODE]
-  open_timing slow
-  set ::clock_tree_built 1
-  set ::talc_scan_en_free 0
-  read_sdc [file join [file dirname [need_env FLOW_SDC_FUNC]] talc_hpe_$mode.sdc]
-  read_corner_spef slow
-
-  # Port delays refer to the clock pin of a register at the mean arrival,
-  # which the layout decides, so the written file holds this layout's pin.
-  set sdc $view_dir/talc_hpe_$mode.sdc
-  write_sdc -digits 4 $sdc
-  if {![file exists $sdc] || [file size $sdc] == 0} { error "views: no SDC written for $mode" }
-  puts "views: $mode constraints written"
 
 } else {
   error "views: unknown view kind $kind"
