@@ -158,7 +158,7 @@ ARRIVALS       = $(foreach mode,$(VIEW_MODES),$(foreach corner,slow fast,$(VIEW_
 corner_libs    = $(if $(filter slow,$(1)),$(SLOW_LIBS),$(if $(filter fast,$(1)),$(FAST_LIBS),$(TYPICAL_LIBS))) $(MACRO_LIBS)
 
 .PHONY: views view-abstract view-models view-sdc view-spef view-gds views-check views-selftest \
-        check-abstract check-abstract-selftest
+        check-abstract check-abstract-selftest check-models check-models-selftest
 
 views: view-abstract view-models view-sdc view-spef view-gds check-abstract
 	@ls -l $(VIEW_DIR)
@@ -248,8 +248,8 @@ $(VIEW_DIR)/$(TOP).gds: $(BUILD)/$(TOP).gds
 # Checks of the hand-off views
 # -----------------------------------------------------------------------------
 
-views-check: check-abstract
-views-selftest: check-abstract-selftest
+views-check: check-abstract check-models
+views-selftest: check-abstract-selftest check-models-selftest
 
 # Abstract against the DEF, the plan's pin edges and the stack
 ABSTRACT_EDGES := west=clk,rst_n,in_* east=out_* north=hclk,hresetn,h* south=scan_*
@@ -283,6 +283,46 @@ check-abstract-selftest: $(VIEW_DIR)/$(TOP).lef scripts/check_abstract.py
 	  grep -m2 '^check_abstract: ' $(VIEW_CHECK_DIR)/abstract_$$fault.log; \
 	done
 	@echo "check-abstract-selftest: the abstract check fails on every faulty abstract, as it must"
+
+# Each model against port timing of the routed netlist in a session of its
+# own at the same corner, from the same constraints
+MODEL_OPTIMISTIC  ?= 2.0
+MODEL_PESSIMISTIC ?= 20.0
+MODEL_REFERENCES = $(foreach corner,$(VIEW_CORNERS),$(VIEW_CHECK_DIR)/reference_$(corner).tsv)
+MODEL_REPORTS    = $(foreach corner,$(VIEW_CORNERS),$(VIEW_CHECK_DIR)/models_$(corner).rpt)
+
+$(MODEL_REFERENCES): $(VIEW_CHECK_DIR)/reference_%.tsv: $(VIEW_NETLIST) $(VIEW_DIR)/$(TOP)_%.spef \
+                     $(MODEL_SDC_DIR)/$(TOP)_func.sdc flow/views_sta.tcl
+	$(call run_sta,reference,$*,$@,$(VIEW_CHECK_DIR)/reference_$*.log,\
+	  VIEW_SDC=$(abspath $(MODEL_SDC_DIR)/$(TOP)_func.sdc) VIEW_SPEF=$(abspath $(VIEW_DIR)/$(TOP)_$*.spef))
+
+check_models = $(PYTHON) scripts/check_models.py --corner $(1) --lib $(2) --reference $(VIEW_CHECK_DIR)/reference_$(1).tsv \
+               --sdc $(VIEW_DIR)/$(TOP)_func.sdc --optimistic $(MODEL_OPTIMISTIC) \
+               --pessimistic $(MODEL_PESSIMISTIC) --report $(3)
+
+check-models: $(VIEW_LIBS) $(MODEL_REFERENCES) $(VIEW_DIR)/$(TOP)_func.sdc scripts/check_models.py
+	@status=0; for corner in $(VIEW_CORNERS); do \
+	  $(call check_models,$$corner,$(VIEW_DIR)/$(TOP)_$$corner.lib,$(VIEW_CHECK_DIR)/models_$$corner.rpt) || status=1; \
+	done; exit $$status
+
+# The model check must fail on a copy of the slow model whose first setup
+# value of in_valid is 20 ps short, and on the slow model judged against
+# the fast corner's timing.
+check-models-selftest: $(VIEW_LIBS) $(MODEL_REFERENCES) $(VIEW_DIR)/$(TOP)_func.sdc scripts/check_models.py
+	@mkdir -p $(VIEW_CHECK_DIR)
+	awk '/pin\("in_valid"\)/{pin=1} pin && /setup_rising/{setup=1} setup && /values\(/ && !done \
+	  {match($$0, /-?[0-9.]+/); $$0 = substr($$0, 1, RSTART - 1) (substr($$0, RSTART, RLENGTH) - 20) substr($$0, RSTART + RLENGTH); done=1} {print}' \
+	  $(VIEW_DIR)/$(TOP)_slow.lib > $(VIEW_CHECK_DIR)/$(TOP)_slow_fault.lib
+	! cmp -s $(VIEW_DIR)/$(TOP)_slow.lib $(VIEW_CHECK_DIR)/$(TOP)_slow_fault.lib
+	@if $(call check_models,slow,$(VIEW_CHECK_DIR)/$(TOP)_slow_fault.lib,$(VIEW_CHECK_DIR)/models_slow_fault.rpt) > /dev/null; then \
+	  echo "check-models-selftest: the model check passed a setup arc 20 ps short"; exit 1; \
+	fi
+	grep -m1 '^fault .*in_valid setup' $(VIEW_CHECK_DIR)/models_slow_fault.rpt
+	@if $(call check_models,fast,$(VIEW_DIR)/$(TOP)_slow.lib,$(VIEW_CHECK_DIR)/models_fast_fault.rpt) > /dev/null; then \
+	  echo "check-models-selftest: the model check passed the slow model at the fast corner"; exit 1; \
+	fi
+	grep '^check_models: FAIL, [0-9]* faults at the fast corner' $(VIEW_CHECK_DIR)/models_fast_fault.rpt
+	@echo "check-models-selftest: the model check fails on both faulty models, as it must"
 
 # -----------------------------------------------------------------------------
 # Tests and sign-off groups
