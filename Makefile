@@ -158,7 +158,7 @@ ARRIVALS       = $(foreach mode,$(VIEW_MODES),$(foreach corner,slow fast,$(VIEW_
 corner_libs    = $(if $(filter slow,$(1)),$(SLOW_LIBS),$(if $(filter fast,$(1)),$(FAST_LIBS),$(TYPICAL_LIBS))) $(MACRO_LIBS)
 
 .PHONY: views view-abstract view-models view-sdc view-spef view-gds views-check views-selftest \
-        check-abstract check-abstract-selftest check-models check-models-selftest
+        check-abstract check-abstract-selftest check-models check-models-selftest check-sdc check-sdc-selftest
 
 views: view-abstract view-models view-sdc view-spef view-gds check-abstract
 	@ls -l $(VIEW_DIR)
@@ -248,8 +248,8 @@ $(VIEW_DIR)/$(TOP).gds: $(BUILD)/$(TOP).gds
 # Checks of the hand-off views
 # -----------------------------------------------------------------------------
 
-views-check: check-abstract check-models
-views-selftest: check-abstract-selftest check-models-selftest
+views-check: check-abstract check-models check-sdc
+views-selftest: check-abstract-selftest check-models-selftest check-sdc-selftest
 
 # Abstract against the DEF, the plan's pin edges and the stack
 ABSTRACT_EDGES := west=clk,rst_n,in_* east=out_* north=hclk,hresetn,h* south=scan_*
@@ -323,6 +323,40 @@ check-models-selftest: $(VIEW_LIBS) $(MODEL_REFERENCES) $(VIEW_DIR)/$(TOP)_func.
 	fi
 	grep '^check_models: FAIL, [0-9]* faults at the fast corner' $(VIEW_CHECK_DIR)/models_fast_fault.rpt
 	@echo "check-models-selftest: the model check fails on both faulty models, as it must"
+
+# Every SDC read back into a fresh session of the routed netlist, with no
+# object unmatched and no endpoint unconstrained
+READBACK_SDCS = $(VIEW_SDCS) $(HANDOFF_SDCS)
+readback_log  = $(VIEW_CHECK_DIR)/readback_$(basename $(notdir $(1))).log
+
+check-sdc: $(READBACK_SDCS) $(VIEW_NETLIST) flow/views_sta.tcl scripts/check_readback.py
+	@status=0; for sdc in $(READBACK_SDCS); do \
+	  log=$(VIEW_CHECK_DIR)/readback_$$(basename $$sdc .sdc).log; \
+	  $(MAKE) --no-print-directory $$log READBACK_SDC=$$sdc || status=1; \
+	  $(PYTHON) scripts/check_readback.py $$log || status=1; \
+	done; exit $$status
+
+$(VIEW_CHECK_DIR)/readback_%.log: FORCE
+	$(call run_sta,readback,slow,$(VIEW_CHECK_DIR)/readback_$*.out,$@,VIEW_SDC=$(abspath $(READBACK_SDC)))
+
+# The readback check must fail on a copy of the func SDC with a misspelt
+# port, and on one without the output delays of out_data.
+check-sdc-selftest: $(VIEW_DIR)/$(TOP)_func.sdc $(VIEW_NETLIST) flow/views_sta.tcl scripts/check_readback.py
+	@mkdir -p $(VIEW_CHECK_DIR)
+	sed 's/\[get_ports {in_valid}\]/[get_ports {in_valid_x}]/' $(VIEW_DIR)/$(TOP)_func.sdc > $(VIEW_CHECK_DIR)/$(TOP)_func_unmatched.sdc
+	grep '^set_output_delay.*out_data' $(VIEW_DIR)/$(TOP)_func.sdc > /dev/null
+	sed '/^set_output_delay.*out_data/d' $(VIEW_DIR)/$(TOP)_func.sdc > $(VIEW_CHECK_DIR)/$(TOP)_func_unconstrained.sdc
+	@for fault in unmatched unconstrained; do \
+	  ! cmp -s $(VIEW_DIR)/$(TOP)_func.sdc $(VIEW_CHECK_DIR)/$(TOP)_func_$$fault.sdc || exit 1; \
+	  $(MAKE) --no-print-directory $(VIEW_CHECK_DIR)/readback_$(TOP)_func_$$fault.log \
+	    READBACK_SDC=$(VIEW_CHECK_DIR)/$(TOP)_func_$$fault.sdc || exit 1; \
+	  if $(PYTHON) scripts/check_readback.py $(VIEW_CHECK_DIR)/readback_$(TOP)_func_$$fault.log \
+	    > $(VIEW_CHECK_DIR)/readback_$(TOP)_func_$$fault.txt; then \
+	    echo "check-sdc-selftest: the readback check passed the $$fault copy"; exit 1; \
+	  fi; \
+	  grep -m1 "fault  *$$fault" $(VIEW_CHECK_DIR)/readback_$(TOP)_func_$$fault.txt || exit 1; \
+	done
+	@echo "check-sdc-selftest: the readback check fails on both faulty SDC files, as it must"
 
 # -----------------------------------------------------------------------------
 # Tests and sign-off groups
