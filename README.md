@@ -124,6 +124,18 @@ views` build the stages and the hand-off views one by one under
 `build/talc_hpe/`. `make signoff` builds everything from a clean checkout,
 runs the project's own checks and the whole sign-off with `--record`.
 
+`make views-check` runs the checks of the hand-off views listed below, and
+`make views-selftest` runs each of them on faulty copies and expects them
+to fail. `make views` and CI run the abstract check only, because the SDC
+readback of shift mode fails. The Talc-HPE Integration Notes, section 5,
+describe the views, the checks' bounds and that failure.
+
+| Target | Checks | Self-test |
+|---|---|---|
+| `check-abstract` | LEF abstract against the ECO DEF: pins, edges, layers, size, obstructions on M1 to M7 only | `check-abstract-selftest` |
+| `check-models` | slow, typical and fast Liberty models against OpenSTA on the routed netlist with the same corner's SPEF, per port group | `check-models-selftest` |
+| `check-sdc` | written and hand-off SDC of both modes read back into OpenSTA, no unmatched object, no unconstrained endpoint | `check-sdc-selftest` |
+
 ## Tools
 
 The build needs the machine's `signoff` command, which is the project's
@@ -145,7 +157,7 @@ derived from it at build time by `flow/stack/seven_metal.py`.
 | `constraints/` | functional and shift mode constraints |
 | `flow/` | layout stages, hand-off views, seven-metal set-up and GDS merge |
 | `tools/` | tool invocations and tool notes |
-| `scripts/` | floorplan, route, SLVT and abstract checks, IR feed points, cell count, stage digests |
+| `scripts/` | floorplan, route, SLVT, abstract, model and SDC checks, hand-off SDC, IR feed points, cell count, stage digests |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `doc/` | interface specification, plan, review table, integration notes, figures |
 | `runs/` | run table, run records and the sign-off record |
