@@ -25,8 +25,6 @@ if {[info exists env(VIEW_SPEF)] && $env(VIEW_SPEF) ne ""} {
   read_spef $env(VIEW_SPEF)
 }
 
-proc ps {seconds} { format %.2f [sta::time_sta_ui $seconds] }
-
 if {$kind eq "sdc"} {
 
   # ---------------------------------------------------------------------------
