@@ -199,25 +199,55 @@ VIEW_DIR       = $(BUILD)/views
 VIEW_CORNERS  := slow typical fast
 VIEW_MODES    := func shift
 VIEW_LOG_DIR   = $(BUILD)/views_log
+VIEW_CHECK_DIR = $(BUILD)/views_check
 MODEL_SDC_DIR  = $(BUILD)/model_sdc
 VIEW_INPUTS    = $(BUILD)/13_eco.odb flow/views.tcl $(FLOW_COMMON)
+VIEW_NETLIST   = $(VIEW_DIR)/$(TOP).v
 VIEW_LIBS      = $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(corner).lib)
+VIEW_SPEFS     = $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(corner).spef)
 VIEW_SDCS      = $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/$(TOP)_$(mode).sdc)
+HANDOFF_SDCS   = $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/$(TOP)_handoff_$(mode).sdc)
+ARRIVALS       = $(foreach mode,$(VIEW_MODES),$(foreach corner,slow fast,$(VIEW_LOG_DIR)/arrival_$(mode)_$(corner).txt))
+corner_libs    = $(if $(filter slow,$(1)),$(SLOW_LIBS),$(if $(filter fast,$(1)),$(FAST_LIBS),$(TYPICAL_LIBS))) $(MACRO_LIBS)
 
-.PHONY: views view-abstract view-models view-sdc view-spef view-gds check-abstract check-abstract-selftest
+.PHONY: views view-abstract view-models view-sdc view-spef view-gds views-check views-selftest \
+        check-abstract check-abstract-selftest check-models check-models-selftest check-sdc check-sdc-selftest
 
 views: view-abstract view-models view-sdc view-spef view-gds check-abstract
 	@ls -l $(VIEW_DIR)
 view-abstract: $(VIEW_DIR)/$(TOP).lef
 view-models: $(VIEW_LIBS)
-view-sdc: $(VIEW_SDCS) $(VIEW_DIR)/constraints/$(TOP)_func.sdc
-view-spef: $(VIEW_DIR)/$(TOP).spef
+view-sdc: $(VIEW_SDCS) $(HANDOFF_SDCS) $(VIEW_DIR)/constraints/$(TOP)_func.sdc
+view-spef: $(VIEW_SPEFS)
 view-gds: $(VIEW_DIR)/$(TOP).gds
+
+# Timing sessions of the routed netlist in OpenSTA, one corner each.
+# $(1) session kind, $(2) corner, $(3) output, $(4) log, $(5) more environment
+define run_sta
+	@echo "timing: $(1) session, $(2) corner, into $(3)"
+	@mkdir -p $(dir $(3)) $(dir $(4))
+	@$(5) VIEW_KIND=$(1) VIEW_CORNER=$(2) VIEW_OUT=$(abspath $(3)) VIEW_LIBS="$(call corner_libs,$(2))" \
+	VIEW_NETLIST=$(abspath $(VIEW_NETLIST)) \
+	sta -no_init -no_splash -threads $(THREADS) -exit flow/views_sta.tcl > $(4) 2>&1 \
+	  || { grep -v '^Warning 1212' $(4) | tail -30; exit 1; }
+endef
 
 # The abstract session also writes both netlists
 $(VIEW_DIR)/$(TOP).lef: $(VIEW_INPUTS)
 	@mkdir -p $(VIEW_LOG_DIR)
 	$(call run_layout,flow/views.tcl,$(VIEW_LOG_DIR)/abstract.log,VIEW_KIND=abstract)
+	@grep '^views:' $(VIEW_LOG_DIR)/abstract.log
+
+$(VIEW_NETLIST): $(VIEW_DIR)/$(TOP).lef
+	@test -s $@
+
+# The kit has one set of extraction rules, so the three corners' SPEF
+# files carry the same parasitics and differ only in their comment line.
+$(VIEW_SPEFS): $(VIEW_DIR)/$(TOP)_%.spef: $(BUILD)/13_eco.odb
+	@mkdir -p $(VIEW_DIR)
+	sed '1a // $* corner. The kit has one set of extraction rules, so every corner holds the same parasitics.' \
+	  $(BUILD)/13_eco.spef > $@
+	@test $$(sed -n 2p $@ | grep -c '^// $* corner') -eq 1
 
 # The models are written from a copy of the constraints without
 # set_driving_cell, since the model would count the driver into every arc.
@@ -229,41 +259,157 @@ $(MODEL_SDC_DIR)/$(TOP)_func.sdc: $(SDC_FILES)
 	done
 	! grep -n 'set_driving_cell' $(MODEL_SDC_DIR)/*.sdc
 
-$(VIEW_DIR)/$(TOP)_%.lib: $(VIEW_INPUTS) $(MODEL_SDC_DIR)/$(TOP)_func.sdc
+$(VIEW_LIBS): $(VIEW_DIR)/$(TOP)_%.lib: $(VIEW_INPUTS) $(MODEL_SDC_DIR)/$(TOP)_func.sdc $(VIEW_DIR)/$(TOP)_%.spef
 	@mkdir -p $(VIEW_LOG_DIR)
-	$(call run_layout,flow/views.tcl,$(VIEW_LOG_DIR)/model_$*.log,VIEW_KIND=model VIEW_CORNER=$* VIEW_SDC=$(abspath $(MODEL_SDC_DIR)/$(TOP)_func.sdc))
+	$(call run_layout,flow/views.tcl,$(VIEW_LOG_DIR)/model_$*.log,VIEW_KIND=model VIEW_CORNER=$* \
+	  VIEW_SDC=$(abspath $(MODEL_SDC_DIR)/$(TOP)_func.sdc) VIEW_SPEF=$(abspath $(VIEW_DIR)/$(TOP)_$*.spef))
 	@grep -m1 '^views:' $(VIEW_LOG_DIR)/model_$*.log
 
-# The committed constraints, as sign-off reads them, and each mode written out
+# The committed constraints, as sign-off reads them
 $(VIEW_DIR)/constraints/$(TOP)_func.sdc: $(SDC_FILES)
 	@mkdir -p $(VIEW_DIR)/constraints
 	cp $(SDC_FILES) $(VIEW_DIR)/constraints/
 
-$(VIEW_DIR)/$(TOP)_%.sdc: $(VIEW_INPUTS) $(SDC_FILES)
-	@mkdir -p $(VIEW_LOG_DIR)
-	$(call run_layout,flow/views.tcl,$(VIEW_LOG_DIR)/sdc_$*.log,VIEW_KIND=sdc VIEW_MODE=$*)
+# Each mode's constraints, read with the tree counted at the slow corner
+# and written out
+$(VIEW_SDCS): $(VIEW_DIR)/$(TOP)_%.sdc: $(VIEW_NETLIST) $(VIEW_DIR)/$(TOP)_slow.spef flow/views_sta.tcl $(SDC_FILES)
+	$(call run_sta,sdc,slow,$(VIEW_LOG_DIR)/written_$*.txt,$(VIEW_LOG_DIR)/sdc_$*.log,\
+	  VIEW_MODE=$* VIEW_SDC=$(abspath constraints/$(TOP)_$*.sdc) VIEW_SPEF=$(abspath $(VIEW_DIR)/$(TOP)_slow.spef) \
+	  VIEW_SDC_OUT=$(abspath $@))
+	@test -s $@
 
-$(VIEW_DIR)/$(TOP).spef: $(BUILD)/13_eco.odb
-	@mkdir -p $(VIEW_DIR)
-	cp $(BUILD)/13_eco.spef $@
+# The mean clock arrival of each mode at the slow and fast corners, counted
+# from the clock pin itself. The copy without set_driving_cell is read, since
+# the chip's own tree drives the clock pins.
+$(ARRIVALS): $(VIEW_LOG_DIR)/arrival_%.txt: $(VIEW_NETLIST) $(VIEW_SPEFS) flow/views_sta.tcl $(MODEL_SDC_DIR)/$(TOP)_func.sdc
+	$(call run_sta,sdc,$(lastword $(subst _, ,$*)),$@,$(VIEW_LOG_DIR)/arrival_$*.log,\
+	  VIEW_MODE=$(firstword $(subst _, ,$*)) \
+	  VIEW_SDC=$(abspath $(MODEL_SDC_DIR)/$(TOP)_$(firstword $(subst _, ,$*)).sdc) \
+	  VIEW_SPEF=$(abspath $(VIEW_DIR)/$(TOP)_$(lastword $(subst _, ,$*)).spef))
+	@cat $@
+
+$(HANDOFF_SDCS): $(VIEW_DIR)/$(TOP)_handoff_%.sdc: $(VIEW_DIR)/$(TOP)_%.sdc $(VIEW_LOG_DIR)/arrival_%_slow.txt \
+                 $(VIEW_LOG_DIR)/arrival_%_fast.txt scripts/handoff_sdc.py
+	$(PYTHON) scripts/handoff_sdc.py --mode $* --sdc $< --slow $(VIEW_LOG_DIR)/arrival_$*_slow.txt \
+	  --fast $(VIEW_LOG_DIR)/arrival_$*_fast.txt --out $@
 
 $(VIEW_DIR)/$(TOP).gds: $(BUILD)/$(TOP).gds
 	@mkdir -p $(VIEW_DIR)
 	cp $< $@
 
-check-abstract: $(VIEW_DIR)/$(TOP).lef scripts/check_abstract.py
-	$(PYTHON) scripts/check_abstract.py $(VIEW_DIR)/$(TOP).lef --tech $(STACK_DIR)/asap7_tech_7m.lef --netlist $(VIEW_DIR)/$(TOP).v --top-metal 7
+# -----------------------------------------------------------------------------
+# Checks of the hand-off views
+# -----------------------------------------------------------------------------
 
-# The abstract check must fail on a copy with one pin shape moved to M8
+views-check: check-abstract check-models check-sdc
+views-selftest: check-abstract-selftest check-models-selftest check-sdc-selftest
+
+# Abstract against the DEF, the plan's pin edges and the stack
+ABSTRACT_EDGES := west=clk,rst_n,in_* east=out_* north=hclk,hresetn,h* south=scan_*
+CHECK_ABSTRACT  = $(PYTHON) scripts/check_abstract.py --tech $(STACK_DIR)/asap7_tech_7m.lef \
+                  --netlist $(VIEW_NETLIST) --def $(BUILD)/13_eco.def --settings flow/settings.tcl \
+                  $(addprefix --edge ,$(ABSTRACT_EDGES)) --top-metal 7
+
+check-abstract: $(VIEW_DIR)/$(TOP).lef scripts/check_abstract.py
+	$(CHECK_ABSTRACT) $(VIEW_DIR)/$(TOP).lef
+
+# The abstract check must fail on each faulty copy: a pin shape on M8, an
+# ingress pin moved to the east edge, a wrong height, an implant
+# obstruction, and a supply pin cut short of the south edge.
+ABSTRACT_FAULTS := \
+  pin_m8:'/^ *PIN /{pin=1} pin && !done && /LAYER M[57] ;/{sub(/LAYER M[57] ;/, "LAYER M8 ;"); done=1} {print}' \
+  pin_edge:'/^ *PIN in_valid$$/{pin=1} pin && /^ *RECT / && !done {$$2 = 212.696; $$4 = 212.78; done=1} {print}' \
+  size:'/^ *SIZE /{$$4 = 300.0} {print}' \
+  implant_obs:'/^ *OBS/{print; print "    LAYER SLVTN ;"; print "     RECT  0 0 212.78 297.892 ;"; next} {print}' \
+  supply_short:'/^ *PIN VSS$$/{pin=1} pin && /^ *RECT / && $$3 == 0 {$$3 = 1.0} /^ *END VSS/{pin=0} {print}'
 check-abstract-selftest: $(VIEW_DIR)/$(TOP).lef scripts/check_abstract.py
-	@mkdir -p $(VIEW_LOG_DIR)
-	awk '/^ *PIN /{pin=1} pin && !done && /LAYER M[57] ;/{sub(/LAYER M[57] ;/, "LAYER M8 ;"); done=1} {print}' \
-	  $(VIEW_DIR)/$(TOP).lef > $(VIEW_LOG_DIR)/$(TOP)_fault.lef
-	grep -q 'LAYER M8 ;' $(VIEW_LOG_DIR)/$(TOP)_fault.lef
-	if $(PYTHON) scripts/check_abstract.py $(VIEW_LOG_DIR)/$(TOP)_fault.lef --tech $(STACK_DIR)/asap7_tech_7m.lef --netlist $(VIEW_DIR)/$(TOP).v --top-metal 7; then \
-	  echo "check-abstract-selftest: the abstract check passed a pin on M8"; exit 1; \
+	@mkdir -p $(VIEW_CHECK_DIR)
+	@for entry in $(ABSTRACT_FAULTS); do \
+	  fault=$${entry%%:*}; program=$${entry#*:}; \
+	  awk "$$program" $(VIEW_DIR)/$(TOP).lef > $(VIEW_CHECK_DIR)/$(TOP)_$$fault.lef; \
+	  if cmp -s $(VIEW_DIR)/$(TOP).lef $(VIEW_CHECK_DIR)/$(TOP)_$$fault.lef; then \
+	    echo "check-abstract-selftest: the $$fault fault changed nothing"; exit 1; \
+	  fi; \
+	  if $(CHECK_ABSTRACT) $(VIEW_CHECK_DIR)/$(TOP)_$$fault.lef > $(VIEW_CHECK_DIR)/abstract_$$fault.log; then \
+	    echo "check-abstract-selftest: the abstract check passed the $$fault fault"; exit 1; \
+	  fi; \
+	  grep -m2 '^check_abstract: ' $(VIEW_CHECK_DIR)/abstract_$$fault.log; \
+	done
+	@echo "check-abstract-selftest: the abstract check fails on every faulty abstract, as it must"
+
+# Each model against port timing of the routed netlist in a session of its
+# own at the same corner, from the same constraints
+MODEL_OPTIMISTIC  ?= 2.0
+MODEL_PESSIMISTIC ?= 20.0
+MODEL_REFERENCES = $(foreach corner,$(VIEW_CORNERS),$(VIEW_CHECK_DIR)/reference_$(corner).tsv)
+MODEL_REPORTS    = $(foreach corner,$(VIEW_CORNERS),$(VIEW_CHECK_DIR)/models_$(corner).rpt)
+
+$(MODEL_REFERENCES): $(VIEW_CHECK_DIR)/reference_%.tsv: $(VIEW_NETLIST) $(VIEW_DIR)/$(TOP)_%.spef \
+                     $(MODEL_SDC_DIR)/$(TOP)_func.sdc flow/views_sta.tcl
+	$(call run_sta,reference,$*,$@,$(VIEW_CHECK_DIR)/reference_$*.log,\
+	  VIEW_SDC=$(abspath $(MODEL_SDC_DIR)/$(TOP)_func.sdc) VIEW_SPEF=$(abspath $(VIEW_DIR)/$(TOP)_$*.spef))
+
+check_models = $(PYTHON) scripts/check_models.py --corner $(1) --lib $(2) --reference $(VIEW_CHECK_DIR)/reference_$(1).tsv \
+               --sdc $(VIEW_DIR)/$(TOP)_func.sdc --optimistic $(MODEL_OPTIMISTIC) \
+               --pessimistic $(MODEL_PESSIMISTIC) --report $(3)
+
+check-models: $(VIEW_LIBS) $(MODEL_REFERENCES) $(VIEW_DIR)/$(TOP)_func.sdc scripts/check_models.py
+	@status=0; for corner in $(VIEW_CORNERS); do \
+	  $(call check_models,$$corner,$(VIEW_DIR)/$(TOP)_$$corner.lib,$(VIEW_CHECK_DIR)/models_$$corner.rpt) || status=1; \
+	done; exit $$status
+
+# The model check must fail on a copy of the slow model whose first setup
+# value of in_valid is 20 ps short, and on the slow model judged against
+# the fast corner's timing.
+check-models-selftest: $(VIEW_LIBS) $(MODEL_REFERENCES) $(VIEW_DIR)/$(TOP)_func.sdc scripts/check_models.py
+	@mkdir -p $(VIEW_CHECK_DIR)
+	awk '/pin\("in_valid"\)/{pin=1} pin && /setup_rising/{setup=1} setup && /values\(/ && !done \
+	  {match($$0, /-?[0-9.]+/); $$0 = substr($$0, 1, RSTART - 1) (substr($$0, RSTART, RLENGTH) - 20) substr($$0, RSTART + RLENGTH); done=1} {print}' \
+	  $(VIEW_DIR)/$(TOP)_slow.lib > $(VIEW_CHECK_DIR)/$(TOP)_slow_fault.lib
+	! cmp -s $(VIEW_DIR)/$(TOP)_slow.lib $(VIEW_CHECK_DIR)/$(TOP)_slow_fault.lib
+	@if $(call check_models,slow,$(VIEW_CHECK_DIR)/$(TOP)_slow_fault.lib,$(VIEW_CHECK_DIR)/models_slow_fault.rpt) > /dev/null; then \
+	  echo "check-models-selftest: the model check passed a setup arc 20 ps short"; exit 1; \
 	fi
-	@echo "check-abstract-selftest: the abstract check fails on the faulty abstract, as it must"
+	grep -m1 '^fault .*in_valid setup' $(VIEW_CHECK_DIR)/models_slow_fault.rpt
+	@if $(call check_models,fast,$(VIEW_DIR)/$(TOP)_slow.lib,$(VIEW_CHECK_DIR)/models_fast_fault.rpt) > /dev/null; then \
+	  echo "check-models-selftest: the model check passed the slow model at the fast corner"; exit 1; \
+	fi
+	grep '^check_models: FAIL, [0-9]* faults at the fast corner' $(VIEW_CHECK_DIR)/models_fast_fault.rpt
+	@echo "check-models-selftest: the model check fails on both faulty models, as it must"
+
+# Every SDC read back into a fresh session of the routed netlist, with no
+# object unmatched and no endpoint unconstrained
+READBACK_SDCS = $(VIEW_SDCS) $(HANDOFF_SDCS)
+readback_log  = $(VIEW_CHECK_DIR)/readback_$(basename $(notdir $(1))).log
+
+check-sdc: $(READBACK_SDCS) $(VIEW_NETLIST) flow/views_sta.tcl scripts/check_readback.py
+	@status=0; for sdc in $(READBACK_SDCS); do \
+	  log=$(VIEW_CHECK_DIR)/readback_$$(basename $$sdc .sdc).log; \
+	  $(MAKE) --no-print-directory $$log READBACK_SDC=$$sdc || status=1; \
+	  $(PYTHON) scripts/check_readback.py $$log || status=1; \
+	done; exit $$status
+
+$(VIEW_CHECK_DIR)/readback_%.log: FORCE
+	$(call run_sta,readback,slow,$(VIEW_CHECK_DIR)/readback_$*.out,$@,VIEW_SDC=$(abspath $(READBACK_SDC)))
+
+# The readback check must fail on a copy of the func SDC with a misspelt
+# port, and on one without the output delays of out_data.
+check-sdc-selftest: $(VIEW_DIR)/$(TOP)_func.sdc $(VIEW_NETLIST) flow/views_sta.tcl scripts/check_readback.py
+	@mkdir -p $(VIEW_CHECK_DIR)
+	sed 's/\[get_ports {in_valid}\]/[get_ports {in_valid_x}]/' $(VIEW_DIR)/$(TOP)_func.sdc > $(VIEW_CHECK_DIR)/$(TOP)_func_unmatched.sdc
+	grep '^set_output_delay.*out_data' $(VIEW_DIR)/$(TOP)_func.sdc > /dev/null
+	sed '/^set_output_delay.*out_data/d' $(VIEW_DIR)/$(TOP)_func.sdc > $(VIEW_CHECK_DIR)/$(TOP)_func_unconstrained.sdc
+	@for fault in unmatched unconstrained; do \
+	  ! cmp -s $(VIEW_DIR)/$(TOP)_func.sdc $(VIEW_CHECK_DIR)/$(TOP)_func_$$fault.sdc || exit 1; \
+	  $(MAKE) --no-print-directory $(VIEW_CHECK_DIR)/readback_$(TOP)_func_$$fault.log \
+	    READBACK_SDC=$(VIEW_CHECK_DIR)/$(TOP)_func_$$fault.sdc || exit 1; \
+	  if $(PYTHON) scripts/check_readback.py $(VIEW_CHECK_DIR)/readback_$(TOP)_func_$$fault.log \
+	    > $(VIEW_CHECK_DIR)/readback_$(TOP)_func_$$fault.txt; then \
+	    echo "check-sdc-selftest: the readback check passed the $$fault copy"; exit 1; \
+	  fi; \
+	  grep -m1 "fault  *$$fault" $(VIEW_CHECK_DIR)/readback_$(TOP)_func_$$fault.txt || exit 1; \
+	done
+	@echo "check-sdc-selftest: the readback check fails on both faulty SDC files, as it must"
 
 # -----------------------------------------------------------------------------
 # Tests and sign-off groups
