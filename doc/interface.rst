@@ -463,9 +463,10 @@ at aligned addresses are legal. An illegal size, an unaligned or unmapped
 address, and an access to a core-side register while the core is in reset or
 in its clearing sweep, complete with a two-cycle ERROR response. STATUS bit 0
 marks the end of the sweep for the AHB side: every core-side access that
-starts after STATUS bit 0 has been read as 1 is served, and one that starts
-earlier may complete with ERROR. Writes to
-read-only registers are ignored. Fabric-side registers answer with no wait
+starts after STATUS bit 0 has been read as 1 is served, unless ``rst_n`` has
+fallen since that read, and one that starts earlier may complete with ERROR.
+A STATUS read whose address phase falls while ``rst_n`` is low may return
+either value of bit 0. Writes to read-only registers are ignored. Fabric-side registers answer with no wait
 state. Core-side registers cross to ``clk`` and hold the transfer in wait
 states until the core answers.
 
@@ -497,8 +498,12 @@ Status counters are 32 bits, wrap, and are cleared by a write of any value.
 11.1 Lengths
 ------------
 
-``rst_n`` must be held low for at least 4 ``clk`` cycles and ``hresetn`` for at
-least 4 ``hclk`` cycles, with both clocks running. Each is released through a
+``rst_n`` must be held low for at least 12 ``clk`` cycles and ``hresetn`` for
+at least 4 ``hclk`` cycles, with both clocks running. The core's ready flag
+falls at the first ``clk`` edge of the reset and reaches the AHB side through
+a 2-stage ``hclk`` synchroniser, at most one ``clk`` and three ``hclk`` cycles
+later (8.4 ns). The 12 cycles (10.4 ns) make sure that STATUS bit 0 reads 0
+from the release of ``rst_n`` on. Each is released through a
 2-stage synchroniser in its own domain, so the logic behind it leaves reset 2
 cycles after the port rises.
 
