@@ -203,7 +203,7 @@ minimum lengths are given below (Interface Specification, section 11.1).
 =============  ======  ======================  ==============================
 Port           Clock   Minimum low time        Logic leaves reset
 =============  ======  ======================  ==============================
-``rst_n``      clk     4 ``clk`` cycles        2 ``clk`` cycles after release
+``rst_n``      clk     12 ``clk`` cycles       2 ``clk`` cycles after release
 ``hresetn``    hclk    4 ``hclk`` cycles       2 ``hclk`` cycles after release
 =============  ======  ======================  ==============================
 
