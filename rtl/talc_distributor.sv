@@ -150,6 +150,8 @@ module talc_distributor #(
   logic [LANES-1:0] has_beat;
   logic [LANES-1:0] one_beat;
   logic [LANES-1:0] has_room;
+  logic [LANES-1:0] spare;
+  logic             bound;
 
   for (genvar i = 0; i < LANES; i++) begin : g_lane_state
     logic [4:0] valid;
@@ -186,11 +188,35 @@ module talc_distributor #(
     // the waiting beat's connection back is passed over, or the connection
     // can return to it and the two busy connections share it again.
     assign has_room[i] = slot_free[i] && open_ready[i] && !sent_new_q[i] && !release_lane_q[i];
+
+    // A lane becomes spare after four cycles with no beat in its copy or its
+    // slots, and stays so until it is sent a new connection or its copy and
+    // both slots are full. A beat counts there for 6 cycles of its 4 of parse,
+    // so a spare lane has been idle 6 cycles or more. In a stream held back by
+    // a full lane, a lane is idle 4 cycles a round for each connection that it
+    // holds fewer than the full lane, so a spare lane holds two or more fewer,
+    // and moving one connection to it shortens the longest round.
+    logic [2:0] quiet;
+    logic       spare_q;
+
+    always_ff @(posedge clk) begin
+      if (rst || has_beat[i] || target[i]) begin
+        quiet <= 3'd0;
+      end else if (quiet != 3'd3) begin
+        quiet <= quiet + 3'd1;
+      end
+      if (rst || (target[i] && !bound) || !slot_free[i]) begin
+        spare_q <= 1'b0;
+      end else if (quiet == 3'd3 && !has_beat[i]) begin
+        spare_q <= 1'b1;
+      end
+    end
+
+    assign spare[i] = spare_q;
   end
 
   // Rule 1, a held connection continues in its lane. A connection that its
   // lane is writing back waits (rule 2).
-  logic             bound;
   logic [LANES-1:0] bound_lane;
   logic             migrate_q;
   logic             migrate_set;
@@ -200,26 +226,34 @@ module talc_distributor #(
 
   // A full lane that alternates between this connection and others is asked
   // to write it back, so that the connection can move to a less loaded lane.
-  // The beat waits until then, and no rule 1 send is made meanwhile.
-  assign migrate_set = head_valid && !migrate_q && !pop && ((keeps_head & ~slot_free & queue_mixed) != '0);
+  // The beat waits until then, and no rule 1 send is made meanwhile. The move
+  // costs the ingress the state's round trip, so it is asked only when another
+  // lane is spare and can take the connection's beats; otherwise the lanes
+  // keep their connections, which is the best that a fixed assignment gives.
+  assign migrate_set = head_valid && !migrate_q && !pop && ((keeps_head & ~slot_free & queue_mixed) != '0)
+                       && ((spare & has_room & ~keeps_head) != '0);
 
-  // Rule 3, four classes in order, lowest number first in each
+  // Rule 3, five classes in order, lowest number first in each
   logic [LANES-1:0] class_empty;
+  logic [LANES-1:0] class_spare;
   logic [LANES-1:0] class_idle;
   logic [LANES-1:0] class_one;
   logic [LANES-1:0] class_two;
   logic [LANES-1:0] pick_empty;
+  logic [LANES-1:0] pick_spare;
   logic [LANES-1:0] pick_idle;
   logic [LANES-1:0] pick_one;
   logic [LANES-1:0] pick_two;
   logic [LANES-1:0] free_lane;
 
   assign class_empty = has_room & ~holds_any;
-  assign class_idle  = has_room & holds_any & ~has_beat;
+  assign class_spare = has_room & holds_any & spare;
+  assign class_idle  = has_room & holds_any & ~has_beat & ~spare;
   assign class_one   = has_room & one_beat;
   assign class_two   = has_room & has_beat & ~one_beat;
 
   assign pick_empty = class_empty & (~class_empty + 1'b1);
+  assign pick_spare = class_spare & (~class_spare + 1'b1);
   assign pick_idle  = class_idle & (~class_idle + 1'b1);
   assign pick_one   = class_one & (~class_one + 1'b1);
   assign pick_two   = class_two & (~class_two + 1'b1);
@@ -227,6 +261,8 @@ module talc_distributor #(
   always_comb begin
     if (class_empty != '0) begin
       free_lane = pick_empty;
+    end else if (class_spare != '0) begin
+      free_lane = pick_spare;
     end else if (class_idle != '0) begin
       free_lane = pick_idle;
     end else if (class_one != '0) begin
@@ -326,7 +362,9 @@ module talc_distributor #(
   a_release_head : assert property (@(posedge clk) disable iff (rst) !migrate_q || (head_valid && head_flow == release_flow));
   a_release_one : assert property (@(posedge clk) disable iff (rst) (release_valid & (release_valid - 1'b1)) == '0);
 
-  // A connection written back on request moves to another lane
+  // A connection written back on request moves to another lane, and to one
+  // that holds no connection or is spare
   a_release_moves : assert property (@(posedge clk) disable iff (rst) !(migrate_q && (target & release_lane_q) != '0));
+  a_release_spare : assert property (@(posedge clk) disable iff (rst) !(migrate_q && (target & ~spare & holds_any) != '0));
 
 endmodule
