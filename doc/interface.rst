@@ -98,10 +98,22 @@ the parse capacity equals the beat rate, and the full rate also needs every
 lane to take one beat in four. That holds when the connections divide
 evenly among the lanes, three at most to a lane, so that each keeps its lane
 (four, eight or twelve connections in turn), and when there are so many
-connections that each beat is fetched afresh (20 or more in turn). Streams
-between these, which leave some lane more busy connections than another,
-are taken at less than 32 bytes a cycle: five to eleven connections in turn
-other than eight, and sixteen, gave 11 to 26 bytes a cycle in run 08.
+connections that each beat is fetched afresh (20 or more in turn).
+
+A connection that takes one beat in ``N`` can move to another lane between
+two of its beats only when the ``N - 4`` cycles left after its parse cover
+the state's round trip through the flow state store, up to 5 cycles, so not
+at all for ``N`` of 5 to 8. For ``N`` of 9 to 11 the move fits, but only
+swaps the busiest lane, since every other lane already holds one connection
+fewer. Where the connections cannot divide evenly, ``N`` from 5 to 11, the
+lanes therefore keep them as they were bound (section 9.1), and the busiest
+lane, with ``c = ceil(N/4)`` connections, sets the rate at
+``32 * N / (4 * c)`` bytes a cycle: 20, 24 and 28 for five, six and seven
+connections in turn, and 24, 26.7 and 29.3 for nine, ten and eleven. Thirteen to seventeen
+connections in turn are taken at 22 to 28 bytes a cycle, sixteen at 25.6: a
+lane keeps three connections, so the others are written back after every
+beat, and a next beat that comes fewer than about 18 beats later can wait
+for that write-back.
 
 Flow state banks are selected by ``bank = f[1:0] ^ f[3:2] ^ f[5:4] ^ f[7:6] ^
 f[9:8]`` of the flow ID ``f``, so regular ID sets (strides of 4, 16 or 64)
@@ -385,13 +397,21 @@ Rule  Beat of a connection that                  Goes to
                                                  free context that was sent no
                                                  other new connection in the
                                                  two cycles before: first one
-                                                 holding no connection, then
-                                                 one holding no beat, then the
-                                                 one with fewest beats (lowest
-                                                 number on a tie)
+                                                 holding no connection, then a
+                                                 spare one, then one holding
+                                                 no beat, then the one with
+                                                 fewest beats (lowest number
+                                                 on a tie)
 ====  =========================================  ==============================
 
 While a beat waits, ``in_ready`` stays low for the beats behind it.
+
+A lane is spare from the fourth cycle in a row in which neither its register
+at the distributor nor its slots hold a beat, until it is sent a new
+connection or its register and both slots are full. In a stream held back
+by one full lane, a lane is idle 4 cycles a round for each busy connection
+that it holds fewer than the full lane, so a spare lane holds at least two
+fewer, and a connection moved to it shortens the longest round.
 
 When a lane turns to another connection, the state that it leaves takes the
 context that the new connection frees, so a turn never waits for a
@@ -401,11 +421,15 @@ write-back. A lane writes a context back in two cases:
   has no beat in the lane and is not being turned to is written back.
 * the distributor asks for the connection. It does so when a beat of that
   connection finds the holding lane's slots full with beats of more than one
-  connection. The beat then waits, as under rule 2, and takes rule 3 once
-  the state is written back, among the lanes other than the one that wrote
-  it back, so two busy connections cannot share one lane for good. A
-  connection that the lane parses is written back on this request once the
-  lane has no beat left.
+  connection while another lane with a free slot and a free context is
+  spare. The beat then waits, as under rule 2, and takes rule 3 once the
+  state is written back, among the lanes other than the one that wrote it
+  back, so two busy connections cannot share one lane for good while
+  another lane has room for one of them. A connection that the lane parses
+  is written back on this request once the lane has no beat left. With no
+  spare lane the connections stay where they are: a move costs the ingress
+  the state's round trip, and a connection that beats every 5 to 11 cycles
+  gains nothing by moving to a lane that is as busy.
 
 A context chosen for write-back is marked one cycle before its write-back
 starts, and from the mark on its connection's beats wait as under rule 2. A
