@@ -152,6 +152,8 @@ module talc_distributor #(
   logic [LANES-1:0] has_room;
   logic [LANES-1:0] spare;
   logic             bound;
+  logic             migrate_q;
+  logic [LANES-1:0] target;
 
   for (genvar i = 0; i < LANES; i++) begin : g_lane_state
     logic [4:0] valid;
@@ -189,18 +191,15 @@ module talc_distributor #(
     // can return to it and the two busy connections share it again.
     assign has_room[i] = slot_free[i] && open_ready[i] && !sent_new_q[i] && !release_lane_q[i];
 
-    // A lane becomes spare after four cycles with no beat in its copy or its
-    // slots, and stays so until it is sent a new connection or its copy and
-    // both slots are full. A beat counts there for 6 cycles of its 4 of parse,
-    // so a spare lane has been idle 6 cycles or more. In a stream held back by
-    // a full lane, a lane is idle 4 cycles a round for each connection that it
-    // holds fewer than the full lane, so a spare lane holds two or more fewer,
-    // and moving one connection to it shortens the longest round.
+    // A lane turns spare after four cycles in a row with no beat in its copy
+    // or slots, none sent to it and no ask-back waiting, and stays spare until
+    // it is sent a new connection or its copy and both slots are full. The
+    // wait of an ask-back is not counted, or it would make every lane spare.
     logic [2:0] quiet;
     logic       spare_q;
 
     always_ff @(posedge clk) begin
-      if (rst || has_beat[i] || target[i]) begin
+      if (rst || has_beat[i] || target[i] || migrate_q) begin
         quiet <= 3'd0;
       end else if (quiet != 3'd3) begin
         quiet <= quiet + 3'd1;
@@ -218,7 +217,6 @@ module talc_distributor #(
   // Rule 1, a held connection continues in its lane. A connection that its
   // lane is writing back waits (rule 2).
   logic [LANES-1:0] bound_lane;
-  logic             migrate_q;
   logic             migrate_set;
 
   assign bound      = |holds_head;
@@ -271,8 +269,6 @@ module talc_distributor #(
       free_lane = pick_two;
     end
   end
-
-  logic [LANES-1:0] target;
 
   always_comb begin
     if (!head_valid) begin
