@@ -151,6 +151,8 @@ module talc_distributor #(
   logic [LANES-1:0] one_beat;
   logic [LANES-1:0] has_room;
   logic [LANES-1:0] spare;
+  logic [LANES-1:0] idle_long;
+  logic [LANES-1:0][2:0] held_count;
   logic             bound;
   logic             migrate_q;
   logic [LANES-1:0] target;
@@ -177,6 +179,12 @@ module talc_distributor #(
     assign keeps_head[i] = ((match & keep) != '0) || match_sent;
     assign holds_any[i]  = (valid != '0) || sent_q[i];
 
+    // Connections held
+    logic [4:0] held;
+
+    assign held          = valid & keep;
+    assign held_count[i] = 3'(held[0]) + 3'(held[1]) + 3'(held[2]) + 3'(held[3]) + 3'(held[4]);
+
     // The copy register is a lane's third slot. The lane takes a beat from
     // it whenever both of its own slots are not full, so the copy is free
     // for the next cycle when it is empty or the lane has room.
@@ -195,41 +203,64 @@ module talc_distributor #(
     // or slots, none sent to it and no ask-back waiting, and stays spare until
     // it is sent a new connection or its copy and both slots are full. The
     // wait of an ask-back is not counted, or it would make every lane spare.
-    logic [2:0] quiet;
+    logic [3:0] quiet;
     logic       spare_q;
 
     always_ff @(posedge clk) begin
       if (rst || has_beat[i] || target[i] || migrate_q) begin
-        quiet <= 3'd0;
-      end else if (quiet != 3'd3) begin
-        quiet <= quiet + 3'd1;
+        quiet <= 4'd0;
+      end else if (quiet != 4'd15) begin
+        quiet <= quiet + 4'd1;
       end
       if (rst || (target[i] && !bound) || !slot_free[i]) begin
         spare_q <= 1'b0;
-      end else if (quiet == 3'd3 && !has_beat[i]) begin
+      end else if (quiet >= 4'd3 && !has_beat[i]) begin
         spare_q <= 1'b1;
       end
     end
 
-    assign spare[i] = spare_q;
+    assign spare[i]     = spare_q;
+    assign idle_long[i] = (quiet == 4'd15);
   end
 
   // Rule 1, a held connection continues in its lane. A connection that its
   // lane is writing back waits (rule 2).
   logic [LANES-1:0] bound_lane;
   logic             migrate_set;
+  logic [LANES-1:0] move_lane;
+  logic [LANES-1:0] move_lane_q;
+  logic [2:0]       head_held;
+  logic [LANES-1:0] lighter;
 
   assign bound      = |holds_head;
   assign bound_lane = migrate_q ? '0 : (keeps_head & slot_free);
 
   // A full lane that alternates between this connection and others is asked
-  // to write it back, so that the connection can move to a less loaded lane.
-  // The beat waits until then, and no rule 1 send is made meanwhile. The move
-  // costs the ingress the state's round trip, so it is asked only when another
-  // lane is spare and can take the connection's beats; otherwise the lanes
-  // keep their connections, which is the best that a fixed assignment gives.
+  // to write it back, so that the connection can move to a spare lane. The
+  // beat waits until then, and no rule 1 send is made meanwhile.
+  //
+  // A move to a lane that holds one connection fewer only swaps the two
+  // loads, and in bursty streams such a lane idles long enough to turn spare.
+  // The spare lane must therefore hold two connections fewer than the full
+  // lane, or have been idle 15 cycles, because the held count includes idle
+  // connections left from earlier traffic. A full lane with every context
+  // taken evicts a connection on each turn anyway, so it may always ask.
+  always_comb begin
+    head_held = '0;
+    for (int i = 0; i < LANES; i++) begin
+      if (keeps_head[i]) begin
+        head_held = head_held | held_count[i];
+      end
+    end
+  end
+
+  for (genvar i = 0; i < LANES; i++) begin : g_lighter
+    assign lighter[i] = ((4'(held_count[i]) + 4'd2) <= 4'(head_held)) || (head_held == 3'd4);
+  end
+
+  assign move_lane   = spare & has_room & ~keeps_head & (lighter | idle_long);
   assign migrate_set = head_valid && !migrate_q && !pop && ((keeps_head & ~slot_free & queue_mixed) != '0)
-                       && ((spare & has_room & ~keeps_head) != '0);
+                       && (move_lane != '0);
 
   // Rule 3, five classes in order, lowest number first in each
   logic [LANES-1:0] class_empty;
@@ -245,7 +276,8 @@ module talc_distributor #(
   logic [LANES-1:0] free_lane;
 
   assign class_empty = has_room & ~holds_any;
-  assign class_spare = has_room & holds_any & spare;
+  // An asked-back connection goes only to a lane that allowed the ask-back
+  assign class_spare = has_room & holds_any & spare & (migrate_q ? move_lane_q : '1);
   assign class_idle  = has_room & holds_any & ~has_beat & ~spare;
   assign class_one   = has_room & one_beat;
   assign class_two   = has_room & has_beat & ~one_beat;
@@ -288,6 +320,7 @@ module talc_distributor #(
       sent_new_q     <= '0;
       migrate_q      <= 1'b0;
       release_lane_q <= '0;
+      move_lane_q    <= '0;
     end else begin
       sent_q     <= target;
       sent_new_q <= bound ? '0 : target;
@@ -297,6 +330,7 @@ module talc_distributor #(
       end else if (migrate_set) begin
         migrate_q      <= 1'b1;
         release_lane_q <= keeps_head;
+        move_lane_q    <= move_lane;
       end
     end
   end
@@ -358,9 +392,10 @@ module talc_distributor #(
   a_release_head : assert property (@(posedge clk) disable iff (rst) !migrate_q || (head_valid && head_flow == release_flow));
   a_release_one : assert property (@(posedge clk) disable iff (rst) (release_valid & (release_valid - 1'b1)) == '0);
 
-  // A connection written back on request moves to another lane, and to one
-  // that holds no connection or is spare
+  // A connection written back on request moves to another lane, to one that
+  // holds no connection or is spare, and then only to one that allowed the move
   a_release_moves : assert property (@(posedge clk) disable iff (rst) !(migrate_q && (target & release_lane_q) != '0));
   a_release_spare : assert property (@(posedge clk) disable iff (rst) !(migrate_q && (target & ~spare & holds_any) != '0));
+  a_release_allowed : assert property (@(posedge clk) disable iff (rst) !(migrate_q && (target & ~move_lane_q & holds_any) != '0));
 
 endmodule
