@@ -100,20 +100,39 @@ evenly among the lanes, three at most to a lane, so that each keeps its lane
 (four, eight or twelve connections in turn), and when there are so many
 connections that each beat is fetched afresh (20 or more in turn).
 
-A connection that takes one beat in ``N`` can move to another lane between
-two of its beats only when the ``N - 4`` cycles left after its parse cover
-the state's round trip through the flow state store, up to 5 cycles, so not
-at all for ``N`` of 5 to 8. For ``N`` of 9 to 11 the move fits, but only
-swaps the busiest lane, since every other lane already holds one connection
-fewer. Where the connections cannot divide evenly, ``N`` from 5 to 11, the
-lanes therefore keep them as they were bound (section 9.1), and the busiest
-lane, with ``c = ceil(N/4)`` connections, sets the rate at
-``32 * N / (4 * c)`` bytes a cycle: 20, 24 and 28 for five, six and seven
-connections in turn, and 24, 26.7 and 29.3 for nine, ten and eleven. Thirteen to seventeen
-connections in turn are taken at 22 to 28 bytes a cycle, sixteen at 25.6: a
-lane keeps three connections, so the others are written back after every
-beat, and a next beat that comes fewer than about 18 beats later can wait
-for that write-back.
+Where ``N`` connections in turn cannot divide evenly, the busiest lane,
+holding ``c = ceil(N/4)`` of them, sets the rate at ``32 * N / (4 * c)``
+bytes a cycle. A connection changes lanes only when the distributor asks for
+it (section 9.1), and every move holds the ingress for the state's round trip
+through the flow state store, so a move is made only towards a spare lane
+that holds fewer connections. The lanes reach the even assignment from reset
+and again after the set of active connections changes, at a lower rate while
+the moves take place. With thirteen to seventeen connections in turn a lane
+keeps three connections, so the others are written back after every beat,
+and a next beat that comes fewer than about 18 beats later can wait for that
+write-back.
+
+The rates in the table below were measured in simulation with streams from
+the vector generator, outside the bench's list of runs, as bytes accepted per
+cycle over the phase named. Streams in turn start from reset, and their
+figures are the mean of four seeds (21 to 24). The other rows are one stream
+each, except the random interleavings, which give the range over four seeds.
+
+==================================================  ==========================
+Stream                                              Bytes a cycle
+==================================================  ==========================
+4, 8, 12, 18, 19, 20, 24 or 64 connections in turn  32.00
+5, 6 or 7 connections in turn                       20.00, 24.00, 28.00
+9, 10 or 11 connections in turn                     24.00, 26.67, 29.33
+13, 14, 15 or 17 connections in turn                23.04, 28.00, 23.92, 26.50
+16 connections in turn                              25.60
+32 connections in turn                              31.98
+8 connections in turn, two beats each               32.00
+9 connections in turn, two beats each               24.00
+8 in turn, then 6 after one lane's two stop         23.91 over 80 rounds
+The same 8 resuming                                 31.12 over 40 rounds
+4 to 16 active connections interleaved at random    23.43 to 25.11
+==================================================  ==========================
 
 Flow state banks are selected by ``bank = f[1:0] ^ f[3:2] ^ f[5:4] ^ f[7:6] ^
 f[9:8]`` of the flow ID ``f``, so regular ID sets (strides of 4, 16 or 64)
@@ -406,12 +425,14 @@ Rule  Beat of a connection that                  Goes to
 
 While a beat waits, ``in_ready`` stays low for the beats behind it.
 
-A lane is spare from the fourth cycle in a row in which neither its register
-at the distributor nor its slots hold a beat, until it is sent a new
-connection or its register and both slots are full. In a stream held back
-by one full lane, a lane is idle 4 cycles a round for each busy connection
-that it holds fewer than the full lane, so a spare lane holds at least two
-fewer, and a connection moved to it shortens the longest round.
+The distributor keeps a quiet count for every lane. The count restarts in
+each cycle in which the lane's register at the distributor or its slots hold
+a beat, the lane is sent a beat, or an ask-back waits, and otherwise counts
+up to 15. A lane turns spare in the cycle after one in which its count is 3
+or more and it holds no beat, so at the earliest after four quiet cycles, and
+stays spare until it is sent a new connection or its register and both slots
+are full. A spare lane can hold as many connections as a full one, for
+example when connections send bursts of beats.
 
 When a lane turns to another connection, the state that it leaves takes the
 context that the new connection frees, so a turn never waits for a
@@ -421,15 +442,18 @@ write-back. A lane writes a context back in two cases:
   has no beat in the lane and is not being turned to is written back.
 * the distributor asks for the connection. It does so when a beat of that
   connection finds the holding lane's slots full with beats of more than one
-  connection while another lane with a free slot and a free context is
-  spare. The beat then waits, as under rule 2, and takes rule 3 once the
-  state is written back, among the lanes other than the one that wrote it
-  back, so two busy connections cannot share one lane for good while
-  another lane has room for one of them. A connection that the lane parses
-  is written back on this request once the lane has no beat left. With no
-  spare lane the connections stay where they are: a move costs the ingress
-  the state's round trip, and a connection that beats every 5 to 11 cycles
-  gains nothing by moving to a lane that is as busy.
+  connection, and another lane is spare, has a free slot and a free context,
+  and either holds at least two connections fewer than the full lane or has
+  a quiet count of 15. Connections are counted in the parse register and in
+  contexts not marked for write-back. A full lane that holds four
+  connections may ask of any spare lane with room. The beat then waits, as
+  under rule 2, and takes rule 3 once the state is written back, among the
+  lanes other than the one that wrote it back and with the spare class
+  narrowed to the lanes that allowed the request. A connection that the lane
+  parses is written back on this request once the lane has no beat left.
+  Otherwise the connections stay where they are, because a move holds the
+  ingress for the state's round trip and a move to a lane that holds one
+  connection fewer only swaps the two lanes' loads.
 
 A context chosen for write-back is marked one cycle before its write-back
 starts, and from the mark on its connection's beats wait as under rule 2. A
