@@ -134,10 +134,10 @@ The same 8 resuming                                 31.12 over 40 rounds
 4 to 16 active connections interleaved at random    23.43 to 25.11
 ==================================================  ==========================
 
-The bench's rate run measures every count of connections in turn named in
-the table's first three rows, sixteen, and a random interleaving of four to
-sixteen, and holds the floor of 32 bytes a cycle only on eight and
-sixty-four connections and on four after mixed traffic.
+The bench's rate run measures 4 to 12, 16, 20 and 64 connections in turn
+and a random interleaving of four to sixteen, and holds the floor of 32
+bytes a cycle only on eight and sixty-four connections and on four after
+mixed traffic.
 
 Flow state banks are selected by ``bank = f[1:0] ^ f[3:2] ^ f[5:4] ^ f[7:6] ^
 f[9:8]`` of the flow ID ``f``, so regular ID sets (strides of 4, 16 or 64)
