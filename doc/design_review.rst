@@ -152,3 +152,77 @@ plusargs (Talc-HPE Interface Specification and the bench in tb/).
      - The unpaired mark stops queueing at once, but stops response parsing
        only when no request is outstanding.
      - ``test=drops``, dropped HEAD behind four queued requests
+
+The lane binding change of the Interface Specification, section 9.1 (the
+spare lane and the ask-back that depends on it), was reviewed by a reader who
+had no part in it, working concrete cases through it. The streams below use
+the connections 0x044, 0x040, 0x04C, 0x048, 0x050, 0x054, 0x058 and 0x05C in
+that order, with exchanges from the vector generator. They were run on the
+bench, outside its list of runs, with the rate measured over the phase named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - Fifteen rounds of the eight connections in turn bind two to a lane.
+       Then 0x040 and 0x054, both on lane 1, stop. The other six in turn run
+       at 14.02 bytes a cycle over 80 rounds, against 24 stated and 24.14
+       for the same six from reset. When all eight resume, they run at 15.24
+       over 40 rounds, against 32 stated. The first ask-back is a good one
+       (0x058 to the spare lane 1), but its wait holds the ingress for about
+       12 cycles, so every lane turns spare. A lane that then holds one busy
+       connection is never full and never sent a new one, so it stays spare,
+       and every later beat that finds a full, mixed lane is held for another
+       ask-back (227 in the run, with no sign of settling).
+     - medium
+     - Proposed: the quiet count is held at zero while an ask-back waits, so
+       that the wait cannot make a lane spare. On a copy of the distributor
+       this gave 23.91 and 31.12 for the case, 32.00 for B2, the same figures
+       as the change on 4 to 12, 16, 20 and 64 connections in turn, 21.07
+       instead of 19.68 on random interleavings, and the 12 bench runs
+       passed. Nine connections in bursts of two gave 10.45 instead of
+       14.29, which is not a stated rate.
+     - Not covered. A ``test=rate`` section with the stopped pair is
+       proposed.
+   * - B2
+     - The eight connections in turn, two beats each (0x044, 0x044, 0x040,
+       0x040 and so on), which meets both conditions of the Interface
+       Specification, section 3.2, run at 21.22 bytes a cycle over 56
+       rounds, against 32 stated and 32.00 before the change. Start-up
+       leaves lane 0 with three connections and lane 3 with one. The
+       ask-back that lane 3 allows sends 0x044 to lane 1, which turned spare
+       during the wait and holds two, because rule 3 takes the lowest
+       numbered spare lane. Lane 1 then holds three, and such moves go on
+       for about 1,200 cycles (41 ask-backs) before the lanes settle at two
+       connections each.
+     - medium
+     - As B1. Rule 3 could also take, for an asked-back connection, the
+       spare lane that allowed the ask-back.
+     - Not covered. A ``test=rate`` section of paired beats is proposed.
+   * - B3
+     - The Interface Specification, section 9.1, makes a lane spare from
+       the fourth cycle in a row without a beat. The distributor raises the flag in the fifth: in B1,
+       lane 1 holds no beat for four cycles once its pair has stopped, and
+       is first spare in the cycle after them. A cycle in which a beat is
+       sent to the lane also restarts the count, which the text does not say.
+     - low
+     - The text is to say that a lane is spare after four cycles in a row in
+       which it holds no beat and is sent none.
+     - Not covered. An assertion on the quiet count is proposed.
+   * - B4
+     - The Interface Specification, section 9.1, says that a spare lane
+       holds at least two busy connections fewer than the full lane. In B1 an ask-back for 0x048 was raised with
+       lane 2 spare holding one busy connection against two in the full lane
+       3, and in B2 a move went from a lane with three busy connections to
+       one with two. Section 3.2 also says that lanes keep their connections
+       for 5 to 11 in turn, which B1 shows to hold only from reset.
+     - low
+     - Both statements are to be restated once the distributor is fixed,
+       with the rate after a change in the set of active connections.
+     - Not covered
