@@ -21,6 +21,10 @@ module talc_hpe_tb;
   // stages, the 256-cycle sweep, and the core ready and in_ready registers
   localparam int RELEASE_CYCLES = 260;
 
+  // Rising edges of hclk from hresetn to the first address phase taken, made
+  // of 2 synchroniser stages and the edge that samples the transfer
+  localparam int FABRIC_RELEASE_EDGES = 3;
+
   localparam logic [7:0] OP_END          = 8'h00;
   localparam logic [7:0] OP_BEAT         = 8'h01;
   localparam logic [7:0] OP_IDLE         = 8'h02;
@@ -37,6 +41,7 @@ module talc_hpe_tb;
   localparam logic [7:0] OP_NOTE         = 8'h0E;
   localparam logic [7:0] OP_WAIT_IN      = 8'h0F;
   localparam logic [7:0] OP_POLL_STATUS  = 8'h10;
+  localparam logic [7:0] OP_GATE_PROBE   = 8'h11;
 
   localparam logic [3:0] CHECK_EXACT        = 4'd0;
   localparam logic [3:0] CHECK_OKAY_ANY     = 4'd1;
@@ -190,6 +195,13 @@ module talc_hpe_tb;
   int     releases_timed;
   logic   release_wait;
   int     reset_low_cycles;
+  logic   bus_probe;
+  int     fabric_releases;
+
+  longint hclk_rises;
+  longint grid_cycle;
+  int     gate_waits [16];
+  int     gate_reads;
 
   // out_ready pattern
   logic [7:0]  ready_mode;
@@ -207,6 +219,7 @@ module talc_hpe_tb;
   // verilator lint_off UNUSEDSIGNAL
   logic [31:0]  ahb_last_rdata;
   // verilator lint_on UNUSEDSIGNAL
+  int           ahb_last_waits;
 
   // ---------------------------------------------------------------------------
   // Reporting
@@ -231,6 +244,17 @@ module talc_hpe_tb;
       7:       return "bytes_per_cycle_bank_shared";
       8:       return "bytes_per_cycle_export";
       9:       return "bytes_per_cycle_segment_4";
+      10:      return "bytes_per_cycle_4";
+      11:      return "bytes_per_cycle_5";
+      12:      return "bytes_per_cycle_6";
+      13:      return "bytes_per_cycle_7";
+      14:      return "bytes_per_cycle_9";
+      15:      return "bytes_per_cycle_10";
+      16:      return "bytes_per_cycle_11";
+      17:      return "bytes_per_cycle_12";
+      18:      return "bytes_per_cycle_16";
+      19:      return "bytes_per_cycle_20";
+      20:      return "bytes_per_cycle_interleaved";
       default: return "bytes_per_cycle_other";
     endcase
   endfunction
@@ -411,6 +435,7 @@ module talc_hpe_tb;
   endtask
 
   task automatic ahb_idle_bus();
+    if (bus_probe) return;
     hsel   = 1'b0;
     htrans = HTRANS_IDLE;
     haddr  = 16'h0000;
@@ -494,6 +519,7 @@ module talc_hpe_tb;
       end
       if (!aborted) begin
         ahb_last_rdata = hrdata;
+        ahb_last_waits = waits;
         ahb_check(op, hrdata, hresp);
       end
       ahb_done = ahb_done + 1;
@@ -543,6 +569,79 @@ module talc_hpe_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Histogram clock gate
+  // ---------------------------------------------------------------------------
+
+  // clk and hclk come back to the same phase every grid_hclk rising edges of
+  // hclk, which are grid_clk rising edges of clk. Both follow from the
+  // periods in whole picoseconds, as the simulator rounds the delays.
+  function automatic longint gcd(input longint a, input longint b);
+    while (b != 0) begin
+      longint r;
+      r = a % b;
+      a = b;
+      b = r;
+    end
+    return a;
+  endfunction
+
+  always @(posedge hclk) hclk_rises <= hclk_rises + 1;
+
+  // Waits for the given number of grid points, each at a falling edge of
+  // hclk, where no clk edge races the count
+  task automatic align_edges(input int count);
+    longint clk_ps;
+    longint grid_hclk;
+    longint grid_clk;
+    int     found;
+    clk_ps    = 2 * longint'(period_ns * 500.0);
+    grid_hclk = clk_ps / gcd(clk_ps, 2500);
+    grid_clk  = 2500 / gcd(clk_ps, 2500);
+    found     = 0;
+    while (found < count) begin
+      @(negedge hclk);
+      if (hclk_rises % grid_hclk == 0) begin
+        found = found + 1;
+        if (grid_cycle >= 0 && (cycle - grid_cycle) % grid_clk != 0)
+          fail($sformatf("clk and hclk phase grid broken: %0d clk cycles since the last point",
+                         cycle - grid_cycle));
+        grid_cycle = cycle;
+      end
+    end
+    @(posedge hclk);
+  endtask
+
+  // Reads of one counter, each started at the falling edge of hclk after a
+  // grid point. The first call keeps the wait states of each read, and a second
+  // one with other idle gaps must give the same ones, because the
+  // histogram's state, its slot phase included, must not advance while it
+  // has no work.
+  task automatic gate_probe(input logic [383:0] word);
+    logic [15:0] address;
+    logic        compare;
+    int          reads;
+    string       seen;
+    address = word[15:0];
+    compare = word[16];
+    reads   = int'(word[67:64]);
+    seen    = "";
+    if (compare && reads != gate_reads)
+      fail($sformatf("clock gate probe of %0d reads against %0d", reads, gate_reads));
+    for (int k = 0; k < reads; k++) begin
+      align_edges(int'(word[32 + 4*k +: 4]));
+      ahb_push(ahb_op(address, CHECK_EXACT, 32'h0, 32'h0, 1'b0));
+      ahb_wait_all();
+      seen = $sformatf("%s %0d", seen, ahb_last_waits);
+      if (compare && ahb_last_waits != gate_waits[k])
+        fail($sformatf("read %0d of %04h after idle took %0d wait states, %0d with shorter idle time",
+                       k, address, ahb_last_waits, gate_waits[k]));
+      if (!compare) gate_waits[k] = ahb_last_waits;
+    end
+    gate_reads = reads;
+    $display("histogram reads after idle time, wait states:%s", seen);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Resets
   // ---------------------------------------------------------------------------
 
@@ -556,8 +655,35 @@ module talc_hpe_tb;
     last_progress = cycle;
   endtask
 
-  // The logic behind hresetn leaves reset two rising edges after the
-  // release, so the first transfer is driven right after the second one.
+  // hresetn rises at a falling edge of hclk with a read of ID on the bus for
+  // each of the next FABRIC_RELEASE_EDGES rising edges. Only the last may be
+  // taken, and the ones before it complete with OKAY and read data 0.
+  task automatic fabric_release();
+    bus_probe = 1'b1;
+    hresetn   = 1'b1;
+    hsel      = 1'b1;
+    htrans    = HTRANS_NONSEQ;
+    haddr     = ADDR_ID;
+    hwrite    = 1'b0;
+    hsize     = 3'b010;
+    for (int edge_count = 1; edge_count <= FABRIC_RELEASE_EDGES; edge_count++) begin
+      @(negedge hclk);
+      if (hreadyout !== 1'b1 || hresp !== 1'b0)
+        fail($sformatf("AHB slave not ready with OKAY after hclk edge %0d of the fabric release",
+                       edge_count));
+      if (edge_count < FABRIC_RELEASE_EDGES && hrdata !== 32'h0)
+        fail($sformatf("read of ID taken at hclk edge %0d after hresetn, not %0d (hrdata %08h)",
+                       edge_count, FABRIC_RELEASE_EDGES, hrdata));
+      if (edge_count == FABRIC_RELEASE_EDGES && hrdata !== ID_VALUE)
+        fail($sformatf("read of ID not taken at hclk edge %0d after hresetn (hrdata %08h)",
+                       edge_count, hrdata));
+    end
+    bus_probe = 1'b0;
+    ahb_idle_bus();
+    fabric_releases = fabric_releases + 1;
+    ahb_blocked = 1'b0;
+  endtask
+
   task automatic fabric_reset(input int cycles);
     ahb_blocked = 1'b1;
     @(negedge hclk);
@@ -565,9 +691,7 @@ module talc_hpe_tb;
     repeat (cycles) @(negedge hclk);
     if (hreadyout !== 1'b1 || hresp !== 1'b0)
       fail("AHB slave not idle in fabric reset");
-    hresetn = 1'b1;
-    repeat (2) @(posedge hclk);
-    ahb_blocked = 1'b0;
+    fabric_release();
     last_progress = cycle;
   endtask
 
@@ -576,14 +700,14 @@ module talc_hpe_tb;
   // ---------------------------------------------------------------------------
 
   // verilator lint_off UNUSEDSIGNAL
-  task automatic window_mark(input logic [7:0] mark);
+  task automatic window_mark(input logic [15:0] mark);
   // verilator lint_on UNUSEDSIGNAL
     int     figure;
     longint cycles;
     longint bytes;
     longint floor_rate;
     real    rate;
-    figure = int'(mark[7:4]);
+    figure = int'(mark[15:4]);
     if (mark[0]) begin
       window_cycle = cycle;
       window_bytes = bytes_accepted;
@@ -621,7 +745,7 @@ module talc_hpe_tb;
       if (ready_now) break;
     end
     beat_bytes = (word[263:256] > 8'd32) ? 32 : longint'(word[263:256]);
-    if (word[336] || word[337]) window_mark(word[343:336]);
+    if (word[336] || word[337]) window_mark(word[351:336]);
     beats_accepted = beats_accepted + 1;
     bytes_accepted = bytes_accepted + beat_bytes;
     last_progress  = cycle;
@@ -757,6 +881,8 @@ module talc_hpe_tb;
         end
         OP_POLL_STATUS:
           poll_status();
+        OP_GATE_PROBE:
+          gate_probe(word);
         OP_END:
           break;
         default:
@@ -795,6 +921,12 @@ module talc_hpe_tb;
     releases_timed   = 0;
     release_wait     = 1'b0;
     reset_low_cycles = 0;
+    bus_probe        = 1'b0;
+    fabric_releases  = 0;
+    gate_reads       = 0;
+    hclk_rises       = 0;
+    grid_cycle       = -1;
+    ahb_last_waits   = 0;
     ready_mode       = 8'd1;
     ready_first      = 32'd0;
     ready_second     = 32'd0;
@@ -869,9 +1001,7 @@ module talc_hpe_tb;
       end
     join_none
     repeat (4) @(negedge hclk);
-    hresetn = 1'b1;
-    repeat (2) @(posedge hclk);
-    ahb_blocked = 1'b0;
+    fabric_release();
     wait (rst_n === 1'b1);
     // outputs are judged from the release of the power-up reset on
     records_on = 1'b1;
@@ -903,6 +1033,7 @@ module talc_hpe_tb;
     $display("records %0d checked, %0d lost at a full FIFO, %0d beats, %0d cycles",
              records_seen, records_lost, beats_accepted, cycle);
     $display("rst_n released %0d times, in_ready timed after each", releases);
+    $display("hresetn released %0d times, first transfer timed after each", fabric_releases);
     $display("FIGURE cycles %0d", cycle);
     if (!failed) $display("BENCH PASS");
     $finish;
