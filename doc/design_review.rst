@@ -187,7 +187,9 @@ bench, outside its list of runs, with the rate measured over the phase named.
        as the change on 4 to 12, 16, 20 and 64 connections in turn, 21.07
        instead of 19.68 on random interleavings, and the 12 bench runs
        passed. Nine connections in bursts of two gave 10.45 instead of
-       14.29, which is not a stated rate.
+       14.29, which is not a stated rate. Fixed in 0976893. With 10f87a3 on
+       top the case runs at 23.91 and 31.12 (3 ask-backs) and nine in
+       bursts of two at 24.00.
      - Not covered. A ``test=rate`` section with the stopped pair is
        proposed.
    * - B2
@@ -203,7 +205,8 @@ bench, outside its list of runs, with the rate measured over the phase named.
        connections each.
      - medium
      - As B1. Rule 3 could also take, for an asked-back connection, the
-       spare lane that allowed the ask-back.
+       spare lane that allowed the ask-back. Fixed in 0976893, and 10f87a3
+       narrows rule 3 as proposed. The case runs at 32.00 on both.
      - Not covered. A ``test=rate`` section of paired beats is proposed.
    * - B3
      - The Interface Specification, section 9.1, makes a lane spare from
@@ -213,7 +216,8 @@ bench, outside its list of runs, with the rate measured over the phase named.
        sent to the lane also restarts the count, which the text does not say.
      - low
      - The text is to say that a lane is spare after four cycles in a row in
-       which it holds no beat and is sent none.
+       which it holds no beat and is sent none. Fixed in 7be4b3f, which
+       states the quiet count and the flag as the distributor has them.
      - Not covered. An assertion on the quiet count is proposed.
    * - B4
      - The Interface Specification, section 9.1, says that a spare lane
@@ -224,5 +228,73 @@ bench, outside its list of runs, with the rate measured over the phase named.
        for 5 to 11 in turn, which B1 shows to hold only from reset.
      - low
      - Both statements are to be restated once the distributor is fixed,
-       with the rate after a change in the set of active connections.
+       with the rate after a change in the set of active connections. Section
+       9.1 is restated in 7be4b3f and now gives the ask-back condition as the
+       distributor has it. Section 3.2 still describes the moves loosely
+       (B7).
+     - Not covered
+   * - B5
+     - Thirteen connections (0x040 to 0x070, stride 4) in bursts of two
+       beats, in turn for 60 rounds, meet both conditions of the Interface
+       Specification, section 3.2, and run at 13.46 bytes a cycle with 66
+       ask-backs, 50 of them by the escape for a lane that holds four. The
+       same connections in turn give 22.96. Each such move goes to a lane
+       that holds three, which then holds four and asks in its turn. At
+       cycles 453 and 485 lane 0, holding four, sends 0x04C and then 0x06C to
+       lane 2, which holds three, and at cycle 546 lane 1, now holding four,
+       sends 0x05C to lane 2 again. With the escape removed on a copy of the
+       distributor
+       the stream gives 18.34 (12 ask-backs), and 14 and 15 connections in
+       bursts of two give 17.30 and 18.64 against 14.62 and 16.74. Random
+       IDs give the same figures. The escape does help 17 in bursts of two
+       (21.81 against 18.29) and 13 in turn (22.96 against 21.58), and the
+       frozen design gives 10.50 on the 13 in bursts, so this is no
+       regression against it.
+     - medium
+     - Proposed: weigh lanes by beats, not by held connections. Count the
+       beats sent to each lane over a window of about 32 beats, and ask back
+       only when the spare lane's count plus the moved connection's count is
+       below the full lane's count. A move then never makes the spare lane
+       the busiest, the stale contexts no longer count, and both escapes can
+       go. Not tried on these streams.
+     - Not covered. A ``test=rate`` section of 13 connections in bursts of
+       two is proposed.
+   * - B6
+     - Five connections (0x044, 0x040, 0x050, 0x04C, 0x048) run 12 rounds in
+       turn, which binds 0x044 and 0x048 to lane 0 and one connection to
+       each other lane. Then 0x04C slows to one beat in nine (0x044, 0x040,
+       0x050, 0x048, twice, then 0x04C), which meets both conditions of
+       section 3.2. Lane 0 sets the rate at 4 beats in 16 cycles, 18 bytes a
+       cycle, and the stream runs at 17.96 over 22 rounds with no ask-back.
+       Lane 3 is spare throughout, has room and holds only 0x04C, but it
+       holds one connection fewer than lane 0, not two, and its count never
+       reaches 15 because 0x04C beats about every 16 cycles. With 0x048
+       moved to lane 3 no lane takes more than 3 beats of 9, which gives
+       24.00. The two busy connections therefore share lane
+       0 for good while another lane has room for one of them. 0976893 alone
+       gives 22.84 to 23.09 on the same stream, and the frozen design 11.24
+       to 16.95. The same holds with 0x040 or 0x050 as the slow connection,
+       and with random IDs.
+     - medium
+     - The proposal of B5 covers this case: lane 0 takes 4 beats a round and
+       lane 3 takes 1, so the move (1 + 2 below 4) is asked, and a move back
+       (2 + 2 against 3) is not.
+     - Not covered. A ``test=rate`` section with one slowing connection is
+       proposed.
+   * - B7
+     - The Interface Specification, section 3.2, says that a move is made
+       only towards a spare lane that holds fewer connections, and that the
+       lanes reach the even assignment again after the set of active
+       connections changes. Section 9.1 and the distributor allow a move to
+       a lane quiet for 15 cycles whatever it holds. In B5, at cycle 1738,
+       0x040 moves from lane 0 to lane 2 while each lane holds three. By
+       cycle 1796 it is back on lane 0, which then holds four, and it is
+       asked back again, to lane 3. In B6 a spare lane holds fewer
+       connections and no move is made, with the set of connections
+       unchanged and only their rates changed.
+     - low
+     - Section 3.2 is to refer to the ask-back condition of section 9.1
+       instead of restating it, and to say that the even assignment is
+       reached only where a spare lane holds two connections fewer or has
+       been quiet for 15 cycles.
      - Not covered
