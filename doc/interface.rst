@@ -104,10 +104,16 @@ Where ``N`` connections in turn cannot divide evenly, the busiest lane,
 holding ``c = ceil(N/4)`` of them, sets the rate at ``32 * N / (4 * c)``
 bytes a cycle. A connection changes lanes only when the distributor asks for
 it (section 9.1), and every move holds the ingress for the state's round trip
-through the flow state store, so a move is made only towards a spare lane
-that holds fewer connections. The lanes reach the even assignment from reset
-and again after the set of active connections changes, at a lower rate while
-the moves take place. With thirteen to seventeen connections in turn a lane
+through the flow state store, so a move is asked only under the rules of
+section 9.1, which weigh lanes by the connections that they hold and not by
+their beats. The lanes reach the even assignment from reset and in the
+streams of the table below, at a lower rate while the moves take place. A
+stream in which one of a lane's two connections slows down can keep the
+other two on one lane while a lane with one connection is spare, since that
+lane holds only one connection fewer (17.96 bytes a cycle in such a stream
+of five connections, where 24 would be reached by a move). Bursts of two
+beats from 13 connections keep a lane with four connections moving one of
+them from lane to lane (13.46). With thirteen to seventeen connections in turn a lane
 keeps three connections, so the others are written back after every beat,
 and a next beat that comes fewer than about 18 beats later can wait for that
 write-back.
