@@ -190,8 +190,8 @@ bench, outside its list of runs, with the rate measured over the phase named.
        14.29, which is not a stated rate. Fixed in 0976893. With 10f87a3 on
        top the case runs at 23.91 and 31.12 (3 ask-backs) and nine in
        bursts of two at 24.00.
-     - Not covered. A ``test=rate`` section with the stopped pair is
-       proposed.
+     - ``test=rate``, figures ``six_after_stop`` and ``eight_resumed``
+       (reported, no floor)
    * - B2
      - The eight connections in turn, two beats each (0x044, 0x044, 0x040,
        0x040 and so on), which meets both conditions of the Interface
@@ -207,7 +207,8 @@ bench, outside its list of runs, with the rate measured over the phase named.
      - As B1. Rule 3 could also take, for an asked-back connection, the
        spare lane that allowed the ask-back. Fixed in 0976893, and 10f87a3
        narrows rule 3 as proposed. The case runs at 32.00 on both.
-     - Not covered. A ``test=rate`` section of paired beats is proposed.
+     - ``test=rate``, figures ``eight_pairs`` and ``nine_pairs`` (reported,
+       no floor)
    * - B3
      - The Interface Specification, section 9.1, makes a lane spare from
        the fourth cycle in a row without a beat. The distributor raises the flag in the fifth: in B1,
@@ -296,5 +297,51 @@ bench, outside its list of runs, with the rate measured over the phase named.
      - Section 3.2 is to refer to the ask-back condition of section 9.1
        instead of restating it, and to say that the even assignment is
        reached only where a spare lane holds two connections fewer or has
-       been quiet for 15 cycles.
+       been quiet for 15 cycles. Section 3.2 now refers to section 9.1 and
+       states the cases of B5 and B6 with their figures (a1307f6).
      - Not covered
+
+The closure of the design found the two faults below. They are kept in the
+same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Round-robin streams of full beats on 5, 6, 7, 9, 10, 11 and 16
+       connections ran at 11.43, 15.36, 20.10, 16.94, 19.16, 22.67 and 25.60
+       bytes a cycle (run 08), below the 32 that the requirements ask of four
+       or more flows and below the 20, 24, 28, 24, 26.7, 29.3 and 32 of a
+       fixed, balanced assignment of connections to lanes. The distributor
+       asked a full lane back for a connection whenever a beat found it
+       full and mixed, so connections moved between equally busy lanes and
+       each move held the ingress for the state's round trip.
+     - high
+     - The ask-back is made only toward a spare lane that holds two
+       connections fewer, or has been quiet for 15 cycles, and the waiting
+       beat goes to that lane (Interface Specification, section 9.1, run
+       16). Streams of 5 to 11 connections in turn now run at the fixed
+       assignment's rate. Four lanes have no spare parse capacity, so every
+       count that does not divide evenly stays below 32, and sixteen stays
+       at 25.60. These misses stand in the open list with their figures.
+     - ``test=rate``, figures for 4 to 12, 16, 20 and 64 connections in
+       turn and a random interleaving of 4 to 16 (reported, no floor), and
+       the floors on 8, 64 and four after mixed traffic
+   * - C2
+     - A histogram clock gate held open (mutant 106, ``rec_valid`` stuck at 1
+       in the histogram unit) passed every bench run, although the
+       requirements ask for clock gating throughout.
+     - medium
+     - The Interface Specification, section 13, states when the histogram's
+       clock runs, and the bench reads a counter after idle gaps of
+       different lengths. The histogram's slot counter advances only while
+       its clock runs, so with the gate held open the wait states of the
+       read change with the gap, and the bench fails.
+     - ``test=ahb``, counter reads after idle gaps of 1 to 6 grid points;
+       mutant 106 caught (run 15)
