@@ -17,6 +17,10 @@ module talc_hpe_tb;
   localparam int QUIET_CYCLES = 100;
   localparam int STALL_LIMIT  = 20000;
 
+  // Cycles without out_valid after which a record still expected at a drain
+  // is reported missing, well short of the stall watchdog
+  localparam int MISSING_LIMIT = 2000;
+
   // Rising edges of clk from rst_n to in_ready, made of 2 synchroniser
   // stages, the 256-cycle sweep, and the core ready and in_ready registers
   localparam int RELEASE_CYCLES = 260;
@@ -759,12 +763,20 @@ module talc_hpe_tb;
   task automatic drain(input int limit, input int lost_expected);
     int quiet;
     int lost_here;
+    int silent;
+    silent = 0;
     while (drain_pointer < limit) begin
       if (consumed[drain_pointer] || expected[drain_pointer][72]
-          || int'(expected[drain_pointer][71:64]) < epoch)
+          || int'(expected[drain_pointer][71:64]) < epoch) begin
         drain_pointer = drain_pointer + 1;
-      else
+      end else begin
         @(negedge clk);
+        silent = (out_valid === 1'b1) ? 0 : silent + 1;
+        if (silent > MISSING_LIMIT)
+          fail($sformatf("record %016h of flow %0d missing, no record offered for %0d cycles (entry %0d)",
+                         expected[drain_pointer][63:0], int'(expected[drain_pointer][9:0]),
+                         MISSING_LIMIT, drain_pointer));
+      end
     end
     quiet = 0;
     while (quiet < QUIET_CYCLES) begin

@@ -1543,9 +1543,59 @@ def segment_beats(lists, run_length):
     return out
 
 
+CHUNK_END_REQUEST = [b"POST /u HTTP/1.1\r\n", b"Transfer-Encoding: chunked\r\n\r\n",
+                     b"1\r\na", b"\r\n0\r\n\r\nGET /v HTTP/1.1\r\n\r\n"]
+CHUNK_END_RESPONSE = [b"HTTP/1.1 200 OK\r\n", b"Content-Length: 0\r\n\r\n"] * 2
+
+
+def chunk_end_request(place, method="GET"):
+    """Request beats with the last chunk's 0 at byte place of the last beat.
+    Place 2 gives the plain stream, and the others move the cut between the
+    last two beats or lengthen the data chunk."""
+    head = CHUNK_END_REQUEST[:2]
+    tail = b"0\r\n\r\n%s /v HTTP/1.1\r\n\r\n" % method.encode()
+    if place < 2:
+        return head + [b"1\r\na" + b"\r\n"[:2 - place], b"\r\n"[2 - place:] + tail]
+    data = b"abcdef"[:place - 2]
+    assert len(data) == place - 2
+    return head + [b"%x\r\na" % (len(data) + 1), data + b"\r\n" + tail]
+
+
+def chunk_end_pipelined(run):
+    """Four connections opened back to back take one lane each. The beat
+    that ends each chunked body holds the last chunk and a pipelined GET, so
+    a lane that reads the 0 as a data chunk loses the GET and its record.
+    Each set puts the 0 at another byte of the beat and turns the opening
+    order, so that neither the byte position nor the binding decides which
+    lanes see it. The last two sets put it at the start of the second 8-byte
+    group, the second with other letters after it."""
+    places = [(2, "GET"), (0, "GET"), (1, "GET"), (3, "GET"), (4, "GET"),
+              (5, "GET"), (6, "GET"), (7, "GET"), (8, "GET"), (8, "PUT")]
+    for turn, (place, method) in enumerate(places):
+        flows = [0x300 + 0x10 * turn + k for k in range(4)]
+        flows = flows[turn % 4:] + flows[:turn % 4]
+        run.note("chunk end at %d %s, %03x" % (place, method, flows[0]))
+        made = len(run.expected)
+        steps = chunk_end_request(place, method)
+        assert steps[-1].index(b"0\r\n\r\n" + method.encode()) == place
+        assert len(steps[-1]) <= 32
+        for step, data in enumerate(steps):
+            for flow in flows:
+                run.beat(flow, 0, data, open_=step == 0)
+        for data in CHUNK_END_RESPONSE:
+            for flow in flows:
+                run.beat(flow, 1, data)
+        assert len(run.expected) - made == 8, (place, len(run.expected) - made)
+        settle(run)
+    run.check_counters()
+
+
 def build_segments():
     run = Run("segments", 9)
     run.junk = False
+
+    # first, while the lanes hold no connection
+    chunk_end_pipelined(run)
 
     def large(r):
         req = request("GET", "/media/%d/segment" % r.randrange(99), [b"Host: cdn.example", b"Range: bytes=0-"])
