@@ -259,6 +259,10 @@ module talc_hpe_tb;
       18:      return "bytes_per_cycle_16";
       19:      return "bytes_per_cycle_20";
       20:      return "bytes_per_cycle_interleaved";
+      21:      return "bytes_per_cycle_six_after_stop";
+      22:      return "bytes_per_cycle_eight_resumed";
+      23:      return "bytes_per_cycle_eight_pairs";
+      24:      return "bytes_per_cycle_nine_pairs";
       default: return "bytes_per_cycle_other";
     endcase
   endfunction

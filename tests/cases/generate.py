@@ -70,7 +70,9 @@ FIGURES = ["bytes_per_cycle", "bytes_per_cycle_8", "bytes_per_cycle_64",
            "bytes_per_cycle_5", "bytes_per_cycle_6", "bytes_per_cycle_7",
            "bytes_per_cycle_9", "bytes_per_cycle_10", "bytes_per_cycle_11",
            "bytes_per_cycle_12", "bytes_per_cycle_16", "bytes_per_cycle_20",
-           "bytes_per_cycle_interleaved"]
+           "bytes_per_cycle_interleaved", "bytes_per_cycle_six_after_stop",
+           "bytes_per_cycle_eight_resumed", "bytes_per_cycle_eight_pairs",
+           "bytes_per_cycle_nine_pairs"]
 
 MARK_START = 0x01
 MARK_END   = 0x02
@@ -386,6 +388,19 @@ class Run:
             self.beat(flow, direction, data, open_, fin, mark=mark)
         if window:
             self.check_window(beat_list, start, end, check)
+
+    def beats_marked(self, beat_list, windows):
+        """Beats with several measured windows of (start, end, figure),
+        none of them checked against the floor."""
+        marks = {}
+        for start, end, figure in windows:
+            assert 0 <= start < end < len(beat_list), (self.name, start, end)
+            assert start not in marks and end not in marks, (self.name, start)
+            marks[start] = MARK_START | figure << 4
+            marks[end] = MARK_END | figure << 4
+        for index, (flow, direction, data, open_, fin) in enumerate(beat_list):
+            self.beat(flow, direction, data, open_, fin,
+                      mark=marks.get(index, 0))
 
     def check_window(self, beat_list, start, end, check):
         assert 0 <= start < end <= len(beat_list), (self.name, start, end)
@@ -761,6 +776,69 @@ SWEEP = [(4, 10, 8, 8), (5, 11, 8, 8), (6, 12, 8, 8), (7, 13, 8, 6),
          (12, 17, 6, 4), (16, 18, 4, 3), (20, 19, 4, 3), (64, 2, 3, 3)]
 
 
+def full_prefix(beats):
+    """Number of full beats at the start of a beat list."""
+    count = 1
+    while count < len(beats) and len(beats[count][2]) == 32:
+        count += 1
+    return count
+
+
+def phased(lists, plan, size=1):
+    """Beats of the lists in phases of (members, rounds), each member
+    sending size beats in turn. Every phase takes full beats only, and the
+    rest of each list is left unsent. Returns the beats and the span of each
+    phase."""
+    position = [0] * len(lists)
+    out = []
+    spans = []
+    for members, rounds in plan:
+        start = len(out)
+        for _ in range(rounds):
+            for k in members:
+                assert position[k] + size <= full_prefix(lists[k]), (k, position[k])
+                out += lists[k][position[k]:position[k] + size]
+                position[k] += size
+        spans.append((start, len(out)))
+    return out, spans
+
+
+# Eight connections in bank order, 0x044, 0x040, 0x04C, 0x048, 0x050, 0x054,
+# 0x058, 0x05C
+EIGHT_FLOWS = ordered_by_bank(list(range(0x040, 0x060, 4)))
+
+
+def rate_binding(run):
+    """Streams in which the set of busy connections changes after the lanes
+    have bound them, and streams of paired beats. Each starts from a core
+    reset, so that the lanes hold no connection, and is measured only.
+    Beats past the last window are not sent, and their requests stay
+    outstanding until the connections are opened again."""
+    assert EIGHT_FLOWS[:3] == [0x044, 0x040, 0x04C], EIGHT_FLOWS
+
+    # pair stopped and resumed
+    run.note("rate eight, pair stops, resumes")
+    run.reset_core()
+    lists = traffic(run, EIGHT_FLOWS, 6, workload_exchange)
+    six = [k for k, flow in enumerate(EIGHT_FLOWS) if flow not in (0x040, 0x054)]
+    beats, spans = phased(lists, [(range(8), 15), (six, 20), (range(8), 16),
+                                  (range(8), 1)])
+    run.beats_marked(beats, [(spans[1][0], spans[1][1] - 1, 21),
+                             (spans[2][0], spans[2][1], 22)])
+    settle(run)
+
+    # beats in pairs
+    for flows, figure in ((EIGHT_FLOWS, 23), (spread_flows(9, 0x040), 24)):
+        run.note("rate %d in pairs" % len(flows))
+        run.reset_core()
+        lists = traffic(run, flows, 3, workload_exchange)
+        beats, spans = phased(lists, [(range(len(flows)), 4),
+                                      (range(len(flows)), 8),
+                                      (range(len(flows)), 1)], size=2)
+        run.beats_marked(beats, [(spans[1][0], spans[1][1], figure)])
+        settle(run)
+
+
 def build_rate():
     run = Run("rate", 2)
     run.junk = False
@@ -790,6 +868,8 @@ def build_rate():
     beats = interleaved(run.rng, lists)
     run.beats(beats, full_window(beats, 32), figure=20)
     settle(run)
+
+    rate_binding(run)
 
     run.note("rate from mixed traffic")
     mixed_flows = [0x100 + 13 * k for k in range(12)]
