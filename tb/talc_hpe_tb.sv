@@ -46,6 +46,7 @@ module talc_hpe_tb;
   localparam logic [7:0] OP_WAIT_IN      = 8'h0F;
   localparam logic [7:0] OP_POLL_STATUS  = 8'h10;
   localparam logic [7:0] OP_GATE_PROBE   = 8'h11;
+  localparam logic [7:0] OP_RESET_STATUS = 8'h12;
 
   localparam logic [3:0] CHECK_EXACT        = 4'd0;
   localparam logic [3:0] CHECK_OKAY_ANY     = 4'd1;
@@ -62,6 +63,7 @@ module talc_hpe_tb;
 
   localparam logic [15:0] ADDR_ID     = 16'h0000;
   localparam logic [15:0] ADDR_STATUS = 16'h0004;
+  localparam logic [15:0] ADDR_BEATS  = 16'h0020;
   localparam logic [31:0] ID_VALUE    = 32'h54414C43;
 
   // ---------------------------------------------------------------------------
@@ -206,6 +208,7 @@ module talc_hpe_tb;
   longint grid_cycle;
   int     gate_waits [16];
   int     gate_reads;
+  int     misses;
 
   // out_ready pattern
   logic [7:0]  ready_mode;
@@ -224,6 +227,9 @@ module talc_hpe_tb;
   logic [31:0]  ahb_last_rdata;
   // verilator lint_on UNUSEDSIGNAL
   int           ahb_last_waits;
+  logic         ahb_last_resp;
+  realtime      ahb_last_taken;
+  realtime      hclk_rise_time;
 
   // ---------------------------------------------------------------------------
   // Reporting
@@ -234,6 +240,15 @@ module talc_hpe_tb;
     $display("BENCH FAIL %s: %s (section '%s', op %0d, cycle %0d, %0t)",
              test_name, message, section, pc, cycle, $time);
     $finish;
+  endtask
+
+  // A known fault of the design is reported and the run goes on, so that
+  // the checks after it still run
+  task automatic miss(input string message);
+    failed = 1'b1;
+    misses = misses + 1;
+    $display("BENCH FAIL %s: listed miss: %s (section '%s', op %0d, cycle %0d, %0t)",
+             test_name, message, section, pc, cycle, $time);
   endtask
 
   function automatic string figure_name(input int index);
@@ -487,7 +502,10 @@ module talc_hpe_tb;
         end
         taken = hready === 1'b1;
       end
-      if (!aborted) @(negedge hclk);
+      if (!aborted) begin
+        @(negedge hclk);
+        ahb_last_taken = hclk_rise_time;
+      end
       ahb_idle_bus();
       hwdata = op[63:32];
       if (aborted || hresetn !== 1'b1) begin
@@ -528,6 +546,7 @@ module talc_hpe_tb;
       if (!aborted) begin
         ahb_last_rdata = hrdata;
         ahb_last_waits = waits;
+        ahb_last_resp  = hresp;
         ahb_check(op, hrdata, hresp);
       end
       ahb_done = ahb_done + 1;
@@ -593,7 +612,10 @@ module talc_hpe_tb;
     return a;
   endfunction
 
-  always @(posedge hclk) hclk_rises <= hclk_rises + 1;
+  always @(posedge hclk) begin
+    hclk_rises <= hclk_rises + 1;
+    hclk_rise_time = $realtime;
+  end
 
   // Waits for the given number of grid points, each at a falling edge of
   // hclk, where no clk edge races the count
@@ -816,6 +838,29 @@ module talc_hpe_tb;
     ahb_wait_all();
   endtask
 
+  // rst_n falls offset + 1 falling edges of clk after a grid point and is
+  // held low for 4 cycles. A STATUS read queued as it rises must give bit 0
+  // as 0, and a core-side read after a 1 must be served.
+  task automatic reset_status(input int offset);
+    realtime risen;
+    realtime taken;
+    logic    ready_bit;
+    ahb_wait_all();
+    align_edges(1);
+    repeat (offset) @(negedge clk);
+    core_reset(4);
+    risen = $realtime;
+    ahb_push(ahb_op(ADDR_STATUS, CHECK_OKAY_ANY, 32'h0, 32'h0, 1'b1));
+    ahb_wait_all();
+    ready_bit = ahb_last_rdata[0];
+    taken     = ahb_last_taken;
+    ahb_push(ahb_op(ADDR_BEATS, CHECK_OKAY_OR_ERR, 32'h0, 32'h0, 1'b0));
+    ahb_wait_all();
+    if (ready_bit)
+      miss($sformatf("STATUS read taken %0.2f ns after rst_n rose gave bit 0 as 1 in the core reset, then BEATS gave %s",
+                     taken - risen, ahb_last_resp ? "ERROR" : "OKAY"));
+  endtask
+
   task automatic race_fabric(input int offset);
     while (ahb_launched != ahb_tail) @(negedge hclk);
     @(posedge hclk);
@@ -899,6 +944,8 @@ module talc_hpe_tb;
           poll_status();
         OP_GATE_PROBE:
           gate_probe(word);
+        OP_RESET_STATUS:
+          reset_status(int'(word[15:0]));
         OP_END:
           break;
         default:
@@ -940,6 +987,10 @@ module talc_hpe_tb;
     bus_probe        = 1'b0;
     fabric_releases  = 0;
     gate_reads       = 0;
+    misses           = 0;
+    ahb_last_resp    = 1'b0;
+    ahb_last_taken   = 0.0;
+    hclk_rise_time   = 0.0;
     hclk_rises       = 0;
     grid_cycle       = -1;
     ahb_last_waits   = 0;
@@ -1051,6 +1102,7 @@ module talc_hpe_tb;
     $display("rst_n released %0d times, in_ready timed after each", releases);
     $display("hresetn released %0d times, first transfer timed after each", fabric_releases);
     $display("FIGURE cycles %0d", cycle);
+    if (misses > 0) $display("BENCH FAIL %s: %0d listed misses", test_name, misses);
     if (!failed) $display("BENCH PASS");
     $finish;
   end

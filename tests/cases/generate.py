@@ -43,6 +43,7 @@ OP_NOTE         = 0x0E
 OP_WAIT_IN      = 0x0F
 OP_POLL_STATUS  = 0x10
 OP_GATE_PROBE   = 0x11
+OP_RESET_STATUS = 0x12
 
 # AHB checks
 EXACT         = 0
@@ -1934,6 +1935,19 @@ def build_resets():
         run.cycles += 100
         run.read(CONFIG, old, mode=EITHER, alternate=new)
         run.set_base((old + 3) % 16)
+
+    # Listed miss: STATUS bit 0 reaches the fabric side through its
+    # synchroniser, later than a 4-cycle rst_n has risen, so some of these
+    # reads give 1 and the counter read after them ends in ERROR.
+    run.note("status after a short core reset")
+    for offset in range(6):
+        run.op(OP_RESET_STATUS, field(offset, 0, 16))
+        run.epoch += 1
+        run.engine.reset()
+        run.cycles += 500
+        run.wait_in_ready()
+        run.poll_status()
+    run.read(CONFIG, BASE_RESET)
 
     run.note("traffic after the resets")
     run.poll_status()
