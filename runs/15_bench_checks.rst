@@ -113,3 +113,134 @@ within a few ``hclk`` cycles of a short core reset returned bit 0 as 1 after
 Interface Specification, section 10, says that such a read is served. The
 clock gate probe waits for ``in_ready`` before it reads STATUS, and the
 mismatch is left open.
+
+Chunk Ends, Binding Rates and STATUS after Reset
+------------------------------------------------
+
+Three bench changes followed on the ``bench`` branch, in commits 87f8adf
+(chunk ends), 6dbdff7 (binding rates) and b591b35 (STATUS after a short core
+reset). The RTL is unchanged. This record is committed after them.
+
+The segments run now begins with ten sets of four connections opened back
+to back, each sending ``POST /u`` with a chunked body whose last beat holds
+the final ``0`` chunk and a pipelined request (``GET /v``, in the last set
+``PUT /v``), and then two empty responses. The first set is 0x300 to 0x303,
+whose fourth connection is bound to lane 3 under rule 3 of the Interface
+Specification, section 9.1. The other sets move the ``0`` to bytes 0 to 8
+of the beat and turn the opening order. Every set expects 8 records. A
+drain now reports a missing record after 2,000 cycles without
+``out_valid``, so such a loss fails at once with the record named.
+
+The section was run against copies of the RTL in the build folder in which
+the term ``alive && s1_hex[i+1]`` of the chunk-size table in
+``talc_lane_class`` is held at 1. The results are listed below.
+
+==================================  ===========================================
+Copy                                Segments run
+==================================  ===========================================
+term at 1 in every lane             "record 000011f61321db00 of flow 768
+                                    missing, no record offered for 2000
+                                    cycles" (first set)
+term at 1 in lane 3 alone           "record 00001340e321db03 of flow 771
+                                    missing ..." (first set, 0x303)
+one loop position (x, i) at 1,      fails for (1, 2..5), (2, 3..6), (3, 4..6),
+lane 3 alone                        (4, 5..6) and (5, 6)
+unchanged copy                      BENCH PASS
+==================================  ===========================================
+
+Sign-off's mutant 24 is one position of that loop in lane 3, not the whole
+term, so the copies above are stronger than it. Of the 28 positions, the
+runs of run 15 caught all but (0, 0..6), (5, 5) and (6, 6), and the new
+section catches none of these nine. A further stream in the build folder
+with one-digit sizes ended by a bare line feed at bytes 4 to 6 caught none
+of them either. A mutants run on the bench of commit b591b35, with the
+STATUS section below left out of the resets run, still lists mutant 24 as
+a survivor, so it lies among these nine. No proof was made that they change no output, and
+the mutant remains open.
+
+The rate run starts three streams from a core reset and measures them
+without a floor. The figures below come from ``signoff run
+signoff/talc_hpe.toml --only bench -j 1``.
+
+===========================================  =====================  =======
+Stream                                       Figure                 Bytes a
+                                                                    cycle
+===========================================  =====================  =======
+0x044, 0x040, 0x04C, 0x048, 0x050, 0x054,    ``_six_after_stop``    14.59
+0x058, 0x05C in turn for 15 rounds, then
+0x040 and 0x054 stop (20 rounds of six)
+all eight resume (16 rounds)                 ``_eight_resumed``     15.34
+the same eight, two beats each in turn       ``_eight_pairs``       32.00
+(8 rounds)
+nine connections, two beats each in turn     ``_nine_pairs``        11.49
+(8 rounds)
+===========================================  =====================  =======
+
+The six that keep running fall to the rate of five to seven connections in
+turn, and the eight do not recover the 32 bytes a cycle that they reach
+from reset. Beats past the last window are not sent. The rate run went from
+9,935 to 10,825 beats and from 24,934 to 23,828 cycles, and the segments
+run from 9,037 to 11,908 cycles. On the synthesized netlist, beside three
+other runs on four cores, the rate run took 17 to 18 s, the segments run
+8.4 to 8.9 s and the resets run 20 to 22 s, and the four figures were the
+same from all four starts.
+
+The resets run now drops ``rst_n`` for 4 cycles at six phases against
+``hclk``, reads STATUS at the first rising edge of ``hclk`` after ``rst_n``
+rises, and then reads BEATS. STATUS bit 0 must read 0 until the clearing
+sweep ends (section 11.2), and a core-side access that starts after bit 0
+was read as 1 must be served (section 10). At two of the six phases the
+RTL gives bit 0 as 1 and then ends the BEATS read in ERROR.
+
+.. code-block:: text
+
+   BENCH FAIL resets: listed miss: STATUS read taken 1.79 ns after rst_n rose
+   gave bit 0 as 1 in the core reset, then BEATS gave ERROR
+   BENCH FAIL resets: listed miss: STATUS read taken 1.68 ns after rst_n rose
+   gave bit 0 as 1 in the core reset, then BEATS gave ERROR
+
+The cause is the path of the ready flag. ``core_ready`` falls at the first
+``clk`` edge of the reset, and the fabric side sees it only through a
+two-stage synchroniser on ``hclk`` without reset, 2 to 3 ``hclk`` edges
+later. A 4-cycle ``rst_n`` lasts 3.48 ns, so STATUS can still read 1 after
+``rst_n`` has risen, while the next access already finds the flag low. A
+The shortest failing case, from a standalone bench in the build folder
+with ``clk`` at 0.87 ns and ``hclk`` rising at 1.25 ns plus multiples of
+2.5 ns, is given in the table below.
+
+==========  ==================================================  ==========
+Time (ns)   Event                                               Result
+==========  ==================================================  ==========
+366.270     ``rst_n`` falls at a falling ``clk`` edge, core
+            ready and served before
+366.705     ``core_ready`` falls
+368.750     first synchroniser stage takes the 0
+369.750     ``rst_n`` rises, 4 cycles after it fell
+371.250     STATUS address phase (second stage takes the 0)     0x00000401
+376.250     BEATS address phase                                 ERROR
+==========  ==================================================  ==========
+
+A copy in which the flag is cleared asynchronously by the core reset passed
+the resets run. The RTL is left as it is, and the check stays in as a
+listed miss that fails the resets run. It reports each miss and runs on,
+so the other checks of the run still apply.
+
+The runs are listed below.
+
+==========================================  ===================================
+Run                                         Result
+==========================================  ===================================
+``--only bench``, commit b591b35            15 of 16 items, the resets run
+                                            fails by the listed miss alone
+``--only mutants``, b591b35 bench           28 of 30, and 20 of 20 in control,
+                                            survivors 8 and 24 (STATUS
+                                            section left out)
+``--only gatesim``, synthesized netlist     11 runs pass from 4 starts, the
+                                            resets run fails by the listed
+                                            miss alone
+``--only gatesim``, final netlist           not run, no layout built
+``--only coverage``                         not run
+==========================================  ===================================
+
+With the listed miss in place, the mutants and gatesim checks fail on the
+resets run until the RTL or the Interface Specification is changed.
