@@ -98,13 +98,46 @@ the parse capacity equals the beat rate, and the full rate also needs every
 lane to take one beat in four. That holds when the connections divide
 evenly among the lanes, three at most to a lane, so that each keeps its lane
 (four, eight or twelve connections in turn), and when there are so many
-connections that each beat is fetched afresh (20 or more in turn). Streams
-between these, which leave some lane more busy connections than another,
-are taken at less than 32 bytes a cycle: five to eleven connections in turn
-other than eight, and sixteen, gave 11 to 26 bytes a cycle in run 08. The
-bench's rate run measures every count of connections named here and a random
-interleaving of four to sixteen, and holds the floor of 32 bytes a cycle only
-on eight and sixty-four connections and on four after mixed traffic.
+connections that each beat is fetched afresh (20 or more in turn).
+
+Where ``N`` connections in turn cannot divide evenly, the busiest lane,
+holding ``c = ceil(N/4)`` of them, sets the rate at ``32 * N / (4 * c)``
+bytes a cycle. A connection changes lanes only when the distributor asks for
+it (section 9.1), and every move holds the ingress for the state's round trip
+through the flow state store, so a move is made only towards a spare lane
+that holds fewer connections. The lanes reach the even assignment from reset
+and again after the set of active connections changes, at a lower rate while
+the moves take place. With thirteen to seventeen connections in turn a lane
+keeps three connections, so the others are written back after every beat,
+and a next beat that comes fewer than about 18 beats later can wait for that
+write-back.
+
+The rates in the table below were measured in simulation with streams from
+the vector generator, outside the bench's list of runs, as bytes accepted per
+cycle over the phase named. Streams in turn start from reset, and their
+figures are the mean of four seeds (21 to 24). The other rows are one stream
+each, except the random interleavings, which give the range over four seeds.
+
+==================================================  ==========================
+Stream                                              Bytes a cycle
+==================================================  ==========================
+4, 8, 12, 18, 19, 20, 24 or 64 connections in turn  32.00
+5, 6 or 7 connections in turn                       20.00, 24.00, 28.00
+9, 10 or 11 connections in turn                     24.00, 26.67, 29.33
+13, 14, 15 or 17 connections in turn                23.04, 28.00, 23.92, 26.50
+16 connections in turn                              25.60
+32 connections in turn                              31.98
+8 connections in turn, two beats each               32.00
+9 connections in turn, two beats each               24.00
+8 in turn, then 6 after one lane's two stop         23.91 over 80 rounds
+The same 8 resuming                                 31.12 over 40 rounds
+4 to 16 active connections interleaved at random    23.43 to 25.11
+==================================================  ==========================
+
+The bench's rate run measures 4 to 12, 16, 20 and 64 connections in turn
+and a random interleaving of four to sixteen, and holds the floor of 32
+bytes a cycle only on eight and sixty-four connections and on four after
+mixed traffic.
 
 Flow state banks are selected by ``bank = f[1:0] ^ f[3:2] ^ f[5:4] ^ f[7:6] ^
 f[9:8]`` of the flow ID ``f``, so regular ID sets (strides of 4, 16 or 64)
@@ -388,13 +421,23 @@ Rule  Beat of a connection that                  Goes to
                                                  free context that was sent no
                                                  other new connection in the
                                                  two cycles before: first one
-                                                 holding no connection, then
-                                                 one holding no beat, then the
-                                                 one with fewest beats (lowest
-                                                 number on a tie)
+                                                 holding no connection, then a
+                                                 spare one, then one holding
+                                                 no beat, then the one with
+                                                 fewest beats (lowest number
+                                                 on a tie)
 ====  =========================================  ==============================
 
 While a beat waits, ``in_ready`` stays low for the beats behind it.
+
+The distributor keeps a quiet count for every lane. The count restarts in
+each cycle in which the lane's register at the distributor or its slots hold
+a beat, the lane is sent a beat, or an ask-back waits, and otherwise counts
+up to 15. A lane turns spare in the cycle after one in which its count is 3
+or more and it holds no beat, so at the earliest after four quiet cycles, and
+stays spare until it is sent a new connection or its register and both slots
+are full. A spare lane can hold as many connections as a full one, for
+example when connections send bursts of beats.
 
 When a lane turns to another connection, the state that it leaves takes the
 context that the new connection frees, so a turn never waits for a
@@ -404,11 +447,18 @@ write-back. A lane writes a context back in two cases:
   has no beat in the lane and is not being turned to is written back.
 * the distributor asks for the connection. It does so when a beat of that
   connection finds the holding lane's slots full with beats of more than one
-  connection. The beat then waits, as under rule 2, and takes rule 3 once
-  the state is written back, among the lanes other than the one that wrote
-  it back, so two busy connections cannot share one lane for good. A
-  connection that the lane parses is written back on this request once the
-  lane has no beat left.
+  connection, and another lane is spare, has a free slot and a free context,
+  and either holds at least two connections fewer than the full lane or has
+  a quiet count of 15. Connections are counted in the parse register and in
+  contexts not marked for write-back. A full lane that holds four
+  connections may ask of any spare lane with room. The beat then waits, as
+  under rule 2, and takes rule 3 once the state is written back, among the
+  lanes other than the one that wrote it back and with the spare class
+  narrowed to the lanes that allowed the request. A connection that the lane
+  parses is written back on this request once the lane has no beat left.
+  Otherwise the connections stay where they are, because a move holds the
+  ingress for the state's round trip and a move to a lane that holds one
+  connection fewer only swaps the two lanes' loads.
 
 A context chosen for write-back is marked one cycle before its write-back
 starts, and from the mark on its connection's beats wait as under rule 2. A
@@ -463,9 +513,10 @@ at aligned addresses are legal. An illegal size, an unaligned or unmapped
 address, and an access to a core-side register while the core is in reset or
 in its clearing sweep, complete with a two-cycle ERROR response. STATUS bit 0
 marks the end of the sweep for the AHB side: every core-side access that
-starts after STATUS bit 0 has been read as 1 is served, and one that starts
-earlier may complete with ERROR. Writes to
-read-only registers are ignored. Fabric-side registers answer with no wait
+starts after STATUS bit 0 has been read as 1 is served, unless ``rst_n`` has
+fallen since that read, and one that starts earlier may complete with ERROR.
+A STATUS read whose address phase falls while ``rst_n`` is low may return
+either value of bit 0. Writes to read-only registers are ignored. Fabric-side registers answer with no wait
 state. Core-side registers cross to ``clk`` and hold the transfer in wait
 states until the core answers.
 
@@ -497,8 +548,12 @@ Status counters are 32 bits, wrap, and are cleared by a write of any value.
 11.1 Lengths
 ------------
 
-``rst_n`` must be held low for at least 4 ``clk`` cycles and ``hresetn`` for at
-least 4 ``hclk`` cycles, with both clocks running. Each is released through a
+``rst_n`` must be held low for at least 12 ``clk`` cycles and ``hresetn`` for
+at least 4 ``hclk`` cycles, with both clocks running. The core's ready flag
+falls at the first ``clk`` edge of the reset and reaches the AHB side through
+a 2-stage ``hclk`` synchroniser, at most one ``clk`` and three ``hclk`` cycles
+later (8.4 ns). The 12 cycles (10.4 ns) make sure that STATUS bit 0 reads 0
+from the release of ``rst_n`` on. Each is released through a
 2-stage synchroniser in its own domain, so the logic behind it leaves reset 2
 cycles after the port rises.
 
