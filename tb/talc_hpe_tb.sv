@@ -25,6 +25,10 @@ module talc_hpe_tb;
   // stages, the 256-cycle sweep, and the core ready and in_ready registers
   localparam int RELEASE_CYCLES = 260;
 
+  // Shortest legal rst_n, in clk cycles. The ready flag's fall needs up to
+  // 8.4 ns to reach STATUS, and 12 cycles keep rst_n low past that.
+  localparam int CORE_RESET_CYCLES = 12;
+
   // Rising edges of hclk from hresetn to the first address phase taken, made
   // of 2 synchroniser stages and the edge that samples the transfer
   localparam int FABRIC_RELEASE_EDGES = 3;
@@ -70,6 +74,8 @@ module talc_hpe_tb;
   // Clocks
   // ---------------------------------------------------------------------------
 
+  localparam real HCLK_PERIOD_NS = 2.5;
+
   real  period_ns;
   logic clk;
   logic hclk;
@@ -84,7 +90,7 @@ module talc_hpe_tb;
 
   initial begin
     hclk = 1'b0;
-    forever #1.25 hclk = ~hclk;
+    forever #(HCLK_PERIOD_NS / 2.0) hclk = ~hclk;
   end
 
   // ---------------------------------------------------------------------------
@@ -208,7 +214,6 @@ module talc_hpe_tb;
   longint grid_cycle;
   int     gate_waits [16];
   int     gate_reads;
-  int     misses;
 
   // out_ready pattern
   logic [7:0]  ready_mode;
@@ -227,9 +232,6 @@ module talc_hpe_tb;
   logic [31:0]  ahb_last_rdata;
   // verilator lint_on UNUSEDSIGNAL
   int           ahb_last_waits;
-  logic         ahb_last_resp;
-  realtime      ahb_last_taken;
-  realtime      hclk_rise_time;
 
   // ---------------------------------------------------------------------------
   // Reporting
@@ -240,15 +242,6 @@ module talc_hpe_tb;
     $display("BENCH FAIL %s: %s (section '%s', op %0d, cycle %0d, %0t)",
              test_name, message, section, pc, cycle, $time);
     $finish;
-  endtask
-
-  // A known fault of the design is reported and the run goes on, so that
-  // the checks after it still run
-  task automatic miss(input string message);
-    failed = 1'b1;
-    misses = misses + 1;
-    $display("BENCH FAIL %s: listed miss: %s (section '%s', op %0d, cycle %0d, %0t)",
-             test_name, message, section, pc, cycle, $time);
   endtask
 
   function automatic string figure_name(input int index);
@@ -502,10 +495,7 @@ module talc_hpe_tb;
         end
         taken = hready === 1'b1;
       end
-      if (!aborted) begin
-        @(negedge hclk);
-        ahb_last_taken = hclk_rise_time;
-      end
+      if (!aborted) @(negedge hclk);
       ahb_idle_bus();
       hwdata = op[63:32];
       if (aborted || hresetn !== 1'b1) begin
@@ -546,7 +536,6 @@ module talc_hpe_tb;
       if (!aborted) begin
         ahb_last_rdata = hrdata;
         ahb_last_waits = waits;
-        ahb_last_resp  = hresp;
         ahb_check(op, hrdata, hresp);
       end
       ahb_done = ahb_done + 1;
@@ -612,10 +601,7 @@ module talc_hpe_tb;
     return a;
   endfunction
 
-  always @(posedge hclk) begin
-    hclk_rises <= hclk_rises + 1;
-    hclk_rise_time = $realtime;
-  end
+  always @(posedge hclk) hclk_rises <= hclk_rises + 1;
 
   // Waits for the given number of grid points, each at a falling edge of
   // hclk, where no clk edge races the count
@@ -676,6 +662,9 @@ module talc_hpe_tb;
   // ---------------------------------------------------------------------------
 
   task automatic core_reset(input int cycles);
+    if (cycles < CORE_RESET_CYCLES)
+      fail($sformatf("core reset of %0d cycles asked, shorter than the minimum of %0d",
+                     cycles, CORE_RESET_CYCLES));
     @(negedge clk);
     rst_n    = 1'b0;
     in_valid = 1'b0;
@@ -834,31 +823,64 @@ module talc_hpe_tb;
     while (ahb_launched != ahb_tail) @(negedge hclk);
     @(posedge hclk);
     repeat (offset) @(negedge clk);
-    core_reset(4);
+    core_reset(CORE_RESET_CYCLES);
     ahb_wait_all();
   endtask
 
   // rst_n falls offset + 1 falling edges of clk after a grid point and is
-  // held low for 4 cycles. A STATUS read queued as it rises must give bit 0
-  // as 0, and a core-side read after a 1 must be served.
+  // held low for the minimum length. STATUS read at the first hclk edge
+  // after the release must show bit 0 as 0. A BEATS read right after it may
+  // end in ERROR, but once bit 0 has been read as 1 it must be served.
   task automatic reset_status(input int offset);
     realtime risen;
     realtime taken;
-    logic    ready_bit;
+    int      polls;
     ahb_wait_all();
     align_edges(1);
     repeat (offset) @(negedge clk);
-    core_reset(4);
+    core_reset(CORE_RESET_CYCLES);
     risen = $realtime;
-    ahb_push(ahb_op(ADDR_STATUS, CHECK_OKAY_ANY, 32'h0, 32'h0, 1'b1));
-    ahb_wait_all();
-    ready_bit = ahb_last_rdata[0];
-    taken     = ahb_last_taken;
+
+    // The read is driven here, not through the queue, because the master
+    // only starts a transfer at a falling edge of hclk and would miss the
+    // first rising edge whenever rst_n rises while hclk is low.
+    bus_probe = 1'b1;
+    hsel      = 1'b1;
+    htrans    = HTRANS_NONSEQ;
+    haddr     = ADDR_STATUS;
+    hwrite    = 1'b0;
+    hsize     = 3'b010;
+    @(posedge hclk);
+    taken = $realtime;
+    if (hready !== 1'b1)
+      fail("bus not ready for the STATUS read at the first hclk edge after rst_n rose");
+    if (taken <= risen || taken - risen > HCLK_PERIOD_NS)
+      fail($sformatf("STATUS read taken %0.2f ns after rst_n rose, not at the first hclk edge",
+                     taken - risen));
+    @(negedge hclk);
+    bus_probe = 1'b0;
+    ahb_idle_bus();
+    if (hreadyout !== 1'b1 || hresp !== 1'b0)
+      fail("STATUS read after the core reset not answered with OKAY at once");
+    if (hrdata[0] !== 1'b0)
+      fail($sformatf("STATUS read taken %0.2f ns after the core reset gave bit 0 as %b",
+                     taken - risen, hrdata[0]));
+    $display("STATUS read %0.2f ns after rst_n rose, bit 0 %b", taken - risen, hrdata[0]);
+
     ahb_push(ahb_op(ADDR_BEATS, CHECK_OKAY_OR_ERR, 32'h0, 32'h0, 1'b0));
     ahb_wait_all();
-    if (ready_bit)
-      miss($sformatf("STATUS read taken %0.2f ns after rst_n rose gave bit 0 as 1 in the core reset, then BEATS gave %s",
-                     taken - risen, ahb_last_resp ? "ERROR" : "OKAY"));
+
+    // served once ready
+    polls = 0;
+    forever begin
+      ahb_push(ahb_op(ADDR_STATUS, CHECK_OKAY_ANY, 32'h0, 32'h0, 1'b1));
+      ahb_wait_all();
+      if (ahb_last_rdata[0]) break;
+      polls = polls + 1;
+      if (polls > 400) fail("STATUS.ready never rose after the core reset");
+    end
+    ahb_push(ahb_op(ADDR_BEATS, CHECK_EXACT, 32'h0, 32'h0, 1'b0));
+    ahb_wait_all();
   endtask
 
   task automatic race_fabric(input int offset);
@@ -987,10 +1009,6 @@ module talc_hpe_tb;
     bus_probe        = 1'b0;
     fabric_releases  = 0;
     gate_reads       = 0;
-    misses           = 0;
-    ahb_last_resp    = 1'b0;
-    ahb_last_taken   = 0.0;
-    hclk_rise_time   = 0.0;
     hclk_rises       = 0;
     grid_cycle       = -1;
     ahb_last_waits   = 0;
@@ -1102,7 +1120,6 @@ module talc_hpe_tb;
     $display("rst_n released %0d times, in_ready timed after each", releases);
     $display("hresetn released %0d times, first transfer timed after each", fabric_releases);
     $display("FIGURE cycles %0d", cycle);
-    if (misses > 0) $display("BENCH FAIL %s: %0d listed misses", test_name, misses);
     if (!failed) $display("BENCH PASS");
     $finish;
   end

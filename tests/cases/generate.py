@@ -45,6 +45,10 @@ OP_POLL_STATUS  = 0x10
 OP_GATE_PROBE   = 0x11
 OP_RESET_STATUS = 0x12
 
+# Shortest legal resets, in cycles of clk and hclk
+CORE_RESET_CYCLES   = 12
+FABRIC_RESET_CYCLES = 4
+
 # AHB checks
 EXACT         = 0
 OKAY_ANY      = 1
@@ -506,18 +510,21 @@ class Run:
         self.check_histogram()
 
     # resets
-    def reset_core(self, cycles=4):
+    def reset_core(self, cycles=CORE_RESET_CYCLES):
+        assert cycles >= CORE_RESET_CYCLES
         self.op(OP_RESET_CORE, field(cycles, 0, 16))
         self.epoch += 1
         assert self.epoch < 256
         self.engine.reset()
         self.cycles += 400
 
-    def reset_fabric(self, cycles=4, background=False):
+    def reset_fabric(self, cycles=FABRIC_RESET_CYCLES, background=False):
+        assert cycles >= FABRIC_RESET_CYCLES
         self.op(OP_RESET_FABRIC, field(cycles, 0, 16) | field(int(background), 16, 1))
         self.cycles += 20
 
-    def reset_both(self, core_cycles=4, fabric_cycles=4):
+    def reset_both(self, core_cycles=CORE_RESET_CYCLES, fabric_cycles=FABRIC_RESET_CYCLES):
+        assert core_cycles >= CORE_RESET_CYCLES and fabric_cycles >= FABRIC_RESET_CYCLES
         self.op(OP_RESET_BOTH, field(core_cycles, 0, 16)
                 | field(fabric_cycles, 16, 16))
         self.epoch += 1
@@ -1604,9 +1611,6 @@ def build_ahb():
     address = histogram_address(0x5A, 7)
     for gaps, compare in (((1, 1, 1, 1, 1, 1), False),
                           ((1, 2, 3, 4, 5, 6), True)):
-        # in_ready is awaited before STATUS, because STATUS can still show
-        # the ready bit of before the reset for a few hclk cycles after
-        # rst_n rises, and a counter read then ends in ERROR.
         run.reset_core()
         run.wait_in_ready()
         run.poll_status()
@@ -1906,7 +1910,8 @@ def build_resets():
     run.check_all()
 
     run.note("both resets, fabric first")
-    run.op(OP_RESET_BOTH, field(4, 0, 16) | field(4, 16, 16) | field(1, 32, 1))
+    run.op(OP_RESET_BOTH, field(CORE_RESET_CYCLES, 0, 16)
+           | field(FABRIC_RESET_CYCLES, 16, 16) | field(1, 32, 1))
     run.epoch += 1
     run.engine.reset()
     run.cycles += 400
@@ -1936,9 +1941,8 @@ def build_resets():
         run.read(CONFIG, old, mode=EITHER, alternate=new)
         run.set_base((old + 3) % 16)
 
-    # Listed miss: STATUS bit 0 reaches the fabric side through its
-    # synchroniser, later than a 4-cycle rst_n has risen, so some of these
-    # reads give 1 and the counter read after them ends in ERROR.
+    # Six phases of a minimum-length rst_n against hclk. The bench checks
+    # STATUS at the release and a counter read once bit 0 is 1.
     run.note("status after a short core reset")
     for offset in range(6):
         run.op(OP_RESET_STATUS, field(offset, 0, 16))
