@@ -71,7 +71,7 @@ module talc_hpe_xreset_tb;
   endtask
 
   // Minimum reset lengths of the specification, section 11.1
-  localparam int CORE_RESET_CYCLES   = 4;
+  localparam int CORE_RESET_CYCLES   = 12;
   localparam int FABRIC_RESET_CYCLES = 4;
   localparam int SYNC_CYCLES         = 3;
 
@@ -79,7 +79,10 @@ module talc_hpe_xreset_tb;
     // Both resets together from an unknown register state
     rst_n   = 1'b0;
     hresetn = 1'b0;
-    repeat (FABRIC_RESET_CYCLES) @(posedge hclk);
+    fork
+      repeat (CORE_RESET_CYCLES) @(posedge clk);
+      repeat (FABRIC_RESET_CYCLES) @(posedge hclk);
+    join
     expect_known("both resets asserted", 1'b1, 1'b1);
     @(negedge clk);
     rst_n = 1'b1;
