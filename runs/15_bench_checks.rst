@@ -244,3 +244,110 @@ Run                                         Result
 
 With the listed miss in place, the mutants and gatesim checks fail on the
 resets run until the RTL or the Interface Specification is changed.
+
+Minimum Core Reset of 12 Cycles
+-------------------------------
+
+The Interface Specification, section 11.1, now sets the minimum ``rst_n`` to
+12 ``clk`` cycles (10.4 ns). The ready flag's fall reaches STATUS within
+8.4 ns, so bit 0 reads 0 from the release on. Section 10 now serves a
+core-side access that starts after bit 0 was read as 1, unless ``rst_n`` has
+fallen since. The bench and the vector generator take 12 cycles as the
+minimum and refuse a shorter core reset. Every reset of the resets run
+(alone, together, in traffic, first access after the end, and each cycle
+of a read crossed by the reset) uses it, and so does the four-state reset
+check. The fabric reset stays at 4 ``hclk`` cycles.
+
+The STATUS section of the resets run follows the new rule and is no longer
+a listed miss. It drives its read onto the bus itself, because the bench's
+AHB master starts a transfer only at a falling edge of ``hclk`` and missed
+the first rising edge whenever ``rst_n`` rose while ``hclk`` was low. Bit 0
+must read 0 at that edge. A BEATS read that follows may end in ERROR, and
+once STATUS has read 1 a second BEATS read must return 0 with OKAY. At the
+six phases the STATUS reads were taken 1.57, 0.70, 2.33, 1.46, 0.59 and
+2.22 ns after ``rst_n`` rose, and each gave bit 0 as 0. A copy of the bench
+in the build folder with this section's reset at 4 cycles failed as before:
+
+.. code-block:: text
+
+   BENCH FAIL resets: STATUS read taken 1.03 ns after the core reset gave
+   bit 0 as 1 (section 'status after a short core reset', op 1373, ...)
+
+The rates below come from ``signoff run signoff/talc_hpe.toml --only bench
+-j 5`` on commit a68a5b2, whose RTL is that of commit 10f87a3 (an ask-back
+only toward a spare lane that holds two connections fewer, or one idle for
+15 cycles). The earlier column is that of commit b591b35.
+
+=========================  ======================  ========  ========
+Stream                     Figure                  b591b35   a68a5b2
+=========================  ======================  ========  ========
+4 connections              ``_4``                  32.00     32.00
+5                          ``_5``                  12.61     20.00
+6                          ``_6``                  13.58     24.00
+7                          ``_7``                  17.73     28.00
+8 (checked)                ``_8``                  32.00     32.00
+9                          ``_9``                  16.94     24.00
+10                         ``_10``                 19.10     26.67
+11                         ``_11``                 21.44     29.33
+12                         ``_12``                 32.00     32.00
+16                         ``_16``                 25.60     25.60
+20                         ``_20``                 32.00     32.00
+64 (checked)               ``_64``                 32.00     32.00
+4 to 16, interleaved       ``_interleaved``        15.40     20.44
+six after a stop           ``_six_after_stop``     14.59     23.65
+eight resumed              ``_eight_resumed``      15.34     29.90
+eight in pairs             ``_eight_pairs``        32.00     32.00
+nine in pairs              ``_nine_pairs``         11.49     24.00
+4 after mixed (checked)    ``_mixed``              32.00     32.00
+workload                   (no suffix)             32.00     32.00
+segments                   ``_segment``            8.36      8.36
+segments, four             ``_segment_4``          8.32      8.32
+bank stride                ``_bank_stride``        23.27     22.99
+bank shared                ``_bank_shared``        19.85     19.37
+=========================  ======================  ========  ========
+
+The results of the runs are listed below.
+
+==========================================  ===================================
+Run                                         Result
+==========================================  ===================================
+``--only bench``, commit a68a5b2            16 of 16 items pass
+``make fourstate``, commit 15a6dec          XRESET PASS, five phases known
+``make lane-probe``, commit a68a5b2         fails: the onebank run passes,
+                                            but no lane reaches the state in
+                                            either contexts-full section
+4-cycle copy of the STATUS section          fails as shown above
+``--only coverage``, commit a68a5b2         lines 99.38%, branches 98.88%
+==========================================  ===================================
+
+The lane probe fails under the new binding. In the contexts-full sections
+lane 2 holds three counted connections when the ask-back would be made,
+because the context marked for write-back is not counted, and lanes 0, 1
+and 3 each still hold three connections from the twelve opened at the
+start. No spare lane holds two fewer, and the streams keep every other
+lane from an idle count of 15, so the distributor does not ask and the
+state is not reached. A trace of the distributor's ask-back terms, bound
+in a build-folder copy of the onebank run, agrees. While lane 2's beat
+waited in either section, lane 2 counted 3 connections and lanes 0, 1 and
+3 counted 3 each, and no lane was spare. The terms allowed an ask in one
+cycle of each section only, after lanes 0, 1 and 3 had been idle for 15
+cycles, and no lane was in the probed state then. The stimulus is not yet
+changed, so the onebank run no longer covers this state.
+
+The resets run was also run in the four-state simulator on a copy of commit
+a68a5b2 in the build folder, with only the STATUS section's reset cut to 4
+cycles. It stopped in the section that crosses a read with the core reset,
+before the STATUS section. A copy with that section's resets also at 4
+cycles stopped there too, at op 1121 with ``in_ready`` still low after 320
+cycles.
+
+.. code-block:: text
+
+   BENCH FAIL resets: in_ready still low 358 clk cycles after rst_n, not up
+   at 260 (section 'core reset across a read', op 1302, cycle 18170)
+
+The bench before this change, with 4-cycle resets and its own vectors,
+passes that section in the four-state simulator, and sign-off's bench run
+of commit a68a5b2 passes it. The cause is not yet known. It may be a race of
+coincident edges that the two simulators order differently, or a late
+``in_ready`` after a 12-cycle reset at some phase against ``hclk``.
