@@ -17,9 +17,17 @@ module talc_hpe_tb;
   localparam int QUIET_CYCLES = 100;
   localparam int STALL_LIMIT  = 20000;
 
+  // Cycles without out_valid after which a record still expected at a drain
+  // is reported missing, well short of the stall watchdog
+  localparam int MISSING_LIMIT = 2000;
+
   // Rising edges of clk from rst_n to in_ready, made of 2 synchroniser
   // stages, the 256-cycle sweep, and the core ready and in_ready registers
   localparam int RELEASE_CYCLES = 260;
+
+  // Shortest legal rst_n, in clk cycles. The ready flag's fall needs up to
+  // 8.4 ns to reach STATUS, and 12 cycles keep rst_n low past that.
+  localparam int CORE_RESET_CYCLES = 12;
 
   // Rising edges of hclk from hresetn to the first address phase taken, made
   // of 2 synchroniser stages and the edge that samples the transfer
@@ -42,6 +50,7 @@ module talc_hpe_tb;
   localparam logic [7:0] OP_WAIT_IN      = 8'h0F;
   localparam logic [7:0] OP_POLL_STATUS  = 8'h10;
   localparam logic [7:0] OP_GATE_PROBE   = 8'h11;
+  localparam logic [7:0] OP_RESET_STATUS = 8'h12;
 
   localparam logic [3:0] CHECK_EXACT        = 4'd0;
   localparam logic [3:0] CHECK_OKAY_ANY     = 4'd1;
@@ -58,11 +67,14 @@ module talc_hpe_tb;
 
   localparam logic [15:0] ADDR_ID     = 16'h0000;
   localparam logic [15:0] ADDR_STATUS = 16'h0004;
+  localparam logic [15:0] ADDR_BEATS  = 16'h0020;
   localparam logic [31:0] ID_VALUE    = 32'h54414C43;
 
   // ---------------------------------------------------------------------------
   // Clocks
   // ---------------------------------------------------------------------------
+
+  localparam real HCLK_PERIOD_NS = 2.5;
 
   real  period_ns;
   logic clk;
@@ -78,7 +90,7 @@ module talc_hpe_tb;
 
   initial begin
     hclk = 1'b0;
-    forever #1.25 hclk = ~hclk;
+    forever #(HCLK_PERIOD_NS / 2.0) hclk = ~hclk;
   end
 
   // ---------------------------------------------------------------------------
@@ -255,6 +267,10 @@ module talc_hpe_tb;
       18:      return "bytes_per_cycle_16";
       19:      return "bytes_per_cycle_20";
       20:      return "bytes_per_cycle_interleaved";
+      21:      return "bytes_per_cycle_six_after_stop";
+      22:      return "bytes_per_cycle_eight_resumed";
+      23:      return "bytes_per_cycle_eight_pairs";
+      24:      return "bytes_per_cycle_nine_pairs";
       default: return "bytes_per_cycle_other";
     endcase
   endfunction
@@ -646,6 +662,9 @@ module talc_hpe_tb;
   // ---------------------------------------------------------------------------
 
   task automatic core_reset(input int cycles);
+    if (cycles < CORE_RESET_CYCLES)
+      fail($sformatf("core reset of %0d cycles asked, shorter than the minimum of %0d",
+                     cycles, CORE_RESET_CYCLES));
     @(negedge clk);
     rst_n    = 1'b0;
     in_valid = 1'b0;
@@ -759,12 +778,20 @@ module talc_hpe_tb;
   task automatic drain(input int limit, input int lost_expected);
     int quiet;
     int lost_here;
+    int silent;
+    silent = 0;
     while (drain_pointer < limit) begin
       if (consumed[drain_pointer] || expected[drain_pointer][72]
-          || int'(expected[drain_pointer][71:64]) < epoch)
+          || int'(expected[drain_pointer][71:64]) < epoch) begin
         drain_pointer = drain_pointer + 1;
-      else
+      end else begin
         @(negedge clk);
+        silent = (out_valid === 1'b1) ? 0 : silent + 1;
+        if (silent > MISSING_LIMIT)
+          fail($sformatf("record %016h of flow %0d missing, no record offered for %0d cycles (entry %0d)",
+                         expected[drain_pointer][63:0], int'(expected[drain_pointer][9:0]),
+                         MISSING_LIMIT, drain_pointer));
+      end
     end
     quiet = 0;
     while (quiet < QUIET_CYCLES) begin
@@ -796,7 +823,63 @@ module talc_hpe_tb;
     while (ahb_launched != ahb_tail) @(negedge hclk);
     @(posedge hclk);
     repeat (offset) @(negedge clk);
-    core_reset(4);
+    core_reset(CORE_RESET_CYCLES);
+    ahb_wait_all();
+  endtask
+
+  // rst_n falls offset + 1 falling edges of clk after a grid point and is
+  // held low for the minimum length. STATUS read at the first hclk edge
+  // after the release must show bit 0 as 0. A BEATS read right after it may
+  // end in ERROR, but once bit 0 has been read as 1 it must be served.
+  task automatic reset_status(input int offset);
+    realtime risen;
+    realtime taken;
+    int      polls;
+    ahb_wait_all();
+    align_edges(1);
+    repeat (offset) @(negedge clk);
+    core_reset(CORE_RESET_CYCLES);
+    risen = $realtime;
+
+    // The read is driven here, not through the queue, because the master
+    // only starts a transfer at a falling edge of hclk and would miss the
+    // first rising edge whenever rst_n rises while hclk is low.
+    bus_probe = 1'b1;
+    hsel      = 1'b1;
+    htrans    = HTRANS_NONSEQ;
+    haddr     = ADDR_STATUS;
+    hwrite    = 1'b0;
+    hsize     = 3'b010;
+    @(posedge hclk);
+    taken = $realtime;
+    if (hready !== 1'b1)
+      fail("bus not ready for the STATUS read at the first hclk edge after rst_n rose");
+    if (taken <= risen || taken - risen > HCLK_PERIOD_NS)
+      fail($sformatf("STATUS read taken %0.2f ns after rst_n rose, not at the first hclk edge",
+                     taken - risen));
+    @(negedge hclk);
+    bus_probe = 1'b0;
+    ahb_idle_bus();
+    if (hreadyout !== 1'b1 || hresp !== 1'b0)
+      fail("STATUS read after the core reset not answered with OKAY at once");
+    if (hrdata[0] !== 1'b0)
+      fail($sformatf("STATUS read taken %0.2f ns after the core reset gave bit 0 as %b",
+                     taken - risen, hrdata[0]));
+    $display("STATUS read %0.2f ns after rst_n rose, bit 0 %b", taken - risen, hrdata[0]);
+
+    ahb_push(ahb_op(ADDR_BEATS, CHECK_OKAY_OR_ERR, 32'h0, 32'h0, 1'b0));
+    ahb_wait_all();
+
+    // served once ready
+    polls = 0;
+    forever begin
+      ahb_push(ahb_op(ADDR_STATUS, CHECK_OKAY_ANY, 32'h0, 32'h0, 1'b1));
+      ahb_wait_all();
+      if (ahb_last_rdata[0]) break;
+      polls = polls + 1;
+      if (polls > 400) fail("STATUS.ready never rose after the core reset");
+    end
+    ahb_push(ahb_op(ADDR_BEATS, CHECK_EXACT, 32'h0, 32'h0, 1'b0));
     ahb_wait_all();
   endtask
 
@@ -883,6 +966,8 @@ module talc_hpe_tb;
           poll_status();
         OP_GATE_PROBE:
           gate_probe(word);
+        OP_RESET_STATUS:
+          reset_status(int'(word[15:0]));
         OP_END:
           break;
         default:

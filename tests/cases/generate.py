@@ -43,6 +43,11 @@ OP_NOTE         = 0x0E
 OP_WAIT_IN      = 0x0F
 OP_POLL_STATUS  = 0x10
 OP_GATE_PROBE   = 0x11
+OP_RESET_STATUS = 0x12
+
+# Shortest legal resets, in cycles of clk and hclk
+CORE_RESET_CYCLES   = 12
+FABRIC_RESET_CYCLES = 4
 
 # AHB checks
 EXACT         = 0
@@ -70,7 +75,9 @@ FIGURES = ["bytes_per_cycle", "bytes_per_cycle_8", "bytes_per_cycle_64",
            "bytes_per_cycle_5", "bytes_per_cycle_6", "bytes_per_cycle_7",
            "bytes_per_cycle_9", "bytes_per_cycle_10", "bytes_per_cycle_11",
            "bytes_per_cycle_12", "bytes_per_cycle_16", "bytes_per_cycle_20",
-           "bytes_per_cycle_interleaved"]
+           "bytes_per_cycle_interleaved", "bytes_per_cycle_six_after_stop",
+           "bytes_per_cycle_eight_resumed", "bytes_per_cycle_eight_pairs",
+           "bytes_per_cycle_nine_pairs"]
 
 MARK_START = 0x01
 MARK_END   = 0x02
@@ -387,6 +394,19 @@ class Run:
         if window:
             self.check_window(beat_list, start, end, check)
 
+    def beats_marked(self, beat_list, windows):
+        """Beats with several measured windows of (start, end, figure),
+        none of them checked against the floor."""
+        marks = {}
+        for start, end, figure in windows:
+            assert 0 <= start < end < len(beat_list), (self.name, start, end)
+            assert start not in marks and end not in marks, (self.name, start)
+            marks[start] = MARK_START | figure << 4
+            marks[end] = MARK_END | figure << 4
+        for index, (flow, direction, data, open_, fin) in enumerate(beat_list):
+            self.beat(flow, direction, data, open_, fin,
+                      mark=marks.get(index, 0))
+
     def check_window(self, beat_list, start, end, check):
         assert 0 <= start < end <= len(beat_list), (self.name, start, end)
         if not check:
@@ -490,18 +510,21 @@ class Run:
         self.check_histogram()
 
     # resets
-    def reset_core(self, cycles=4):
+    def reset_core(self, cycles=CORE_RESET_CYCLES):
+        assert cycles >= CORE_RESET_CYCLES
         self.op(OP_RESET_CORE, field(cycles, 0, 16))
         self.epoch += 1
         assert self.epoch < 256
         self.engine.reset()
         self.cycles += 400
 
-    def reset_fabric(self, cycles=4, background=False):
+    def reset_fabric(self, cycles=FABRIC_RESET_CYCLES, background=False):
+        assert cycles >= FABRIC_RESET_CYCLES
         self.op(OP_RESET_FABRIC, field(cycles, 0, 16) | field(int(background), 16, 1))
         self.cycles += 20
 
-    def reset_both(self, core_cycles=4, fabric_cycles=4):
+    def reset_both(self, core_cycles=CORE_RESET_CYCLES, fabric_cycles=FABRIC_RESET_CYCLES):
+        assert core_cycles >= CORE_RESET_CYCLES and fabric_cycles >= FABRIC_RESET_CYCLES
         self.op(OP_RESET_BOTH, field(core_cycles, 0, 16)
                 | field(fabric_cycles, 16, 16))
         self.epoch += 1
@@ -761,6 +784,69 @@ SWEEP = [(4, 10, 8, 8), (5, 11, 8, 8), (6, 12, 8, 8), (7, 13, 8, 6),
          (12, 17, 6, 4), (16, 18, 4, 3), (20, 19, 4, 3), (64, 2, 3, 3)]
 
 
+def full_prefix(beats):
+    """Number of full beats at the start of a beat list."""
+    count = 1
+    while count < len(beats) and len(beats[count][2]) == 32:
+        count += 1
+    return count
+
+
+def phased(lists, plan, size=1):
+    """Beats of the lists in phases of (members, rounds), each member
+    sending size beats in turn. Every phase takes full beats only, and the
+    rest of each list is left unsent. Returns the beats and the span of each
+    phase."""
+    position = [0] * len(lists)
+    out = []
+    spans = []
+    for members, rounds in plan:
+        start = len(out)
+        for _ in range(rounds):
+            for k in members:
+                assert position[k] + size <= full_prefix(lists[k]), (k, position[k])
+                out += lists[k][position[k]:position[k] + size]
+                position[k] += size
+        spans.append((start, len(out)))
+    return out, spans
+
+
+# Eight connections in bank order, 0x044, 0x040, 0x04C, 0x048, 0x050, 0x054,
+# 0x058, 0x05C
+EIGHT_FLOWS = ordered_by_bank(list(range(0x040, 0x060, 4)))
+
+
+def rate_binding(run):
+    """Streams in which the set of busy connections changes after the lanes
+    have bound them, and streams of paired beats. Each starts from a core
+    reset, so that the lanes hold no connection, and is measured only.
+    Beats past the last window are not sent, and their requests stay
+    outstanding until the connections are opened again."""
+    assert EIGHT_FLOWS[:3] == [0x044, 0x040, 0x04C], EIGHT_FLOWS
+
+    # pair stopped and resumed
+    run.note("rate eight, pair stops, resumes")
+    run.reset_core()
+    lists = traffic(run, EIGHT_FLOWS, 6, workload_exchange)
+    six = [k for k, flow in enumerate(EIGHT_FLOWS) if flow not in (0x040, 0x054)]
+    beats, spans = phased(lists, [(range(8), 15), (six, 20), (range(8), 16),
+                                  (range(8), 1)])
+    run.beats_marked(beats, [(spans[1][0], spans[1][1] - 1, 21),
+                             (spans[2][0], spans[2][1], 22)])
+    settle(run)
+
+    # beats in pairs
+    for flows, figure in ((EIGHT_FLOWS, 23), (spread_flows(9, 0x040), 24)):
+        run.note("rate %d in pairs" % len(flows))
+        run.reset_core()
+        lists = traffic(run, flows, 3, workload_exchange)
+        beats, spans = phased(lists, [(range(len(flows)), 4),
+                                      (range(len(flows)), 8),
+                                      (range(len(flows)), 1)], size=2)
+        run.beats_marked(beats, [(spans[1][0], spans[1][1], figure)])
+        settle(run)
+
+
 def build_rate():
     run = Run("rate", 2)
     run.junk = False
@@ -790,6 +876,8 @@ def build_rate():
     beats = interleaved(run.rng, lists)
     run.beats(beats, full_window(beats, 32), figure=20)
     settle(run)
+
+    rate_binding(run)
 
     run.note("rate from mixed traffic")
     mixed_flows = [0x100 + 13 * k for k in range(12)]
@@ -1523,9 +1611,6 @@ def build_ahb():
     address = histogram_address(0x5A, 7)
     for gaps, compare in (((1, 1, 1, 1, 1, 1), False),
                           ((1, 2, 3, 4, 5, 6), True)):
-        # in_ready is awaited before STATUS, because STATUS can still show
-        # the ready bit of before the reset for a few hclk cycles after
-        # rst_n rises, and a counter read then ends in ERROR.
         run.reset_core()
         run.wait_in_ready()
         run.poll_status()
@@ -1543,9 +1628,59 @@ def segment_beats(lists, run_length):
     return out
 
 
+CHUNK_END_REQUEST = [b"POST /u HTTP/1.1\r\n", b"Transfer-Encoding: chunked\r\n\r\n",
+                     b"1\r\na", b"\r\n0\r\n\r\nGET /v HTTP/1.1\r\n\r\n"]
+CHUNK_END_RESPONSE = [b"HTTP/1.1 200 OK\r\n", b"Content-Length: 0\r\n\r\n"] * 2
+
+
+def chunk_end_request(place, method="GET"):
+    """Request beats with the last chunk's 0 at byte place of the last beat.
+    Place 2 gives the plain stream, and the others move the cut between the
+    last two beats or lengthen the data chunk."""
+    head = CHUNK_END_REQUEST[:2]
+    tail = b"0\r\n\r\n%s /v HTTP/1.1\r\n\r\n" % method.encode()
+    if place < 2:
+        return head + [b"1\r\na" + b"\r\n"[:2 - place], b"\r\n"[2 - place:] + tail]
+    data = b"abcdef"[:place - 2]
+    assert len(data) == place - 2
+    return head + [b"%x\r\na" % (len(data) + 1), data + b"\r\n" + tail]
+
+
+def chunk_end_pipelined(run):
+    """Four connections opened back to back take one lane each. The beat
+    that ends each chunked body holds the last chunk and a pipelined GET, so
+    a lane that reads the 0 as a data chunk loses the GET and its record.
+    Each set puts the 0 at another byte of the beat and turns the opening
+    order, so that neither the byte position nor the binding decides which
+    lanes see it. The last two sets put it at the start of the second 8-byte
+    group, the second with other letters after it."""
+    places = [(2, "GET"), (0, "GET"), (1, "GET"), (3, "GET"), (4, "GET"),
+              (5, "GET"), (6, "GET"), (7, "GET"), (8, "GET"), (8, "PUT")]
+    for turn, (place, method) in enumerate(places):
+        flows = [0x300 + 0x10 * turn + k for k in range(4)]
+        flows = flows[turn % 4:] + flows[:turn % 4]
+        run.note("chunk end at %d %s, %03x" % (place, method, flows[0]))
+        made = len(run.expected)
+        steps = chunk_end_request(place, method)
+        assert steps[-1].index(b"0\r\n\r\n" + method.encode()) == place
+        assert len(steps[-1]) <= 32
+        for step, data in enumerate(steps):
+            for flow in flows:
+                run.beat(flow, 0, data, open_=step == 0)
+        for data in CHUNK_END_RESPONSE:
+            for flow in flows:
+                run.beat(flow, 1, data)
+        assert len(run.expected) - made == 8, (place, len(run.expected) - made)
+        settle(run)
+    run.check_counters()
+
+
 def build_segments():
     run = Run("segments", 9)
     run.junk = False
+
+    # first, while the lanes hold no connection
+    chunk_end_pipelined(run)
 
     def large(r):
         req = request("GET", "/media/%d/segment" % r.randrange(99), [b"Host: cdn.example", b"Range: bytes=0-"])
@@ -1775,7 +1910,8 @@ def build_resets():
     run.check_all()
 
     run.note("both resets, fabric first")
-    run.op(OP_RESET_BOTH, field(4, 0, 16) | field(4, 16, 16) | field(1, 32, 1))
+    run.op(OP_RESET_BOTH, field(CORE_RESET_CYCLES, 0, 16)
+           | field(FABRIC_RESET_CYCLES, 16, 16) | field(1, 32, 1))
     run.epoch += 1
     run.engine.reset()
     run.cycles += 400
@@ -1804,6 +1940,18 @@ def build_resets():
         run.cycles += 100
         run.read(CONFIG, old, mode=EITHER, alternate=new)
         run.set_base((old + 3) % 16)
+
+    # Six phases of a minimum-length rst_n against hclk. The bench checks
+    # STATUS at the release and a counter read once bit 0 is 1.
+    run.note("status after a short core reset")
+    for offset in range(6):
+        run.op(OP_RESET_STATUS, field(offset, 0, 16))
+        run.epoch += 1
+        run.engine.reset()
+        run.cycles += 500
+        run.wait_in_ready()
+        run.poll_status()
+    run.read(CONFIG, BASE_RESET)
 
     run.note("traffic after the resets")
     run.poll_status()
