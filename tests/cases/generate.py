@@ -1728,10 +1728,15 @@ def full_contexts_at_release(run, lead):
 
     answer = response(204, "", [], eol=b"\n").data
 
-    # Twelve connections opened back to back take the lanes in turn, so
-    # lane 2 holds the third, seventh and eleventh.
+    # Connections opened back to back take the lanes in turn, and after a
+    # pause the lowest spare lane comes first. Lane 3 is left with a single
+    # connection, so that it holds two fewer than lane 2 and can take the
+    # connection that lane 2 is asked for.
     flows = [0x200 + 5 * k for k in range(14)]
-    for flow in flows[:12]:
+    for flow in flows[:7]:
+        run.beat(flow, 0, ask(), open_=True)
+    run.idle(30)
+    for flow in flows[8:11]:
         run.beat(flow, 0, ask(), open_=True)
     run.idle(30)
 
@@ -1742,13 +1747,13 @@ def full_contexts_at_release(run, lead):
     run.beat(written_back, 0, ask(2))
     run.beat(written_back, 0, ask())
 
-    # Backlog streams, lanes 0, 1 and 3
+    # Backlog streams, one connection on each of lanes 0, 1 and 3
     outstanding = {flow: 1 for flow in streams}
     turn = iter(range(1 << 20))
 
-    def stream(count):
+    def stream(count, order=(0, 1, 2)):
         for _ in range(count):
-            flow = streams[next(turn) % 3]
+            flow = streams[order[next(turn) % len(order)]]
             if outstanding[flow] <= 2:
                 run.beat(flow, 0, ask(2))
                 outstanding[flow] += 2
@@ -1766,14 +1771,21 @@ def full_contexts_at_release(run, lead):
     run.beat(written_back, 1, answer * 2)
     stream(3)
     run.beat(turned_to, 0, b"G /q")
-    stream(3)
+
+    # Lane 3 must still hold a beat when the newcomer opens, or it would be
+    # spare and take it, and must turn spare while the last beat waits. Its
+    # event FIFO drains later under the longer backlog, so its last stream
+    # beat is left out there.
+    stream(2, order=(0, 1))
+    stream(1 if lead == 40 else 0, order=(2,))
     run.idle(4)
     run.beat(asked, 0, b"G /f", open_=True)
-    stream(4)
-    run.beat(newcomer, 0, b"G /lo", open_=True)
+    stream(3, order=(0, 1))
+    run.beat(newcomer, 0, b"G /lo" + b"o" * 27, open_=True)
 
     # The last beat finds lane 2's slots full with beats of two
-    # connections, so the distributor asks for the one that it continues.
+    # connections while lane 3 is spare, so the distributor asks for the
+    # one that lane 2 continues. The long opening beat keeps it waiting.
     # The lane parses that one last and goes idle with three contexts taken,
     # so it can write that one back only after the held write-back ends.
     run.beat(newcomer, 0, b"ng")
