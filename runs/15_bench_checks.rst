@@ -351,3 +351,22 @@ passes that section in the four-state simulator, and sign-off's bench run
 of commit a68a5b2 passes it. The cause is not yet known. It may be a race of
 coincident edges that the two simulators order differently, or a late
 ``in_ready`` after a 12-cycle reset at some phase against ``hclk``.
+
+Contexts-full sections under the new lane binding
+-------------------------------------------------
+
+Under the lane binding of the Interface Specification, section 9.1, no
+ask-back was made in the two contexts-full sections of the onebank run,
+because every lane held three connections and none was spare while lane 2's
+beat waited. The sections now leave lane 3 with a single connection, keep
+one backlog stream on each of lanes 0, 1 and 3, and stop lane 3's stream so
+that it turns spare only while lane 2's last beat waits. The lane probe
+then reports the state for both leads (lane 2, flow 241). The place of lane
+3's last stream beat differs between the two leads and was found by a sweep
+of the tail's beat counts, so the sections depend on the present timing of
+the lanes and the pairing unit.
+
+The following results were not obtained before this record was written:
+the 12 bench runs of sign-off, the mutant run (mutant 100), a self-test of
+the lane probe, the cause of the resets-run difference between the
+simulators, and the mutant 24 position (5,5) section.
