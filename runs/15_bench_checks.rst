@@ -366,7 +366,8 @@ then reports the state for both leads (lane 2, flow 241). The place of lane
 of the tail's beat counts, so the sections depend on the present timing of
 the lanes and the pairing unit.
 
-The following results were not obtained before this record was written:
-the 12 bench runs of sign-off, the mutant run (mutant 100), a self-test of
+Sign-off's bench step passes on this stimulus (``PASS bench 16 of 16 items
+passed, 32 s``). The following results were not obtained before this record
+was written: the mutant run (mutant 100), a self-test of
 the lane probe, the cause of the resets-run difference between the
 simulators, and the mutant 24 position (5,5) section.
