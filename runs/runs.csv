@@ -12,3 +12,6 @@ run,commit,stage,lanes,synth_cells,placed_instances,wns_ps,tns_ps,hold_ps,overfl
 12,de99dcb,sign-off,4,114959,142077,+16.2,0,+7.3,0,0,62263.9,71.41,whole sign-off on run 11: 27 checks pass; ir fails only on stale pending rows at 2.69% VDD and 2.72% VSS; gatesim 24 of 24; mutants 27 of 30 and 18 of 20
 13,c275b04,sign-off,4,114959,142077,+16.2,0,+7.3,0,0,62263.9,71.41,whole sign-off from a clean checkout: SIGNOFF PASS with every own check passing; layout of run 11 rebuilt unchanged; mutants 27 of 30 and 19 of 20
 14,7237fba,sign-off,4,114959,142077,+16.2,0,+7.3,0,0,62263.9,71.41,whole sign-off from a clean checkout with the core reset release timed at 260 cycles: SIGNOFF PASS with every own check passing; mutants 28 of 30 and 19 of 20
+15,b1af41d,bench,4,114959,,,,,,,,,bench checks on the frozen RTL: rate sweep of 4 to 64 connections in turn and a random interleaving; fabric reset release timed at the third hclk edge; histogram clock gate check catches mutant 106; lane probe of the contexts-full sections
+16,10f87a3,ECO,4,115318,143823,+4.2,0,+8.2,0,0,62263.9,71.65,ask-back only toward a spare lane holding two connections fewer: 5 to 11 in turn at the fixed-assignment rate (20.00 to 29.33); placed func -21.3 ps; threshold recovery keeps the repaired slack; SLVT 23.0%
+17,9c9cc08,sign-off,4,115318,143823,+14.6,0,+7.7,0,0,62263.9,71.65,whole sign-off from a clean checkout with the lane binding of run 16 and the 12-cycle core reset: SIGNOFF PASS with every own check passing; mutants 29 of 30 and 20 of 20; rate 20.00 to 29.33 on 5 to 11 in turn and 25.60 on 16
