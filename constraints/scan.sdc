@@ -30,8 +30,13 @@ set_input_delay  {*}$clk_arrival  -min 0.0                                 $chai
 set_output_delay {*}$clk_arrival  -max [expr {$scan_share * $clk_period}]  $chain_outputs
 set_output_delay {*}$clk_arrival  -min 0.0                                 $chain_outputs
 
-# The enable is a static test input while the flow leaves it free
-if {$talc_mode ne "shift" && [info exists ::talc_scan_en_free] && $::talc_scan_en_free} {
-  set_input_delay {*}$clk_arrival -max [expr {$scan_share * $clk_period}] [get_ports scan_en]
-  set_input_delay {*}$clk_arrival -min 0.0                                [get_ports scan_en]
+# The enable is a static test input. It is timed in shift mode, where it
+# reaches the clock gates' SE pins (the scan flops' SE pins are held by case
+# analysis, talc_hpe_shift.sdc), and where the flow leaves it free in the
+# other modes. Its budget is a fifth of the core period in both, so that
+# the gates of hclk, which it reaches through the clk to hclk crossing
+# bound of crossings.sdc, keep that bound too.
+if {$talc_mode eq "shift" || ([info exists ::talc_scan_en_free] && $::talc_scan_en_free)} {
+  set_input_delay {*}$clk_arrival -max [expr {0.20 * $core_period}] [get_ports scan_en]
+  set_input_delay {*}$clk_arrival -min 0.0                          [get_ports scan_en]
 }
