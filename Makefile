@@ -595,7 +595,7 @@ mutant-proofs-selftest:
 	grep -q '^mutant-proof: $(call mutant_name,$(MUTANT_FAULT)) different ' $(MUTANT_DIR)/$(call mutant_name,$(MUTANT_FAULT))/verdict.txt
 	@echo "mutant-proofs-selftest: the proof finds the fault different, as it must"
 
-ci: test-model stack-selftest check-layers-selftest size-report size-report-selftest fourstate fourstate-selftest lane-probe signoff-function place check-floorplan check-floorplan-selftest unit-picture unit-picture-selftest power-sources gds check-route check-route-selftest scan-shift scan-shift-selftest scan-en-tree scan-en-tree-selftest check-vt-share check-vt-share-selftest check-abstract check-abstract-selftest equivalence mutant-proofs mutant-proofs-selftest early
+ci: test-model stack-selftest check-layers-selftest size-report size-report-selftest fourstate fourstate-selftest lane-probe signoff-function place check-floorplan check-floorplan-selftest unit-picture unit-picture-selftest power-sources gds check-route check-route-selftest scan-shift scan-shift-selftest scan-en-tree scan-en-tree-selftest check-vt-share check-vt-share-selftest check-abstract check-abstract-selftest check-models check-models-selftest check-sdc check-sdc-selftest equivalence mutant-proofs mutant-proofs-selftest early
 
 # -----------------------------------------------------------------------------
 # Final layout checks and sign-off
@@ -629,7 +629,7 @@ check-vt-share-selftest: scripts/check_vt_share.py
 # before it fails, and one that fails is open only while signoff/pending
 # lists its target.
 OWN_CHECKS := check-floorplan power-sources check-route clock-report fourstate \
-              check-vt-share check-abstract scan-shift scan-en-tree equivalence
+              check-vt-share check-abstract check-models check-sdc scan-shift scan-en-tree equivalence
 
 # From a clean checkout this builds every stage to the GDS and the views.
 # Only SIGNOFF PASS with every own check passing signs the design off. The
