@@ -227,7 +227,7 @@ parsing, and the first transfer after the release is served normally
 
 The block has 16 scan chains, stitched by placement, and ``scan_en`` selects
 shift. In shift mode both clock ports carry the 100 MHz shift clock. The
-chains are listed below, from the chain list of the run 11 layout (24,804
+chains are listed below, from the chain list of the run 17 layout (24,828
 scan flip-flops in all).
 
 =====  ==================  =====  =============================
@@ -235,15 +235,26 @@ Chain  Ports               Clock  Length (flip-flops)
 =====  ==================  =====  =============================
 0      ``scan_in[0]``,     hclk   86
        ``scan_out[0]``
-1-15   ``scan_in[n]``,     clk    1,647 (chains 1 and 8) or
-       ``scan_out[n]``            1,648 (the other 13)
+1-15   ``scan_in[n]``,     clk    1,649 (even n) or 1,650 (odd n)
+       ``scan_out[n]``
 =====  ==================  =====  =============================
 
-A full load takes 1,648 shift cycles, 16.5 us at 100 MHz. The reset
+A full load takes 1,650 shift cycles, 16.5 us at 100 MHz. The reset
 synchronizers are not in any chain. ``scan_en`` must be 0 in func mode, and
-it feeds a buffer tree inside the block. Shift mode met timing with +533.0
-ps at placement (run 11) and passed sign-off in runs 13 and 14, and a shift
-simulation through every chain passed in run 13.
+it feeds a buffer tree inside the block that reaches every scan flip-flop's
+SE pin and the test enable (SE) of every clock gate.
+
+The shift mode constraints hold SE at 1 by case analysis on the scan
+flip-flops' own SE pins, not on the ``scan_en`` port, and time ``scan_en``
+as an input at ``clk`` with a budget of a fifth of the core period (174 ps
+from the mean clock arrival). The reason is a property of the timer: with
+the test enable of a kit clock gate held at 1, OpenSTA passes no rising
+clock edge through the gate, so every register behind a gate would be left
+untimed (45,416 unconstrained endpoints in shift mode on the run 17 layout
+with the case on the port). A chip-level shift mode should hold the block's
+``scan_en`` in the same way, or time the gated registers by other means.
+Shift mode passed sign-off in run 17 with the case on the port, and its
+figures with the case on the SE pins are those of run 18, the release run.
 
 8. Power
 ========
@@ -422,13 +433,18 @@ the fast one, so ``-max`` delays take the slow corner's insertion delay and
 ``-min`` delays the fast corner's. Each file states the delays it used in
 its header.
 
+The shift mode files hold SE at 1 by one ``set_case_analysis`` line for
+each scan flip-flop's SE pin (24,828 in the run 17 layout), written out
+from the collection of the committed constraints, and time ``scan_en`` as an
+input (section 7).
+
 11.5 Checks
 -----------
 
 ``make views-check`` runs the checks below on the built views, and ``make
 views-selftest`` makes faulty copies and expects each check to fail on
-them. CI runs the abstract check and its self-test only, because the SDC
-readback of shift mode fails (section 11.6).
+them. CI runs every check and its self-test, and ``make signoff`` runs the
+three checks among the project's own checks.
 
 =========================  ===================================================  =============================================
 Target                     Checks                                               Self-test faults
@@ -462,13 +478,11 @@ timer and 73.4 ps in OpenSTA. Per-port figures are written to
 11.6 Open Items
 ---------------
 
-The readback of both shift mode files fails. On the layout of run 11,
-OpenSTA finds 45,396 unconstrained endpoints with ``scan_en`` held at 1,
-of which 24,071 are scan inputs (SI), 17,809 data inputs (D) and 1,718
-clock gate enables, and the ``hrdata`` outputs are among the rest. The
-data inputs are expected, since the scan flops check D only while
-``scan_en`` is 0. The scan inputs, enables and outputs are not, and their
-cause is not established. The func mode files read back clean.
+The shift mode files read back clean since the case analysis that holds
+SE at 1 moved from the ``scan_en`` port to the scan flip-flops' SE pins
+(section 7). With the case on the port, OpenSTA found 45,416
+unconstrained endpoints on the run 17 layout, because it passes no rising
+clock edge through a clock gate whose test enable is held at 1.
 
 The kit has no GDS of the SRAM macros, so ``talc_hpe.gds`` holds each macro
 as its LEF view (pins and outline). The chip's GDS merge must supply the

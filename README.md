@@ -152,44 +152,24 @@ check, the size report and the four-state reset check with their
 self-tests, the lane probe of the onebank run, `signoff run
 signoff/talc_hpe.toml --only lock,design,bench,coverage,mutants`, the flow
 at full size through detailed routing, the ECO stage and the GDS, the
-floorplan, unit picture, route, SLVT, abstract, scan shift and scan_en tree
-checks with their self-tests, the equivalence run of the ECO netlist
-against the RTL, the module-scope proofs of the surviving mutants with
-their self-test, and `signoff run --early` on the placed design. `make
-place`, `make route`, `make eco`, `make gds` and `make views` build the
-stages and the hand-off views one by one under `build/talc_hpe/`. `make
-signoff` builds everything from a clean checkout, runs the project's own
+floorplan, unit picture, route, SLVT, scan shift and scan_en tree checks
+with their self-tests, the hand-off views with the abstract, timing model
+and SDC readback checks and their self-tests, the equivalence run of the
+ECO netlist against the RTL, the module-scope proofs of the surviving
+mutants with their self-test, and `signoff run --early` on the placed
+design. `make place`, `make route`, `make eco` and `make gds` build the
+stages one by one under `build/talc_hpe/`. `make signoff` builds everything
+from a clean checkout, the hand-off views too, runs the project's own
 checks and the whole sign-off with `--record`.
 
-`make views-check` is not in
-  CI. `signoff run --release` has not been run.
-- The design is one flat level, so no flat timing across a hierarchy is
-  needed.
-
-Every miss stands in `signoff/pending` with its figure and cause.
-
-## Use
-
-The test command, which CI runs, is:
-
-    make -j2 ci
-
-It runs the model's unit tests, the seven-metal set-up check, the GDS layer
-check and the four-state reset check with their self-tests, `signoff run signoff/talc_hpe.toml --only
-lock,design,bench,coverage,mutants`, the flow at full size through detailed
-routing, the ECO stage and the GDS, the floorplan, route, SLVT, abstract,
-scan shift and scan_en tree checks with their self-tests, the equivalence
-run of the ECO netlist against the RTL, and `signoff run --early` on the
-placed design. `make place`, `make route`, `make eco`, `make gds` and `make
-views` build the stages and the hand-off views one by one under
-`build/talc_hpe/`. `make signoff` builds everything from a clean checkout,
-runs the project's own checks and the whole sign-off with `--record`.
-
-`make views-check` runs the checks of the hand-off views listed below, and
-`make views-selftest` runs each of them on faulty copies and expects them
-to fail. `make views` and CI run the abstract check only, because the SDC
-readback of shift mode fails. The Talc-HPE Integration Guide, section 11,
-describe the views, the checks' bounds and that failure.
+The hand-off views are built by `make views` into `build/talc_hpe/views/`
+from the ECO database: the seven-metal GDS, the LEF abstract, Liberty
+models at the slow, typical and fast corners, the logical and physical
+netlists, SPEF for each corner, and the SDC of each mode, written out and
+in a stand-alone hand-off form. None of them is committed. `make
+views-check` runs the checks below, and `make views-selftest` runs each of
+them on faulty copies and expects them to fail. The Talc-HPE Integration
+Guide, section 11, describes the views and the checks' bounds.
 
 | Target | Checks | Self-test |
 |---|---|---|
