@@ -635,13 +635,18 @@ OWN_CHECKS := check-floorplan power-sources check-route clock-report fourstate \
 # Only SIGNOFF PASS with every own check passing signs the design off. The
 # run rewrites runs/signoff.csv, which is committed after it. The command
 # stands on a recipe line of its own, so that make -n never starts it.
-OWN_FAILED = $(BUILD)/own_checks_failed.txt
+#
+# make signoff RELEASE=1 applies the release bars instead (signoff run
+# --release): an open item then fails, and the figures are compared with
+# runs/signoff.csv rather than written to it.
+OWN_FAILED   = $(BUILD)/own_checks_failed.txt
+SIGNOFF_MODE = $(if $(RELEASE),--release,--record)
 signoff: gds views
 	@mkdir -p $(BUILD) && : > $(OWN_FAILED); \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { $(call open_if_pending,$$check) || true; echo $$check >> $(OWN_FAILED); }; \
 	done
-	signoff run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) --record 2>&1 | tee $(BUILD)/signoff.log
+	signoff run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) $(SIGNOFF_MODE) 2>&1 | tee $(BUILD)/signoff.log
 	@verdict=$$(grep '^SIGNOFF ' $(BUILD)/signoff.log | tail -1); failed=$$(tr '\n' ' ' < $(OWN_FAILED)); \
 	echo "signoff: $${verdict:-no verdict}, own checks failing: $${failed:-none}"; \
 	[ "$$verdict" = "SIGNOFF PASS" ] && [ -z "$$failed" ]
