@@ -47,6 +47,13 @@ name      = ["scan_out*"]
 modes     = ["shift"]
 output_ns = [0.0, 2.5]
 
+# In shift mode the scan flops hold their SE pins at 1 by case analysis,
+# and scan_en is timed as an input to the clock gates' test enables.
+[[timing.port]]
+name      = ["scan_en"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.17]
+
 [[inserted]]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
