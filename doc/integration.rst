@@ -15,26 +15,30 @@ Gb/s port pair, behind its flow classifier. Ports, formats and registers are
 given in the Talc-HPE Interface Specification, and units, floorplan and
 budgets in the Talc-HPE Implementation Plan.
 
-The layout of run 11 was signed off in runs 13 and 14, each rebuilt from a
-clean checkout (commits c275b04 and 7237fba) with the same layout. Figures
-below name the run that gave them. Figures read from the build's own
-reports refer to the ECO stage of the run 11 layout.
+The layout of run 16 was signed off in run 17 from a clean checkout of
+commit 9c9cc08, and rebuilt byte for byte in run 18 from a clean checkout
+of commit c1b96f6, which changed the shift mode constraints and the view
+checks only. Run 18's whole sign-off was stopped before its verdict. Figures
+below name the run that gave them. The floorplan, macro rows, pins and
+grid are those of run 11, which later runs kept unchanged, so figures of
+those parts still name run 11. Figures read from the build's own reports
+refer to the ECO stage of the run 16 layout.
 
 The main figures are listed below.
 
 ==============================  ==================================  ======
 Item                            Value                               Run
 ==============================  ==================================  ======
-Die                             212.780 x 297.892 um                11
-Height to width                 1.400                               11
-Core                            210.600 x 295.650 um, 62,263.9 um2  11
-Starting utilization            66.03%                              11
-Synthesized cells               114,959                             11
-Placed instances                142,077                             11
-SRAM macros                     18 (16 of 256x128, 2 of 256x64)     11
-Metal layers                    M1 to M7                            11
-Worst setup, slow corner        +16.2 ps                            13, 14
-Worst hold, fast corner         +7.3 ps                             13, 14
+Die                             212.780 x 297.892 um                17
+Height to width                 1.400                               17
+Core                            210.600 x 295.650 um, 62,263.9 um2  17
+Starting utilization            66.11%                              17
+Synthesized cells               115,318                             17
+Placed instances                143,823 (130,441 without taps)      17
+SRAM macros                     18 (16 of 256x128, 2 of 256x64)     17
+Metal layers                    M1 to M7                            17
+Worst setup, slow corner        +14.6 ps                            17
+Worst hold, fast corner         +7.7 ps                             17
 ==============================  ==================================  ======
 
 2. Outline and Floorplan
@@ -175,20 +179,23 @@ between them. Register accesses cross between them by a handshake through
 inside the block, with its hold check removed.
 
 The insertion delay from each clock port to the block's registers is given
-below, from the clock report of the run 11 layout. Insertion is the mean of
-the early and late arrival at the registers, and skew the spread of that
-mean.
+below, from the clock report of the run 16 layout (``make clock-report``,
+run 18). Insertion is the mean of the early and late arrival at the
+registers, and skew the spread of that mean.
 
 =====  ========  =========  ==========  =========  =========
 Clock  Corner    Registers  Insertion   Skew       Max slew
 =====  ========  =========  ==========  =========  =========
-clk    slow      24,720     331.3 ps    32.7 ps    55.7 ps
-clk    typical   24,720     244.7 ps    28.1 ps    37.7 ps
-clk    fast      24,720     196.4 ps    24.9 ps    28.6 ps
-hclk   slow      88         140.9 ps    16.0 ps    23.7 ps
-hclk   typical   88         102.8 ps    9.4 ps     16.3 ps
-hclk   fast      88         81.1 ps     6.4 ps     12.6 ps
+clk    slow      24,744     307.5 ps    30.6 ps    60.5 ps
+clk    typical   24,744     226.6 ps    27.9 ps    41.1 ps
+clk    fast      24,744     181.7 ps    27.5 ps    31.2 ps
+hclk   slow      88         126.9 ps    9.2 ps     23.2 ps
+hclk   typical   88         92.9 ps     6.3 ps     16.1 ps
+hclk   fast      88         74.0 ps     5.1 ps     12.8 ps
 =====  ========  =========  ==========  =========  =========
+
+The 18 SRAM macros hang on the ``clk`` tree; the farthest SRAM clock pin
+lies 37.7 ps after the registers' mean arrival at the slow corner.
 
 The chip must add the insertion delay of the matching corner to its own
 clock arrival at the pin when it checks a port budget.
@@ -253,8 +260,11 @@ clock edge through the gate, so every register behind a gate would be left
 untimed (45,416 unconstrained endpoints in shift mode on the run 17 layout
 with the case on the port). A chip-level shift mode should hold the block's
 ``scan_en`` in the same way, or time the gated registers by other means.
-Shift mode passed sign-off in run 17 with the case on the port, and its
-figures with the case on the SE pins are those of run 18, the release run.
+Shift mode passed sign-off in run 17 with the case on the port. With the
+case on the SE pins, a timing-only sign-off of the same layout (run 18's
+record) gave +73.8 ps of setup slack in shift mode at the slow corner,
+on ``scan_en`` into the test enables of the ``hclk`` clock gates, which the
+clock crossing bound of one core period limits.
 
 8. Power
 ========
@@ -277,9 +287,9 @@ must fit into the rest of the chip's limit. The figures are listed below.
 Item                                Value                     Run
 ==================================  ========================  ======
 Static drop limit, each rail        3% (21 mV)                limit
-Static drop, VDD                    2.69% (18.9 mV)           13, 14
-Static drop, VSS                    2.72% (19.0 mV)           13, 14
-Power, sustained workload           101.78 mW                 13
+Static drop, VDD                    2.62% (18.3 mV)           17, 18
+Static drop, VSS                    2.63% (18.4 mV)           17, 18
+Power, sustained workload           97.77 mW                  17
 Power of each 256x128 macro         3.0 mW, as stated         limit
 Power of each 256x64 macro          1.8 mW, as stated         limit
 ==================================  ========================  ======
@@ -322,7 +332,7 @@ silicon.
 * One set of extraction rules serves every corner, so one SPEF stands for
   all three.
 * Sign-off ran the kit's DRC deck on 132 of the die's 660 windows of 10 um
-  (runs 13 and 14).
+  (run 17).
 
 11. Hand-off Views
 ==================

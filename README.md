@@ -14,7 +14,8 @@ with routing and supplies on M1 to M7 only, at 1.15 GHz, with 18 SRAM macros.
 
 ![Placed design by unit](doc/figures/talc_hpe_placed.png)
 
-The picture shows the placed design of run 11 with its standard cells
+The picture shows the placed design of run 16 (the layout of runs 17 and
+18) with its standard cells
 coloured by unit, each lane in its own colour. The 18 macros are outlined
 and labelled with their bank names, and the port groups are marked at the
 edges: ingress `in_*` west, record stream `out_*` east, AHB `h*` north and
@@ -25,43 +26,50 @@ the routed layout is `doc/figures/talc_hpe_routed.png`.
 
 ## Status
 
-The design is **signed off**. `make signoff` in a clean checkout of commit
-9c9cc08 rebuilt every stage and gave SIGNOFF PASS with every own check
-passing (run 17). Sign-off judged its DRC on a sample of the die's windows
-and its RTL match partly by random cycles, as listed below. The rate on
-connection counts that do not divide evenly among the four lanes stays
-below 32 bytes a cycle and is listed as open.
+The design was **signed off** at commit 9c9cc08: `make signoff` in a clean
+checkout gave SIGNOFF PASS with every own check passing (run 17). The
+release candidate, commit c1b96f6, changes the shift mode constraints, the
+view checks and the release option, and keeps the layout byte for byte.
+Its whole sign-off from a clean checkout (run 18) rebuilt every stage and
+the hand-off views, passed every own check and the 19 sign-off checks that
+had finished, and was stopped after 154 minutes of sign-off, at the end of
+the working session, before clocks, sdc, constrained, exceptions, routing,
+gatesim, drc and mutants and goals had reported; it gave no verdict. The commit is
+therefore not signed off yet. Sign-off judged its DRC on a sample of the
+die's windows and its RTL match partly by random cycles, as listed below.
+The rate on connection counts that do not divide evenly among the four
+lanes stays below 32 bytes a cycle and is listed as open.
 
-The figures below come from run 17, the whole sign-off of a clean checkout
-of commit 9c9cc08, and from the runs named. Since runs 13 and 14 the lane
-binding of the distributor changed (run 16), which moved the layout, and
-the outline is held at the one frozen with the RTL.
+The figures below come from run 18 where it reported them, from the
+timing-only sign-off of the same layout with the constraints of run 18
+(named 18t), and otherwise from run 17 (commit 9c9cc08, the same layout).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner setup | 869.5 ps, WNS >= 0 | sign-off +14.6 ps (func, slow corner, extracted); flow +4.2 ps | 16, 17 |
-| Hold, fast corner | >= 0 | sign-off +7.7 ps; flow +8.2 ps | 16, 17 |
-| Fabric clock | 2.5 ns | within the sign-off slack above | 17 |
-| Scan shift clock | 10 ns | sign-off setup slack in shift mode +565 ps at the slow corner | 17 |
-| Port budgets (west 350 ps, east 435 ps, north 1.1 ns) | in the SDC, from the mean clock arrival | sign-off sdc, constrained and exceptions PASS | 17 |
-| Sustained workload, four connections | 32 bytes a cycle | 32.00 | bench `test=workload` |
-| Rate on 8, 12, 20 and 64 connections in turn, and after mixed traffic | 32 bytes a cycle | 32.00 on each | bench `test=rate` |
-| Rate on 5 to 11 (not 8) and 16 connections in turn | 32 bytes a cycle | 20.00 to 29.33, and 25.60 (open, below) | bench `test=rate` |
-| Minimum-size exchanges, export full and histogram readout | 32 bytes a cycle | 32.00, 32.00 | bench `test=export`, `test=ahb` |
-| SLVT share | at most 25% of instances | 23.0% of logic cells (`make check-vt-share`) | 17 |
-| Outline | 1.4:1, taller than wide; at most 63,400 um2 from RTL freeze | die 212.78 x 297.89 um, 1.400, 63,385 um2 | 17 |
+| Core clock, slow corner setup | 869.5 ps, WNS >= 0 | sign-off +14.6 ps (func, slow corner, extracted); flow +4.2 ps | 17, 18t |
+| Hold, fast corner | >= 0 | sign-off +7.7 ps; flow +8.2 ps | 17, 18t |
+| Fabric clock | 2.5 ns | within the sign-off slack above | 17, 18t |
+| Scan shift clock | 10 ns | sign-off setup slack in shift mode +73.8 ps at the slow corner, on `scan_en` to the clock gates of `hclk` under the one-period crossing bound | 18 |
+| Port budgets (west 350 ps, east 435 ps, north 1.1 ns) | in the SDC, from the mean clock arrival | sign-off sdc, constrained and exceptions PASS (run 17); in 18t sdc failed on `scan_en` in shift mode until its budget entry was added, which run 18 did not reach | 17 |
+| Sustained workload, four connections | 32 bytes a cycle | 32.00 | bench `test=workload`, 17; bench PASS in 18 |
+| Rate on 8, 12, 20 and 64 connections in turn, and after mixed traffic | 32 bytes a cycle | 32.00 on each | bench `test=rate`, 17 |
+| Rate on 5 to 11 (not 8) and 16 connections in turn | 32 bytes a cycle | 20.00 to 29.33, and 25.60 (open, below) | bench `test=rate`, 17 |
+| Minimum-size exchanges, export full and histogram readout | 32 bytes a cycle | 32.00, 32.00 | bench `test=export`, `test=ahb`, 17 |
+| SLVT share | at most 25% of instances | 23.0% of logic cells (`make check-vt-share`) | 18 |
+| Outline | 1.4:1, taller than wide; at most 63,400 um2 from RTL freeze | die 212.78 x 297.89 um, 1.400, 63,385 um2 | 18 |
 | Starting utilization | 66% | 66.11% | 17 |
-| Layers | M1 to M7 only | GDS layer check PASS, 0 shapes above M7 | 17 |
-| Static IR drop | at most 3% a rail | 2.62% VDD (18.3 mV), 2.63% VSS (18.4 mV), fed only at the 176 and 184 M7 strap ends on the north and south edges (estimate, macro power as stated) | 17 |
-| Size | about 80,000 placed instances; sign-off allows 120,000 synthesized cells | 115,318 synthesized (114,980 without buffers and ties); 130,441 placed without taps, 143,823 with them (open) | 17 |
-| SRAM macros | 18 | 18 | 17 |
-| Global route overflow, router DRC | 0 | 0, 0 | 17 |
-| DRC (kit deck), LVS | clean | sign-off drc PASS (deck run on 132 of 660 windows) and lvs PASS | 17 |
-| Clock trees | built, slew and port-register skew in limits | sign-off clocks PASS | 17 |
-| Equivalence | final netlist equal to the RTL | sign-off equiv and rtl PASS; own equivalence run PASS | 17 |
-| Scan | 16 chains, shift through every chain | 16 chains of 86 to 1,650 flops, shift simulation PASS | 17 |
-| Coverage, mutants | 90% lines and branches; mutant bars | coverage PASS; mutants 29 of 30 and 20 of 20 caught (PASS) | 17 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, every own check passing | 17 |
+| Layers | M1 to M7 only | GDS layer check PASS, 0 shapes above M7 | 18 |
+| Static IR drop | at most 3% a rail | 2.62% VDD (18.3 mV), 2.63% VSS (18.4 mV), fed only at the 176 and 184 M7 strap ends on the north and south edges (estimate, macro power as stated) | 18 |
+| Size | about 80,000 placed instances; sign-off allows 120,000 synthesized cells | 115,318 synthesized (114,980 without buffers and ties); 130,441 placed without taps, 143,823 with them (open) | 17, 18 |
+| SRAM macros | 18 | 18 | 18 |
+| Global route overflow, router DRC | 0 | 0, 0 (`make check-route`) | 18 |
+| DRC (kit deck), LVS | clean | sign-off drc PASS (deck run on 132 of 660 windows, run 17); lvs PASS (run 18) | 17, 18 |
+| Clock trees | built, slew and port-register skew in limits | sign-off clocks PASS | 17, 18t |
+| Equivalence | final netlist equal to the RTL | sign-off equiv and rtl PASS; own equivalence run PASS | 18 |
+| Scan | 16 chains, shift through every chain | 16 chains of 86 to 1,650 flops, shift simulation PASS | 18 |
+| Coverage, mutants | 90% lines and branches; mutant bars | coverage PASS (run 18); mutants 29 of 30 and 20 of 20 caught (PASS, run 17; not reached in run 18) | 17, 18 |
+| Hand-off views | each view built and checked | abstract, timing model and SDC readback checks PASS, with their self-tests | 18 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (run 17); run 18 stopped with 19 checks passed and none failed, every own check passing | 17, 18 |
 
 The rate on connections in turn, measured by the bench's rate run, is
 listed below. Four lanes carry exactly 32 bytes a cycle, so a count that
@@ -75,20 +83,29 @@ figures.
 | Connections in turn | 4 | 5 | 6 | 7 | 8 | 9 | 10 | 11 | 12 | 16 | 20 | 64 | random 4 to 16 |
 |---|---|---|---|---|---|---|---|---|---|---|---|---|---|
 | Run 08 RTL (bench, run 15) | 32.00 | 12.61 | 13.58 | 17.73 | 32.00 | 16.94 | 19.10 | 21.44 | 32.00 | 25.60 | 32.00 | 32.00 | 15.40 |
-| Lane binding of run 16 (run 17) | 32.00 | 20.00 | 24.00 | 28.00 | 32.00 | 24.00 | 26.67 | 29.33 | 32.00 | 25.60 | 32.00 | 32.00 | 20.44 | |
+| Lane binding of run 16 (run 17) | 32.00 | 20.00 | 24.00 | 28.00 | 32.00 | 24.00 | 26.67 | 29.33 | 32.00 | 25.60 | 32.00 | 32.00 | 20.44 |
 
 What is closed and what is open:
 
-- Closed: the whole sign-off of a clean checkout (SIGNOFF PASS in run 17); the
-  full-size RTL and its bench, all 12 runs passing; coverage and mutants
-  in CI; the reference model; constraints for both modes; the seven-metal
-  set-up with its own output check, and the GDS layer check; the designed
-  floorplan at the outline frozen with the RTL, the grid and the scan
-  chains; placement, clock trees, routing with no overflow and no router
-  DRC marker, the ECO stage with threshold recovery, and the GDS; the
-  equivalence run, the scan shift simulation and the scan_en tree check in
-  CI; the size report of the plan (`make size-report`); the hand-off views
-  with the abstract check.
+- Closed: the whole sign-off of a clean checkout of 9c9cc08 (SIGNOFF PASS
+  in run 17);
+  the full-size RTL and its bench, all 12 runs passing; coverage and
+  mutants in CI; the reference model; constraints for both modes; the
+  seven-metal set-up with its own output check, and the GDS layer check;
+  the designed floorplan at the outline frozen with the RTL, the grid and
+  the scan chains; placement, clock trees, routing with no overflow and no
+  router DRC marker, the ECO stage with threshold recovery, and the GDS;
+  the equivalence run, the scan shift simulation and the scan_en tree
+  check in CI; the size report of the plan (`make size-report`); the
+  hand-off views with the abstract, timing model and SDC readback checks,
+  all in CI.
+- Open: the whole sign-off of the release candidate c1b96f6. Run 18 was
+  stopped before its verdict (above). Once a whole run passes with
+  `--record` and its record is committed, the run under the release bars
+  (`make signoff RELEASE=1`, that is `signoff run signoff/talc_hpe.toml
+  --release`) follows on that commit, since a release run compares its
+  figures with `runs/signoff.csv` and can't write it. Neither has been
+  run to the end.
 - Open: the rate below 32 bytes a cycle on the counts in the table above
   and in two binding cases of the review of run 16 (13 connections in
   bursts of two beats at 13.46, and two busy connections kept on one lane
@@ -104,7 +121,7 @@ What is closed and what is open:
   state step close at 869.5 ps (Implementation Plan, section 2.2, counted
   by `make size-report`). Six lanes would exceed the size limit, and three
   cannot reach 32 bytes a cycle (run 03).
-- Surviving mutants, with their reasons. Sign-off caught 29 of 30 mutants in run 17 (mutant 106, the histogram clock gate held open, is now caught by `test=ahb`) and set mutant 8 aside by its own rule, redrawing another. 8 (the
+- Surviving mutants, with their reasons. Sign-off caught 29 of 30 mutants in run 17 (mutant 106, the histogram clock gate held open, is caught by `test=ahb`) and set mutant 8 aside by its own rule, redrawing another. 8 (the
   acknowledge cleared in every state rather than two) is proven equivalent
   to `talc_ahb_core` from a reset, at module scope with every input free
   (`make mutant-proofs`, 9 s). It differs only from power-up, where the
@@ -132,14 +149,33 @@ What is closed and what is open:
   passes in sign-off's simulator but stops in the four-state simulator in
   the section 'core reset across a read' (`in_ready` up 358 cycles after
   the release, not 260), and the cause is not established.
-- The hand-off views: the SDC readback of shift mode finds 45,416
-  unconstrained endpoints (scan inputs among them), against none in func
-  mode, and its cause is not established, so `make views-check` is not in
-  CI. `signoff run --release` has not been run.
+- The shift mode constraints hold the scan enable on the scan flops' SE
+  pins rather than on the port (Talc-HPE Integration Guide, section 7), so
+  that OpenSTA times the registers behind clock gates; with the case on
+  the port, 45,416 endpoints were untimed in shift mode. Shift setup slack
+  fell from +565 ps (run 17) to +73.8 ps (18t), on `scan_en` into the test enables
+  of the `hclk` clock gates.
 - The design is one flat level, so no flat timing across a hierarchy is
   needed.
 
 Every miss stands in `signoff/pending` with its figure and cause.
+
+## Release 1.0
+
+Release 1.0 is not yet declared. The release candidate is commit c1b96f6;
+what it holds and what stays open is listed in the Talc-HPE Release Notes
+(`doc/release_notes.rst`).
+
+- Run 18: `make signoff THREADS=8 SIGNOFF_JOBS=3` in a clean checkout of
+  c1b96f6 built every stage, the views and every own check, all passing,
+  and was stopped during the whole sign-off with 19 checks passed and none
+  failed (`runs/18_release.rst`). `runs/signoff.csv` still holds run 17's
+  record.
+- Still to run: a whole `make signoff` of the candidate to its verdict,
+  and then `make signoff RELEASE=1` in a clean checkout of the commit that
+  holds its record.
+- Views: `make views` builds them into `build/talc_hpe/views/` from the
+  ECO database, and `make views-check` checks them (section Use).
 
 ## Use
 
@@ -201,5 +237,5 @@ self-test the integration guide gives (section 12).
 | `tools/` | tool invocations and tool notes |
 | `scripts/` | floorplan, route, SLVT, abstract, model and SDC checks, hand-off SDC, IR feed points, cell count, stage digests |
 | `signoff/` | sign-off configuration, locked limits, open items |
-| `doc/` | interface specification, plan, review table, integration guide, figures |
+| `doc/` | interface specification, plan, review table, integration guide, release notes, figures |
 | `runs/` | run table, run records and the sign-off record |
