@@ -29,7 +29,7 @@ talc_hpe,cell_area_um2,21510.6
 talc_hpe,core_area_um2,62263.9
 talc_hpe,die_area_um2,63385.5
 talc_hpe,die_aspect,1.4
-talc_hpe,excepted_endpoints,344
+talc_hpe,excepted_endpoints,372
 talc_hpe,exceptions,8
 talc_hpe,hold_slack_ns,0.007653
 talc_hpe,max_delays_ns,0.8695
@@ -37,5 +37,5 @@ talc_hpe,period_ns,0.8695
 talc_hpe,power_mw,97.7708
 talc_hpe,setup_slack_ns,0.014581
 talc_hpe,synth_cells,115300
-talc_hpe,timed_endpoints,107956
+talc_hpe,timed_endpoints,111152
 talc_hpe,wire_length_um,1.27189e+06
