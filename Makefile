@@ -649,4 +649,4 @@ signoff: gds views
 	signoff run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) $(SIGNOFF_MODE) 2>&1 | tee $(BUILD)/signoff.log
 	@verdict=$$(grep '^SIGNOFF ' $(BUILD)/signoff.log | tail -1); failed=$$(tr '\n' ' ' < $(OWN_FAILED)); \
 	echo "signoff: $${verdict:-no verdict}, own checks failing: $${failed:-none}"; \
-	[ "$$verdict" = "SIGNOFF PASS" ] && [ -z "$$failed" ]
+	[ "$$(echo "$$verdict" | awk '{print $$1, $$2}')" = "SIGNOFF PASS" ] && [ -z "$$failed" ]
