@@ -15,10 +15,11 @@ Gb/s port pair, behind its flow classifier. Ports, formats and registers are
 given in the Talc-HPE Interface Specification, and units, floorplan and
 budgets in the Talc-HPE Implementation Plan.
 
-The layout of run 16 was signed off in run 17 from a clean checkout of
-commit 9c9cc08, and rebuilt byte for byte in run 18 from a clean checkout
-of commit c1b96f6, which changed the shift mode constraints and the view
-checks only. Run 18's whole sign-off was stopped before its verdict. Figures
+This guide describes release 1.0, commit 43f0636. The layout of run 16
+was signed off in run 17 from a clean checkout of commit 9c9cc08, and
+rebuilt byte for byte in runs 18 and 20 from clean checkouts of the
+release candidate c1b96f6 and of the release, which changed the shift mode
+constraints and the view checks only. Run 20 signed the release off under the release bars (SIGNOFF PASS). Figures
 below name the run that gave them. The floorplan, macro rows, pins and
 grid are those of run 11, which later runs kept unchanged, so figures of
 those parts still name run 11. Figures read from the build's own reports
@@ -261,8 +262,8 @@ untimed (45,416 unconstrained endpoints in shift mode on the run 17 layout
 with the case on the port). A chip-level shift mode should hold the block's
 ``scan_en`` in the same way, or time the gated registers by other means.
 Shift mode passed sign-off in run 17 with the case on the port. With the
-case on the SE pins, a timing-only sign-off of the same layout (run 18's
-record) gave +73.8 ps of setup slack in shift mode at the slow corner,
+case on the SE pins, the timing sign-off of the same layout (run 19) gave
++73.8 ps of setup slack in shift mode at the slow corner,
 on ``scan_en`` into the test enables of the ``hclk`` clock gates, which the
 clock crossing bound of one core period limits.
 

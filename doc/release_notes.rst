@@ -6,14 +6,15 @@
 Talc-HPE Release Notes
 ==============================
 
-Release 1.0 (candidate)
-=======================
+Release 1.0
+===========
 
-The release candidate is commit c1b96f6. It is the engine of run 17,
-signed off from a clean checkout of commit 9c9cc08, with the shift mode
-constraints changed and the hand-off views and their checks complete. The
-RTL, the floorplan and the layout are those of run 17: the ECO stage's DEF
-of run 18, from a clean checkout of c1b96f6, is the same file.
+Release 1.0 is commit 43f0636. It is the engine of run 17, signed off
+from a clean checkout of commit 9c9cc08, with the shift mode constraints
+changed and the hand-off views and their checks complete; the commit adds
+to the release candidate c1b96f6 only documents and the timing figures of
+run 19 in ``runs/signoff.csv``. The RTL, the floorplan and the layout are
+those of run 17: the ECO stage's DEF of runs 18 and 20 is the same file.
 
 Build
 -----
@@ -36,15 +37,15 @@ Views, netlists, GDS and SPEF are built, never committed.
 Sign-off
 --------
 
-Run 17 (commit 9c9cc08, the same layout) gave SIGNOFF PASS with every own
-check passing. Run 18, ``make signoff`` in a clean checkout of c1b96f6,
-rebuilt the layout byte for byte, built every view, passed every own check
-with the abstract, timing model and SDC readback checks among them, and
-passed the 19 sign-off checks that reported before it was stopped at the
-end of the working session; it gave no verdict. The candidate is not
-signed off until a whole run of it passes, and the release bars
-(``make signoff RELEASE=1``) follow on the commit that holds that run's
-record.
+Run 20, ``make signoff RELEASE=1`` in a clean checkout of 43f0636, gave
+SIGNOFF PASS under the release bars (``signoff run signoff/talc_hpe.toml
+--release``): 29 checks passed, 5 had nothing to judge, none failed, every
+figure lay within 2% of the record, and every own check passed, the
+abstract, timing model and SDC readback checks of the views among them.
+The make target exited 1 all the same, because its last test compared the
+whole verdict line with ``SIGNOFF PASS``; the test was corrected after the
+release commit. Run 17 (commit 9c9cc08, the same layout) had also given
+SIGNOFF PASS.
 
 Changes since run 17
 --------------------
@@ -60,18 +61,17 @@ Changes since run 17
 * ``make signoff RELEASE=1`` applies the release bars.
 * The Integration Guide gives the scan chains, clock insertion and main
   figures of this layout.
+* ``runs/signoff.csv`` holds the timed and excepted endpoints of the new
+  shift constraints (111,152 and 372, run 19), against which the release
+  bars compare.
 
 Open Items
 ----------
 
 Each stands in ``signoff/pending`` or the README with its figure.
 
-* No whole sign-off of the candidate has reached its verdict (run 18 was
-  stopped), and the release bars have not been applied: ``make signoff
-  RELEASE=1`` needs a commit that holds the record of such a run. Until
-  its verdict is recorded, release 1.0 is a candidate.
-* Shift mode setup slack at the slow corner is +73.8 ps (timing-only
-  sign-off of this layout), on ``scan_en`` into the ``hclk`` clock gates'
+* Shift mode setup slack at the slow corner is +73.8 ps (run 18's
+  timing-only sign-off of this layout), on ``scan_en`` into the ``hclk`` clock gates'
   test enables under the one-period crossing bound; it was +565 ps with
   the case analysis on the port.
 * Rate below 32 bytes a cycle where the connection count does not divide

@@ -14,8 +14,8 @@ with routing and supplies on M1 to M7 only, at 1.15 GHz, with 18 SRAM macros.
 
 ![Placed design by unit](doc/figures/talc_hpe_placed.png)
 
-The picture shows the placed design of run 16 (the layout of runs 17 and
-18) with its standard cells
+The picture shows the placed design of run 16 (the layout of runs 17 to
+20, release 1.0) with its standard cells
 coloured by unit, each lane in its own colour. The 18 macros are outlined
 and labelled with their bank names, and the port groups are marked at the
 edges: ingress `in_*` west, record stream `out_*` east, AHB `h*` north and
@@ -26,50 +26,48 @@ the routed layout is `doc/figures/talc_hpe_routed.png`.
 
 ## Status
 
-The design was **signed off** at commit 9c9cc08: `make signoff` in a clean
-checkout gave SIGNOFF PASS with every own check passing (run 17). The
-release candidate, commit c1b96f6, changes the shift mode constraints, the
-view checks and the release option, and keeps the layout byte for byte.
-Its whole sign-off from a clean checkout (run 18) rebuilt every stage and
-the hand-off views, passed every own check and the 19 sign-off checks that
-had finished, and was stopped after 154 minutes of sign-off, at the end of
-the working session, before clocks, sdc, constrained, exceptions, routing,
-gatesim, drc and mutants and goals had reported; it gave no verdict. The commit is
-therefore not signed off yet. Sign-off judged its DRC on a sample of the
-die's windows and its RTL match partly by random cycles, as listed below.
-The rate on connection counts that do not divide evenly among the four
-lanes stays below 32 bytes a cycle and is listed as open.
+**Release 1.0 is signed off** at commit 43f0636: `make signoff RELEASE=1`
+in a clean checkout gave SIGNOFF PASS under the release bars (`signoff run
+signoff/talc_hpe.toml --release`), with every own check passing (run 20,
+`runs/20_release.rst`). The make target itself exited 1, because its last
+test compared the whole verdict line with `SIGNOFF PASS`; that test was
+corrected after the release commit (run 20 record). The layout is that of
+run 17 (commit 9c9cc08, SIGNOFF PASS), rebuilt byte for byte. Sign-off
+judged its DRC on a sample of the die's windows and its RTL match partly by
+random cycles, as listed below. The rate on connection counts that do not
+divide evenly among the four lanes stays below 32 bytes a cycle and is
+listed as open.
 
-The figures below come from run 18 where it reported them, from the
-timing-only sign-off of the same layout with the constraints of run 18
-(named 18t), and otherwise from run 17 (commit 9c9cc08, the same layout).
+The figures below come from run 20, the release run, where it reported
+them, from run 19 (the timing group of the same layout with the release
+constraints) and otherwise from runs 17 and 18 (the same layout).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner setup | 869.5 ps, WNS >= 0 | sign-off +14.6 ps (func, slow corner, extracted); flow +4.2 ps | 17, 18t |
-| Hold, fast corner | >= 0 | sign-off +7.7 ps; flow +8.2 ps | 17, 18t |
-| Fabric clock | 2.5 ns | within the sign-off slack above | 17, 18t |
-| Scan shift clock | 10 ns | sign-off setup slack in shift mode +73.8 ps at the slow corner, on `scan_en` to the clock gates of `hclk` under the one-period crossing bound | 18 |
-| Port budgets (west 350 ps, east 435 ps, north 1.1 ns) | in the SDC, from the mean clock arrival | sign-off sdc, constrained and exceptions PASS (run 17); in 18t sdc failed on `scan_en` in shift mode until its budget entry was added, which run 18 did not reach | 17 |
-| Sustained workload, four connections | 32 bytes a cycle | 32.00 | bench `test=workload`, 17; bench PASS in 18 |
+| Core clock, slow corner setup | 869.5 ps, WNS >= 0 | sign-off +14.6 ps (func, slow corner, extracted); flow +4.2 ps | 19, 20 |
+| Hold, fast corner | >= 0 | sign-off +7.7 ps; flow +8.2 ps | 19, 20 |
+| Fabric clock | 2.5 ns | within the sign-off slack above | 19, 20 |
+| Scan shift clock | 10 ns | sign-off setup slack in shift mode +73.8 ps at the slow corner, on `scan_en` to the clock gates of `hclk` under the one-period crossing bound | 19, 20 |
+| Port budgets (west 350 ps, east 435 ps, north 1.1 ns) | in the SDC, from the mean clock arrival | sign-off sdc, constrained and exceptions PASS, with the `scan_en` budget of shift mode | 19, 20 |
+| Sustained workload, four connections | 32 bytes a cycle | 32.00 | bench `test=workload`, 17; bench PASS in 18 and 20 |
 | Rate on 8, 12, 20 and 64 connections in turn, and after mixed traffic | 32 bytes a cycle | 32.00 on each | bench `test=rate`, 17 |
 | Rate on 5 to 11 (not 8) and 16 connections in turn | 32 bytes a cycle | 20.00 to 29.33, and 25.60 (open, below) | bench `test=rate`, 17 |
 | Minimum-size exchanges, export full and histogram readout | 32 bytes a cycle | 32.00, 32.00 | bench `test=export`, `test=ahb`, 17 |
-| SLVT share | at most 25% of instances | 23.0% of logic cells (`make check-vt-share`) | 18 |
-| Outline | 1.4:1, taller than wide; at most 63,400 um2 from RTL freeze | die 212.78 x 297.89 um, 1.400, 63,385 um2 | 18 |
+| SLVT share | at most 25% of instances | 23.0% of logic cells (`make check-vt-share`) | 20 |
+| Outline | 1.4:1, taller than wide; at most 63,400 um2 from RTL freeze | die 212.78 x 297.89 um, 1.400, 63,385 um2 | 20 |
 | Starting utilization | 66% | 66.11% | 17 |
 | Layers | M1 to M7 only | GDS layer check PASS, 0 shapes above M7 | 18 |
-| Static IR drop | at most 3% a rail | 2.62% VDD (18.3 mV), 2.63% VSS (18.4 mV), fed only at the 176 and 184 M7 strap ends on the north and south edges (estimate, macro power as stated) | 18 |
+| Static IR drop | at most 3% a rail | 2.62% VDD (18.3 mV), 2.63% VSS (18.4 mV), fed only at the 176 and 184 M7 strap ends on the north and south edges (estimate, macro power as stated); sign-off ir PASS | 18, 20 |
 | Size | about 80,000 placed instances; sign-off allows 120,000 synthesized cells | 115,318 synthesized (114,980 without buffers and ties); 130,441 placed without taps, 143,823 with them (open) | 17, 18 |
-| SRAM macros | 18 | 18 | 18 |
-| Global route overflow, router DRC | 0 | 0, 0 (`make check-route`) | 18 |
-| DRC (kit deck), LVS | clean | sign-off drc PASS (deck run on 132 of 660 windows, run 17); lvs PASS (run 18) | 17, 18 |
-| Clock trees | built, slew and port-register skew in limits | sign-off clocks PASS | 17, 18t |
-| Equivalence | final netlist equal to the RTL | sign-off equiv and rtl PASS; own equivalence run PASS | 18 |
-| Scan | 16 chains, shift through every chain | 16 chains of 86 to 1,650 flops, shift simulation PASS | 18 |
-| Coverage, mutants | 90% lines and branches; mutant bars | coverage PASS (run 18); mutants 29 of 30 and 20 of 20 caught (PASS, run 17; not reached in run 18) | 17, 18 |
-| Hand-off views | each view built and checked | abstract, timing model and SDC readback checks PASS, with their self-tests | 18 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (run 17); run 18 stopped with 19 checks passed and none failed, every own check passing | 17, 18 |
+| SRAM macros | 18 | 18 | 20 |
+| Global route overflow, router DRC | 0 | 0, 0 (`make check-route`) | 20 |
+| DRC (kit deck), LVS | clean | sign-off drc PASS (deck run on 132 of 660 windows); lvs PASS (metal and vias traced to the cells' pins, no device extraction) | 20 |
+| Clock trees | built, slew and port-register skew in limits | sign-off clocks PASS | 19, 20 |
+| Equivalence | final netlist equal to the RTL | sign-off equiv and rtl PASS; own equivalence run PASS | 20 |
+| Scan | 16 chains, shift through every chain | 16 chains of 86 to 1,650 flops, shift simulation PASS | 20 |
+| Coverage, mutants | 90% lines and branches; mutant bars | coverage PASS; mutants 29 of 30 and 20 of 20 caught (PASS) | 20 |
+| Hand-off views | each view built and checked | abstract, timing model and SDC readback checks PASS (run 20), with their self-tests (CI, and by hand in run 18) | 18, 20 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars, 29 checks passed, 5 not applicable, every own check passing | 20 |
 
 The rate on connections in turn, measured by the bench's rate run, is
 listed below. Four lanes carry exactly 32 bytes a cycle, so a count that
@@ -87,8 +85,9 @@ figures.
 
 What is closed and what is open:
 
-- Closed: the whole sign-off of a clean checkout of 9c9cc08 (SIGNOFF PASS
-  in run 17);
+- Closed: release 1.0, the whole sign-off of a clean checkout of 43f0636
+  under the release bars (SIGNOFF PASS in run 20), after run 17's SIGNOFF
+  PASS of 9c9cc08 with the same layout;
   the full-size RTL and its bench, all 12 runs passing; coverage and
   mutants in CI; the reference model; constraints for both modes; the
   seven-metal set-up with its own output check, and the GDS layer check;
@@ -99,13 +98,6 @@ What is closed and what is open:
   check in CI; the size report of the plan (`make size-report`); the
   hand-off views with the abstract, timing model and SDC readback checks,
   all in CI.
-- Open: the whole sign-off of the release candidate c1b96f6. Run 18 was
-  stopped before its verdict (above). Once a whole run passes with
-  `--record` and its record is committed, the run under the release bars
-  (`make signoff RELEASE=1`, that is `signoff run signoff/talc_hpe.toml
-  --release`) follows on that commit, since a release run compares its
-  figures with `runs/signoff.csv` and can't write it. Neither has been
-  run to the end.
 - Open: the rate below 32 bytes a cycle on the counts in the table above
   and in two binding cases of the review of run 16 (13 connections in
   bursts of two beats at 13.46, and two busy connections kept on one lane
@@ -153,7 +145,7 @@ What is closed and what is open:
   pins rather than on the port (Talc-HPE Integration Guide, section 7), so
   that OpenSTA times the registers behind clock gates; with the case on
   the port, 45,416 endpoints were untimed in shift mode. Shift setup slack
-  fell from +565 ps (run 17) to +73.8 ps (18t), on `scan_en` into the test enables
+  fell from +565 ps (run 17) to +73.8 ps (run 19), on `scan_en` into the test enables
   of the `hclk` clock gates.
 - The design is one flat level, so no flat timing across a hierarchy is
   needed.
@@ -162,18 +154,28 @@ Every miss stands in `signoff/pending` with its figure and cause.
 
 ## Release 1.0
 
-Release 1.0 is not yet declared. The release candidate is commit c1b96f6;
-what it holds and what stays open is listed in the Talc-HPE Release Notes
-(`doc/release_notes.rst`).
+Release 1.0 is commit 43f0636. What it holds and what stays open is listed
+in the Talc-HPE Release Notes (`doc/release_notes.rst`), and the
+integrator's guide is the Talc-HPE Integration Guide (`doc/integration.rst`).
 
-- Run 18: `make signoff THREADS=8 SIGNOFF_JOBS=3` in a clean checkout of
-  c1b96f6 built every stage, the views and every own check, all passing,
-  and was stopped during the whole sign-off with 19 checks passed and none
-  failed (`runs/18_release.rst`). `runs/signoff.csv` still holds run 17's
-  record.
-- Still to run: a whole `make signoff` of the candidate to its verdict,
-  and then `make signoff RELEASE=1` in a clean checkout of the commit that
-  holds its record.
+- Signed off: `make signoff RELEASE=1 THREADS=8 SIGNOFF_JOBS=3` in a clean
+  checkout gave SIGNOFF PASS under the release bars, 29 checks passed and
+  none failed, with every own check passing, the abstract, timing model
+  and SDC readback checks of the views among them (run 20). Its build was
+  made with `make gds views` from commit 051c768, whose build inputs are
+  those of 43f0636; the run record says how.
+- Record: `runs/signoff.csv` holds run 17's figures with the timing group
+  renewed for the shift constraints in run 19 (111,152 timed and 372
+  excepted endpoints); every figure of run 20 lay within 2% of it.
+- Open, with figures: the rate below 32 bytes a cycle on connection counts
+  that do not divide evenly among the lanes (20.00 to 29.33, and 25.60 on
+  16; `signoff/pending`), mutant 24 (5,5), the resets run in the four-state
+  simulator, the lane probe's self-test, the size (130,441 placed
+  instances without taps against the plan's 80,000), the pin order along
+  the edges, and shift setup slack of +73.8 ps; the estimates that sign-off
+  notes (typical-only macro timing, stated macro power, one set of RC
+  rules, DRC on 132 of 660 windows, 1,254 of 78,232 RTL compare points on
+  random cycles). Details below.
 - Views: `make views` builds them into `build/talc_hpe/views/` from the
   ECO database, and `make views-check` checks them (section Use).
 
