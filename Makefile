@@ -423,7 +423,7 @@ SIGNOFF_JOBS ?= 4
 # its key, as sign-off's own items do.
 open_if_pending = { grep -q '^$(1)[[:space:]]' $(PENDING) && echo "OPEN  $(1) (listed in $(PENDING))"; }
 
-.PHONY: test-model check-route check-route-selftest power-sources fourstate fourstate-selftest lane-probe signoff-function early ci
+.PHONY: test-model check-route check-route-selftest power-sources fourstate fourstate-selftest lane-probe lane-probe-selftest signoff-function early ci
 
 test-model:
 	$(PYTHON) -m unittest discover -s tests -p 'test_*.py' -v
@@ -460,6 +460,25 @@ lane-probe: $(RTL_FILES) $(RTL_LIST) tb/talc_hpe_tb.sv tests/probes/talc_lane_pr
 	    || { echo "lane-probe: no lane reached the state in the section with lead $$lead"; exit 1; }; \
 	done
 	@grep '^LANE PROBE' $(LANE_PROBE_LOG)
+
+# The probe check must fail on a copy of the vectors whose lead 60 section
+# waits 400 cycles instead of 4 before the asked connection opens. The
+# backlog drains in the wait, so no lane reaches the state there, while the
+# bench still passes and the lead 40 section still reaches it.
+LANE_PROBE_FAULT = $(BUILD)/lane_probe_fault
+lane-probe-selftest:
+	rm -rf $(LANE_PROBE_FAULT) && mkdir -p $(LANE_PROBE_FAULT)
+	git ls-files -z | xargs -0 tar cf - | tar xf - -C $(LANE_PROBE_FAULT)
+	awk '/^0e/ {lead60 = /6c656164203630$$/} lead60 && /^02/ {sub(/00000004$$/, "00000190")} {print}' \
+	  tests/cases/onebank_stim.hex > $(LANE_PROBE_FAULT)/tests/cases/onebank_stim.hex
+	test $$(diff tests/cases/onebank_stim.hex $(LANE_PROBE_FAULT)/tests/cases/onebank_stim.hex | grep -c '^>') -eq 1
+	if $(MAKE) -s -C $(LANE_PROBE_FAULT) BUILD=build_fault lane-probe > $(LANE_PROBE_FAULT).log 2>&1; then \
+	  echo "lane-probe-selftest: the probe check passed vectors whose lead 60 section misses the state"; exit 1; \
+	fi
+	grep -q '^BENCH PASS' $(LANE_PROBE_FAULT)/build_fault/lane_probe/run.log
+	grep "^LANE PROBE .*lead 40'" $(LANE_PROBE_FAULT)/build_fault/lane_probe/run.log
+	grep 'lane-probe: no lane reached the state in the section with lead 60' $(LANE_PROBE_FAULT).log
+	@echo "lane-probe-selftest: the probe check fails on the faulty vectors, as it must"
 
 signoff-function:
 	signoff run $(SIGNOFF_CFG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_function
@@ -595,7 +614,7 @@ mutant-proofs-selftest:
 	grep -q '^mutant-proof: $(call mutant_name,$(MUTANT_FAULT)) different ' $(MUTANT_DIR)/$(call mutant_name,$(MUTANT_FAULT))/verdict.txt
 	@echo "mutant-proofs-selftest: the proof finds the fault different, as it must"
 
-ci: test-model stack-selftest check-layers-selftest size-report size-report-selftest fourstate fourstate-selftest lane-probe signoff-function place check-floorplan check-floorplan-selftest unit-picture unit-picture-selftest power-sources gds check-route check-route-selftest scan-shift scan-shift-selftest scan-en-tree scan-en-tree-selftest check-vt-share check-vt-share-selftest check-abstract check-abstract-selftest check-models check-models-selftest check-sdc check-sdc-selftest equivalence mutant-proofs mutant-proofs-selftest early
+ci: test-model stack-selftest check-layers-selftest size-report size-report-selftest fourstate fourstate-selftest lane-probe lane-probe-selftest signoff-function place check-floorplan check-floorplan-selftest unit-picture unit-picture-selftest power-sources gds check-route check-route-selftest scan-shift scan-shift-selftest scan-en-tree scan-en-tree-selftest check-vt-share check-vt-share-selftest check-abstract check-abstract-selftest check-models check-models-selftest check-sdc check-sdc-selftest equivalence mutant-proofs mutant-proofs-selftest early
 
 # -----------------------------------------------------------------------------
 # Final layout checks and sign-off

@@ -135,12 +135,17 @@ What is closed and what is open:
 - Weaknesses of the bench: the contexts-full sections of `test=onebank`
   (for mutant 100) depend on the present cycle timing of the lanes and the
   pairing unit, and `make lane-probe` (in CI) fails when they stop reaching
-  their state; the probe has no committed self-test, and was seen to fail
-  only on a copy without the section's first write-back hold. The histogram
-  clock gate check of `test=ahb` covers that gate only. The resets run
-  passes in sign-off's simulator but stops in the four-state simulator in
-  the section 'core reset across a read' (`in_ready` up 358 cycles after
-  the release, not 260), and the cause is not established.
+  their state. Its self-test, `make lane-probe-selftest` (in CI, added
+  after release 1.0), runs it on a copy of the vectors whose lead 60
+  section waits 400 cycles instead of 4 before the asked connection opens.
+  The bench passes on that copy and the probe check fails on the lead 60
+  section alone. The probe was also seen to fail on a copy without the
+  section's first write-back hold. Both faults are in the vectors, and no
+  RTL change has been shown to take the sections out of their state. The
+  histogram clock gate check of `test=ahb` covers that gate only. The
+  resets run passes in sign-off's simulator but stops in the four-state
+  simulator in the section 'core reset across a read' (`in_ready` up 358
+  cycles after the release, not 260), and the cause is not established.
 - The shift mode constraints hold the scan enable on the scan flops' SE
   pins rather than on the port (Talc-HPE Integration Guide, section 7), so
   that OpenSTA times the registers behind clock gates; with the case on
@@ -187,9 +192,9 @@ The test command, which CI runs, is:
 
 It runs the model's unit tests, the seven-metal set-up check, the GDS layer
 check, the size report and the four-state reset check with their
-self-tests, the lane probe of the onebank run, `signoff run
-signoff/talc_hpe.toml --only lock,design,bench,coverage,mutants`, the flow
-at full size through detailed routing, the ECO stage and the GDS, the
+self-tests, the lane probe of the onebank run with its self-test, `signoff
+run signoff/talc_hpe.toml --only lock,design,bench,coverage,mutants`, the
+flow at full size through detailed routing, the ECO stage and the GDS, the
 floorplan, unit picture, route, SLVT, scan shift and scan_en tree checks
 with their self-tests, the hand-off views with the abstract, timing model
 and SDC readback checks and their self-tests, the equivalence run of the
