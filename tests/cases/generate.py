@@ -1675,6 +1675,48 @@ def chunk_end_pipelined(run):
     run.check_counters()
 
 
+def one_byte_chunk_sweep(run):
+    """Chunked bodies of two one-byte chunks whose size lines end in a bare
+    LF, in both directions. The size line of the first chunk is placed at
+    every byte of the beat, and so at every byte of each 8-byte lane chunk,
+    and the second follows five bytes later. Each connection takes every
+    place, from its own starting place. A misread size loses the pipelined
+    GET or the 204 behind the body."""
+    flows = [0x1C0, 0x1C5, 0x1CA, 0x1CF]
+    data = [b"\n", b"0", b"a", b"\r"]
+
+    def placed(head, place, body, next_message):
+        pad = (place - len(head) - 11) % 32 or 32
+        text = head + b"X-Pad: " + b"p" * pad + b"\r\n\r\n"
+        assert len(text) % 32 == place
+        text += body + next_message
+        return text + (b"\r\n" * 16)[:-len(text) % 32]
+
+    lists = []
+    for turn, flow in enumerate(flows):
+        beats = []
+        for step in range(32):
+            place = (8 * turn + step) % 32
+            body = (b"1\n" + data[place % 4] + b"\r\n1\n" + data[(place + 1) % 4]
+                    + b"\n0\r\n\r\n")
+            requests = placed(b"POST /k HTTP/1.1\r\nTransfer-Encoding: chunked\r\n",
+                              place, body, b"GET /n HTTP/1.1\r\n\r\n")
+            responses = placed(b"HTTP/1.1 200 OK\r\nTransfer-Encoding: chunked\r\n",
+                               place, body, b"HTTP/1.1 204 \r\n\r\n")
+            for direction, stream in ((0, requests), (1, responses)):
+                for start in range(0, len(stream), 32):
+                    beats.append((flow, direction, stream[start:start + 32],
+                                  not beats, False))
+        lists.append(beats)
+
+    run.note("one-byte chunks, bare LF sweep")
+    made = len(run.expected)
+    errors = run.engine.counters["ERRORS"]
+    run.beats(round_robin(lists))
+    assert len(run.expected) - made == 2 * 32 * len(flows), len(run.expected) - made
+    assert run.engine.counters["ERRORS"] == errors
+
+
 def build_segments():
     run = Run("segments", 9)
     run.junk = False
@@ -1699,6 +1741,9 @@ def build_segments():
     lists = traffic(run, flows, 3, large, prefer=0.9)
     beats = segment_beats(lists, 46)
     run.beats(beats, (46, 46 * 7), figure=9)
+    settle(run)
+
+    one_byte_chunk_sweep(run)
     run.check_all()
     return run
 
