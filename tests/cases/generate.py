@@ -77,7 +77,7 @@ FIGURES = ["bytes_per_cycle", "bytes_per_cycle_8", "bytes_per_cycle_64",
            "bytes_per_cycle_12", "bytes_per_cycle_16", "bytes_per_cycle_20",
            "bytes_per_cycle_interleaved", "bytes_per_cycle_six_after_stop",
            "bytes_per_cycle_eight_resumed", "bytes_per_cycle_eight_pairs",
-           "bytes_per_cycle_nine_pairs"]
+           "bytes_per_cycle_nine_pairs", "bytes_per_cycle_other"]
 
 MARK_START = 0x01
 MARK_END   = 0x02
@@ -399,6 +399,7 @@ class Run:
         none of them checked against the floor."""
         marks = {}
         for start, end, figure in windows:
+            assert 0 <= figure < len(FIGURES), (self.name, figure)
             assert 0 <= start < end < len(beat_list), (self.name, start, end)
             assert start not in marks and end not in marks, (self.name, start)
             marks[start] = MARK_START | figure << 4
@@ -847,6 +848,42 @@ def rate_binding(run):
         settle(run)
 
 
+THIRTEEN_FLOWS = list(range(0x040, 0x071, 4))
+FIVE_FLOWS     = [0x044, 0x040, 0x050, 0x04C, 0x048]
+
+# Both binding cases of the plan review print bytes_per_cycle_other, and
+# sign-off keeps only the last figure of a name in a run, so each case is
+# placed in a run of its own (rate and onebank).
+OTHER = 25
+
+
+def rate_thirteen_bursts(run):
+    """Thirteen connections in bursts of two beats from a core reset,
+    measured only."""
+    assert len(THIRTEEN_FLOWS) == 13
+    run.note("rate 13 in bursts of two")
+    run.reset_core()
+    lists = traffic(run, THIRTEEN_FLOWS, 12, workload_exchange)
+    every = range(len(THIRTEEN_FLOWS))
+    beats, spans = phased(lists, [(every, 4), (every, 56), (every, 1)], size=2)
+    run.beats_marked(beats, [(spans[1][0], spans[1][1], OTHER)])
+    settle(run)
+
+
+def rate_one_slows(run):
+    """Five connections in turn from a core reset, then 0x04C slows to one
+    beat in nine, measured only."""
+    run.note("rate five, 0x04c slows")
+    run.reset_core()
+    lists = traffic(run, FIVE_FLOWS, 6, workload_exchange)
+    slow = FIVE_FLOWS.index(0x04C)
+    busy = [k for k in range(len(FIVE_FLOWS)) if k != slow]
+    beats, spans = phased(lists, [(range(5), 12), (busy + busy + [slow], 22),
+                                  (range(5), 1)])
+    run.beats_marked(beats, [(spans[1][0], spans[1][1] - 1, OTHER)])
+    settle(run)
+
+
 def build_rate():
     run = Run("rate", 2)
     run.junk = False
@@ -895,6 +932,9 @@ def build_rate():
     run.beats(round_robin(four), common_window(four, 16), figure=3,
               check=True)
     assert run.engine.counters["DROPPED"] == 0
+    run.check_all()
+
+    rate_thirteen_bursts(run)
     run.check_all()
     return run
 
@@ -1903,6 +1943,9 @@ def build_onebank():
     for lead in (40, 60):
         full_contexts_at_release(run, lead)
         run.check_all()
+
+    rate_one_slows(run)
+    run.check_all()
     return run
 
 
