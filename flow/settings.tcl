@@ -48,6 +48,16 @@ set pin_ver_layers        {M5}
 set pin_min_distance      2
 set pin_west_span         80.0
 set pin_east_span         60.0
+set pin_corner_avoidance  2.0
+
+# Ports of each edge in order, west and east edges from south to north,
+# north and south edges from west to east, every bus from bit 0
+# in_data ends the west edge at its north end, where place_pins had it. With
+# in_data at the south end the lane state paths missed setup after routing.
+set pin_west_order        {clk rst_n in_valid in_ready in_time in_flow in_bytes in_dir in_open in_fin in_data}
+set pin_east_order        {out_data out_valid out_ready}
+set pin_north_order       {hsel htrans hwrite hsize haddr hwdata hready hreadyout hresp hrdata hclk hresetn}
+set pin_south_order       {scan_en scan_in scan_out}
 
 # -----------------------------------------------------------------------------
 # Taps and power grid
