@@ -160,6 +160,30 @@ check-floorplan: $(BUILD)/9_place.odb
 check-floorplan-selftest: $(BUILD)/9_place.odb
 	$(PYTHON) scripts/check_floorplan.py --build $(BUILD) --settings flow/settings.tcl --selftest
 
+# Pins of the pins stage on their planned edges, every bus in index order
+PIN_EDGES    := west=clk,rst_n,in_* east=out_* north=hclk,hresetn,h* south=scan_*
+PIN_SELFTEST  = $(BUILD)/pins_selftest
+CHECK_PINS    = $(PYTHON) scripts/check_pins.py $(foreach edge,$(PIN_EDGES),--edge '$(edge)')
+
+.PHONY: check-pins check-pins-selftest
+check-pins: $(BUILD)/3_pins.odb scripts/check_pins.py
+	$(CHECK_PINS) $(BUILD)/3_pins.def
+
+# The pin check must fail on a copy of the DEF in which in_data[100] and
+# in_data[101] have changed places
+check-pins-selftest: $(BUILD)/3_pins.odb scripts/check_pins.py
+	rm -rf $(PIN_SELFTEST) && mkdir -p $(PIN_SELFTEST)
+	sed -E '/^PINS /,/^END PINS/{s/in_data\[100\]/in_data[swap]/g; s/in_data\[101\]/in_data[100]/g; s/in_data\[swap\]/in_data[101]/g}' \
+	  $(BUILD)/3_pins.def > $(PIN_SELFTEST)/swapped.def
+	! cmp -s $(BUILD)/3_pins.def $(PIN_SELFTEST)/swapped.def
+	if $(CHECK_PINS) $(PIN_SELFTEST)/swapped.def > $(PIN_SELFTEST)/swapped.log; then \
+	  cat $(PIN_SELFTEST)/swapped.log; echo "check-pins-selftest: the pin check passed two swapped bits"; exit 1; \
+	fi
+	grep '^check_pins: ' $(PIN_SELFTEST)/swapped.log
+	grep -q '^check_pins: west: in_data bits are out of index order' $(PIN_SELFTEST)/swapped.log
+	grep -q '^check_pins: FAIL, 1 fault in swapped.def' $(PIN_SELFTEST)/swapped.log
+	@echo "check-pins-selftest: the pin check fails on the DEF with in_data[100] and in_data[101] swapped, as it must"
+
 picture: $(BUILD)/9_place.png
 unit-picture: $(BUILD)/9_place_units.png
 
@@ -305,7 +329,7 @@ views-check: check-abstract check-models check-sdc
 views-selftest: check-abstract-selftest check-models-selftest check-sdc-selftest
 
 # Abstract against the DEF, the plan's pin edges and the stack
-ABSTRACT_EDGES := west=clk,rst_n,in_* east=out_* north=hclk,hresetn,h* south=scan_*
+ABSTRACT_EDGES := $(PIN_EDGES)
 CHECK_ABSTRACT  = $(PYTHON) scripts/check_abstract.py --tech $(STACK_DIR)/asap7_tech_7m.lef \
                   --netlist $(VIEW_NETLIST) --def $(BUILD)/13_eco.def --settings flow/settings.tcl \
                   $(addprefix --edge ,$(ABSTRACT_EDGES)) --top-metal 7
@@ -614,7 +638,7 @@ mutant-proofs-selftest:
 	grep -q '^mutant-proof: $(call mutant_name,$(MUTANT_FAULT)) different ' $(MUTANT_DIR)/$(call mutant_name,$(MUTANT_FAULT))/verdict.txt
 	@echo "mutant-proofs-selftest: the proof finds the fault different, as it must"
 
-ci: test-model stack-selftest check-layers-selftest size-report size-report-selftest fourstate fourstate-selftest lane-probe lane-probe-selftest signoff-function place check-floorplan check-floorplan-selftest unit-picture unit-picture-selftest power-sources gds check-route check-route-selftest scan-shift scan-shift-selftest scan-en-tree scan-en-tree-selftest check-vt-share check-vt-share-selftest check-abstract check-abstract-selftest check-models check-models-selftest check-sdc check-sdc-selftest equivalence mutant-proofs mutant-proofs-selftest early
+ci: test-model stack-selftest check-layers-selftest size-report size-report-selftest fourstate fourstate-selftest lane-probe lane-probe-selftest signoff-function place check-floorplan check-floorplan-selftest check-pins check-pins-selftest unit-picture unit-picture-selftest power-sources gds check-route check-route-selftest scan-shift scan-shift-selftest scan-en-tree scan-en-tree-selftest check-vt-share check-vt-share-selftest check-abstract check-abstract-selftest check-models check-models-selftest check-sdc check-sdc-selftest equivalence mutant-proofs mutant-proofs-selftest early
 
 # -----------------------------------------------------------------------------
 # Final layout checks and sign-off
@@ -647,7 +671,7 @@ check-vt-share-selftest: scripts/check_vt_share.py
 # Own checks of what sign-off does not measure. Each runs even when one
 # before it fails, and one that fails is open only while signoff/pending
 # lists its target.
-OWN_CHECKS := check-floorplan power-sources check-route clock-report fourstate \
+OWN_CHECKS := check-floorplan check-pins power-sources check-route clock-report fourstate \
               check-vt-share check-abstract check-models check-sdc scan-shift scan-en-tree equivalence
 
 # From a clean checkout this builds every stage to the GDS and the views.
