@@ -376,17 +376,36 @@ lies below HG0 to HG3.
 5.4 Pins
 --------
 
-Pin sides follow the data flow, as listed below. AHB and scan signals cross
-the macro rows on M5 and M7, which the macros leave free.
+Pin sides follow the data flow. Along each edge the ports stand in the order
+listed below, and every bus is contiguous with bit 0 first, from south to
+north on the west and east edges and from west to east on the north and south
+edges. The pins are spread evenly over their stretch of the edge, each on the
+nearest track of its layer and never closer than two tracks to another pin on
+that layer. West and east pins take M4 and M6 in turn. AHB and scan signals
+cross the macro rows on M5 and M7, which the macros leave free.
 
-=========  =============================================================
-Edge       Pins
-=========  =============================================================
-west       ``clk``, ``rst_n``, ``in_*`` (328 pins), within the logic band
-east       ``out_*`` (66 pins), within the logic band
-north      ``hclk``, ``hresetn``, ``h*`` AHB-Lite (89 pins)
-south      ``scan_en``, ``scan_in``, ``scan_out`` (33 pins)
-=========  =============================================================
+The west and east stretches are 80 um and 60 um long, centred on the logic
+band. The north stretch is the west half of the edge, above HG0 to HG3, and
+the south stretch is the whole edge, both 2 um clear of the die corners.
+Positions are derived from the die, the placed macro rows and the track
+grid, so a new outline moves the pins with it.
+
+The pin counts below are those of the pins stage DEF of commit 3b09b6f, as
+listed by ``make check-pins``.
+
+=====  ====================================================  =====  ======
+Edge   Ports in order along the edge                         Pins   Layers
+=====  ====================================================  =====  ======
+west   ``clk``, ``rst_n``, ``in_valid``, ``in_ready``,       327    M4, M6
+       ``in_time``, ``in_flow``, ``in_bytes``, ``in_dir``,
+       ``in_open``, ``in_fin``, ``in_data``
+east   ``out_data``, ``out_valid``, ``out_ready``            66     M4, M6
+north  ``hsel``, ``htrans``, ``hwrite``, ``hsize``,          92     M5
+       ``haddr``, ``hwdata``, ``hready``, ``hreadyout``,
+       ``hresp``, ``hrdata``, ``hclk``, ``hresetn``
+south  ``scan_en``, ``scan_in``, ``scan_out``                33     M5
+Total                                                        518
+=====  ====================================================  =====  ======
 
 6. Power Grid
 =============
