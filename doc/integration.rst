@@ -112,7 +112,10 @@ south  ``scan_in[1]`` to ``scan_in[15]``                207.948 to 210.732
 =====  ===============================================  ========================
 
 Note that ``htrans[0]`` and ``scan_in[0]`` stand alone at the west end of
-their edges, about 80 um and 117 um from the rest of their groups.
+their edges, about 80 um and 117 um from the rest of their groups. After
+release 1.0 the pins stage places every bus contiguous and in index order on
+the same edges and layers (commit e48798b, run 21). That order belongs to
+no release yet, and a release that takes it gives its positions here.
 
 3.2 Supply Pins
 ---------------
