@@ -345,3 +345,174 @@ same form.
        read change with the gap, and the bench fails.
      - ``test=ahb``, counter reads after idle gaps of 1 to 6 grid points;
        mutant 106 caught (run 15)
+
+2. Release 1.1
+==============
+
+2.1 Findings from release 1.0
+-----------------------------
+
+Reading release 1.0 gave the three findings below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - A lane synthesizes to about 22,300 cells against the 9,000 planned,
+       so only four lanes fit the size limit, and four lanes have no parse
+       capacity to spare. Counts of connections that do not divide evenly
+       among four lanes run at 20.00 to 29.33 bytes a cycle, 25.60 on 16.
+     - high
+     - The size report by function (Implementation Plan, section 2.2) shows
+       the scan stages and hash at 13,200 cells, 309 constant registers a
+       lane and one inverter for most registers. The measures L1 to L7 of
+       section 2.1 were tried in three attempts, which reached about 18,900
+       cells a lane at six lanes against the 14,850 needed. The lane count
+       stays at four and the rate rows stay open.
+     - ``make size-report`` on each attempt's netlist (section 2.2);
+       ``test=rate``
+   * - F2
+     - Pins were placed in netlist order, so buses were split
+       (``htrans[0]`` apart from ``htrans[1]``, ``scan_in`` out of index
+       order), and the plan's pin table gave 328 west and 89 north pins
+       where the DEF had 327 and 92.
+     - low
+     - Every edge's ports are placed from an ordered list, each bus
+       contiguous from bit 0 (commit e48798b). The plan's pin table takes
+       its counts from the pins stage DEF.
+     - ``make check-pins`` and its self-test, in CI (run 21)
+   * - F3
+     - The resets run stops in the four-state simulator in the section
+       'core reset across a read' (``in_ready`` reported 358 cycles after
+       the release) while it passes in sign-off's simulator.
+     - low
+     - A race in the locked bench: its release monitor reads a cycle number
+       that another process writes in the same time step, and the
+       simulators may order the two either way (IEEE 1800-2017, section
+       4.7). ``in_ready`` rises at the 260th edge after every release in
+       both simulators. The bench is locked, so the race is listed.
+     - ``tests/probes/talc_release_probe.sv`` (run 21); the resets run in
+       sign-off's simulator
+
+2.2 Plan review
+---------------
+
+The lane plan for six lanes was reviewed before any RTL change, by a reader
+who had no part in it and who worked the commonest cases first with a cycle
+model of the binding rules (release 1.0's stage counts, full beats only, and
+the release 1.0 rates reproduced except on 16 connections, 28.44 against
+25.60). The model is not part of the project, and its figures are not bench
+runs. The plan of section 2.1 now holds the fixes below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - A move on any beat that finds its lane without room chains from lane
+       to lane, since the first fetch leaves a fully loaded lane behind and
+       the lag never clears: 12.80 bytes a cycle on 4 connections in turn,
+       15.05 on 8, 18.02 on 9, 22.40 on 13, against 32.00 without moves.
+     - high
+     - A beat waits for its own lane unless that lane took more than 8 of
+       the last 32 beats and the new lane stays at 8 or fewer (rule 3). The
+       model then gives 32.00 on 4 to 6, 8 to 13 and 16 to 18.
+     - ``test=rate``, figures on 4 to 12, 16 and 20 connections in turn;
+       not built
+   * - D2
+     - A move holds the ingress: the moved beat takes the new lane's copy
+       register for 8 to 21 cycles. Seven connections in turn run at 12.96
+       with moves and 28.01 without.
+     - high
+     - The plan says that a move holds the ingress for up to about 20
+       cycles, and lists seven connections at 28.01 as a miss, since only a
+       path from lane to lane, which the plan does not include, would
+       recover it.
+     - ``test=rate``, ``bytes_per_cycle_7``; open
+   * - D3
+     - From 19 connections in turn every lane's two contexts are taken and
+       nothing is written back except on a move, so the ingress stops.
+     - high
+     - Rule 4 may pick a lane with both contexts taken, whose least recently
+       parsed context is written back from the send on. The model gives
+       29.44 to 30.95 on 19 to 24 and 32.00 on 64.
+     - ``test=rate``, ``bytes_per_cycle_20`` and ``_64``; not built
+   * - D4
+     - Rule 1 sends a beat to a lane that is writing the connection back,
+       and a fetch made before the write reaches the buffer reads a stale
+       word.
+     - high
+     - Rule 2 of release 1.0 is kept: the beat waits until the state has
+       entered the flow state store.
+     - ``test=onebank``, the lane's one-place assertions; not built
+   * - D5
+     - The estimate of 14,470 cells a lane counted four-lane figures,
+       claimed more inverters than stand beside the lane's flip-flops
+       (1,741 in lane 0), and left out the 1,300 cells a lane more that six
+       lanes synthesize to. The bound is about 16,000 a lane at four lanes.
+     - high
+     - The estimate is restated from measured figures and counted inverters
+       (about 17,640 at four lanes, 18,900 at six), and six lanes are built
+       only when a six-lane netlist shows at most 14,850 a lane.
+     - ``make size-report`` on six-lane netlists (section 2.2)
+   * - D6
+     - The fallback to five lanes has no binding or rates. With a fixed
+       assignment five lanes give 24.0, 28.0 and 29.3 on 6, 7 and 11
+       connections in turn.
+     - medium
+     - The plan gives the five-lane figures of the fixed assignment, and
+       five lanes are not built while their engine exceeds 115,000 cells.
+     - ``test=rate`` at the built ``LANES``
+   * - D7
+     - L2 and L3 put a nibble shift, an adder and a 9-entry read in series on
+       the state loop, release 1.0's worst path.
+     - high
+     - L3 is not kept. L2 is to be shown at placement before it is kept.
+     - func placement at the slow corner; not run
+   * - D8
+     - One beat slot leaves eight connections in bursts of two at 25.72
+       bytes a cycle (release 1.0: 32.00), and thirteen at 26.04.
+     - medium
+     - Two slots are kept. The model gives 32.00 and 30.65.
+     - ``test=rate``, ``bytes_per_cycle_eight_pairs`` and the B5 section
+   * - D9
+     - A move's wait is 16 to 21 cycles, not at most 14, and the move's
+       fetch shares the store's one fetch a cycle with fresh fetches.
+     - medium
+     - Fresh fetches have priority, and the wait is restated.
+     - the flow store's fetch bound assertion; not built
+   * - D10
+     - After two of eight connections stop, idle lanes ranked by held
+       connections tie a lane with a busy connection with one holding a
+       stopped one: 19.53, and 15.81 when the eight resume.
+     - medium
+     - Lanes are ranked by the beats that they took among the last 32. The
+       model gives 26.26 to 29.98.
+     - ``test=rate``, ``bytes_per_cycle_six_after_stop`` and
+       ``_eight_resumed``
+   * - D11
+     - A move can ask for the connection that an idle lane parses while both
+       of its contexts are taken, and the plan did not say how it is
+       written back.
+     - low
+     - The park register can be written back directly.
+     - lane probe section; not built
+   * - D12
+     - The plan's table gave the busiest lane as "4, 5 or 6 of 6", and the
+       Interface Specification, sections 3.2 and 9.1, still describes four
+       lanes and ask-backs.
+     - low
+     - The table is corrected. The Interface Specification keeps describing
+       the built design, release 1.0's, while ``LANES`` stays 4.
+     - not applicable

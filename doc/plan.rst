@@ -22,71 +22,141 @@ budget, and derives the main sizes and margins.
 A beat enters the ingress register at the west edge. The segment distributor
 sends it to the lane that holds its connection, or picks a lane for it. A
 lane fetches the connection's 128-bit state from the flow state store, lexes
-the beat 8 bytes a cycle, and keeps the state of up to four connections,
+the beat 8 bytes a cycle, and keeps the state of up to three connections,
 writing one back when it needs the room. Request and response events go to
 the pairing unit, which queues requests in SRAM and pairs each final
 response with the oldest request. The record goes to the histogram unit and
 to the record export FIFO.
 
-The units are listed below with the cells of one copy. The estimate is the
-plan's original one, made for six lanes. The measured count is that of the
-synthesized netlist of run 11 at four lanes, in which a macro counts as one
-cell. The lane's figure is the mean of the four, and section 2.2 breaks it
-down by function.
+The units are listed below with the synthesized cells of one copy, in which
+a macro counts as one cell. Release 1.0 is measured in its netlist at four
+lanes (``make size-report``). The six-lane column gives the other units as
+measured in a six-lane netlist with one write-buffer entry a lane (section
+2.2) and the lane as estimated in section 2.1. The original estimate of
+9,000 cells a lane is kept for reference.
 
-==============================  =====================  ======  ==============  ========  ========
-Unit                            Module                 Copies  Memories        Estimate  Measured
-==============================  =====================  ======  ==============  ========  ========
-Ingress and distributor         ``talc_distributor``   1       none            4,000     3,058
-Parser lane                     ``talc_lane``          4       none            9,000     22,286
-Flow state store                ``talc_flow_store``    1       FS0 to FS3      5,000     7,138
-Pairing unit                    ``talc_pairing``       1       RQ0 to RQ7      5,000     6,941
-Histogram unit                  ``talc_histogram``     1       HG0 to HG3      3,500     5,700
-Record export FIFO              ``talc_export``        1       EX0, EX1        1,500     1,388
-AHB slave, registers, crossing  ``talc_ahb``           1       none            3,000     1,565
-Reset synchronizers, top        ``talc_hpe``           1       none            none      24
-Total, six and four lanes                                                      76,000    114,959
-==============================  =====================  ======  ==============  ========  ========
+==============================  =====================  ==============  ========  ===========  ===========
+Unit                            Module                 Memories        Original  Release 1.0  Six lanes
+==============================  =====================  ==============  ========  ===========  ===========
+Ingress and distributor         ``talc_distributor``   none            4,000     3,250        4,284
+Parser lane                     ``talc_lane``          none            9,000     22,388       18,900
+Flow state store                ``talc_flow_store``    FS0 to FS3      5,000     7,142        5,416
+Pairing unit                    ``talc_pairing``       RQ0 to RQ7      5,000     6,751        7,407
+Histogram unit                  ``talc_histogram``     HG0 to HG3      3,500     5,668        5,668
+Record export FIFO              ``talc_export``        EX0, EX1        1,500     1,390        1,398
+AHB slave, registers, crossing  ``talc_ahb``           none            3,000     1,542        1,584
+Reset synchronizers, top        ``talc_hpe``           none            none      24           25
+Total                                                                  76,000    115,318      139,182
+==============================  =====================  ==============  ========  ===========  ===========
 
+The totals hold four copies of the lane in release 1.0 and six in the other
+columns.
 Every SRAM, clock gate and synchronizer stands behind a wrapper
-(``talc_sram_256x128``, ``talc_sram_256x64``, ``talc_clock_gate``, ``talc_sync``,
-``talc_reset_sync``).
+(``talc_sram_256x128``, ``talc_sram_256x64``, ``talc_clock_gate``,
+``talc_sync``, ``talc_reset_sync``).
 
 2.1 Parser lane
 ---------------
 
-A lane holds three beats, the state of the connection that it parses, and
-three contexts of 128 bits, each tagged with its flow ID. The lane's register
-in the distributor holds a beat until one of the lane's two slots takes it,
-so it serves as the third slot. Both counts follow from a lane that takes a
-beat of a new connection every four cycles. The state is fetched in 4 cycles
-from the beat's arrival, so each fetch runs while the beat ahead is parsed.
-In the cycle in which the last chunk of a beat issues, the next beat waits
-with its state fetched and the beat after it has arrived. The two waiting
-beats take two contexts, and the third context takes the state parked at
-the turn until it is written back. A connection whose next beat arrives
-while the lane still holds it needs no fetch and no write-back, which is the
-steady state with two connections to a lane.
+A lane holds three beats, the state of the connection that it parses,
+three contexts of 128 bits (two in the plan for release 1.1, measure L6),
+each tagged with its flow ID, and a park register. The
+lane's copy register in the distributor holds a beat until one of the
+lane's two slots takes it. The state of a connection that no context holds
+is fetched from the arrival of its beat in the copy register, within 5
+cycles, so the fetch runs while the beat ahead is parsed. At a turn the
+state that the lane leaves goes to the park register, and from there to the
+context that the new connection frees or to the flow state store. A
+connection whose next beat arrives while the lane still holds it needs no
+fetch and no write-back, so a lane keeps the one it parses and one in each
+context without writing any back.
 
-The state that a lane leaves at a turn passes through a park register on its
-way to a context, and the step's result reaches ``cur_state`` through two
-multiplexers, since the state step is the lane's longest loop.
+The step's result reaches ``cur_state`` through two multiplexers, since the
+state step is the lane's longest loop, and the park register keeps it off
+the contexts' input multiplexers.
 
 Each chunk of 8 bytes passes three registers. The first holds the raw
 bytes. The next two stages scan the bytes without the parse state: for each
-byte position and each kind of line
-that can start there (message start, header, chunk size, the line after
-chunk data, trailer) they find where parsing ends up, and they match header
-names, versions, digits and hexadecimal digits at every offset that a line
-carried in from the previous chunk can have. The state step then resolves
-only that carried-in line, picks the body at an end of headers, and looks up
-the state at the end of the chunk from the tables. Start lines are at least
-13 bytes and the two recognised header names at least 15, so an event or a
-wide value (hash, length, status) can only come from the carried-in line.
-Body counts are decremented with borrow lookahead, and the status code and
-the bucket are formed on the event FIFO's path, outside the state loop. No
-conversion of the Content-Length is needed, since the body count stays in BCD
-and each body end is found from its digits.
+byte position and each kind of line that can start there (message start,
+header, chunk size, the line after chunk data, trailer) they find where
+parsing ends up, and they match header names, versions, digits and
+hexadecimal digits at every offset that a line carried in from the previous
+chunk can have. The state step then resolves only that carried-in line,
+picks the body at an end of headers, and looks up the state at the end of
+the chunk from the tables. Start lines are at least 13 bytes and the two
+recognised header names at least 15, so an event or a wide value (hash,
+length, status) can only come from the carried-in line. Body counts are
+decremented with borrow lookahead, and the status code and the bucket are
+formed on the event FIFO's path, outside the state loop. No conversion of
+the Content-Length is needed, since the body count stays in BCD and each
+body end is found from its digits.
+
+Release 1.1 keeps this structure and its latencies, and makes the lane
+smaller by the measures below, whose causes section 2.2 gives.
+
+====  =========================================================================
+Item  Measure
+====  =========================================================================
+L1    Only table bits that can change are registered. A chunk-size line that
+      starts at position ``x`` holds at most ``8 - x`` digits of the chunk, and
+      some table entries are reached from no position, so 309 registers a
+      lane held constants.
+L2    A size line that starts in the chunk takes its value from the
+      registered nibbles by a shift in the step, in place of nine registered
+      values of 32 bits.
+L3    The table read after a chunk-size line (the data end a given number of
+      bytes after the first LF) is read in the step, in place of eight
+      registered reads of the data-end table.
+L4    The header-name matches of a carried-in line are formed in the first
+      stage and registered, so the second stage does not classify the bytes
+      again.
+L5    A register whose true value is read holds its complement where that
+      saves the inverter on the flip-flop's output. ASAP7's flip-flop has
+      only an inverting output, and synthesis keeps register polarity so
+      that sign-off pairs the registers.
+L6    Two contexts beside the park register, in place of three. With six
+      lanes a lane keeps three connections up to 18 in turn (section 2.1,
+      lane binding).
+L7    The request target tables of the eight start positions share their
+      segment logic.
+====  =========================================================================
+
+The estimate by function is listed below against release 1.0 (run 17, mean
+of the four lanes). L1, L2 and L6 were each built and synthesized at four
+lanes, and their figures are measured. L5 can remove at most the inverters
+that stand beside the lane's flip-flops, counted in a netlist of release
+1.0 (1,741 in lane 0), so its row gives that bound. L3 and L4 were built
+and gave no saving (section 2.2), and they are not counted.
+
+===========  ===========  ========  ===============  =========================
+Function     Release 1.0  Measures  Estimate         Basis
+===========  ===========  ========  ===============  =========================
+Beat slots   1,669        L5        1,360            L5 on the slots measured
+Contexts     2,924        L6, L5    1,800            L6 measured 2,150, less
+                                                     346 inverters
+Scan stages  10,322       L1, L2,   7,560            L1 and L2 measured
+                          L5                         8,220, less 665 inverters
+Hash         2,863        L1, L7,   2,450            L1 and L7 measured 2,490
+                          L5
+State step   3,482        L2        3,480            L2 adds a shift
+Event FIFO   1,056        L5        920              less 134 inverters
+Rest         73                     70
+Lane         22,388                 17,640
+===========  ===========  ========  ===============  =========================
+
+The same lane synthesizes to about 1,300 cells more at six lanes than at
+four, and identical RTL has come out up to 2,000 cells apart in two
+netlists, so the estimate at six lanes is about 18,900 a lane. That misses
+the 14,500 that six lanes within 115,000 cells need (14,850 with the other
+units as measured at six lanes) by about 4,000. No measure found so far
+closes that gap. The scan would have to lose another 4,000 cells, which
+means resolving fewer line kinds or positions ahead of the step, and that
+moves work into the state loop, which is the lane's critical path.
+
+L2 puts a nibble shift ahead of the size value in the state loop, which was
+release 1.0's worst path (run 09, -0.3 ps at placement, closed by the
+threshold recovery of run 16 at an SLVT share of 23.0%). It must be shown
+at placement before it is kept.
 
 Each direction's 57-bit context in the flow state word is laid out as below.
 Bit positions count from the start of the context (bit 0 of the word for the
@@ -129,89 +199,255 @@ all                         55        line already malformed
 all                         56        0
 ==========================  ========  =========================================
 
-2.2 Lane count
---------------
+Lane binding
+^^^^^^^^^^^^
+
+The lanes are bound to connections by the distributor, which sees each
+lane's hold report (the flow IDs in its parse register, contexts and
+write-back), its room and the number of beats sent to it among the last 32.
+With six lanes the parse capacity is 48 bytes a cycle against the beat rate
+of 32, so a lane is busy four cycles in six on average. Beats are sent in
+order of arrival, by the first rule that applies.
+
+====  ==========================================  ==============================
+Rule  Beat of a connection that                   Goes to
+====  ==========================================  ==============================
+1     a lane holds in its parse register or a     that lane, when it has room
+      context
+2     a lane is writing back                      waits until the state has
+                                                  entered the flow state store
+3     a lane holds, when that lane has no room    waits for that lane, unless
+                                                  the lane took more than 8 of
+                                                  the last 32 beats and another
+                                                  lane with room would stay at
+                                                  8 or fewer with the
+                                                  connection's beats; the beat
+                                                  then moves there
+4     no lane holds                               a lane with room: first one
+                                                  holding no connection, then
+                                                  the one that took fewest of
+                                                  the last 32 beats, lowest
+                                                  number on a tie
+====  ==========================================  ==============================
+
+A lane has room when its copy register is free or one of its two slots
+takes the copy in the same cycle. Where rule 4 picks a lane whose two
+contexts are taken, the context parsed least recently is written back from
+the send on, and the fetch lands in the context that it frees. The park
+register can be written back directly, so a move can also take the
+connection that an idle lane parses.
+
+A move holds one beat in the new lane's copy register while the old lane
+writes the connection back. The old lane does so once it has no beat of it
+left and its events of it have entered the pairing unit, and the new lane
+starts its fetch when the distributor sees that the old lane no longer holds
+the connection. The fetch searches the write buffer, so it returns the
+state just written, and fresh fetches have priority over it in the store.
+Only one move is in flight. A beat of the moving connection, or one for the
+new lane, that arrives meanwhile waits, so a move holds the ingress for up
+to about 20 cycles.
+
+For ``N`` connections in turn, each sends a beat every ``N`` cycles, and rule
+4 deals them out so that the busiest lane holds ``c = ceil(N/6)``. That lane
+is busy ``4c`` cycles in every ``N``, which is at most ``N`` for every ``N`` of
+four or more except seven, so that assignment carries 32 bytes a cycle with
+no move. Up to 18 connections a lane keeps at most three, which its parse
+register and two contexts hold. From 19 connections each beat of a lane's
+fourth connection is fetched afresh while the beat ahead is parsed, and the
+beats that arrive while their connection is still being written back
+wait under rule 2.
+
+The rates below were derived with a cycle model of these rules, two slots
+and the release 1.0 stage counts (plan review, rows D1 to D10), and are to
+be measured by the bench's rate run.
+
+=====================================  ===================  ===============
+Stream                                 Busiest lane         Bytes a cycle
+=====================================  ===================  ===============
+4, 5 or 6 connections in turn          4 of 4, 5 or 6       32.00
+7 in turn                              8 of 7               28.01 without
+                                                            moves, 21.08
+                                                            with them
+8 to 18 in turn                        8 of 8 to 12 of 18   32.00
+19, 20 or 24 in turn                   16 of 19 to 24       29.44, 29.77,
+                                                            30.95
+64 in turn                             44 of 64             32.00
+Random interleaving of 4 to 16                              24.46 to 26.60
+8 in turn, two stop, six go on                              26.26 to 29.98
+13 or 8 in bursts of two beats                              30.65, 32.00
+5, one slowing to a beat in nine                            32.00
+=====================================  ===================  ===============
+
+Seven connections leave one lane with two, busy 8 cycles in 7, and no move
+through the bank recovers that, because a move holds the ingress for longer
+than it saves. Nineteen to 24 connections lose the beats that wait for a
+write-back. Neither reaches 32 bytes a cycle without a path that carries
+the state from lane to lane, which this plan does not include.
+
+The state's round trip through its bank stays within 5 cycles for fresh
+fetches, and a lane still advances one connection's state 8 bytes every
+cycle.
+
+2.2 Lane count and size
+-----------------------
 
 Parse capacity is ``LANES`` x 8 bytes a cycle. Four lanes are the least that
-carry 32 bytes a cycle, and six leave room for state fetches and for a lane
-that holds two connections for a while. Hold buffers on the 2,356 SRAM
-inputs (about 4,700), shift-mode hold (about 4,000), the ingress fan-out
-(about 1,000) and the clock trees (about 700) were expected to add about 14%
-to the synthesized count. ``LANES`` was to be set so that the synthesized
-count with this growth comes nearest 80,000 placed instances, within 3 to 8.
+carry 32 bytes a cycle, and six leave the spare third that the binding of
+section 2.1 spends on moves. ``LANES`` is the largest count of six or fewer
+whose synthesized engine stays within 115,000 cells, inside the 120,000 that
+the size limit allows (1.5 times the planned 80,000 placed instances).
 
-The first synthesis gave the counts below (runs 01 and 03).
+The counts of release 1.0 are listed below (runs 01, 03 and 17).
 
-=====  ===================  ==========================  ===========================
-LANES  Synthesized cells    With 14% growth             Peak bytes a cycle
-=====  ===================  ==========================  ===========================
-3      about 88,500         about 101,000               24
-4      113,321              about 129,000               32
-6      162,989              about 186,000               48
-=====  ===================  ==========================  ===========================
+=====  ===================  ===========================
+LANES  Synthesized cells    Peak bytes a cycle
+=====  ===================  ===========================
+3      about 88,500         24
+4      115,318              32
+6      162,989              48
+=====  ===================  ===========================
 
-Three lanes would come nearest 80,000 instances but cannot carry the 32
-bytes a cycle that the specification's goal asks of four connections. Six
-lanes exceed the 120,000 synthesized cells that the size limit allows (1.5
-times the planned 80,000). ``LANES`` is therefore 4, the
-fewest lanes that meet the rate.
+The lane of release 1.0 is counted by function below, in the synthesized
+netlist of run 17 (``make size-report``, mean of the four lanes). Registers
+are assigned by their names. Every other cell is assigned to the function
+whose cells it drives most often.
 
-The measured size at four lanes is listed below with the original
-estimate.
+===========  =========  ======  ==========================================
+Function     Registers  Cells   Held or computed
+===========  =========  ======  ==========================================
+Beat slots   787        1,669   two beats of 323 bits and the chunk read
+Contexts     729        2,924   three contexts, the park and write-back
+                                registers and their multiplexers
+Scan stages  1,445      10,322  line tables, names, values and lengths at
+                                every byte position, registered twice
+Hash         315        2,863   target hash at every start position
+State step   140        3,482   ``cur_state`` and the step that feeds it
+Event FIFO   417        1,056   four events of 81 bits
+Rest         6          73
+Lane         3,839      22,388
+===========  =========  ======  ==========================================
 
-=========================================  ========  ============
-Item                                       Runs      Count
-=========================================  ========  ============
-Synthesized cells, macros included         09, 11    114,959
-Placed instances with taps                 11        142,077
-Placed instances without taps              11        128,695
-Original estimate, placed instances        plan      about 80,000
-=========================================  ========  ============
+Three causes account for most of the difference from the original estimate
+of 9,000 cells:
 
-Placement adds 13,382 tap and row end cells, and its buffers, inverters,
-tie cells and 69 logic cells add 13,736 (12%) to the synthesized count,
-close to the growth expected. Without taps the engine is 61% above the original
-estimate. Counted by the same rules in the placed design (``make
-unit-picture``), a lane holds 24,079 to 25,356 instances.
+* the scan resolves every kind of line (header, trailer, chunk size, the
+  line after chunk data) at each of the nine positions of a chunk, and the
+  table that the state step reads after a chunk-size line (the data end a
+  given number of bytes after the first LF) alone draws 2,965 cells. The
+  state step cannot do this work itself: a step of eight byte steps in
+  series missed the clock by 2.8 ns (run 01)
+* synthesis keeps every register as written, so that sign-off's register
+  checks can pair them, and 309 registers a lane hold a constant (the upper
+  nibbles of the chunk-size values at late start positions, and table
+  entries that no position can reach), each with its inverter and clock
+  gate share
+* the lane holds three beats and four connections, sized for four lanes that
+  each take a new connection every four cycles
 
-The lane's cells are counted by function below, in the synthesized netlist
-of run 11 (``make size-report``). Registers are assigned by their names.
-Every other cell is assigned to the function whose cells it drives most
-often, so the split between the contexts and the state step, which share the
-multiplexers in front of the state registers, varies by up to 1,000 cells
-from lane to lane.
+Each function of the specification needs the following at 8 bytes a cycle
+and 869.5 ps:
 
-===========  ================  ======  ======  ======  ======
-Function     Registers a lane  Lane 0  Lane 1  Lane 2  Lane 3
-===========  ================  ======  ======  ======  ======
-Beat slots   787               1,683   1,678   1,672   1,668
-Contexts     729               3,636   3,450   2,659   2,985
-Scan stages  1,445             10,366  10,273  10,185  10,454
-Hash         315               2,968   2,787   2,729   2,877
-State step   140               2,829   3,072   3,491   3,178
-Event FIFO   417               1,085   1,049   1,067   1,059
-Other        6                 58      63      63      61
-Lane         3,839             22,625  22,372  21,866  22,282
-===========  ================  ======  ======  ======  ======
+================================  ===========================================
+Function                          Need
+================================  ===========================================
+Start lines, header names         byte classes and the name and version
+                                  matches at each offset of a line carried
+                                  in, resolved before the step
+Content-Length, chunk sizes       digits at each position and the value of a
+                                  line that starts in the chunk, one table
+                                  read in the step
+Bodies by length and chunk data   a decrement of 8 bytes a cycle with borrow
+                                  lookahead, in the step
+Line hops after a body end        the state at the end of the chunk for each
+                                  of the nine positions where a body can end
+Path hash with numeric segments   the hash state at the chunk end for each of
+                                  the eight positions where a target can
+                                  start
+HEAD, 1xx, 204, 304, close        flags in the context, chosen at the end of
+                                  the headers
+Beats and contexts                the parsed beat and one waiting beat, the
+                                  parsed connection and two contexts
+================================  ===========================================
 
-The beat slots include the chunk register that reads them. The scan stages
-hold the stage and output registers of ``talc_lane_class`` and the flow,
-time and count registers that travel beside them. The hash is the part of
-those stages that scans request targets (``rq_*`` and ``tg_*``), and the
-state step is ``cur_state`` with the logic of ``talc_lane_parse`` that
-feeds it.
+The other units came to 25,770 cells in release 1.0 against their estimate
+of 22,000. At six lanes the distributor takes two more copy registers of
+333 bits (4,284 cells), and the flow state store of release 1.0, which keeps
+a write-buffer entry for each lane in each bank, would grow to 24 entries
+(10,476 cells). One entry for each lane, tagged with its bank and word and
+drained in free bank cycles, serves the same rule (a read wins its bank and
+finds the newest state in the buffer), as the plan review's row R3 gives
+it, and brings the store to 5,416 cells at six lanes and 3,900 at four. The
+pairing unit grows by a multiplexer of about 70 bits for each lane (7,407
+cells at six lanes). With these, the other units come to 25,782 cells at
+six lanes, so six lanes within 115,000 need at most 14,870 cells a lane.
 
-The two scan stages with their hash take about 13,200 of the lane's 22,300
-cells (59%). They resolve every kind of line at every byte position of the
-chunk and register the results twice (1,760 registers a lane), which lets
-the state step close at 869.5 ps (section 2.1). The estimate of 9,000 cells
-a lane left out this scan, and the four lanes alone (89,145 cells) exceed
-the 76,000 estimated for the whole engine. The other units come to 25,814
-cells against their estimate of 22,000.
+Synthesis relaxes the whole core clock when one path misses it by far, and
+a distributor path misses by about 510 ps before repair at every lane
+count. The netlist then switches between two effort levels from one edit to
+the next, which moves a lane by up to 2,000 cells with no change of its
+own. The scan attempt was therefore also synthesized as a lane alone at
+four periods (800, 870, 950 and 1,100 ps), and the mean of those is given
+as a control.
 
-With four lanes the parse capacity equals the beat rate, so the full rate
-holds only while the busy connections divide evenly among the lanes or move
-between them with every beat (Interface Specification, section 3.2).
+The three attempts at the lane's size are listed below. Each went at a
+cause that the size report shows. Cells are synthesized cells, and a lane
+figure is the mean of the lanes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 10 10 30
+
+   * - Attempt
+     - Measures
+     - Lanes
+     - Lane
+     - Engine
+     - Bench
+   * - none
+     - release 1.0
+     - 4
+     - 22,388 (alone 20,393)
+     - 115,318
+     - every run passes
+   * - 1
+     - L1, L2 and L7 in the scan and hash. L3 and L4 were built and taken
+       out again, since each only moved cells between the scan and the step
+     - 4
+     - 21,153 (alone 17,853); L1 alone 20,239
+     - 110,626
+     - every run passes
+   * - 2
+     - L6 and L5 in the lane shell, one at a time: two contexts, one slot,
+       the park register as a third context, the time and slot registers
+       held inverted
+     - 4
+     - 21,454 to 22,069
+     - 111,258 to 114,309
+     - two contexts or one slot fail the rate run's floor on 64
+       connections (21.33 and 25.60), since four lanes have no capacity to
+       spare; the park as a context and the inverted registers pass
+   * - 3
+     - 1 and 2 together (two contexts, one slot, inverted slot and time
+       registers) with one write-buffer entry a lane
+     - 6
+     - 18,014
+     - 133,252
+     - every run passes; 32.00 on 4 to 6 and 8 to 12, 20 and 64 in turn,
+       28.00 on 7, 20.48 on 16, 17.87 interleaved, 24.38 on eight in pairs
+   * - 3
+     - the same RTL at five lanes
+     - 5
+     - 19,477
+     - 122,318
+     - the rate run misses its floor on 64 connections (26.68, run 22)
+
+The best lane, about 18,000 cells at six lanes, misses the 14,870 that six
+lanes within 115,000 need, and the five-lane engine of the same RTL
+exceeds the 120,000 that the size limit allows. ``LANES`` therefore stays
+at 4, the count that the size limit allows with a lane of about 18,000 to
+21,000 cells, and release 1.0 stays the released design. The measures of
+the attempts stand on their own branch of commits (run 22), and none is in
+the design.
 
 2.3 Pairing unit
 ----------------
