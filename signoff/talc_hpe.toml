@@ -125,3 +125,84 @@ reason = "held stable while the request is high, and taken by the core only afte
 scheme = "qualified"
 from   = ["u_ahb.u_core.rdata"]
 reason = "held stable while the acknowledge is high, and taken by the fabric only after the synchronized acknowledge"
+
+# ------------------------------------------------------------------------------
+# Rate goals
+# ------------------------------------------------------------------------------
+
+# The full 32-byte beat every cycle across four or more connections, on each
+# stream of the bench's rate sweep and on the two binding cases (the rate
+# and onebank runs print both as bytes_per_cycle_other, so the minimum over
+# the runs covers both). Single-flow and one-bank figures have their own
+# limits in the specification and no goal here.
+[[goal]]
+figure = "bench_bytes_per_cycle_4"
+min    = 32.0
+
+[[goal]]
+figure = "bench_bytes_per_cycle_5"
+min    = 32.0
+
+[[goal]]
+figure = "bench_bytes_per_cycle_6"
+min    = 32.0
+
+[[goal]]
+figure = "bench_bytes_per_cycle_7"
+min    = 32.0
+
+[[goal]]
+figure = "bench_bytes_per_cycle_8"
+min    = 32.0
+
+[[goal]]
+figure = "bench_bytes_per_cycle_9"
+min    = 32.0
+
+[[goal]]
+figure = "bench_bytes_per_cycle_10"
+min    = 32.0
+
+[[goal]]
+figure = "bench_bytes_per_cycle_11"
+min    = 32.0
+
+[[goal]]
+figure = "bench_bytes_per_cycle_12"
+min    = 32.0
+
+[[goal]]
+figure = "bench_bytes_per_cycle_16"
+min    = 32.0
+
+[[goal]]
+figure = "bench_bytes_per_cycle_20"
+min    = 32.0
+
+[[goal]]
+figure = "bench_bytes_per_cycle_64"
+min    = 32.0
+
+[[goal]]
+figure = "bench_bytes_per_cycle_interleaved"
+min    = 32.0
+
+[[goal]]
+figure = "bench_bytes_per_cycle_six_after_stop"
+min    = 32.0
+
+[[goal]]
+figure = "bench_bytes_per_cycle_eight_resumed"
+min    = 32.0
+
+[[goal]]
+figure = "bench_bytes_per_cycle_eight_pairs"
+min    = 32.0
+
+[[goal]]
+figure = "bench_bytes_per_cycle_nine_pairs"
+min    = 32.0
+
+[[goal]]
+figure = "bench_min_bytes_per_cycle_other"
+min    = 32.0
