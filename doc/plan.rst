@@ -381,11 +381,13 @@ pairing unit grows by a multiplexer of about 70 bits for each lane (7,407
 cells at six lanes). With these, the other units come to 25,782 cells at
 six lanes, so six lanes within 115,000 need at most 14,870 cells a lane.
 
-Synthesis relaxes the whole core clock when one path misses it by far, and
-a distributor path misses by about 510 ps before repair at every lane
-count. The netlist then switches between two effort levels from one edit to
-the next, which moves a lane by up to 2,000 cells with no change of its
-own. The scan attempt was therefore also synthesized as a lane alone at
+Synthesis estimates that the core clock is missed by 150 to 226 ps in
+every netlist of release 1.0 and of the attempts, mostly on the lane's
+state loop (``cur_state`` to ``cur_state`` or ``park_state``), which
+layout closes only with repair and the threshold recovery of run 16. With
+the clock out of reach, synthesis aims at what it can reach and keeps the
+better of two effort levels, and that choice flips from one edit to the
+next, which moves a lane by up to 2,000 cells with no change of its own. The scan attempt was therefore also synthesized as a lane alone at
 four periods (800, 870, 950 and 1,100 ps), and the mean of those is given
 as a control.
 

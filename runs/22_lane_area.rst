@@ -1,0 +1,150 @@
+.. ============================================================================
+.. 22_lane_area.rst : three attempts at the lane's size
+.. ============================================================================
+
+Run 22: Lane Area Attempts
+==========================
+
+Six lanes within 115,000 synthesized cells need a lane of at most about
+14,870 cells, against 22,388 in release 1.0. Three attempts went at the
+causes that the size report shows (Implementation Plan, section 2.2), each
+built as commits on a side branch, synthesized in full with ``make
+size-report`` and run through the bench with ``signoff run
+signoff/talc_hpe.toml --only design,bench``. None reached the size, so
+``LANES`` stays 4, the design stays release 1.0's RTL, and the commits stay
+off the design (merged into the history with the design's tree unchanged).
+
+Synthesis noise
+---------------
+
+Synthesis estimates that the core clock is missed by 150 to 226 ps in
+every netlist here, mostly on the lane's state loop, and with the clock out
+of reach it keeps the better of two effort levels, a choice that flips from
+one edit to the next:
+
+.. code-block:: text
+
+   release 1.0:      effort 3 stands; clock missed by 151 ps; latest path in the scan (u_class.data to u_class.rq_part)
+   attempt 1 (L7):   effort 2 stands; missed by 220 ps; cur_state to cur_state
+   attempt 3, five:  effort 2 stands; missed by 195 ps; cur_state to park_state
+
+The same lane RTL came out up to 2,000 cells apart in two netlists (21,895,
+21,970 and 23,909 a lane in three six-lane netlists of release 1.0's
+lane). The scan attempt was therefore also synthesized as a lane
+alone at 800, 870, 950 and 1,100 ps, and the mean is given as a control.
+
+Attempt 1: scan and hash
+------------------------
+
+=================================  ========  ======  ======  =======  =======
+Step                               Commit    Lane    Alone   Engine   Bench
+=================================  ========  ======  ======  =======  =======
+release 1.0                        396c161   22,388  20,393  115,318  pass
+L1, constant registers removed     8b3fb74   20,239  18,254  107,193  pass
+L2, size value by a shift          18ce6ed   21,832  18,056  113,838  pass
+L4, names matched in stage 1       e3c5fe7   19,983  18,172  106,023  pass
+(taken out again)                  592cd9a
+L3, line after the LF in the step  cb48668   19,582  18,191  104,180  pass
+(taken out again)                  ddfc369
+L7, target tables shared           4fd72b0   21,153  17,853  110,626  pass
+=================================  ========  ======  ======  =======  =======
+
+L1 removed the 309 registers a lane with a constant input, and a second
+round that their removal exposed. It saved about 2,100 cells, because the
+kept registers had blocked constant propagation. L2 saved about 200 as a
+lane alone, since the state step spends part of the scan's saving. L4 added
+46 stage registers and 106 cells, because synthesis already shares the
+second stage's byte comparisons, and L3 moved 541 cells from the scan into
+the step, which spends them again to hold its loop. Both were taken out. L7
+registers the wide target fields once for each target start and saves about
+200. The lane and engine columns of L2 and L7 come from the lower effort
+level and are not comparable with the others.
+
+After L7 the scan module alone is 9,492 cells: 5,089 in the line-end
+tables, 1,939 in the target hash, 834 in the header values and about 1,140
+in names, start lines and sizes.
+
+Attempt 2: lane shell
+---------------------
+
+Each step was built and measured alone at four lanes, except the six-lane
+rows.
+
+=========================================  ========  =====  ======  =======
+Step                                       Commit    Lanes  Lane    Engine
+=========================================  ========  =====  ======  =======
+time in a ring of SLOTS + 3 entries        f4ec296   4      22,495  115,350
+time held inverted in every other stage    1ccec3c   4      22,315  114,654
+two contexts                               d170da0   4      21,503  111,677
+one slot beside the copy register          8c09e3a   4      21,454  111,258
+park register as the third context         668f9d7   4      22,069  114,309
+write-back register as the park            d550c0d   4      21,886  113,482
+beat data held inverted in the slots       b0f44cf   4      21,775  112,427
+two contexts and one slot                  60eaca6   6      22,561  166,251
+release 1.0's lane                         46fa19f   6      23,907  175,247
+=========================================  ========  =====  ======  =======
+
+Two contexts, one slot and the write-back register as the park each fail
+the rate run at four lanes on its floor of 32 bytes a cycle on 64
+connections (21.33, 25.60 and 25.60), since four lanes have no spare parse
+capacity. Every other run passed. The ring lost more in its read
+multiplexer than it saved in registers. Holding a register inverted saves
+the inverter that the flip-flop's inverting output otherwise needs.
+
+The other units at six lanes were measured on commits 91c86fe (one
+write-buffer entry a lane, 110,304 cells at four lanes, every run passing)
+and 645e58c (six lanes: distributor 4,284, flow store 5,416, pairing
+7,407, other units 25,782).
+
+Attempt 3: together
+-------------------
+
+Attempts 1 and 2 (two contexts, one slot, inverted slot and time registers)
+and the one-entry write buffer were merged (commit 970da55) and
+synthesized at six and at five lanes.
+
+=====  ======  =======  ====================================================
+Lanes  Lane    Engine   Bench
+=====  ======  =======  ====================================================
+6      18,014  133,252  every run passes
+5      19,477  122,318  the rate run fails its floor on 64 connections
+                        (26.68 bytes a cycle); the other runs pass
+=====  ======  =======  ====================================================
+
+.. code-block:: text
+
+   six lanes: Lane 18,447 18,060 18,276 17,879 17,672 17,748   registers 2,889
+              Total 133,252 cells, 26,133 registers, 18 macros
+   five lanes: Lane 19,525 19,056 19,655 19,805 19,346         registers 2,889
+              Total 122,318 cells, 22,767 registers, 18 macros
+
+The six-lane bench, with release 1.0's binding, gave the rates below.
+
+.. code-block:: text
+
+   bench_bytes_per_cycle_4=32 _5=32 _6=32 _7=28 _8=32 _9=32 _10=32 _11=32 _12=32
+   _16=20.48 _20=32 _64=32 _interleaved=17.87 _six_after_stop=28.85
+   _eight_resumed=32 _eight_pairs=24.38 _nine_pairs=27.43
+
+Result
+------
+
+The best lane, 18,014 cells at six lanes, misses the 14,870 that six lanes
+need by about 3,100, and the five-lane engine exceeds the size limit of
+120,000. ``LANES`` stays 4, which the size limit allows with a lane of
+18,000 to 21,000 cells, and release 1.0 stays the released design. The
+rate rows stay open with release 1.0's figures and are now goals of the
+sign-off configuration (``signoff/pending``).
+
+The lane probe's contexts-full sections of the onebank run do not reach
+their state at six lanes (commit 645e58c), so ``make lane-probe`` would fail
+on a six-lane design until the vectors gain sections for it.
+
+Not run
+-------
+
+No attempt was placed, so the timing of L2's shift and of the single slot's
+path from the event FIFO's full flag to the slot's write enable is not
+known. Coverage, mutants and the equivalence run were not run on the
+attempts. An equivalence proof of the L1 lane against release 1.0's was
+inconclusive, since the re-encoded registers found no partners.
