@@ -449,7 +449,11 @@ exceeds the 120,000 that the size limit allows. ``LANES`` therefore stays
 at 4, the count that the size limit allows with a lane of about 18,000 to
 21,000 cells, and release 1.0 stays the released design. The measures of
 the attempts stand on their own branch of commits (run 22), and none is in
-the design.
+the design. At four lanes the measures that keep the lane's cycle
+behaviour bring the engine to 100,269 cells, and that netlist at an outline
+from 66% showed -20.1 ps at the clock tree stage and 2 tracks of global-route
+overflow (run 22), so it needs floorplan work before it can replace
+release 1.0's.
 
 2.3 Pairing unit
 ----------------

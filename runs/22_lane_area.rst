@@ -126,6 +126,24 @@ The six-lane bench, with release 1.0's binding, gave the rates below.
    _16=20.48 _20=32 _64=32 _interleaved=17.87 _six_after_stop=28.85
    _eight_resumed=32 _eight_pairs=24.38 _nine_pairs=27.43
 
+Four lanes with the measures
+----------------------------
+
+The measures that keep the lane's cycle behaviour (L1, L2, L7, the
+inverted slot and time registers of L5) and one write-buffer entry a lane
+were also built at four lanes (commit 07c3fa2). The engine came to 100,269
+cells (lanes 19,041 to 20,216), every bench run passed with release 1.0's
+rates, and coverage passed. At the outline from 66% starting utilization
+(206.84 x 289.522 um, 65.98%) the clock tree stage showed -20.1 ps setup at
+the slow corner, and global route stopped on 2 tracks of overflow, in two
+gcells of the logic band. That layout was not pursued further here.
+
+.. code-block:: text
+
+   FLOW-040 100269 cells, 21258 of them registers; the clock of 870 ps is missed by 197 ps
+   setup_wns_slow_ps -20.1   hold_wns_fast_ps 9.9
+   grt: 2 tracks of overflow after global route
+
 Result
 ------
 
@@ -143,8 +161,9 @@ on a six-lane design until the vectors gain sections for it.
 Not run
 -------
 
-No attempt was placed, so the timing of L2's shift and of the single slot's
+Only the four-lane build was placed, so the timing of the single slot's
 path from the event FIFO's full flag to the slot's write enable is not
-known. Coverage, mutants and the equivalence run were not run on the
+known, and L2's effect on the state loop is known only through that
+build's -20.1 ps at the clock tree stage. Coverage, mutants and the equivalence run were not run on the
 attempts. An equivalence proof of the L1 lane against release 1.0's was
 inconclusive, since the re-encoded registers found no partners.

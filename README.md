@@ -38,9 +38,17 @@ random cycles, as listed below. The rate on connection counts that do not
 divide evenly among the four lanes stays below 32 bytes a cycle and is
 listed as open.
 
-The figures below come from run 20, the release run, where it reported
-them, from run 19 (the timing group of the same layout with the release
-constraints) and otherwise from runs 17 and 18 (the same layout).
+Work toward release 1.1 is open (section Release 1.1 below). Since
+release 1.0 the pins stand in bus order along their edges, which changes
+the layout: the flow of commit f51483b routes and passes its ECO stage at
++5.1 ps setup (slow corner) and +7.0 ps hold (fast corner), and that
+layout has not been signed off (run 21). The RTL is release 1.0's, with
+four lanes.
+
+The figures below are release 1.0's. They come from run 20, the release
+run, where it reported them, from run 19 (the timing group of the same
+layout with the release constraints) and otherwise from runs 17 and 18
+(the same layout).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -98,10 +106,12 @@ What is closed and what is open:
   check in CI; the size report of the plan (`make size-report`); the
   hand-off views with the abstract, timing model and SDC readback checks,
   all in CI.
-- Open: the rate below 32 bytes a cycle on the counts in the table above
-  and in two binding cases of the review of run 16 (13 connections in
-  bursts of two beats at 13.46, and two busy connections kept on one lane
-  beside a spare lane at 17.96); all are listed in `signoff/pending`.
+- Open: the rate below 32 bytes a cycle on the counts in the table above,
+  on 9 connections in bursts of two (24.00), and in two binding cases of
+  the review of run 16 (13 connections in bursts of two beats at 13.46, and
+  two busy connections kept on one lane beside a spare lane at 17.96, both
+  bench sections since run 21). Each is a goal of the sign-off
+  configuration (added after release 1.0) and listed in `signoff/pending`.
 - Since RTL freeze at fdad833 the RTL changed only in the distributor's
   lane binding (commits 8fbe663, 0976893 and 10f87a3), which run 08's rate
   figures and the review of run 16 needed.
@@ -112,7 +122,9 @@ What is closed and what is open:
   cells, 59% of them in its two scan stages and their hash, which let its
   state step close at 869.5 ps (Implementation Plan, section 2.2, counted
   by `make size-report`). Six lanes would exceed the size limit, and three
-  cannot reach 32 bytes a cycle (run 03).
+  cannot reach 32 bytes a cycle (run 03). Three attempts at the lane's size
+  after release 1.0 reached 18,014 cells a lane at six lanes against the
+  14,870 needed (run 22, section Release 1.1).
 - Surviving mutants, with their reasons. Sign-off caught 29 of 30 mutants in run 17 (mutant 106, the histogram clock gate held open, is caught by `test=ahb`) and set mutant 8 aside by its own rule, redrawing another. 8 (the
   acknowledge cleared in every state rather than two) is proven equivalent
   to `talc_ahb_core` from a reset, at module scope with every input free
@@ -124,9 +136,12 @@ What is closed and what is open:
   single position but x = 0 (every i), (5,5) and (6,6). Those nine differ
   at module scope (`make mutant-proofs`). By reading the RTL, x = 0 changes
   only a table entry that the lane never reads, and (6,6) needs more than
-  the 8 bytes a lane chunk holds. Whether (5,5), which reaches the parse
-  step through a one-byte chunk whose size line ends in a bare LF, changes
-  an output is open.
+  the 8 bytes a lane chunk holds. (5,5) is reached by the section
+  'one-byte chunks, bare LF sweep' of `test=segments` (64 times, run 21),
+  and the bench passes on it: the mutated state resolves to the design's
+  own one chunk later, so no output of the engine changes. That rests on
+  a dump of every parse step of both copies, not on a proof; at module
+  scope the lane's write-back port carries the different state.
 - Limits of the sign-off, from its own notes: DRC runs the kit's deck on a
   sample of the die's windows; the RTL match rests partly on random
   cycles; one set of RC rules serves every corner; the macros have typical
@@ -144,8 +159,16 @@ What is closed and what is open:
   RTL change has been shown to take the sections out of their state. The
   histogram clock gate check of `test=ahb` covers that gate only. The
   resets run passes in sign-off's simulator but stops in the four-state
-  simulator in the section 'core reset across a read' (`in_ready` up 358
-  cycles after the release, not 260), and the cause is not established.
+  simulator in the section 'core reset across a read' (`in_ready`
+  reported 358 cycles after the release, not 260). The cause is a race in
+  the locked bench: its release monitor reads a cycle number that another
+  process writes in the same time step, in an order that the language
+  leaves free, and 358 is the distance to the previous release. `in_ready`
+  rises at the 260th edge after every release in both simulators
+  (`tests/probes/talc_release_probe.sv`, run 21). The bench is locked, so
+  the race stays listed. The contexts-full sections of the onebank run
+  do not reach their state with six lanes (run 22), so a design with more
+  lanes needs new sections for the probe.
 - The shift mode constraints hold the scan enable on the scan flops' SE
   pins rather than on the port (Talc-HPE Integration Guide, section 7), so
   that OpenSTA times the registers behind clock gates; with the case on
@@ -183,6 +206,45 @@ integrator's guide is the Talc-HPE Integration Guide (`doc/integration.rst`).
   random cycles). Details below.
 - Views: `make views` builds them into `build/talc_hpe/views/` from the
   ECO database, and `make views-check` checks them (section Use).
+
+## Release 1.1 (open)
+
+Release 1.1 is to take the plan's six lanes, with a lane small enough that
+six fit in release 1.0's size, and a binding that carries 32 bytes a cycle
+on every count of four or more connections. It is not reached, and release
+1.0 stays the released design; `git checkout 43f0636 && make signoff
+RELEASE=1` rebuilds and signs it off as in run 20.
+
+- The size analysis and the lane plan stand in the Talc-HPE Implementation
+  Plan, sections 2.1 and 2.2, and the plan's review findings in the
+  Talc-HPE Plan Review, section 2 (rows D1 to D12). The review found the
+  first six-lane binding losing rate by moves and the first estimate of
+  14,470 cells a lane too low, and the plan was restated.
+- Three attempts at the lane's size (run 22): the scan and hash measures
+  took a lane from 22,388 to 21,153 synthesized cells (17,853 as a lane
+  alone, against 20,393), the lane shell's measures from 22,388 to 21,454
+  at best, and all of them together with one write-buffer entry a lane gave
+  18,014 cells a lane and 133,252 for the engine at six lanes, and 122,318
+  at five. Six lanes within 115,000 cells need about 14,870 a lane, and
+  the size limit allows 120,000, so `LANES` stays 4. The attempts' commits
+  are kept in the history by a merge that leaves the design unchanged, and
+  none is in the design.
+- At four lanes the measures that keep the lane's cycle behaviour give
+  100,269 cells (run 22, commit 07c3fa2); at an outline from 66% that
+  netlist showed -20.1 ps setup at the clock tree stage and 2 tracks of
+  global-route overflow, and it is not in the design.
+- With the lanes of attempt 3 at six lanes and release 1.0's binding, the
+  bench's rate run gave 32.00 on 4 to 6 and 8 to 12, 20 and 64
+  connections in turn, 28.00 on 7 and 20.48 on 16 (run 22). The plan's
+  binding for six lanes is derived but not built.
+- Closed since release 1.0: the pin order (commit e48798b, `make
+  check-pins` in CI), the cause of the resets run's stop in the four-state
+  simulator (a race in the locked bench, run 21), the lane probe's
+  self-test (commit e08b13a). Mutant 24 at (5,5) is now reached by a
+  vector section, which shows no output change; it stays a survivor, and
+  no proof covers it (run 21).
+  The two binding cases of review rows B5 and B6 are now bench sections
+  (13.46 and 17.96 bytes a cycle).
 
 ## Use
 
