@@ -372,9 +372,9 @@ Reading release 1.0 gave the three findings below.
      - The size report by function (Implementation Plan, section 2.2) shows
        the scan stages and hash at 13,200 cells, 309 constant registers a
        lane and one inverter for most registers. The measures L1 to L7 of
-       section 2.1 were tried in three attempts, which reached about 18,900
-       cells a lane at six lanes against the 14,850 needed. The lane count
-       stays at four and the rate rows stay open.
+       section 2.1 were tried in three attempts, which reached 18,014 cells
+       a lane at six lanes (run 22) against the 14,870 needed. The lane
+       count stays at four and the rate rows stay open.
      - ``make size-report`` on each attempt's netlist (section 2.2);
        ``test=rate``
    * - F2
