@@ -132,8 +132,10 @@ Four lanes with the measures
 The measures that keep the lane's cycle behaviour (L1, L2, L7, the
 inverted slot and time registers of L5) and one write-buffer entry a lane
 were also built at four lanes (commit 07c3fa2). The engine came to 100,269
-cells (lanes 19,041 to 20,216), every bench run passed with release 1.0's
-rates, and coverage passed. At the outline from 66% starting utilization
+cells (lanes 19,041 to 20,216), and ``signoff run --only
+lock,design,bench,coverage,mutants`` passed on it: every bench run with
+release 1.0's rates, coverage, and both mutant bars, with mutant 24 again
+the survivor reported. At the outline from 66% starting utilization
 (206.84 x 289.522 um, 65.98%) the clock tree stage showed -20.1 ps setup at
 the slow corner, and global route stopped on 2 tracks of overflow, in two
 gcells of the logic band. That layout was not pursued further here.
