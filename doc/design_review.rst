@@ -372,9 +372,12 @@ Reading release 1.0 gave the three findings below.
      - The size report by function (Implementation Plan, section 2.2) shows
        the scan stages and hash at 13,200 cells, 309 constant registers a
        lane and one inverter for most registers. The measures L1 to L7 of
-       section 2.1 were tried in three attempts, which reached 18,014 cells
-       a lane at six lanes (run 22) against the 14,870 needed. The lane
-       count stays at four and the rate rows stay open.
+       section 2.1 and L8 were tried in three attempts, which reached
+       15,832 cells a lane at six lanes (run 22) against the 14,870 needed,
+       and 108,203 cells for five lanes, whose bench passes at rates no
+       lower than release 1.0's. Five lanes are not yet in the design,
+       since their placed state loop misses by 66.3 ps, and the rate rows
+       stay open.
      - ``make size-report`` on each attempt's netlist (section 2.2);
        ``test=rate``
    * - F2
@@ -471,8 +474,11 @@ runs. The plan of section 2.1 now holds the fixes below.
        assignment five lanes give 24.0, 28.0 and 29.3 on 6, 7 and 11
        connections in turn.
      - medium
-     - The plan gives the five-lane figures of the fixed assignment, and
-       five lanes are not built while their engine exceeds 115,000 cells.
+     - Five lanes of the third attempt come to 108,203 cells and were run
+       on the bench with release 1.0's binding: 24.00, 28.00 and 29.33 on
+       6, 7 and 11 connections in turn, as the fixed assignment gives, and
+       32.00 on 5, 8 to 10 and 12 (run 22). A five-lane binding with moves
+       is not derived.
      - ``test=rate`` at the built ``LANES``
    * - D7
      - L2 and L3 put a nibble shift, an adder and a 9-entry read in series on

@@ -119,6 +119,12 @@ L6    Two contexts beside the park register, in place of three. With six
       lane binding).
 L7    The request target tables of the eight start positions share their
       segment logic.
+L8    The line-end tables are resolved only where the step reads them. Trailer
+      and header lines take at least 2 bytes and a chunk-size line with its
+      data at least 4, so a hop reads only the entries that a chain can reach,
+      the third and fourth hops are taken only at the positions that can need
+      them, and the entries of position 0, which is the carried-in line that
+      the step parses itself, are not kept.
 ====  =========================================================================
 
 The estimate by function is listed below against release 1.0 (run 17, mean
@@ -147,11 +153,11 @@ Lane         22,388                 17,640
 The same lane synthesizes to about 1,300 cells more at six lanes than at
 four, and identical RTL has come out up to 2,000 cells apart in two
 netlists, so the estimate at six lanes is about 18,900 a lane. That misses
-the 14,500 that six lanes within 115,000 cells need (14,850 with the other
-units as measured at six lanes) by about 4,000. No measure found so far
-closes that gap. The scan would have to lose another 4,000 cells, which
-means resolving fewer line kinds or positions ahead of the step, and that
-moves work into the state loop, which is the lane's critical path.
+the 14,500 that six lanes within 115,000 cells need (14,870 with the other
+units as measured at six lanes) by about 4,000. L8 was found after this
+estimate, at the line-end tables that draw most of the scan's cells, and
+the six-lane netlist with it measured 15,832 cells a lane (section 2.2),
+still about 960 above that need.
 
 L2 puts a nibble shift ahead of the size value in the state loop, which was
 release 1.0's worst path (run 09, -0.3 ps at placement, closed by the
@@ -428,7 +434,7 @@ figure is the mean of the lanes.
      - two contexts or one slot fail the rate run's floor on 64
        connections (21.33 and 25.60), since four lanes have no capacity to
        spare; the park as a context and the inverted registers pass
-   * - 3
+   * - 1, 2
      - 1 and 2 together (two contexts, one slot, inverted slot and time
        registers) with one write-buffer entry a lane
      - 6
@@ -436,24 +442,50 @@ figure is the mean of the lanes.
      - 133,252
      - every run passes; 32.00 on 4 to 6 and 8 to 12, 20 and 64 in turn,
        28.00 on 7, 20.48 on 16, 17.87 interleaved, 24.38 on eight in pairs
-   * - 3
+   * - 1, 2
      - the same RTL at five lanes
      - 5
      - 19,477
      - 122,318
-     - the rate run misses its floor on 64 connections (26.68, run 22)
+     - the rate run misses its floor on 64 connections (26.68)
+   * - 3
+     - L8 at the line-end tables, on top of the six-lane row above
+     - 6
+     - 15,832 (alone 15,557 against 17,494)
+     - 120,145
+     - every run passes, rates as the six-lane row above
+   * - 3
+     - L8 with L1, L2, L7, the inverted slot and time registers, two slots,
+       three contexts and one write-buffer entry a lane
+     - 5
+     - 16,792
+     - 108,203
+     - every run passes; 32.00 on 4, 5, 8 to 10, 12, 20 and 64 in turn, on
+       eight and nine in pairs and on both binding cases (rows B5 and
+       B6), 24.00 on 6,
+       28.00 on 7, 29.33 on 11, 27.31 on 16, 24.95 interleaved, 24.25 and
+       31.75 after the stop
 
-The best lane, about 18,000 cells at six lanes, misses the 14,870 that six
-lanes within 115,000 need, and the five-lane engine of the same RTL
-exceeds the 120,000 that the size limit allows. ``LANES`` therefore stays
-at 4, the count that the size limit allows with a lane of about 18,000 to
-21,000 cells, and release 1.0 stays the released design. The measures of
-the attempts stand on their own branch of commits (run 22), and none is in
-the design. At four lanes the measures that keep the lane's cycle
-behaviour bring the engine to 100,269 cells, and that netlist at an outline
-from 66% showed -20.1 ps at the clock tree stage and 2 tracks of global-route
-overflow (run 22), so it needs floorplan work before it can replace
-release 1.0's.
+The best lane, 15,832 cells at six lanes, misses the 14,870 that six lanes
+within 115,000 need by about 960, and the six-lane engine (120,145) exceeds
+the 120,000 that the size limit allows by 145 cells. Five lanes of attempt
+3 come to 108,203 cells, within 115,000, and every bench run passes with
+release 1.0's binding, at a rate that is at least release 1.0's on every
+figure of the sweep. Five is therefore the count that the size limit
+allows, and it goes on. Five lanes still miss 32 bytes a cycle on 6, 7, 11
+and 16 connections in turn, interleaved and after a stop, where the fixed
+assignment of release 1.0's binding sets the rate.
+
+Placed at an outline from 66% starting utilization (210.944 x 295.192 um,
+66.03%), the five-lane netlist's worst state-loop path after placement
+repair misses by 66.3 ps (``cur_state`` to ``cur_state`` of lane 4), against
+31.7 ps for release 1.0's netlist at the same stage, and 5% of the period
+is 43.5 ps (run 22). The measures of the attempts stand on their own branch
+of commits, none is in the design yet, and release 1.0 stays the released
+design until the five-lane layout closes. At four lanes the measures that
+keep the lane's cycle behaviour bring the engine to 100,269 cells, and that
+netlist at an outline from 66% showed -20.1 ps at the clock tree stage and
+2 tracks of global-route overflow (run 22).
 
 2.3 Pairing unit
 ----------------

@@ -10,9 +10,10 @@ Six lanes within 115,000 synthesized cells need a lane of at most about
 causes that the size report shows (Implementation Plan, section 2.2), each
 built as commits on a side branch, synthesized in full with ``make
 size-report`` and run through the bench with ``signoff run
-signoff/talc_hpe.toml --only design,bench``. None reached the size, so
-``LANES`` stays 4, the design stays release 1.0's RTL, and the commits stay
-off the design (merged into the history with the design's tree unchanged).
+signoff/talc_hpe.toml --only design,bench``. None reached the six-lane size.
+Five lanes of the third attempt fit within 115,000 cells, and their
+placement was judged. The design stays release 1.0's RTL, and the commits
+stay off it (merged into the history with the design's tree unchanged).
 
 Synthesis noise
 ---------------
@@ -96,8 +97,8 @@ write-buffer entry a lane, 110,304 cells at four lanes, every run passing)
 and 645e58c (six lanes: distributor 4,284, flow store 5,416, pairing
 7,407, other units 25,782).
 
-Attempt 3: together
--------------------
+Attempts 1 and 2 together
+-------------------------
 
 Attempts 1 and 2 (two contexts, one slot, inverted slot and time registers)
 and the one-entry write buffer were merged (commit 970da55) and
@@ -126,6 +127,68 @@ The six-lane bench, with release 1.0's binding, gave the rates below.
    _16=20.48 _20=32 _64=32 _interleaved=17.87 _six_after_stop=28.85
    _eight_resumed=32 _eight_pairs=24.38 _nine_pairs=27.43
 
+Attempt 3: line-end tables
+--------------------------
+
+The line-end tables draw 5,089 of the scan module's 9,492 cells. Trailer
+and header lines take at least 2 bytes and a chunk-size line with its data
+at least 4, so each hop now reads only the entries that a chain can reach,
+the third and fourth hops are taken only at the positions that can need
+them, and the entries of position 0, the carried-in line that the step
+parses itself, are not kept (measure L8, commit e97921e, on top of
+970da55). Sharing one hop structure between trailer and header lines was
+tried as well and taken out, since their end results differ and the lane
+alone grew by 163 cells.
+
+==========================  ===========  ===========
+Figure                      970da55      e97921e
+==========================  ===========  ===========
+Lane alone (control)        17,494       15,557
+Lane, six-lane netlist      18,014       15,832
+Scan module alone           9,492        7,451
+Engine, six lanes           133,252      120,145
+Synthesis estimate          missed by    missed by
+                            206 ps       147 ps
+==========================  ===========  ===========
+
+Both builds are effort-3 builds, every bench run passed with the rates of
+970da55, and the lane alone met its loop at 870 ps with 3.9 ps less to
+spare than before (loop slack -3.88 ps against -10.07 ps). The new scan
+module was also compared with the old one in simulation on 1.2 million
+random chunks, with no difference on any output but the two entries tied
+off, and raising each new lower bound by one was caught each time.
+
+L8 was then put on the four-lane build of the measures below, with two
+slots and three contexts, and synthesized at five lanes (commit cf0b859,
+outline in commit 696708a).
+
+.. code-block:: text
+
+   lane 0 17,169   lane 1 16,739   lane 2 16,646   lane 3 16,953   lane 4 16,451
+   distributor 3,762   flow store 4,896   pairing 6,970
+   Total 108,203 cells, 24,988 registers, 18 macros   (effort 3; estimate missed by 163 ps)
+
+Every bench run passed, with these rates:
+
+.. code-block:: text
+
+   _4=32 _5=32 _6=24 _7=28 _8=32 _9=32 _10=32 _11=29.33 _12=32 _16=27.31 _20=32 _64=32
+   _interleaved=24.95 _six_after_stop=24.25 _eight_resumed=31.75 _eight_pairs=32
+   _nine_pairs=32 min_other=32 (B5 and B6) bank_stride=24.38 bank_shared=23.7
+
+Each is at least release 1.0's figure. The five-lane netlist was placed at
+an outline from 66% starting utilization, 210.944 x 295.192 um (62,269
+um2, 1.3994:1, 66.03%). After placement repair the worst state-loop path
+missed by 66.3 ps, where release 1.0's netlist misses by 31.7 ps at the same
+stage, and the placed report's worst setup path, from ``scan_en`` into the
+flow store's read registers, by 295.4 ps (TNS -82.7 ns, against -194.8 ps
+and -61.5 ns). 5% of the period is 43.5 ps.
+
+.. code-block:: text
+
+   [INFO LPN-0116] The worst path runs from g_lane[4].u_lane.cur_state[6] to
+   g_lane[4].u_lane.cur_state[1], with slack -66.288. It needs a period of 935.788 of clk.
+
 Four lanes with the measures
 ----------------------------
 
@@ -149,23 +212,27 @@ gcells of the logic band. That layout was not pursued further here.
 Result
 ------
 
-The best lane, 18,014 cells at six lanes, misses the 14,870 that six lanes
-need by about 3,100, and the five-lane engine exceeds the size limit of
-120,000. ``LANES`` stays 4, which the size limit allows with a lane of
-18,000 to 21,000 cells, and release 1.0 stays the released design. The
-rate rows stay open with release 1.0's figures and are now goals of the
-sign-off configuration (``signoff/pending``).
+The best lane, 15,832 cells at six lanes, misses the 14,870 that six lanes
+need by about 960, and the six-lane engine exceeds the size limit of
+120,000 by 145 cells. Five lanes come to 108,203 cells, within 115,000, and
+pass every bench run at rates no lower than release 1.0's, so five is the
+count that the size limit allows. Their placement misses the state loop by
+66.3 ps, more than 5% of the period, so the five-lane design needs timing
+work at the state loop before its layout, and release 1.0 stays the
+released design meanwhile. The rate rows stay open with release 1.0's
+figures and are goals of the sign-off configuration (``signoff/pending``).
 
 The lane probe's contexts-full sections of the onebank run do not reach
 their state at six lanes (commit 645e58c), so ``make lane-probe`` would fail
-on a six-lane design until the vectors gain sections for it.
+on a six-lane design until the vectors gain sections for it. It was not run
+at five lanes.
 
 Not run
 -------
 
-Only the four-lane build was placed, so the timing of the single slot's
-path from the event FIFO's full flag to the slot's write enable is not
-known, and L2's effect on the state loop is known only through that
-build's -20.1 ps at the clock tree stage. Coverage, mutants and the equivalence run were not run on the
+Only the four-lane and five-lane builds were placed, both with two slots,
+so the timing of the single slot's path from the event FIFO's full flag to
+the slot's write enable is not known. Coverage and mutants ran on the
+four-lane build only. Coverage, mutants and the equivalence run were not run on the
 attempts. An equivalence proof of the L1 lane against release 1.0's was
 inconclusive, since the re-encoded registers found no partners.

@@ -123,8 +123,9 @@ What is closed and what is open:
   state step close at 869.5 ps (Implementation Plan, section 2.2, counted
   by `make size-report`). Six lanes would exceed the size limit, and three
   cannot reach 32 bytes a cycle (run 03). Three attempts at the lane's size
-  after release 1.0 reached 18,014 cells a lane at six lanes against the
-  14,870 needed (run 22, section Release 1.1).
+  after release 1.0 reached 15,832 cells a lane at six lanes against the
+  14,870 needed, and 108,203 cells for five lanes (run 22, section Release
+  1.1).
 - Surviving mutants, with their reasons. Sign-off caught 29 of 30 mutants in run 17 (mutant 106, the histogram clock gate held open, is caught by `test=ahb`) and set mutant 8 aside by its own rule, redrawing another. 8 (the
   acknowledge cleared in every state rather than two) is proven equivalent
   to `talc_ahb_core` from a reset, at module scope with every input free
@@ -220,23 +221,29 @@ RELEASE=1` rebuilds and signs it off as in run 20.
   Talc-HPE Plan Review, section 2 (rows D1 to D12). The review found the
   first six-lane binding losing rate by moves and the first estimate of
   14,470 cells a lane too low, and the plan was restated.
-- Three attempts at the lane's size (run 22): the scan and hash measures
-  took a lane from 22,388 to 21,153 synthesized cells (17,853 as a lane
-  alone, against 20,393), the lane shell's measures from 22,388 to 21,454
-  at best, and all of them together with one write-buffer entry a lane gave
-  18,014 cells a lane and 133,252 for the engine at six lanes, and 122,318
-  at five. Six lanes within 115,000 cells need about 14,870 a lane, and
-  the size limit allows 120,000, so `LANES` stays 4. The attempts' commits
-  are kept in the history by a merge that leaves the design unchanged, and
-  none is in the design.
+- Three attempts at the lane's size (run 22). The scan and hash measures
+  took a lane alone from 20,393 to 17,853 cells, the lane shell's from
+  22,388 to 21,454 at best, and the third attempt, which resolves the
+  line-end tables only where the state step reads them, brought the lane
+  to 15,832 cells at six lanes (engine 120,145). Six lanes within 115,000
+  cells need about 14,870 a lane, and the size limit allows 120,000, so
+  six lanes do not fit.
+- Five lanes of the third attempt, with two slots and three contexts, come
+  to 108,203 cells and pass every bench run with release 1.0's binding, at
+  rates no lower than release 1.0's: 32.00 on 4, 5, 8 to 10, 12, 20 and 64
+  connections in turn, on nine in pairs and on both binding cases, 27.31 on
+  16, 24.95 interleaved, still 24.00, 28.00 and 29.33 on 6, 7 and 11. Five
+  is the count that the size limit allows. Placed at an outline from 66%
+  (210.944 x 295.192 um) its state loop misses by 66.3 ps after placement
+  repair, against 31.7 ps for release 1.0 at the same stage, so it needs
+  timing work before its layout. None of the attempts is in the design:
+  their commits are kept in the history by a merge that leaves the design
+  unchanged, and `LANES` is 4.
 - At four lanes the measures that keep the lane's cycle behaviour give
-  100,269 cells (run 22, commit 07c3fa2); at an outline from 66% that
-  netlist showed -20.1 ps setup at the clock tree stage and 2 tracks of
-  global-route overflow, and it is not in the design.
-- With the lanes of attempt 3 at six lanes and release 1.0's binding, the
-  bench's rate run gave 32.00 on 4 to 6 and 8 to 12, 20 and 64
-  connections in turn, 28.00 on 7 and 20.48 on 16 (run 22). The plan's
-  binding for six lanes is derived but not built.
+  100,269 cells (commit 07c3fa2); at an outline from 66% that netlist
+  showed -20.1 ps setup at the clock tree stage and 2 tracks of
+  global-route overflow.
+- The plan's binding for six lanes is derived but not built.
 - Closed since release 1.0: the pin order (commit e48798b, `make
   check-pins` in CI), the cause of the resets run's stop in the four-state
   simulator (a race in the locked bench, run 21), the lane probe's
