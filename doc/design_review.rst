@@ -376,8 +376,8 @@ Reading release 1.0 gave the three findings below.
        15,832 cells a lane at six lanes (run 22) against the 14,870 needed,
        and 108,203 cells for five lanes, whose bench passes at rates no
        lower than release 1.0's. Five lanes are not yet in the design,
-       since their placed state loop misses by 66.3 ps, and the rate rows
-       stay open.
+       since their routed state loop misses setup by 39.7 ps, and the rate
+       rows stay open.
      - ``make size-report`` on each attempt's netlist (section 2.2);
        ``test=rate``
    * - F2

@@ -480,9 +480,11 @@ Placed at an outline from 66% starting utilization (210.944 x 295.192 um,
 66.03%), the five-lane netlist's worst state-loop path after placement
 repair misses by 66.3 ps (``cur_state`` to ``cur_state`` of lane 4), against
 31.7 ps for release 1.0's netlist at the same stage, and 5% of the period
-is 43.5 ps (run 22). The measures of the attempts stand on their own branch
-of commits, none is in the design yet, and release 1.0 stays the released
-design until the five-lane layout closes. At four lanes the measures that
+is 43.5 ps (run 22). Routed, the same layout misses setup by 39.7 ps at
+the slow corner with no overflow and no router DRC marker, at an SLVT share
+of 20.1%. The measures of the attempts stand on their own branch of commits,
+none is in the design yet, and release 1.0 stays the released design until
+the five-lane layout closes. At four lanes the measures that
 keep the lane's cycle behaviour bring the engine to 100,269 cells, and that
 netlist at an outline from 66% showed -20.1 ps at the clock tree stage and
 2 tracks of global-route overflow (run 22).

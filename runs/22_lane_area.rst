@@ -92,6 +92,16 @@ capacity. Every other run passed. The ring lost more in its read
 multiplexer than it saved in registers. Holding a register inverted saves
 the inverter that the flip-flop's inverting output otherwise needs.
 
+L5 was then carried through the rest of the shell at six lanes, on top of
+two contexts and one slot (commits 11a2ae0, f1856bf, e7e53a2, 2f09b27): the
+slots, the event FIFO's head, the write-back state, the middle stage's flow
+and every other fetch-context stage held inverted. Since the effort level
+flips, each step was also built at the lower effort with three seeds, and
+the mean lane went from 22,433 to 22,054 cells, with every bench run
+unchanged. Holding ``cur_state``, ``park_state``, ``chunk_data`` or the flow
+IDs inverted cost cells, because the logic reads both polarities, and was
+not kept.
+
 The other units at six lanes were measured on commits 91c86fe (one
 write-buffer entry a lane, 110,304 cells at four lanes, every run passing)
 and 645e58c (six lanes: distributor 4,284, flow store 5,416, pairing
@@ -189,6 +199,24 @@ and -61.5 ns). 5% of the period is 43.5 ps.
    [INFO LPN-0116] The worst path runs from g_lane[4].u_lane.cur_state[6] to
    g_lane[4].u_lane.cur_state[1], with slack -66.288. It needs a period of 935.788 of clk.
 
+The same build was taken on through the clock trees, global and detailed
+routing and the ECO stage (``make check-route``, 8 threads). It routed with
+no overflow and no router DRC marker, and met hold, but missed setup at the
+slow corner by 39.7 ps, within the 43.5 ps that is 5% of the period. The
+ECO stage swapped no cell to a faster threshold, and SLVT stands at 20.1% of
+the logic cells, below the 25% limit, so the state loop has room for the
+swaps that closed release 1.0 (run 16).
+
+.. code-block:: text
+
+   Worst slack (ps)     before     after
+   setup slow            -39.7     -39.7
+   hold  slow              8.8      17.9
+   setup fast            177.5     177.1
+   hold  fast              1.6      10.1
+   eco: 0 SLVT cells took their LVT twin, SLVT 20.1% of 139498 logic cells
+   check_route: FAIL (route_setup)
+
 Four lanes with the measures
 ----------------------------
 
@@ -217,9 +245,9 @@ need by about 960, and the six-lane engine exceeds the size limit of
 120,000 by 145 cells. Five lanes come to 108,203 cells, within 115,000, and
 pass every bench run at rates no lower than release 1.0's, so five is the
 count that the size limit allows. Their placement misses the state loop by
-66.3 ps, more than 5% of the period, so the five-lane design needs timing
-work at the state loop before its layout, and release 1.0 stays the
-released design meanwhile. The rate rows stay open with release 1.0's
+66.3 ps and their routed layout by 39.7 ps, within 5% of the period, so the
+five-lane design needs the state loop closed before it can replace release
+1.0, which stays the released design meanwhile. The rate rows stay open with release 1.0's
 figures and are goals of the sign-off configuration (``signoff/pending``).
 
 The lane probe's contexts-full sections of the onebank run do not reach

@@ -235,8 +235,10 @@ RELEASE=1` rebuilds and signs it off as in run 20.
   16, 24.95 interleaved, still 24.00, 28.00 and 29.33 on 6, 7 and 11. Five
   is the count that the size limit allows. Placed at an outline from 66%
   (210.944 x 295.192 um) its state loop misses by 66.3 ps after placement
-  repair, against 31.7 ps for release 1.0 at the same stage, so it needs
-  timing work before its layout. None of the attempts is in the design:
+  repair, against 31.7 ps for release 1.0 at the same stage, and routed
+  through the ECO stage it misses setup by 39.7 ps at the slow corner
+  (hold met, no overflow, no router DRC, SLVT 20.1%), so its state loop
+  needs closing before it can replace release 1.0. None of the attempts is in the design:
   their commits are kept in the history by a merge that leaves the design
   unchanged, and `LANES` is 4.
 - At four lanes the measures that keep the lane's cycle behaviour give
