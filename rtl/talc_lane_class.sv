@@ -84,6 +84,9 @@ module talc_lane_class (
   // ---------------------------------------------------------------------------
   // Table outputs ahead of their register
   // ---------------------------------------------------------------------------
+  // The tables keep their full shape, and the bits that never change are
+  // left out of the register.
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [3:0]          scan_first_lf;
   logic                scan_lead_cr;
   logic [7:0][3:0]     scan_nibble;
@@ -150,6 +153,7 @@ module talc_lane_class (
   logic [7:0]          scan_rq_part_used;
   logic [7:0]          scan_rq_bad;
   logic [7:0]          scan_rq_error;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // ---------------------------------------------------------------------------
   // Descriptor kinds
@@ -491,24 +495,61 @@ module talc_lane_class (
   // ---------------------------------------------------------------------------
   // Stage register
   // ---------------------------------------------------------------------------
-  logic [8:0][7:0] tr_two_q;
-  logic [8:0][7:0] line_two_q;
-  logic [8:0][7:0] hop_dend_q;
-  logic [8:0][7:0] hop_size_q;
-  logic [7:0]      hop_cr_q;
-  logic [7:0]      hop_skip_q;
+  // Only the descriptor bits that can vary are registered. Trailer hops
+  // lead to kinds below K_HE and header hops to kinds from K_HE up, a data
+  // end leads to K_SIZE or K_DEND, and a size line that starts in the last
+  // byte ends there. The entries for position 8 hold no byte, since a chunk
+  // never holds more than 8, so they are constant.
+  logic [7:0][6:0] tr_two_q;
+  logic [7:0][6:0] line_two_q;
+  logic [7:0][4:0] hop_dend_q;
+  logic [6:0][6:0] hop_size_q;
+  logic            hop_size_last_q;
+  logic [6:0]      hop_cr_q;
+  logic [4:0]      hop_skip_q;
 
   always_ff @(posedge clk) begin
     if (load_first) begin
-      data       <= in_data;
-      count      <= in_count;
-      tr_two_q   <= tr_two;
-      line_two_q <= line_two;
-      hop_dend_q <= hop_dend;
-      hop_size_q <= hop_size;
-      hop_cr_q   <= hop_cr[0];
-      hop_skip_q <= hop_skip[0];
+      data            <= in_data;
+      count           <= in_count;
+      for (int x = 0; x < 8; x++) begin
+        tr_two_q[x]   <= tr_two[x][6:0];
+        line_two_q[x] <= line_two[x][6:0];
+        hop_dend_q[x] <= {hop_dend[x][7:4] == K_SIZE, hop_dend[x][3:0]};
+      end
+      for (int x = 0; x < 7; x++) begin
+        hop_size_q[x] <= hop_size[x][6:0];
+      end
+      hop_size_last_q <= (hop_size[7][7:4] == K_ERR);
+      hop_cr_q        <= hop_cr[0][6:0];
+      hop_skip_q      <= {hop_skip[0][7:4] == K_HSKIP, hop_skip[0][3:0]};
     end
+  end
+
+  // stage tables as read
+  logic [8:0][7:0] tr_two_table;
+  logic [8:0][7:0] line_two_table;
+  logic [8:0][7:0] dend_table;
+  logic [8:0][7:0] size_table;
+  logic [7:0]      cr_desc;
+  logic [7:0]      skip_desc;
+
+  always_comb begin
+    for (int x = 0; x < 8; x++) begin
+      tr_two_table[x]   = {1'b0, tr_two_q[x]};
+      line_two_table[x] = {1'b1, line_two_q[x]};
+      dend_table[x]     = {hop_dend_q[x][4] ? K_SIZE : K_DEND, hop_dend_q[x][3:0]};
+    end
+    for (int x = 0; x < 7; x++) begin
+      size_table[x]     = {1'b0, hop_size_q[x]};
+    end
+    size_table[7]       = {hop_size_last_q ? K_ERR : K_SIZE, 4'd7};
+    tr_two_table[8]     = {K_TR, 4'd8};
+    line_two_table[8]   = {K_HS, 4'd8};
+    dend_table[8]       = {K_DEND, 4'd8};
+    size_table[8]       = {K_SIZE, 4'd8};
+    cr_desc             = {1'b1, hop_cr_q};
+    skip_desc           = {hop_skip_q[4] ? K_HSKIP : K_HS, hop_skip_q[3:0]};
   end
 
   // ---------------------------------------------------------------------------
@@ -520,14 +561,14 @@ module talc_lane_class (
 
   always_comb begin
     for (int x = 0; x < 9; x++) begin
-      tr_four[x]   = (tr_two_q[x][7:4] == K_TR) ? pick8(tr_two_q, tr_two_q[x][3:0]) : tr_two_q[x];
-      line_four[x] = (line_two_q[x][7:4] == K_HS) ? pick8(line_two_q, line_two_q[x][3:0]) : line_two_q[x];
+      tr_four[x]   = (tr_two_table[x][7:4] == K_TR) ? pick8(tr_two_table, tr_two_table[x][3:0]) : tr_two_table[x];
+      line_four[x] = (line_two_table[x][7:4] == K_HS) ? pick8(line_two_table, line_two_table[x][3:0]) : line_two_table[x];
     end
   end
 
   always_comb begin
     for (int x = 0; x < 9; x++) begin
-      size_one[x] = (hop_size_q[x][7:4] == K_TR) ? pick8(tr_four, hop_size_q[x][3:0]) : hop_size_q[x];
+      size_one[x] = (size_table[x][7:4] == K_TR) ? pick8(tr_four, size_table[x][3:0]) : size_table[x];
     end
   end
 
@@ -539,14 +580,14 @@ module talc_lane_class (
 
   always_comb begin
     for (int x = 0; x < 9; x++) begin
-      scan_after_dend[x] = (hop_dend_q[x][7:4] == K_SIZE) ? pick8(scan_after_size, hop_dend_q[x][3:0]) : hop_dend_q[x];
+      scan_after_dend[x] = (dend_table[x][7:4] == K_SIZE) ? pick8(scan_after_size, dend_table[x][3:0]) : dend_table[x];
     end
   end
 
   assign scan_after_trailer = tr_four;
   assign scan_hdr_line      = line_four[0];
-  assign scan_hdr_cr        = (hop_cr_q[7:4] == K_HS) ? pick8(line_four, hop_cr_q[3:0]) : hop_cr_q;
-  assign scan_hdr_next      = (hop_skip_q[7:4] == K_HS) ? pick8(line_four, hop_skip_q[3:0]) : hop_skip_q;
+  assign scan_hdr_cr        = (cr_desc[7:4] == K_HS) ? pick8(line_four, cr_desc[3:0]) : cr_desc;
+  assign scan_hdr_next      = (skip_desc[7:4] == K_HS) ? pick8(line_four, skip_desc[3:0]) : skip_desc;
 
   // ---------------------------------------------------------------------------
   // Second stage: message starts, from the back
@@ -984,44 +1025,38 @@ module talc_lane_class (
       first_lf        <= scan_first_lf;
       lead_cr         <= scan_lead_cr;
       nibble          <= scan_nibble;
-      start_at        <= scan_start_at;
-      after_dend      <= scan_after_dend;
-      after_size      <= scan_after_size;
-      lf_trailer      <= scan_lf_trailer;
-      lf_size         <= scan_lf_size;
-      lf_start        <= scan_lf_start;
+      start_at[7:0]   <= scan_start_at[7:0];
+      lf_trailer[6:0] <= scan_lf_trailer[6:0];
+      lf_size[6:0]    <= scan_lf_size[6:0];
+      lf_start[4:0]   <= scan_lf_start[4:0];
       lf_room         <= scan_lf_room;
-      lf_dend         <= scan_lf_dend;
-      hdr_line        <= scan_hdr_line;
-      hdr_cr          <= scan_hdr_cr;
-      hdr_next        <= scan_hdr_next;
+      hdr_line[6:0]   <= scan_hdr_line[6:0];
+      hdr_cr[6:0]     <= scan_hdr_cr[6:0];
+      hdr_next[6:0]   <= scan_hdr_next[6:0];
       sp_first        <= scan_sp_first;
       sp_second       <= scan_sp_second;
       head_full       <= scan_head_full;
       head_part       <= scan_head_part;
       version_ok      <= scan_version_ok;
-      version_fresh   <= scan_version_fresh;
-      status_ok       <= scan_status_ok;
+      version_fresh[7:0] <= scan_version_fresh[7:0];
+      status_ok[12:0] <= scan_status_ok[12:0];
       status_fresh    <= scan_status_fresh;
-      cl_full         <= scan_cl_full;
+      cl_full[14:7]   <= scan_cl_full[14:7];
       cl_part         <= scan_cl_part;
-      te_full         <= scan_te_full;
+      te_full[17:10]  <= scan_te_full[17:10];
       te_part         <= scan_te_part;
       cl_digits       <= scan_cl_digits;
       cl_zeros        <= scan_cl_zeros;
       cl_packed       <= scan_cl_packed;
-      cl_bad_from     <= scan_cl_bad_from;
+      cl_bad_from[7:0] <= scan_cl_bad_from[7:0];
       te_first        <= scan_te_first;
       te_rest         <= scan_te_rest;
       te_count        <= scan_te_count;
-      te_fresh        <= scan_te_fresh;
-      te_fresh_count  <= scan_te_fresh_count;
+      te_fresh[7:1]   <= scan_te_fresh[7:1];
       hex_run         <= scan_hex_run;
       hex_value       <= scan_hex_value;
       hex_term        <= scan_hex_term;
-      size_digits     <= scan_size_digits;
       size_ext        <= scan_size_ext;
-      size_value      <= scan_size_value;
       size_left       <= scan_size_left;
       tg_bound        <= scan_tg_bound;
       tg_xor          <= scan_tg_xor;
@@ -1034,18 +1069,121 @@ module talc_lane_class (
       tg_part_len     <= scan_tg_part_len;
       tg_part_digits  <= scan_tg_part_digits;
       tg_part_used    <= scan_tg_part_used;
-      rq_phase        <= scan_rq_phase;
-      rq_sub          <= scan_rq_sub;
-      rq_head         <= scan_rq_head;
+      rq_phase[6:0]   <= scan_rq_phase[6:0];
+      rq_phase[7][0]  <= scan_rq_phase[7][0];
+      rq_sub[6:0]     <= scan_rq_sub[6:0];
+      rq_sub[7][2:0]  <= scan_rq_sub[7][2:0];
+      rq_head[4:0]    <= scan_rq_head[4:0];
       rq_nonempty     <= scan_rq_nonempty;
-      rq_hash         <= scan_rq_hash;
-      rq_segments     <= scan_rq_segments;
-      rq_part         <= scan_rq_part;
+      rq_hash[5:0]    <= scan_rq_hash[5:0];
+      rq_part[6:0]    <= scan_rq_part[6:0];
       rq_part_len     <= scan_rq_part_len;
-      rq_part_digits  <= scan_rq_part_digits;
+      rq_part_digits[6:0] <= scan_rq_part_digits[6:0];
       rq_part_used    <= scan_rq_part_used;
-      rq_bad          <= scan_rq_bad;
+      rq_bad[5:0]     <= scan_rq_bad[5:0];
       rq_error        <= scan_rq_error;
+    end
+  end
+
+  // Output bits that are the same for every chunk are tied off, not
+  // registered. Header descriptors have kinds from K_HE up and the others
+  // kinds below it, the entries for position 8 are constant, a value from
+  // position x holds at most 8 - x characters of the chunk, and a request
+  // line from x at most 7 - x target bytes.
+  assign hdr_line[7]         = 1'b1;
+  assign hdr_cr[7]           = 1'b1;
+  assign hdr_next[7]         = 1'b1;
+  assign lf_trailer[7]       = 1'b0;
+  assign lf_size[7]          = 1'b0;
+  assign after_dend[8]       = {K_DEND, 4'd8};
+  assign after_size[8]       = {K_SIZE, 4'd8};
+  assign lf_dend[7]          = {K_DEND, 4'd8};
+  assign start_at[8]         = 4'd8;
+  assign lf_start[7:5]       = 3'd0;
+  assign version_fresh[8]    = 1'b1;
+  assign status_ok[13]       = 1'b1;
+  assign cl_full[6:1]        = 6'd0;
+  assign te_full[9:1]        = 9'd0;
+  assign cl_bad_from[8]      = 1'b0;
+  assign te_fresh[8]         = 1'b1;
+  assign te_fresh_count[8]   = 4'd0;
+  assign size_digits[8]      = 4'd0;
+  assign size_value[8]       = 32'd0;
+  assign rq_phase[7][1]      = 1'b0;
+  assign rq_sub[7][3]        = 1'b0;
+  assign rq_head[7:5]        = 3'd0;
+  assign rq_hash[7:6]        = 16'd0;
+  assign rq_segments[7]      = 3'd0;
+  assign rq_part[7]          = 8'd0;
+  assign rq_part_digits[7]   = 1'b1;
+  assign rq_bad[7:6]         = 2'd0;
+
+  for (genvar x = 0; x < 8; x++) begin : g_kind
+    always_ff @(posedge clk) begin
+      if (load_second) begin
+        after_dend[x][6:0] <= scan_after_dend[x][6:0];
+      end
+    end
+    assign after_dend[x][7] = 1'b0;
+  end
+
+  for (genvar x = 0; x < 7; x++) begin : g_kind_lf
+    always_ff @(posedge clk) begin
+      if (load_second) begin
+        after_size[x][6:0] <= scan_after_size[x][6:0];
+        lf_dend[x][6:0]    <= scan_lf_dend[x][6:0];
+      end
+    end
+    assign after_size[x][7] = 1'b0;
+    assign lf_dend[x][7]    = 1'b0;
+  end
+
+  // a size line from position 7 ends there, as K_SIZE or K_ERR
+  always_ff @(posedge clk) begin
+    if (load_second) begin
+      after_size[7][6] <= scan_after_size[7][6];
+      after_size[7][4] <= scan_after_size[7][4];
+    end
+  end
+  assign after_size[7][7]   = 1'b0;
+  assign after_size[7][5]   = 1'b1;
+  assign after_size[7][3:0] = 4'd7;
+
+  for (genvar x = 0; x < 8; x++) begin : g_size
+    localparam int DIGITS = $clog2(9 - x);
+    always_ff @(posedge clk) begin
+      if (load_second) begin
+        size_value[x][4*(8-x)-1:0] <= scan_size_value[x][4*(8-x)-1:0];
+        size_digits[x][DIGITS-1:0] <= scan_size_digits[x][DIGITS-1:0];
+      end
+    end
+    if (x > 0) begin : g_high
+      assign size_value[x][31:4*(8-x)] = '0;
+    end
+    if (DIGITS < 4) begin : g_high_digits
+      assign size_digits[x][3:DIGITS] = '0;
+    end
+  end
+
+  for (genvar a = 1; a < 8; a++) begin : g_te_fresh
+    localparam int DIGITS = $clog2(9 - a);
+    always_ff @(posedge clk) begin
+      if (load_second) begin
+        te_fresh_count[a][DIGITS-1:0] <= scan_te_fresh_count[a][DIGITS-1:0];
+      end
+    end
+    assign te_fresh_count[a][3:DIGITS] = '0;
+  end
+
+  for (genvar s = 0; s < 7; s++) begin : rq_fit
+    localparam int DIGITS = $clog2(8 - s);
+    always_ff @(posedge clk) begin
+      if (load_second) begin
+        rq_segments[s][DIGITS-1:0] <= scan_rq_segments[s][DIGITS-1:0];
+      end
+    end
+    if (DIGITS < 3) begin : g_high
+      assign rq_segments[s][2:DIGITS] = '0;
     end
   end
 
