@@ -347,10 +347,8 @@ module talc_lane (
   logic [3:0]          hex_run;
   logic [31:0]         hex_value;
   logic                hex_term;
-  logic [8:0][3:0]     size_digits;
-  logic [8:0]          size_ext;
-  logic [8:0][31:0]    size_value;
-  logic [8:0][2:0]     size_left;
+  logic [7:0][3:0]     hex_end;
+  logic [8:0][2:0]     end_left;
   logic [3:0]          tg_bound;
   logic [7:0]          tg_xor;
   logic                tg_digits;

@@ -46,10 +46,8 @@ module talc_lane_class (
   output logic [3:0]         hex_run,
   output logic [31:0]        hex_value,
   output logic               hex_term,
-  output logic [8:0][3:0]    size_digits,
-  output logic [8:0]         size_ext,
-  output logic [8:0][31:0]   size_value,
-  output logic [8:0][2:0]    size_left,
+  output logic [7:0][3:0]    hex_end,
+  output logic [8:0][2:0]    end_left,
   output logic [3:0]         tg_bound,
   output logic [7:0]         tg_xor,
   output logic               tg_digits,
@@ -126,10 +124,8 @@ module talc_lane_class (
   logic [3:0]          scan_hex_run;
   logic [31:0]         scan_hex_value;
   logic                scan_hex_term;
-  logic [8:0][3:0]     scan_size_digits;
-  logic [8:0]          scan_size_ext;
-  logic [8:0][31:0]    scan_size_value;
-  logic [8:0][2:0]     scan_size_left;
+  logic [7:0][3:0]     scan_hex_end;
+  logic [8:0][2:0]     scan_end_left;
   logic [3:0]          scan_tg_bound;
   logic [7:0]          scan_tg_xor;
   logic                scan_tg_digits;
@@ -830,16 +826,12 @@ module talc_lane_class (
     for (int k = 1; k < 9; k++) begin
       if (digit_run[0] == 4'(k)) scan_hex_value = pack_hex(scan_nibble, 0, k);
     end
-    for (int x = 0; x < 9; x++) begin
-      logic [3:0] t;
-      t              = 4'(x) + digit_run[x];
-      scan_size_digits[x] = digit_run[x];
-      scan_size_ext[x]    = (t < count);
-      scan_size_value[x]  = 32'd0;
-      for (int b = x + 1; b < 9; b++) begin
-        if (t == 4'(b)) scan_size_value[x] = pack_hex(scan_nibble, x, b);
-      end
-      scan_size_left[x] = 3'(count - 4'd1 - ((t < 4'd8) ? next_lf[t] : 4'd8));
+    // a size line's value is taken from the nibbles by the state step
+    for (int x = 0; x < 8; x++) begin
+      scan_hex_end[x] = 4'(x) + digit_run[x];
+    end
+    for (int t = 0; t < 9; t++) begin
+      scan_end_left[t] = 3'(count - 4'd1 - ((t < 8) ? next_lf[t] : 4'd8));
     end
   end
 
@@ -1056,8 +1048,8 @@ module talc_lane_class (
       hex_run         <= scan_hex_run;
       hex_value       <= scan_hex_value;
       hex_term        <= scan_hex_term;
-      size_ext        <= scan_size_ext;
-      size_left       <= scan_size_left;
+      hex_end         <= scan_hex_end;
+      end_left        <= scan_end_left;
       tg_bound        <= scan_tg_bound;
       tg_xor          <= scan_tg_xor;
       tg_digits       <= scan_tg_digits;
@@ -1107,8 +1099,6 @@ module talc_lane_class (
   assign cl_bad_from[8]      = 1'b0;
   assign te_fresh[8]         = 1'b1;
   assign te_fresh_count[8]   = 4'd0;
-  assign size_digits[8]      = 4'd0;
-  assign size_value[8]       = 32'd0;
   assign rq_phase[7][1]      = 1'b0;
   assign rq_sub[7][3]        = 1'b0;
   assign rq_head[7:5]        = 3'd0;
@@ -1148,22 +1138,6 @@ module talc_lane_class (
   assign after_size[7][7]   = 1'b0;
   assign after_size[7][5]   = 1'b1;
   assign after_size[7][3:0] = 4'd7;
-
-  for (genvar x = 0; x < 8; x++) begin : g_size
-    localparam int DIGITS = $clog2(9 - x);
-    always_ff @(posedge clk) begin
-      if (load_second) begin
-        size_value[x][4*(8-x)-1:0] <= scan_size_value[x][4*(8-x)-1:0];
-        size_digits[x][DIGITS-1:0] <= scan_size_digits[x][DIGITS-1:0];
-      end
-    end
-    if (x > 0) begin : g_high
-      assign size_value[x][31:4*(8-x)] = '0;
-    end
-    if (DIGITS < 4) begin : g_high_digits
-      assign size_digits[x][3:DIGITS] = '0;
-    end
-  end
 
   for (genvar a = 1; a < 8; a++) begin : g_te_fresh
     localparam int DIGITS = $clog2(9 - a);

@@ -39,10 +39,8 @@ module talc_lane_parse (
   input  logic [3:0]          hex_run,
   input  logic [31:0]         hex_value,
   input  logic                hex_term,
-  input  logic [8:0][3:0]     size_digits,
-  input  logic [8:0]          size_ext,
-  input  logic [8:0][31:0]    size_value,
-  input  logic [8:0][2:0]     size_left,
+  input  logic [7:0][3:0]     hex_end,
+  input  logic [8:0][2:0]     end_left,
   input  logic [3:0]          tg_bound,
   input  logic [7:0]          tg_xor,
   input  logic                tg_digits,
@@ -229,13 +227,11 @@ module talc_lane_parse (
   logic        rsp_end;
   logic        kill_other;
   logic [3:0]  pos;
+  logic [3:0]  size_end;
+  logic [31:0] size_value;
 
   // nine-entry tables, read with a four-bit index that never exceeds 8
   function automatic logic [7:0] pick8(input logic [8:0][7:0] table_in, input logic [3:0] index);
-    return index[3] ? table_in[8] : table_in[{1'b0, index[2:0]}];
-  endfunction
-
-  function automatic logic [31:0] pick32(input logic [8:0][31:0] table_in, input logic [3:0] index);
     return index[3] ? table_in[8] : table_in[{1'b0, index[2:0]}];
   endfunction
 
@@ -275,6 +271,18 @@ module talc_lane_parse (
     te_fresh_all       = {7'd0, te_fresh, 1'b0};
     te_fresh_count_all = {28'd0, te_fresh_count, 4'd0};
   end
+
+  // A size line's digits run from its start to the end of the hex run. Its
+  // value is the chunk's nibbles from the start on, shifted down past the
+  // nibbles that follow the run.
+  function automatic logic [31:0] size_digits(input logic [7:0][3:0] n, input logic [3:0] start,
+                                              input logic [3:0] stop);
+    logic [31:0] word;
+    for (int i = 0; i < 8; i++) begin
+      word[4*(7-i) +: 4] = (4'(i) >= start) ? n[i] : 4'd0;
+    end
+    return word >> {4'd8 - stop, 2'b00};
+  endfunction
 
   function automatic logic [7:0] start_desc(input logic [3:0] s);
     return (s == 4'd8) ? {K_MS, 4'd8} : {K_START, s};
@@ -788,8 +796,10 @@ module talc_lane_parse (
     end
 
     // ---- state from a descriptor ----
-    ctx_out = stay;
-    pos     = desc[3:0];
+    ctx_out    = stay;
+    pos        = desc[3:0];
+    size_end   = pos[3] ? 4'd8 : hex_end[pos[2:0]];
+    size_value = size_digits(nibble, pos, size_end);
     if (use_desc) begin
       ctx_out = '0;
       case (desc[7:4])
@@ -823,14 +833,14 @@ module talc_lane_parse (
           end
         end
         K_SIZE: begin
-          ctx_out[4:0]   = pick1(size_ext, pos) ? P_SIZE_EXT : P_SIZE;
-          ctx_out[9:5]   = {1'b0, pick4(size_digits, pos)};
-          ctx_out[46:15] = pick32(size_value, pos);
+          ctx_out[4:0]   = (size_end < count) ? P_SIZE_EXT : P_SIZE;
+          ctx_out[9:5]   = {1'b0, size_end - pos};
+          ctx_out[46:15] = size_value;
         end
         K_DATA: begin
           ctx_out[4:0]   = P_BODY_DATA;
-          ctx_out[46:15] = pick32(size_value, pos);
-          ctx_out[49:47] = pick3(size_left, pos);
+          ctx_out[46:15] = size_value;
+          ctx_out[49:47] = pick3(end_left, size_end);
         end
         K_DEND: begin
           ctx_out[4:0] = P_DATA_END;
