@@ -108,6 +108,10 @@ module talc_lane_class (
   logic [8:0]          scan_version_fresh;
   logic [13:0]         scan_status_ok;
   logic [7:0]          scan_status_fresh;
+  logic [14:1]         scan_cl_full;
+  logic [14:1]         scan_cl_part;
+  logic [17:1]         scan_te_full;
+  logic [17:1]         scan_te_part;
   logic [3:0]          scan_cl_digits;
   logic [3:0]          scan_cl_zeros;
   logic [31:0]         scan_cl_packed;
@@ -208,6 +212,7 @@ module talc_lane_class (
   logic [7:0]       cr;
   logic [7:0]       sp;
   logic [7:0]       ws;
+  logic [7:0]       colon;
   logic [7:0]       bound;
   logic [7:0]       tend;
   logic [7:0]       digit;
@@ -216,6 +221,8 @@ module talc_lane_class (
   logic [7:0]       d01;
   logic [7:0][7:0]  byte_at;
   logic [7:0][7:0]  rot_at;
+  logic [7:0][13:0] m_cl;
+  logic [7:0][16:0] m_te;
   logic [7:0][7:0]  m_vr;
   logic [7:0][3:0]  m_hd;
   logic [7:0][2:0]  ch_idx;
@@ -233,6 +240,7 @@ module talc_lane_class (
       cr[i]      = valid[i] && b == 8'h0D;
       sp[i]      = valid[i] && b == 8'h20;
       ws[i]      = valid[i] && (b == 8'h20 || b == 8'h09 || b == 8'h0D);
+      colon[i]   = valid[i] && b == 8'h3A;
       tend[i]    = valid[i] && (b == 8'h20 || b == 8'h3F);
       bound[i]   = tend[i] || (valid[i] && b == 8'h2F);
       digit[i]   = valid[i] && b >= 8'h30 && b <= 8'h39;
@@ -240,6 +248,12 @@ module talc_lane_class (
       term[i]    = valid[i] && (b == 8'h0A || b == 8'h0D || b == 8'h3B || b == 8'h20 || b == 8'h09);
       d01[i]     = b == 8'h30 || b == 8'h31;
       scan_nibble[i]  = (b >= 8'h30 && b <= 8'h39) ? b[3:0] : (b[3:0] + 4'd9);
+      for (int k = 0; k < 14; k++) begin
+        m_cl[i][k] = valid[i] && low == NAME_CL[8*(13-k) +: 8];
+      end
+      for (int k = 0; k < 17; k++) begin
+        m_te[i][k] = valid[i] && low == NAME_TE[8*(16-k) +: 8];
+      end
       for (int k = 0; k < 7; k++) begin
         m_vr[i][k] = valid[i] && b == WORD_VR[8*(6-k) +: 8];
       end
@@ -289,7 +303,6 @@ module talc_lane_class (
   logic [7:0]       s1_cr;
   logic [7:0]       s1_hex;
   logic [7:0]       s1_term;
-  logic [7:0]       s1_colon;
   logic [7:0][3:0]  s1_nibble;
   logic [7:0][13:0] s1_m_cl;
   logic [7:0][16:0] s1_m_te;
@@ -305,7 +318,6 @@ module talc_lane_class (
       s1_cr[i]     = s1_valid[i] && b == 8'h0D;
       s1_hex[i]    = s1_valid[i] && ((b >= 8'h30 && b <= 8'h39) || (low >= 8'h61 && low <= 8'h66));
       s1_term[i]   = s1_valid[i] && (b == 8'h0A || b == 8'h0D || b == 8'h3B || b == 8'h20 || b == 8'h09);
-      s1_colon[i]  = s1_valid[i] && b == 8'h3A;
       s1_nibble[i] = (b >= 8'h30 && b <= 8'h39) ? b[3:0] : (b[3:0] + 4'd9);
       for (int k = 0; k < 14; k++) begin
         s1_m_cl[i][k] = s1_valid[i] && low == NAME_CL[8*(13-k) +: 8];
@@ -386,45 +398,6 @@ module talc_lane_class (
           if (!s1_m_cl[i][i-x]) name_cl[x] = 1'b0;
           if (!s1_m_te[i][i-x]) name_te[x] = 1'b0;
         end
-      end
-    end
-  end
-
-  // ---------------------------------------------------------------------------
-  // First stage: header names carried in from the previous chunk
-  // ---------------------------------------------------------------------------
-  // They are matched here, from the byte compares of the line hops, and
-  // pass the stage register, so the second stage compares no name.
-  logic [3:0]   s1_line_end;
-  logic [14:7]  s1_cl_full;
-  logic [14:1]  s1_cl_part;
-  logic [17:10] s1_te_full;
-  logic [17:1]  s1_te_part;
-
-  always_comb begin
-    s1_line_end = (s1_next_lf[0] == 4'd8) ? in_count : s1_next_lf[0];
-    for (int k = 7; k < 15; k++) begin
-      s1_cl_full[k] = (4'(14 - k) < s1_line_end) && s1_colon[14-k];
-      for (int i = 0; i < 14 - k; i++) begin
-        if (!s1_m_cl[i][i+k]) s1_cl_full[k] = 1'b0;
-      end
-    end
-    for (int k = 1; k < 15; k++) begin
-      s1_cl_part[k] = (s1_next_lf[0] == 4'd8) && (5'(k) + {1'b0, in_count} <= 5'd14);
-      for (int i = 0; i < 8; i++) begin
-        if (i + k < 14 && 4'(i) < in_count && !s1_m_cl[i][i+k]) s1_cl_part[k] = 1'b0;
-      end
-    end
-    for (int k = 10; k < 18; k++) begin
-      s1_te_full[k] = (4'(17 - k) < s1_line_end) && s1_colon[17-k];
-      for (int i = 0; i < 17 - k; i++) begin
-        if (!s1_m_te[i][i+k]) s1_te_full[k] = 1'b0;
-      end
-    end
-    for (int k = 1; k < 18; k++) begin
-      s1_te_part[k] = (s1_next_lf[0] == 4'd8) && (5'(k) + {1'b0, in_count} <= 5'd17);
-      for (int i = 0; i < 8; i++) begin
-        if (i + k < 17 && 4'(i) < in_count && !s1_m_te[i][i+k]) s1_te_part[k] = 1'b0;
       end
     end
   end
@@ -530,10 +503,6 @@ module talc_lane_class (
   logic            hop_size_last_q;
   logic [6:0]      hop_cr_q;
   logic [4:0]      hop_skip_q;
-  logic [14:7]     cl_full_q;
-  logic [14:1]     cl_part_q;
-  logic [17:10]    te_full_q;
-  logic [17:1]     te_part_q;
 
   always_ff @(posedge clk) begin
     if (load_first) begin
@@ -550,10 +519,6 @@ module talc_lane_class (
       hop_size_last_q <= (hop_size[7][7:4] == K_ERR);
       hop_cr_q        <= hop_cr[0][6:0];
       hop_skip_q      <= {hop_skip[0][7:4] == K_HSKIP, hop_skip[0][3:0]};
-      cl_full_q       <= s1_cl_full;
-      cl_part_q       <= s1_cl_part;
-      te_full_q       <= s1_te_full;
-      te_part_q       <= s1_te_part;
     end
   end
 
@@ -738,8 +703,31 @@ module talc_lane_class (
   end
 
   // ---------------------------------------------------------------------------
-  // Header values
+  // Header names and values
   // ---------------------------------------------------------------------------
+  always_comb begin
+    for (int k = 1; k < 15; k++) begin
+      scan_cl_full[k] = (14 - k < 8) && (4'(14 - k) < line_end) && colon[(14-k)%8];
+      scan_cl_part[k] = (scan_first_lf == 4'd8) && (5'(k) + {1'b0, count} <= 5'd14);
+      for (int i = 0; i < 8; i++) begin
+        if (i + k < 14) begin
+          if (i < 14 - k && !m_cl[i][i+k]) scan_cl_full[k] = 1'b0;
+          if (4'(i) < count && !m_cl[i][i+k]) scan_cl_part[k] = 1'b0;
+        end
+      end
+    end
+    for (int k = 1; k < 18; k++) begin
+      scan_te_full[k] = (17 - k < 8) && (4'(17 - k) < line_end) && colon[(17-k)%8];
+      scan_te_part[k] = (scan_first_lf == 4'd8) && (5'(k) + {1'b0, count} <= 5'd17);
+      for (int i = 0; i < 8; i++) begin
+        if (i + k < 17) begin
+          if (i < 17 - k && !m_te[i][i+k]) scan_te_full[k] = 1'b0;
+          if (4'(i) < count && !m_te[i][i+k]) scan_te_part[k] = 1'b0;
+        end
+      end
+    end
+  end
+
   always_comb begin
     logic       seen;
     logic [2:0] prev;
@@ -1045,10 +1033,10 @@ module talc_lane_class (
       version_fresh[7:0] <= scan_version_fresh[7:0];
       status_ok[12:0] <= scan_status_ok[12:0];
       status_fresh    <= scan_status_fresh;
-      cl_full[14:7]   <= cl_full_q;
-      cl_part         <= cl_part_q;
-      te_full[17:10]  <= te_full_q;
-      te_part         <= te_part_q;
+      cl_full[14:7]   <= scan_cl_full[14:7];
+      cl_part         <= scan_cl_part;
+      te_full[17:10]  <= scan_te_full[17:10];
+      te_part         <= scan_te_part;
       cl_digits       <= scan_cl_digits;
       cl_zeros        <= scan_cl_zeros;
       cl_packed       <= scan_cl_packed;
