@@ -316,6 +316,10 @@ module talc_lane (
   logic [8:0][7:0]     after_dend;
   logic [8:0][7:0]     after_size;
   logic [7:0]          lf_trailer;
+  logic [7:0]          lf_size;
+  logic [7:0]          lf_start;
+  logic [3:0]          lf_room;
+  logic [7:0][7:0]     lf_dend;
   logic [7:0]          hdr_line;
   logic [7:0]          hdr_cr;
   logic [7:0]          hdr_next;

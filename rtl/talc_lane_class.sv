@@ -15,6 +15,10 @@ module talc_lane_class (
   output logic [8:0][7:0]    after_dend,
   output logic [8:0][7:0]    after_size,
   output logic [7:0]         lf_trailer,
+  output logic [7:0]         lf_size,
+  output logic [7:0]         lf_start,
+  output logic [3:0]         lf_room,
+  output logic [7:0][7:0]    lf_dend,
   output logic [7:0]         hdr_line,
   output logic [7:0]         hdr_cr,
   output logic [7:0]         hdr_next,
@@ -89,6 +93,10 @@ module talc_lane_class (
   logic [8:0][7:0]     scan_after_size;
   logic [8:0][7:0]     scan_after_trailer;
   logic [7:0]          scan_lf_trailer;
+  logic [7:0]          scan_lf_size;
+  logic [7:0]          scan_lf_start;
+  logic [3:0]          scan_lf_room;
+  logic [7:0][7:0]     scan_lf_dend;
   logic [7:0]          scan_hdr_line;
   logic [7:0]          scan_hdr_cr;
   logic [7:0]          scan_hdr_next;
@@ -594,12 +602,16 @@ module talc_lane_class (
   // ---------------------------------------------------------------------------
   // Line after the first line end
   // ---------------------------------------------------------------------------
-  // The trailer table is not registered, so only this entry of it is. The
-  // state step looks up the other tables after the line end itself.
   always_comb begin
     logic [3:0] p;
     p               = (next_lf[0] == 4'd8) ? 4'd8 : next_lf[0] + 4'd1;
     scan_lf_trailer = pick8(scan_after_trailer, p);
+    scan_lf_size    = pick8(scan_after_size, p);
+    scan_lf_start   = (pick4(scan_start_at, p) == 4'd8) ? {K_MS, 4'd8} : {K_START, pick4(scan_start_at, p)};
+    scan_lf_room    = count - p;
+    for (int k = 0; k < 8; k++) begin
+      scan_lf_dend[k] = (p + 4'(k) > 4'd8) ? {K_DEND, 4'd8} : pick8(scan_after_dend, p + 4'(k));
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -1007,6 +1019,9 @@ module talc_lane_class (
       nibble          <= scan_nibble;
       start_at[7:0]   <= scan_start_at[7:0];
       lf_trailer[6:0] <= scan_lf_trailer[6:0];
+      lf_size[6:0]    <= scan_lf_size[6:0];
+      lf_start[4:0]   <= scan_lf_start[4:0];
+      lf_room         <= scan_lf_room;
       hdr_line[6:0]   <= scan_hdr_line[6:0];
       hdr_cr[6:0]     <= scan_hdr_cr[6:0];
       hdr_next[6:0]   <= scan_hdr_next[6:0];
@@ -1071,9 +1086,12 @@ module talc_lane_class (
   assign hdr_cr[7]           = 1'b1;
   assign hdr_next[7]         = 1'b1;
   assign lf_trailer[7]       = 1'b0;
+  assign lf_size[7]          = 1'b0;
   assign after_dend[8]       = {K_DEND, 4'd8};
   assign after_size[8]       = {K_SIZE, 4'd8};
+  assign lf_dend[7]          = {K_DEND, 4'd8};
   assign start_at[8]         = 4'd8;
+  assign lf_start[7:5]       = 3'd0;
   assign version_fresh[8]    = 1'b1;
   assign status_ok[13]       = 1'b1;
   assign cl_full[6:1]        = 6'd0;
@@ -1099,13 +1117,15 @@ module talc_lane_class (
     assign after_dend[x][7] = 1'b0;
   end
 
-  for (genvar x = 0; x < 7; x++) begin : g_kind_size
+  for (genvar x = 0; x < 7; x++) begin : g_kind_lf
     always_ff @(posedge clk) begin
       if (load_second) begin
         after_size[x][6:0] <= scan_after_size[x][6:0];
+        lf_dend[x][6:0]    <= scan_lf_dend[x][6:0];
       end
     end
     assign after_size[x][7] = 1'b0;
+    assign lf_dend[x][7]    = 1'b0;
   end
 
   // a size line from position 7 ends there, as K_SIZE or K_ERR

@@ -70,6 +70,10 @@ module talc_lane_parse (
   input  logic [13:0]  summary_in,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [7:0]         lf_trailer,
+  input  logic [7:0]         lf_size,
+  input  logic [7:0]         lf_start,
+  input  logic [3:0]         lf_room,
+  input  logic [7:0][7:0]    lf_dend,
   output logic [56:0]  ctx_out,
   output logic [56:0]  other_out,
   output logic [13:0]  summary_out,
@@ -303,27 +307,6 @@ module talc_lane_parse (
     he_size   = pick8(after_size, he_next);
     for (int k = 0; k < 8; k++) begin
       he_start[k] = (he_next + 4'(k) > 4'd8) ? {K_MS, 4'd8} : start_desc(start_at[he_next + 4'(k)]);
-    end
-  end
-
-  // ---------------------------------------------------------------------------
-  // Line after the first line end
-  // ---------------------------------------------------------------------------
-  // Looked up from the registered tables alone, beside the phase decode, as
-  // for the header end.
-  logic [3:0]      lf_next;
-  logic [3:0]      lf_room;
-  logic [7:0]      lf_size;
-  logic [7:0]      lf_start;
-  logic [7:0][7:0] lf_dend;
-
-  always_comb begin
-    lf_next  = (first_lf == 4'd8) ? 4'd8 : first_lf + 4'd1;
-    lf_room  = count - lf_next;
-    lf_size  = pick8(after_size, lf_next);
-    lf_start = start_desc(pick4(start_at, lf_next));
-    for (int k = 0; k < 8; k++) begin
-      lf_dend[k] = (lf_next + 4'(k) > 4'd8) ? {K_DEND, 4'd8} : pick8(after_dend, lf_next + 4'(k));
     end
   end
 
