@@ -360,18 +360,20 @@ module talc_lane (
   logic [2:0]          tg_part_len;
   logic                tg_part_digits;
   logic                tg_part_used;
-  logic [7:0][1:0]     rq_phase;
-  logic [7:0][3:0]     rq_sub;
+  logic [7:0][3:0]     rq_target_start;
+  logic [7:0][2:0]     rq_method;
   logic [7:0]          rq_head;
-  logic [7:0]          rq_nonempty;
-  logic [7:0][7:0]     rq_hash;
-  logic [7:0][2:0]     rq_segments;
-  logic [7:0][7:0]     rq_part;
-  logic [7:0][2:0]     rq_part_len;
-  logic [7:0]          rq_part_digits;
-  logic [7:0]          rq_part_used;
-  logic [7:0]          rq_bad;
   logic [7:0]          rq_error;
+  logic [7:1][1:0]     rq_target_phase;
+  logic [7:1][3:0]     rq_target_sub;
+  logic [7:1]          rq_target_nonempty;
+  logic [6:1][7:0]     rq_target_hash;
+  logic [7:1][2:0]     rq_target_segments;
+  logic [7:1][7:0]     rq_target_part;
+  logic [7:1][2:0]     rq_target_part_len;
+  logic [7:1]          rq_target_part_digits;
+  logic [7:1]          rq_target_part_used;
+  logic [6:1]          rq_target_bad;
 
   talc_lane_class u_class (
     .clk         (gclk),

@@ -59,18 +59,20 @@ module talc_lane_class (
   output logic [2:0]         tg_part_len,
   output logic               tg_part_digits,
   output logic               tg_part_used,
-  output logic [7:0][1:0]    rq_phase,
-  output logic [7:0][3:0]    rq_sub,
+  output logic [7:0][3:0]    rq_target_start,
+  output logic [7:0][2:0]    rq_method,
   output logic [7:0]         rq_head,
-  output logic [7:0]         rq_nonempty,
-  output logic [7:0][7:0]    rq_hash,
-  output logic [7:0][2:0]    rq_segments,
-  output logic [7:0][7:0]    rq_part,
-  output logic [7:0][2:0]    rq_part_len,
-  output logic [7:0]         rq_part_digits,
-  output logic [7:0]         rq_part_used,
-  output logic [7:0]         rq_bad,
-  output logic [7:0]         rq_error
+  output logic [7:0]         rq_error,
+  output logic [7:1][1:0]    rq_target_phase,
+  output logic [7:1][3:0]    rq_target_sub,
+  output logic [7:1]         rq_target_nonempty,
+  output logic [6:1][7:0]    rq_target_hash,
+  output logic [7:1][2:0]    rq_target_segments,
+  output logic [7:1][7:0]    rq_target_part,
+  output logic [7:1][2:0]    rq_target_part_len,
+  output logic [7:1]         rq_target_part_digits,
+  output logic [7:1]         rq_target_part_used,
+  output logic [6:1]         rq_target_bad
 );
 
   // ---------------------------------------------------------------------------
@@ -137,18 +139,14 @@ module talc_lane_class (
   logic [2:0]          scan_tg_part_len;
   logic                scan_tg_part_digits;
   logic                scan_tg_part_used;
-  logic [7:0][1:0]     scan_rq_phase;
-  logic [7:0][3:0]     scan_rq_sub;
+  logic [7:0][3:0]     scan_rq_target_start;
+  logic [7:0][2:0]     scan_rq_method;
   logic [7:0]          scan_rq_head;
-  logic [7:0]          scan_rq_nonempty;
-  logic [7:0][7:0]     scan_rq_hash;
-  logic [7:0][2:0]     scan_rq_segments;
-  logic [7:0][7:0]     scan_rq_part;
-  logic [7:0][2:0]     scan_rq_part_len;
-  logic [7:0]          scan_rq_part_digits;
-  logic [7:0]          scan_rq_part_used;
-  logic [7:0]          scan_rq_bad;
   logic [7:0]          scan_rq_error;
+  logic [7:1][1:0]     scan_rq_target_phase;
+  logic [7:1][3:0]     scan_rq_target_sub;
+  logic [7:1]          scan_rq_target_nonempty;
+  logic [6:1]          scan_rq_target_bad;
   /* verilator lint_on UNUSEDSIGNAL */
 
   // ---------------------------------------------------------------------------
@@ -914,7 +912,9 @@ module talc_lane_class (
     end
   end
 
-  // target state from position t to the chunk end
+  // Target state from position t to the chunk end. The carried-in target
+  // reads only part of entry 0, and entry 8 is constant.
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [8:0][7:0] t_hash;
   logic [8:0][2:0] t_count;
   logic [8:0][1:0] t_phase;
@@ -923,6 +923,7 @@ module talc_lane_class (
   logic [8:0][2:0] t_part_len;
   logic [8:0]      t_part_digits;
   logic [8:0]      t_part_used;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   always_comb begin
     for (int t = 0; t < 9; t++) begin
@@ -968,44 +969,34 @@ module talc_lane_class (
     scan_tg_part_used   = t_part_used[0];
   end
 
-  // fresh request line from each start position
+  // Fresh request line from each start position. A line that has reached
+  // its target takes every target field from the table of the target's
+  // start, which it shares with the other start positions and with a
+  // method carried in from the previous chunk. Targets start at 1 to 8,
+  // and the entry for 8 is constant.
   always_comb begin
     for (int s = 0; s < 8; s++) begin
       logic [3:0] s1;
       logic [3:0] s2;
-      logic [3:0] t;
       logic       match;
       s1    = next_sp[s];
       s2    = (s1 < 4'd8) ? pick4(next_sp, s1 + 4'd1) : 4'd8;
-      t     = s1 + 4'd1;
       match = 1'b1;
       for (int i = s; i < 8; i++) begin
         if (4'(i) < count && (i - s >= 4 || !m_hd[i][(i-s)%4]) && 4'(i) < s1) match = 1'b0;
       end
-      scan_rq_error[s]       = sp[s] || lf_from[s] || (s2 != 4'd8 && s2 == s1 + 4'd1);
-      scan_rq_head[s]        = match && (s1 == 4'(s + 4));
-      scan_rq_nonempty[s]    = (t < count);
-      scan_rq_hash[s]        = 8'd0;
-      scan_rq_segments[s]    = 3'd0;
-      scan_rq_part[s]        = 8'd0;
-      scan_rq_part_len[s]    = 3'd0;
-      scan_rq_part_digits[s] = 1'b1;
-      scan_rq_part_used[s]   = 1'b0;
-      scan_rq_bad[s]         = 1'b0;
-      if (s1 == 4'd8) begin
-        scan_rq_phase[s] = 2'd0;
-        scan_rq_sub[s]   = (match && count - 4'(s) <= 4'd4) ? count - 4'(s) : 4'd5;
-      end else begin
-        scan_rq_phase[s]       = pick2(t_phase, t);
-        scan_rq_sub[s]         = count - pick4(t_version, t);
-        scan_rq_bad[s]         = !pick1(scan_version_fresh, pick4(t_version, t));
-        scan_rq_hash[s]        = pick8(t_hash, t);
-        scan_rq_segments[s]    = pick3(t_count, t);
-        scan_rq_part[s]        = pick8(t_part, t);
-        scan_rq_part_len[s]    = pick3(t_part_len, t);
-        scan_rq_part_digits[s] = pick1(t_part_digits, t);
-        scan_rq_part_used[s]   = pick1(t_part_used, t);
-      end
+      scan_rq_error[s]        = sp[s] || lf_from[s] || (s2 != 4'd8 && s2 == s1 + 4'd1);
+      scan_rq_head[s]         = match && (s1 == 4'(s + 4));
+      scan_rq_target_start[s] = s1 + 4'd1;
+      scan_rq_method[s]       = (match && count - 4'(s) <= 4'd4) ? 3'(count - 4'(s)) : 3'd5;
+    end
+    for (int t = 1; t < 8; t++) begin
+      scan_rq_target_phase[t]    = t_phase[t];
+      scan_rq_target_sub[t]      = count - t_version[t];
+      scan_rq_target_nonempty[t] = (4'(t) < count);
+    end
+    for (int t = 1; t < 7; t++) begin
+      scan_rq_target_bad[t]      = !pick1(scan_version_fresh, t_version[t]);
     end
   end
 
@@ -1061,19 +1052,24 @@ module talc_lane_class (
       tg_part_len     <= scan_tg_part_len;
       tg_part_digits  <= scan_tg_part_digits;
       tg_part_used    <= scan_tg_part_used;
-      rq_phase[6:0]   <= scan_rq_phase[6:0];
-      rq_phase[7][0]  <= scan_rq_phase[7][0];
-      rq_sub[6:0]     <= scan_rq_sub[6:0];
-      rq_sub[7][2:0]  <= scan_rq_sub[7][2:0];
-      rq_head[4:0]    <= scan_rq_head[4:0];
-      rq_nonempty     <= scan_rq_nonempty;
-      rq_hash[5:0]    <= scan_rq_hash[5:0];
-      rq_part[6:0]    <= scan_rq_part[6:0];
-      rq_part_len     <= scan_rq_part_len;
-      rq_part_digits[6:0] <= scan_rq_part_digits[6:0];
-      rq_part_used    <= scan_rq_part_used;
-      rq_bad[5:0]     <= scan_rq_bad[5:0];
-      rq_error        <= scan_rq_error;
+      rq_target_start[6:0]       <= scan_rq_target_start[6:0];
+      rq_target_start[7][0]      <= scan_rq_target_start[7][0];
+      rq_method                  <= scan_rq_method;
+      rq_head[4:0]               <= scan_rq_head[4:0];
+      rq_error                   <= scan_rq_error;
+      rq_target_phase            <= scan_rq_target_phase;
+      rq_target_sub              <= scan_rq_target_sub;
+      rq_target_nonempty         <= scan_rq_target_nonempty;
+      rq_target_hash             <= t_hash[6:1];
+      rq_target_segments[4:1]    <= t_count[4:1];
+      rq_target_segments[5][1:0] <= t_count[5][1:0];
+      rq_target_segments[6][1:0] <= t_count[6][1:0];
+      rq_target_segments[7][0]   <= t_count[7][0];
+      rq_target_part             <= t_part[7:1];
+      rq_target_part_len         <= t_part_len[7:1];
+      rq_target_part_digits      <= t_part_digits[7:1];
+      rq_target_part_used        <= t_part_used[7:1];
+      rq_target_bad              <= scan_rq_target_bad;
     end
   end
 
@@ -1081,7 +1077,7 @@ module talc_lane_class (
   // registered. Header descriptors have kinds from K_HE up and the others
   // kinds below it, the entries for position 8 are constant, a value from
   // position x holds at most 8 - x characters of the chunk, and a request
-  // line from x at most 7 - x target bytes.
+  // target from t at most 8 - t segments.
   assign hdr_line[7]         = 1'b1;
   assign hdr_cr[7]           = 1'b1;
   assign hdr_next[7]         = 1'b1;
@@ -1099,14 +1095,11 @@ module talc_lane_class (
   assign cl_bad_from[8]      = 1'b0;
   assign te_fresh[8]         = 1'b1;
   assign te_fresh_count[8]   = 4'd0;
-  assign rq_phase[7][1]      = 1'b0;
-  assign rq_sub[7][3]        = 1'b0;
   assign rq_head[7:5]        = 3'd0;
-  assign rq_hash[7:6]        = 16'd0;
-  assign rq_segments[7]      = 3'd0;
-  assign rq_part[7]          = 8'd0;
-  assign rq_part_digits[7]   = 1'b1;
-  assign rq_bad[7:6]         = 2'd0;
+  assign rq_target_start[7][3:1]    = 3'b100;
+  assign rq_target_segments[5][2]   = 1'b0;
+  assign rq_target_segments[6][2]   = 1'b0;
+  assign rq_target_segments[7][2:1] = 2'd0;
 
   for (genvar x = 0; x < 8; x++) begin : g_kind
     always_ff @(posedge clk) begin
@@ -1147,18 +1140,6 @@ module talc_lane_class (
       end
     end
     assign te_fresh_count[a][3:DIGITS] = '0;
-  end
-
-  for (genvar s = 0; s < 7; s++) begin : rq_fit
-    localparam int DIGITS = $clog2(8 - s);
-    always_ff @(posedge clk) begin
-      if (load_second) begin
-        rq_segments[s][DIGITS-1:0] <= scan_rq_segments[s][DIGITS-1:0];
-      end
-    end
-    if (DIGITS < 3) begin : g_high
-      assign rq_segments[s][2:DIGITS] = '0;
-    end
   end
 
 endmodule
