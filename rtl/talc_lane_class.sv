@@ -186,14 +186,6 @@ module talc_lane_class (
     return index[3] ? table_in[8] : table_in[{1'b0, index[2:0]}];
   endfunction
 
-  function automatic logic [2:0] pick3(input logic [8:0][2:0] table_in, input logic [3:0] index);
-    return index[3] ? table_in[8] : table_in[{1'b0, index[2:0]}];
-  endfunction
-
-  function automatic logic [1:0] pick2(input logic [8:0][1:0] table_in, input logic [3:0] index);
-    return index[3] ? table_in[8] : table_in[{1'b0, index[2:0]}];
-  endfunction
-
   function automatic logic pick1(input logic [8:0] table_in, input logic [3:0] index);
     return index[3] ? table_in[8] : table_in[{1'b0, index[2:0]}];
   endfunction

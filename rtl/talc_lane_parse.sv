@@ -266,7 +266,8 @@ module talc_lane_parse (
   logic [15:0]      te_fresh_all;
   logic [15:0][3:0] te_fresh_count_all;
 
-  // request target tables by target start, 1 to 8, with entry 0 unused
+  // Request target tables by target start. Entry 0 is never read, and
+  // entry 8 is the empty target at the chunk end.
   logic [8:0][1:0]  target_phase;
   logic [8:0][3:0]  target_sub;
   logic [8:0]       target_nonempty;
@@ -305,8 +306,8 @@ module talc_lane_parse (
   // A size line's digits run from its start to the end of the hex run. Its
   // value is the chunk's nibbles from the start on, shifted down past the
   // nibbles that follow the run.
-  function automatic logic [31:0] size_digits(input logic [7:0][3:0] n, input logic [3:0] start,
-                                              input logic [3:0] stop);
+  function automatic logic [31:0] run_value(input logic [7:0][3:0] n, input logic [3:0] start,
+                                            input logic [3:0] stop);
     logic [31:0] word;
     for (int i = 0; i < 8; i++) begin
       word[4*(7-i) +: 4] = (4'(i) >= start) ? n[i] : 4'd0;
@@ -829,7 +830,7 @@ module talc_lane_parse (
     ctx_out    = stay;
     pos        = desc[3:0];
     size_end   = pos[3] ? 4'd8 : hex_end[pos[2:0]];
-    size_value = size_digits(nibble, pos, size_end);
+    size_value = run_value(nibble, pos, size_end);
     target     = rq_target_start[pos[2:0]];
     if (use_desc) begin
       ctx_out = '0;
