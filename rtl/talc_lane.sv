@@ -73,7 +73,6 @@ module talc_lane (
   logic [SLOTS-1:0] slot_dir;
   logic [SLOTS-1:0] slot_open;
   logic [SLOTS-1:0] slot_fin;
-  logic [47:0]      slot_time  [SLOTS];
   logic [SLOTS-1:0] slot_used;
   logic             slot_wr;
   logic             slot_rd;
@@ -106,7 +105,6 @@ module talc_lane (
       slot_dir[slot_wr]   <= beat_dir;
       slot_open[slot_wr]  <= beat_open;
       slot_fin[slot_wr]   <= beat_fin;
-      slot_time[slot_wr]  <= beat_time;
     end
   end
 
@@ -135,6 +133,43 @@ module talc_lane (
         end
       end
       slot_fill <= slot_fill + {1'b0, accept} - {1'b0, slot_done};
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Beat times
+  // ---------------------------------------------------------------------------
+  // A beat's time is written once, on accept, and its chunks carry the entry
+  // number to the step register. The ring has an entry for every beat that
+  // the slots and the three chunk stages can hold, so an entry is written
+  // again only after the last chunk of its beat has left the step register.
+  localparam int TIMES = SLOTS + 3;
+
+  logic [47:0] slot_time [TIMES];
+  logic [2:0]  slot_time_wr;
+  logic [2:0]  slot_time_rd;
+
+  function automatic logic [2:0] next_entry(input logic [2:0] entry);
+    return (entry == 3'(TIMES - 1)) ? 3'd0 : entry + 3'd1;
+  endfunction
+
+  always_ff @(posedge gclk) begin
+    if (accept) begin
+      slot_time[slot_time_wr] <= beat_time;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      slot_time_wr <= 3'd0;
+      slot_time_rd <= 3'd0;
+    end else begin
+      if (accept) begin
+        slot_time_wr <= next_entry(slot_time_wr);
+      end
+      if (slot_done) begin
+        slot_time_rd <= next_entry(slot_time_rd);
+      end
     end
   end
 
@@ -213,7 +248,7 @@ module talc_lane (
   logic         chunk_open;
   logic         chunk_fin;
   logic [9:0]   chunk_flow;
-  logic [47:0]  chunk_time;
+  logic [2:0]   chunk_entry;
   logic         chunk_turn;
   logic [63:0]  issue_data;
   logic         fifo_full;
@@ -243,7 +278,7 @@ module talc_lane (
       chunk_open  <= slot_open[slot_rd] && (chunk == 2'd0);
       chunk_fin   <= slot_fin[slot_rd] && last_chunk;
       chunk_flow  <= head_flow;
-      chunk_time  <= slot_time[slot_rd];
+      chunk_entry <= slot_time_rd;
       chunk_turn  <= turn;
     end
   end
@@ -257,7 +292,7 @@ module talc_lane (
   logic         mid_open;
   logic         mid_fin;
   logic [9:0]   mid_flow;
-  logic [47:0]  mid_time;
+  logic [2:0]   mid_entry;
   logic         mid_turn;
   logic         load_mid;
 
@@ -278,7 +313,7 @@ module talc_lane (
       mid_open  <= chunk_open;
       mid_fin   <= chunk_fin;
       mid_flow  <= chunk_flow;
-      mid_time  <= chunk_time;
+      mid_entry <= chunk_entry;
       mid_turn  <= chunk_turn;
     end
   end
@@ -296,6 +331,7 @@ module talc_lane (
   logic         step_dir;
   logic         step_fin;
   logic [9:0]   step_flow;
+  logic [2:0]   step_entry;
   logic [47:0]  step_time;
   logic         load_step;
 
@@ -390,7 +426,7 @@ module talc_lane (
       step_dir   <= mid_dir;
       step_fin   <= mid_fin;
       step_flow  <= mid_flow;
-      step_time  <= mid_time;
+      step_entry <= mid_entry;
     end
   end
 
@@ -697,6 +733,7 @@ module talc_lane (
   logic [3:0]      entry_valid;
   logic [3:0][9:0] entry_flow;
 
+  assign step_time = slot_time[step_entry];
   assign push_data = {pev_response, step_flow, pev_slot, pev_bucket, pev_head, pev_status,
                       pev_drops, step_time};
 
@@ -774,6 +811,11 @@ module talc_lane (
   assert property (@(posedge clk) disable iff (rst) !turn || !head_current);
   assert property (@(posedge clk) disable iff (rst) !turn_pending
                    || (ctx_valid[pend_ctx] && ctx_have[pend_ctx] && !ctx_leave[pend_ctx] && ctx_flow[pend_ctx] == pend_flow));
+
+  // a beat never takes the time entry of a chunk still in the pipeline
+  assert property (@(posedge clk) disable iff (rst) !accept
+                   || !((chunk_valid && chunk_entry == slot_time_wr) || (mid_valid && mid_entry == slot_time_wr)
+                        || (step_valid && !step && step_entry == slot_time_wr)));
 
   // the step always finds the state arranged for its own direction
   assert property (@(posedge clk) disable iff (rst) !step_valid || cur_dir == step_dir);
