@@ -67,12 +67,13 @@ module talc_lane (
   // ---------------------------------------------------------------------------
   // Beat slots
   // ---------------------------------------------------------------------------
-  logic [255:0]     slot_data  [SLOTS];
-  logic [5:0]       slot_bytes [SLOTS];
-  logic [9:0]       slot_flow  [SLOTS];
+  logic [255:0]     slot_data   [SLOTS];
+  logic [5:0]       slot_bytes  [SLOTS];
+  logic [9:0]       slot_flow   [SLOTS];
   logic [SLOTS-1:0] slot_dir;
   logic [SLOTS-1:0] slot_open;
   logic [SLOTS-1:0] slot_fin;
+  logic [47:0]      slot_time_n [SLOTS];
   logic [SLOTS-1:0] slot_used;
   logic             slot_wr;
   logic             slot_rd;
@@ -97,14 +98,18 @@ module talc_lane (
   assign issue_count = last_chunk ? left_bytes[3:0] : 4'd8;
   assign slot_done   = issue && last_chunk;
 
+  // The time is held inverted in every other register on its way to the
+  // event FIFO, so that each copy takes the flop's inverted output as it is
+  // and needs no inverter.
   always_ff @(posedge gclk) begin
     if (accept) begin
-      slot_data[slot_wr]  <= beat_data;
-      slot_bytes[slot_wr] <= (beat_bytes > 6'd32) ? 6'd32 : beat_bytes;
-      slot_flow[slot_wr]  <= beat_flow;
-      slot_dir[slot_wr]   <= beat_dir;
-      slot_open[slot_wr]  <= beat_open;
-      slot_fin[slot_wr]   <= beat_fin;
+      slot_data[slot_wr]   <= beat_data;
+      slot_bytes[slot_wr]  <= (beat_bytes > 6'd32) ? 6'd32 : beat_bytes;
+      slot_flow[slot_wr]   <= beat_flow;
+      slot_dir[slot_wr]    <= beat_dir;
+      slot_open[slot_wr]   <= beat_open;
+      slot_fin[slot_wr]    <= beat_fin;
+      slot_time_n[slot_wr] <= ~beat_time;
     end
   end
 
@@ -133,43 +138,6 @@ module talc_lane (
         end
       end
       slot_fill <= slot_fill + {1'b0, accept} - {1'b0, slot_done};
-    end
-  end
-
-  // ---------------------------------------------------------------------------
-  // Beat times
-  // ---------------------------------------------------------------------------
-  // A beat's time is written once, on accept, and its chunks carry the entry
-  // number to the step register. The ring has an entry for every beat that
-  // the slots and the three chunk stages can hold, so an entry is written
-  // again only after the last chunk of its beat has left the step register.
-  localparam int TIMES = SLOTS + 3;
-
-  logic [47:0] slot_time [TIMES];
-  logic [2:0]  slot_time_wr;
-  logic [2:0]  slot_time_rd;
-
-  function automatic logic [2:0] next_entry(input logic [2:0] entry);
-    return (entry == 3'(TIMES - 1)) ? 3'd0 : entry + 3'd1;
-  endfunction
-
-  always_ff @(posedge gclk) begin
-    if (accept) begin
-      slot_time[slot_time_wr] <= beat_time;
-    end
-  end
-
-  always_ff @(posedge gclk) begin
-    if (rst) begin
-      slot_time_wr <= 3'd0;
-      slot_time_rd <= 3'd0;
-    end else begin
-      if (accept) begin
-        slot_time_wr <= next_entry(slot_time_wr);
-      end
-      if (slot_done) begin
-        slot_time_rd <= next_entry(slot_time_rd);
-      end
     end
   end
 
@@ -248,7 +216,7 @@ module talc_lane (
   logic         chunk_open;
   logic         chunk_fin;
   logic [9:0]   chunk_flow;
-  logic [2:0]   chunk_entry;
+  logic [47:0]  chunk_time;
   logic         chunk_turn;
   logic [63:0]  issue_data;
   logic         fifo_full;
@@ -278,7 +246,7 @@ module talc_lane (
       chunk_open  <= slot_open[slot_rd] && (chunk == 2'd0);
       chunk_fin   <= slot_fin[slot_rd] && last_chunk;
       chunk_flow  <= head_flow;
-      chunk_entry <= slot_time_rd;
+      chunk_time  <= ~slot_time_n[slot_rd];
       chunk_turn  <= turn;
     end
   end
@@ -292,7 +260,7 @@ module talc_lane (
   logic         mid_open;
   logic         mid_fin;
   logic [9:0]   mid_flow;
-  logic [2:0]   mid_entry;
+  logic [47:0]  mid_time_n;
   logic         mid_turn;
   logic         load_mid;
 
@@ -308,13 +276,13 @@ module talc_lane (
 
   always_ff @(posedge gclk) begin
     if (load_mid) begin
-      mid_count <= chunk_count;
-      mid_dir   <= chunk_dir;
-      mid_open  <= chunk_open;
-      mid_fin   <= chunk_fin;
-      mid_flow  <= chunk_flow;
-      mid_entry <= chunk_entry;
-      mid_turn  <= chunk_turn;
+      mid_count  <= chunk_count;
+      mid_dir    <= chunk_dir;
+      mid_open   <= chunk_open;
+      mid_fin    <= chunk_fin;
+      mid_flow   <= chunk_flow;
+      mid_time_n <= ~chunk_time;
+      mid_turn   <= chunk_turn;
     end
   end
 
@@ -331,7 +299,6 @@ module talc_lane (
   logic         step_dir;
   logic         step_fin;
   logic [9:0]   step_flow;
-  logic [2:0]   step_entry;
   logic [47:0]  step_time;
   logic         load_step;
 
@@ -426,7 +393,7 @@ module talc_lane (
       step_dir   <= mid_dir;
       step_fin   <= mid_fin;
       step_flow  <= mid_flow;
-      step_entry <= mid_entry;
+      step_time  <= ~mid_time_n;
     end
   end
 
@@ -733,7 +700,6 @@ module talc_lane (
   logic [3:0]      entry_valid;
   logic [3:0][9:0] entry_flow;
 
-  assign step_time = slot_time[step_entry];
   assign push_data = {pev_response, step_flow, pev_slot, pev_bucket, pev_head, pev_status,
                       pev_drops, step_time};
 
@@ -811,11 +777,6 @@ module talc_lane (
   assert property (@(posedge clk) disable iff (rst) !turn || !head_current);
   assert property (@(posedge clk) disable iff (rst) !turn_pending
                    || (ctx_valid[pend_ctx] && ctx_have[pend_ctx] && !ctx_leave[pend_ctx] && ctx_flow[pend_ctx] == pend_flow));
-
-  // a beat never takes the time entry of a chunk still in the pipeline
-  assert property (@(posedge clk) disable iff (rst) !accept
-                   || !((chunk_valid && chunk_entry == slot_time_wr) || (mid_valid && mid_entry == slot_time_wr)
-                        || (step_valid && !step && step_entry == slot_time_wr)));
 
   // the step always finds the state arranged for its own direction
   assert property (@(posedge clk) disable iff (rst) !step_valid || cur_dir == step_dir);
