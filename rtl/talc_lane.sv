@@ -49,7 +49,7 @@ module talc_lane (
 );
 
   localparam int SLOTS    = 2;
-  localparam int CONTEXTS = 3;
+  localparam int CONTEXTS = 2;
 
   // ---------------------------------------------------------------------------
   // Clock gate
@@ -663,9 +663,23 @@ module talc_lane (
   logic [1:0] fill_next;
   logic       mixed;
 
-  assign hold_valid = {drain_valid, ctx_valid, cur_valid};
-  assign hold_keep  = {1'b0, ctx_valid & ~ctx_leave, cur_valid};
-  assign hold_flow  = {wb_flow, ctx_flow[2], ctx_flow[1], ctx_flow[0], cur_flow};
+  // The report has room for three contexts, and the entries of contexts that
+  // the lane does not have stay invalid.
+  always_comb begin
+    hold_valid       = '0;
+    hold_keep        = '0;
+    hold_flow        = '0;
+    hold_valid[0]    = cur_valid;
+    hold_keep[0]     = cur_valid;
+    hold_flow[9:0]   = cur_flow;
+    for (int j = 0; j < CONTEXTS; j++) begin
+      hold_valid[1+j]          = ctx_valid[j];
+      hold_keep[1+j]           = ctx_valid[j] && !ctx_leave[j];
+      hold_flow[10+10*j +: 10] = ctx_flow[j];
+    end
+    hold_valid[4]    = drain_valid;
+    hold_flow[49:40] = wb_flow;
+  end
 
   always_comb begin
     fill_next = slot_fill + {1'b0, accept} - {1'b0, slot_done};
