@@ -2,7 +2,9 @@
 // talc_lane.sv : parser lane, beat slots and connection contexts
 // =============================================================================
 
-module talc_lane (
+module talc_lane #(
+  parameter int SLOTS = 2
+) (
   input  logic         clk,
   input  logic         rst,
   input  logic         scan_en,
@@ -48,8 +50,7 @@ module talc_lane (
   output logic         cnt_errors
 );
 
-  localparam int SLOTS    = 2;
-  localparam int CONTEXTS = 2;
+  localparam int CONTEXTS = 3;
 
   // ---------------------------------------------------------------------------
   // Clock gate
@@ -89,8 +90,10 @@ module talc_lane (
   logic [3:0]       issue_count;
 
   // The distributor's copy register holds a beat until a slot takes it, and
-  // acts as a third slot. The state fetch starts when the beat arrives there.
-  assign accept      = beat_valid && (slot_fill != 2'(SLOTS));
+  // acts as one more slot. The state fetch starts when the beat arrives there.
+  // A single slot freed by the last chunk's issue takes the next beat in the
+  // same cycle, or the lane would idle a cycle between beats.
+  assign accept      = beat_valid && ((slot_fill != 2'(SLOTS)) || (SLOTS == 1 && slot_done));
   assign beat_take   = accept;
   assign head_bytes  = slot_bytes[slot_rd];
   assign left_bytes  = head_bytes - {chunk, 3'd0};
@@ -122,10 +125,10 @@ module talc_lane (
       chunk     <= 2'd0;
     end else begin
       if (accept) begin
-        slot_wr <= ~slot_wr;
+        slot_wr <= (slot_wr == 1'(SLOTS - 1)) ? 1'b0 : ~slot_wr;
       end
       if (slot_done) begin
-        slot_rd <= ~slot_rd;
+        slot_rd <= (slot_rd == 1'(SLOTS - 1)) ? 1'b0 : ~slot_rd;
         chunk   <= 2'd0;
       end else if (issue) begin
         chunk   <= chunk + 2'd1;
