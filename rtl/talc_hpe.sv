@@ -3,7 +3,7 @@
 // =============================================================================
 
 module talc_hpe #(
-  parameter int LANES = 4
+  parameter int LANES = 6
 ) (
   // core clock and reset
   input  logic         clk,
@@ -47,7 +47,7 @@ module talc_hpe #(
   output logic [15:0]  scan_out
 );
 
-  localparam int SLOTS = 2;
+  localparam int SLOTS = 1;
 
   // ===========================================================================
   // Resets
