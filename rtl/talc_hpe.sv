@@ -3,7 +3,7 @@
 // =============================================================================
 
 module talc_hpe #(
-  parameter int LANES = 4
+  parameter int LANES = 6
 ) (
   // core clock and reset
   input  logic         clk,
@@ -46,6 +46,8 @@ module talc_hpe #(
   input  logic [15:0]  scan_in,
   output logic [15:0]  scan_out
 );
+
+  localparam int SLOTS = 1;
 
   // ===========================================================================
   // Resets
@@ -118,7 +120,8 @@ module talc_hpe #(
   logic                 cnt_beats;
 
   talc_distributor #(
-    .LANES (LANES)
+    .LANES (LANES),
+    .SLOTS (SLOTS)
   ) u_distributor (
     .clk           (clk),
     .rst           (rst),
@@ -184,7 +187,9 @@ module talc_hpe #(
   logic [LANES-1:0]     cnt_errors;
 
   for (genvar i = 0; i < LANES; i++) begin : g_lane
-    talc_lane u_lane (
+    talc_lane #(
+      .SLOTS (SLOTS)
+    ) u_lane (
       .clk           (clk),
       .rst           (rst),
       .scan_en       (scan_en),
