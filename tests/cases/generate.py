@@ -77,7 +77,7 @@ FIGURES = ["bytes_per_cycle", "bytes_per_cycle_8", "bytes_per_cycle_64",
            "bytes_per_cycle_12", "bytes_per_cycle_16", "bytes_per_cycle_20",
            "bytes_per_cycle_interleaved", "bytes_per_cycle_six_after_stop",
            "bytes_per_cycle_eight_resumed", "bytes_per_cycle_eight_pairs",
-           "bytes_per_cycle_nine_pairs"]
+           "bytes_per_cycle_nine_pairs", "bytes_per_cycle_other"]
 
 MARK_START = 0x01
 MARK_END   = 0x02
@@ -399,6 +399,7 @@ class Run:
         none of them checked against the floor."""
         marks = {}
         for start, end, figure in windows:
+            assert 0 <= figure < len(FIGURES), (self.name, figure)
             assert 0 <= start < end < len(beat_list), (self.name, start, end)
             assert start not in marks and end not in marks, (self.name, start)
             marks[start] = MARK_START | figure << 4
@@ -847,6 +848,42 @@ def rate_binding(run):
         settle(run)
 
 
+THIRTEEN_FLOWS = list(range(0x040, 0x071, 4))
+FIVE_FLOWS     = [0x044, 0x040, 0x050, 0x04C, 0x048]
+
+# Both binding cases of the plan review print bytes_per_cycle_other, and
+# sign-off keeps only the last figure of a name in a run, so each case is
+# placed in a run of its own (rate and onebank).
+OTHER = 25
+
+
+def rate_thirteen_bursts(run):
+    """Thirteen connections in bursts of two beats from a core reset,
+    measured only."""
+    assert len(THIRTEEN_FLOWS) == 13
+    run.note("rate 13 in bursts of two")
+    run.reset_core()
+    lists = traffic(run, THIRTEEN_FLOWS, 12, workload_exchange)
+    every = range(len(THIRTEEN_FLOWS))
+    beats, spans = phased(lists, [(every, 4), (every, 56), (every, 1)], size=2)
+    run.beats_marked(beats, [(spans[1][0], spans[1][1], OTHER)])
+    settle(run)
+
+
+def rate_one_slows(run):
+    """Five connections in turn from a core reset, then 0x04C slows to one
+    beat in nine, measured only."""
+    run.note("rate five, 0x04c slows")
+    run.reset_core()
+    lists = traffic(run, FIVE_FLOWS, 6, workload_exchange)
+    slow = FIVE_FLOWS.index(0x04C)
+    busy = [k for k in range(len(FIVE_FLOWS)) if k != slow]
+    beats, spans = phased(lists, [(range(5), 12), (busy + busy + [slow], 22),
+                                  (range(5), 1)])
+    run.beats_marked(beats, [(spans[1][0], spans[1][1] - 1, OTHER)])
+    settle(run)
+
+
 def build_rate():
     run = Run("rate", 2)
     run.junk = False
@@ -895,6 +932,9 @@ def build_rate():
     run.beats(round_robin(four), common_window(four, 16), figure=3,
               check=True)
     assert run.engine.counters["DROPPED"] == 0
+    run.check_all()
+
+    rate_thirteen_bursts(run)
     run.check_all()
     return run
 
@@ -1675,6 +1715,48 @@ def chunk_end_pipelined(run):
     run.check_counters()
 
 
+def one_byte_chunk_sweep(run):
+    """Chunked bodies of two one-byte chunks whose size lines end in a bare
+    LF, in both directions. The size line of the first chunk is placed at
+    every byte of the beat, and so at every byte of each 8-byte lane chunk,
+    and the second follows five bytes later. Each connection takes every
+    place, from its own starting place. A misread size loses the pipelined
+    GET or the 204 behind the body."""
+    flows = [0x1C0, 0x1C5, 0x1CA, 0x1CF]
+    data = [b"\n", b"0", b"a", b"\r"]
+
+    def placed(head, place, body, next_message):
+        pad = (place - len(head) - 11) % 32 or 32
+        text = head + b"X-Pad: " + b"p" * pad + b"\r\n\r\n"
+        assert len(text) % 32 == place
+        text += body + next_message
+        return text + (b"\r\n" * 16)[:-len(text) % 32]
+
+    lists = []
+    for turn, flow in enumerate(flows):
+        beats = []
+        for step in range(32):
+            place = (8 * turn + step) % 32
+            body = (b"1\n" + data[place % 4] + b"\r\n1\n" + data[(place + 1) % 4]
+                    + b"\n0\r\n\r\n")
+            requests = placed(b"POST /k HTTP/1.1\r\nTransfer-Encoding: chunked\r\n",
+                              place, body, b"GET /n HTTP/1.1\r\n\r\n")
+            responses = placed(b"HTTP/1.1 200 OK\r\nTransfer-Encoding: chunked\r\n",
+                               place, body, b"HTTP/1.1 204 \r\n\r\n")
+            for direction, stream in ((0, requests), (1, responses)):
+                for start in range(0, len(stream), 32):
+                    beats.append((flow, direction, stream[start:start + 32],
+                                  not beats, False))
+        lists.append(beats)
+
+    run.note("one-byte chunks, bare LF sweep")
+    made = len(run.expected)
+    errors = run.engine.counters["ERRORS"]
+    run.beats(round_robin(lists))
+    assert len(run.expected) - made == 2 * 32 * len(flows), len(run.expected) - made
+    assert run.engine.counters["ERRORS"] == errors
+
+
 def build_segments():
     run = Run("segments", 9)
     run.junk = False
@@ -1699,6 +1781,9 @@ def build_segments():
     lists = traffic(run, flows, 3, large, prefer=0.9)
     beats = segment_beats(lists, 46)
     run.beats(beats, (46, 46 * 7), figure=9)
+    settle(run)
+
+    one_byte_chunk_sweep(run)
     run.check_all()
     return run
 
@@ -1858,6 +1943,9 @@ def build_onebank():
     for lead in (40, 60):
         full_contexts_at_release(run, lead)
         run.check_all()
+
+    rate_one_slows(run)
+    run.check_all()
     return run
 
 
