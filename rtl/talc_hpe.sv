@@ -47,7 +47,7 @@ module talc_hpe #(
   output logic [15:0]  scan_out
 );
 
-  localparam int SLOTS = 1;
+  localparam int SLOTS = 2;
 
   // ===========================================================================
   // Resets

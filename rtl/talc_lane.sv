@@ -162,6 +162,10 @@ module talc_lane #(
   logic [127:0]        ctx_state [CONTEXTS];
 
   logic                drain_valid;
+
+  logic                park_valid;
+  logic [1:0]          park_ctx;
+  logic [127:0]        park_state;
   logic                park_dir;
 
   logic [1:0]          pend_ctx;
@@ -451,17 +455,8 @@ module talc_lane #(
   // ---------------------------------------------------------------------------
   // Contexts, fetch and write-back
   // ---------------------------------------------------------------------------
-  // The last context is the park, the only one that takes the state left at
-  // a turn, as the step leaves it, so the step's result reaches no other
-  // context. When the park takes a state, its connection moves to the
-  // context that the turn frees, arranged, or to a free one, with a fetch
-  // in flight redirected. Free contexts below the park are taken first.
-  localparam int PARK = CONTEXTS - 1;
-
   logic                alloc;
   logic [1:0]          alloc_ctx;
-  logic [1:0]          fetch_to;
-  logic [1:0]          fetch_target;
   logic                ctx_full;
   logic [CONTEXTS-1:0] evictable;
   logic [CONTEXTS-1:0] release_hit;
@@ -472,10 +467,6 @@ module talc_lane #(
   logic [1:0]          commit_ctx;
   logic                lane_idle;
   logic                cur_park;
-  logic                park_take;
-  logic                park_move;
-  logic [1:0]          move_ctx;
-  logic                move_leave;
   logic                fifo_has_drain;
   logic                drain_clear;
   logic [127:0]        leaving_state;
@@ -530,28 +521,17 @@ module talc_lane #(
     end
   end
 
-  // An idle connection in cur moves to the park only when the distributor
-  // asks for it, which it does only while it holds that connection's beats
-  // back. The park is then written back as usual.
+  // An idle connection in cur moves to a free context only when the
+  // distributor asks for it, which it does only while it holds that
+  // connection's beats back. The context is then written back as usual.
   assign lane_idle = (slot_fill == 2'd0) && !chunk_valid && !mid_valid && !step_valid && !beat_valid;
-  assign cur_park  = release_valid && cur_valid && (cur_flow == release_flow) && lane_idle
-                     && (!ctx_valid[PARK] || !ctx_full);
-
-  // The park's connection moves out when the park takes another, and keeps
-  // its write-back mark. A new connection that finds only the park free in
-  // the cycle of a turn takes the context that the turn frees.
-  assign park_take    = (turn_now && cur_valid) || cur_park;
-  assign park_move    = park_take && ctx_valid[PARK] && !commit[PARK] && !(turn_now && pend_ctx == 2'(PARK));
-  assign move_ctx     = turn_now ? pend_ctx : alloc_ctx;
-  assign move_leave   = (ctx_leave[PARK] || mark[PARK]) && !cancel[PARK];
-  assign fetch_to     = (park_take && alloc_ctx == 2'(PARK)) ? pend_ctx : alloc_ctx;
-  assign fetch_target = (park_move && fetch_ctx[3] == 2'(PARK)) ? move_ctx : fetch_ctx[3];
+  assign cur_park  = release_valid && cur_valid && (cur_flow == release_flow) && lane_idle && !ctx_full;
 
   // Turn context, one-hot select
   always_comb begin
     turn_state = '0;
     for (int j = 0; j < CONTEXTS; j++) begin
-      turn_state = turn_state | (((j == PARK) ? parked_state : ctx_state[j]) & {128{pend_sel[j]}});
+      turn_state = turn_state | (ctx_state[j] & {128{pend_sel[j]}});
     end
   end
 
@@ -564,23 +544,23 @@ module talc_lane #(
   assign step_state    = swap_halves(parse_state, load_step && (step_dir != mid_dir));
   assign use_step      = step && !(load_step && (mid_open || turn_now));
 
+  // The state left at a turn goes to the park register as the step leaves it,
+  // and reaches its context, arranged, a cycle later. This keeps the step's
+  // result off the context registers' input multiplexers.
   assign leaving_state = step ? parse_state : cur_state;
-  assign parked_state  = swap_halves(ctx_state[PARK], park_dir);
+  assign parked_state  = swap_halves(park_state, park_dir);
   assign drain_clear   = drain_valid && (!wb_valid || wb_ready) && !fifo_has_drain;
 
   always_comb begin
     ctx_valid_next = ctx_valid;
-    for (int j = 0; j < PARK; j++) begin
-      if ((alloc && fetch_to == 2'(j)) || (park_move && move_ctx == 2'(j))) begin
+    for (int j = 0; j < CONTEXTS; j++) begin
+      if ((alloc || cur_park) && alloc_ctx == 2'(j)) begin
         ctx_valid_next[j] = 1'b1;
-      end else if ((turn_now && pend_ctx == 2'(j)) || commit[j]) begin
+      end else if (turn_now && pend_ctx == 2'(j)) begin
+        ctx_valid_next[j] = cur_valid;
+      end else if (commit[j]) begin
         ctx_valid_next[j] = 1'b0;
       end
-    end
-    if (park_take || (alloc && fetch_to == 2'(PARK))) begin
-      ctx_valid_next[PARK] = 1'b1;
-    end else if ((turn_now && pend_ctx == 2'(PARK)) || commit[PARK]) begin
-      ctx_valid_next[PARK] = 1'b0;
     end
   end
 
@@ -591,38 +571,28 @@ module talc_lane #(
       ctx_have    <= '0;
       ctx_leave   <= '0;
       drain_valid <= 1'b0;
+      park_valid  <= 1'b0;
       fetch_valid <= 1'b0;
       wb_valid    <= 1'b0;
       open_ready  <= 1'b0;
     end else begin
       fetch_valid <= alloc;
+      park_valid  <= (turn_now && cur_valid) || cur_park;
       ctx_valid   <= ctx_valid_next;
       open_ready  <= !alloc && (ctx_valid_next != '1);
-      for (int j = 0; j < PARK; j++) begin
-        if (alloc && fetch_to == 2'(j)) begin
+      for (int j = 0; j < CONTEXTS; j++) begin
+        if (alloc && alloc_ctx == 2'(j)) begin
           ctx_have[j]  <= 1'b0;
-        end else if (fetch_done && fetch_target == 2'(j)) begin
+        end else if ((turn_now && pend_ctx == 2'(j)) || (cur_park && alloc_ctx == 2'(j))) begin
+          ctx_have[j]  <= 1'b0;
+        end else if ((park_valid && park_ctx == 2'(j)) || (fetch_done && fetch_ctx[3] == 2'(j))) begin
           ctx_have[j]  <= 1'b1;
-        end else if (park_move && move_ctx == 2'(j)) begin
-          ctx_have[j]  <= ctx_have[PARK];
         end
-        if (park_move && move_ctx == 2'(j)) begin
-          ctx_leave[j] <= move_leave;
-        end else if (commit[j] || cancel[j] || (turn_now && pend_ctx == 2'(j))) begin
+        if (commit[j] || cancel[j] || (turn_now && pend_ctx == 2'(j))) begin
           ctx_leave[j] <= 1'b0;
         end else if (mark[j]) begin
           ctx_leave[j] <= 1'b1;
         end
-      end
-      if (park_take || (fetch_done && fetch_target == 2'(PARK))) begin
-        ctx_have[PARK] <= 1'b1;
-      end else if (alloc && fetch_to == 2'(PARK)) begin
-        ctx_have[PARK] <= 1'b0;
-      end
-      if (park_take || commit[PARK] || cancel[PARK] || (turn_now && pend_ctx == 2'(PARK))) begin
-        ctx_leave[PARK] <= 1'b0;
-      end else if (mark[PARK]) begin
-        ctx_leave[PARK] <= 1'b1;
       end
       if (cur_park) begin
         cur_valid <= 1'b0;
@@ -647,40 +617,30 @@ module talc_lane #(
   always_ff @(posedge gclk) begin
     if (alloc) begin
       fetch_flow   <= beat_flow;
-      fetch_ctx[0] <= fetch_to;
-    end else if (park_move && fetch_ctx[0] == 2'(PARK)) begin
-      fetch_ctx[0] <= move_ctx;
+      fetch_ctx[0] <= alloc_ctx;
     end
-    for (int k = 1; k < 4; k++) begin
-      fetch_ctx[k] <= (park_move && fetch_ctx[k-1] == 2'(PARK)) ? move_ctx : fetch_ctx[k-1];
-    end
+    fetch_ctx[1] <= fetch_ctx[0];
+    fetch_ctx[2] <= fetch_ctx[1];
+    fetch_ctx[3] <= fetch_ctx[2];
   end
 
   always_ff @(posedge gclk) begin
-    for (int j = 0; j < PARK; j++) begin
-      if (alloc && fetch_to == 2'(j)) begin
+    for (int j = 0; j < CONTEXTS; j++) begin
+      if (alloc && alloc_ctx == 2'(j)) begin
         ctx_flow[j]  <= beat_flow;
-      end else if (park_move && move_ctx == 2'(j)) begin
-        ctx_flow[j]  <= ctx_flow[PARK];
+      end else if ((turn_now && pend_ctx == 2'(j)) || (cur_park && alloc_ctx == 2'(j))) begin
+        ctx_flow[j]  <= cur_flow;
       end
-      if (park_move && move_ctx == 2'(j) && ctx_have[PARK]) begin
+      if (park_valid && park_ctx == 2'(j)) begin
         ctx_state[j] <= parked_state;
-      end else if (fetch_done && fetch_target == 2'(j)) begin
+      end else if (fetch_done && fetch_ctx[3] == 2'(j)) begin
         ctx_state[j] <= fetch_data;
       end
     end
-    if (park_take) begin
-      ctx_flow[PARK]  <= cur_flow;
-      ctx_state[PARK] <= leaving_state;
-      park_dir        <= step ? step_dir : cur_dir;
-    end else begin
-      if (alloc && fetch_to == 2'(PARK)) begin
-        ctx_flow[PARK]  <= beat_flow;
-      end
-      if (fetch_done && fetch_target == 2'(PARK)) begin
-        ctx_state[PARK] <= fetch_data;
-        park_dir        <= 1'b0;
-      end
+    if (turn_now || cur_park) begin
+      park_ctx   <= turn_now ? pend_ctx : alloc_ctx;
+      park_state <= leaving_state;
+      park_dir   <= step ? step_dir : cur_dir;
     end
     if (issue && turn) begin
       pend_ctx  <= head_ctx;
@@ -692,7 +652,7 @@ module talc_lane #(
     end
     if (commit != '0) begin
       wb_flow <= ctx_flow[commit_ctx];
-      wb_data <= (commit_ctx == 2'(PARK)) ? parked_state : ctx_state[commit_ctx];
+      wb_data <= ctx_state[commit_ctx];
     end
     if (load_step || step) begin
       cur_state <= use_step ? step_state : kept_state;
@@ -802,7 +762,7 @@ module talc_lane #(
   // Activity for the clock gate
   // ---------------------------------------------------------------------------
   assign busy = !open_ready || beat_valid || fetch_done || fetch_valid || (slot_fill != 2'd0)
-                || chunk_valid || mid_valid || step_valid || ((ctx_valid & ~ctx_have) != '0) || (ctx_leave != '0)
+                || chunk_valid || mid_valid || step_valid || ((ctx_valid & ~ctx_have) != '0) || (ctx_leave != '0) || park_valid
                 || ctx_full || release_valid || wb_valid || drain_valid || (entry_valid != 4'd0)
                 || cnt_dropped || cnt_skipped || cnt_unpaired || cnt_errors;
 
@@ -813,7 +773,7 @@ module talc_lane #(
   assert property (@(posedge clk) disable iff (rst) !alloc || !ctx_full);
   assert property (@(posedge clk) disable iff (rst) fetch_done == $past(fetch_valid, 3));
   assert property (@(posedge clk) disable iff (rst) !fetch_done || (ctx_valid[fetch_ctx[3]] && !ctx_have[fetch_ctx[3]]));
-  assert property (@(posedge clk) disable iff (rst) !(fetch_done && park_move && fetch_ctx[3] == move_ctx));
+  assert property (@(posedge clk) disable iff (rst) !(fetch_done && park_valid && fetch_ctx[3] == park_ctx));
 
   // a connection is held in one place in the lane
   for (genvar j = 0; j < CONTEXTS; j++) begin : g_one_place
