@@ -3,7 +3,7 @@
 // =============================================================================
 
 module talc_hpe #(
-  parameter int LANES = 6
+  parameter int LANES = 4
 ) (
   // core clock and reset
   input  logic         clk,
