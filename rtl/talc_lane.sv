@@ -68,7 +68,7 @@ module talc_lane #(
   // ---------------------------------------------------------------------------
   // Beat slots
   // ---------------------------------------------------------------------------
-  logic [255:0]     slot_data   [SLOTS];
+  logic [255:0]     slot_data_n [SLOTS];
   logic [5:0]       slot_bytes  [SLOTS];
   logic [9:0]       slot_flow   [SLOTS];
   logic [SLOTS-1:0] slot_dir;
@@ -101,12 +101,12 @@ module talc_lane #(
   assign issue_count = last_chunk ? left_bytes[3:0] : 4'd8;
   assign slot_done   = issue && last_chunk;
 
-  // The time is held inverted in every other register on its way to the
-  // event FIFO, so that each copy takes the flop's inverted output as it is
-  // and needs no inverter.
+  // The beat data and time are held inverted in every other register, so
+  // that each copy takes the flop's inverted output as it is and needs no
+  // inverter.
   always_ff @(posedge gclk) begin
     if (accept) begin
-      slot_data[slot_wr]   <= beat_data;
+      slot_data_n[slot_wr] <= ~beat_data;
       slot_bytes[slot_wr]  <= (beat_bytes > 6'd32) ? 6'd32 : beat_bytes;
       slot_flow[slot_wr]   <= beat_flow;
       slot_dir[slot_wr]    <= beat_dir;
@@ -165,6 +165,7 @@ module talc_lane #(
 
   logic                park_valid;
   logic [1:0]          park_ctx;
+  logic [127:0]        park_state;
   logic                park_dir;
 
   logic [1:0]          pend_ctx;
@@ -226,10 +227,10 @@ module talc_lane #(
   logic         advance;
   logic         step;
 
-  assign issue_data = slot_data[slot_rd][64*chunk +: 64];
+  assign issue_data = ~slot_data_n[slot_rd][64*chunk +: 64];
   assign step       = step_valid && !fifo_full;
   assign advance    = !step_valid || !fifo_full;
-  assign turn       = head_valid && !head_current && !turn_pending && head_ready && !wb_valid;
+  assign turn       = head_valid && !head_current && !turn_pending && head_ready;
   assign issue      = advance && head_valid && (head_current || turn);
 
   always_ff @(posedge gclk) begin
@@ -501,7 +502,7 @@ module talc_lane #(
     for (int j = 0; j < CONTEXTS; j++) begin
       evictable[j]   = ctx_valid[j] && ctx_have[j] && !queued[j] && !(turn_pending && pend_ctx == 2'(j));
       release_hit[j] = release_valid && ctx_valid[j] && (ctx_flow[j] == release_flow);
-      commit[j]      = ctx_leave[j] && !queued[j] && !drain_valid && !turn && !turn_pending && !cur_park;
+      commit[j]      = ctx_leave[j] && !queued[j] && !drain_valid;
       cancel[j]      = ctx_leave[j] && queued[j];
     end
     if ((evictable & release_hit) != '0) begin
@@ -524,8 +525,7 @@ module talc_lane #(
   // distributor asks for it, which it does only while it holds that
   // connection's beats back. The context is then written back as usual.
   assign lane_idle = (slot_fill == 2'd0) && !chunk_valid && !mid_valid && !step_valid && !beat_valid;
-  assign cur_park  = release_valid && cur_valid && (cur_flow == release_flow) && lane_idle && !ctx_full
-                     && !wb_valid;
+  assign cur_park  = release_valid && cur_valid && (cur_flow == release_flow) && lane_idle && !ctx_full;
 
   // Turn context, one-hot select
   always_comb begin
@@ -544,13 +544,11 @@ module talc_lane #(
   assign step_state    = swap_halves(parse_state, load_step && (step_dir != mid_dir));
   assign use_step      = step && !(load_step && (mid_open || turn_now));
 
-  // The state left at a turn goes to the write-back register as the step
-  // leaves it, and reaches its context, arranged, a cycle later. This keeps
-  // the step's result off the context registers' input multiplexers. A turn
-  // therefore waits while a write-back holds the register, and a write-back
-  // waits while a turn is on its way to the step register.
+  // The state left at a turn goes to the park register as the step leaves it,
+  // and reaches its context, arranged, a cycle later. This keeps the step's
+  // result off the context registers' input multiplexers.
   assign leaving_state = step ? parse_state : cur_state;
-  assign parked_state  = swap_halves(wb_data, park_dir);
+  assign parked_state  = swap_halves(park_state, park_dir);
   assign drain_clear   = drain_valid && (!wb_valid || wb_ready) && !fifo_has_drain;
 
   always_comb begin
@@ -640,8 +638,9 @@ module talc_lane #(
       end
     end
     if (turn_now || cur_park) begin
-      park_ctx <= turn_now ? pend_ctx : alloc_ctx;
-      park_dir <= step ? step_dir : cur_dir;
+      park_ctx   <= turn_now ? pend_ctx : alloc_ctx;
+      park_state <= leaving_state;
+      park_dir   <= step ? step_dir : cur_dir;
     end
     if (issue && turn) begin
       pend_ctx  <= head_ctx;
@@ -654,8 +653,6 @@ module talc_lane #(
     if (commit != '0) begin
       wb_flow <= ctx_flow[commit_ctx];
       wb_data <= ctx_state[commit_ctx];
-    end else if (turn_now || cur_park) begin
-      wb_data <= leaving_state;
     end
     if (load_step || step) begin
       cur_state <= use_step ? step_state : kept_state;
@@ -791,9 +788,6 @@ module talc_lane #(
   // a beat never arrives for a connection being written back
   assert property (@(posedge clk) disable iff (rst) !(beat_valid && drain_valid && beat_flow == wb_flow));
   assert property (@(posedge clk) disable iff (rst) !(cur_park && (alloc || turn_now)));
-
-  // the write-back register holds one state at a time
-  assert property (@(posedge clk) disable iff (rst) !((turn_now || cur_park) && (wb_valid || commit != '0)));
   assert property (@(posedge clk) disable iff (rst) $countones(ctx_leave) <= 1);
 
   // a turn starts only on fetched state, and waits in the pipeline unchanged
