@@ -190,6 +190,20 @@ module talc_lane_class (
     return index[3] ? table_in[8] : table_in[{1'b0, index[2:0]}];
   endfunction
 
+  // An index below lo only reaches a line that stays where it is, whose entry
+  // equals own, so those entries are left out of the multiplexer.
+  function automatic logic [7:0] pick_from(input logic [8:0][7:0] table_in, input logic [3:0] index,
+                                           input int lo, input logic [7:0] own);
+    logic [7:0] result;
+    result = own;
+    for (int i = lo; i < 9; i++) begin
+      if (index == 4'(i)) begin
+        result = table_in[i];
+      end
+    end
+    return result;
+  endfunction
+
   function automatic logic [7:0] rotr8(input logic [7:0] x, input int s);
     return rotl8(x, 8 - (s % 8));
   endfunction
@@ -463,7 +477,7 @@ module talc_lane_class (
       end else if (low_value[x] && v == 4'd0) begin
         hop_size[x] = {K_TR, e + 4'd1};
       end else if (low_value[x] && land <= {1'b0, in_count}) begin
-        hop_size[x] = pick8(hop_dend, land[3:0]);
+        hop_size[x] = pick_from(hop_dend, land[3:0], x + 3, {K_DEND, 4'd8});
       end else begin
         hop_size[x] = {K_DATA, 4'(x)};
       end
@@ -473,8 +487,8 @@ module talc_lane_class (
   // first doubling
   always_comb begin
     for (int x = 0; x < 9; x++) begin
-      tr_two[x]   = (hop_tr[x][7:4] == K_TR) ? pick8(hop_tr, hop_tr[x][3:0]) : hop_tr[x];
-      line_two[x] = (hop_line[x][7:4] == K_HS) ? pick8(hop_line, hop_line[x][3:0]) : hop_line[x];
+      tr_two[x]   = (hop_tr[x][7:4] == K_TR) ? pick_from(hop_tr, hop_tr[x][3:0], x + 2, hop_tr[x]) : hop_tr[x];
+      line_two[x] = (hop_line[x][7:4] == K_HS) ? pick_from(hop_line, hop_line[x][3:0], x + 2, hop_line[x]) : hop_line[x];
     end
   end
 
@@ -485,11 +499,13 @@ module talc_lane_class (
   // lead to kinds below K_HE and header hops to kinds from K_HE up, a data
   // end leads to K_SIZE or K_DEND, and a size line that starts in the last
   // byte ends there. The entries for position 8 hold no byte, since a chunk
-  // never holds more than 8, so they are constant.
-  logic [7:0][6:0] tr_two_q;
+  // never holds more than 8, so they are constant. A trailer or chunk-size
+  // line at position 0 is the carried-in line, which the step parses, so
+  // those entries are not kept.
+  logic [7:1][6:0] tr_two_q;
   logic [7:0][6:0] line_two_q;
   logic [7:0][4:0] hop_dend_q;
-  logic [6:0][6:0] hop_size_q;
+  logic [6:1][6:0] hop_size_q;
   logic            hop_size_last_q;
   logic [6:0]      hop_cr_q;
   logic [4:0]      hop_skip_q;
@@ -499,11 +515,13 @@ module talc_lane_class (
       data            <= in_data;
       count           <= in_count;
       for (int x = 0; x < 8; x++) begin
-        tr_two_q[x]   <= tr_two[x][6:0];
         line_two_q[x] <= line_two[x][6:0];
         hop_dend_q[x] <= {hop_dend[x][7:4] == K_SIZE, hop_dend[x][3:0]};
       end
-      for (int x = 0; x < 7; x++) begin
+      for (int x = 1; x < 8; x++) begin
+        tr_two_q[x]   <= tr_two[x][6:0];
+      end
+      for (int x = 1; x < 7; x++) begin
         hop_size_q[x] <= hop_size[x][6:0];
       end
       hop_size_last_q <= (hop_size[7][7:4] == K_ERR);
@@ -522,13 +540,17 @@ module talc_lane_class (
 
   always_comb begin
     for (int x = 0; x < 8; x++) begin
-      tr_two_table[x]   = {1'b0, tr_two_q[x]};
       line_two_table[x] = {1'b1, line_two_q[x]};
       dend_table[x]     = {hop_dend_q[x][4] ? K_SIZE : K_DEND, hop_dend_q[x][3:0]};
     end
-    for (int x = 0; x < 7; x++) begin
+    for (int x = 1; x < 8; x++) begin
+      tr_two_table[x]   = {1'b0, tr_two_q[x]};
+    end
+    for (int x = 1; x < 7; x++) begin
       size_table[x]     = {1'b0, hop_size_q[x]};
     end
+    tr_two_table[0]     = {K_TR, 4'd0};
+    size_table[0]       = {K_SIZE, 4'd0};
     size_table[7]       = {hop_size_last_q ? K_ERR : K_SIZE, 4'd7};
     tr_two_table[8]     = {K_TR, 4'd8};
     line_two_table[8]   = {K_HS, 4'd8};
@@ -541,39 +563,72 @@ module talc_lane_class (
   // ---------------------------------------------------------------------------
   // Second stage: fresh line tables
   // ---------------------------------------------------------------------------
+  // The two hops of the stage tables already reach the chunk end from
+  // position 4 on, so the third and fourth hop are taken only from positions
+  // 1 to 3 and for the three header lines the step reads. A size line that
+  // hands over to another one ends at least four bytes on, so only positions
+  // 1 to 4 take that second line.
   logic [8:0][7:0] tr_four;
-  logic [8:0][7:0] line_four;
   logic [8:0][7:0] size_one;
+  logic [7:0]      cr_line;
+  logic [7:0]      next_line;
 
   always_comb begin
-    for (int x = 0; x < 9; x++) begin
-      tr_four[x]   = (tr_two_table[x][7:4] == K_TR) ? pick8(tr_two_table, tr_two_table[x][3:0]) : tr_two_table[x];
-      line_four[x] = (line_two_table[x][7:4] == K_HS) ? pick8(line_two_table, line_two_table[x][3:0]) : line_two_table[x];
+    tr_four = tr_two_table;
+    for (int x = 1; x < 4; x++) begin
+      if (tr_two_table[x][7:4] == K_TR) begin
+        tr_four[x] = pick_from(tr_two_table, tr_two_table[x][3:0], x + 4, tr_two_table[x]);
+      end
+    end
+  end
+
+  always_comb begin
+    size_one = size_table;
+    for (int x = 1; x < 7; x++) begin
+      if (size_table[x][7:4] == K_TR) begin
+        size_one[x] = pick_from(tr_four, size_table[x][3:0], x + 2, size_table[x]);
+      end
+    end
+  end
+
+  always_comb begin
+    scan_after_size = size_one;
+    for (int x = 1; x < 5; x++) begin
+      if (size_one[x][7:4] == K_SIZE) begin
+        scan_after_size[x] = pick_from(size_one, size_one[x][3:0], x + 4, size_one[x]);
+      end
     end
   end
 
   always_comb begin
     for (int x = 0; x < 9; x++) begin
-      size_one[x] = (size_table[x][7:4] == K_TR) ? pick8(tr_four, size_table[x][3:0]) : size_table[x];
+      scan_after_dend[x] = (dend_table[x][7:4] == K_SIZE) ?
+                           pick_from(scan_after_size, dend_table[x][3:0], x + 1, dend_table[x]) : dend_table[x];
     end
   end
 
+  // header lines, from the three places where the step picks them up
   always_comb begin
-    for (int x = 0; x < 9; x++) begin
-      scan_after_size[x] = (size_one[x][7:4] == K_SIZE) ? pick8(size_one, size_one[x][3:0]) : size_one[x];
-    end
-  end
+    cr_line   = pick_from(line_two_table, cr_desc[3:0], 2, cr_desc);
+    next_line = pick_from(line_two_table, skip_desc[3:0], 1, skip_desc);
 
-  always_comb begin
-    for (int x = 0; x < 9; x++) begin
-      scan_after_dend[x] = (dend_table[x][7:4] == K_SIZE) ? pick8(scan_after_size, dend_table[x][3:0]) : dend_table[x];
+    scan_hdr_line = line_two_table[0];
+    if (line_two_table[0][7:4] == K_HS) begin
+      scan_hdr_line = pick_from(line_two_table, line_two_table[0][3:0], 4, line_two_table[0]);
+    end
+
+    scan_hdr_cr = cr_desc;
+    if (cr_desc[7:4] == K_HS) begin
+      scan_hdr_cr = (cr_line[7:4] == K_HS) ? pick_from(line_two_table, cr_line[3:0], 6, cr_line) : cr_line;
+    end
+
+    scan_hdr_next = skip_desc;
+    if (skip_desc[7:4] == K_HS) begin
+      scan_hdr_next = (next_line[7:4] == K_HS) ? pick_from(line_two_table, next_line[3:0], 5, next_line) : next_line;
     end
   end
 
   assign scan_after_trailer = tr_four;
-  assign scan_hdr_line      = line_four[0];
-  assign scan_hdr_cr        = (cr_desc[7:4] == K_HS) ? pick8(line_four, cr_desc[3:0]) : cr_desc;
-  assign scan_hdr_next      = (skip_desc[7:4] == K_HS) ? pick8(line_four, skip_desc[3:0]) : skip_desc;
 
   // ---------------------------------------------------------------------------
   // Second stage: message starts, from the back
@@ -599,8 +654,9 @@ module talc_lane_class (
     scan_lf_size    = pick8(scan_after_size, p);
     scan_lf_start   = (pick4(scan_start_at, p) == 4'd8) ? {K_MS, 4'd8} : {K_START, pick4(scan_start_at, p)};
     scan_lf_room    = count - p;
-    for (int k = 0; k < 8; k++) begin
-      scan_lf_dend[k] = (p + 4'(k) > 4'd8) ? {K_DEND, 4'd8} : pick8(scan_after_dend, p + 4'(k));
+    scan_lf_dend[0] = {K_DEND, 4'd8};
+    for (int k = 1; k < 8; k++) begin
+      scan_lf_dend[k] = pick_from(scan_after_dend, p + 4'(k), k + 1, {K_DEND, 4'd8});
     end
   end
 
@@ -1102,7 +1158,12 @@ module talc_lane_class (
     assign after_dend[x][7] = 1'b0;
   end
 
-  for (genvar x = 0; x < 7; x++) begin : g_kind_lf
+  // The step reads no size line at position 0, and a chunk of size zero
+  // goes to its trailer, so entry 0 of after_size and lf_dend is tied off.
+  assign after_size[0] = {K_SIZE, 4'd0};
+  assign lf_dend[0]    = {K_DEND, 4'd8};
+
+  for (genvar x = 1; x < 7; x++) begin : g_kind_lf
     always_ff @(posedge clk) begin
       if (load_second) begin
         after_size[x][6:0] <= scan_after_size[x][6:0];
