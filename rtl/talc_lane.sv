@@ -68,12 +68,12 @@ module talc_lane #(
   // ---------------------------------------------------------------------------
   // Beat slots
   // ---------------------------------------------------------------------------
-  logic [255:0]     slot_data   [SLOTS];
+  logic [255:0]     slot_data_n [SLOTS];
   logic [5:0]       slot_bytes  [SLOTS];
-  logic [9:0]       slot_flow   [SLOTS];
-  logic [SLOTS-1:0] slot_dir;
-  logic [SLOTS-1:0] slot_open;
-  logic [SLOTS-1:0] slot_fin;
+  logic [9:0]       slot_flow_n [SLOTS];
+  logic [SLOTS-1:0] slot_dir_n;
+  logic [SLOTS-1:0] slot_open_n;
+  logic [SLOTS-1:0] slot_fin_n;
   logic [47:0]      slot_time_n [SLOTS];
   logic [SLOTS-1:0] slot_used;
   logic             slot_wr;
@@ -101,17 +101,18 @@ module talc_lane #(
   assign issue_count = last_chunk ? left_bytes[3:0] : 4'd8;
   assign slot_done   = issue && last_chunk;
 
-  // The time is held inverted in every other register on its way to the
-  // event FIFO, so that each copy takes the flop's inverted output as it is
-  // and needs no inverter.
+  // The flop has only an inverting output and synthesis keeps each
+  // register's polarity, so a value that is copied from register to register
+  // is held inverted in every other one, and each copy takes the flop's
+  // output as it is, with no inverter.
   always_ff @(posedge gclk) begin
     if (accept) begin
-      slot_data[slot_wr]   <= beat_data;
+      slot_data_n[slot_wr] <= ~beat_data;
       slot_bytes[slot_wr]  <= (beat_bytes > 6'd32) ? 6'd32 : beat_bytes;
-      slot_flow[slot_wr]   <= beat_flow;
-      slot_dir[slot_wr]    <= beat_dir;
-      slot_open[slot_wr]   <= beat_open;
-      slot_fin[slot_wr]    <= beat_fin;
+      slot_flow_n[slot_wr] <= ~beat_flow;
+      slot_dir_n[slot_wr]  <= ~beat_dir;
+      slot_open_n[slot_wr] <= ~beat_open;
+      slot_fin_n[slot_wr]  <= ~beat_fin;
       slot_time_n[slot_wr] <= ~beat_time;
     end
   end
@@ -186,7 +187,7 @@ module talc_lane #(
   logic                turn_now;
 
   assign head_valid = (slot_fill != 2'd0);
-  assign head_flow  = slot_flow[slot_rd];
+  assign head_flow  = ~slot_flow_n[slot_rd];
 
   always_comb begin
     head_ctx = 2'd0;
@@ -195,7 +196,7 @@ module talc_lane #(
       beat_hit[j] = ctx_valid[j] && (ctx_flow[j] == beat_flow);
       queued[j]   = beat_valid && beat_hit[j];
       for (int k = 0; k < SLOTS; k++) begin
-        if (slot_used[k] && slot_flow[k] == ctx_flow[j]) begin
+        if (slot_used[k] && ~slot_flow_n[k] == ctx_flow[j]) begin
           queued[j] = 1'b1;
         end
       end
@@ -227,7 +228,7 @@ module talc_lane #(
   logic         advance;
   logic         step;
 
-  assign issue_data = slot_data[slot_rd][64*chunk +: 64];
+  assign issue_data = ~slot_data_n[slot_rd][64*chunk +: 64];
   assign step       = step_valid && !fifo_full;
   assign advance    = !step_valid || !fifo_full;
   assign turn       = head_valid && !head_current && !turn_pending && head_ready;
@@ -245,9 +246,9 @@ module talc_lane #(
     if (issue) begin
       chunk_data  <= issue_data;
       chunk_count <= issue_count;
-      chunk_dir   <= slot_dir[slot_rd];
-      chunk_open  <= slot_open[slot_rd] && (chunk == 2'd0);
-      chunk_fin   <= slot_fin[slot_rd] && last_chunk;
+      chunk_dir   <= ~slot_dir_n[slot_rd];
+      chunk_open  <= ~slot_open_n[slot_rd] && (chunk == 2'd0);
+      chunk_fin   <= ~slot_fin_n[slot_rd] && last_chunk;
       chunk_flow  <= head_flow;
       chunk_time  <= ~slot_time_n[slot_rd];
       chunk_turn  <= turn;
@@ -688,11 +689,11 @@ module talc_lane #(
     fill_next = slot_fill + {1'b0, accept} - {1'b0, slot_done};
     mixed     = 1'b0;
     for (int a = 0; a < SLOTS; a++) begin
-      if (slot_used[a] && beat_valid && slot_flow[a] != beat_flow) begin
+      if (slot_used[a] && beat_valid && slot_flow_n[a] != ~beat_flow) begin
         mixed = 1'b1;
       end
       for (int b = a + 1; b < SLOTS; b++) begin
-        if (slot_used[a] && slot_used[b] && slot_flow[a] != slot_flow[b]) begin
+        if (slot_used[a] && slot_used[b] && slot_flow_n[a] != slot_flow_n[b]) begin
           mixed = 1'b1;
         end
       end
