@@ -19,6 +19,7 @@ module talc_lane_event_fifo #(
 );
 
   logic [WIDTH-1:0] mem [4];
+  logic [WIDTH-1:0] out_data_n;
   logic [1:0]       rd_ptr;
   logic [1:0]       wr_ptr;
   logic [2:0]       fill;
@@ -70,10 +71,13 @@ module talc_lane_event_fifo #(
     end
   end
 
-  // head register, so the outputs come from flops
+  // Head register, so that the outputs come from flops. It holds the
+  // complement, and the outputs take the flops' inverting outputs as they are.
   always_ff @(posedge clk) begin
-    out_data <= mem[rd_next];
+    out_data_n <= ~mem[rd_next];
   end
+
+  assign out_data = ~out_data_n;
 
   for (genvar i = 0; i < 4; i++) begin : g_entry
     assign entry_flow[i] = mem[i][FLOW_LSB +: 10];
