@@ -163,6 +163,8 @@ module talc_lane #(
   logic [127:0]        ctx_state [CONTEXTS];
 
   logic                drain_valid;
+  logic [127:0]        wb_data_n;
+  logic [127:0]        commit_state;
 
   logic                park_valid;
   logic [1:0]          park_ctx;
@@ -528,11 +530,13 @@ module talc_lane #(
   assign lane_idle = (slot_fill == 2'd0) && !chunk_valid && !mid_valid && !step_valid && !beat_valid;
   assign cur_park  = release_valid && cur_valid && (cur_flow == release_flow) && lane_idle && !ctx_full;
 
-  // Turn context, one-hot select
+  // Turn and write-back contexts, one-hot selects
   always_comb begin
-    turn_state = '0;
+    turn_state   = '0;
+    commit_state = '0;
     for (int j = 0; j < CONTEXTS; j++) begin
-      turn_state = turn_state | (ctx_state[j] & {128{pend_sel[j]}});
+      turn_state   = turn_state | (ctx_state[j] & {128{pend_sel[j]}});
+      commit_state = commit_state | (ctx_state[j] & {128{commit[j]}});
     end
   end
 
@@ -614,6 +618,8 @@ module talc_lane #(
     end
   end
 
+  assign wb_data = ~wb_data_n;
+
   // fetch_done comes exactly three cycles after fetch_valid
   always_ff @(posedge gclk) begin
     if (alloc) begin
@@ -653,7 +659,7 @@ module talc_lane #(
     end
     if (commit != '0) begin
       wb_flow <= ctx_flow[commit_ctx];
-      wb_data <= ctx_state[commit_ctx];
+      wb_data_n <= ~commit_state;
     end
     if (load_step || step) begin
       cur_state <= use_step ? step_state : kept_state;
