@@ -265,7 +265,7 @@ module talc_lane #(
   logic         mid_dir;
   logic         mid_open;
   logic         mid_fin;
-  logic [9:0]   mid_flow;
+  logic [9:0]   mid_flow_n;
   logic [47:0]  mid_time_n;
   logic         mid_turn;
   logic         load_mid;
@@ -286,7 +286,7 @@ module talc_lane #(
       mid_dir    <= chunk_dir;
       mid_open   <= chunk_open;
       mid_fin    <= chunk_fin;
-      mid_flow   <= chunk_flow;
+      mid_flow_n <= ~chunk_flow;
       mid_time_n <= ~chunk_time;
       mid_turn   <= chunk_turn;
     end
@@ -398,7 +398,7 @@ module talc_lane #(
       step_count <= mid_count;
       step_dir   <= mid_dir;
       step_fin   <= mid_fin;
-      step_flow  <= mid_flow;
+      step_flow  <= ~mid_flow_n;
       step_time  <= ~mid_time_n;
     end
   end
@@ -478,7 +478,11 @@ module talc_lane #(
   logic [127:0]        step_state;
   logic [127:0]        turn_state;
   logic                use_step;
-  logic [1:0]          fetch_ctx   [4];
+  logic [1:0]          fetch_ctx0;
+  logic [1:0]          fetch_ctx1_n;
+  logic [1:0]          fetch_ctx2;
+  logic [1:0]          fetch_ctx3_n;
+  logic [1:0]          fetch_ctx;
   logic [CONTEXTS-1:0] ctx_valid_next;
 
   function automatic logic [127:0] swap_halves(input logic [127:0] s, input logic swap);
@@ -590,7 +594,7 @@ module talc_lane #(
           ctx_have[j]  <= 1'b0;
         end else if ((turn_now && pend_ctx == 2'(j)) || (cur_park && alloc_ctx == 2'(j))) begin
           ctx_have[j]  <= 1'b0;
-        end else if ((park_valid && park_ctx == 2'(j)) || (fetch_done && fetch_ctx[3] == 2'(j))) begin
+        end else if ((park_valid && park_ctx == 2'(j)) || (fetch_done && fetch_ctx == 2'(j))) begin
           ctx_have[j]  <= 1'b1;
         end
         if (commit[j] || cancel[j] || (turn_now && pend_ctx == 2'(j))) begin
@@ -620,15 +624,18 @@ module talc_lane #(
 
   assign wb_data = ~wb_data_n;
 
-  // fetch_done comes exactly three cycles after fetch_valid
+  // fetch_done comes exactly three cycles after fetch_valid. The context
+  // number is held inverted in every other stage.
+  assign fetch_ctx = ~fetch_ctx3_n;
+
   always_ff @(posedge gclk) begin
     if (alloc) begin
       fetch_flow   <= beat_flow;
-      fetch_ctx[0] <= alloc_ctx;
+      fetch_ctx0   <= alloc_ctx;
     end
-    fetch_ctx[1] <= fetch_ctx[0];
-    fetch_ctx[2] <= fetch_ctx[1];
-    fetch_ctx[3] <= fetch_ctx[2];
+    fetch_ctx1_n <= ~fetch_ctx0;
+    fetch_ctx2   <= ~fetch_ctx1_n;
+    fetch_ctx3_n <= ~fetch_ctx2;
   end
 
   always_ff @(posedge gclk) begin
@@ -640,7 +647,7 @@ module talc_lane #(
       end
       if (park_valid && park_ctx == 2'(j)) begin
         ctx_state[j] <= parked_state;
-      end else if (fetch_done && fetch_ctx[3] == 2'(j)) begin
+      end else if (fetch_done && fetch_ctx == 2'(j)) begin
         ctx_state[j] <= fetch_data;
       end
     end
@@ -779,8 +786,8 @@ module talc_lane #(
   // a new connection always finds a free context
   assert property (@(posedge clk) disable iff (rst) !alloc || !ctx_full);
   assert property (@(posedge clk) disable iff (rst) fetch_done == $past(fetch_valid, 3));
-  assert property (@(posedge clk) disable iff (rst) !fetch_done || (ctx_valid[fetch_ctx[3]] && !ctx_have[fetch_ctx[3]]));
-  assert property (@(posedge clk) disable iff (rst) !(fetch_done && park_valid && fetch_ctx[3] == park_ctx));
+  assert property (@(posedge clk) disable iff (rst) !fetch_done || (ctx_valid[fetch_ctx] && !ctx_have[fetch_ctx]));
+  assert property (@(posedge clk) disable iff (rst) !(fetch_done && park_valid && fetch_ctx == park_ctx));
 
   // a connection is held in one place in the lane
   for (genvar j = 0; j < CONTEXTS; j++) begin : g_one_place
