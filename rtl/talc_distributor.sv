@@ -3,7 +3,8 @@
 // =============================================================================
 
 module talc_distributor #(
-  parameter int LANES = 6
+  parameter int LANES = 6,
+  parameter int SLOTS = 2
 ) (
   input  logic                 clk,
   input  logic                 rst,
@@ -185,11 +186,11 @@ module talc_distributor #(
     assign held          = valid & keep;
     assign held_count[i] = 3'(held[0]) + 3'(held[1]) + 3'(held[2]) + 3'(held[3]) + 3'(held[4]);
 
-    // The copy register is a lane's third slot. The lane takes a beat from
-    // it whenever both of its own slots are not full, so the copy is free
-    // for the next cycle when it is empty or the lane has room.
+    // The copy register is one more slot of the lane. The lane takes a beat
+    // from it whenever its own slots are not full, so the copy is free for
+    // the next cycle when it is empty or the lane has room.
     assign fill         = 3'(count) + 3'(beat_valid[i]);
-    assign slot_free[i] = !beat_valid[i] || (count != 2'd2);
+    assign slot_free[i] = !beat_valid[i] || (count != 2'(SLOTS));
     assign has_beat[i]  = (fill != 3'd0);
     assign one_beat[i]  = (fill == 3'd1);
 

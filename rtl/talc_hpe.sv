@@ -47,6 +47,8 @@ module talc_hpe #(
   output logic [15:0]  scan_out
 );
 
+  localparam int SLOTS = 2;
+
   // ===========================================================================
   // Resets
   // ===========================================================================
@@ -118,7 +120,8 @@ module talc_hpe #(
   logic                 cnt_beats;
 
   talc_distributor #(
-    .LANES (LANES)
+    .LANES (LANES),
+    .SLOTS (SLOTS)
   ) u_distributor (
     .clk           (clk),
     .rst           (rst),
@@ -184,7 +187,9 @@ module talc_hpe #(
   logic [LANES-1:0]     cnt_errors;
 
   for (genvar i = 0; i < LANES; i++) begin : g_lane
-    talc_lane u_lane (
+    talc_lane #(
+      .SLOTS (SLOTS)
+    ) u_lane (
       .clk           (clk),
       .rst           (rst),
       .scan_en       (scan_en),

@@ -2,7 +2,9 @@
 // talc_lane.sv : parser lane, beat slots and connection contexts
 // =============================================================================
 
-module talc_lane (
+module talc_lane #(
+  parameter int SLOTS = 2
+) (
   input  logic         clk,
   input  logic         rst,
   input  logic         scan_en,
@@ -48,7 +50,6 @@ module talc_lane (
   output logic         cnt_errors
 );
 
-  localparam int SLOTS    = 2;
   localparam int CONTEXTS = 3;
 
   // ---------------------------------------------------------------------------
@@ -67,13 +68,13 @@ module talc_lane (
   // ---------------------------------------------------------------------------
   // Beat slots
   // ---------------------------------------------------------------------------
-  logic [255:0]     slot_data  [SLOTS];
-  logic [5:0]       slot_bytes [SLOTS];
-  logic [9:0]       slot_flow  [SLOTS];
+  logic [255:0]     slot_data_n [SLOTS];
+  logic [5:0]       slot_bytes  [SLOTS];
+  logic [9:0]       slot_flow   [SLOTS];
   logic [SLOTS-1:0] slot_dir;
   logic [SLOTS-1:0] slot_open;
   logic [SLOTS-1:0] slot_fin;
-  logic [47:0]      slot_time  [SLOTS];
+  logic [47:0]      slot_time_n [SLOTS];
   logic [SLOTS-1:0] slot_used;
   logic             slot_wr;
   logic             slot_rd;
@@ -89,8 +90,10 @@ module talc_lane (
   logic [3:0]       issue_count;
 
   // The distributor's copy register holds a beat until a slot takes it, and
-  // acts as a third slot. The state fetch starts when the beat arrives there.
-  assign accept      = beat_valid && (slot_fill != 2'(SLOTS));
+  // acts as one more slot. The state fetch starts when the beat arrives there.
+  // A single slot freed by the last chunk's issue takes the next beat in the
+  // same cycle, or the lane would idle a cycle between beats.
+  assign accept      = beat_valid && ((slot_fill != 2'(SLOTS)) || (SLOTS == 1 && slot_done));
   assign beat_take   = accept;
   assign head_bytes  = slot_bytes[slot_rd];
   assign left_bytes  = head_bytes - {chunk, 3'd0};
@@ -98,15 +101,18 @@ module talc_lane (
   assign issue_count = last_chunk ? left_bytes[3:0] : 4'd8;
   assign slot_done   = issue && last_chunk;
 
+  // The beat data and time are held inverted in every other register, so
+  // that each copy takes the flop's inverted output as it is and needs no
+  // inverter.
   always_ff @(posedge gclk) begin
     if (accept) begin
-      slot_data[slot_wr]  <= beat_data;
-      slot_bytes[slot_wr] <= (beat_bytes > 6'd32) ? 6'd32 : beat_bytes;
-      slot_flow[slot_wr]  <= beat_flow;
-      slot_dir[slot_wr]   <= beat_dir;
-      slot_open[slot_wr]  <= beat_open;
-      slot_fin[slot_wr]   <= beat_fin;
-      slot_time[slot_wr]  <= beat_time;
+      slot_data_n[slot_wr] <= ~beat_data;
+      slot_bytes[slot_wr]  <= (beat_bytes > 6'd32) ? 6'd32 : beat_bytes;
+      slot_flow[slot_wr]   <= beat_flow;
+      slot_dir[slot_wr]    <= beat_dir;
+      slot_open[slot_wr]   <= beat_open;
+      slot_fin[slot_wr]    <= beat_fin;
+      slot_time_n[slot_wr] <= ~beat_time;
     end
   end
 
@@ -119,10 +125,10 @@ module talc_lane (
       chunk     <= 2'd0;
     end else begin
       if (accept) begin
-        slot_wr <= ~slot_wr;
+        slot_wr <= (slot_wr == 1'(SLOTS - 1)) ? 1'b0 : ~slot_wr;
       end
       if (slot_done) begin
-        slot_rd <= ~slot_rd;
+        slot_rd <= (slot_rd == 1'(SLOTS - 1)) ? 1'b0 : ~slot_rd;
         chunk   <= 2'd0;
       end else if (issue) begin
         chunk   <= chunk + 2'd1;
@@ -221,7 +227,7 @@ module talc_lane (
   logic         advance;
   logic         step;
 
-  assign issue_data = slot_data[slot_rd][64*chunk +: 64];
+  assign issue_data = ~slot_data_n[slot_rd][64*chunk +: 64];
   assign step       = step_valid && !fifo_full;
   assign advance    = !step_valid || !fifo_full;
   assign turn       = head_valid && !head_current && !turn_pending && head_ready;
@@ -243,7 +249,7 @@ module talc_lane (
       chunk_open  <= slot_open[slot_rd] && (chunk == 2'd0);
       chunk_fin   <= slot_fin[slot_rd] && last_chunk;
       chunk_flow  <= head_flow;
-      chunk_time  <= slot_time[slot_rd];
+      chunk_time  <= ~slot_time_n[slot_rd];
       chunk_turn  <= turn;
     end
   end
@@ -257,7 +263,7 @@ module talc_lane (
   logic         mid_open;
   logic         mid_fin;
   logic [9:0]   mid_flow;
-  logic [47:0]  mid_time;
+  logic [47:0]  mid_time_n;
   logic         mid_turn;
   logic         load_mid;
 
@@ -273,13 +279,13 @@ module talc_lane (
 
   always_ff @(posedge gclk) begin
     if (load_mid) begin
-      mid_count <= chunk_count;
-      mid_dir   <= chunk_dir;
-      mid_open  <= chunk_open;
-      mid_fin   <= chunk_fin;
-      mid_flow  <= chunk_flow;
-      mid_time  <= chunk_time;
-      mid_turn  <= chunk_turn;
+      mid_count  <= chunk_count;
+      mid_dir    <= chunk_dir;
+      mid_open   <= chunk_open;
+      mid_fin    <= chunk_fin;
+      mid_flow   <= chunk_flow;
+      mid_time_n <= ~chunk_time;
+      mid_turn   <= chunk_turn;
     end
   end
 
@@ -347,10 +353,8 @@ module talc_lane (
   logic [3:0]          hex_run;
   logic [31:0]         hex_value;
   logic                hex_term;
-  logic [8:0][3:0]     size_digits;
-  logic [8:0]          size_ext;
-  logic [8:0][31:0]    size_value;
-  logic [8:0][2:0]     size_left;
+  logic [7:0][3:0]     hex_end;
+  logic [8:0][2:0]     end_left;
   logic [3:0]          tg_bound;
   logic [7:0]          tg_xor;
   logic                tg_digits;
@@ -362,18 +366,20 @@ module talc_lane (
   logic [2:0]          tg_part_len;
   logic                tg_part_digits;
   logic                tg_part_used;
-  logic [7:0][1:0]     rq_phase;
-  logic [7:0][3:0]     rq_sub;
+  logic [7:0][3:0]     rq_target_start;
+  logic [7:0][2:0]     rq_method;
   logic [7:0]          rq_head;
-  logic [7:0]          rq_nonempty;
-  logic [7:0][7:0]     rq_hash;
-  logic [7:0][2:0]     rq_segments;
-  logic [7:0][7:0]     rq_part;
-  logic [7:0][2:0]     rq_part_len;
-  logic [7:0]          rq_part_digits;
-  logic [7:0]          rq_part_used;
-  logic [7:0]          rq_bad;
   logic [7:0]          rq_error;
+  logic [7:1][1:0]     rq_target_phase;
+  logic [7:1][3:0]     rq_target_sub;
+  logic [7:1]          rq_target_nonempty;
+  logic [6:1][7:0]     rq_target_hash;
+  logic [7:1][2:0]     rq_target_segments;
+  logic [7:1][7:0]     rq_target_part;
+  logic [7:1][2:0]     rq_target_part_len;
+  logic [7:1]          rq_target_part_digits;
+  logic [7:1]          rq_target_part_used;
+  logic [6:1]          rq_target_bad;
 
   talc_lane_class u_class (
     .clk         (gclk),
@@ -390,7 +396,7 @@ module talc_lane (
       step_dir   <= mid_dir;
       step_fin   <= mid_fin;
       step_flow  <= mid_flow;
-      step_time  <= mid_time;
+      step_time  <= ~mid_time_n;
     end
   end
 
@@ -660,9 +666,23 @@ module talc_lane (
   logic [1:0] fill_next;
   logic       mixed;
 
-  assign hold_valid = {drain_valid, ctx_valid, cur_valid};
-  assign hold_keep  = {1'b0, ctx_valid & ~ctx_leave, cur_valid};
-  assign hold_flow  = {wb_flow, ctx_flow[2], ctx_flow[1], ctx_flow[0], cur_flow};
+  // The report has room for three contexts, and the entries of contexts that
+  // the lane does not have stay invalid.
+  always_comb begin
+    hold_valid       = '0;
+    hold_keep        = '0;
+    hold_flow        = '0;
+    hold_valid[0]    = cur_valid;
+    hold_keep[0]     = cur_valid;
+    hold_flow[9:0]   = cur_flow;
+    for (int j = 0; j < CONTEXTS; j++) begin
+      hold_valid[1+j]          = ctx_valid[j];
+      hold_keep[1+j]           = ctx_valid[j] && !ctx_leave[j];
+      hold_flow[10+10*j +: 10] = ctx_flow[j];
+    end
+    hold_valid[4]    = drain_valid;
+    hold_flow[49:40] = wb_flow;
+  end
 
   always_comb begin
     fill_next = slot_fill + {1'b0, accept} - {1'b0, slot_done};

@@ -46,10 +46,8 @@ module talc_lane_class (
   output logic [3:0]         hex_run,
   output logic [31:0]        hex_value,
   output logic               hex_term,
-  output logic [8:0][3:0]    size_digits,
-  output logic [8:0]         size_ext,
-  output logic [8:0][31:0]   size_value,
-  output logic [8:0][2:0]    size_left,
+  output logic [7:0][3:0]    hex_end,
+  output logic [8:0][2:0]    end_left,
   output logic [3:0]         tg_bound,
   output logic [7:0]         tg_xor,
   output logic               tg_digits,
@@ -61,18 +59,20 @@ module talc_lane_class (
   output logic [2:0]         tg_part_len,
   output logic               tg_part_digits,
   output logic               tg_part_used,
-  output logic [7:0][1:0]    rq_phase,
-  output logic [7:0][3:0]    rq_sub,
+  output logic [7:0][3:0]    rq_target_start,
+  output logic [7:0][2:0]    rq_method,
   output logic [7:0]         rq_head,
-  output logic [7:0]         rq_nonempty,
-  output logic [7:0][7:0]    rq_hash,
-  output logic [7:0][2:0]    rq_segments,
-  output logic [7:0][7:0]    rq_part,
-  output logic [7:0][2:0]    rq_part_len,
-  output logic [7:0]         rq_part_digits,
-  output logic [7:0]         rq_part_used,
-  output logic [7:0]         rq_bad,
-  output logic [7:0]         rq_error
+  output logic [7:0]         rq_error,
+  output logic [7:1][1:0]    rq_target_phase,
+  output logic [7:1][3:0]    rq_target_sub,
+  output logic [7:1]         rq_target_nonempty,
+  output logic [6:1][7:0]    rq_target_hash,
+  output logic [7:1][2:0]    rq_target_segments,
+  output logic [7:1][7:0]    rq_target_part,
+  output logic [7:1][2:0]    rq_target_part_len,
+  output logic [7:1]         rq_target_part_digits,
+  output logic [7:1]         rq_target_part_used,
+  output logic [6:1]         rq_target_bad
 );
 
   // ---------------------------------------------------------------------------
@@ -84,6 +84,9 @@ module talc_lane_class (
   // ---------------------------------------------------------------------------
   // Table outputs ahead of their register
   // ---------------------------------------------------------------------------
+  // The tables keep their full shape, and the bits that never change are
+  // left out of the register.
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [3:0]          scan_first_lf;
   logic                scan_lead_cr;
   logic [7:0][3:0]     scan_nibble;
@@ -123,10 +126,8 @@ module talc_lane_class (
   logic [3:0]          scan_hex_run;
   logic [31:0]         scan_hex_value;
   logic                scan_hex_term;
-  logic [8:0][3:0]     scan_size_digits;
-  logic [8:0]          scan_size_ext;
-  logic [8:0][31:0]    scan_size_value;
-  logic [8:0][2:0]     scan_size_left;
+  logic [7:0][3:0]     scan_hex_end;
+  logic [8:0][2:0]     scan_end_left;
   logic [3:0]          scan_tg_bound;
   logic [7:0]          scan_tg_xor;
   logic                scan_tg_digits;
@@ -138,18 +139,15 @@ module talc_lane_class (
   logic [2:0]          scan_tg_part_len;
   logic                scan_tg_part_digits;
   logic                scan_tg_part_used;
-  logic [7:0][1:0]     scan_rq_phase;
-  logic [7:0][3:0]     scan_rq_sub;
+  logic [7:0][3:0]     scan_rq_target_start;
+  logic [7:0][2:0]     scan_rq_method;
   logic [7:0]          scan_rq_head;
-  logic [7:0]          scan_rq_nonempty;
-  logic [7:0][7:0]     scan_rq_hash;
-  logic [7:0][2:0]     scan_rq_segments;
-  logic [7:0][7:0]     scan_rq_part;
-  logic [7:0][2:0]     scan_rq_part_len;
-  logic [7:0]          scan_rq_part_digits;
-  logic [7:0]          scan_rq_part_used;
-  logic [7:0]          scan_rq_bad;
   logic [7:0]          scan_rq_error;
+  logic [7:1][1:0]     scan_rq_target_phase;
+  logic [7:1][3:0]     scan_rq_target_sub;
+  logic [7:1]          scan_rq_target_nonempty;
+  logic [6:1]          scan_rq_target_bad;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // ---------------------------------------------------------------------------
   // Descriptor kinds
@@ -188,16 +186,22 @@ module talc_lane_class (
     return index[3] ? table_in[8] : table_in[{1'b0, index[2:0]}];
   endfunction
 
-  function automatic logic [2:0] pick3(input logic [8:0][2:0] table_in, input logic [3:0] index);
-    return index[3] ? table_in[8] : table_in[{1'b0, index[2:0]}];
-  endfunction
-
-  function automatic logic [1:0] pick2(input logic [8:0][1:0] table_in, input logic [3:0] index);
-    return index[3] ? table_in[8] : table_in[{1'b0, index[2:0]}];
-  endfunction
-
   function automatic logic pick1(input logic [8:0] table_in, input logic [3:0] index);
     return index[3] ? table_in[8] : table_in[{1'b0, index[2:0]}];
+  endfunction
+
+  // An index below lo only reaches a line that stays where it is, whose entry
+  // equals own, so those entries are left out of the multiplexer.
+  function automatic logic [7:0] pick_from(input logic [8:0][7:0] table_in, input logic [3:0] index,
+                                           input int lo, input logic [7:0] own);
+    logic [7:0] result;
+    result = own;
+    for (int i = lo; i < 9; i++) begin
+      if (index == 4'(i)) begin
+        result = table_in[i];
+      end
+    end
+    return result;
   endfunction
 
   function automatic logic [7:0] rotr8(input logic [7:0] x, input int s);
@@ -473,7 +477,7 @@ module talc_lane_class (
       end else if (low_value[x] && v == 4'd0) begin
         hop_size[x] = {K_TR, e + 4'd1};
       end else if (low_value[x] && land <= {1'b0, in_count}) begin
-        hop_size[x] = pick8(hop_dend, land[3:0]);
+        hop_size[x] = pick_from(hop_dend, land[3:0], x + 3, {K_DEND, 4'd8});
       end else begin
         hop_size[x] = {K_DATA, 4'(x)};
       end
@@ -483,70 +487,148 @@ module talc_lane_class (
   // first doubling
   always_comb begin
     for (int x = 0; x < 9; x++) begin
-      tr_two[x]   = (hop_tr[x][7:4] == K_TR) ? pick8(hop_tr, hop_tr[x][3:0]) : hop_tr[x];
-      line_two[x] = (hop_line[x][7:4] == K_HS) ? pick8(hop_line, hop_line[x][3:0]) : hop_line[x];
+      tr_two[x]   = (hop_tr[x][7:4] == K_TR) ? pick_from(hop_tr, hop_tr[x][3:0], x + 2, hop_tr[x]) : hop_tr[x];
+      line_two[x] = (hop_line[x][7:4] == K_HS) ? pick_from(hop_line, hop_line[x][3:0], x + 2, hop_line[x]) : hop_line[x];
     end
   end
 
   // ---------------------------------------------------------------------------
   // Stage register
   // ---------------------------------------------------------------------------
-  logic [8:0][7:0] tr_two_q;
-  logic [8:0][7:0] line_two_q;
-  logic [8:0][7:0] hop_dend_q;
-  logic [8:0][7:0] hop_size_q;
-  logic [7:0]      hop_cr_q;
-  logic [7:0]      hop_skip_q;
+  // Only the descriptor bits that can vary are registered. Trailer hops
+  // lead to kinds below K_HE and header hops to kinds from K_HE up, a data
+  // end leads to K_SIZE or K_DEND, and a size line that starts in the last
+  // byte ends there. The entries for position 8 hold no byte, since a chunk
+  // never holds more than 8, so they are constant. A trailer or chunk-size
+  // line at position 0 is the carried-in line, which the step parses, so
+  // those entries are not kept.
+  logic [7:1][6:0] tr_two_q;
+  logic [7:0][6:0] line_two_q;
+  logic [7:0][4:0] hop_dend_q;
+  logic [6:1][6:0] hop_size_q;
+  logic            hop_size_last_q;
+  logic [6:0]      hop_cr_q;
+  logic [4:0]      hop_skip_q;
 
   always_ff @(posedge clk) begin
     if (load_first) begin
-      data       <= in_data;
-      count      <= in_count;
-      tr_two_q   <= tr_two;
-      line_two_q <= line_two;
-      hop_dend_q <= hop_dend;
-      hop_size_q <= hop_size;
-      hop_cr_q   <= hop_cr[0];
-      hop_skip_q <= hop_skip[0];
+      data            <= in_data;
+      count           <= in_count;
+      for (int x = 0; x < 8; x++) begin
+        line_two_q[x] <= line_two[x][6:0];
+        hop_dend_q[x] <= {hop_dend[x][7:4] == K_SIZE, hop_dend[x][3:0]};
+      end
+      for (int x = 1; x < 8; x++) begin
+        tr_two_q[x]   <= tr_two[x][6:0];
+      end
+      for (int x = 1; x < 7; x++) begin
+        hop_size_q[x] <= hop_size[x][6:0];
+      end
+      hop_size_last_q <= (hop_size[7][7:4] == K_ERR);
+      hop_cr_q        <= hop_cr[0][6:0];
+      hop_skip_q      <= {hop_skip[0][7:4] == K_HSKIP, hop_skip[0][3:0]};
     end
+  end
+
+  // stage tables as read
+  logic [8:0][7:0] tr_two_table;
+  logic [8:0][7:0] line_two_table;
+  logic [8:0][7:0] dend_table;
+  logic [8:0][7:0] size_table;
+  logic [7:0]      cr_desc;
+  logic [7:0]      skip_desc;
+
+  always_comb begin
+    for (int x = 0; x < 8; x++) begin
+      line_two_table[x] = {1'b1, line_two_q[x]};
+      dend_table[x]     = {hop_dend_q[x][4] ? K_SIZE : K_DEND, hop_dend_q[x][3:0]};
+    end
+    for (int x = 1; x < 8; x++) begin
+      tr_two_table[x]   = {1'b0, tr_two_q[x]};
+    end
+    for (int x = 1; x < 7; x++) begin
+      size_table[x]     = {1'b0, hop_size_q[x]};
+    end
+    tr_two_table[0]     = {K_TR, 4'd0};
+    size_table[0]       = {K_SIZE, 4'd0};
+    size_table[7]       = {hop_size_last_q ? K_ERR : K_SIZE, 4'd7};
+    tr_two_table[8]     = {K_TR, 4'd8};
+    line_two_table[8]   = {K_HS, 4'd8};
+    dend_table[8]       = {K_DEND, 4'd8};
+    size_table[8]       = {K_SIZE, 4'd8};
+    cr_desc             = {1'b1, hop_cr_q};
+    skip_desc           = {hop_skip_q[4] ? K_HSKIP : K_HS, hop_skip_q[3:0]};
   end
 
   // ---------------------------------------------------------------------------
   // Second stage: fresh line tables
   // ---------------------------------------------------------------------------
+  // The two hops of the stage tables already reach the chunk end from
+  // position 4 on, so the third and fourth hop are taken only from positions
+  // 1 to 3 and for the three header lines the step reads. A size line that
+  // hands over to another one ends at least four bytes on, so only positions
+  // 1 to 4 take that second line.
   logic [8:0][7:0] tr_four;
-  logic [8:0][7:0] line_four;
   logic [8:0][7:0] size_one;
+  logic [7:0]      cr_line;
+  logic [7:0]      next_line;
 
   always_comb begin
-    for (int x = 0; x < 9; x++) begin
-      tr_four[x]   = (tr_two_q[x][7:4] == K_TR) ? pick8(tr_two_q, tr_two_q[x][3:0]) : tr_two_q[x];
-      line_four[x] = (line_two_q[x][7:4] == K_HS) ? pick8(line_two_q, line_two_q[x][3:0]) : line_two_q[x];
+    tr_four = tr_two_table;
+    for (int x = 1; x < 4; x++) begin
+      if (tr_two_table[x][7:4] == K_TR) begin
+        tr_four[x] = pick_from(tr_two_table, tr_two_table[x][3:0], x + 4, tr_two_table[x]);
+      end
+    end
+  end
+
+  always_comb begin
+    size_one = size_table;
+    for (int x = 1; x < 7; x++) begin
+      if (size_table[x][7:4] == K_TR) begin
+        size_one[x] = pick_from(tr_four, size_table[x][3:0], x + 2, size_table[x]);
+      end
+    end
+  end
+
+  always_comb begin
+    scan_after_size = size_one;
+    for (int x = 1; x < 5; x++) begin
+      if (size_one[x][7:4] == K_SIZE) begin
+        scan_after_size[x] = pick_from(size_one, size_one[x][3:0], x + 4, size_one[x]);
+      end
     end
   end
 
   always_comb begin
     for (int x = 0; x < 9; x++) begin
-      size_one[x] = (hop_size_q[x][7:4] == K_TR) ? pick8(tr_four, hop_size_q[x][3:0]) : hop_size_q[x];
+      scan_after_dend[x] = (dend_table[x][7:4] == K_SIZE) ?
+                           pick_from(scan_after_size, dend_table[x][3:0], x + 1, dend_table[x]) : dend_table[x];
     end
   end
 
+  // header lines, from the three places where the step picks them up
   always_comb begin
-    for (int x = 0; x < 9; x++) begin
-      scan_after_size[x] = (size_one[x][7:4] == K_SIZE) ? pick8(size_one, size_one[x][3:0]) : size_one[x];
-    end
-  end
+    cr_line   = pick_from(line_two_table, cr_desc[3:0], 2, cr_desc);
+    next_line = pick_from(line_two_table, skip_desc[3:0], 1, skip_desc);
 
-  always_comb begin
-    for (int x = 0; x < 9; x++) begin
-      scan_after_dend[x] = (hop_dend_q[x][7:4] == K_SIZE) ? pick8(scan_after_size, hop_dend_q[x][3:0]) : hop_dend_q[x];
+    scan_hdr_line = line_two_table[0];
+    if (line_two_table[0][7:4] == K_HS) begin
+      scan_hdr_line = pick_from(line_two_table, line_two_table[0][3:0], 4, line_two_table[0]);
+    end
+
+    scan_hdr_cr = cr_desc;
+    if (cr_desc[7:4] == K_HS) begin
+      scan_hdr_cr = (cr_line[7:4] == K_HS) ? pick_from(line_two_table, cr_line[3:0], 6, cr_line) : cr_line;
+    end
+
+    scan_hdr_next = skip_desc;
+    if (skip_desc[7:4] == K_HS) begin
+      scan_hdr_next = (next_line[7:4] == K_HS) ? pick_from(line_two_table, next_line[3:0], 5, next_line) : next_line;
     end
   end
 
   assign scan_after_trailer = tr_four;
-  assign scan_hdr_line      = line_four[0];
-  assign scan_hdr_cr        = (hop_cr_q[7:4] == K_HS) ? pick8(line_four, hop_cr_q[3:0]) : hop_cr_q;
-  assign scan_hdr_next      = (hop_skip_q[7:4] == K_HS) ? pick8(line_four, hop_skip_q[3:0]) : hop_skip_q;
 
   // ---------------------------------------------------------------------------
   // Second stage: message starts, from the back
@@ -572,8 +654,9 @@ module talc_lane_class (
     scan_lf_size    = pick8(scan_after_size, p);
     scan_lf_start   = (pick4(scan_start_at, p) == 4'd8) ? {K_MS, 4'd8} : {K_START, pick4(scan_start_at, p)};
     scan_lf_room    = count - p;
-    for (int k = 0; k < 8; k++) begin
-      scan_lf_dend[k] = (p + 4'(k) > 4'd8) ? {K_DEND, 4'd8} : pick8(scan_after_dend, p + 4'(k));
+    scan_lf_dend[0] = {K_DEND, 4'd8};
+    for (int k = 1; k < 8; k++) begin
+      scan_lf_dend[k] = pick_from(scan_after_dend, p + 4'(k), k + 1, {K_DEND, 4'd8});
     end
   end
 
@@ -789,16 +872,12 @@ module talc_lane_class (
     for (int k = 1; k < 9; k++) begin
       if (digit_run[0] == 4'(k)) scan_hex_value = pack_hex(scan_nibble, 0, k);
     end
-    for (int x = 0; x < 9; x++) begin
-      logic [3:0] t;
-      t              = 4'(x) + digit_run[x];
-      scan_size_digits[x] = digit_run[x];
-      scan_size_ext[x]    = (t < count);
-      scan_size_value[x]  = 32'd0;
-      for (int b = x + 1; b < 9; b++) begin
-        if (t == 4'(b)) scan_size_value[x] = pack_hex(scan_nibble, x, b);
-      end
-      scan_size_left[x] = 3'(count - 4'd1 - ((t < 4'd8) ? next_lf[t] : 4'd8));
+    // a size line's value is taken from the nibbles by the state step
+    for (int x = 0; x < 8; x++) begin
+      scan_hex_end[x] = 4'(x) + digit_run[x];
+    end
+    for (int t = 0; t < 9; t++) begin
+      scan_end_left[t] = 3'(count - 4'd1 - ((t < 8) ? next_lf[t] : 4'd8));
     end
   end
 
@@ -881,7 +960,9 @@ module talc_lane_class (
     end
   end
 
-  // target state from position t to the chunk end
+  // Target state from position t to the chunk end. The carried-in target
+  // reads only part of entry 0, and entry 8 is constant.
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [8:0][7:0] t_hash;
   logic [8:0][2:0] t_count;
   logic [8:0][1:0] t_phase;
@@ -890,6 +971,7 @@ module talc_lane_class (
   logic [8:0][2:0] t_part_len;
   logic [8:0]      t_part_digits;
   logic [8:0]      t_part_used;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   always_comb begin
     for (int t = 0; t < 9; t++) begin
@@ -935,44 +1017,34 @@ module talc_lane_class (
     scan_tg_part_used   = t_part_used[0];
   end
 
-  // fresh request line from each start position
+  // Fresh request line from each start position. A line that has reached
+  // its target takes every target field from the table of the target's
+  // start, which it shares with the other start positions and with a
+  // method carried in from the previous chunk. Targets start at 1 to 8,
+  // and the entry for 8 is constant.
   always_comb begin
     for (int s = 0; s < 8; s++) begin
       logic [3:0] s1;
       logic [3:0] s2;
-      logic [3:0] t;
       logic       match;
       s1    = next_sp[s];
       s2    = (s1 < 4'd8) ? pick4(next_sp, s1 + 4'd1) : 4'd8;
-      t     = s1 + 4'd1;
       match = 1'b1;
       for (int i = s; i < 8; i++) begin
         if (4'(i) < count && (i - s >= 4 || !m_hd[i][(i-s)%4]) && 4'(i) < s1) match = 1'b0;
       end
-      scan_rq_error[s]       = sp[s] || lf_from[s] || (s2 != 4'd8 && s2 == s1 + 4'd1);
-      scan_rq_head[s]        = match && (s1 == 4'(s + 4));
-      scan_rq_nonempty[s]    = (t < count);
-      scan_rq_hash[s]        = 8'd0;
-      scan_rq_segments[s]    = 3'd0;
-      scan_rq_part[s]        = 8'd0;
-      scan_rq_part_len[s]    = 3'd0;
-      scan_rq_part_digits[s] = 1'b1;
-      scan_rq_part_used[s]   = 1'b0;
-      scan_rq_bad[s]         = 1'b0;
-      if (s1 == 4'd8) begin
-        scan_rq_phase[s] = 2'd0;
-        scan_rq_sub[s]   = (match && count - 4'(s) <= 4'd4) ? count - 4'(s) : 4'd5;
-      end else begin
-        scan_rq_phase[s]       = pick2(t_phase, t);
-        scan_rq_sub[s]         = count - pick4(t_version, t);
-        scan_rq_bad[s]         = !pick1(scan_version_fresh, pick4(t_version, t));
-        scan_rq_hash[s]        = pick8(t_hash, t);
-        scan_rq_segments[s]    = pick3(t_count, t);
-        scan_rq_part[s]        = pick8(t_part, t);
-        scan_rq_part_len[s]    = pick3(t_part_len, t);
-        scan_rq_part_digits[s] = pick1(t_part_digits, t);
-        scan_rq_part_used[s]   = pick1(t_part_used, t);
-      end
+      scan_rq_error[s]        = sp[s] || lf_from[s] || (s2 != 4'd8 && s2 == s1 + 4'd1);
+      scan_rq_head[s]         = match && (s1 == 4'(s + 4));
+      scan_rq_target_start[s] = s1 + 4'd1;
+      scan_rq_method[s]       = (match && count - 4'(s) <= 4'd4) ? 3'(count - 4'(s)) : 3'd5;
+    end
+    for (int t = 1; t < 8; t++) begin
+      scan_rq_target_phase[t]    = t_phase[t];
+      scan_rq_target_sub[t]      = count - t_version[t];
+      scan_rq_target_nonempty[t] = (4'(t) < count);
+    end
+    for (int t = 1; t < 7; t++) begin
+      scan_rq_target_bad[t]      = !pick1(scan_version_fresh, t_version[t]);
     end
   end
 
@@ -984,45 +1056,39 @@ module talc_lane_class (
       first_lf        <= scan_first_lf;
       lead_cr         <= scan_lead_cr;
       nibble          <= scan_nibble;
-      start_at        <= scan_start_at;
-      after_dend      <= scan_after_dend;
-      after_size      <= scan_after_size;
-      lf_trailer      <= scan_lf_trailer;
-      lf_size         <= scan_lf_size;
-      lf_start        <= scan_lf_start;
+      start_at[7:0]   <= scan_start_at[7:0];
+      lf_trailer[6:0] <= scan_lf_trailer[6:0];
+      lf_size[6:0]    <= scan_lf_size[6:0];
+      lf_start[4:0]   <= scan_lf_start[4:0];
       lf_room         <= scan_lf_room;
-      lf_dend         <= scan_lf_dend;
-      hdr_line        <= scan_hdr_line;
-      hdr_cr          <= scan_hdr_cr;
-      hdr_next        <= scan_hdr_next;
+      hdr_line[6:0]   <= scan_hdr_line[6:0];
+      hdr_cr[6:0]     <= scan_hdr_cr[6:0];
+      hdr_next[6:0]   <= scan_hdr_next[6:0];
       sp_first        <= scan_sp_first;
       sp_second       <= scan_sp_second;
       head_full       <= scan_head_full;
       head_part       <= scan_head_part;
       version_ok      <= scan_version_ok;
-      version_fresh   <= scan_version_fresh;
-      status_ok       <= scan_status_ok;
+      version_fresh[7:0] <= scan_version_fresh[7:0];
+      status_ok[12:0] <= scan_status_ok[12:0];
       status_fresh    <= scan_status_fresh;
-      cl_full         <= scan_cl_full;
+      cl_full[14:7]   <= scan_cl_full[14:7];
       cl_part         <= scan_cl_part;
-      te_full         <= scan_te_full;
+      te_full[17:10]  <= scan_te_full[17:10];
       te_part         <= scan_te_part;
       cl_digits       <= scan_cl_digits;
       cl_zeros        <= scan_cl_zeros;
       cl_packed       <= scan_cl_packed;
-      cl_bad_from     <= scan_cl_bad_from;
+      cl_bad_from[7:0] <= scan_cl_bad_from[7:0];
       te_first        <= scan_te_first;
       te_rest         <= scan_te_rest;
       te_count        <= scan_te_count;
-      te_fresh        <= scan_te_fresh;
-      te_fresh_count  <= scan_te_fresh_count;
+      te_fresh[7:1]   <= scan_te_fresh[7:1];
       hex_run         <= scan_hex_run;
       hex_value       <= scan_hex_value;
       hex_term        <= scan_hex_term;
-      size_digits     <= scan_size_digits;
-      size_ext        <= scan_size_ext;
-      size_value      <= scan_size_value;
-      size_left       <= scan_size_left;
+      hex_end         <= scan_hex_end;
+      end_left        <= scan_end_left;
       tg_bound        <= scan_tg_bound;
       tg_xor          <= scan_tg_xor;
       tg_digits       <= scan_tg_digits;
@@ -1034,19 +1100,99 @@ module talc_lane_class (
       tg_part_len     <= scan_tg_part_len;
       tg_part_digits  <= scan_tg_part_digits;
       tg_part_used    <= scan_tg_part_used;
-      rq_phase        <= scan_rq_phase;
-      rq_sub          <= scan_rq_sub;
-      rq_head         <= scan_rq_head;
-      rq_nonempty     <= scan_rq_nonempty;
-      rq_hash         <= scan_rq_hash;
-      rq_segments     <= scan_rq_segments;
-      rq_part         <= scan_rq_part;
-      rq_part_len     <= scan_rq_part_len;
-      rq_part_digits  <= scan_rq_part_digits;
-      rq_part_used    <= scan_rq_part_used;
-      rq_bad          <= scan_rq_bad;
-      rq_error        <= scan_rq_error;
+      rq_target_start[6:0]       <= scan_rq_target_start[6:0];
+      rq_target_start[7][0]      <= scan_rq_target_start[7][0];
+      rq_method                  <= scan_rq_method;
+      rq_head[4:0]               <= scan_rq_head[4:0];
+      rq_error                   <= scan_rq_error;
+      rq_target_phase            <= scan_rq_target_phase;
+      rq_target_sub              <= scan_rq_target_sub;
+      rq_target_nonempty         <= scan_rq_target_nonempty;
+      rq_target_hash             <= t_hash[6:1];
+      rq_target_segments[4:1]    <= t_count[4:1];
+      rq_target_segments[5][1:0] <= t_count[5][1:0];
+      rq_target_segments[6][1:0] <= t_count[6][1:0];
+      rq_target_segments[7][0]   <= t_count[7][0];
+      rq_target_part             <= t_part[7:1];
+      rq_target_part_len         <= t_part_len[7:1];
+      rq_target_part_digits      <= t_part_digits[7:1];
+      rq_target_part_used        <= t_part_used[7:1];
+      rq_target_bad              <= scan_rq_target_bad;
     end
+  end
+
+  // Output bits that are the same for every chunk are tied off, not
+  // registered. Header descriptors have kinds from K_HE up and the others
+  // kinds below it, the entries for position 8 are constant, a value from
+  // position x holds at most 8 - x characters of the chunk, and a request
+  // target from t at most 8 - t segments.
+  assign hdr_line[7]         = 1'b1;
+  assign hdr_cr[7]           = 1'b1;
+  assign hdr_next[7]         = 1'b1;
+  assign lf_trailer[7]       = 1'b0;
+  assign lf_size[7]          = 1'b0;
+  assign after_dend[8]       = {K_DEND, 4'd8};
+  assign after_size[8]       = {K_SIZE, 4'd8};
+  assign lf_dend[7]          = {K_DEND, 4'd8};
+  assign start_at[8]         = 4'd8;
+  assign lf_start[7:5]       = 3'd0;
+  assign version_fresh[8]    = 1'b1;
+  assign status_ok[13]       = 1'b1;
+  assign cl_full[6:1]        = 6'd0;
+  assign te_full[9:1]        = 9'd0;
+  assign cl_bad_from[8]      = 1'b0;
+  assign te_fresh[8]         = 1'b1;
+  assign te_fresh_count[8]   = 4'd0;
+  assign rq_head[7:5]        = 3'd0;
+  assign rq_target_start[7][3:1]    = 3'b100;
+  assign rq_target_segments[5][2]   = 1'b0;
+  assign rq_target_segments[6][2]   = 1'b0;
+  assign rq_target_segments[7][2:1] = 2'd0;
+
+  for (genvar x = 0; x < 8; x++) begin : g_kind
+    always_ff @(posedge clk) begin
+      if (load_second) begin
+        after_dend[x][6:0] <= scan_after_dend[x][6:0];
+      end
+    end
+    assign after_dend[x][7] = 1'b0;
+  end
+
+  // The step reads no size line at position 0, and a chunk of size zero
+  // goes to its trailer, so entry 0 of after_size and lf_dend is tied off.
+  assign after_size[0] = {K_SIZE, 4'd0};
+  assign lf_dend[0]    = {K_DEND, 4'd8};
+
+  for (genvar x = 1; x < 7; x++) begin : g_kind_lf
+    always_ff @(posedge clk) begin
+      if (load_second) begin
+        after_size[x][6:0] <= scan_after_size[x][6:0];
+        lf_dend[x][6:0]    <= scan_lf_dend[x][6:0];
+      end
+    end
+    assign after_size[x][7] = 1'b0;
+    assign lf_dend[x][7]    = 1'b0;
+  end
+
+  // a size line from position 7 ends there, as K_SIZE or K_ERR
+  always_ff @(posedge clk) begin
+    if (load_second) begin
+      after_size[7][6] <= scan_after_size[7][6];
+      after_size[7][4] <= scan_after_size[7][4];
+    end
+  end
+  assign after_size[7][7]   = 1'b0;
+  assign after_size[7][5]   = 1'b1;
+  assign after_size[7][3:0] = 4'd7;
+
+  for (genvar a = 1; a < 8; a++) begin : g_te_fresh
+    localparam int DIGITS = $clog2(9 - a);
+    always_ff @(posedge clk) begin
+      if (load_second) begin
+        te_fresh_count[a][DIGITS-1:0] <= scan_te_fresh_count[a][DIGITS-1:0];
+      end
+    end
+    assign te_fresh_count[a][3:DIGITS] = '0;
   end
 
 endmodule

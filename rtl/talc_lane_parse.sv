@@ -39,10 +39,8 @@ module talc_lane_parse (
   input  logic [3:0]          hex_run,
   input  logic [31:0]         hex_value,
   input  logic                hex_term,
-  input  logic [8:0][3:0]     size_digits,
-  input  logic [8:0]          size_ext,
-  input  logic [8:0][31:0]    size_value,
-  input  logic [8:0][2:0]     size_left,
+  input  logic [7:0][3:0]     hex_end,
+  input  logic [8:0][2:0]     end_left,
   input  logic [3:0]          tg_bound,
   input  logic [7:0]          tg_xor,
   input  logic                tg_digits,
@@ -54,18 +52,20 @@ module talc_lane_parse (
   input  logic [2:0]          tg_part_len,
   input  logic                tg_part_digits,
   input  logic                tg_part_used,
-  input  logic [7:0][1:0]     rq_phase,
-  input  logic [7:0][3:0]     rq_sub,
+  input  logic [7:0][3:0]     rq_target_start,
+  input  logic [7:0][2:0]     rq_method,
   input  logic [7:0]          rq_head,
-  input  logic [7:0]          rq_nonempty,
-  input  logic [7:0][7:0]     rq_hash,
-  input  logic [7:0][2:0]     rq_segments,
-  input  logic [7:0][7:0]     rq_part,
-  input  logic [7:0][2:0]     rq_part_len,
-  input  logic [7:0]          rq_part_digits,
-  input  logic [7:0]          rq_part_used,
-  input  logic [7:0]          rq_bad,
   input  logic [7:0]          rq_error,
+  input  logic [7:1][1:0]     rq_target_phase,
+  input  logic [7:1][3:0]     rq_target_sub,
+  input  logic [7:1]          rq_target_nonempty,
+  input  logic [6:1][7:0]     rq_target_hash,
+  input  logic [7:1][2:0]     rq_target_segments,
+  input  logic [7:1][7:0]     rq_target_part,
+  input  logic [7:1][2:0]     rq_target_part_len,
+  input  logic [7:1]          rq_target_part_digits,
+  input  logic [7:1]          rq_target_part_used,
+  input  logic [6:1]          rq_target_bad,
   input  logic [56:0]  ctx_in,
   input  logic [56:0]  other_in,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -229,13 +229,12 @@ module talc_lane_parse (
   logic        rsp_end;
   logic        kill_other;
   logic [3:0]  pos;
+  logic [3:0]  size_end;
+  logic [3:0]  target;
+  logic [31:0] size_value;
 
   // nine-entry tables, read with a four-bit index that never exceeds 8
   function automatic logic [7:0] pick8(input logic [8:0][7:0] table_in, input logic [3:0] index);
-    return index[3] ? table_in[8] : table_in[{1'b0, index[2:0]}];
-  endfunction
-
-  function automatic logic [31:0] pick32(input logic [8:0][31:0] table_in, input logic [3:0] index);
     return index[3] ? table_in[8] : table_in[{1'b0, index[2:0]}];
   endfunction
 
@@ -244,6 +243,10 @@ module talc_lane_parse (
   endfunction
 
   function automatic logic [2:0] pick3(input logic [8:0][2:0] table_in, input logic [3:0] index);
+    return index[3] ? table_in[8] : table_in[{1'b0, index[2:0]}];
+  endfunction
+
+  function automatic logic [1:0] pick2(input logic [8:0][1:0] table_in, input logic [3:0] index);
     return index[3] ? table_in[8] : table_in[{1'b0, index[2:0]}];
   endfunction
 
@@ -263,6 +266,19 @@ module talc_lane_parse (
   logic [15:0]      te_fresh_all;
   logic [15:0][3:0] te_fresh_count_all;
 
+  // Request target tables by target start. Entry 0 is never read, and
+  // entry 8 is the empty target at the chunk end.
+  logic [8:0][1:0]  target_phase;
+  logic [8:0][3:0]  target_sub;
+  logic [8:0]       target_nonempty;
+  logic [8:0][7:0]  target_hash;
+  logic [8:0][2:0]  target_segments;
+  logic [8:0][7:0]  target_part;
+  logic [8:0][2:0]  target_part_len;
+  logic [8:0]       target_part_digits;
+  logic [8:0]       target_part_used;
+  logic [8:0]       target_bad;
+
   always_comb begin
     version_ok_all     = {6'd0, version_ok};
     version_fresh_all  = {7'd0, version_fresh};
@@ -274,7 +290,30 @@ module talc_lane_parse (
     te_part_all        = {14'd0, te_part, 1'b0};
     te_fresh_all       = {7'd0, te_fresh, 1'b0};
     te_fresh_count_all = {28'd0, te_fresh_count, 4'd0};
+
+    target_phase       = {2'd1, rq_target_phase, 2'd0};
+    target_sub         = {4'd0, rq_target_sub, 4'd0};
+    target_nonempty    = {1'b0, rq_target_nonempty, 1'b0};
+    target_hash        = {16'd0, rq_target_hash, 8'd0};
+    target_segments    = {3'd0, rq_target_segments, 3'd0};
+    target_part        = {8'd0, rq_target_part, 8'd0};
+    target_part_len    = {3'd0, rq_target_part_len, 3'd0};
+    target_part_digits = {1'b1, rq_target_part_digits, 1'b1};
+    target_part_used   = {1'b0, rq_target_part_used, 1'b0};
+    target_bad         = {2'd0, rq_target_bad, 1'b0};
   end
+
+  // A size line's digits run from its start to the end of the hex run. Its
+  // value is the chunk's nibbles from the start on, shifted down past the
+  // nibbles that follow the run.
+  function automatic logic [31:0] run_value(input logic [7:0][3:0] n, input logic [3:0] start,
+                                            input logic [3:0] stop);
+    logic [31:0] word;
+    for (int i = 0; i < 8; i++) begin
+      word[4*(7-i) +: 4] = (4'(i) >= start) ? n[i] : 4'd0;
+    end
+    return word >> {4'd8 - stop, 2'b00};
+  endfunction
 
   function automatic logic [7:0] start_desc(input logic [3:0] s);
     return (s == 4'd8) ? {K_MS, 4'd8} : {K_START, s};
@@ -400,17 +439,17 @@ module talc_lane_parse (
           stay[9:5] = (sub < 5'd5 && head_part[sub[2:0]]) ? sub + 5'(count) : 5'd5;
         end else begin
           stay        = '0;
-          stay[4:0]   = P_METHOD + {3'd0, rq_phase[0]};
-          stay[9:5]   = {1'b0, rq_sub[0]};
+          stay[4:0]   = P_METHOD + {3'd0, pick2(target_phase, rq_target_start[0])};
+          stay[9:5]   = {1'b0, pick4(target_sub, rq_target_start[0])};
           stay[11]    = (sub < 5'd5) && head_full[sub[2:0]];
-          stay[12]    = rq_nonempty[0];
-          stay[22:15] = rq_hash[0];
-          stay[30:23] = rq_part[0];
-          stay[33:31] = rq_part_len[0];
-          stay[34]    = rq_part_digits[0];
-          stay[35]    = rq_part_used[0];
-          stay[38:36] = rq_segments[0];
-          stay[55]    = rq_bad[0];
+          stay[12]    = pick1(target_nonempty, rq_target_start[0]);
+          stay[22:15] = pick8(target_hash, rq_target_start[0]);
+          stay[30:23] = pick8(target_part, rq_target_start[0]);
+          stay[33:31] = pick3(target_part_len, rq_target_start[0]);
+          stay[34]    = pick1(target_part_digits, rq_target_start[0]);
+          stay[35]    = pick1(target_part_used, rq_target_start[0]);
+          stay[38:36] = pick3(target_segments, rq_target_start[0]);
+          stay[55]    = pick1(target_bad, rq_target_start[0]);
         end
       end
 
@@ -788,8 +827,11 @@ module talc_lane_parse (
     end
 
     // ---- state from a descriptor ----
-    ctx_out = stay;
-    pos     = desc[3:0];
+    ctx_out    = stay;
+    pos        = desc[3:0];
+    size_end   = pos[3] ? 4'd8 : hex_end[pos[2:0]];
+    size_value = run_value(nibble, pos, size_end);
+    target     = rq_target_start[pos[2:0]];
     if (use_desc) begin
       ctx_out = '0;
       case (desc[7:4])
@@ -808,29 +850,34 @@ module talc_lane_parse (
             end
           end else if (rq_error[pos[2:0]]) begin
             error = 1'b1;
-          end else begin
-            ctx_out[4:0]   = P_METHOD + {3'd0, rq_phase[pos[2:0]]};
-            ctx_out[9:5]   = {1'b0, rq_sub[pos[2:0]]};
+          end else if (target > 4'd8) begin
+            ctx_out[4:0]   = P_METHOD;
+            ctx_out[9:5]   = {2'd0, rq_method[pos[2:0]]};
             ctx_out[11]    = rq_head[pos[2:0]];
-            ctx_out[12]    = rq_nonempty[pos[2:0]];
-            ctx_out[22:15] = rq_hash[pos[2:0]];
-            ctx_out[30:23] = rq_part[pos[2:0]];
-            ctx_out[33:31] = rq_part_len[pos[2:0]];
-            ctx_out[34]    = rq_part_digits[pos[2:0]];
-            ctx_out[35]    = rq_part_used[pos[2:0]];
-            ctx_out[38:36] = rq_segments[pos[2:0]];
-            ctx_out[55]    = rq_bad[pos[2:0]];
+            ctx_out[34]    = 1'b1;
+          end else begin
+            ctx_out[4:0]   = P_METHOD + {3'd0, pick2(target_phase, target)};
+            ctx_out[9:5]   = {1'b0, pick4(target_sub, target)};
+            ctx_out[11]    = rq_head[pos[2:0]];
+            ctx_out[12]    = pick1(target_nonempty, target);
+            ctx_out[22:15] = pick8(target_hash, target);
+            ctx_out[30:23] = pick8(target_part, target);
+            ctx_out[33:31] = pick3(target_part_len, target);
+            ctx_out[34]    = pick1(target_part_digits, target);
+            ctx_out[35]    = pick1(target_part_used, target);
+            ctx_out[38:36] = pick3(target_segments, target);
+            ctx_out[55]    = pick1(target_bad, target);
           end
         end
         K_SIZE: begin
-          ctx_out[4:0]   = pick1(size_ext, pos) ? P_SIZE_EXT : P_SIZE;
-          ctx_out[9:5]   = {1'b0, pick4(size_digits, pos)};
-          ctx_out[46:15] = pick32(size_value, pos);
+          ctx_out[4:0]   = (size_end < count) ? P_SIZE_EXT : P_SIZE;
+          ctx_out[9:5]   = {1'b0, size_end - pos};
+          ctx_out[46:15] = size_value;
         end
         K_DATA: begin
           ctx_out[4:0]   = P_BODY_DATA;
-          ctx_out[46:15] = pick32(size_value, pos);
-          ctx_out[49:47] = pick3(size_left, pos);
+          ctx_out[46:15] = size_value;
+          ctx_out[49:47] = pick3(end_left, size_end);
         end
         K_DEND: begin
           ctx_out[4:0] = P_DATA_END;
