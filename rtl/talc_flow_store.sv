@@ -144,69 +144,72 @@ module talc_flow_store #(
   // Write buffer
   // ===========================================================================
 
-  // One entry per lane in each bank. A write-back goes to its own lane's entry
-  // and clears any older entry of the same connection, so a word has one entry
-  // at most.
-  logic [LANES-1:0] entry_valid [BANKS];
-  logic [7:0]       entry_word  [BANKS][LANES];
-  logic [127:0]     entry_data  [BANKS][LANES];
+  // One entry per lane, tagged with its bank and word. A write-back goes to
+  // its own lane's entry and clears any older entry of the same connection,
+  // so a word has one entry at most. A lane whose entry holds another word
+  // waits until that entry drains, and may take the entry in the cycle that
+  // it drains.
+  logic [LANES-1:0] entry_valid;
+  logic [1:0]       entry_bank [LANES];
+  logic [7:0]       entry_word [LANES];
+  logic [127:0]     entry_data [LANES];
 
   logic [1:0]       wb_bank  [LANES];
   logic [7:0]       wb_word  [LANES];
   logic [LANES-1:0] wb_take;
+  logic [LANES-1:0] drained;
 
-  for (genvar i = 0; i < LANES; i++) begin : g_wb
-    assign wb_bank[i]  = bank_of(wb_flow[10*i +: 10]);
-    assign wb_word[i]  = wb_flow[10*i+2 +: 8];
-    assign wb_ready[i] = !entry_valid[wb_bank[i]][i] || (entry_word[wb_bank[i]][i] == wb_word[i]);
-    assign wb_take[i]  = wb_valid[i] && wb_ready[i];
-  end
-
-  // Drain in free bank cycles, lowest lane first
+  // Drain in free bank cycles, lowest lane first in each bank
   logic [BANKS-1:0] bank_read;
   logic [BANKS-1:0] bank_drain;
+  logic [LANES-1:0] bank_entry [BANKS];
   logic [LANES-1:0] drain_pick [BANKS];
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank_ctl
+    for (genvar i = 0; i < LANES; i++) begin : g_member
+      assign bank_entry[b][i] = entry_valid[i] && (entry_bank[i] == 2'(b));
+    end
+
     assign bank_read[b]  = s1_valid && (s1_bank == 2'(b));
-    assign bank_drain[b] = !sweeping && !bank_read[b] && (entry_valid[b] != '0);
-    assign drain_pick[b] = entry_valid[b] & (~entry_valid[b] + 1'b1);
+    assign bank_drain[b] = !sweeping && !bank_read[b] && (bank_entry[b] != '0);
+    assign drain_pick[b] = bank_entry[b] & (~bank_entry[b] + 1'b1);
   end
 
-  // Entry state
-  for (genvar b = 0; b < BANKS; b++) begin : g_entry_bank
-    for (genvar i = 0; i < LANES; i++) begin : g_entry
-      logic write;
-      logic replaced;
-      logic drained;
+  for (genvar i = 0; i < LANES; i++) begin : g_wb
+    logic same;
+    logic replaced;
 
-      assign write   = wb_take[i] && (wb_bank[i] == 2'(b));
-      assign drained = bank_drain[b] && drain_pick[b][i];
+    assign wb_bank[i]  = bank_of(wb_flow[10*i +: 10]);
+    assign wb_word[i]  = wb_flow[10*i+2 +: 8];
+    assign drained[i]  = entry_valid[i] && bank_drain[entry_bank[i]] && drain_pick[entry_bank[i]][i];
+    assign same        = (entry_bank[i] == wb_bank[i]) && (entry_word[i] == wb_word[i]);
+    assign wb_ready[i] = !entry_valid[i] || same || drained[i];
+    assign wb_take[i]  = wb_valid[i] && wb_ready[i];
 
-      always_comb begin
-        replaced = 1'b0;
-        for (int j = 0; j < LANES; j++) begin
-          if ((j != i) && wb_take[j] && (wb_bank[j] == 2'(b)) && (wb_word[j] == entry_word[b][i])) begin
-            replaced = 1'b1;
-          end
+    always_comb begin
+      replaced = 1'b0;
+      for (int j = 0; j < LANES; j++) begin
+        if ((j != i) && wb_take[j] && (wb_bank[j] == entry_bank[i]) && (wb_word[j] == entry_word[i])) begin
+          replaced = 1'b1;
         end
       end
+    end
 
-      always_ff @(posedge clk) begin
-        if (rst) begin
-          entry_valid[b][i] <= 1'b0;
-        end else if (write) begin
-          entry_valid[b][i] <= 1'b1;
-        end else if (replaced || drained) begin
-          entry_valid[b][i] <= 1'b0;
-        end
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        entry_valid[i] <= 1'b0;
+      end else if (wb_take[i]) begin
+        entry_valid[i] <= 1'b1;
+      end else if (replaced || drained[i]) begin
+        entry_valid[i] <= 1'b0;
       end
+    end
 
-      always_ff @(posedge clk) begin
-        if (write) begin
-          entry_word[b][i] <= wb_word[i];
-          entry_data[b][i] <= wb_data[128*i +: 128];
-        end
+    always_ff @(posedge clk) begin
+      if (wb_take[i]) begin
+        entry_bank[i] <= wb_bank[i];
+        entry_word[i] <= wb_word[i];
+        entry_data[i] <= wb_data[128*i +: 128];
       end
     end
   end
@@ -218,9 +221,9 @@ module talc_flow_store #(
     search_hit  = 1'b0;
     search_data = '0;
     for (int i = 0; i < LANES; i++) begin
-      if (entry_valid[s2_bank][i] && (entry_word[s2_bank][i] == s2_word)) begin
+      if (entry_valid[i] && (entry_bank[i] == s2_bank) && (entry_word[i] == s2_word)) begin
         search_hit  = 1'b1;
-        search_data = search_data | entry_data[s2_bank][i];
+        search_data = search_data | entry_data[i];
       end
     end
   end
@@ -241,8 +244,8 @@ module talc_flow_store #(
       drain_word = '0;
       drain_data = '0;
       for (int i = 0; i < LANES; i++) begin
-        drain_word = drain_word | (entry_word[b][i] & {8{drain_pick[b][i]}});
-        drain_data = drain_data | (entry_data[b][i] & {128{drain_pick[b][i]}});
+        drain_word = drain_word | (entry_word[i] & {8{drain_pick[b][i]}});
+        drain_data = drain_data | (entry_data[i] & {128{drain_pick[b][i]}});
       end
     end
 
@@ -282,6 +285,15 @@ module talc_flow_store #(
   // One fetch starts a cycle, and none during the sweep
   a_one_fetch : assert property (@(posedge clk) disable iff (rst) (fetch_valid & (fetch_valid - 1'b1)) == '0);
   a_no_fetch_in_sweep : assert property (@(posedge clk) disable iff (rst) !sweeping || (fetch_valid == '0));
+
+  // A word has one write buffer entry at most
+  for (genvar i = 0; i < LANES; i++) begin : g_entry_check
+    for (genvar j = i + 1; j < LANES; j++) begin : g_pair
+      a_entry_unique : assert property (@(posedge clk) disable iff (rst)
+                                        !(entry_valid[i] && entry_valid[j] && (entry_bank[i] == entry_bank[j])
+                                          && (entry_word[i] == entry_word[j])));
+    end
+  end
 
   // Every fetch is answered within 3 cycles. Outstanding fetches are tracked
   // here only for the check.
