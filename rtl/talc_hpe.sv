@@ -3,7 +3,7 @@
 // =============================================================================
 
 module talc_hpe #(
-  parameter int LANES = 4
+  parameter int LANES = 5
 ) (
   // core clock and reset
   input  logic         clk,
