@@ -63,9 +63,11 @@ read_sdc -read_dir /opt/signoff [need SYNTH_SDC]
 # Synthesis and results
 # -----------------------------------------------------------------------------
 
-# High effort, because at the default one the netlist of the lane's state
-# loop shifts with unrelated edits and can miss the clock by a further 60 ps.
-synthesize -effort high -stages $out/stages
+# Top effort. At high effort the five-lane lane state loop came out 119 ps
+# short of the clock in the netlist without wires and 39.7 ps short after
+# routing; at top effort it is 24 ps short without wires and meets after
+# routing (run 23).
+synthesize -effort max -stages $out/stages
 write_hints $out/hints
 
 write_netlist $out/$top.v
