@@ -589,16 +589,18 @@ early: $(BUILD)/9_place.odb
 # NAME:module:source:recorded verdict. The mutated copy is made in the build
 # folder from tests/faults/NAME.patch. Sign-off mutates mutant 24 at one
 # position of the unrolled loop, so the positions that the testbench misses
-# are proven one by one beside the whole term.
+# are proven one by one beside the whole term. Since the line-end tables
+# are resolved only where the state step reads them, the low-value entry of
+# position 0 is read by nothing, and the mutants at x = 0 are equivalent.
 MUTANT_PROOFS := mutant08_ack_clear:talc_ahb_core:rtl/talc_ahb_core.sv:equivalent \
                  mutant24_low_value:talc_lane_class:rtl/talc_lane_class.sv:different \
-                 mutant24_x0_i0:talc_lane_class:rtl/talc_lane_class.sv:different \
-                 mutant24_x0_i1:talc_lane_class:rtl/talc_lane_class.sv:different \
-                 mutant24_x0_i2:talc_lane_class:rtl/talc_lane_class.sv:different \
-                 mutant24_x0_i3:talc_lane_class:rtl/talc_lane_class.sv:different \
-                 mutant24_x0_i4:talc_lane_class:rtl/talc_lane_class.sv:different \
-                 mutant24_x0_i5:talc_lane_class:rtl/talc_lane_class.sv:different \
-                 mutant24_x0_i6:talc_lane_class:rtl/talc_lane_class.sv:different \
+                 mutant24_x0_i0:talc_lane_class:rtl/talc_lane_class.sv:equivalent \
+                 mutant24_x0_i1:talc_lane_class:rtl/talc_lane_class.sv:equivalent \
+                 mutant24_x0_i2:talc_lane_class:rtl/talc_lane_class.sv:equivalent \
+                 mutant24_x0_i3:talc_lane_class:rtl/talc_lane_class.sv:equivalent \
+                 mutant24_x0_i4:talc_lane_class:rtl/talc_lane_class.sv:equivalent \
+                 mutant24_x0_i5:talc_lane_class:rtl/talc_lane_class.sv:equivalent \
+                 mutant24_x0_i6:talc_lane_class:rtl/talc_lane_class.sv:equivalent \
                  mutant24_x5_i5:talc_lane_class:rtl/talc_lane_class.sv:different \
                  mutant24_x6_i6:talc_lane_class:rtl/talc_lane_class.sv:different
 MUTANT_FAULT  := ack_clear_at_once:talc_ahb_core:rtl/talc_ahb_core.sv:equivalent
