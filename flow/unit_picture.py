@@ -23,6 +23,7 @@ COLOURS = [
     ("lane 1",      0x33B5D6),
     ("lane 2",      0x2E9E3E),
     ("lane 3",      0x8A5CC7),
+    ("lane 4",      0x3D3D3D),
     ("flow store",  0xD62728),
     ("pairing",     0xFF7F0E),
     ("histogram",   0xE377C2),
