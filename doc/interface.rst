@@ -83,7 +83,7 @@ are parsed (section 4.8).
 3.2 Rate
 --------
 
-Each of the ``LANES`` parser lanes (4 in this design) parses 8 bytes of one
+Each of the ``LANES`` parser lanes (5 in this design) parses 8 bytes of one
 connection a cycle. The engine accepts one full beat every cycle, 32 bytes a
 cycle, while the following hold for the beat stream:
 
@@ -93,57 +93,50 @@ cycle, while the following hold for the beat stream:
   bank at most once in any two consecutive beats on average
 
 A lane fetches a connection's state while it parses the beats ahead, so it
-turns from one connection to the next with no idle cycle. With four lanes
-the parse capacity equals the beat rate, and the full rate also needs every
-lane to take one beat in four. That holds when the connections divide
-evenly among the lanes, three at most to a lane, so that each keeps its lane
-(four, eight or twelve connections in turn), and when there are so many
-connections that each beat is fetched afresh (20 or more in turn).
+turns from one connection to the next with no idle cycle. Five lanes parse
+40 bytes a cycle, a quarter more than the beat rate, and the full rate needs
+no lane to take more than one beat in four. That holds when the busiest lane
+holds at most a quarter of the busy connections (4, 5, 8, 9, 10, 12 to 15
+connections in turn), a lane keeping three connections at most, and when
+there are so many connections that each beat is fetched afresh (20 or more
+in turn).
 
-Where ``N`` connections in turn cannot divide evenly, the busiest lane,
-holding ``c = ceil(N/4)`` of them, sets the rate at ``32 * N / (4 * c)``
-bytes a cycle. A connection changes lanes only when the distributor asks for
-it (section 9.1), and every move holds the ingress for the state's round trip
-through the flow state store, so a move is asked only under the rules of
-section 9.1, which weigh lanes by the connections that they hold and not by
-their beats. The lanes reach the even assignment from reset and in the
-streams of the table below, at a lower rate while the moves take place. A
-stream in which one of a lane's two connections slows down can keep the
-other two on one lane while a lane with one connection is spare, since that
-lane holds only one connection fewer (17.96 bytes a cycle in such a stream
-of five connections, where 24 would be reached by a move). Bursts of two
-beats from 13 connections keep a lane with four connections moving one of
-them from lane to lane (13.46). With thirteen to seventeen connections in turn a lane
-keeps three connections, so the others are written back after every beat,
-and a next beat that comes fewer than about 18 beats later can wait for that
-write-back.
+Otherwise the busiest lane, holding ``c = ceil(N/5)`` of ``N`` connections in
+turn, sets the rate at ``8 * N / c`` bytes a cycle (6, 7 and 11 connections).
+A connection changes lanes only when the distributor asks for it (section
+9.1), and every move holds the ingress for the state's round trip through the
+flow state store, so a move is asked only under the rules of section 9.1,
+which weigh lanes by the connections that they hold and not by their beats.
+The lanes reach the even assignment from reset and in the streams of the
+table below, at a lower rate while the moves take place. With sixteen to
+nineteen connections in turn a lane needs four, one more than it keeps, so
+one of them is written back after every beat, and a next beat that comes
+fewer than about 18 beats later can wait for that write-back.
 
-The rates in the table below were measured in simulation with streams from
-the vector generator, outside the bench's list of runs, as bytes accepted per
-cycle over the phase named. Streams in turn start from reset, and their
-figures are the mean of four seeds (21 to 24). The other rows are one stream
-each, except the random interleavings, which give the range over four seeds.
+The rates in the table below were measured by the bench's rate and onebank
+runs on the five-lane design, as bytes accepted per cycle over the phase
+named (run 23).
 
 ==================================================  ==========================
 Stream                                              Bytes a cycle
 ==================================================  ==========================
-4, 8, 12, 18, 19, 20, 24 or 64 connections in turn  32.00
-5, 6 or 7 connections in turn                       20.00, 24.00, 28.00
-9, 10 or 11 connections in turn                     24.00, 26.67, 29.33
-13, 14, 15 or 17 connections in turn                23.04, 28.00, 23.92, 26.50
-16 connections in turn                              25.60
-32 connections in turn                              31.98
+4, 5, 8, 9, 10, 12, 20 or 64 connections in turn    32.00
+6, 7 or 11 connections in turn                      24.00, 28.00, 29.33
+16 connections in turn                              27.31
 8 connections in turn, two beats each               32.00
-9 connections in turn, two beats each               24.00
-8 in turn, then 6 after one lane's two stop         23.91 over 80 rounds
-The same 8 resuming                                 31.12 over 40 rounds
-4 to 16 active connections interleaved at random    23.43 to 25.11
+9 connections in turn, two beats each               32.00
+13 connections in bursts of two beats               32.00
+5 connections, one slowed to a beat in nine         32.00
+8 in turn, then 6 after two stop                    24.25
+The same 8 resuming                                 31.75
+4 to 16 active connections interleaved at random    24.95
 ==================================================  ==========================
 
-The bench's rate run measures 4 to 12, 16, 20 and 64 connections in turn
-and a random interleaving of four to sixteen, and holds the floor of 32
-bytes a cycle only on eight and sixty-four connections and on four after
-mixed traffic.
+Counts of 13 to 15, 17 to 19, 24 and 32 connections in turn were measured
+only with release 1.0's four lanes (runs 08 and 16) and are not
+given here. The bench holds the floor of 32 bytes a cycle only on eight and
+sixty-four connections and on four after mixed traffic, and sign-off holds a
+goal of 32 on every rate figure.
 
 Flow state banks are selected by ``bank = f[1:0] ^ f[3:2] ^ f[5:4] ^ f[7:6] ^
 f[9:8]`` of the flow ID ``f``, so regular ID sets (strides of 4, 16 or 64)
