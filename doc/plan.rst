@@ -478,16 +478,22 @@ assignment of release 1.0's binding sets the rate.
 
 Placed at an outline from 66% starting utilization (210.944 x 295.192 um,
 66.03%), the five-lane netlist's worst state-loop path after placement
-repair misses by 66.3 ps (``cur_state`` to ``cur_state`` of lane 4), against
-31.7 ps for release 1.0's netlist at the same stage, and 5% of the period
-is 43.5 ps (run 22). Routed, the same layout misses setup by 39.7 ps at
-the slow corner with no overflow and no router DRC marker, at an SLVT share
-of 20.1%. The measures of the attempts stand on their own branch of commits,
-none is in the design yet, and release 1.0 stays the released design until
-the five-lane layout closes. At four lanes the measures that
-keep the lane's cycle behaviour bring the engine to 100,269 cells, and that
-netlist at an outline from 66% showed -20.1 ps at the clock tree stage and
-2 tracks of global-route overflow (run 22).
+repair missed by 66.3 ps, against 31.7 ps for release 1.0's netlist at the
+same stage, and routed it missed setup by 39.7 ps at the slow corner (run
+22). The state loop's paths were 26 to 32 gates deep, already in SLVT, and
+repair stopped where further steps cost more area than they gained.
+Synthesis at top effort rebuilt the loop 24 ps short of the clock in a
+timing without wires (119.5 ps at high effort), and the same flow then
+closed setup at +3.6 ps after routing, with hold met, no overflow, no
+router DRC and 20.0% SLVT (run 23).
+
+``LANES`` is therefore 5 in the design. The engine synthesizes to 108,062
+cells, 16,504 to 16,939 a lane, within the 115,000 of this section's rule.
+At four lanes the measures that keep the lane's cycle behaviour bring the
+engine to 100,269 cells, and that netlist at an outline from 66% showed
+-20.1 ps at the clock tree stage and 2 tracks of global-route overflow (run
+22). Six lanes stay out of reach until a lane of about 14,870 cells is found,
+and the binding of section 2.1 is not built.
 
 2.3 Pairing unit
 ----------------
@@ -624,9 +630,12 @@ Core at 66%                                     62,288
 The original estimate took about 80,000 cells of 12,000 um2, which gave a
 core of 54,358 um2, about 197 um wide and 276 um tall. The flow computes the
 core from the synthesized cell area at the same 66%, with an even margin and
-a die 1.4 times as tall as wide. In run 11 the core is 210.6 x 295.65 um
-(62,264 um2, 66.03%) in a die of 212.78 x 297.89 um. Placement raises the
-cell area to 20,589 um2 with taps and buffers, or 71.4% of the core.
+a die 1.4 times as tall as wide. With four lanes (run 11) the core was
+210.6 x 295.65 um (62,264 um2, 66.03%) in a die of 212.78 x 297.89 um. With
+five lanes (runs 22 and 23) the die is 210.944 x 295.192 um (62,269 um2,
+1.3994:1), its core of 61,157 um2 starts 66.03% full of the synthesized
+cells and macros, whose area the table above gives for four lanes. Placement raises the cell area to 19,738
+um2 with taps and buffers, or 71.3% of the core (run 23).
 
 5.2 Macro rows
 --------------
