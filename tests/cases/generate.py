@@ -1793,15 +1793,20 @@ def build_segments():
 BANK_THREE_PATHS = ["/c", "/G", "/k", "/s", "/w", "/O"]
 
 
-def full_contexts_at_release(run, lead):
+def full_contexts_at_release(run, lead, lanes=4):
     """Lane 2 goes idle with all three contexts taken while the distributor
     asks for the connection that it parses. lead is the number of stream
-    beats that build the event backlog first."""
+    beats that build the event backlog first. The binding is written for
+    the number of lanes given, four or five."""
+    assert lanes in (4, 5)
     saved_step = run.step
     run.step = lambda: 1
     run.reset_core()
     run.poll_status()
-    run.note("one bank, contexts full, lead %d" % lead)
+    if lanes == 4:
+        run.note("one bank, contexts full, lead %d" % lead)
+    else:
+        run.note("contexts full, 5 lanes, lead %d" % lead)
 
     for path in BANK_THREE_PATHS:
         assert url_bucket(path) & 3 == 3
@@ -1816,9 +1821,10 @@ def full_contexts_at_release(run, lead):
     # Connections opened back to back take the lanes in turn, and after a
     # pause the lowest spare lane comes first. Lane 3 is left with a single
     # connection, so that it holds two fewer than lane 2 and can take the
-    # connection that lane 2 is asked for.
+    # connection that lane 2 is asked for. Lane 4, where there is one, is
+    # left with a single connection too.
     flows = [0x200 + 5 * k for k in range(14)]
-    for flow in flows[:7]:
+    for flow in flows[:lanes + 3]:
         run.beat(flow, 0, ask(), open_=True)
     run.idle(30)
     for flow in flows[8:11]:
@@ -1826,13 +1832,14 @@ def full_contexts_at_release(run, lead):
     run.idle(30)
 
     # Roles
-    streams = [flows[0], flows[1], flows[3]]
-    written_back, turned_to, quiet = flows[2], flows[6], flows[10]
+    streams = [flows[0], flows[1], flows[3]] + flows[4:lanes]
+    written_back, turned_to, quiet = flows[2], flows[lanes + 2], flows[10]
     newcomer, asked = flows[12], flows[13]
     run.beat(written_back, 0, ask(2))
     run.beat(written_back, 0, ask())
 
-    # Backlog streams, one connection on each of lanes 0, 1 and 3
+    # Backlog streams, one connection on each of lanes 0, 1 and 3. The
+    # connection of lane 4 is streamed only in the burst below.
     outstanding = {flow: 1 for flow in streams}
     turn = iter(range(1 << 20))
 
@@ -1861,8 +1868,17 @@ def full_contexts_at_release(run, lead):
     # spare and take it, and must turn spare while the last beat waits. Its
     # event FIFO drains later under the longer backlog, so its last stream
     # beat is left out there.
-    stream(2, order=(0, 1))
-    stream(1 if lead == 40 else 0, order=(2,))
+    if lanes == 4:
+        stream(2, order=(0, 1))
+        stream(1 if lead == 40 else 0, order=(2,))
+    else:
+        # Lane 4 would be spare as well and take the newcomer while lane 2
+        # is still busy with the asked connection's first beat. A burst of
+        # four beats fills its slots, which ends its spare state, and keeps
+        # it busy until after the ask-back. Lane 3 then takes the asked
+        # connection as with four lanes.
+        stream(1, order=(0, 1))
+        stream(4, order=(3,))
     run.idle(4)
     run.beat(asked, 0, b"G /f", open_=True)
     stream(3, order=(0, 1))
@@ -1942,6 +1958,12 @@ def build_onebank():
     # lane-probe check of the Makefile confirms that each lead reaches it.
     for lead in (40, 60):
         full_contexts_at_release(run, lead)
+        run.check_all()
+
+    # The same state with five lanes. The sections above are written for
+    # four and no longer reach it.
+    for lead in (40, 60):
+        full_contexts_at_release(run, lead, lanes=5)
         run.check_all()
 
     rate_one_slows(run)
