@@ -469,39 +469,43 @@ fourstate-selftest:
 	grep -q 'XRESET FAIL' $(BUILD)/fourstate_fault.log
 	@echo "fourstate-selftest: the reset check fails on the faulty copy, as it must"
 
-# Each contexts-full section of the onebank run must bring a lane to the
-# state that it is written for: idle, all three contexts taken, and asked
-# for the connection that it parses. The probe binds into the lanes, so the
+# Each five-lane contexts-full section of the onebank run must bring a lane
+# to the state that it is written for: idle, all three contexts taken, and
+# asked for the connection that it parses. The sections written for four
+# lanes stay in the run, but with five lanes no lane reaches the state in
+# them, so they are not checked. The probe binds into the lanes, so the
 # check runs on the RTL alone.
-LANE_PROBE_LOG   := $(BUILD)/lane_probe/run.log
-LANE_PROBE_LEADS := 40 60
+LANE_PROBE_LOG     := $(BUILD)/lane_probe/run.log
+LANE_PROBE_SECTION := contexts full, 5 lanes, lead
+LANE_PROBE_LEADS   := 40 60
 
 lane-probe: $(RTL_FILES) $(RTL_LIST) tb/talc_hpe_tb.sv tests/probes/talc_lane_probe.sv tests/cases/onebank_stim.hex
 	$(call run_bench_probe,$(RTL_LIST),tb/talc_hpe_tb.sv tests/probes/talc_lane_probe.sv,talc_hpe_tb,+test=onebank,$(LANE_PROBE_LOG))
 	grep -q '^BENCH PASS' $(LANE_PROBE_LOG) || { tail -5 $(LANE_PROBE_LOG); exit 1; }
 	@for lead in $(LANE_PROBE_LEADS); do \
-	  grep -q "^LANE PROBE .*section 'one bank, contexts full, lead $$lead'" $(LANE_PROBE_LOG) \
-	    || { echo "lane-probe: no lane reached the state in the section with lead $$lead"; exit 1; }; \
+	  grep -q "^LANE PROBE .*section '$(LANE_PROBE_SECTION) $$lead'" $(LANE_PROBE_LOG) \
+	    || { echo "lane-probe: no lane reached the state in the five-lane section with lead $$lead"; exit 1; }; \
 	done
 	@grep '^LANE PROBE' $(LANE_PROBE_LOG)
 
-# The probe check must fail on a copy of the vectors whose lead 60 section
-# waits 400 cycles instead of 4 before the asked connection opens. The
-# backlog drains in the wait, so no lane reaches the state there, while the
-# bench still passes and the lead 40 section still reaches it.
+# The probe check must fail on a copy of the vectors whose five-lane lead 60
+# section waits 400 cycles instead of 4 before the asked connection opens.
+# The backlog drains in the wait, so no lane reaches the state there, while
+# the bench still passes and the five-lane lead 40 section still reaches it.
+# The note word ends in the hex of '5 lanes, lead 60' and one zero byte.
 LANE_PROBE_FAULT = $(BUILD)/lane_probe_fault
 lane-probe-selftest:
 	rm -rf $(LANE_PROBE_FAULT) && mkdir -p $(LANE_PROBE_FAULT)
 	git ls-files -z | xargs -0 tar cf - | tar xf - -C $(LANE_PROBE_FAULT)
-	awk '/^0e/ {lead60 = /6c656164203630$$/} lead60 && /^02/ {sub(/00000004$$/, "00000190")} {print}' \
+	awk '/^0e/ {lead60 = /35206c616e65732c206c65616420363000$$/} lead60 && /^02/ {sub(/00000004$$/, "00000190")} {print}' \
 	  tests/cases/onebank_stim.hex > $(LANE_PROBE_FAULT)/tests/cases/onebank_stim.hex
 	test $$(diff tests/cases/onebank_stim.hex $(LANE_PROBE_FAULT)/tests/cases/onebank_stim.hex | grep -c '^>') -eq 1
 	if $(MAKE) -s -C $(LANE_PROBE_FAULT) BUILD=build_fault lane-probe > $(LANE_PROBE_FAULT).log 2>&1; then \
-	  echo "lane-probe-selftest: the probe check passed vectors whose lead 60 section misses the state"; exit 1; \
+	  echo "lane-probe-selftest: the probe check passed vectors whose five-lane lead 60 section misses the state"; exit 1; \
 	fi
 	grep -q '^BENCH PASS' $(LANE_PROBE_FAULT)/build_fault/lane_probe/run.log
-	grep "^LANE PROBE .*lead 40'" $(LANE_PROBE_FAULT)/build_fault/lane_probe/run.log
-	grep 'lane-probe: no lane reached the state in the section with lead 60' $(LANE_PROBE_FAULT).log
+	grep "^LANE PROBE .*'$(LANE_PROBE_SECTION) 40'" $(LANE_PROBE_FAULT)/build_fault/lane_probe/run.log
+	grep 'lane-probe: no lane reached the state in the five-lane section with lead 60' $(LANE_PROBE_FAULT).log
 	@echo "lane-probe-selftest: the probe check fails on the faulty vectors, as it must"
 
 signoff-function:
