@@ -151,13 +151,20 @@ What is closed and what is open:
 - Weaknesses of the bench: the contexts-full sections of `test=onebank`
   (for mutant 100) depend on the present cycle timing of the lanes and the
   pairing unit, and `make lane-probe` (in CI) fails when they stop reaching
-  their state. Its self-test, `make lane-probe-selftest` (in CI, added
-  after release 1.0), runs it on a copy of the vectors whose lead 60
-  section waits 400 cycles instead of 4 before the asked connection opens.
-  The bench passes on that copy and the probe check fails on the lead 60
-  section alone. The probe was also seen to fail on a copy without the
-  section's first write-back hold. Both faults are in the vectors, and no
-  RTL change has been shown to take the sections out of their state. The
+  their state. The pair written for four lanes no longer reaches it with
+  five lanes and stays in the run unchecked, so the check holds the
+  five-lane pair (leads 40 and 60). A sweep of the five-lane section over
+  leads 30 to 90 in steps of 5 (generator of commit 72cd12a, in a build
+  folder) reached the state at 40, 50, 55, 60, 70, 80, 85 and 90 and
+  missed it at 30, 35, 45, 65 and 75, so a small change of timing can take
+  a section out of it. The self-test, `make lane-probe-selftest` (in CI,
+  added after release 1.0), runs the check on a copy of the vectors whose
+  five-lane lead 60 section waits 400 cycles instead of 4 before the asked
+  connection opens. The bench passes on that copy and the probe check
+  fails on that section alone. With four lanes the probe was also seen to
+  fail on a copy without the section's first write-back hold. Both faults
+  are in the vectors, and no RTL change has been shown to take the
+  sections out of their state. The
   histogram clock gate check of `test=ahb` covers that gate only. The
   resets run passes in sign-off's simulator but stops in the four-state
   simulator in the section 'core reset across a read' (`in_ready`
@@ -167,9 +174,10 @@ What is closed and what is open:
   leaves free, and 358 is the distance to the previous release. `in_ready`
   rises at the 260th edge after every release in both simulators
   (`tests/probes/talc_release_probe.sv`, run 21). The bench is locked, so
-  the race stays listed. The contexts-full sections of the onebank run
-  do not reach their state with six lanes (run 22), so a design with more
-  lanes needs new sections for the probe.
+  the race stays listed. The four-lane contexts-full sections of the
+  onebank run do not reach their state with six lanes (run 22), and the
+  five-lane ones were not tried there, so a design with more lanes needs
+  new sections for the probe.
 - The shift mode constraints hold the scan enable on the scan flops' SE
   pins rather than on the port (Talc-HPE Integration Guide, section 7), so
   that OpenSTA times the registers behind clock gates; with the case on
