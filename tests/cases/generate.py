@@ -1757,6 +1757,71 @@ def one_byte_chunk_sweep(run):
     assert run.engine.counters["ERRORS"] == errors
 
 
+TRAILER_FLOWS = [0x1E0, 0x1E5, 0x1EA, 0x1EF, 0x1F4]
+
+
+def trailer_beats(flow, steps):
+    """Beats of one connection, each step a chunked POST with a pipelined
+    GET and a chunked 200 with a 204 behind it. A step gives its body and
+    the byte of the beat at which the LF of the last chunk's size line
+    falls, in both directions. Every message ends on a beat boundary."""
+
+    def placed(head, place, body, next_message):
+        mark = body.index(b"0\r\n") + 2
+        pad = (place - len(head) - 11 - mark) % 32 or 32
+        text = head + b"X-Pad: " + b"p" * pad + b"\r\n\r\n"
+        assert (len(text) + mark) % 32 == place
+        text += body + next_message
+        return text + (b"\r\n" * 16)[:-len(text) % 32]
+
+    beats = []
+    for place, body in steps:
+        requests = placed(b"POST /t HTTP/1.1\r\nTransfer-Encoding: chunked\r\n",
+                          place, body, b"GET /n HTTP/1.1\r\n\r\n")
+        responses = placed(b"HTTP/1.1 200 OK\r\nTransfer-Encoding: chunked\r\n",
+                           place, body, b"HTTP/1.1 204 \r\n\r\n")
+        for direction, stream in ((0, requests), (1, responses)):
+            for start in range(0, len(stream), 32):
+                beats.append((flow, direction, stream[start:start + 32],
+                              not beats, False))
+    return beats
+
+
+def trailer_sweeps(run):
+    """Trailer lines at the places where a lane chunk's line tables and
+    its leading-CR flag decide them, each on five connections opened in
+    turn, so that every lane parses one. A misread trailer ends the body
+    early or late, and the message behind it is lost or malformed."""
+    run.note("trailer after three CRs sweep")
+    made = len(run.expected)
+    errors = run.engine.counters["ERRORS"]
+    lists = []
+    for turn, flow in enumerate(TRAILER_FLOWS):
+        steps = []
+        for step in range(32):
+            place = (8 * turn + step) % 32
+            steps.append((place, b"1\r\nz\r\n0\r\n\r\r\rX\n\r\n"))
+        lists.append(trailer_beats(flow, steps))
+    run.beats(round_robin(lists))
+
+    # The first trailer line starts a lane chunk, and its last byte other
+    # than CR falls at every byte of that chunk. The second trailer line
+    # is a status or request line to a lane that ends the body too soon.
+    run.note("trailer at a chunk start")
+    lists = []
+    for turn, flow in enumerate(TRAILER_FLOWS):
+        steps = []
+        for step in range(32):
+            last = (turn + step) % 8
+            place = 8 * ((turn + step // 8) % 4) + 7
+            steps.append((place, b"1\r\nz\r\n0\r\n" + b"T: 12345"[:last + 1]
+                          + b"\r\nZ: 9\r\n\r\n"))
+        lists.append(trailer_beats(flow, steps))
+    run.beats(round_robin(lists))
+    assert len(run.expected) - made == 2 * 2 * 32 * len(TRAILER_FLOWS), len(run.expected) - made
+    assert run.engine.counters["ERRORS"] == errors
+
+
 def build_segments():
     run = Run("segments", 9)
     run.junk = False
@@ -1784,6 +1849,7 @@ def build_segments():
     settle(run)
 
     one_byte_chunk_sweep(run)
+    trailer_sweeps(run)
     run.check_all()
     return run
 
