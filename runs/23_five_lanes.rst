@@ -121,9 +121,11 @@ What failed or was not run
 
 - ``make lane-probe`` fails at five lanes: no lane reaches the state of the
   contexts-full sections (written for four lanes) in the onebank run, while
-  the bench passes. Its self-test fails with it.
+  the bench passes. Its self-test fails with it. Five-lane sections were
+  added afterwards (commits d26d8f8 and 58a7976, run 24).
 - Sign-off's mutation check, on the new RTL, draws a new set of mutants:
   29 of 30 and 18 of 20 are caught, above the bars, with survivors 32
   (``non_cr[6]`` in the trailer hop of the scan), 101 (``scan_lead_cr``
   held at 1) and 102 (``ctx_full`` ignored by the lane's park decision).
-- The whole sign-off of this layout is recorded in section Sign-off below.
+  The sections added afterwards catch all three (run 24).
+- The whole sign-off of this layout is run 24.

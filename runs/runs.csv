@@ -21,3 +21,4 @@ run,commit,stage,lanes,synth_cells,placed_instances,wns_ps,tns_ps,hold_ps,overfl
 21,f51483b,ECO,4,115318,,+5.1,0,+7.0,0,0,62263.9,71.66,pins placed in bus order from an ordered list per edge (own check make check-pins); flow at THREADS=8 through the ECO stage and check-route PASS; resets run stop traced to a race in the locked bench; lane probe self-test; vector sections for mutant 24 (5;5) and review rows B5 and B6; not signed off
 22,cf0b859,ECO,5,108203,,-39.7,,+10.1,0,0,61157.4,66.03,three lane area attempts on a side branch: best lane 15832 cells at six lanes (engine 120145) against the 14870 needed; five lanes 108203 cells with every bench run passing; five-lane state loop -66.3 ps after placement repair and -39.7 ps after routing (SLVT 20.1%); LANES stays 4 in the design
 23,41bb751,ECO,5,108062,118443,+3.6,0,+10.1,0,0,61157.4,71.31,five lanes in the design; synthesis at top effort closes the lane state loop (run 22: -39.7 ps); make ci at THREADS=8 passes but for the lane probe (contexts-full sections written for four lanes)
+24,ea91aea,sign-off,5,108044,118443,+16.4,0,+8.9,0,0,61157.4,71.31,whole sign-off of the five-lane build with --record: SIGNOFF OPEN; 27 checks passed; goals open on seven rate figures (6; 7; 11; 16; interleaved; after a stop); bench; coverage and mutants again on the final vectors: 30 of 30 and 20 of 20 caught
