@@ -495,6 +495,28 @@ engine to 100,269 cells, and that netlist at an outline from 66% showed
 22). Six lanes stay out of reach until a lane of about 14,870 cells is found,
 and the binding of section 2.1 is not built.
 
+Five lanes keep release 1.0's binding, which moves a connection only when
+asked (Interface Specification, section 9.1). A move cannot help the counts
+that five lanes miss. The busiest lane sets ``8 * N / c`` bytes a cycle
+when it holds ``c`` of ``N`` connections in turn, so 6, 7 and 11
+connections need connections to change lanes as they go. A connection's
+next beat comes ``N`` cycles after the last. Moved through the flow state
+store, its state is written back only once the lane has parsed the last
+beat, 1 cycle in the slot and 4 of parse after it was sent, and the new
+lane then fetches it in up to 5 cycles (section 9.2 of the Interface
+Specification), so the next beat can start about 11 cycles after the last
+at the earliest. For ``N`` up to 10 the beat waits, and the ingress waits
+with it (rule 2). On 6 connections a balanced rotation needs about one move
+a round of six beats, and a wait of about 5 cycles a round gives about
+``32 * 6 / 11`` = 17 bytes a cycle by this estimate, less than the 24.00 that the fixed
+assignment keeps. The full rate on 6 and 7 connections with five lanes
+would need a state path from lane to lane that hands a context over in one
+or two cycles, in place of the round trip through the store. That path is
+not planned: it adds a 128-bit exchange among the lanes and a second way
+for a connection's state to move, which section 9.1's rule that the state
+is in exactly one place would have to cover. Six lanes reach 32 on 6 and 8
+to 12 connections without moves, and 28 on 7.
+
 2.3 Pairing unit
 ----------------
 
