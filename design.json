@@ -3,6 +3,7 @@
   "files": [
     "rtl/talc_sync.sv",
     "rtl/talc_reset_sync.sv",
+    "rtl/talc_core_reset.sv",
     "rtl/talc_clock_gate.sv",
     "rtl/talc_sram_256x128.sv",
     "rtl/talc_sram_256x64.sv",

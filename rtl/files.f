@@ -1,5 +1,6 @@
 rtl/talc_sync.sv
 rtl/talc_reset_sync.sv
+rtl/talc_core_reset.sv
 rtl/talc_clock_gate.sv
 rtl/talc_sram_256x128.sv
 rtl/talc_sram_256x64.sv

@@ -156,6 +156,8 @@ module talc_ahb_core #(
   // ===========================================================================
   // ack and rdata carry no reset: they fall only when the request is seen
   // low, so a core reset cannot turn an answer in flight into reset data.
+  // rst comes from a register, so all 33 flops take or refuse the answer at
+  // the same edge, which is the last edge before the core takes the reset.
   logic finish;
 
   assign finish = state == BUSY && (!is_hist || (host_req && host_ack));

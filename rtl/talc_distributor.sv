@@ -8,6 +8,7 @@ module talc_distributor #(
 ) (
   input  logic                 clk,
   input  logic                 rst,
+  input  logic                 port_rst,
   input  logic                 scan_en,
   input  logic                 core_ready,
 
@@ -96,7 +97,6 @@ module talc_distributor #(
       skid_wr_ptr <= 1'b0;
       skid_rd_ptr <= 1'b0;
       skid_count  <= 2'd0;
-      in_ready_q  <= 1'b0;
       cnt_beats   <= 1'b0;
     end else begin
       if (push) begin
@@ -106,8 +106,16 @@ module talc_distributor #(
         skid_rd_ptr <= !skid_rd_ptr;
       end
       skid_count <= skid_count_next;
-      in_ready_q <= core_ready && (skid_count_next != 2'd2) && !head_wait;
       cnt_beats  <= push;
+    end
+  end
+
+  // in_ready falls one edge before the core takes the reset
+  always_ff @(posedge clk) begin
+    if (port_rst) begin
+      in_ready_q <= 1'b0;
+    end else begin
+      in_ready_q <= core_ready && (skid_count_next != 2'd2) && !head_wait;
     end
   end
 

@@ -5,6 +5,7 @@
 module talc_export (
   input  logic        clk,
   input  logic        rst,
+  input  logic        port_rst,
   input  logic        scan_en,
   input  logic        push,
   input  logic [63:0] push_data,
@@ -25,7 +26,7 @@ module talc_export (
 
   talc_clock_gate u_gate (
     .clk         (clk),
-    .enable      (active | rst),
+    .enable      (active | port_rst | rst),
     .test_enable (scan_en),
     .gclk        (gclk)
   );
@@ -140,7 +141,8 @@ module talc_export (
   // Output queue
   // ===========================================================================
   // Entry 0 drives the port. out_ready only shifts the queue, so it reaches
-  // registers and no output.
+  // registers and no output. Entry 0 takes the port reset, so out_valid
+  // falls one edge before the rest of the export is reset.
   logic              entry_valid [OUTPUT];
   logic [63:0]       entry_data  [OUTPUT];
   logic [OUTPUT-1:0] shifted_valid;
@@ -162,7 +164,7 @@ module talc_export (
     for (int i = 0; i < OUTPUT; i++) begin
       logic insert;
       insert = capture_valid && !shifted_valid[i] && (i == 0 || shifted_valid[(i + OUTPUT - 1) % OUTPUT]);
-      if (rst) begin
+      if (i == 0 ? port_rst : rst) begin
         entry_valid[i] <= 1'b0;
       end else begin
         entry_valid[i] <= shifted_valid[i] || insert;

@@ -53,15 +53,17 @@ module talc_hpe #(
   // Resets
   // ===========================================================================
 
-  logic rst_n_sync;
-  logic hresetn_sync;
+  logic port_rst;
   logic rst;
+  logic hresetn_sync;
   logic hrst;
 
-  talc_reset_sync u_rst_sync (
-    .clk       (clk),
-    .rst_n_in  (rst_n),
-    .rst_n_out (rst_n_sync)
+  // Ports close one clk edge before the core registers take the reset
+  talc_core_reset u_rst_sync (
+    .clk      (clk),
+    .rst_n_in (rst_n),
+    .port_rst (port_rst),
+    .core_rst (rst)
   );
 
   talc_reset_sync u_hrst_sync (
@@ -70,7 +72,6 @@ module talc_hpe #(
     .rst_n_out (hresetn_sync)
   );
 
-  assign rst  = !rst_n_sync;
   assign hrst = !hresetn_sync;
 
   // Chains are stitched in the layout
@@ -88,7 +89,7 @@ module talc_hpe #(
   logic core_ready;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (port_rst) begin
       core_ready <= 1'b0;
     end else begin
       core_ready <= fs_sweep_done && hg_sweep_done;
@@ -125,6 +126,7 @@ module talc_hpe #(
   ) u_distributor (
     .clk           (clk),
     .rst           (rst),
+    .port_rst      (port_rst),
     .scan_en       (scan_en),
     .core_ready    (core_ready),
     .in_valid      (in_valid),
@@ -323,6 +325,7 @@ module talc_hpe #(
   talc_export u_export (
     .clk       (clk),
     .rst       (rst),
+    .port_rst  (port_rst),
     .scan_en   (scan_en),
     .push      (rec_push),
     .push_data (rec_data),
