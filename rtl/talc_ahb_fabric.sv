@@ -151,8 +151,10 @@ module talc_ahb_fabric #(
   // ===========================================================================
   // Response
   // ===========================================================================
-  assign hreadyout = state == READY || state == ERROR_LAST;
-  assign hresp     = state == ERROR || state == ERROR_LAST;
+  // hrst is asserted straight from the fall of hresetn, so the slave shows
+  // ready with OKAY throughout a reset, before the state register is cleared.
+  assign hreadyout = hrst || state == READY || state == ERROR_LAST;
+  assign hresp     = !hrst && (state == ERROR || state == ERROR_LAST);
   assign hrdata    = read_data;
 
   assign active = hsel || state != READY || request;
