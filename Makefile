@@ -447,7 +447,7 @@ SIGNOFF_JOBS ?= 4
 # its key, as sign-off's own items do.
 open_if_pending = { grep -q '^$(1)[[:space:]]' $(PENDING) && echo "OPEN  $(1) (listed in $(PENDING))"; }
 
-.PHONY: test-model check-route check-route-selftest power-sources fourstate fourstate-selftest lane-probe lane-probe-selftest signoff-function early ci
+.PHONY: test-model check-route check-route-selftest power-sources fourstate fourstate-selftest reset-cone reset-cone-selftest lane-probe lane-probe-selftest signoff-function early ci
 
 test-model:
 	$(PYTHON) -m unittest discover -s tests -p 'test_*.py' -v
@@ -468,6 +468,37 @@ fourstate-selftest:
 	fi
 	grep -q 'XRESET FAIL' $(BUILD)/fourstate_fault.log
 	@echo "fourstate-selftest: the reset check fails on the faulty copy, as it must"
+
+# Registers that the asynchronously asserted reset reaches, traced in the RTL.
+# The fabric clock gate opens on hrst so that the fabric registers take their
+# reset. hrst changes its enable only while the fabric is idle, when every
+# register behind the gate holds its reset value or has its enable low, and
+# read_data is cleared again at the next edge, so a short pulse of the gated
+# clock there changes no state that is read.
+RESET_CONE_MODELS := tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v tb/models/ICGx1_ASAP7_75t_L.sv
+RESET_CONE_GATES  := u_ahb.u_fabric_gate.u_icg
+CHECK_RESET_CONE   = $(PYTHON) scripts/check_reset_cone.py -f $(RTL_LIST) --top $(TOP) \
+                     $(addprefix --lib ,$(RESET_CONE_MODELS)) --sync u_rst_sync --sync u_hrst_sync \
+                     $(addprefix --allow-gate ,$(RESET_CONE_GATES))
+RESET_CONE_FAULT   = $(BUILD)/reset_cone_fault
+
+reset-cone: $(RTL_FILES) $(RTL_LIST) scripts/check_reset_cone.py
+	$(CHECK_RESET_CONE) --work $(BUILD)/reset_cone
+
+# The cone check must fail on a copy whose AHB core registers take the reset
+# straight from the second synchroniser stage, as ack and rdata did before
+reset-cone-selftest:
+	rm -rf $(RESET_CONE_FAULT) && mkdir -p $(RESET_CONE_FAULT)
+	git ls-files -z | xargs -0 tar cf - | tar xf - -C $(RESET_CONE_FAULT)
+	cd $(RESET_CONE_FAULT) && patch -s -p1 < tests/faults/reset_cone_async_ahb.patch
+	if $(MAKE) -s -C $(RESET_CONE_FAULT) BUILD=build_fault reset-cone > $(RESET_CONE_FAULT).log 2>&1; then \
+	  echo "reset-cone-selftest: the cone check passed an AHB core on the unsynchronised reset"; exit 1; \
+	fi
+	grep 'FAULT' $(RESET_CONE_FAULT).log
+	grep -q '^  FAULT u_ahb.u_core.ack: ' $(RESET_CONE_FAULT).log
+	grep -q '^  FAULT u_ahb.u_core.rdata: ' $(RESET_CONE_FAULT).log
+	grep -q '^check_reset_cone: FAIL, ' $(RESET_CONE_FAULT).log
+	@echo "reset-cone-selftest: the cone check fails on the faulty copy, as it must"
 
 # Each five-lane contexts-full section of the onebank run must bring a lane
 # to the state that it is written for: idle, all three contexts taken, and
@@ -644,7 +675,7 @@ mutant-proofs-selftest:
 	grep -q '^mutant-proof: $(call mutant_name,$(MUTANT_FAULT)) different ' $(MUTANT_DIR)/$(call mutant_name,$(MUTANT_FAULT))/verdict.txt
 	@echo "mutant-proofs-selftest: the proof finds the fault different, as it must"
 
-ci: test-model stack-selftest check-layers-selftest size-report size-report-selftest fourstate fourstate-selftest lane-probe lane-probe-selftest signoff-function place check-floorplan check-floorplan-selftest check-pins check-pins-selftest unit-picture unit-picture-selftest power-sources gds check-route check-route-selftest scan-shift scan-shift-selftest scan-en-tree scan-en-tree-selftest check-vt-share check-vt-share-selftest check-abstract check-abstract-selftest check-models check-models-selftest check-sdc check-sdc-selftest equivalence mutant-proofs mutant-proofs-selftest early
+ci: test-model stack-selftest check-layers-selftest size-report size-report-selftest fourstate fourstate-selftest reset-cone reset-cone-selftest lane-probe lane-probe-selftest signoff-function place check-floorplan check-floorplan-selftest check-pins check-pins-selftest unit-picture unit-picture-selftest power-sources gds check-route check-route-selftest scan-shift scan-shift-selftest scan-en-tree scan-en-tree-selftest check-vt-share check-vt-share-selftest check-abstract check-abstract-selftest check-models check-models-selftest check-sdc check-sdc-selftest equivalence mutant-proofs mutant-proofs-selftest early
 
 # -----------------------------------------------------------------------------
 # Final layout checks and sign-off

@@ -236,6 +236,6 @@ module talc_ahb_core #(
                || pulse_beats || pulse_records || pulse_lost
                || (|pulse_dropped) || (|pulse_skipped) || (|pulse_unpaired) || (|pulse_errors);
 
-  assert property (@(posedge clk) disable iff (rst) !(ack && state == BUSY));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(ack && state == BUSY));
 
 endmodule

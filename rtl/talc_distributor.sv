@@ -391,20 +391,20 @@ module talc_distributor #(
   // ===========================================================================
 
   // One lane at most holds a connection
-  a_one_holder : assert property (@(posedge clk) disable iff (rst) !head_valid || ((holds_head & (holds_head - 1'b1)) == '0));
+  a_one_holder : assert property (@(posedge clk) disable iff (rst !== 1'b0) !head_valid || ((holds_head & (holds_head - 1'b1)) == '0));
 
   // One beat a cycle, and only into a free copy
-  a_one_beat : assert property (@(posedge clk) disable iff (rst) (target & (target - 1'b1)) == '0);
-  a_lane_ready : assert property (@(posedge clk) disable iff (rst) (target & beat_valid & ~beat_take) == '0);
+  a_one_beat : assert property (@(posedge clk) disable iff (rst !== 1'b0) (target & (target - 1'b1)) == '0);
+  a_lane_ready : assert property (@(posedge clk) disable iff (rst !== 1'b0) (target & beat_valid & ~beat_take) == '0);
 
   // A release is asked for the waiting beat's connection only
-  a_release_head : assert property (@(posedge clk) disable iff (rst) !migrate_q || (head_valid && head_flow == release_flow));
-  a_release_one : assert property (@(posedge clk) disable iff (rst) (release_valid & (release_valid - 1'b1)) == '0);
+  a_release_head : assert property (@(posedge clk) disable iff (rst !== 1'b0) !migrate_q || (head_valid && head_flow == release_flow));
+  a_release_one : assert property (@(posedge clk) disable iff (rst !== 1'b0) (release_valid & (release_valid - 1'b1)) == '0);
 
   // A connection written back on request moves to another lane, to one that
   // holds no connection or is spare, and then only to one that allowed the move
-  a_release_moves : assert property (@(posedge clk) disable iff (rst) !(migrate_q && (target & release_lane_q) != '0));
-  a_release_spare : assert property (@(posedge clk) disable iff (rst) !(migrate_q && (target & ~spare & holds_any) != '0));
-  a_release_allowed : assert property (@(posedge clk) disable iff (rst) !(migrate_q && (target & ~move_lane_q & holds_any) != '0));
+  a_release_moves : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(migrate_q && (target & release_lane_q) != '0));
+  a_release_spare : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(migrate_q && (target & ~spare & holds_any) != '0));
+  a_release_allowed : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(migrate_q && (target & ~move_lane_q & holds_any) != '0));
 
 endmodule

@@ -187,9 +187,9 @@ module talc_export (
   assign out_valid = entry_valid[0];
   assign out_data  = entry_data[0];
 
-  assert property (@(posedge clk) disable iff (rst) !(capture_valid && shifted_valid[OUTPUT-1]));
-  assert property (@(posedge clk) disable iff (rst) held <= 10'(CAPACITY));
-  assert property (@(posedge clk) disable iff (rst) !(stored == 10'd0 && read_issue));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(capture_valid && shifted_valid[OUTPUT-1]));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) held <= 10'(CAPACITY));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(stored == 10'd0 && read_issue));
 
   // ===========================================================================
   // Activity

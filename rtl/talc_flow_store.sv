@@ -283,13 +283,13 @@ module talc_flow_store #(
   // ===========================================================================
 
   // One fetch starts a cycle, and none during the sweep
-  a_one_fetch : assert property (@(posedge clk) disable iff (rst) (fetch_valid & (fetch_valid - 1'b1)) == '0);
-  a_no_fetch_in_sweep : assert property (@(posedge clk) disable iff (rst) !sweeping || (fetch_valid == '0));
+  a_one_fetch : assert property (@(posedge clk) disable iff (rst !== 1'b0) (fetch_valid & (fetch_valid - 1'b1)) == '0);
+  a_no_fetch_in_sweep : assert property (@(posedge clk) disable iff (rst !== 1'b0) !sweeping || (fetch_valid == '0));
 
   // A word has one write buffer entry at most
   for (genvar i = 0; i < LANES; i++) begin : g_entry_check
     for (genvar j = i + 1; j < LANES; j++) begin : g_pair
-      a_entry_unique : assert property (@(posedge clk) disable iff (rst)
+      a_entry_unique : assert property (@(posedge clk) disable iff (rst !== 1'b0)
                                         !(entry_valid[i] && entry_valid[j] && (entry_bank[i] == entry_bank[j])
                                           && (entry_word[i] == entry_word[j])));
     end
@@ -316,9 +316,9 @@ module talc_flow_store #(
       end
     end
 
-    a_fetch_bound : assert property (@(posedge clk) disable iff (rst) !(check_pending[i] && (check_age[i] == 2'd3) && !fetch_done[i]));
-    a_fetch_single : assert property (@(posedge clk) disable iff (rst) !(check_pending[i] && fetch_valid[i] && !fetch_done[i]));
-    a_done_expected : assert property (@(posedge clk) disable iff (rst) !fetch_done[i] || check_pending[i]);
+    a_fetch_bound : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(check_pending[i] && (check_age[i] == 2'd3) && !fetch_done[i]));
+    a_fetch_single : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(check_pending[i] && fetch_valid[i] && !fetch_done[i]));
+    a_done_expected : assert property (@(posedge clk) disable iff (rst !== 1'b0) !fetch_done[i] || check_pending[i]);
   end
 
 endmodule

@@ -256,8 +256,8 @@ module talc_histogram (
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst) queue_count + 3'(push) + 3'(reserve) <= 3'd4);
-  assert property (@(posedge clk) disable iff (rst) (bank_done & (bank_done - 4'd1)) == 4'd0);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) queue_count + 3'(push) + 3'(reserve) <= 3'd4);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) (bank_done & (bank_done - 4'd1)) == 4'd0);
 
   // ===========================================================================
   // Activity

@@ -197,7 +197,7 @@ module talc_histogram_bank (
 
   assign busy = reading || merging;
 
-  assert property (@(posedge clk) disable iff (rst) !(sweeping && select));
-  assert property (@(posedge clk) disable iff (rst) !(reading && miss));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(sweeping && select));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(reading && miss));
 
 endmodule

@@ -770,32 +770,32 @@ module talc_lane #(
   // Assertions
   // ---------------------------------------------------------------------------
   // a new connection always finds a free context
-  assert property (@(posedge clk) disable iff (rst) !alloc || !ctx_full);
-  assert property (@(posedge clk) disable iff (rst) fetch_done == $past(fetch_valid, 3));
-  assert property (@(posedge clk) disable iff (rst) !fetch_done || (ctx_valid[fetch_ctx[3]] && !ctx_have[fetch_ctx[3]]));
-  assert property (@(posedge clk) disable iff (rst) !(fetch_done && park_valid && fetch_ctx[3] == park_ctx));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !alloc || !ctx_full);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) fetch_done == $past(fetch_valid, 3));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !fetch_done || (ctx_valid[fetch_ctx[3]] && !ctx_have[fetch_ctx[3]]));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(fetch_done && park_valid && fetch_ctx[3] == park_ctx));
 
   // a connection is held in one place in the lane
   for (genvar j = 0; j < CONTEXTS; j++) begin : g_one_place
-    assert property (@(posedge clk) disable iff (rst) !(ctx_valid[j] && cur_valid && ctx_flow[j] == cur_flow));
-    assert property (@(posedge clk) disable iff (rst) !(ctx_valid[j] && drain_valid && ctx_flow[j] == wb_flow));
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) !(ctx_valid[j] && cur_valid && ctx_flow[j] == cur_flow));
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) !(ctx_valid[j] && drain_valid && ctx_flow[j] == wb_flow));
     for (genvar k = j + 1; k < CONTEXTS; k++) begin : g_pair
-      assert property (@(posedge clk) disable iff (rst) !(ctx_valid[j] && ctx_valid[k] && ctx_flow[j] == ctx_flow[k]));
+      assert property (@(posedge clk) disable iff (rst !== 1'b0) !(ctx_valid[j] && ctx_valid[k] && ctx_flow[j] == ctx_flow[k]));
     end
   end
-  assert property (@(posedge clk) disable iff (rst) !(cur_valid && drain_valid && cur_flow == wb_flow));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(cur_valid && drain_valid && cur_flow == wb_flow));
 
   // a beat never arrives for a connection being written back
-  assert property (@(posedge clk) disable iff (rst) !(beat_valid && drain_valid && beat_flow == wb_flow));
-  assert property (@(posedge clk) disable iff (rst) !(cur_park && (alloc || turn_now)));
-  assert property (@(posedge clk) disable iff (rst) $countones(ctx_leave) <= 1);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(beat_valid && drain_valid && beat_flow == wb_flow));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(cur_park && (alloc || turn_now)));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) $countones(ctx_leave) <= 1);
 
   // a turn starts only on fetched state, and waits in the pipeline unchanged
-  assert property (@(posedge clk) disable iff (rst) !turn || !head_current);
-  assert property (@(posedge clk) disable iff (rst) !turn_pending
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !turn || !head_current);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !turn_pending
                    || (ctx_valid[pend_ctx] && ctx_have[pend_ctx] && !ctx_leave[pend_ctx] && ctx_flow[pend_ctx] == pend_flow));
 
   // the step always finds the state arranged for its own direction
-  assert property (@(posedge clk) disable iff (rst) !step_valid || cur_dir == step_dir);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !step_valid || cur_dir == step_dir);
 
 endmodule

@@ -81,6 +81,6 @@ module talc_lane_event_fifo #(
   assign entry_valid = used;
 
   // the lane stalls before it could push into a full FIFO
-  assert property (@(posedge clk) disable iff (rst) !push || !full);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !push || !full);
 
 endmodule

@@ -340,8 +340,8 @@ module talc_pairing #(
       capture_high[i] <= rdata[64 +: ENTRY];
     end
 
-    assert property (@(posedge clk) disable iff (rst) !(write_here && (request_here || response_here)));
-    assert property (@(posedge clk) disable iff (rst) !(request_here && response_here));
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) !(write_here && (request_here || response_here)));
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) !(request_here && response_here));
   end
 
   // ===========================================================================
@@ -679,18 +679,18 @@ module talc_pairing #(
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst) !(rsp_s4_valid && fifo_count == 3'(DEPTH) && !record_taken));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(rsp_s4_valid && fifo_count == 3'(DEPTH) && !record_taken));
 
   // wait queues
-  assert property (@(posedge clk) disable iff (rst) request_wait_count == 3'($countones(request_wait_valid)));
-  assert property (@(posedge clk) disable iff (rst) response_wait_count == 3'($countones(response_wait_valid)));
-  assert property (@(posedge clk) disable iff (rst) request_wait_count == 3'd0 || req_s1_valid);
-  assert property (@(posedge clk) disable iff (rst) response_wait_count == 3'd0 || rsp_s1_valid);
-  assert property (@(posedge clk) disable iff (rst) !(request_spare_take && request_spare_lane == request_lane));
-  assert property (@(posedge clk) disable iff (rst) !(response_spare_take && response_spare_lane == response_lane));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) request_wait_count == 3'($countones(request_wait_valid)));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) response_wait_count == 3'($countones(response_wait_valid)));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) request_wait_count == 3'd0 || req_s1_valid);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) response_wait_count == 3'd0 || rsp_s1_valid);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(request_spare_take && request_spare_lane == request_lane));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(response_spare_take && response_spare_lane == response_lane));
 
   // a response never issues ahead of a request to its own entry
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
                    !(response_issue && req_s1_valid && req_s1_flow == rsp_s1_flow && req_s1_slot == rsp_s1_slot));
 
   // ===========================================================================
