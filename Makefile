@@ -708,7 +708,7 @@ check-vt-share-selftest: scripts/check_vt_share.py
 # Own checks of what sign-off does not measure. Each runs even when one
 # before it fails, and one that fails is open only while signoff/pending
 # lists its target.
-OWN_CHECKS := check-floorplan check-pins power-sources check-route clock-report fourstate \
+OWN_CHECKS := check-floorplan check-pins power-sources check-route clock-report fourstate reset-cone \
               check-vt-share check-abstract check-models check-sdc scan-shift scan-en-tree equivalence
 
 # From a clean checkout this builds every stage to the GDS and the views.
