@@ -73,7 +73,8 @@ A beat is accepted in a cycle with ``in_valid`` and ``in_ready`` both 1. Its
 first ``in_bytes`` bytes are payload of direction ``in_dir`` of connection
 ``in_flow``, in stream order from byte 0. Values of ``in_bytes`` above 32 are
 taken as 32. A beat may carry no bytes when it only carries ``in_open`` or
-``in_fin``.
+``in_fin``. A beat of no bytes without either is counted by BEATS and has no
+other effect on parsing, records or counters.
 
 ``in_open`` clears both directions of the connection and its request queue
 before the beat's bytes are parsed. Requests still outstanding are forgotten
@@ -156,7 +157,10 @@ how it is cut into beats. A line ends at a LF byte. Leading CR and LF bytes
 before a request line or a status line are skipped. A header line that holds
 only CR bytes before its LF is an empty line. Where a byte is called
 malformed below, the direction enters the error state (section 4.8), and the
-ERRORS counter counts one.
+ERRORS counter counts one. An error of the request version or of a header
+value is found at the LF that ends its line, and every other error at the
+byte that breaks its rule. A line that ``in_fin`` or ``in_open`` ends before
+that point counts no error.
 
 4.2 Request line (direction 0)
 ------------------------------
@@ -229,7 +233,9 @@ Rule   Body
 
 A response counts as a response to a HEAD request only when it is paired with
 a queued HEAD request (section 6). When the body ends, the next byte of the
-direction starts the next message.
+direction starts the next message. CONNECT is not treated apart. Its
+response is framed by the rules above, and bytes that follow it as a tunnel
+are parsed as HTTP.
 
 4.6 Chunked body
 ----------------
@@ -371,9 +377,9 @@ Bits       Width  Field
 The latency is ``(t_response - t_request) mod 2^48``, set to ``2^32 - 1`` with
 bit 61 when it is larger.
 
-The export FIFO holds 512 records. When it is full, a new record is lost and
-LOST counts one, and the histogram still counts it, so the record stream never
-holds back the ingress.
+The export FIFO holds 512 records, the one on ``out_data`` included. When it
+is full, a new record is lost and LOST counts one, and the histogram still
+counts it, so the record stream never holds back the ingress.
 
 8. Histogram
 ============
