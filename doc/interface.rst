@@ -514,23 +514,30 @@ slots of one connection lie in four banks.
 =============
 
 Registers are 32 bits at word addresses. Only word transfers (``hsize`` of 2)
-at aligned addresses are legal. An illegal size, an unaligned or unmapped
-address, and an access to a core-side register while the core is in reset or
-in its clearing sweep, complete with a two-cycle ERROR response. STATUS bit 0
-marks the end of the sweep for the AHB side: every core-side access that
-starts after STATUS bit 0 has been read as 1 is served, unless ``rst_n`` has
-fallen since that read, and one that starts earlier may complete with ERROR.
-A STATUS read whose address phase falls while ``rst_n`` is low may return
-either value of bit 0. Writes to read-only registers are ignored. Fabric-side registers answer with no wait
-state. Core-side registers cross to ``clk`` and hold the transfer in wait
-states until the core answers.
+at aligned addresses are legal. An illegal size, or an unaligned or unmapped
+address, gets the two-cycle ERROR response with no wait state before it. An
+access to a core-side register while the core is in reset or in its clearing
+sweep also gets the ERROR response, and may take wait states first. STATUS
+bit 0 marks the end of the sweep for the AHB side: every core-side access
+that starts after STATUS bit 0 has been read as 1 is served, unless ``rst_n``
+has fallen since that read, and one that starts earlier may complete with
+ERROR. A STATUS read whose address phase falls while ``rst_n`` is low may
+return either value of bit 0. Writes to read-only registers are ignored.
+
+Fabric-side registers answer with no wait state. Core-side registers cross to
+``clk`` and hold the transfer in wait states until the core answers. At the
+rated clocks a core-side transfer takes at most 11 wait states, or 19 for a
+HIST counter, before its OKAY or ERROR response. The bounds include a
+transfer that directly follows another core-side transfer, and a bus
+time-out must allow them. The registers are listed below.
 
 ==============  ========  ====  ==========  ==================================
 Address         Name      Side  Access      Content
 ==============  ========  ====  ==========  ==================================
 0x0000          ID        fab   RO          0x54414C43
 0x0004          STATUS    fab   RO          bit 0: core ready (out of reset and
-                                            sweep); bits 11:8: LANES
+                                            sweep); bits 11:8: LANES; other
+                                            bits read 0
 0x0010          CONFIG    core  RW          bits 3:0: base, reset value 10;
                                             other bits read 0
 0x0020          BEATS     core  RO, clear   beats accepted
