@@ -178,9 +178,11 @@ shift  both    100 MHz    10 ns        75 ps        8 ps
 =====  ======  =========  ===========  ===========  ==========
 
 ``clk`` and ``hclk`` are asynchronous, and the chip needs no phase relation
-between them. Register accesses cross between them by a handshake through
-2-stage synchronizers. Every crossing path is bounded by one core period
-inside the block, with its hold check removed.
+between them. ``hclk`` may be stopped while no transfer is in progress and
+both resets are high (Interface Specification, section 11.1). Register
+accesses cross between them by a handshake through 2-stage synchronizers.
+Every crossing path is bounded by one core period inside the block, with its
+hold check removed.
 
 The insertion delay from each clock port to the block's registers is given
 below, from the clock report of the run 16 layout (``make clock-report``,

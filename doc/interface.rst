@@ -567,7 +567,8 @@ a 2-stage ``hclk`` synchroniser, at most one ``clk`` and three ``hclk`` cycles
 later (8.4 ns). The 12 cycles (10.4 ns) make sure that STATUS bit 0 reads 0
 from the release of ``rst_n`` on. Each is released through a
 2-stage synchroniser in its own domain, so the logic behind it leaves reset 2
-cycles after the port rises.
+cycles after the port rises. ``hclk`` may be stopped while no transfer is in
+progress and both resets are high.
 
 11.2 Core reset alone
 ---------------------
@@ -580,9 +581,11 @@ core-side AHB accesses complete with ERROR. ``in_ready`` first rises at the
 260th rising edge of ``clk`` after ``rst_n`` rises clear of such an edge,
 whether or not a beat is offered. These are the 2 cycles of the synchroniser,
 the 256 of the sweep, and one each for the core's ready register and the
-``in_ready`` register. An AHB access to a core-side register that the core has
-not answered when ``rst_n`` falls completes with ERROR, never with data from
-reset. The fabric side keeps running.
+``in_ready`` register. STATUS bit 0 reads 1 in every read whose address
+phase is taken at the fourth rising edge of ``hclk`` after ``in_ready`` first
+rises or later, unless ``rst_n`` falls again. An AHB access to a core-side
+register that the core has not answered when ``rst_n`` falls completes with
+ERROR, never with data from reset. The fabric side keeps running.
 
 11.3 Fabric reset alone
 -----------------------
