@@ -102,21 +102,21 @@ connections in turn), a lane keeping three connections at most, and when
 there are so many connections that each beat is fetched afresh (20 or more
 in turn).
 
-Otherwise the busiest lane, holding ``c = ceil(N/5)`` of ``N`` connections in
-turn, sets the rate at ``8 * N / c`` bytes a cycle (6, 7 and 11 connections).
+Otherwise the busiest lane, holding ``c = ceil(N/LANES)`` of ``N`` connections
+in turn, sets the rate at ``8 * N / c`` bytes a cycle (6, 7 and 11 connections
+at five lanes).
 A connection changes lanes only when the distributor asks for it (section
 9.1), and every move holds the ingress for the state's round trip through the
 flow state store, so a move is asked only under the rules of section 9.1,
 which weigh lanes by the connections that they hold and not by their beats.
-The lanes reach the even assignment from reset and in the streams of the
-table below, at a lower rate while the moves take place. With sixteen to
-nineteen connections in turn a lane needs four, one more than it keeps, so
-one of them is written back after every beat, and a next beat that comes
-fewer than about 18 beats later can wait for that write-back.
+The lanes reach the even assignment after any earlier traffic, at a lower
+rate while the moves take place, so the rates hold whatever came before.
+With sixteen to nineteen connections in turn a lane needs four, one more than
+it keeps, so one of them is written back after every beat, and a next beat
+that comes fewer than about 18 beats later can wait for that write-back.
 
-The rates in the table below were measured by the bench's rate and onebank
-runs on the five-lane design, as bytes accepted per cycle over the phase
-named (run 23).
+The rates in the table below were measured at five lanes by the bench's rate
+and onebank runs, as bytes accepted per cycle over the phase named (run 23).
 
 ==================================================  ==========================
 Stream                                              Bytes a cycle
