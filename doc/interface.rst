@@ -73,7 +73,8 @@ A beat is accepted in a cycle with ``in_valid`` and ``in_ready`` both 1. Its
 first ``in_bytes`` bytes are payload of direction ``in_dir`` of connection
 ``in_flow``, in stream order from byte 0. Values of ``in_bytes`` above 32 are
 taken as 32. A beat may carry no bytes when it only carries ``in_open`` or
-``in_fin``.
+``in_fin``. A beat of no bytes without either is counted by BEATS and has no
+other effect on parsing, records or counters.
 
 ``in_open`` clears both directions of the connection and its request queue
 before the beat's bytes are parsed. Requests still outstanding are forgotten
@@ -101,21 +102,21 @@ connections in turn), a lane keeping three connections at most, and when
 there are so many connections that each beat is fetched afresh (20 or more
 in turn).
 
-Otherwise the busiest lane, holding ``c = ceil(N/5)`` of ``N`` connections in
-turn, sets the rate at ``8 * N / c`` bytes a cycle (6, 7 and 11 connections).
+Otherwise the busiest lane, holding ``c = ceil(N/LANES)`` of ``N`` connections
+in turn, sets the rate at ``8 * N / c`` bytes a cycle (6, 7 and 11 connections
+at five lanes).
 A connection changes lanes only when the distributor asks for it (section
 9.1), and every move holds the ingress for the state's round trip through the
 flow state store, so a move is asked only under the rules of section 9.1,
 which weigh lanes by the connections that they hold and not by their beats.
-The lanes reach the even assignment from reset and in the streams of the
-table below, at a lower rate while the moves take place. With sixteen to
-nineteen connections in turn a lane needs four, one more than it keeps, so
-one of them is written back after every beat, and a next beat that comes
-fewer than about 18 beats later can wait for that write-back.
+The lanes reach the even assignment after any earlier traffic, at a lower
+rate while the moves take place, so the rates hold whatever came before.
+With sixteen to nineteen connections in turn a lane needs four, one more than
+it keeps, so one of them is written back after every beat, and a next beat
+that comes fewer than about 18 beats later can wait for that write-back.
 
-The rates in the table below were measured by the bench's rate and onebank
-runs on the five-lane design, as bytes accepted per cycle over the phase
-named (run 23).
+The rates in the table below were measured at five lanes by the bench's rate
+and onebank runs, as bytes accepted per cycle over the phase named (run 23).
 
 ==================================================  ==========================
 Stream                                              Bytes a cycle
@@ -156,7 +157,10 @@ how it is cut into beats. A line ends at a LF byte. Leading CR and LF bytes
 before a request line or a status line are skipped. A header line that holds
 only CR bytes before its LF is an empty line. Where a byte is called
 malformed below, the direction enters the error state (section 4.8), and the
-ERRORS counter counts one.
+ERRORS counter counts one. An error of the request version or of a header
+value is found at the LF that ends its line, and every other error at the
+byte that breaks its rule. A line that ``in_fin`` or ``in_open`` ends before
+that point counts no error.
 
 4.2 Request line (direction 0)
 ------------------------------
@@ -229,7 +233,9 @@ Rule   Body
 
 A response counts as a response to a HEAD request only when it is paired with
 a queued HEAD request (section 6). When the body ends, the next byte of the
-direction starts the next message.
+direction starts the next message. CONNECT is not treated apart. Its
+response is framed by the rules above, and bytes that follow it as a tunnel
+are parsed as HTTP.
 
 4.6 Chunked body
 ----------------
@@ -371,9 +377,9 @@ Bits       Width  Field
 The latency is ``(t_response - t_request) mod 2^48``, set to ``2^32 - 1`` with
 bit 61 when it is larger.
 
-The export FIFO holds 512 records. When it is full, a new record is lost and
-LOST counts one, and the histogram still counts it, so the record stream never
-holds back the ingress.
+The export FIFO holds 512 records, the one on ``out_data`` included. When it
+is full, a new record is lost and LOST counts one, and the histogram still
+counts it, so the record stream never holds back the ingress.
 
 8. Histogram
 ============
@@ -508,23 +514,30 @@ slots of one connection lie in four banks.
 =============
 
 Registers are 32 bits at word addresses. Only word transfers (``hsize`` of 2)
-at aligned addresses are legal. An illegal size, an unaligned or unmapped
-address, and an access to a core-side register while the core is in reset or
-in its clearing sweep, complete with a two-cycle ERROR response. STATUS bit 0
-marks the end of the sweep for the AHB side: every core-side access that
-starts after STATUS bit 0 has been read as 1 is served, unless ``rst_n`` has
-fallen since that read, and one that starts earlier may complete with ERROR.
-A STATUS read whose address phase falls while ``rst_n`` is low may return
-either value of bit 0. Writes to read-only registers are ignored. Fabric-side registers answer with no wait
-state. Core-side registers cross to ``clk`` and hold the transfer in wait
-states until the core answers.
+at aligned addresses are legal. An illegal size, or an unaligned or unmapped
+address, gets the two-cycle ERROR response with no wait state before it. An
+access to a core-side register while the core is in reset or in its clearing
+sweep also gets the ERROR response, and may take wait states first. STATUS
+bit 0 marks the end of the sweep for the AHB side: every core-side access
+that starts after STATUS bit 0 has been read as 1 is served, unless ``rst_n``
+has fallen since that read, and one that starts earlier may complete with
+ERROR. A STATUS read whose address phase falls while ``rst_n`` is low may
+return either value of bit 0. Writes to read-only registers are ignored.
+
+Fabric-side registers answer with no wait state. Core-side registers cross to
+``clk`` and hold the transfer in wait states until the core answers. At the
+rated clocks a core-side transfer takes at most 11 wait states, or 19 for a
+HIST counter, before its OKAY or ERROR response. The bounds include a
+transfer that directly follows another core-side transfer, and a bus
+time-out must allow them. The registers are listed below.
 
 ==============  ========  ====  ==========  ==================================
 Address         Name      Side  Access      Content
 ==============  ========  ====  ==========  ==================================
 0x0000          ID        fab   RO          0x54414C43
 0x0004          STATUS    fab   RO          bit 0: core ready (out of reset and
-                                            sweep); bits 11:8: LANES
+                                            sweep); bits 11:8: LANES; other
+                                            bits read 0
 0x0010          CONFIG    core  RW          bits 3:0: base, reset value 10;
                                             other bits read 0
 0x0020          BEATS     core  RO, clear   beats accepted
@@ -554,7 +567,8 @@ a 2-stage ``hclk`` synchroniser, at most one ``clk`` and three ``hclk`` cycles
 later (8.4 ns). The 12 cycles (10.4 ns) make sure that STATUS bit 0 reads 0
 from the release of ``rst_n`` on. Each is released through a
 2-stage synchroniser in its own domain, so the logic behind it leaves reset 2
-cycles after the port rises.
+cycles after the port rises. ``hclk`` may be stopped while no transfer is in
+progress and both resets are high.
 
 11.2 Core reset alone
 ---------------------
@@ -567,9 +581,11 @@ core-side AHB accesses complete with ERROR. ``in_ready`` first rises at the
 260th rising edge of ``clk`` after ``rst_n`` rises clear of such an edge,
 whether or not a beat is offered. These are the 2 cycles of the synchroniser,
 the 256 of the sweep, and one each for the core's ready register and the
-``in_ready`` register. An AHB access to a core-side register that the core has
-not answered when ``rst_n`` falls completes with ERROR, never with data from
-reset. The fabric side keeps running.
+``in_ready`` register. STATUS bit 0 reads 1 in every read whose address
+phase is taken at the fourth rising edge of ``hclk`` after ``in_ready`` first
+rises or later, unless ``rst_n`` falls again. An AHB access to a core-side
+register that the core has not answered when ``rst_n`` falls completes with
+ERROR, never with data from reset. The fabric side keeps running.
 
 11.3 Fabric reset alone
 -----------------------
