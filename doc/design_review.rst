@@ -398,7 +398,7 @@ Reading release 1.0 gave the three findings below.
      - A race in the locked bench: its release monitor reads a cycle number
        that another process writes in the same time step, and the
        simulators may order the two either way (IEEE 1800-2017, section
-       4.7). ``in_ready`` rises at the 260th edge after every release in
+       4.7). ``in_ready`` rises at the same edge after every release in
        both simulators. The bench is locked, so the race is listed.
      - ``tests/probes/talc_release_probe.sv`` (run 21); the resets run in
        sign-off's simulator

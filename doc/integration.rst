@@ -216,21 +216,25 @@ minimum lengths are given below (Interface Specification, section 11.1).
 =============  ======  ======================  ==============================
 Port           Clock   Minimum low time        Logic leaves reset
 =============  ======  ======================  ==============================
-``rst_n``      clk     12 ``clk`` cycles       2 ``clk`` cycles after release
+``rst_n``      clk     12 ``clk`` cycles       5 ``clk`` cycles after release
 ``hresetn``    hclk    4 ``hclk`` cycles       2 ``hclk`` cycles after release
 =============  ======  ======================  ==============================
 
 Both clocks must run while a reset is low. Each domain may be reset alone.
 
-A core reset alone (``rst_n``) clears every core register, loses the records
-and events in flight, and clears the flow state and histogram memories in
-256 cycles after the release. ``in_ready`` first rises at the 260th rising
-edge of ``clk`` after ``rst_n`` rises clear of such an edge. Until the sweep ends, ``in_ready``
-and ``out_valid`` are 0, STATUS bit 0 is 0 and core-side AHB accesses
-complete with ERROR. The fabric side keeps running (Interface Specification,
-section 11.2).
+A core reset alone (``rst_n``) closes ``in_ready`` and ``out_valid`` at the
+third rising ``clk`` edge after the fall and clears every other core
+register at the fourth, so that the reassembly and export blocks never hand
+a transfer to logic in reset. It loses the records and events in flight,
+beats accepted at the first three edges included, and clears the flow state
+and histogram memories in 256 cycles after the release. ``in_ready`` first
+rises at the 263rd rising edge of ``clk`` after ``rst_n`` rises clear of such
+an edge. Until the sweep ends, ``in_ready`` and ``out_valid`` are 0, STATUS
+bit 0 is 0 and core-side AHB accesses complete with ERROR. The fabric side
+keeps running (Interface Specification, section 11.2).
 
-A fabric reset alone (``hresetn``) returns the AHB slave to idle. A
+A fabric reset alone (``hresetn``) returns the AHB slave to idle, with
+``hreadyout`` 1 and ``hresp`` 0 from the fall of ``hresetn``. A
 core-side write in its data phase may or may not take effect. The core keeps
 parsing, and the first transfer after the release is served normally
 (Interface Specification, section 11.3).

@@ -561,36 +561,56 @@ Status counters are 32 bits, wrap, and are cleared by a write of any value.
 ------------
 
 ``rst_n`` must be held low for at least 12 ``clk`` cycles and ``hresetn`` for
-at least 4 ``hclk`` cycles, with both clocks running. The core's ready flag
-falls at the first ``clk`` edge of the reset and reaches the AHB side through
-a 2-stage ``hclk`` synchroniser, at most one ``clk`` and three ``hclk`` cycles
-later (8.4 ns). The 12 cycles (10.4 ns) make sure that STATUS bit 0 reads 0
-from the release of ``rst_n`` on. Each is released through a
-2-stage synchroniser in its own domain, so the logic behind it leaves reset 2
-cycles after the port rises. ``hclk`` may be stopped while no transfer is in
-progress and both resets are high.
+at least 4 ``hclk`` cycles, with both clocks running. Each reset enters
+through a 2-stage synchroniser in its own domain, whose stages are cleared as
+the reset falls and released by its clock. The core reset then passes two
+more ``clk`` stages and a third for the core registers, so that no core
+register takes the reset from the port (section 11.2). The core's ready flag
+falls at the third ``clk`` edge of the reset and reaches the AHB side through
+a 2-stage ``hclk`` synchroniser, at most three ``clk`` and three ``hclk``
+cycles after the fall (10.1 ns). The 12 cycles (10.4 ns) make sure that
+STATUS bit 0 reads 0 from the release of ``rst_n`` on. The AHB slave leaves
+reset 2 ``hclk`` cycles after ``hresetn`` rises, and the core registers 5
+``clk`` cycles after ``rst_n`` rises. ``hclk`` may be stopped while no
+transfer is in progress and both resets are high.
 
 11.2 Core reset alone
 ---------------------
 
-``rst_n`` clears every core register: lanes, pairing, export FIFO, status
-counters and CONFIG. Records and events in flight are lost. After the release,
-the core clears the flow state and histogram memories in 256 cycles. Until
-that sweep ends, ``in_ready`` and ``out_valid`` are 0, STATUS bit 0 is 0, and
-core-side AHB accesses complete with ERROR. ``in_ready`` first rises at the
-260th rising edge of ``clk`` after ``rst_n`` rises clear of such an edge,
-whether or not a beat is offered. These are the 2 cycles of the synchroniser,
-the 256 of the sweep, and one each for the core's ready register and the
-``in_ready`` register. STATUS bit 0 reads 1 in every read whose address
+A core reset acts in two steps, counted in rising edges of ``clk`` after
+``rst_n`` falls, from E1, the first of them. A fall inside the set-up window
+of an edge may count from the next edge. ``in_ready``, ``out_valid`` and the
+core's ready flag fall at E3, so they may still be 1 at E1, E2 and E3, and a
+beat accepted or a record delivered at those edges is handled as in normal
+operation. Every other core register takes the reset at E4, and from E4 on no
+beat is accepted and no record leaves.
+
+The reset clears every core register: lanes, pairing, export FIFO, status
+counters and CONFIG. Records and events in flight at E4 are lost, beats
+accepted at E1 to E3 included. After the release, the core clears the flow
+state and histogram memories in 256 cycles. Until that sweep ends,
+``in_ready`` and ``out_valid`` are 0, STATUS bit 0 is 0, and core-side AHB
+accesses complete with ERROR. ``in_ready`` first rises at the 263rd rising
+edge of ``clk`` after ``rst_n`` rises clear of such an edge, whether or not a
+beat is offered. These are the 2 cycles of the synchroniser, the 3 reset
+stages, the 256 of the sweep, and one each for the core's ready register and
+the ``in_ready`` register. STATUS bit 0 reads 1 in every read whose address
 phase is taken at the fourth rising edge of ``hclk`` after ``in_ready`` first
-rises or later, unless ``rst_n`` falls again. An AHB access to a core-side
-register that the core has not answered when ``rst_n`` falls completes with
-ERROR, never with data from reset. The fabric side keeps running.
+rises or later, unless ``rst_n`` falls again.
+
+The core answers an AHB access to a core-side register at a ``clk`` edge
+only while its registers are out of reset, and takes the answer whole at that
+edge. An access answered at E1, E2 or E3 completes with OKAY and its data, or
+with ERROR where the fallen ready flag reaches the AHB side first. An access
+that the core has not answered by E3 completes with ERROR, never with data
+from reset. The fabric side keeps running.
 
 11.3 Fabric reset alone
 -----------------------
 
-``hresetn`` returns the AHB slave to idle. A core-side write in its data phase
+``hresetn`` returns the AHB slave to idle. From the fall of ``hresetn`` until
+the slave leaves reset, ``hreadyout`` is 1 and ``hresp`` is 0, whatever
+transfer was in progress. A core-side write in its data phase
 when ``hresetn`` falls may or may not take effect, and the outcome is free.
 The core keeps parsing, and no core register changes otherwise.
 

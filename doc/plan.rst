@@ -619,7 +619,11 @@ request and acknowledge handshake with 2-stage synchronizers, the request and
 its data held stable while the handshake is in flight. Every crossing path is
 bounded by ``set_max_delay -ignore_clock_latency`` of one core period, with
 its hold check removed. ``rst_n`` and ``hresetn`` are each released through a
-2-stage reset synchronizer in their own domain. All other flip-flops reset
+2-stage reset synchronizer in their own domain. The core reset's assertion
+passes two more flip-flops, whose output clears the port registers
+(``in_ready``, ``out_valid``, core ready), and one after them clears the rest
+of the core, so the ports close one edge before the core is reset and no
+core register sees the asynchronous assertion. All other flip-flops reset
 synchronously, because ASAP7 has no scan flip-flop with an asynchronous
 reset. Every clock gate is forced on while its domain's reset is asserted.
 
