@@ -22,8 +22,14 @@ module talc_hpe_tb;
   localparam int MISSING_LIMIT = 2000;
 
   // Rising edges of clk from rst_n to in_ready, made of 2 synchroniser
-  // stages, the 256-cycle sweep, and the core ready and in_ready registers
-  localparam int RELEASE_CYCLES = 260;
+  // stages, the 3 stages that bring the core reset one edge after in_ready,
+  // the 256-cycle sweep, and the core ready and in_ready registers
+  localparam int RELEASE_CYCLES = 263;
+
+  // First rising edge of clk after the fall of rst_n at which in_ready and
+  // out_valid must be 0. The core takes the reset at this edge, so a beat
+  // or record taken at an edge before it is still outside the reset.
+  localparam int RESET_PORT_EDGE = 4;
 
   // Shortest legal rst_n, in clk cycles. The ready flag's fall needs up to
   // 8.4 ns to reach STATUS, and 12 cycles keep rst_n low past that.
@@ -51,6 +57,7 @@ module talc_hpe_tb;
   localparam logic [7:0] OP_POLL_STATUS  = 8'h10;
   localparam logic [7:0] OP_GATE_PROBE   = 8'h11;
   localparam logic [7:0] OP_RESET_STATUS = 8'h12;
+  localparam logic [7:0] OP_RESET_UNDER  = 8'h13;
 
   localparam logic [3:0] CHECK_EXACT        = 4'd0;
   localparam logic [3:0] CHECK_OKAY_ANY     = 4'd1;
@@ -206,7 +213,10 @@ module talc_hpe_tb;
   int     releases;
   int     releases_timed;
   logic   release_wait;
-  int     reset_low_cycles;
+  int     reset_edges;
+  int     resets_under;
+  int     beats_in_reset;
+  int     fabric_reset_checks;
   logic   bus_probe;
   int     fabric_releases;
 
@@ -271,6 +281,10 @@ module talc_hpe_tb;
       22:      return "bytes_per_cycle_eight_resumed";
       23:      return "bytes_per_cycle_eight_pairs";
       24:      return "bytes_per_cycle_nine_pairs";
+      26:      return "bytes_per_cycle_dense_a";
+      27:      return "bytes_per_cycle_dense_b";
+      28:      return "bytes_per_cycle_16_body";
+      29:      return "bytes_per_cycle_nine_after_ten";
       default: return "bytes_per_cycle_other";
     endcase
   endfunction
@@ -315,18 +329,20 @@ module talc_hpe_tb;
     releases      = releases + 1;
   end
 
-  // Ports are judged only once rst_n has been low for three cycles, because
-  // the synchroniser may let the first cycles of a reset pass.
+  // Rising edges of clk seen with rst_n low, since its fall
+  always @(posedge clk) reset_edges <= rst_n ? 0 : reset_edges + 1;
+
+  // Ports read at a falling edge hold the values that the next rising edge
+  // samples, so the edge judged is one after those counted.
   initial forever begin
     @(negedge clk);
     if (started) begin
       if (!rst_n) begin
-        reset_low_cycles = reset_low_cycles + 1;
         release_wait = 1'b1;
-        if (reset_low_cycles >= 3 && (in_ready !== 1'b0 || out_valid !== 1'b0))
-          fail("in_ready or out_valid high in core reset");
+        if (reset_edges + 1 >= RESET_PORT_EDGE && (in_ready !== 1'b0 || out_valid !== 1'b0))
+          fail($sformatf("in_ready %b, out_valid %b at clk edge %0d of a core reset",
+                         in_ready, out_valid, reset_edges + 1));
       end else begin
-        reset_low_cycles = 0;
         if (release_wait) begin
           release_count = int'(cycle - release_cycle);
           if (in_ready === 1'b1) begin
@@ -674,6 +690,64 @@ module talc_hpe_tb;
     last_progress = cycle;
   endtask
 
+  // rst_n falls at a falling edge of clk while the first of count beats that
+  // follow in the stream is offered with in_ready at 1. The others are
+  // offered in turn at the edges before RESET_PORT_EDGE, and offering stops
+  // there, taken or not. Every one of them is lost with the reset.
+  task automatic core_reset_under(input int cycles, input int count);
+    int   offered;
+    logic ready_now;
+    if (cycles < CORE_RESET_CYCLES)
+      fail($sformatf("core reset of %0d cycles asked, shorter than the minimum of %0d",
+                     cycles, CORE_RESET_CYCLES));
+    if (count < 1)
+      fail("core reset under a beat without a beat");
+    offered = 0;
+    offer_beat(stim[pc + 1]);
+    while (in_ready !== 1'b1) @(negedge clk);
+    rst_n = 1'b0;
+    for (int edge_count = 1; edge_count < RESET_PORT_EDGE; edge_count++) begin
+      ready_now = in_ready === 1'b1;
+      @(negedge clk);
+      if (ready_now && in_valid) begin
+        count_beat(stim[pc + 1 + offered]);
+        beats_in_reset = beats_in_reset + 1;
+        offered = offered + 1;
+        if (offered < count) offer_beat(stim[pc + 1 + offered]);
+        else in_valid = 1'b0;
+      end
+    end
+    in_valid = 1'b0;
+    repeat (cycles - (RESET_PORT_EDGE - 1)) @(negedge clk);
+    rst_n = 1'b1;
+    epoch = epoch + 1;
+    resets_under = resets_under + 1;
+    last_progress = cycle;
+  endtask
+
+  // Fabric reset: hreadyout is 1 and hresp 0 from the fall of hresetn. They
+  // are read 100 ps after each falling edge of hclk, where the bench moves
+  // hresetn, and hold up to the rising edge that follows.
+  task automatic check_fabric_reset();
+    if (started && hresetn === 1'b0) begin
+      fabric_reset_checks = fabric_reset_checks + 1;
+      if (hreadyout !== 1'b1 || hresp !== 1'b0)
+        fail($sformatf("hreadyout %b, hresp %b in fabric reset", hreadyout, hresp));
+    end
+  endtask
+
+  initial forever begin
+    @(negedge hclk);
+    #0.1;
+    check_fabric_reset();
+  end
+
+  initial forever begin
+    @(negedge hresetn);
+    #0.1;
+    check_fabric_reset();
+  end
+
   // hresetn rises at a falling edge of hclk with a read of ID on the bus for
   // each of the next FABRIC_RELEASE_EDGES rising edges. Only the last may be
   // taken, and the ones before it complete with OKAY and read data 0.
@@ -718,13 +792,17 @@ module talc_hpe_tb;
   // Ingress
   // ---------------------------------------------------------------------------
 
+  // A checked window holds the floor of 32 bytes a cycle, or fewer with
+  // fewer than four lanes, unless its end mark gives a floor of its own in
+  // hundredths of a byte.
   // verilator lint_off UNUSEDSIGNAL
-  task automatic window_mark(input logic [15:0] mark);
+  task automatic window_mark(input logic [31:0] mark);
   // verilator lint_on UNUSEDSIGNAL
     int     figure;
     longint cycles;
     longint bytes;
     longint floor_rate;
+    longint floor_hundredths;
     real    rate;
     figure = int'(mark[15:4]);
     if (mark[0]) begin
@@ -737,19 +815,17 @@ module talc_hpe_tb;
       rate   = real'(bytes) / real'(cycles);
       $display("FIGURE %s %0.2f", figure_name(figure), rate);
       floor_rate = (lanes * 8 < 32) ? lanes * 8 : 32;
-      if (mark[2] && bytes < floor_rate * cycles)
-        fail($sformatf("%s: %0d bytes in %0d cycles, below %0d a cycle",
-                       figure_name(figure), bytes, cycles, floor_rate));
+      floor_hundredths = (mark[31:16] != 16'd0) ? longint'(mark[31:16]) : 100 * floor_rate;
+      if (mark[2] && 100 * bytes < floor_hundredths * cycles)
+        fail($sformatf("%s: %0d bytes in %0d cycles, below %0d.%02d a cycle",
+                       figure_name(figure), bytes, cycles,
+                       floor_hundredths / 100, floor_hundredths % 100));
     end
   endtask
 
-  // The beat is driven at a falling edge, and in_ready read there is the
-  // value that the next rising edge samples.
   // verilator lint_off UNUSEDSIGNAL
-  task automatic drive_beat(input logic [383:0] word);
+  task automatic offer_beat(input logic [383:0] word);
   // verilator lint_on UNUSEDSIGNAL
-    logic   ready_now;
-    longint beat_bytes;
     in_data  = word[255:0];
     in_bytes = word[261:256];
     in_flow  = word[273:264];
@@ -758,16 +834,30 @@ module talc_hpe_tb;
     in_fin   = word[276];
     in_time  = word[335:288];
     in_valid = 1'b1;
+  endtask
+
+  // verilator lint_off UNUSEDSIGNAL
+  task automatic count_beat(input logic [383:0] word);
+  // verilator lint_on UNUSEDSIGNAL
+    longint beat_bytes;
+    beat_bytes = (word[263:256] > 8'd32) ? 32 : longint'(word[263:256]);
+    beats_accepted = beats_accepted + 1;
+    bytes_accepted = bytes_accepted + beat_bytes;
+    last_progress  = cycle;
+  endtask
+
+  // The beat is driven at a falling edge, and in_ready read there is the
+  // value that the next rising edge samples.
+  task automatic drive_beat(input logic [383:0] word);
+    logic ready_now;
+    offer_beat(word);
     forever begin
       ready_now = in_ready === 1'b1;
       @(negedge clk);
       if (ready_now) break;
     end
-    beat_bytes = (word[263:256] > 8'd32) ? 32 : longint'(word[263:256]);
-    if (word[336] || word[337]) window_mark(word[351:336]);
-    beats_accepted = beats_accepted + 1;
-    bytes_accepted = bytes_accepted + beat_bytes;
-    last_progress  = cycle;
+    if (word[336] || word[337]) window_mark(word[367:336]);
+    count_beat(word);
     in_valid = 1'b0;
   endtask
 
@@ -968,6 +1058,10 @@ module talc_hpe_tb;
           gate_probe(word);
         OP_RESET_STATUS:
           reset_status(int'(word[15:0]));
+        OP_RESET_UNDER: begin
+          core_reset_under(int'(word[15:0]), int'(word[23:16]));
+          pc = pc + int'(word[23:16]);
+        end
         OP_END:
           break;
         default:
@@ -1005,7 +1099,9 @@ module talc_hpe_tb;
     releases         = 0;
     releases_timed   = 0;
     release_wait     = 1'b0;
-    reset_low_cycles = 0;
+    resets_under     = 0;
+    beats_in_reset   = 0;
+    fabric_reset_checks = 0;
     bus_probe        = 1'b0;
     fabric_releases  = 0;
     gate_reads       = 0;
@@ -1119,6 +1215,10 @@ module talc_hpe_tb;
              records_seen, records_lost, beats_accepted, cycle);
     $display("rst_n released %0d times, in_ready timed after each", releases);
     $display("hresetn released %0d times, first transfer timed after each", fabric_releases);
+    $display("ports judged at %0d hclk cycles of fabric reset", fabric_reset_checks);
+    if (resets_under > 0)
+      $display("core resets under a beat: %0d, %0d beats taken before clk edge %0d",
+               resets_under, beats_in_reset, RESET_PORT_EDGE);
     $display("FIGURE cycles %0d", cycle);
     if (!failed) $display("BENCH PASS");
     $finish;

@@ -44,10 +44,14 @@ OP_WAIT_IN      = 0x0F
 OP_POLL_STATUS  = 0x10
 OP_GATE_PROBE   = 0x11
 OP_RESET_STATUS = 0x12
+OP_RESET_UNDER  = 0x13
 
 # Shortest legal resets, in cycles of clk and hclk
 CORE_RESET_CYCLES   = 12
 FABRIC_RESET_CYCLES = 4
+
+# Connections that the five lanes keep, three each
+LANE_CONTEXTS = 15
 
 # AHB checks
 EXACT         = 0
@@ -77,7 +81,9 @@ FIGURES = ["bytes_per_cycle", "bytes_per_cycle_8", "bytes_per_cycle_64",
            "bytes_per_cycle_12", "bytes_per_cycle_16", "bytes_per_cycle_20",
            "bytes_per_cycle_interleaved", "bytes_per_cycle_six_after_stop",
            "bytes_per_cycle_eight_resumed", "bytes_per_cycle_eight_pairs",
-           "bytes_per_cycle_nine_pairs", "bytes_per_cycle_other"]
+           "bytes_per_cycle_nine_pairs", "bytes_per_cycle_other",
+           "bytes_per_cycle_dense_a", "bytes_per_cycle_dense_b",
+           "bytes_per_cycle_16_body", "bytes_per_cycle_nine_after_ten"]
 
 MARK_START = 0x01
 MARK_END   = 0x02
@@ -354,7 +360,7 @@ class Run:
         self.op(OP_NOTE, int.from_bytes(text.ljust(32, b"\0"), "big"))
 
     def beat(self, flow, direction, data, open_=False, fin=False,
-             time=None, in_bytes=None, mark=0):
+             time=None, in_bytes=None, mark=0, floor=0):
         if time is None:
             self.time = (self.time + self.step()) & ((1 << 48) - 1)
             time = self.time
@@ -376,23 +382,29 @@ class Run:
                 | field(int(open_), 275, 1)
                 | field(int(fin), 276, 1)
                 | field(time, 288, 48)
-                | field(mark, 336, 16))
+                | field(mark, 336, 16)
+                | field(floor, 352, 16))
         self.op(OP_BEAT, word)
         self.cycles += 1
         return made
 
-    def beats(self, beat_list, window=None, figure=0, check=False):
+    def beats(self, beat_list, window=None, figure=0, check=False, floor=0,
+              held=False):
+        """Beats with one measured window. A checked window holds 32 bytes
+        a cycle, or floor in hundredths of a byte where that is given."""
         start, end = window if window else (None, None)
         assert 0 <= figure < len(FIGURES), (self.name, figure)
+        assert not floor or check, (self.name, "floor of an unchecked window")
         for index, (flow, direction, data, open_, fin) in enumerate(beat_list):
             mark = 0
             if index == start:
                 mark = MARK_START | figure << 4 | (MARK_CHECK if check else 0)
             if index == end:
                 mark = MARK_END | figure << 4 | (MARK_CHECK if check else 0)
-            self.beat(flow, direction, data, open_, fin, mark=mark)
+            self.beat(flow, direction, data, open_, fin, mark=mark,
+                      floor=floor if index == end else 0)
         if window:
-            self.check_window(beat_list, start, end, check)
+            self.check_window(beat_list, start, end, check, held)
 
     def beats_marked(self, beat_list, windows):
         """Beats with several measured windows of (start, end, figure),
@@ -408,20 +420,25 @@ class Run:
             self.beat(flow, direction, data, open_, fin,
                       mark=marks.get(index, 0))
 
-    def check_window(self, beat_list, start, end, check):
+    def check_window(self, beat_list, start, end, check, held=False):
+        """Stream conditions of a checked window. With held, the window
+        has so few connections that the lanes keep every one of them, and
+        no beat is fetched from a flow state bank."""
         assert 0 <= start < end <= len(beat_list), (self.name, start, end)
         if not check:
             return
         span = beat_list[start:end]
+        flows = set(b[0] for b in span)
+        assert not held or len(flows) <= LANE_CONTEXTS, (self.name, "held",
+                                                         len(flows))
         for index, item in enumerate(span):
             assert len(item[2]) == 32, (self.name, "short beat in window",
                                         start + index)
             following = [b[0] for b in span[index:index + 4]]
             assert following.count(item[0]) <= 2, (self.name, "run", index)
-            if index:
+            if index and not held:
                 assert bank_of(item[0]) != bank_of(span[index - 1][0]), \
                     (self.name, "bank", index)
-        flows = set(b[0] for b in span)
         for flow in flows:
             share = sum(1 for b in span if b[0] == flow) / len(span)
             assert share <= 0.25 + 1e-9, (self.name, "share", flow, share)
@@ -529,6 +546,20 @@ class Run:
         self.op(OP_RESET_BOTH, field(core_cycles, 0, 16)
                 | field(fabric_cycles, 16, 16))
         self.epoch += 1
+        self.engine.reset()
+        self.cycles += 400
+
+    def reset_under(self, beat_list, cycles=CORE_RESET_CYCLES):
+        """Core reset whose rst_n falls while the first beat is offered
+        with in_ready 1. The bench offers the rest at the edges before the
+        reset takes the ports. All of them are lost with the reset."""
+        assert cycles >= CORE_RESET_CYCLES and 1 <= len(beat_list) <= 3
+        self.op(OP_RESET_UNDER, field(cycles, 0, 16)
+                | field(len(beat_list), 16, 8))
+        for flow, direction, data, open_, fin in beat_list:
+            self.beat(flow, direction, data, open_, fin)
+        self.epoch += 1
+        assert self.epoch < 256
         self.engine.reset()
         self.cycles += 400
 
@@ -884,6 +915,95 @@ def rate_one_slows(run):
     settle(run)
 
 
+# Requests whose body never ends in the stream
+LONG_POST = b"POST / HTTP/1.1\nContent-Length:999999999\n\n"
+
+# Warm-up and measured beats of the steady windows
+STEADY_WARM   = 1000
+STEADY_WINDOW = 2000
+
+
+def body_stream(run, flow, count, open_=True):
+    """count full beats of one connection: in_open and a request of
+    LONG_POST padded with body bytes, then body beats."""
+    data = LONG_POST + printable(run.rng, 32 * count - len(LONG_POST))
+    return [(flow, 0, data[k:k + 32], open_ and k == 0, False)
+            for k in range(0, 32 * count, 32)]
+
+
+# Sixteen connections in turn, banks 0 to 3 in turn
+SIXTEEN_BODY_FLOWS = [0x000, 0x001, 0x002, 0x003, 0x005, 0x004, 0x007, 0x006,
+                      0x00A, 0x00B, 0x008, 0x009, 0x00F, 0x00E, 0x00D, 0x00C]
+
+# Interface Specification, section 3.2, table
+SIXTEEN_FLOOR = 2731
+
+
+def rate_sixteen_body(run):
+    """Sixteen connections in turn from a core reset, each a request with
+    a long body, held at the floor of the specification over a steady
+    window."""
+    assert [bank_of(f) for f in SIXTEEN_BODY_FLOWS] == [0, 1, 2, 3] * 4
+    run.note("rate 16 in turn, body beats")
+    run.reset_core()
+    end = STEADY_WARM + STEADY_WINDOW
+    rounds = end // 16 + 2
+    beats = round_robin([body_stream(run, f, rounds) for f in SIXTEEN_BODY_FLOWS])
+    run.beats(beats, (STEADY_WARM, end), figure=28, check=True,
+              floor=SIXTEEN_FLOOR)
+    settle(run)
+
+
+# Ten connections, then nine of which one was among the ten
+TEN_FLOWS  = [0x3E5, 0x23E, 0x1A8, 0x32B, 0x00F, 0x099, 0x0CE, 0x293, 0x0BA,
+              0x3BA]
+NINE_FLOWS = [0x099, 0x158, 0x22E, 0x0EF, 0x0D8, 0x09E, 0x2E9, 0x371, 0x200]
+TEN_BEATS  = 2000
+
+
+def rate_nine_after_ten(run):
+    """Ten connections in turn from a core reset, then nine, each a
+    request with a long body. The window after the change holds 32 bytes a
+    cycle. Nine connections fit the lanes' contexts, so none is fetched in
+    the window and neighbours may share a bank."""
+    run.note("rate nine in turn after ten")
+    run.reset_core()
+    ten_rounds = TEN_BEATS // len(TEN_FLOWS)
+    nine_rounds = (STEADY_WARM + STEADY_WINDOW) // len(NINE_FLOWS) + 2
+    streams = {}
+    for flow in TEN_FLOWS + NINE_FLOWS:
+        count = (flow in TEN_FLOWS) * ten_rounds + (flow in NINE_FLOWS) * nine_rounds
+        streams.setdefault(flow, body_stream(run, flow, count))
+    beats = round_robin([streams[f][:ten_rounds] for f in TEN_FLOWS])
+    beats += round_robin([streams[f][-nine_rounds:] for f in NINE_FLOWS])
+    start = len(TEN_FLOWS) * ten_rounds + STEADY_WARM
+    run.beats(beats, (start, start + STEADY_WINDOW), figure=29, check=True,
+              held=True)
+    settle(run)
+
+
+# The 16-connection entry of the sweep is measured over a steady window:
+# lead-in rounds and exchanges of each connection, drawn from a generator of
+# its own
+STEADY_SIXTEEN = (63, 24, 16)
+
+
+def sweep_sixteen_steady(run, flows, short_lists, maker):
+    """Sends the 16-connection entry on a steady window. The short stream
+    that it replaces is still drawn, times included, so that later
+    sections keep their streams."""
+    skip, exchanges, seed = STEADY_SIXTEEN
+    for _ in round_robin(short_lists):
+        run.time = (run.time + run.step()) & ((1 << 48) - 1)
+    saved_rng, saved_time = run.rng, run.time
+    run.rng = random.Random(seed)
+    lists = traffic(run, flows, exchanges, maker)
+    window = common_window(lists, skip)
+    assert window[1] - window[0] >= STEADY_WINDOW, window
+    run.beats(round_robin(lists), window, figure=18)
+    run.rng, run.time = saved_rng, saved_time
+
+
 def build_rate():
     run = Run("rate", 2)
     run.junk = False
@@ -903,8 +1023,11 @@ def build_rate():
         else:
             flows = spread_flows(count, 0x080 + 0x40 * (count % 8))
             lists = traffic(run, flows, exchanges, maker)
-        run.beats(round_robin(lists), common_window(lists, skip),
-                  figure=figure, check=count in (8, 64))
+        if count == 16:
+            sweep_sixteen_steady(run, flows, lists, maker)
+        else:
+            run.beats(round_robin(lists), common_window(lists, skip),
+                      figure=figure, check=count in (8, 64))
         settle(run)
 
     run.note("rate interleaved, 4 to 16 flows")
@@ -935,6 +1058,10 @@ def build_rate():
     run.check_all()
 
     rate_thirteen_bursts(run)
+    run.check_all()
+
+    rate_sixteen_body(run)
+    rate_nine_after_ten(run)
     run.check_all()
     return run
 
@@ -1977,6 +2104,40 @@ def full_contexts_at_release(run, lead, lanes=4):
     run.step = saved_step
 
 
+# Dense exchanges: a beat of two requests or two responses, or of one padded
+# with line ends
+DENSE_TWO = (b"A / HTTP/1.1\n\n" * 2 + b"\r\n\r\n",
+             b"HTTP/1.1 204\n\n" * 2 + b"\r\n\r\n")
+DENSE_ONE = (b"A / HTTP/1.1\n\n" + b"\r\n" * 9,
+             b"HTTP/1.1 204\n\n" + b"\r\n" * 9)
+
+# Seeds of the in_time steps. The rate before the pairing unit met its
+# one-request limit depended on them, between 23.27 and 27.94 bytes a cycle
+# over the same beats, so each section keeps steps of its own.
+DENSE_SEEDS = (10, 10)
+
+# Eight connections 0x303 + 8i share f[1], as do IDs in regular strides
+SHARED_F1_FLOWS = [0x303 + 8 * k for k in range(8)]
+
+
+def dense_exchanges(run, flows, messages, figure, seed):
+    """Connections in turn from a core reset, each sending requests and
+    responses in alternate beats, with in_time rising by powers of two.
+    The window after the warm-up holds 32 bytes a cycle."""
+    assert all(len(m) == 32 for m in messages)
+    saved_step = run.step
+    steps = random.Random(seed)
+    run.step = lambda: 1 << steps.randrange(17)
+    run.reset_core()
+    end = STEADY_WARM + STEADY_WINDOW
+    rounds = 2 * (end // (2 * len(flows)) + 1)
+    beats = [(flow, turn % 2, messages[turn % 2], False, False)
+             for turn in range(rounds) for flow in flows]
+    run.beats(beats, (STEADY_WARM, end), figure=figure, check=True)
+    run.step = saved_step
+    settle(run)
+
+
 def build_onebank():
     run = Run("onebank", 10)
     rng = run.rng
@@ -2034,6 +2195,13 @@ def build_onebank():
 
     rate_one_slows(run)
     run.check_all()
+
+    run.note("dense exchanges, two a beat")
+    dense_exchanges(run, list(range(0x100, 0x108)), DENSE_TWO, 26, DENSE_SEEDS[0])
+    run.note("dense exchanges, shared f[1]")
+    assert len(set(f >> 1 & 1 for f in SHARED_F1_FLOWS)) == 1
+    dense_exchanges(run, SHARED_F1_FLOWS, DENSE_ONE, 27, DENSE_SEEDS[1])
+    run.check_all()
     return run
 
 
@@ -2069,6 +2237,22 @@ def build_resets():
     run.reset_core()
     run.out_ready(READY_HIGH)
     after_core_reset(beats[len(beats) // 2:])
+    run.check_all()
+
+    # Records wait while out_ready is low, and rst_n falls with a beat
+    # offered just after it rises, so the first clk edges of the reset see
+    # both a beat and a record taken
+    run.note("core reset under a beat")
+    for count in (1, 2, 3, 3):
+        beats = round_robin(traffic(run, flows, 12,
+                                    lambda r: minimum_exchange("/m/%d" % r.randrange(8))))
+        cut = len(beats) // 2
+        run.out_ready(READY_LOW)
+        run.beats(beats[:cut])
+        run.out_ready(READY_HIGH)
+        run.idle(2)
+        run.reset_under(beats[cut:cut + count])
+        after_core_reset(beats[cut + count:])
     run.check_all()
 
     run.note("fabric reset in traffic")
@@ -2128,6 +2312,20 @@ def build_resets():
         run.cycles += 100
         run.read(CONFIG, old, mode=EITHER, alternate=new)
         run.set_base((old + 3) % 16)
+
+    # hresetn falls in the data phase of a core-side read, while the slave
+    # waits for the core, and in both cycles of an ERROR response
+    run.note("fabric reset across a read")
+    for k in range(4):
+        for address in (COUNTER_ADDRESS["RECORDS"], histogram_address(5, 3)):
+            run.ahb(address, mode=ANYTHING, block=False)
+            run.op(OP_RACE_FABRIC, field(k, 0, 16))
+            run.cycles += 100
+    for k in range(2):
+        run.ahb(0x0008, mode=ERROR, block=False)
+        run.op(OP_RACE_FABRIC, field(k, 0, 16))
+        run.cycles += 100
+    run.read(CONFIG, run.engine.base)
 
     # Six phases of a minimum-length rst_n against hclk. The bench checks
     # STATUS at the release and a counter read once bit 0 is 1.
