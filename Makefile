@@ -447,7 +447,7 @@ SIGNOFF_JOBS ?= 4
 # its key, as sign-off's own items do.
 open_if_pending = { grep -q '^$(1)[[:space:]]' $(PENDING) && echo "OPEN  $(1) (listed in $(PENDING))"; }
 
-.PHONY: test-model check-route check-route-selftest power-sources fourstate fourstate-selftest lane-probe lane-probe-selftest signoff-function early ci
+.PHONY: test-model check-route check-route-selftest power-sources fourstate fourstate-selftest lane-probe lane-probe-selftest reset-probe signoff-function early ci
 
 test-model:
 	$(PYTHON) -m unittest discover -s tests -p 'test_*.py' -v
@@ -507,6 +507,19 @@ lane-probe-selftest:
 	grep "^LANE PROBE .*'$(LANE_PROBE_SECTION) 40'" $(LANE_PROBE_FAULT)/build_fault/lane_probe/run.log
 	grep 'lane-probe: no lane reached the state in the five-lane section with lead 60' $(LANE_PROBE_FAULT).log
 	@echo "lane-probe-selftest: the probe check fails on the faulty vectors, as it must"
+
+# No beat and no record may be taken at a clk edge at which the core
+# registers see their reset. The bench cannot see that edge, so the probe
+# binds into the top and watches the core reset net. The resets run must
+# offer a beat and a record at the first edge after a fall of rst_n.
+RESET_PROBE_LOG := $(BUILD)/reset_probe/run.log
+
+reset-probe: $(RTL_FILES) $(RTL_LIST) tb/talc_hpe_tb.sv tests/probes/talc_reset_probe.sv tests/cases/resets_stim.hex
+	$(call run_bench_probe,$(RTL_LIST),tb/talc_hpe_tb.sv tests/probes/talc_reset_probe.sv,talc_hpe_tb,+test=resets,$(RESET_PROBE_LOG))
+	grep -q '^BENCH PASS' $(RESET_PROBE_LOG) || { tail -5 $(RESET_PROBE_LOG); exit 1; }
+	@grep '^RESET PROBE:' $(RESET_PROBE_LOG)
+	@grep -q '^RESET PROBE: [1-9][0-9]* core resets, [1-9][0-9]* clk edges in reset checked, 0 transfers in reset, first edge after rst_n fell: [1-9][0-9]* beats, [1-9][0-9]* records$$' $(RESET_PROBE_LOG) \
+	  || { echo "reset-probe: a transfer in core reset, or no reset with a beat and a record at its first edge"; exit 1; }
 
 signoff-function:
 	signoff run $(SIGNOFF_CFG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_function
@@ -644,7 +657,7 @@ mutant-proofs-selftest:
 	grep -q '^mutant-proof: $(call mutant_name,$(MUTANT_FAULT)) different ' $(MUTANT_DIR)/$(call mutant_name,$(MUTANT_FAULT))/verdict.txt
 	@echo "mutant-proofs-selftest: the proof finds the fault different, as it must"
 
-ci: test-model stack-selftest check-layers-selftest size-report size-report-selftest fourstate fourstate-selftest lane-probe lane-probe-selftest signoff-function place check-floorplan check-floorplan-selftest check-pins check-pins-selftest unit-picture unit-picture-selftest power-sources gds check-route check-route-selftest scan-shift scan-shift-selftest scan-en-tree scan-en-tree-selftest check-vt-share check-vt-share-selftest check-abstract check-abstract-selftest check-models check-models-selftest check-sdc check-sdc-selftest equivalence mutant-proofs mutant-proofs-selftest early
+ci: test-model stack-selftest check-layers-selftest size-report size-report-selftest fourstate fourstate-selftest lane-probe lane-probe-selftest reset-probe signoff-function place check-floorplan check-floorplan-selftest check-pins check-pins-selftest unit-picture unit-picture-selftest power-sources gds check-route check-route-selftest scan-shift scan-shift-selftest scan-en-tree scan-en-tree-selftest check-vt-share check-vt-share-selftest check-abstract check-abstract-selftest check-models check-models-selftest check-sdc check-sdc-selftest equivalence mutant-proofs mutant-proofs-selftest early
 
 # -----------------------------------------------------------------------------
 # Final layout checks and sign-off
