@@ -447,7 +447,7 @@ SIGNOFF_JOBS ?= 4
 # its key, as sign-off's own items do.
 open_if_pending = { grep -q '^$(1)[[:space:]]' $(PENDING) && echo "OPEN  $(1) (listed in $(PENDING))"; }
 
-.PHONY: test-model check-route check-route-selftest power-sources fourstate fourstate-selftest reset-cone reset-cone-selftest lane-probe lane-probe-selftest reset-probe signoff-function early ci
+.PHONY: test-model check-route check-route-selftest power-sources fourstate fourstate-selftest reset-cone reset-cone-selftest lane-probe lane-probe-selftest reset-probe reset-probe-selftest signoff-function early ci
 
 test-model:
 	$(PYTHON) -m unittest discover -s tests -p 'test_*.py' -v
@@ -551,6 +551,19 @@ reset-probe: $(RTL_FILES) $(RTL_LIST) tb/talc_hpe_tb.sv tests/probes/talc_reset_
 	@grep '^RESET PROBE:' $(RESET_PROBE_LOG)
 	@grep -q '^RESET PROBE: [1-9][0-9]* core resets, [1-9][0-9]* clk edges in reset checked, 0 transfers in reset, first edge after rst_n fell: [1-9][0-9]* beats, [1-9][0-9]* records$$' $(RESET_PROBE_LOG) \
 	  || { echo "reset-probe: a transfer in core reset, or no reset with a beat and a record at its first edge"; exit 1; }
+
+# The reset probe must fail on a copy whose core registers take the reset at
+# the same edge as in_ready, which is then still 1 at that edge
+RESET_PROBE_FAULT = $(BUILD)/reset_probe_fault
+reset-probe-selftest:
+	rm -rf $(RESET_PROBE_FAULT) && mkdir -p $(RESET_PROBE_FAULT)
+	git ls-files -z | xargs -0 tar cf - | tar xf - -C $(RESET_PROBE_FAULT)
+	cd $(RESET_PROBE_FAULT) && patch -s -p1 < tests/faults/core_reset_with_ports.patch
+	if $(MAKE) -s -C $(RESET_PROBE_FAULT) BUILD=build_fault reset-probe > $(RESET_PROBE_FAULT).log 2>&1; then \
+	  echo "reset-probe-selftest: the probe passed a design that accepts a beat in core reset"; exit 1; \
+	fi
+	grep -q 'beat accepted at a clk edge in core reset' $(RESET_PROBE_FAULT)/build_fault/reset_probe/run.log
+	@echo "reset-probe-selftest: the probe fails on the faulty copy, as it must"
 
 signoff-function:
 	signoff run $(SIGNOFF_CFG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_function
@@ -688,7 +701,7 @@ mutant-proofs-selftest:
 	grep -q '^mutant-proof: $(call mutant_name,$(MUTANT_FAULT)) different ' $(MUTANT_DIR)/$(call mutant_name,$(MUTANT_FAULT))/verdict.txt
 	@echo "mutant-proofs-selftest: the proof finds the fault different, as it must"
 
-ci: test-model stack-selftest check-layers-selftest size-report size-report-selftest fourstate fourstate-selftest reset-cone reset-cone-selftest lane-probe lane-probe-selftest reset-probe signoff-function place check-floorplan check-floorplan-selftest check-pins check-pins-selftest unit-picture unit-picture-selftest power-sources gds check-route check-route-selftest scan-shift scan-shift-selftest scan-en-tree scan-en-tree-selftest check-vt-share check-vt-share-selftest check-abstract check-abstract-selftest check-models check-models-selftest check-sdc check-sdc-selftest equivalence mutant-proofs mutant-proofs-selftest early
+ci: test-model stack-selftest check-layers-selftest size-report size-report-selftest fourstate fourstate-selftest reset-cone reset-cone-selftest lane-probe lane-probe-selftest reset-probe reset-probe-selftest signoff-function place check-floorplan check-floorplan-selftest check-pins check-pins-selftest unit-picture unit-picture-selftest power-sources gds check-route check-route-selftest scan-shift scan-shift-selftest scan-en-tree scan-en-tree-selftest check-vt-share check-vt-share-selftest check-abstract check-abstract-selftest check-models check-models-selftest check-sdc check-sdc-selftest equivalence mutant-proofs mutant-proofs-selftest early
 
 # -----------------------------------------------------------------------------
 # Final layout checks and sign-off
