@@ -131,9 +131,10 @@ reason = "held stable while the acknowledge is high, and taken by the fabric onl
 # ------------------------------------------------------------------------------
 
 # The full 32-byte beat every cycle across four or more connections, on each
-# stream of the bench's rate sweep and on the two binding cases (the rate
-# and onebank runs print both as bytes_per_cycle_other, so the minimum over
-# the runs covers both). Single-flow and one-bank figures have their own
+# stream of the bench's rate sweep, on sixteen connections of body beats, on
+# nine connections after ten, on the two dense-exchange streams and on the
+# two binding cases (the rate and onebank runs print both as
+# bytes_per_cycle_other, so the minimum over the runs covers both). Single-flow and one-bank figures have their own
 # limits in the specification and no goal here.
 [[goal]]
 figure = "bench_bytes_per_cycle_4"
@@ -181,6 +182,22 @@ min    = 32.0
 
 [[goal]]
 figure = "bench_bytes_per_cycle_64"
+min    = 32.0
+
+[[goal]]
+figure = "bench_bytes_per_cycle_16_body"
+min    = 32.0
+
+[[goal]]
+figure = "bench_bytes_per_cycle_dense_a"
+min    = 32.0
+
+[[goal]]
+figure = "bench_bytes_per_cycle_dense_b"
+min    = 32.0
+
+[[goal]]
+figure = "bench_bytes_per_cycle_nine_after_ten"
 min    = 32.0
 
 [[goal]]
