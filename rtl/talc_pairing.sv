@@ -116,44 +116,58 @@ module talc_pairing #(
   logic             req_s1_valid;
   logic [9:0]       req_s1_flow;
   logic [1:0]       req_s1_slot;
+  logic [2:0]       req_s1_bank;
   logic [ENTRY-1:0] req_s1_entry;
   logic             req_s2_valid;
   logic [9:0]       req_s2_flow;
-  logic [1:0]       req_s2_slot;
+  logic [2:0]       req_s2_bank;
   logic [ENTRY-1:0] req_s2_entry;
+  logic             req_s2_no_read;
   logic             req_s3_valid;
+  // bit 1 of the flow is held in the bank
+  // verilator lint_off UNUSEDSIGNAL
   logic [9:0]       req_s3_flow;
-  logic [1:0]       req_s3_slot;
+  // verilator lint_on UNUSEDSIGNAL
+  logic [2:0]       req_s3_bank;
   logic [ENTRY-1:0] req_s3_entry;
+  logic             req_s3_no_read;
+  logic             req_s3_from_last;
+  logic             req_s3_from_prior;
 
-  // last word written, for a merge that read the word before that write
+  // the last two words written, for a merge or a record that read the word
+  // before those writes or did not read it
   logic             last_valid;
   logic [2:0]       last_bank;
   logic [7:0]       last_addr;
   logic [ENTRY-1:0] last_low;
   logic [ENTRY-1:0] last_high;
+  logic [ENTRY-1:0] prior_low;
+  logic [ENTRY-1:0] prior_high;
 
   // response path: s1 accepted, s2 read issued, s3 data captured, s4 entry
   logic             rsp_s1_valid;
   logic [9:0]       rsp_s1_flow;
   logic [1:0]       rsp_s1_slot;
+  logic [2:0]       rsp_s1_bank;
   logic [9:0]       rsp_s1_status;
   logic             rsp_s1_drops;
   logic [47:0]      rsp_s1_time;
   logic             rsp_s2_valid;
   logic [9:0]       rsp_s2_flow;
-  logic [1:0]       rsp_s2_slot;
+  logic [2:0]       rsp_s2_bank;
   logic [9:0]       rsp_s2_status;
   logic             rsp_s2_drops;
   logic [47:0]      rsp_s2_time;
-  logic             rsp_s2_forward;
+  logic             rsp_s2_no_read;
   logic             rsp_s3_valid;
   logic [9:0]       rsp_s3_flow;
-  logic [1:0]       rsp_s3_slot;
+  logic [2:0]       rsp_s3_bank;
   logic [9:0]       rsp_s3_status;
   logic             rsp_s3_drops;
   logic [47:0]      rsp_s3_time;
-  logic             rsp_s3_forward;
+  logic             rsp_s3_no_read;
+  logic             rsp_s3_from_last;
+  logic             rsp_s3_from_prior;
   logic             rsp_s4_valid;
   logic [9:0]       rsp_s4_flow;
   logic [9:0]       rsp_s4_status;
@@ -167,6 +181,7 @@ module talc_pairing #(
   // events waiting behind s1, oldest at the read pointer
   logic [9:0]       request_wait_flow  [WAIT];
   logic [1:0]       request_wait_slot  [WAIT];
+  logic [2:0]       request_wait_bank  [WAIT];
   logic [ENTRY-1:0] request_wait_entry [WAIT];
   logic [WAIT-1:0]  request_wait_valid;
   logic [1:0]       request_wait_read;
@@ -174,6 +189,7 @@ module talc_pairing #(
   logic [2:0]       request_wait_count;
   logic [9:0]       response_wait_flow   [WAIT];
   logic [1:0]       response_wait_slot   [WAIT];
+  logic [2:0]       response_wait_bank   [WAIT];
   logic [9:0]       response_wait_status [WAIT];
   logic             response_wait_drops  [WAIT];
   logic [47:0]      response_wait_time   [WAIT];
@@ -191,6 +207,15 @@ module talc_pairing #(
   // ===========================================================================
   // Bank scheduling
   // ===========================================================================
+  // The bank {f[1], slot} is turned by a fold of the word address f[9:2], so
+  // that regular ID sets and connections whose slots advance together spread
+  // over the eight banks. For one word address the map stays one to one.
+  function automatic logic [2:0] bank_of(input logic [7:0] addr, input logic side, input logic [1:0] slot);
+    logic [2:0] fold;
+    fold = addr[2:0] ^ addr[5:3] ^ {1'b0, addr[7:6]};
+    return {side ^ fold[2], slot ^ {fold[0], fold[1]}};
+  endfunction
+
   logic [2:0] write_bank;
   logic [2:0] request_bank;
   logic [2:0] response_bank;
@@ -198,17 +223,29 @@ module talc_pairing #(
   logic       response_ready;
   logic       request_issue;
   logic       response_issue;
+  logic       request_no_read;
+  logic       response_no_read;
+  logic       request_held;
+  logic       response_held;
   logic       same_bank;
+  logic       bank_clash;
   logic       request_before;
   logic       credit;
   logic [2:0] in_flight;
   logic [2:0] fifo_free;
   logic       record_taken;
 
-  assign write_bank    = {req_s3_flow[1], req_s3_slot};
-  assign request_bank  = {req_s1_flow[1], req_s1_slot};
-  assign response_bank = {rsp_s1_flow[1], rsp_s1_slot};
+  assign write_bank    = req_s3_bank;
+  assign request_bank  = req_s1_bank;
+  assign response_bank = rsp_s1_bank;
   assign same_bank     = request_bank == response_bank;
+
+  // An event whose word is written by the request in s2 or s3 reads no bank,
+  // and takes the word from last or prior in its s3.
+  assign request_no_read  = (req_s2_valid && req_s2_bank == request_bank && req_s2_flow[9:2] == req_s1_flow[9:2])
+                         || (req_s3_valid && write_bank == request_bank && req_s3_flow[9:2] == req_s1_flow[9:2]);
+  assign response_no_read = (req_s2_valid && req_s2_bank == response_bank && req_s2_flow[9:2] == rsp_s1_flow[9:2])
+                         || (req_s3_valid && write_bank == response_bank && req_s3_flow[9:2] == rsp_s1_flow[9:2]);
 
   // a request to the response's entry that has not issued is older than it
   always_comb begin
@@ -227,12 +264,14 @@ module talc_pairing #(
   assign credit       = fifo_free > in_flight;
 
   // a write in s3 holds its bank, then the older read wins a shared bank
-  assign request_ready  = req_s1_valid && !(req_s3_valid && write_bank == request_bank);
-  assign response_ready = rsp_s1_valid && credit && !(req_s3_valid && write_bank == response_bank)
-                       && !request_before;
+  assign request_held   = req_s3_valid && write_bank == request_bank && !request_no_read;
+  assign response_held  = req_s3_valid && write_bank == response_bank && !response_no_read;
+  assign bank_clash     = same_bank && !request_no_read && !response_no_read;
+  assign request_ready  = req_s1_valid && !request_held;
+  assign response_ready = rsp_s1_valid && credit && !response_held && !request_before;
 
-  assign response_issue = response_ready && !(request_ready && same_bank && !response_older);
-  assign request_issue  = request_ready && !(response_ready && same_bank && response_older);
+  assign response_issue = response_ready && !(request_ready && bank_clash && !response_older);
+  assign request_issue  = request_ready && !(response_ready && bank_clash && response_older);
 
   // ---------------------------------------------------------------------------
   // Taking events from the lanes
@@ -242,6 +281,7 @@ module talc_pairing #(
   // response to its entry, and that response waits for it.
   logic [LANES-1:0] request_open;
   logic [LANES-1:0] response_open;
+  logic [2:0]       lane_bank [LANES];
   logic [2:0]       request_count;
   logic [2:0]       response_count;
 
@@ -249,7 +289,8 @@ module talc_pairing #(
     logic [11:0] entry;
     logic        response_waits;
 
-    assign entry = {ev_flow[i*10 +: 10], ev_slot[i*2 +: 2]};
+    assign entry        = {ev_flow[i*10 +: 10], ev_slot[i*2 +: 2]};
+    assign lane_bank[i] = bank_of(ev_flow[i*10+2 +: 8], ev_flow[i*10+1], ev_slot[i*2 +: 2]);
 
     always_comb begin
       response_waits = rsp_s1_valid && {rsp_s1_flow, rsp_s1_slot} == entry;
@@ -311,8 +352,8 @@ module talc_pairing #(
     // verilator lint_on UNUSEDSIGNAL
 
     assign write_here    = req_s3_valid && write_bank == 3'(i);
-    assign request_here  = request_issue && request_bank == 3'(i);
-    assign response_here = response_issue && response_bank == 3'(i);
+    assign request_here  = request_issue && !request_no_read && request_bank == 3'(i);
+    assign response_here = response_issue && !response_no_read && response_bank == 3'(i);
     assign ce            = write_here || request_here || response_here;
 
     always_comb begin
@@ -347,18 +388,15 @@ module talc_pairing #(
   // ===========================================================================
   // Request merge (s3)
   // ===========================================================================
-  logic [2:0]       merge_bank;
-  logic             merge_forward;
   logic [ENTRY-1:0] other_entry;
 
-  assign merge_bank    = {req_s3_flow[1], req_s3_slot};
-  assign merge_forward = last_valid && last_bank == merge_bank && last_addr == req_s3_flow[9:2];
-
   always_comb begin
-    if (merge_forward) begin
+    if (req_s3_from_last) begin
       other_entry = req_s3_flow[0] ? last_low : last_high;
+    end else if (req_s3_from_prior) begin
+      other_entry = req_s3_flow[0] ? prior_low : prior_high;
     end else begin
-      other_entry = req_s3_flow[0] ? capture_low[merge_bank] : capture_high[merge_bank];
+      other_entry = req_s3_flow[0] ? capture_low[write_bank] : capture_high[write_bank];
     end
   end
 
@@ -369,6 +407,22 @@ module talc_pairing #(
       write_word = {7'd0, other_entry, 7'd0, req_s3_entry};
     end
   end
+
+  // ===========================================================================
+  // Newer copies of a word
+  // ===========================================================================
+  // Seen from s2, the word written now becomes last in s3, and the word in
+  // last becomes prior where a write takes place now. Either is newer than
+  // the bank read, which saw neither write.
+  logic request_newer_now;
+  logic request_newer_last;
+  logic response_newer_now;
+  logic response_newer_last;
+
+  assign request_newer_now   = req_s3_valid && write_bank == req_s2_bank && req_s3_flow[9:2] == req_s2_flow[9:2];
+  assign request_newer_last  = last_valid && last_bank == req_s2_bank && last_addr == req_s2_flow[9:2];
+  assign response_newer_now  = req_s3_valid && write_bank == rsp_s2_bank && req_s3_flow[9:2] == rsp_s2_flow[9:2];
+  assign response_newer_last = last_valid && last_bank == rsp_s2_bank && last_addr == rsp_s2_flow[9:2];
 
   // ===========================================================================
   // Request path registers
@@ -423,12 +477,14 @@ module talc_pairing #(
       if (request_push && request_lane_write == 2'(i)) begin
         request_wait_flow[i]  <= ev_flow[request_lane*10 +: 10];
         request_wait_slot[i]  <= ev_slot[request_lane*2 +: 2];
+        request_wait_bank[i]  <= lane_bank[request_lane];
         request_wait_entry[i] <= {ev_head[request_lane], ev_bucket[request_lane*8 +: 8],
                                   ev_time[request_lane*48 +: 48]};
       end
       if (request_spare_push && request_spare_write == 2'(i)) begin
         request_wait_flow[i]  <= ev_flow[request_spare_lane*10 +: 10];
         request_wait_slot[i]  <= ev_slot[request_spare_lane*2 +: 2];
+        request_wait_bank[i]  <= lane_bank[request_spare_lane];
         request_wait_entry[i] <= {ev_head[request_spare_lane], ev_bucket[request_spare_lane*8 +: 8],
                                   ev_time[request_spare_lane*48 +: 48]};
       end
@@ -459,50 +515,55 @@ module talc_pairing #(
         if (request_wait_read == 2'(k)) begin
           req_s1_flow  <= request_wait_flow[k];
           req_s1_slot  <= request_wait_slot[k];
+          req_s1_bank  <= request_wait_bank[k];
           req_s1_entry <= request_wait_entry[k];
         end
       end
     end else if (request_from_lane) begin
       req_s1_flow  <= ev_flow[request_lane*10 +: 10];
       req_s1_slot  <= ev_slot[request_lane*2 +: 2];
+      req_s1_bank  <= lane_bank[request_lane];
       req_s1_entry <= {ev_head[request_lane], ev_bucket[request_lane*8 +: 8], ev_time[request_lane*48 +: 48]};
     end
     if (request_issue) begin
-      req_s2_flow  <= req_s1_flow;
-      req_s2_slot  <= req_s1_slot;
-      req_s2_entry <= req_s1_entry;
+      req_s2_flow    <= req_s1_flow;
+      req_s2_bank    <= req_s1_bank;
+      req_s2_entry   <= req_s1_entry;
+      req_s2_no_read <= request_no_read;
     end
     if (req_s2_valid) begin
-      req_s3_flow  <= req_s2_flow;
-      req_s3_slot  <= req_s2_slot;
-      req_s3_entry <= req_s2_entry;
+      req_s3_flow       <= req_s2_flow;
+      req_s3_bank       <= req_s2_bank;
+      req_s3_entry      <= req_s2_entry;
+      req_s3_no_read    <= req_s2_no_read;
+      req_s3_from_last  <= request_newer_now || (request_newer_last && !req_s3_valid);
+      req_s3_from_prior <= request_newer_last && req_s3_valid && !request_newer_now;
     end
     if (req_s3_valid) begin
-      last_bank <= merge_bank;
-      last_addr <= req_s3_flow[9:2];
-      last_low  <= write_word[ENTRY-1:0];
-      last_high <= write_word[64 +: ENTRY];
+      last_bank  <= write_bank;
+      last_addr  <= req_s3_flow[9:2];
+      last_low   <= write_word[ENTRY-1:0];
+      last_high  <= write_word[64 +: ENTRY];
+      prior_low  <= last_low;
+      prior_high <= last_high;
     end
   end
 
   // ===========================================================================
   // Response path registers
   // ===========================================================================
-  logic             issue_forward;
   logic [ENTRY-1:0] read_entry;
   logic [2:0]       read_bank;
 
-  // Only a request in s2 can hold a newer copy of the response's entry: one
-  // in s3 writes the bank and blocks the read, and one not yet issued holds
-  // the response in s1. That request writes one cycle later, so its word is
-  // in last_low and last_high when the response reaches s3.
-  assign issue_forward = req_s2_valid && req_s2_flow == rsp_s1_flow && req_s2_slot == rsp_s1_slot;
-
-  assign read_bank = {rsp_s3_flow[1], rsp_s3_slot};
+  // A request to the response's entry that has not issued holds the response
+  // in s1, so only the requests in s2 and s3 can write a newer copy.
+  assign read_bank = rsp_s3_bank;
 
   always_comb begin
-    if (rsp_s3_forward) begin
+    if (rsp_s3_from_last) begin
       read_entry = rsp_s3_flow[0] ? last_high : last_low;
+    end else if (rsp_s3_from_prior) begin
+      read_entry = rsp_s3_flow[0] ? prior_high : prior_low;
     end else if (rsp_s3_flow[0]) begin
       read_entry = capture_high[read_bank];
     end else begin
@@ -554,6 +615,7 @@ module talc_pairing #(
       if (response_push && response_lane_write == 2'(i)) begin
         response_wait_flow[i]   <= ev_flow[response_lane*10 +: 10];
         response_wait_slot[i]   <= ev_slot[response_lane*2 +: 2];
+        response_wait_bank[i]   <= lane_bank[response_lane];
         response_wait_status[i] <= ev_status[response_lane*10 +: 10];
         response_wait_drops[i]  <= ev_drops[response_lane];
         response_wait_time[i]   <= ev_time[response_lane*48 +: 48];
@@ -561,6 +623,7 @@ module talc_pairing #(
       if (response_spare_push && response_spare_write == 2'(i)) begin
         response_wait_flow[i]   <= ev_flow[response_spare_lane*10 +: 10];
         response_wait_slot[i]   <= ev_slot[response_spare_lane*2 +: 2];
+        response_wait_bank[i]   <= lane_bank[response_spare_lane];
         response_wait_status[i] <= ev_status[response_spare_lane*10 +: 10];
         response_wait_drops[i]  <= ev_drops[response_spare_lane];
         response_wait_time[i]   <= ev_time[response_spare_lane*48 +: 48];
@@ -599,6 +662,7 @@ module talc_pairing #(
         if (response_wait_read == 2'(k)) begin
           rsp_s1_flow   <= response_wait_flow[k];
           rsp_s1_slot   <= response_wait_slot[k];
+          rsp_s1_bank   <= response_wait_bank[k];
           rsp_s1_status <= response_wait_status[k];
           rsp_s1_drops  <= response_wait_drops[k];
           rsp_s1_time   <= response_wait_time[k];
@@ -607,25 +671,28 @@ module talc_pairing #(
     end else if (response_from_lane) begin
       rsp_s1_flow   <= ev_flow[response_lane*10 +: 10];
       rsp_s1_slot   <= ev_slot[response_lane*2 +: 2];
+      rsp_s1_bank   <= lane_bank[response_lane];
       rsp_s1_status <= ev_status[response_lane*10 +: 10];
       rsp_s1_drops  <= ev_drops[response_lane];
       rsp_s1_time   <= ev_time[response_lane*48 +: 48];
     end
     if (response_issue) begin
       rsp_s2_flow    <= rsp_s1_flow;
-      rsp_s2_slot    <= rsp_s1_slot;
+      rsp_s2_bank    <= rsp_s1_bank;
       rsp_s2_status  <= rsp_s1_status;
       rsp_s2_drops   <= rsp_s1_drops;
       rsp_s2_time    <= rsp_s1_time;
-      rsp_s2_forward <= issue_forward;
+      rsp_s2_no_read <= response_no_read;
     end
     if (rsp_s2_valid) begin
-      rsp_s3_flow    <= rsp_s2_flow;
-      rsp_s3_slot    <= rsp_s2_slot;
-      rsp_s3_status  <= rsp_s2_status;
-      rsp_s3_drops   <= rsp_s2_drops;
-      rsp_s3_time    <= rsp_s2_time;
-      rsp_s3_forward <= rsp_s2_forward;
+      rsp_s3_flow       <= rsp_s2_flow;
+      rsp_s3_bank       <= rsp_s2_bank;
+      rsp_s3_status     <= rsp_s2_status;
+      rsp_s3_drops      <= rsp_s2_drops;
+      rsp_s3_time       <= rsp_s2_time;
+      rsp_s3_no_read    <= rsp_s2_no_read;
+      rsp_s3_from_last  <= response_newer_now || (response_newer_last && !req_s3_valid);
+      rsp_s3_from_prior <= response_newer_last && req_s3_valid && !response_newer_now;
     end
     if (rsp_s3_valid) begin
       rsp_s4_flow   <= rsp_s3_flow;
@@ -688,6 +755,12 @@ module talc_pairing #(
   assert property (@(posedge clk) disable iff (rst) response_wait_count == 3'd0 || rsp_s1_valid);
   assert property (@(posedge clk) disable iff (rst) !(request_spare_take && request_spare_lane == request_lane));
   assert property (@(posedge clk) disable iff (rst) !(response_spare_take && response_spare_lane == response_lane));
+
+  // an event that read no bank finds its word in last or prior
+  assert property (@(posedge clk) disable iff (rst)
+                   !(req_s3_valid && req_s3_no_read && !req_s3_from_last && !req_s3_from_prior));
+  assert property (@(posedge clk) disable iff (rst)
+                   !(rsp_s3_valid && rsp_s3_no_read && !rsp_s3_from_last && !rsp_s3_from_prior));
 
   // a response never issues ahead of a request to its own entry
   assert property (@(posedge clk) disable iff (rst)
