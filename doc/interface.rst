@@ -507,8 +507,10 @@ Talc-HPE Implementation Plan, section 2.1.
 
 A queued request occupies one 64-bit entry: time in bits 47:0, bucket in 55:48,
 HEAD flag in 56, and 0 above. The entry of flow ``f`` and slot ``s`` lies in
-bank ``{f[1], s}`` of RQ0 to RQ7, word ``f[9:2]``, half ``f[0]``, so the four
-slots of one connection lie in four banks.
+word ``f[9:2]``, half ``f[0]``, of bank ``{h, s ^ t}`` of RQ0 to RQ7, where
+``h = f[1] ^ f[2] ^ f[4] ^ f[5] ^ f[6] ^ f[7]`` and ``t = {f[2] ^ f[5] ^ f[7]
+^ f[8], f[3] ^ f[6] ^ f[7] ^ f[9]}``. The four slots of one connection lie in
+four banks of one half, RQ0 to RQ3 or RQ4 to RQ7.
 
 10. Registers
 =============

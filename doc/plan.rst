@@ -520,21 +520,26 @@ to 12 connections without moves, and 28 on 7.
 2.3 Pairing unit
 ----------------
 
-Requests and responses take separate paths, and each path issues at most one
-event a cycle to the request queue banks. A request reads the word of its
-entry, merges its entry with the other connection's half two cycles later
-and writes the word back, and the write holds its bank in that cycle. A
-response reads its entry and forms the record three cycles after the read.
+The unit has two halves of four request queue banks, RQ0 to RQ3 and RQ4 to
+RQ7. Bank bit 2 depends on the flow alone (Interface Specification, section
+9.3), so every event of a connection goes to one half. Each half has its own
+request and response paths, and each path issues at most one event a cycle
+to its banks. A request reads the word of its entry, merges its entry with
+the other connection's half two cycles later and writes the word back, and
+the write holds its bank in that cycle. A response reads its entry and forms
+the record three cycles after the read. Both halves feed one record FIFO of
+six entries, which takes a record of each half in a cycle.
 
-Minimum-size exchanges (25-byte request, 17-byte response) at 32 bytes a
-cycle give 0.76 requests and 0.76 responses a cycle. The four lanes often
-parse the same direction at once: a 32-byte response beat holds up to two
-responses, so four lanes can offer eight responses in the four cycles of a
-beat while four issue. Each path therefore has three wait entries behind its
-s1 register and takes up to two events of its kind a cycle, one from its
-round-robin arbiter and one from the highest or lowest other lane. The head
-event of a lane then leaves the lane's event FIFO while its path is busy, and
-the events of the other kind behind it reach the other path.
+Dense exchanges, two 14-byte requests in a direction-0 beat and two 14-byte
+responses in a direction-1 beat, give one request and one response a cycle
+at 32 bytes a cycle. A single path of each kind then has no spare cycle, and
+every cycle in which its bank is held is lost for good. With two halves each
+path carries about half of that on regular ID sets, and the remaining bank
+conflicts are absorbed by three wait entries behind each s1 register. Each
+half takes one event of each kind a cycle from the lanes. The bank map turns
+the slot by parities of the word address, so connections whose slots
+advance together, and connections that share a flow state bank, spread over
+the banks.
 
 Events of one connection keep their parse order by the rules below, which
 hold across the two paths and their wait entries.
@@ -546,8 +551,9 @@ request to an entry whose response has      the request stays in its lane until
 not issued (slot reused, or ``in_open``)    that response has issued
 response to an entry whose request has      the response waits in s1 until the
 not issued                                  request has issued
-response that issues while its request      the entry is taken from the word
-is in s2                                    that the request writes
+event whose word the request in s2 or s3    no bank is read, and the word is
+of its half writes                          taken from the newer of the last
+                                            two written words
 request and response of one bank in s1      the one that reached s1 first
                                             issues, the request on a tie
 ==========================================  ===================================
@@ -590,6 +596,8 @@ FS0-FS3    fakeram_256x128  4      ``f[9:2]``            flow state, bank by
                                                          XOR of flow ID pairs
 RQ0-RQ7    fakeram_256x128  8      ``f[9:2]``            request queue entries,
                                                          bank ``{f[1], slot}``
+                                                         turned by parities of
+                                                         ``f[9:2]``
 HG0-HG3    fakeram_256x128  4      ``{bucket[7:2],       histogram counters,
                                    bin[3:2]}``           bank
                                                          ``bucket[1:0]^bin[1:0]``

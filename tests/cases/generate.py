@@ -1418,7 +1418,7 @@ def build_drops():
         moved.append([(f + 0x80, d, data, o, fin) for f, d, data, o, fin in beats])
     run.beats(round_robin(moved))
 
-    # Four connections on request queue bank 0, reopened with their
+    # Four connections reopened with their
     # responses right behind, so that a request to slot 0 meets a response to
     # the same entry that has not issued yet.
     run.note("responses behind waiting requests")
