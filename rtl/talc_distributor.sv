@@ -37,6 +37,7 @@ module talc_distributor #(
   // what each lane holds
   input  logic [LANES*5-1:0]   hold_valid,
   input  logic [LANES*5-1:0]   hold_keep,
+  input  logic [LANES*5-1:0]   hold_recent,
   input  logic [LANES*50-1:0]  hold_flow,
   input  logic [LANES*2-1:0]   beat_count,
   input  logic [LANES-1:0]     open_ready,
@@ -180,10 +181,10 @@ module talc_distributor #(
     assign keeps_head[i] = ((match & keep) != '0) || match_sent;
     assign holds_any[i]  = (valid != '0) || sent_q[i];
 
-    // Connections held
+    // Connections with recent beats
     logic [4:0] held;
 
-    assign held          = valid & keep;
+    assign held          = valid & keep & hold_recent[5*i +: 5];
     assign held_count[i] = 3'(held[0]) + 3'(held[1]) + 3'(held[2]) + 3'(held[3]) + 3'(held[4]);
 
     // The copy register is one more slot of the lane. The lane takes a beat
@@ -243,9 +244,10 @@ module talc_distributor #(
   // A move to a lane that holds one connection fewer only swaps the two
   // loads, and in bursty streams such a lane idles long enough to turn spare.
   // The spare lane must therefore hold two connections fewer than the full
-  // lane, or have been idle 15 cycles, because the held count includes idle
-  // connections left from earlier traffic. A full lane with every context
-  // taken evicts a connection on each turn anyway, so it may always ask.
+  // lane, or have been idle 15 cycles. Only connections with a beat in the
+  // last 64 cycles or so are counted, so that contexts left idle by earlier
+  // traffic do not hide a spare lane. A full lane with every context taken
+  // evicts a connection on each turn anyway, so it may always ask.
   always_comb begin
     head_held = '0;
     for (int i = 0; i < LANES; i++) begin

@@ -111,6 +111,7 @@ module talc_hpe #(
   logic [LANES*48-1:0]  beat_time;
   logic [LANES*5-1:0]   hold_valid;
   logic [LANES*5-1:0]   hold_keep;
+  logic [LANES*5-1:0]   hold_recent;
   logic [LANES*50-1:0]  hold_flow;
   logic [LANES*2-1:0]   beat_count;
   logic [LANES-1:0]     open_ready;
@@ -148,6 +149,7 @@ module talc_hpe #(
     .beat_time     (beat_time),
     .hold_valid    (hold_valid),
     .hold_keep     (hold_keep),
+    .hold_recent   (hold_recent),
     .hold_flow     (hold_flow),
     .beat_count    (beat_count),
     .open_ready    (open_ready),
@@ -205,6 +207,7 @@ module talc_hpe #(
       .beat_time     (beat_time[48*i +: 48]),
       .hold_valid    (hold_valid[5*i +: 5]),
       .hold_keep     (hold_keep[5*i +: 5]),
+      .hold_recent   (hold_recent[5*i +: 5]),
       .hold_flow     (hold_flow[50*i +: 50]),
       .beat_count    (beat_count[2*i +: 2]),
       .open_ready    (open_ready[i]),

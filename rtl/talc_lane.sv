@@ -20,6 +20,7 @@ module talc_lane #(
   input  logic [47:0]  beat_time,
   output logic [4:0]   hold_valid,
   output logic [4:0]   hold_keep,
+  output logic [4:0]   hold_recent,
   output logic [49:0]  hold_flow,
   output logic [1:0]   beat_count,
   output logic         open_ready,
@@ -477,6 +478,16 @@ module talc_lane #(
   logic                use_step;
   logic [1:0]          fetch_ctx   [4];
   logic [CONTEXTS-1:0] ctx_valid_next;
+  logic [CONTEXTS-1:0] ctx_fresh;
+  logic                cur_fresh;
+  logic                any_fresh;
+  logic [CONTEXTS-1:0] beat_again;
+  logic                cur_again;
+  logic [4:0]          age_count;
+  logic                age_tick;
+  logic [1:0]          ctx_age [CONTEXTS];
+  logic [1:0]          cur_age;
+  logic [CONTEXTS-1:0] ctx_stale;
 
   function automatic logic [127:0] swap_halves(input logic [127:0] s, input logic swap);
     return swap ? {s[127:114], s[56:0], s[113:57]} : s;
@@ -507,6 +518,10 @@ module talc_lane #(
     end
     if ((evictable & release_hit) != '0) begin
       victims = evictable & release_hit;
+    end else if (ctx_full && (evictable & ctx_stale) != '0) begin
+      victims = evictable & ctx_stale;
+    end else if (ctx_full && any_fresh) begin
+      victims = evictable & ctx_fresh;
     end else if (ctx_full) begin
       victims = evictable;
     end else begin
@@ -517,6 +532,74 @@ module talc_lane #(
     for (int j = 0; j < CONTEXTS; j++) begin
       if (commit[j]) begin
         commit_ctx = 2'(j);
+      end
+    end
+  end
+
+  // Fresh connections. A connection is fresh from the beat that brought it
+  // into the lane until a second beat of it arrives. While the lane holds a
+  // fresh connection, only fresh contexts are written back when every context
+  // is taken, so a connection passing through a lane leaves again instead of
+  // one that the lane parses in turn.
+  assign beat_again = beat_new ? beat_hit : '0;
+  assign cur_again  = beat_new && cur_valid && (beat_flow == cur_flow);
+  assign any_fresh  = ((ctx_valid & ctx_fresh) != '0) || (cur_valid && cur_fresh && !lane_idle);
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      ctx_fresh <= '0;
+      cur_fresh <= 1'b0;
+    end else begin
+      for (int j = 0; j < CONTEXTS; j++) begin
+        if (alloc && alloc_ctx == 2'(j)) begin
+          ctx_fresh[j] <= 1'b1;
+        end else if ((turn_now && pend_ctx == 2'(j)) || (cur_park && alloc_ctx == 2'(j))) begin
+          ctx_fresh[j] <= cur_fresh && !cur_again;
+        end else if (beat_again[j]) begin
+          ctx_fresh[j] <= 1'b0;
+        end
+      end
+      if (turn_now) begin
+        cur_fresh <= ctx_fresh[pend_ctx] && !beat_again[pend_ctx];
+      end else if (cur_again) begin
+        cur_fresh <= 1'b0;
+      end
+    end
+  end
+
+  // Connection ages. The age counts ticks of 32 cycles with no beat of the
+  // connection, up to 3, so a connection turns stale 64 to 96 cycles after
+  // its last beat. The lane keeps its clock running until then.
+  assign age_tick = (age_count == 5'd31);
+
+  for (genvar j = 0; j < CONTEXTS; j++) begin : g_age
+    assign ctx_stale[j] = ctx_valid[j] && (ctx_age[j] == 2'd3);
+  end
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      age_count <= '0;
+      cur_age   <= '0;
+      for (int j = 0; j < CONTEXTS; j++) begin
+        ctx_age[j] <= '0;
+      end
+    end else begin
+      age_count <= age_count + 5'd1;
+      for (int j = 0; j < CONTEXTS; j++) begin
+        if ((alloc && alloc_ctx == 2'(j)) || beat_again[j]) begin
+          ctx_age[j] <= '0;
+        end else if ((turn_now && pend_ctx == 2'(j)) || (cur_park && alloc_ctx == 2'(j))) begin
+          ctx_age[j] <= cur_again ? 2'd0 : cur_age;
+        end else if (age_tick && ctx_age[j] != 2'd3) begin
+          ctx_age[j] <= ctx_age[j] + 2'd1;
+        end
+      end
+      if (turn_now) begin
+        cur_age <= beat_again[pend_ctx] ? 2'd0 : ctx_age[pend_ctx];
+      end else if (cur_again) begin
+        cur_age <= '0;
+      end else if (age_tick && cur_age != 2'd3) begin
+        cur_age <= cur_age + 2'd1;
       end
     end
   end
@@ -671,13 +754,16 @@ module talc_lane #(
   always_comb begin
     hold_valid       = '0;
     hold_keep        = '0;
+    hold_recent      = '0;
     hold_flow        = '0;
     hold_valid[0]    = cur_valid;
     hold_keep[0]     = cur_valid;
+    hold_recent[0]   = cur_age != 2'd3;
     hold_flow[9:0]   = cur_flow;
     for (int j = 0; j < CONTEXTS; j++) begin
       hold_valid[1+j]          = ctx_valid[j];
       hold_keep[1+j]           = ctx_valid[j] && !ctx_leave[j];
+      hold_recent[1+j]         = !ctx_stale[j];
       hold_flow[10+10*j +: 10] = ctx_flow[j];
     end
     hold_valid[4]    = drain_valid;
@@ -763,7 +849,7 @@ module talc_lane #(
   // ---------------------------------------------------------------------------
   assign busy = !open_ready || beat_valid || fetch_done || fetch_valid || (slot_fill != 2'd0)
                 || chunk_valid || mid_valid || step_valid || ((ctx_valid & ~ctx_have) != '0) || (ctx_leave != '0) || park_valid
-                || ctx_full || release_valid || wb_valid || drain_valid || (entry_valid != 4'd0)
+                || ((ctx_valid & ~ctx_stale) != '0) || (cur_valid && cur_age != 2'd3) || ctx_full || release_valid || wb_valid || drain_valid || (entry_valid != 4'd0)
                 || cnt_dropped || cnt_skipped || cnt_unpaired || cnt_errors;
 
   // ---------------------------------------------------------------------------
@@ -789,6 +875,8 @@ module talc_lane #(
   assert property (@(posedge clk) disable iff (rst) !(beat_valid && drain_valid && beat_flow == wb_flow));
   assert property (@(posedge clk) disable iff (rst) !(cur_park && (alloc || turn_now)));
   assert property (@(posedge clk) disable iff (rst) $countones(ctx_leave) <= 1);
+  // while a fresh connection is held, a full lane writes back only fresh or stale contexts
+  assert property (@(posedge clk) disable iff (rst) !(ctx_full && any_fresh && (mark & ~ctx_fresh & ~ctx_stale & ~release_hit) != '0));
 
   // a turn starts only on fetched state, and waits in the pipeline unchanged
   assert property (@(posedge clk) disable iff (rst) !turn || !head_current);
