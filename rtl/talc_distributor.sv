@@ -153,7 +153,6 @@ module talc_distributor #(
   logic [LANES-1:0] one_beat;
   logic [LANES-1:0] has_room;
   logic [LANES-1:0] spare;
-  logic [LANES-1:0] idle_long;
   logic [LANES-1:0][2:0] held_count;
   logic             bound;
   logic             migrate_q;
@@ -205,24 +204,23 @@ module talc_distributor #(
     // or slots, none sent to it and no ask-back waiting, and stays spare until
     // it is sent a new connection or its copy and both slots are full. The
     // wait of an ask-back is not counted, or it would make every lane spare.
-    logic [3:0] quiet;
+    logic [1:0] quiet;
     logic       spare_q;
 
     always_ff @(posedge clk) begin
       if (rst || has_beat[i] || target[i] || migrate_q) begin
-        quiet <= 4'd0;
-      end else if (quiet != 4'd15) begin
-        quiet <= quiet + 4'd1;
+        quiet <= 2'd0;
+      end else if (quiet != 2'd3) begin
+        quiet <= quiet + 2'd1;
       end
       if (rst || (target[i] && !bound) || !slot_free[i]) begin
         spare_q <= 1'b0;
-      end else if (quiet >= 4'd3 && !has_beat[i]) begin
+      end else if (quiet == 2'd3 && !has_beat[i]) begin
         spare_q <= 1'b1;
       end
     end
 
-    assign spare[i]     = spare_q;
-    assign idle_long[i] = (quiet == 4'd15);
+    assign spare[i] = spare_q;
   end
 
   // Rule 1, a held connection continues in its lane. A connection that its
@@ -244,10 +242,8 @@ module talc_distributor #(
   // A move to a lane that holds one connection fewer only swaps the two
   // loads, and in bursty streams such a lane idles long enough to turn spare.
   // The spare lane must therefore hold two connections fewer than the full
-  // lane, or have been idle 15 cycles. Only connections with a beat in the
-  // last 64 cycles or so are counted, so that contexts left idle by earlier
-  // traffic do not hide a spare lane. A full lane with every context taken
-  // evicts a connection on each turn anyway, so it may always ask.
+  // lane. Connections that a lane reports stale are not counted, so contexts
+  // left idle by earlier traffic do not hide a spare lane.
   always_comb begin
     head_held = '0;
     for (int i = 0; i < LANES; i++) begin
@@ -258,10 +254,10 @@ module talc_distributor #(
   end
 
   for (genvar i = 0; i < LANES; i++) begin : g_lighter
-    assign lighter[i] = ((4'(held_count[i]) + 4'd2) <= 4'(head_held)) || (head_held == 3'd4);
+    assign lighter[i] = (4'(held_count[i]) + 4'd2) <= 4'(head_held);
   end
 
-  assign move_lane   = spare & has_room & ~keeps_head & (lighter | idle_long);
+  assign move_lane   = spare & has_room & ~keeps_head & lighter;
   assign migrate_set = head_valid && !migrate_q && !pop && ((keeps_head & ~slot_free & queue_mixed) != '0)
                        && (move_lane != '0);
 
@@ -399,6 +395,8 @@ module talc_distributor #(
   // holds no connection or is spare, and then only to one that allowed the move
   a_release_moves : assert property (@(posedge clk) disable iff (rst) !(migrate_q && (target & release_lane_q) != '0));
   a_release_spare : assert property (@(posedge clk) disable iff (rst) !(migrate_q && (target & ~spare & holds_any) != '0));
+  // A move is asked only of a spare lane with two recent connections fewer
+  a_release_lighter : assert property (@(posedge clk) disable iff (rst) !migrate_set || ((move_lane & ~(spare & lighter)) == '0));
   a_release_allowed : assert property (@(posedge clk) disable iff (rst) !(migrate_q && (target & ~move_lane_q & holds_any) != '0));
 
 endmodule

@@ -483,10 +483,11 @@ module talc_lane #(
   logic                any_fresh;
   logic [CONTEXTS-1:0] beat_again;
   logic                cur_again;
-  logic [4:0]          age_count;
+  logic [5:0]          age_count;
   logic                age_tick;
   logic [1:0]          ctx_age [CONTEXTS];
   logic [1:0]          cur_age;
+  logic [CONTEXTS-1:0] ctx_old;
   logic [CONTEXTS-1:0] ctx_stale;
 
   function automatic logic [127:0] swap_halves(input logic [127:0] s, input logic swap);
@@ -518,8 +519,8 @@ module talc_lane #(
     end
     if ((evictable & release_hit) != '0) begin
       victims = evictable & release_hit;
-    end else if (ctx_full && (evictable & ctx_stale) != '0) begin
-      victims = evictable & ctx_stale;
+    end else if (ctx_full && (evictable & ctx_old) != '0) begin
+      victims = evictable & ctx_old;
     end else if (ctx_full && any_fresh) begin
       victims = evictable & ctx_fresh;
     end else if (ctx_full) begin
@@ -537,10 +538,10 @@ module talc_lane #(
   end
 
   // Fresh connections. A connection is fresh from the beat that brought it
-  // into the lane until a second beat of it arrives. While the lane holds a
-  // fresh connection, only fresh contexts are written back when every context
-  // is taken, so a connection passing through a lane leaves again instead of
-  // one that the lane parses in turn.
+  // into the lane until a second beat of it arrives. When every context is
+  // taken, an old context goes first, and otherwise, while the lane holds a
+  // fresh connection, only a fresh one, so that a connection passing through
+  // a full lane leaves again instead of one that the lane parses in turn.
   assign beat_again = beat_new ? beat_hit : '0;
   assign cur_again  = beat_new && cur_valid && (beat_flow == cur_flow);
   assign any_fresh  = ((ctx_valid & ctx_fresh) != '0) || (cur_valid && cur_fresh && !lane_idle);
@@ -567,12 +568,14 @@ module talc_lane #(
     end
   end
 
-  // Connection ages. The age counts ticks of 32 cycles with no beat of the
-  // connection, up to 3, so a connection turns stale 64 to 96 cycles after
-  // its last beat. The lane keeps its clock running until then.
-  assign age_tick = (age_count == 5'd31);
+  // Connection ages. The age counts ticks of 64 cycles with no beat of the
+  // connection, up to 3. A context is old from age 2, so 64 to 128 cycles
+  // after the last beat, and stale at age 3. The lane keeps its clock
+  // running until every connection that it holds is stale.
+  assign age_tick = (age_count == 6'd63);
 
   for (genvar j = 0; j < CONTEXTS; j++) begin : g_age
+    assign ctx_old[j]   = ctx_valid[j] && ctx_age[j][1];
     assign ctx_stale[j] = ctx_valid[j] && (ctx_age[j] == 2'd3);
   end
 
@@ -584,7 +587,7 @@ module talc_lane #(
         ctx_age[j] <= '0;
       end
     end else begin
-      age_count <= age_count + 5'd1;
+      age_count <= age_count + 6'd1;
       for (int j = 0; j < CONTEXTS; j++) begin
         if ((alloc && alloc_ctx == 2'(j)) || beat_again[j]) begin
           ctx_age[j] <= '0;
@@ -875,8 +878,10 @@ module talc_lane #(
   assert property (@(posedge clk) disable iff (rst) !(beat_valid && drain_valid && beat_flow == wb_flow));
   assert property (@(posedge clk) disable iff (rst) !(cur_park && (alloc || turn_now)));
   assert property (@(posedge clk) disable iff (rst) $countones(ctx_leave) <= 1);
-  // while a fresh connection is held, a full lane writes back only fresh or stale contexts
-  assert property (@(posedge clk) disable iff (rst) !(ctx_full && any_fresh && (mark & ~ctx_fresh & ~ctx_stale & ~release_hit) != '0));
+  // while a fresh connection is held, a full lane writes back only fresh or old contexts
+  assert property (@(posedge clk) disable iff (rst) !(ctx_full && any_fresh && (mark & ~ctx_fresh & ~ctx_old & ~release_hit) != '0));
+  // an old context leaves a full lane before any other
+  assert property (@(posedge clk) disable iff (rst) !(ctx_full && (evictable & ctx_old) != '0 && (mark & ~ctx_old & ~release_hit) != '0));
 
   // a turn starts only on fetched state, and waits in the pipeline unchanged
   assert property (@(posedge clk) disable iff (rst) !turn || !head_current);
