@@ -438,25 +438,39 @@ While a beat waits, ``in_ready`` stays low for the beats behind it.
 The distributor keeps a quiet count for every lane. The count restarts in
 each cycle in which the lane's register at the distributor or its slots hold
 a beat, the lane is sent a beat, or an ask-back waits, and otherwise counts
-up to 15. A lane turns spare in the cycle after one in which its count is 3
-or more and it holds no beat, so at the earliest after four quiet cycles, and
+up to 3. A lane turns spare in the cycle after one in which its count is 3
+and it holds no beat, so at the earliest after four quiet cycles, and
 stays spare until it is sent a new connection or its register and both slots
 are full. A spare lane can hold as many connections as a full one, for
 example when connections send bursts of beats.
+
+A connection is fresh from the beat that brings it into a lane until a
+second beat of it arrives at that lane. Every held connection has an age,
+which counts ticks of 64 cycles without a beat of the connection, up to 3.
+The age restarts at each beat and follows the connection between the parse
+register and the contexts. A context is old at age 2 or more, which is 64 to
+128 cycles or more after the last beat, and stale at age 3. A lane's clock
+runs while it holds a context that is not stale.
 
 When a lane turns to another connection, the state that it leaves takes the
 context that the new connection frees, so a turn never waits for a
 write-back. A lane writes a context back in two cases:
 
-* all three contexts are taken. The lowest-numbered context whose connection
-  has no beat in the lane and is not being turned to is written back.
+* all three contexts are taken. Of the contexts whose connection has no beat
+  in the lane and is not being turned to, the lowest-numbered old one is
+  written back. If there is none while the lane holds a fresh connection (in
+  a context, or in the parse register while the lane holds a beat), the
+  lowest-numbered fresh one is written back, and none is written back until
+  a fresh one can be. Otherwise the lowest-numbered one is written back.
+  With sixteen connections in turn, fifteen so stay three to a lane, and the
+  sixteenth passes through a lane with room and leaves it again.
 * the distributor asks for the connection. It does so when a beat of that
   connection finds the holding lane's slots full with beats of more than one
   connection, and another lane is spare, has a free slot and a free context,
-  and either holds at least two connections fewer than the full lane or has
-  a quiet count of 15. Connections are counted in the parse register and in
-  contexts not marked for write-back. A full lane that holds four
-  connections may ask of any spare lane with room. The beat then waits, as
+  and holds at least two connections fewer than the full lane.
+  Connections are counted in the parse register and in contexts that are
+  neither marked for write-back nor stale, so connections left idle by
+  earlier traffic do not count. The beat then waits, as
   under rule 2, and takes rule 3 once the state is written back, among the
   lanes other than the one that wrote it back and with the spare class
   narrowed to the lanes that allowed the request. A connection that the lane
