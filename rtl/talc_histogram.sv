@@ -156,7 +156,7 @@ module talc_histogram (
   logic [7:0] s1_addr;
   logic [1:0] s1_lane;
   logic       stall;
-  logic [3:0] bank_stall;
+  logic [3:0] bank_full;
 
   talc_histogram_bin u_bin (
     .latency (queue_latency[queue_read]),
@@ -171,7 +171,7 @@ module talc_histogram (
   assign s1_addr = {s1_bucket[7:2], s1_bin[3:2]};
   assign s1_lane = s1_bucket[1:0];
 
-  assign stall = |bank_stall;
+  assign stall = bank_full[s1_bank];
   assign pop   = queue_count != 3'd0 && (!s1_valid || !stall);
 
   always_ff @(posedge gclk) begin
@@ -209,11 +209,11 @@ module talc_histogram (
       .rst        (rst),
       .sweeping   (!sweep_done),
       .sweep_addr (sweep_addr),
-      .select     (s1_valid && s1_bank == 2'(i)),
-      .host       (s1_host),
-      .addr       (s1_addr),
-      .lane       (s1_lane),
-      .stall      (bank_stall[i]),
+      .offer      (s1_valid && !stall && s1_bank == 2'(i)),
+      .offer_host (s1_host),
+      .offer_addr (s1_addr),
+      .offer_lane (s1_lane),
+      .full       (bank_full[i]),
       .host_write (host_write),
       .host_wdata (host_wdata),
       .host_lane  (host_index[5:4]),

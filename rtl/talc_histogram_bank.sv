@@ -10,12 +10,12 @@ module talc_histogram_bank (
   input  logic         sweeping,
   input  logic [7:0]   sweep_addr,
 
-  // item in dispatch
-  input  logic         select,
-  input  logic         host,
-  input  logic [7:0]   addr,
-  input  logic [1:0]   lane,
-  output logic         stall,
+  // item from dispatch
+  input  logic         offer,
+  input  logic         offer_host,
+  input  logic [7:0]   offer_addr,
+  input  logic [1:0]   offer_lane,
+  output logic         full,
 
   // host operation
   input  logic         host_write,
@@ -47,6 +47,98 @@ module talc_histogram_bank (
   logic [1:0]   pending [4];
   logic [127:0] open_word;
   logic [127:0] fill_word;
+
+  // ===========================================================================
+  // Bank queue
+  // ===========================================================================
+  // Items wait here for their own bank, so a miss holds back only this bank.
+  // An offer goes straight to the head when the queue is empty.
+  localparam int DEPTH = 3;
+  localparam int COUNT = $clog2(DEPTH + 1);
+
+  logic             queue_host [DEPTH];
+  logic [7:0]       queue_addr [DEPTH];
+  logic [1:0]       queue_lane [DEPTH];
+  logic [COUNT-1:0] queue_count;
+  logic             select;
+  logic             host;
+  logic [7:0]       addr;
+  logic [1:0]       lane;
+  logic             stall;
+  logic             take;
+  logic             enqueue;
+  logic             remove;
+  logic [COUNT-1:0] remove_at;
+
+  assign full   = queue_count == COUNT'(DEPTH);
+  assign select = queue_count != '0 || offer;
+  assign host   = queue_count != '0 ? queue_host[0] : offer_host;
+  assign addr   = queue_count != '0 ? queue_addr[0] : offer_addr;
+  assign lane   = queue_count != '0 ? queue_lane[0] : offer_lane;
+
+  // Records behind the head
+  // While the head waits for the write-back of a fill, the oldest record of
+  // the word being filled goes ahead of it and joins the pending updates, so
+  // two words met in turn still take one item a cycle. A record never passes
+  // a host item, which keeps the readout order of records and counter access.
+  logic       ahead;
+  logic       ahead_offer;
+  logic [1:0] ahead_lane;
+
+  always_comb begin
+    logic blocked;
+    blocked     = queue_count == '0 || queue_host[0];
+    ahead       = 1'b0;
+    ahead_offer = 1'b0;
+    ahead_lane  = offer_lane;
+    remove_at   = '0;
+    for (int i = 1; i < DEPTH; i++) begin
+      if (COUNT'(i) < queue_count && !blocked && !ahead) begin
+        if (queue_host[i]) begin
+          blocked = 1'b1;
+        end else if (queue_addr[i] == tag) begin
+          ahead      = 1'b1;
+          ahead_lane = queue_lane[i];
+          remove_at  = COUNT'(i);
+        end
+      end
+    end
+    if (offer && !offer_host && offer_addr == tag && !blocked && !ahead) begin
+      ahead       = 1'b1;
+      ahead_offer = 1'b1;
+    end
+    if (!(reading && stall)) begin
+      ahead       = 1'b0;
+      ahead_offer = 1'b0;
+      remove_at   = '0;
+    end
+  end
+
+  assign take    = select && !stall;
+  assign enqueue = offer && (queue_count != '0 || stall) && !ahead_offer;
+  assign remove  = (queue_count != '0 && take) || (ahead && !ahead_offer);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue_count <= '0;
+    end else begin
+      queue_count <= queue_count + COUNT'(enqueue) - COUNT'(remove);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < DEPTH; i++) begin
+      if (enqueue && queue_count - COUNT'(remove) == COUNT'(i)) begin
+        queue_host[i] <= offer_host;
+        queue_addr[i] <= offer_addr;
+        queue_lane[i] <= offer_lane;
+      end else if (remove && COUNT'(i) >= remove_at && i < DEPTH - 1) begin
+        queue_host[i] <= queue_host[i+1];
+        queue_addr[i] <= queue_addr[i+1];
+        queue_lane[i] <= queue_lane[i+1];
+      end
+    end
+  end
 
   // ===========================================================================
   // Dispatch decision
@@ -175,7 +267,7 @@ module talc_histogram_bank (
     for (int k = 0; k < 4; k++) begin
       if (miss) begin
         pending[k] <= (!host && lane == 2'(k)) ? 2'd1 : 2'd0;
-      end else if (record_hit && reading && lane == 2'(k)) begin
+      end else if (reading && ((record_hit && lane == 2'(k)) || (ahead && ahead_lane == 2'(k)))) begin
         pending[k] <= pending[k] + 2'd1;
       end
     end
@@ -195,9 +287,13 @@ module talc_histogram_bank (
     end
   end
 
-  assign busy = reading || merging;
+  assign busy = reading || merging || queue_count != '0;
 
   assert property (@(posedge clk) disable iff (rst !== 1'b0) !(sweeping && select));
   assert property (@(posedge clk) disable iff (rst !== 1'b0) !(reading && miss));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(offer && full));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) queue_count <= COUNT'(DEPTH));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(ahead && (take || !reading || !tag_valid)));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) remove_at == '0 || (ahead && remove_at < queue_count));
 
 endmodule
