@@ -569,9 +569,13 @@ an update to the open word is added there with saturation. An update to
 another word reads that word, writes the open word back in the next cycle,
 and merges the read data with the updates of that word that arrived
 meanwhile in the cycle after, so a bank starts a new word every second cycle
-at most. Updates leave s1 in order, and one that its bank cannot take yet
-(another word while the open word is written back, or a counter access while
-a word is filled) holds those behind it.
+at most. Each bank has a queue of three items in front of it, so s1 stops
+only when the queue of its own bank is full, and a miss in one bank does not
+hold the records of the other three. A bank takes its items in order, but
+while it reads a word and its head item waits, the oldest queued record for
+that word passes the head and is counted with the fill. A counter access is
+never passed. At one record a cycle, as under dense exchanges, every cycle
+in which s1 stopped would be lost for good.
 
 A counter read or write from the AHB side takes a reserved slot at most every
 8 cycles. It enters the input queue in the same cycle as a record, behind
