@@ -10,8 +10,8 @@ set fp_site               asap7sc7p5t
 set fp_utilisation        0.66
 set fp_utilisation_tol    0.005
 set fp_die_aspect         1.4
-set fp_die_width          210.944
-set fp_die_height         295.192
+set fp_die_width          212.780
+set fp_die_height         297.892
 set fp_core_margin        1.08
 set fp_row_height         0.27
 set fp_site_width         0.054
