@@ -520,15 +520,16 @@ lane-probe: $(RTL_FILES) $(RTL_LIST) tb/talc_hpe_tb.sv tests/probes/talc_lane_pr
 	@grep '^LANE PROBE' $(LANE_PROBE_LOG)
 
 # The probe check must fail on a copy of the vectors whose five-lane lead 60
-# section waits 400 cycles instead of 4 before the asked connection opens.
-# The backlog drains in the wait, so no lane reaches the state there, while
-# the bench still passes and the five-lane lead 40 section still reaches it.
-# The note word ends in the hex of '5 lanes, lead 60' and one zero byte.
+# section waits 400 cycles instead of 24 before the release path. The
+# connection that lane 0 parses turns old in the wait and is written back
+# first, so no lane reaches the state there, while the bench still passes
+# and the five-lane lead 40 section still reaches it. The note word ends in
+# the hex of '5 lanes, lead 60' and one zero byte.
 LANE_PROBE_FAULT = $(BUILD)/lane_probe_fault
 lane-probe-selftest:
 	rm -rf $(LANE_PROBE_FAULT) && mkdir -p $(LANE_PROBE_FAULT)
 	git ls-files -z | xargs -0 tar cf - | tar xf - -C $(LANE_PROBE_FAULT)
-	awk '/^0e/ {lead60 = /35206c616e65732c206c65616420363000$$/} lead60 && /^02/ {sub(/00000004$$/, "00000190")} {print}' \
+	awk '/^0e/ {lead60 = /35206c616e65732c206c65616420363000$$/} lead60 && /^02/ {sub(/00000018$$/, "00000190")} {print}' \
 	  tests/cases/onebank_stim.hex > $(LANE_PROBE_FAULT)/tests/cases/onebank_stim.hex
 	test $$(diff tests/cases/onebank_stim.hex $(LANE_PROBE_FAULT)/tests/cases/onebank_stim.hex | grep -c '^>') -eq 1
 	if $(MAKE) -s -C $(LANE_PROBE_FAULT) BUILD=build_fault lane-probe > $(LANE_PROBE_FAULT).log 2>&1; then \

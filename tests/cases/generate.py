@@ -1986,20 +1986,16 @@ def build_segments():
 BANK_THREE_PATHS = ["/c", "/G", "/k", "/s", "/w", "/O"]
 
 
-def full_contexts_at_release(run, lead, lanes=4):
+def full_contexts_at_release(run, lead):
     """Lane 2 goes idle with all three contexts taken while the distributor
     asks for the connection that it parses. lead is the number of stream
     beats that build the event backlog first. The binding is written for
-    the number of lanes given, four or five."""
-    assert lanes in (4, 5)
+    four lanes."""
     saved_step = run.step
     run.step = lambda: 1
     run.reset_core()
     run.poll_status()
-    if lanes == 4:
-        run.note("one bank, contexts full, lead %d" % lead)
-    else:
-        run.note("contexts full, 5 lanes, lead %d" % lead)
+    run.note("one bank, contexts full, lead %d" % lead)
 
     for path in BANK_THREE_PATHS:
         assert url_bucket(path) & 3 == 3
@@ -2014,10 +2010,9 @@ def full_contexts_at_release(run, lead, lanes=4):
     # Connections opened back to back take the lanes in turn, and after a
     # pause the lowest spare lane comes first. Lane 3 is left with a single
     # connection, so that it holds two fewer than lane 2 and can take the
-    # connection that lane 2 is asked for. Lane 4, where there is one, is
-    # left with a single connection too.
+    # connection that lane 2 is asked for.
     flows = [0x200 + 5 * k for k in range(14)]
-    for flow in flows[:lanes + 3]:
+    for flow in flows[:7]:
         run.beat(flow, 0, ask(), open_=True)
     run.idle(30)
     for flow in flows[8:11]:
@@ -2025,14 +2020,13 @@ def full_contexts_at_release(run, lead, lanes=4):
     run.idle(30)
 
     # Roles
-    streams = [flows[0], flows[1], flows[3]] + flows[4:lanes]
-    written_back, turned_to, quiet = flows[2], flows[lanes + 2], flows[10]
+    streams = [flows[0], flows[1], flows[3]]
+    written_back, turned_to, quiet = flows[2], flows[6], flows[10]
     newcomer, asked = flows[12], flows[13]
     run.beat(written_back, 0, ask(2))
     run.beat(written_back, 0, ask())
 
-    # Backlog streams, one connection on each of lanes 0, 1 and 3. The
-    # connection of lane 4 is streamed only in the burst below.
+    # Backlog streams, one connection on each of lanes 0, 1 and 3
     outstanding = {flow: 1 for flow in streams}
     turn = iter(range(1 << 20))
 
@@ -2061,17 +2055,8 @@ def full_contexts_at_release(run, lead, lanes=4):
     # spare and take it, and must turn spare while the last beat waits. Its
     # event FIFO drains later under the longer backlog, so its last stream
     # beat is left out there.
-    if lanes == 4:
-        stream(2, order=(0, 1))
-        stream(1 if lead == 40 else 0, order=(2,))
-    else:
-        # Lane 4 would be spare as well and take the newcomer while lane 2
-        # is still busy with the asked connection's first beat. A burst of
-        # four beats fills its slots, which ends its spare state, and keeps
-        # it busy until after the ask-back. Lane 3 then takes the asked
-        # connection as with four lanes.
-        stream(1, order=(0, 1))
-        stream(4, order=(3,))
+    stream(2, order=(0, 1))
+    stream(1 if lead == 40 else 0, order=(2,))
     run.idle(4)
     run.beat(asked, 0, b"G /f", open_=True)
     stream(3, order=(0, 1))
@@ -2097,6 +2082,98 @@ def full_contexts_at_release(run, lead, lanes=4):
     run.beat(turned_to, 1, answer * 2)
     run.beat(quiet, 1, answer)
     for flow in streams:
+        while outstanding[flow]:
+            count = min(2, outstanding[flow])
+            run.beat(flow, 1, answer * count)
+            outstanding[flow] -= count
+    run.step = saved_step
+
+
+# Quiet cycles before the five-lane release path. Lane 0 needs about 16 to
+# empty its slots after the longest backlog and turn spare, and its parsed
+# connection turns old 64 to 128 cycles after its last beat.
+FIVE_LANE_GAP = 24
+
+
+def full_contexts_five_lanes(run, lead):
+    """Lane 0 goes idle with all three contexts taken while the distributor
+    asks for the connection that it parses, with five lanes. lead is the
+    number of stream beats played first."""
+    saved_step = run.step
+    run.step = lambda: 1
+    run.reset_core()
+    run.poll_status()
+    run.note("contexts full, 5 lanes, lead %d" % lead)
+
+    cycle = iter(range(1 << 20))
+
+    def ask(count=1):
+        return b"".join(request("G", BANK_THREE_PATHS[next(cycle) % 6], [],
+                                eol=b"\n").data for _ in range(count))
+
+    answer = response(204, "", [], eol=b"\n").data
+
+    # Lane 0 takes three connections and every other lane two, so that no
+    # lane holds two recent connections fewer than another before the
+    # newcomer opens, and no connection is asked back in the stream.
+    flows = [0x200 + 5 * k for k in range(16)]
+    for group in (flows[0:5], flows[5:10], flows[10:11]):
+        for flow in group:
+            run.beat(flow, 0, ask(), open_=True)
+        run.idle(30)
+
+    # Roles
+    parsed, first, second = flows[10], flows[0], flows[5]
+    pairs = [[flows[1], flows[6]], [flows[2], flows[7]], [flows[3], flows[8]]]
+    bodies = [flows[4], flows[9]]
+    newcomer = flows[15]
+    outstanding = {flow: 1 for flow in flows[:11]}
+
+    # Lane 4's connections stay recent on close-delimited bodies
+    for flow in bodies:
+        run.beat(flow, 1, b"HTTP/1.1 200 OK\n\n")
+        outstanding[flow] = 0
+    body_turn = iter(range(1 << 20))
+
+    def one(flow):
+        if outstanding[flow] <= 2:
+            run.beat(flow, 0, ask(2))
+            outstanding[flow] += 2
+        else:
+            run.beat(flow, 1, answer * 2)
+            outstanding[flow] -= 2
+
+    # Stream over lanes 0 to 3 in turn, with a body beat every eighth
+    lane_zero = iter(range(1 << 20))
+    for index in range(lead):
+        if index % 4 == 0:
+            one([parsed, first, second][next(lane_zero) % 3])
+        else:
+            one(pairs[index % 4 - 1][index // 4 % 2])
+        if index % 8 == 7:
+            run.beat(bodies[next(body_turn) % 2], 1, b"x" * 32)
+    one(parsed)
+    run.idle(FIVE_LANE_GAP)
+
+    # Release path. Lane 0 is the lowest spare lane, so the newcomer joins
+    # it behind two long beats and fills its contexts. The next beat finds
+    # its register and slots full with three connections, and the lane now
+    # holds four recent ones against two in each spare lane, so the
+    # distributor asks for the newcomer. The lane parses that one last and
+    # goes idle with the other three in its contexts, none old, and none
+    # written back meanwhile because only the fresh newcomer could leave.
+    one(first)
+    one(second)
+    run.beat(newcomer, 0, b"G /f", open_=True)
+    run.beat(newcomer, 0, b"ile")
+    run.idle(200)
+
+    # Close lines and answer
+    run.beat(newcomer, 0, b" HTTP/1.1\n\n")
+    run.beat(newcomer, 1, answer)
+    for flow in bodies:
+        run.beat(flow, 1, b"", fin=True)
+    for flow in flows[:11]:
         while outstanding[flow]:
             count = min(2, outstanding[flow])
             run.beat(flow, 1, answer * count)
@@ -2190,7 +2267,7 @@ def build_onebank():
     # The same state with five lanes. The sections above are written for
     # four and no longer reach it.
     for lead in (40, 60):
-        full_contexts_at_release(run, lead, lanes=5)
+        full_contexts_five_lanes(run, lead)
         run.check_all()
 
     rate_one_slows(run)
