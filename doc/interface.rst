@@ -104,40 +104,57 @@ in turn).
 
 Otherwise the busiest lane, holding ``c = ceil(N/LANES)`` of ``N`` connections
 in turn, sets the rate at ``8 * N / c`` bytes a cycle (6, 7 and 11 connections
-at five lanes).
+at five lanes). With sixteen connections in turn fifteen stay three to a
+lane, and the sixteenth passes through a lane with room and is written back
+after each of its beats, so that its next beat waits about one cycle for the
+write-back and the rate is ``32 * 16 / 17`` bytes a cycle.
 A connection changes lanes only when the distributor asks for it (section
 9.1), and every move holds the ingress for the state's round trip through the
 flow state store, so a move is asked only under the rules of section 9.1,
 which weigh lanes by the connections that they hold and not by their beats.
-The lanes reach the even assignment after any earlier traffic, at a lower
-rate while the moves take place, so the rates hold whatever came before.
-With sixteen to nineteen connections in turn a lane needs four, one more than
-it keeps, so one of them is written back after every beat, and a next beat
-that comes fewer than about 18 beats later can wait for that write-back.
+Connections left idle by earlier traffic are not counted, so the lanes reach
+the even assignment after any earlier traffic, at a lower rate while the
+moves take place, and the rates hold whatever came before.
+
+Minimum-size exchanges can bring one request and one response every cycle,
+and one record a cycle. The pairing unit issues up to two requests and two
+responses a cycle, one of each in each half of the request queue banks
+(section 9.3), and the histogram takes one record a cycle. The full rate then
+holds while the busy connections spread over both halves. Where all of them
+fall in one half, that half issues one event of each kind a cycle with no
+spare cycle, and each bank conflict costs a cycle of the rate.
 
 The rates in the table below were measured at five lanes by the bench's rate
-and onebank runs, as bytes accepted per cycle over the phase named (run 23).
+and onebank runs, as bytes accepted per cycle over the phase named (run 25).
+The windows of 16 connections, of nine after ten and of the dense exchanges
+are 2,000 beats after 1,000 of warm-up.
 
-==================================================  ==========================
-Stream                                              Bytes a cycle
-==================================================  ==========================
-4, 5, 8, 9, 10, 12, 20 or 64 connections in turn    32.00
-6, 7 or 11 connections in turn                      24.00, 28.00, 29.33
-16 connections in turn                              27.31
-8 connections in turn, two beats each               32.00
-9 connections in turn, two beats each               32.00
-13 connections in bursts of two beats               32.00
-5 connections, one slowed to a beat in nine         32.00
-8 in turn, then 6 after two stop                    24.25
-The same 8 resuming                                 31.75
-4 to 16 active connections interleaved at random    24.95
-==================================================  ==========================
+====================================================  ========================
+Stream                                                Bytes a cycle
+====================================================  ========================
+4, 5, 8, 9, 10, 12, 20 or 64 connections in turn      32.00
+6, 7 or 11 connections in turn                        24.00, 28.00, 29.33
+16 connections in turn, exchanges or body beats       30.12
+9 connections in turn after 10 others                 32.00
+8 connections in turn, two beats each                 32.00
+9 connections in turn, two beats each                 32.00
+13 connections in bursts of two beats                 32.00
+5 connections, one slowed to a beat in nine           32.00
+8 connections, two minimum requests or responses a    32.00
+beat (0x100 to 0x107)
+8 connections sharing ``f[2:0]``, one minimum         32.00
+exchange in two beats (0x303 + 8i)
+8 in turn, then 6 after two stop                      24.25
+The same 8 resuming                                   31.75
+4 to 16 active connections interleaved at random      22.72
+====================================================  ========================
 
 Counts of 13 to 15, 17 to 19, 24 and 32 connections in turn were measured
-only with release 1.0's four lanes (runs 08 and 16) and are not
-given here. The bench holds the floor of 32 bytes a cycle only on eight and
-sixty-four connections and on four after mixed traffic, and sign-off holds a
-goal of 32 on every rate figure.
+only with release 1.0's four lanes (runs 08 and 16) and are not given here.
+The bench holds the floor of 32 bytes a cycle on eight and sixty-four
+connections, on four after mixed traffic, on nine after ten and on the two
+dense-exchange streams, and a floor of 30.11 on sixteen connections of body
+beats. Sign-off holds a goal of 32 on every rate figure.
 
 Flow state banks are selected by ``bank = f[1:0] ^ f[3:2] ^ f[5:4] ^ f[7:6] ^
 f[9:8]`` of the flow ID ``f``, so regular ID sets (strides of 4, 16 or 64)

@@ -935,8 +935,8 @@ def body_stream(run, flow, count, open_=True):
 SIXTEEN_BODY_FLOWS = [0x000, 0x001, 0x002, 0x003, 0x005, 0x004, 0x007, 0x006,
                       0x00A, 0x00B, 0x008, 0x009, 0x00F, 0x00E, 0x00D, 0x00C]
 
-# Interface Specification, section 3.2, table
-SIXTEEN_FLOOR = 2731
+# Interface Specification, section 3.2: 32 x 16 / 17, in hundredths below it
+SIXTEEN_FLOOR = 3011
 
 
 def rate_sixteen_body(run):
