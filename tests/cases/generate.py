@@ -1319,6 +1319,51 @@ def length_sweeps(run):
     assert run.engine.counters["ERRORS"] == 0
 
 
+def pairing_half(flow):
+    """Half of the request queue banks that holds the entries of a flow."""
+    return (flow >> 1 ^ flow >> 2 ^ flow >> 4 ^ flow >> 5 ^ flow >> 6
+            ^ flow >> 7) & 1
+
+
+# Connections of pairing half 0, two in each flow state bank
+HALF_ZERO_FLOWS = [0x300, 0x301, 0x306, 0x307, 0x308, 0x309, 0x30E, 0x30F]
+
+
+def drops_in_one_half(run, rounds):
+    """Dense requests and responses of eight connections in one pairing
+    half, every other one with dropped requests, so that records with and
+    without the drops flag follow each other through the half's response
+    wait queue."""
+    assert all(pairing_half(f) == 0 for f in HALF_ZERO_FLOWS)
+    turn = iter(range(1 << 20))
+    first = len(run.expected)
+
+    # Buckets in one histogram bank, in turn over its words, hold the
+    # record FIFO back, so responses often wait behind the one in s1
+
+    def asks():
+        return b"".join(request("G", BANK_THREE_PATHS[next(turn) % 6], [],
+                                eol=b"\n").data for _ in range(2))
+
+    answers = response(204, "", [], eol=b"\n").data * 2
+
+    # A dropping connection sends six requests, of which four are queued,
+    # and six responses, of which the last two are skipped
+    lists = []
+    for index, flow in enumerate(HALF_ZERO_FLOWS):
+        count = 3 if index % 2 == 0 else 2
+        beats = []
+        for _ in range(rounds):
+            beats += [(flow, 0, asks(), False, False) for _ in range(count)]
+            beats += [(flow, 1, answers, False, False) for _ in range(count)]
+        beats[0] = beats[0][:3] + (True, False)
+        lists.append(beats)
+    run.beats(round_robin(lists))
+
+    flags = [record >> 62 & 1 for record, _, _ in run.expected[first:]]
+    assert len(flags) == 32 * rounds and sum(flags) == 16 * rounds
+
+
 def build_drops():
     run = Run("drops", 5)
     rng = run.rng
@@ -1433,6 +1478,11 @@ def build_drops():
             run.beat(flow, 1, b"HTTP/1.1 204 \r\n\r\n", time=sent + 1000 * (k + 1))
         run.time = sent + 5000
     run.drain()
+    run.check_all()
+
+    run.note("drops in one pairing half")
+    run.step = lambda: rng.randint(1, 64)
+    drops_in_one_half(run, 8)
     run.check_all()
     return run
 
