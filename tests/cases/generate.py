@@ -2145,15 +2145,19 @@ def full_contexts_at_release(run, lead):
 FIVE_LANE_GAP = 24
 
 
-def full_contexts_five_lanes(run, lead):
-    """Lane 0 goes idle with all three contexts taken while the distributor
-    asks for the connection that it parses, with five lanes. lead is the
-    number of stream beats played first."""
+def full_contexts_five_lanes(run, lead, lane=0):
+    """A lane, 0 or 2, goes idle with all three contexts taken while the
+    distributor asks for the connection that it parses, with five lanes.
+    lead is the number of stream beats played first."""
+    assert lane in (0, 2)
     saved_step = run.step
     run.step = lambda: 1
     run.reset_core()
     run.poll_status()
-    run.note("contexts full, 5 lanes, lead %d" % lead)
+    if lane == 0:
+        run.note("contexts full, 5 lanes, lead %d" % lead)
+    else:
+        run.note("contexts full, lane %d, lead %d" % (lane, lead))
 
     cycle = iter(range(1 << 20))
 
@@ -2163,27 +2167,22 @@ def full_contexts_five_lanes(run, lead):
 
     answer = response(204, "", [], eol=b"\n").data
 
-    # Lane 0 takes three connections and every other lane two, so that no
-    # lane holds two recent connections fewer than another before the
-    # newcomer opens, and no connection is asked back in the stream.
+    # The chosen lane takes three connections and every other lane two, so
+    # that no lane holds two recent connections fewer than another before
+    # the newcomer opens, and no connection is asked back in the stream.
     flows = [0x200 + 5 * k for k in range(16)]
-    for group in (flows[0:5], flows[5:10], flows[10:11]):
+    for group in (flows[0:5], flows[5:10]):
         for flow in group:
             run.beat(flow, 0, ask(), open_=True)
         run.idle(30)
+    held = [[flows[k], flows[k + 5]] for k in range(5)]
+    outstanding = {flow: 1 for flow in flows[:10]}
 
     # Roles
-    parsed, first, second = flows[10], flows[0], flows[5]
-    pairs = [[flows[1], flows[6]], [flows[2], flows[7]], [flows[3], flows[8]]]
-    bodies = [flows[4], flows[9]]
+    parsed, (first, second) = flows[10], held[lane]
+    pairs = held[:lane] + held[lane + 1:4]
+    bodies = held[4]
     newcomer = flows[15]
-    outstanding = {flow: 1 for flow in flows[:11]}
-
-    # Lane 4's connections stay recent on close-delimited bodies
-    for flow in bodies:
-        run.beat(flow, 1, b"HTTP/1.1 200 OK\n\n")
-        outstanding[flow] = 0
-    body_turn = iter(range(1 << 20))
 
     def one(flow):
         if outstanding[flow] <= 2:
@@ -2193,11 +2192,30 @@ def full_contexts_five_lanes(run, lead):
             run.beat(flow, 1, answer * 2)
             outstanding[flow] -= 2
 
-    # Stream over lanes 0 to 3 in turn, with a body beat every eighth
-    lane_zero = iter(range(1 << 20))
+    # Every lane stays spare once its beats are parsed until it is sent a
+    # new connection or its copy and slots fill. Three beats in a row fill
+    # each lane below the chosen one, so that a new connection passes it.
+    def fill_below():
+        for low, high in held[:lane]:
+            for flow in (low, high, low):
+                one(flow)
+
+    fill_below()
+    run.beat(parsed, 0, ask(), open_=True)
+    outstanding[parsed] = 1
+    run.idle(30)
+
+    # Lane 4's connections stay recent on close-delimited bodies
+    for flow in bodies:
+        run.beat(flow, 1, b"HTTP/1.1 200 OK\n\n")
+        outstanding[flow] = 0
+    body_turn = iter(range(1 << 20))
+
+    # Stream over lanes 0 to 3, with a body beat every eighth
+    chosen = iter(range(1 << 20))
     for index in range(lead):
         if index % 4 == 0:
-            one([parsed, first, second][next(lane_zero) % 3])
+            one([parsed, first, second][next(chosen) % 3])
         else:
             one(pairs[index % 4 - 1][index // 4 % 2])
         if index % 8 == 7:
@@ -2205,13 +2223,15 @@ def full_contexts_five_lanes(run, lead):
     one(parsed)
     run.idle(FIVE_LANE_GAP)
 
-    # Release path. Lane 0 is the lowest spare lane, so the newcomer joins
-    # it behind two long beats and fills its contexts. The next beat finds
-    # its register and slots full with three connections, and the lane now
-    # holds four recent ones against two in each spare lane, so the
-    # distributor asks for the newcomer. The lane parses that one last and
-    # goes idle with the other three in its contexts, none old, and none
-    # written back meanwhile because only the fresh newcomer could leave.
+    # Release path. The chosen lane is the lowest spare lane, so the
+    # newcomer joins it behind two long beats and fills its contexts. The
+    # next beat finds its register and slots full with three connections,
+    # and the lane now holds four recent ones against two in each spare
+    # lane, so the distributor asks for the newcomer. The lane parses that
+    # one last and goes idle with the other three in its contexts, none
+    # old, and none written back meanwhile because only the fresh newcomer
+    # could leave.
+    fill_below()
     one(first)
     one(second)
     run.beat(newcomer, 0, b"G /f", open_=True)
@@ -2318,6 +2338,12 @@ def build_onebank():
     # four and no longer reach it.
     for lead in (40, 60):
         full_contexts_five_lanes(run, lead)
+        run.check_all()
+
+    # Lane 2 in the same state, so that a connection that it parks while its
+    # contexts are full would overwrite one of them
+    for lead in (40, 60):
+        full_contexts_five_lanes(run, lead, lane=2)
         run.check_all()
 
     rate_one_slows(run)
