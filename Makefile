@@ -502,12 +502,14 @@ reset-cone-selftest:
 
 # Each five-lane contexts-full section of the onebank run must bring a lane
 # to the state that it is written for: idle, all three contexts taken, and
-# asked for the connection that it parses. The sections written for four
+# asked for the connection that it parses, and the lane 2 sections must
+# bring lane 2 there. The sections written for four
 # lanes stay in the run, but with five lanes no lane reaches the state in
 # them, so they are not checked. The probe binds into the lanes, so the
 # check runs on the RTL alone.
 LANE_PROBE_LOG     := $(BUILD)/lane_probe/run.log
 LANE_PROBE_SECTION := contexts full, 5 lanes, lead
+LANE_PROBE_LANE2   := contexts full, lane 2, lead
 LANE_PROBE_LEADS   := 40 60
 
 lane-probe: $(RTL_FILES) $(RTL_LIST) tb/talc_hpe_tb.sv tests/probes/talc_lane_probe.sv tests/cases/onebank_stim.hex
@@ -516,6 +518,8 @@ lane-probe: $(RTL_FILES) $(RTL_LIST) tb/talc_hpe_tb.sv tests/probes/talc_lane_pr
 	@for lead in $(LANE_PROBE_LEADS); do \
 	  grep -q "^LANE PROBE .*section '$(LANE_PROBE_SECTION) $$lead'" $(LANE_PROBE_LOG) \
 	    || { echo "lane-probe: no lane reached the state in the five-lane section with lead $$lead"; exit 1; }; \
+	  grep -q "^LANE PROBE .*g_lane\[2\].*section '$(LANE_PROBE_LANE2) $$lead'" $(LANE_PROBE_LOG) \
+	    || { echo "lane-probe: lane 2 did not reach the state in its section with lead $$lead"; exit 1; }; \
 	done
 	@grep '^LANE PROBE' $(LANE_PROBE_LOG)
 
