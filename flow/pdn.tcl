@@ -35,8 +35,8 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $pdn_m6_m7_cut_pitch
 
 # Only AHB and scan wires cross the macro rows, so the grid takes more of
 # M5 and M6 there to carry the SRAM current (M7 gets added straps below).
-# The halo is half the row halo upright, so that the core's M5 straps still
-# reach the first rail beside each macro.
+# The halo is 0.5 um upright, inside the rows cut by the row halo, so that
+# the core's M5 straps still reach the first rail beside each macro.
 define_pdn_grid -name sram -macro -cells {fakeram_256x128 fakeram_256x64} \
   -voltage_domains CORE -halo $pdn_macro_halo
 add_pdn_stripe -grid sram -layer M5 -width $pdn_macro_m5_width -pitch $pdn_macro_m5_pitch -offset 1.0

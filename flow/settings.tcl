@@ -21,7 +21,11 @@ set fp_site_width         0.054
 # -----------------------------------------------------------------------------
 
 set macro_pin_channel     7.0
-set macro_halo            1.0
+# Two rows are cut above and below each macro row, so that the wires that
+# cross from the band into a pin channel sideways find free tracks at the
+# row's edge. With one row, the mended netlist overflowed M6 by one track
+# above the north-west corner of FS2, on FS1 write data from logic near FS3.
+set macro_halo            2.0
 set macro_pin_pitch       0.048
 set macro_row_south       {FS0 FS1 FS2 FS3 RQ0 RQ1 RQ2 RQ3}
 set macro_row_north       {HG0 HG1 HG2 HG3 RQ4 RQ5 RQ6 RQ7}

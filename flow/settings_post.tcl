@@ -52,12 +52,13 @@ set grt_clock_layers           M4-M7
 # 0.25) 2 to 12 edges overflowed by one track, at the band's edges over the
 # request-queue macros and on M2 in the strip below the south row. Total use
 # was 30 to 34% and M2 only 20%, so the shares were lowered where the
-# misses were, and M2 keeps back none.
+# misses were, and M2 keeps back none. M5 keeps back none either: it
+# overflowed by a track at the same FS2 corner as M6 (see macro_halo).
 set grt_layer_adjustment {
   M2 0.00
   M3 0.05
   M4 0.05
-  M5 0.03
+  M5 0.00
   M6 0.10
   M7 0.15
 }
