@@ -117,12 +117,18 @@ the even assignment after any earlier traffic, at a lower rate while the
 moves take place, and the rates hold whatever came before.
 
 Minimum-size exchanges can bring one request and one response every cycle,
-and one record a cycle. The pairing unit issues up to two requests and two
-responses a cycle, one of each in each half of the request queue banks
-(section 9.3), and the histogram takes one record a cycle. The full rate then
-holds while the busy connections spread over both halves. Where all of them
-fall in one half, that half issues one event of each kind a cycle with no
-spare cycle, and each bank conflict costs a cycle of the rate.
+and one record a cycle, and the two conditions above then do not suffice.
+The pairing unit issues up to two requests and two responses a cycle, one of
+each in each half of the request queue banks (section 9.3), and the
+histogram takes one record a cycle while its bank queues absorb the misses
+(section 8). Such streams therefore also need their busy connections to
+spread over both halves of the request queue banks, and their records to
+take no more than two words of one histogram bank in turn. Where all busy
+connections fall in one half, that half issues one event of each kind a
+cycle with no spare cycle, and each bank conflict costs a cycle of the rate
+(about 74% of the events on connections 0x000, 0x100, 0x200 and 0x300). Four
+words of one histogram bank taken in strict turn are counted at one record
+every second cycle.
 
 The rates in the table below were measured at five lanes by the bench's rate
 and onebank runs, as bytes accepted per cycle over the phase named (run 25).
@@ -410,7 +416,9 @@ latencies of at least ``2^(base+15)`` ns. Counters are 32 bits and saturate at
 
 A counter read or write enters the histogram unit in a reserved slot, at most
 one every 8 cycles, beside the record taken in the same cycle and behind it.
-The slot never holds back a record. A counter read sees every update whose
+The slot takes no place of a record at the input, but it takes one cycle of
+the unit's dispatch, so while records come every cycle each counter access
+costs one record cycle. A counter read sees every update whose
 record entered the unit before or with its slot. A counter write sets the
 counter, and updates that enter after its slot add to the written value. In
 traffic, which updates fall before a read or write is free; with no traffic in
@@ -467,7 +475,8 @@ which counts ticks of 64 cycles without a beat of the connection, up to 3.
 The age restarts at each beat and follows the connection between the parse
 register and the contexts. A context is old at age 2 or more, which is 64 to
 128 cycles or more after the last beat, and stale at age 3. A lane's clock
-runs while it holds a context that is not stale.
+runs while it holds a connection that is not stale, in its parse register or
+a context.
 
 When a lane turns to another connection, the state that it leaves takes the
 context that the new connection frees, so a turn never waits for a
@@ -485,9 +494,9 @@ write-back. A lane writes a context back in two cases:
   connection finds the holding lane's slots full with beats of more than one
   connection, and another lane is spare, has a free slot and a free context,
   and holds at least two connections fewer than the full lane.
-  Connections are counted in the parse register and in contexts that are
-  neither marked for write-back nor stale, so connections left idle by
-  earlier traffic do not count. The beat then waits, as
+  Connections are counted in the parse register and in contexts, except
+  those that are stale or marked for write-back, so connections left idle
+  by earlier traffic do not count. The beat then waits, as
   under rule 2, and takes rule 3 once the state is written back, among the
   lanes other than the one that wrote it back and with the spare class
   narrowed to the lanes that allowed the request. A connection that the lane
@@ -599,10 +608,12 @@ through a 2-stage synchroniser in its own domain, whose stages are cleared as
 the reset falls and released by its clock. The core reset then passes two
 more ``clk`` stages and a third for the core registers, so that no core
 register takes the reset from the port (section 11.2). The core's ready flag
-falls at the third ``clk`` edge of the reset and reaches the AHB side through
-a 2-stage ``hclk`` synchroniser, at most three ``clk`` and three ``hclk``
-cycles after the fall (10.1 ns). The 12 cycles (10.4 ns) make sure that
-STATUS bit 0 reads 0 from the release of ``rst_n`` on. The AHB slave leaves
+falls at the third ``clk`` edge of the reset, at most 2.6 ns after the fall,
+and reaches the first stage of its 2-stage ``hclk`` synchroniser within one
+core period. The first ``hclk`` edge at least a set-up time later takes it,
+and the second stage passes it one ``hclk`` cycle after that, so the AHB
+side sees the flag low at most 8.5 ns after the fall. The 12 cycles (10.4
+ns) make sure that STATUS bit 0 reads 0 from the release of ``rst_n`` on. The AHB slave leaves
 reset 2 ``hclk`` cycles after ``hresetn`` rises, and the core registers 5
 ``clk`` cycles after ``rst_n`` rises. ``hclk`` may be stopped while no
 transfer is in progress and both resets are high.
@@ -643,7 +654,9 @@ from reset. The fabric side keeps running.
 
 ``hresetn`` returns the AHB slave to idle. From the fall of ``hresetn`` until
 the slave leaves reset, ``hreadyout`` is 1 and ``hresp`` is 0, whatever
-transfer was in progress. A core-side write in its data phase
+transfer was in progress. The data of a read in its data phase when
+``hresetn`` falls is undefined, since AHB-Lite resets the master with the
+slave. A core-side write in its data phase
 when ``hresetn`` falls may or may not take effect, and the outcome is free.
 The core keeps parsing, and no core register changes otherwise.
 

@@ -487,8 +487,11 @@ timing without wires (119.5 ps at high effort), and the same flow then
 closed setup at +3.6 ps after routing, with hold met, no overflow, no
 router DRC and 20.0% SLVT (run 23).
 
-``LANES`` is therefore 5 in the design. The engine synthesizes to 108,062
-cells, 16,504 to 16,939 a lane, within the 115,000 of this section's rule.
+``LANES`` is therefore 5 in the design. The engine synthesized to 108,062
+cells, 16,504 to 16,939 a lane, within the 115,000 of this section's rule
+(run 23). With the two pairing halves, the histogram bank queues and the
+lane binding of run 25 it synthesizes to 113,803 cells, 16,460 to 17,277 a
+lane, still within that rule and within the 120,000 of the size limit.
 At four lanes the measures that keep the lane's cycle behaviour bring the
 engine to 100,269 cells, and that netlist at an outline from 66% showed
 -20.1 ps at the clock tree stage and 2 tracks of global-route overflow (run
@@ -583,8 +586,9 @@ it, and is served by its bank like an update: a read of the open word
 answers from the registers, and a read of another word opens it. The
 registered ``rec_ready`` promises room for a record and a host item in the
 next cycle, so it is high while the queue holds two entries or fewer, and
-four entries cover both pushes. The readout of a counter therefore never
-costs a record cycle.
+four entries cover both pushes. A counter access therefore takes no place
+of a record at the input, but it takes one dispatch cycle of s1, so while
+records come every cycle each access costs one record cycle.
 
 3. Memories
 ===========
@@ -672,8 +676,15 @@ a die 1.4 times as tall as wide. With four lanes (run 11) the core was
 210.6 x 295.65 um (62,264 um2, 66.03%) in a die of 212.78 x 297.89 um. With
 five lanes (runs 22 and 23) the die is 210.944 x 295.192 um (62,269 um2,
 1.3994:1), its core of 61,157 um2 starts 66.03% full of the synthesized
-cells and macros, whose area the table above gives for four lanes. Placement raises the cell area to 19,738
-um2 with taps and buffers, or 71.3% of the core (run 23).
+cells and macros, whose area the table above gives for four lanes.
+The netlist of run 25, with the two pairing halves and the histogram bank
+queues, has 113,803 instances of 41,358.7 um2 with the macros, and 66% of
+it would need a die of about 63,800 um2, over the 63,400 um2 of the
+outline's limit. The die therefore went back to the largest outline within
+the limit, 212.780 x 297.892 um (63,386 um2, 1.4:1), with a core of 210.6 x
+295.65 um that the netlist fills to 66.42% at the start, within the flow's
+tolerance of 0.5 points. Placement raises that to 71.9% with taps and
+buffers (run 25).
 
 5.2 Macro rows
 --------------
