@@ -522,3 +522,77 @@ runs. The plan of section 2.1 now holds the fixes below.
      - The table is corrected. The Interface Specification keeps describing
        the built design, release 1.0's, while ``LANES`` stays 4.
      - not applicable
+
+2.3 Review of the rate and reset mends
+--------------------------------------
+
+The mends of run 25 (two pairing halves, histogram bank queues, the lane
+binding of fresh and old connections, and the core reset's two more stages)
+were reviewed by a reader who had no part in them and who had the
+requirements, the plan and the specification. The reader worked cases
+through the documents and checked some with unit benches of the pairing
+and histogram units, which are not part of the project. The documents now
+hold the fixes below, and no RTL was changed for them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - Connections 0x000, 0x100, 0x200 and 0x300 meet both stream
+       conditions of section 3.2 but all fall in pairing half 0. Under
+       dense exchanges that half needs three bank accesses a cycle on four
+       single-port banks and passes 74% of the events.
+     - medium
+     - Section 3.2 states that dense exchanges also need their busy
+       connections in both halves, with this figure. A bank map with the
+       parity of the whole word address spreads every power-of-two stride
+       but leaves other one-half sets, so the condition stays.
+     - unit bench of the review only; no bench section
+   * - M2
+     - Four templates whose records take four words of one histogram bank
+       in strict turn are counted at 0.50 records a cycle.
+     - low
+     - Section 3.2 states the condition (no more than two words of one
+       bank in turn) and the figure.
+     - unit bench of the review only
+   * - M3
+     - At one record a cycle each counter access costs a record cycle,
+       where the plan said that readout never costs one.
+     - low
+     - Plan 2.4 and Interface Specification 8 say so.
+     - not applicable
+   * - M4
+     - A read in wait states when ``hresetn`` falls ends with HREADYOUT
+       high and the previous read's data.
+     - low
+     - Section 11.3 states that such read data is undefined, since AHB-Lite
+       resets the master with the slave.
+     - not applicable
+   * - M5
+     - The STATUS derivation of section 11.1 left out the crossing delay.
+     - low
+     - Restated with one core period of crossing: the flag is seen low at
+       most 8.5 ns after the fall, within the 10.4 ns of the minimum reset.
+     - ``test=resets`` at the minimum length (zero-delay crossing)
+   * - M6
+     - Section 9.1 read literally let a connection held only in the parse
+       register count as recent and keep the lane's clock stopped.
+     - low
+     - Reworded to cover the parse register, as the RTL does.
+     - ``test=rate``, nine connections after ten
+   * - M7
+     - Run 25 was cited before its record existed.
+     - low
+     - The record and its row in the run table are written.
+     - not applicable
+   * - M8
+     - The plan's outline and cell figures predated the mended netlist.
+     - low
+     - Sections 2.2 and 5.1 give the netlist and outline of run 25.
+     - not applicable
