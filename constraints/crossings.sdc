@@ -18,8 +18,3 @@ set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {rst_n hresetn}]
 # The synchronizers make the release safe at any phase, so no hold check.
 set_false_path -hold -from [get_ports {rst_n hresetn}]
-
-# The fabric reset forces HREADYOUT high and HRESP to OKAY from its fall,
-# through the synchronizer's clear, as AHB-Lite asks of a slave in reset.
-# That edge has no clock relation to the AHB master, so it is not timed.
-set_false_path -from [get_ports hresetn] -to [get_ports {hreadyout hresp}]
