@@ -234,23 +234,23 @@ on every count of four or more connections. It is not reached.
   cells at six lanes (engine 120,145), where six lanes within 115,000 cells
   need about 14,870 a lane. Six lanes therefore do not fit.
 - Five lanes (run 23) are the design now: measures L1, L2, L5, L7 and L8 in
-  the lane, one write-buffer entry a lane in the flow store, and the
-  outline set again from 66% (210.944 x 295.192 um, 62,269 um2). Routed
-  with the high-effort netlist, the state loop missed setup by 39.7 ps (run
-  22). With the top-effort netlist it meets (+3.6 ps), with every other
-  result of the flow in its limits. Five lanes reach 32 bytes a cycle on 5,
-  9, 10, nine in pairs and both binding cases, and stay below on 6, 7, 11,
-  16, interleaved and after a stop.
+  the lane, one write-buffer entry a lane in the flow store, and synthesis
+  at top effort, which closed the state loop. With the mends of run 25 the
+  outline is release 1.0's again (212.780 x 297.892 um, 63,386 um2). Five
+  lanes reach 32 bytes a cycle on 5, 9, 10, nine in pairs, nine after ten,
+  both binding cases and dense exchanges, and stay below on 6, 7, 11, 16,
+  interleaved and after a stop.
 - The plan's six-lane binding is derived but not built, and no binding that
   moves connections among five lanes is derived.
-- The Release Notes and the Integration Guide describe release 1.0 (the
-  guide also notes the pin order since then); the Interface Specification,
-  section 3.2, and the Implementation Plan describe five lanes.
+- The Release Notes describe release 1.0. The Integration Guide describes
+  release 1.0 with the pin order and the reset edges since then, and the
+  Interface Specification and the Implementation Plan describe the
+  five-lane design of run 25.
 - Closed since release 1.0: the pin order (commit e48798b, `make
   check-pins` in CI), the cause of the resets run's stop in the four-state
   simulator (a race in the locked bench, run 21), the lane probe's
   self-test (commit e08b13a), the bench sections of review rows B5 and B6,
-  and the lane probe's five-lane sections.
+  the lane probe's five-lane sections, and the six faults of run 25.
 
 ## Use
 
@@ -260,7 +260,8 @@ The test command, which CI runs, is:
 
 It runs the model's unit tests, the seven-metal set-up check, the GDS layer
 check, the size report and the four-state reset check with their
-self-tests, the lane probe of the onebank run with its self-test, `signoff
+self-tests, the reset cone check, the lane probe of the onebank run and the
+reset probe of the resets run with their self-tests, `signoff
 run signoff/talc_hpe.toml --only lock,design,bench,coverage,mutants`, the
 flow at full size through detailed routing, the ECO stage and the GDS, the
 floorplan, unit picture, route, SLVT, scan shift and scan_en tree checks
