@@ -25,7 +25,7 @@ module talc_pairing #(
 
   localparam int INDEX = (LANES > 1) ? $clog2(LANES) : 1;
   localparam int ENTRY = 57;
-  localparam int DEPTH = 6;
+  localparam int DEPTH = 8;
   localparam int WAIT  = 3;
 
   // ===========================================================================
@@ -47,12 +47,12 @@ module talc_pairing #(
   // The bank {f[1], slot} is turned by parities of the word address f[9:2],
   // so that regular ID sets, sets that share a flow state bank and
   // connections whose slots advance together spread over the banks. For one
-  // word address the map stays one to one. Bank bit 2 depends on the flow
-  // alone, so all entries of a connection lie in one half of the banks.
+  // word address the map stays one to one. Bank bit 2 also takes slot bit 0,
+  // so the entries of every connection alternate between the two halves.
   function automatic logic [2:0] bank_of(input logic [7:0] addr, input logic side, input logic [1:0] slot);
     logic       half;
     logic [1:0] turn;
-    half = side ^ addr[0] ^ addr[2] ^ addr[3] ^ addr[4] ^ addr[5];
+    half = side ^ slot[0] ^ addr[0] ^ addr[2] ^ addr[3] ^ addr[4] ^ addr[5];
     turn = {addr[0] ^ addr[3] ^ addr[5] ^ addr[6], addr[1] ^ addr[4] ^ addr[5] ^ addr[7]};
     return {half, slot ^ turn};
   endfunction
@@ -85,12 +85,41 @@ module talc_pairing #(
 
   assign in_flight = 4'(half_flight[0]) + 4'(half_flight[1]);
 
+  // responses taken but not issued, in s1 or waiting
+  logic             held_valid    [2][WAIT+1];
+  logic             held_behind   [2][WAIT+1];
+  logic [9:0]       held_flow     [2][WAIT+1];
+  logic [1:0]       held_slot     [2][WAIT+1];
+  logic [LANES-1:0] held_match    [2][WAIT+1];
+  logic [LANES-1:0] flow_held     [2];
+  logic [LANES-1:0] flow_behind   [2];
+
+  for (genvar h = 0; h < 2; h++) begin : g_flow_held
+    always_comb begin
+      flow_held[h]   = '0;
+      flow_behind[h] = '0;
+      for (int k = 0; k <= WAIT; k++) begin
+        for (int i = 0; i < LANES; i++) begin
+          held_match[h][k][i] = held_valid[h][k] && held_flow[h][k] == ev_flow[i*10 +: 10];
+        end
+        flow_held[h]   = flow_held[h] | held_match[h][k];
+        flow_behind[h] = flow_behind[h] | (held_behind[h][k] ? held_match[h][k] : '0);
+      end
+    end
+  end
+
   // ===========================================================================
   // Halves
   // ===========================================================================
   // Each half owns four banks and has its own request and response paths, so
   // the unit issues up to two requests and two responses a cycle. The events
-  // of one connection all go to one half and keep their order there.
+  // of one entry all go to one half and keep their order there.
+  //
+  // Records of a connection must leave in order, but its responses alternate
+  // between the halves. A response taken while the other half holds an
+  // unissued response of its connection is marked behind, and issues only
+  // once the other half holds none. No response of that connection is taken
+  // into the other half while it is marked, so it waits only for older ones.
   function automatic logic [1:0] wait_step(input logic [1:0] pointer, input logic [1:0] step);
     logic [2:0] sum;
     sum = 3'(pointer) + 3'(step);
@@ -169,6 +198,11 @@ module talc_pairing #(
     // set while the response in s1 entered s1 before the request in s1
     logic             response_older;
 
+    // older responses of the connection wait in the other half
+    logic             rsp_s1_behind;
+    logic             take_behind;
+    logic             other_holds;
+
     // events waiting behind s1, oldest at the read pointer
     logic [9:0]       request_wait_flow  [WAIT];
     logic [1:0]       request_wait_slot  [WAIT];
@@ -184,6 +218,7 @@ module talc_pairing #(
     logic [9:0]       response_wait_status [WAIT];
     logic             response_wait_drops  [WAIT];
     logic [47:0]      response_wait_time   [WAIT];
+    logic             response_wait_behind [WAIT];
     logic [WAIT-1:0]  response_wait_valid;
     logic [1:0]       response_wait_read;
     logic [1:0]       response_wait_write;
@@ -206,19 +241,17 @@ module talc_pairing #(
 
     always_comb begin
       for (int i = 0; i < LANES; i++) begin
-        logic        response_waits;
-        logic        here;
-        logic [11:0] entry;
-        entry          = {ev_flow[i*10 +: 10], ev_slot[i*2 +: 2]};
+        logic response_waits;
+        logic here;
         here           = lane_bank[i][2] == 1'(h);
-        response_waits = rsp_s1_valid && {rsp_s1_flow, rsp_s1_slot} == entry;
-        for (int k = 0; k < WAIT; k++) begin
-          if (response_wait_valid[k] && {response_wait_flow[k], response_wait_slot[k]} == entry) begin
+        response_waits = 1'b0;
+        for (int k = 0; k <= WAIT; k++) begin
+          if (held_match[h][k][i] && held_slot[h][k] == ev_slot[i*2 +: 2]) begin
             response_waits = 1'b1;
           end
         end
         request_heads[i]  = ev_valid[i] && !ev_response[i] && here && !response_waits;
-        response_heads[i] = ev_valid[i] && ev_response[i] && here;
+        response_heads[i] = ev_valid[i] && ev_response[i] && here && !flow_behind[1-h][i];
       end
     end
 
@@ -294,8 +327,21 @@ module talc_pairing #(
     assign request_held   = req_s3_valid && req_s3_bank == req_s1_bank && !request_no_read;
     assign response_held  = req_s3_valid && req_s3_bank == rsp_s1_bank && !response_no_read;
     assign bank_clash     = req_s1_bank == rsp_s1_bank && !request_no_read && !response_no_read;
+
+    // a response marked behind waits while the other half holds its connection
+    always_comb begin
+      other_holds = 1'b0;
+      for (int k = 0; k <= WAIT; k++) begin
+        if (held_valid[1-h][k] && held_flow[1-h][k] == rsp_s1_flow) begin
+          other_holds = 1'b1;
+        end
+      end
+    end
+
+    assign take_behind    = flow_held[1-h][response_lane];
     assign request_ready  = req_s1_valid && !request_held;
-    assign response_ready = rsp_s1_valid && credit && !response_held && !request_before;
+    assign response_ready = rsp_s1_valid && credit && !response_held && !request_before
+                         && !(rsp_s1_behind && other_holds);
 
     assign response_issue = response_ready && !(request_ready && bank_clash && !response_older);
     assign request_issue  = request_ready && !(response_ready && bank_clash && response_older);
@@ -521,6 +567,7 @@ module talc_pairing #(
           response_wait_status[i] <= ev_status[response_lane*10 +: 10];
           response_wait_drops[i]  <= ev_drops[response_lane];
           response_wait_time[i]   <= ev_time[response_lane*48 +: 48];
+          response_wait_behind[i] <= take_behind;
         end
       end
     end
@@ -560,6 +607,7 @@ module talc_pairing #(
             rsp_s1_status <= response_wait_status[k];
             rsp_s1_drops  <= response_wait_drops[k];
             rsp_s1_time   <= response_wait_time[k];
+            rsp_s1_behind <= response_wait_behind[k];
           end
         end
       end else if (response_from_lane) begin
@@ -569,6 +617,9 @@ module talc_pairing #(
         rsp_s1_status <= ev_status[response_lane*10 +: 10];
         rsp_s1_drops  <= ev_drops[response_lane];
         rsp_s1_time   <= ev_time[response_lane*48 +: 48];
+        rsp_s1_behind <= take_behind;
+      end else if (!other_holds) begin
+        rsp_s1_behind <= 1'b0;
       end
       if (response_issue) begin
         rsp_s2_flow    <= rsp_s1_flow;
@@ -638,6 +689,18 @@ module talc_pairing #(
     assert property (@(posedge clk) disable iff (rst !== 1'b0)
                      !(response_take && lane_bank[response_lane][2] != 1'(h)));
 
+    assign held_valid[h][WAIT]  = rsp_s1_valid;
+    assign held_behind[h][WAIT] = rsp_s1_behind;
+    assign held_flow[h][WAIT]   = rsp_s1_flow;
+    assign held_slot[h][WAIT]   = rsp_s1_slot;
+
+    for (genvar k = 0; k < WAIT; k++) begin : g_held
+      assign held_valid[h][k]  = response_wait_valid[k];
+      assign held_behind[h][k] = response_wait_behind[k];
+      assign held_flow[h][k]   = response_wait_flow[k];
+      assign held_slot[h][k]   = response_wait_slot[k];
+    end
+
     assign half_active[h] = req_s1_valid || req_s2_valid || req_s3_valid || last_valid
                          || rsp_s1_valid || rsp_s2_valid || rsp_s3_valid || rsp_s4_valid
                          || request_wait_count != 3'd0 || response_wait_count != 3'd0;
@@ -647,6 +710,15 @@ module talc_pairing #(
 
   // no lane is taken by both halves
   assert property (@(posedge clk) disable iff (rst !== 1'b0) (half_ready[0] & half_ready[1]) == '0);
+
+  // a connection has responses marked behind in one half at most
+  for (genvar j = 0; j <= WAIT; j++) begin : g_held_check
+    for (genvar k = 0; k <= WAIT; k++) begin : g_pair
+      assert property (@(posedge clk) disable iff (rst !== 1'b0)
+                       !(held_valid[0][j] && held_behind[0][j] && held_valid[1][k] && held_behind[1][k]
+                         && held_flow[0][j] == held_flow[1][k]));
+    end
+  end
 
   // ===========================================================================
   // Request queue banks
@@ -683,7 +755,7 @@ module talc_pairing #(
   // Record FIFO
   // ===========================================================================
   // Both halves may push a record in one cycle, the record of half 0 first.
-  // Records of the two halves belong to different connections.
+  // Records of the two halves in one cycle belong to different connections.
   logic [63:0] fifo_data [DEPTH];
   logic [2:0]  fifo_write;
   logic [2:0]  fifo_read;
