@@ -252,6 +252,32 @@ module talc_distributor #(
   // The spare lane must therefore hold two connections fewer than the full
   // lane. Connections that a lane reports stale are not counted, so contexts
   // left idle by earlier traffic do not hide a spare lane.
+  //
+  // One connection fewer is enough when the waiting beat is the fourth in a
+  // row for its lane, which holds three. Such a run comes from connections
+  // whose bursts follow each other, and the move splits them. The spare lane
+  // was sent no beat in the cycles before, so in a repeating stream the moved
+  // connection does not land right behind one of that lane's connections.
+  logic [LANES-1:0] run_lane_q;
+  logic [1:0]       run_count_q;
+  logic             head_run;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      run_lane_q  <= '0;
+      run_count_q <= '0;
+    end else if (pop) begin
+      run_lane_q <= target;
+      if (target != run_lane_q) begin
+        run_count_q <= 2'd1;
+      end else if (run_count_q != 2'd3) begin
+        run_count_q <= run_count_q + 2'd1;
+      end
+    end
+  end
+
+  assign head_run = (run_count_q == 2'd3) && ((keeps_head & run_lane_q) != '0);
+
   always_comb begin
     head_held = '0;
     for (int i = 0; i < LANES; i++) begin
@@ -261,9 +287,15 @@ module talc_distributor #(
     end
   end
 
+  logic [LANES-1:0] one_fewer;
+  logic [LANES-1:0] two_fewer;
+
   for (genvar i = 0; i < LANES; i++) begin : g_lighter
-    assign lighter[i] = (4'(held_count[i]) + 4'd2) <= 4'(head_held);
+    assign one_fewer[i] = (4'(held_count[i]) + 4'd1) <= 4'(head_held);
+    assign two_fewer[i] = (4'(held_count[i]) + 4'd2) <= 4'(head_held);
   end
+
+  assign lighter = head_run ? one_fewer : two_fewer;
 
   assign move_lane   = spare & has_room & ~keeps_head & lighter;
   assign migrate_set = head_valid && !migrate_q && !pop && ((keeps_head & ~slot_free & queue_mixed) != '0)
@@ -403,8 +435,11 @@ module talc_distributor #(
   // holds no connection or is spare, and then only to one that allowed the move
   a_release_moves : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(migrate_q && (target & release_lane_q) != '0));
   a_release_spare : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(migrate_q && (target & ~spare & holds_any) != '0));
-  // A move is asked only of a spare lane with two recent connections fewer
+  // A move is asked only of a spare lane with two recent connections fewer,
+  // or one fewer for the fourth beat in a row to the full lane
   a_release_lighter : assert property (@(posedge clk) disable iff (rst !== 1'b0) !migrate_set || ((move_lane & ~(spare & lighter)) == '0));
+  a_release_run : assert property (@(posedge clk) disable iff (rst !== 1'b0) !migrate_set || head_run || ((move_lane & ~two_fewer) == '0));
+  a_run_one : assert property (@(posedge clk) disable iff (rst !== 1'b0) (run_lane_q & (run_lane_q - 1'b1)) == '0);
   a_release_allowed : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(migrate_q && (target & ~move_lane_q & holds_any) != '0));
 
 endmodule
