@@ -11,7 +11,7 @@ module talc_hpe_tb;
   // ---------------------------------------------------------------------------
 
   localparam int STIM_DEPTH   = 32768;
-  localparam int EXPECT_DEPTH = 8192;
+  localparam int EXPECT_DEPTH = 16384;
   localparam int AHB_QUEUE    = 256;
   localparam int FLOWS        = 1024;
   localparam int QUIET_CYCLES = 100;
@@ -285,6 +285,9 @@ module talc_hpe_tb;
       27:      return "bytes_per_cycle_dense_b";
       28:      return "bytes_per_cycle_16_body";
       29:      return "bytes_per_cycle_nine_after_ten";
+      30:      return "bytes_per_cycle_dense_half_4";
+      31:      return "bytes_per_cycle_dense_half_8";
+      32:      return "bytes_per_cycle_dense_uneven";
       default: return "bytes_per_cycle_other";
     endcase
   endfunction

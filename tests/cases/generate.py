@@ -20,7 +20,7 @@ from talc_model import (BASE_RESET, COUNTERS, COUNTER_ADDRESS,    # noqa: E402
 
 # Sizes of the testbench memories
 STIM_DEPTH   = 32768
-EXPECT_DEPTH = 8192
+EXPECT_DEPTH = 16384
 AHB_QUEUE    = 256
 
 STIM_HEX   = 96
@@ -83,7 +83,9 @@ FIGURES = ["bytes_per_cycle", "bytes_per_cycle_8", "bytes_per_cycle_64",
            "bytes_per_cycle_eight_resumed", "bytes_per_cycle_eight_pairs",
            "bytes_per_cycle_nine_pairs", "bytes_per_cycle_other",
            "bytes_per_cycle_dense_a", "bytes_per_cycle_dense_b",
-           "bytes_per_cycle_16_body", "bytes_per_cycle_nine_after_ten"]
+           "bytes_per_cycle_16_body", "bytes_per_cycle_nine_after_ten",
+           "bytes_per_cycle_dense_half_4", "bytes_per_cycle_dense_half_8",
+           "bytes_per_cycle_dense_uneven"]
 
 MARK_START = 0x01
 MARK_END   = 0x02
@@ -2267,22 +2269,50 @@ DENSE_SEEDS = (10, 10)
 SHARED_F1_FLOWS = [0x303 + 8 * k for k in range(8)]
 
 
-def dense_exchanges(run, flows, messages, figure, seed):
+def dense_exchanges(run, flows, messages, figure, seed, widest=16,
+                    held=False):
     """Connections in turn from a core reset, each sending requests and
-    responses in alternate beats, with in_time rising by powers of two.
-    The window after the warm-up holds 32 bytes a cycle."""
+    responses in alternate beats, with in_time rising by powers of two up
+    to 2^widest. The window after the warm-up holds 32 bytes a cycle."""
     assert all(len(m) == 32 for m in messages)
     saved_step = run.step
     steps = random.Random(seed)
-    run.step = lambda: 1 << steps.randrange(17)
+    run.step = lambda: 1 << steps.randrange(widest + 1)
     run.reset_core()
     end = STEADY_WARM + STEADY_WINDOW
     rounds = 2 * (end // (2 * len(flows)) + 1)
     beats = [(flow, turn % 2, messages[turn % 2], False, False)
              for turn in range(rounds) for flow in flows]
-    run.beats(beats, (STEADY_WARM, end), figure=figure, check=True)
+    errors = run.engine.counters["ERRORS"]
+    run.beats(beats, (STEADY_WARM, end), figure=figure, check=True,
+              held=held)
+    assert run.engine.counters["ERRORS"] == errors, (run.name, figure)
     run.step = saved_step
     settle(run)
+
+
+# Dense exchanges whose busy connections fall mostly in one half of the
+# request queue banks: connections in each half, figure index and seed of the
+# in_time steps. Neighbours may share a flow state bank, because the lanes
+# hold every connection of these sets after the warm-up.
+DENSE_HALF_SETS = [
+    ([0x1C1, 0x059, 0x27B, 0x38A], (4, 0), 30, 11),
+    ([0x242, 0x243, 0x244, 0x245, 0x250, 0x251, 0x256, 0x257], (8, 0), 31, 12),
+    ([0x035, 0x081, 0x092, 0x332, 0x0B3, 0x3DD, 0x288, 0x381], (2, 6), 32, 13),
+]
+
+
+def dense_one_half(run):
+    """Dense exchanges with every busy connection, or six of eight, in one
+    half of the request queue banks, and in_time steps of up to 2^23 ns, so
+    that the records fall in many bins."""
+    for flows, split, figure, seed in DENSE_HALF_SETS:
+        halves = [pairing_half(f) for f in flows]
+        assert sorted((halves.count(0), halves.count(1))) == sorted(split)
+        run.note("dense exchanges, halves %d/%d" % split)
+        dense_exchanges(run, flows, DENSE_TWO, figure, seed, widest=23,
+                        held=True)
+    run.check_all()
 
 
 def build_onebank():
@@ -2355,6 +2385,8 @@ def build_onebank():
     assert len(set(f >> 1 & 1 for f in SHARED_F1_FLOWS)) == 1
     dense_exchanges(run, SHARED_F1_FLOWS, DENSE_ONE, 27, DENSE_SEEDS[1])
     run.check_all()
+
+    dense_one_half(run)
     return run
 
 
