@@ -288,6 +288,7 @@ module talc_hpe_tb;
       30:      return "bytes_per_cycle_dense_half_4";
       31:      return "bytes_per_cycle_dense_half_8";
       32:      return "bytes_per_cycle_dense_uneven";
+      33:      return "bytes_per_cycle_eight_pairs_after_four";
       default: return "bytes_per_cycle_other";
     endcase
   endfunction

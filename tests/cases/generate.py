@@ -85,7 +85,8 @@ FIGURES = ["bytes_per_cycle", "bytes_per_cycle_8", "bytes_per_cycle_64",
            "bytes_per_cycle_dense_a", "bytes_per_cycle_dense_b",
            "bytes_per_cycle_16_body", "bytes_per_cycle_nine_after_ten",
            "bytes_per_cycle_dense_half_4", "bytes_per_cycle_dense_half_8",
-           "bytes_per_cycle_dense_uneven"]
+           "bytes_per_cycle_dense_uneven",
+           "bytes_per_cycle_eight_pairs_after_four"]
 
 MARK_START = 0x01
 MARK_END   = 0x02
@@ -984,6 +985,72 @@ def rate_nine_after_ten(run):
     settle(run)
 
 
+# Four connections in turn, then after a quiet gap eight, two beats each,
+# of which 0x158 was among the four. The first phase is held to 2,000 beats
+# so that the run stays inside the stimulus memory. The four turn stale in
+# the lanes in the gap of 200 cycles, however long the first phase is.
+FOUR_FLOWS       = [0x158, 0x2D7, 0x296, 0x3F0]
+EIGHT_PAIR_FLOWS = [0x34B, 0x1A2, 0x0B7, 0x158, 0x2D6, 0x2D3, 0x25B, 0x120]
+FOUR_BEATS       = 2000
+FOUR_GAP         = 200
+
+
+def whole_beat_message(rng, start, beats):
+    """A message of exactly beats full beats: start line, Content-Length
+    and a body that fills the last beat."""
+    head = start + b"\r\nContent-Length: "
+    for digits in (1, 2, 3):
+        length = 32 * beats - len(head) - digits - 4
+        if len(b"%d" % length) == digits:
+            break
+    return head + b"%d\r\n\r\n" % length + printable(rng, length)
+
+
+def whole_beat_exchanges(run, flow, count, open_=True):
+    """count full beats of one connection, each exchange a POST request and
+    a 200 response of 2 to 12 beats, the response after the request."""
+    rng = run.rng
+    beats = []
+    while len(beats) < count:
+        path = "/p/%d" % rng.randrange(1000)
+        req = whole_beat_message(rng, b"POST %s HTTP/1.1" % path.encode(),
+                                 rng.randint(2, 12))
+        resp = whole_beat_message(rng, b"HTTP/1.1 200 OK", rng.randint(2, 12))
+        for direction, data in ((0, req), (1, resp)):
+            beats += [(flow, direction, data[k:k + 32], False, False)
+                      for k in range(0, len(data), 32)]
+    beats = beats[:count]
+    if open_:
+        beats[0] = beats[0][:3] + (True, False)
+    return beats
+
+
+def rate_pairs_after_four(run):
+    """Four connections in turn from a core reset, a quiet gap, then eight
+    connections two beats each in turn. The lanes still hold the four when
+    the eight arrive, and the window holds 32 bytes a cycle, as from a
+    reset."""
+    run.note("rate eight in pairs after four")
+    run.reset_core()
+    pair_rounds = (STEADY_WARM + STEADY_WINDOW) // (2 * len(EIGHT_PAIR_FLOWS)) + 2
+    four_rounds = FOUR_BEATS // len(FOUR_FLOWS)
+    streams = {}
+    for flow in FOUR_FLOWS + EIGHT_PAIR_FLOWS:
+        count = (flow in FOUR_FLOWS) * four_rounds \
+            + (flow in EIGHT_PAIR_FLOWS) * 2 * pair_rounds
+        streams.setdefault(flow, whole_beat_exchanges(run, flow, count))
+    errors = run.engine.counters["ERRORS"]
+    run.beats(round_robin([streams[f][:four_rounds] for f in FOUR_FLOWS]))
+    run.idle(FOUR_GAP)
+    pairs = [streams[f][-2 * pair_rounds:] for f in EIGHT_PAIR_FLOWS]
+    beats = [pair[2 * turn + k] for turn in range(pair_rounds)
+             for pair in pairs for k in range(2)]
+    run.beats(beats, (STEADY_WARM, STEADY_WARM + STEADY_WINDOW), figure=33,
+              check=True, held=True)
+    assert run.engine.counters["ERRORS"] == errors
+    settle(run)
+
+
 # The 16-connection entry of the sweep is measured over a steady window:
 # lead-in rounds and exchanges of each connection, drawn from a generator of
 # its own
@@ -1064,6 +1131,7 @@ def build_rate():
 
     rate_sixteen_body(run)
     rate_nine_after_ten(run)
+    rate_pairs_after_four(run)
     run.check_all()
     return run
 
