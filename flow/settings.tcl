@@ -12,7 +12,7 @@ set fp_utilisation_tol    0.005
 set fp_die_aspect         1.4
 set fp_die_width          212.780
 set fp_die_height         297.892
-set fp_core_margin        1.08
+set fp_core_margin        0.54
 set fp_row_height         0.27
 set fp_site_width         0.054
 
