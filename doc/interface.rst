@@ -119,21 +119,18 @@ moves take place, and the rates hold whatever came before.
 Minimum-size exchanges can bring one request and one response every cycle,
 and one record a cycle, and the two conditions above then do not suffice.
 The pairing unit issues up to two requests and two responses a cycle, one of
-each in each half of the request queue banks (section 9.3), and the
-histogram takes one record a cycle while its bank queues absorb the misses
-(section 8). Such streams therefore also need their busy connections to
-spread over both halves of the request queue banks, and their records to
-take no more than two words of one histogram bank in turn. Where all busy
-connections fall in one half, that half issues one event of each kind a
-cycle with no spare cycle, and each bank conflict costs a cycle of the rate
-(about 74% of the events on connections 0x000, 0x100, 0x200 and 0x300). Four
-words of one histogram bank taken in strict turn are counted at one record
-every second cycle.
+each in each half of the request queue banks, and the slots of every
+connection alternate between the halves (section 9.3), so any set of busy
+connections shares both halves. The histogram takes one record a cycle
+while its bank queues absorb the misses (section 8), so such streams also
+need their records to take no more than two words of one histogram bank in
+turn. Records that take more words of one bank in turn are counted at one
+record every second cycle or faster.
 
 The rates in the table below were measured at five lanes by the bench's rate
-and onebank runs, as bytes accepted per cycle over the phase named (run 25).
-The windows of 16 connections, of nine after ten and of the dense exchanges
-are 2,000 beats after 1,000 of warm-up.
+and onebank runs, as bytes accepted per cycle over the phase named (run 27).
+The windows of 16 connections, of nine after ten, of eight in pairs after
+four and of the dense exchanges are 2,000 beats after 1,000 of warm-up.
 
 ====================================================  ========================
 Stream                                                Bytes a cycle
@@ -150,17 +147,24 @@ Stream                                                Bytes a cycle
 beat (0x100 to 0x107)
 8 connections sharing ``f[2:0]``, one minimum         32.00
 exchange in two beats (0x303 + 8i)
+4 or 8 connections, two minimum requests or           32.00
+responses a beat, all in one request queue half by
+flow ID (0x1C1, 0x059, 0x27B, 0x38A; 0x242 to 0x257)
+The same on 0x035, 0x081, 0x092, 0x332, 0x0B3,       32.00
+0x3DD, 0x288, 0x381
+8 connections in pairs, after 4 others and 200        32.00
+quiet cycles
 8 in turn, then 6 after two stop                      24.25
 The same 8 resuming                                   31.75
-4 to 16 active connections interleaved at random      22.72
+4 to 16 active connections interleaved at random      23.15
 ====================================================  ========================
 
 Counts of 13 to 15, 17 to 19, 24 and 32 connections in turn were measured
 only with release 1.0's four lanes (runs 08 and 16) and are not given here.
 The bench holds the floor of 32 bytes a cycle on eight and sixty-four
-connections, on four after mixed traffic, on nine after ten and on the two
-dense-exchange streams, and a floor of 30.11 on sixteen connections of body
-beats. Sign-off holds a goal of 32 on every rate figure.
+connections, on four after mixed traffic, on nine after ten, on eight in
+pairs after four and on the five dense-exchange streams, and a floor of
+30.11 on sixteen connections of body beats. Sign-off holds a goal of 32 on every rate figure.
 
 Flow state banks are selected by ``bank = f[1:0] ^ f[3:2] ^ f[5:4] ^ f[7:6] ^
 f[9:8]`` of the flow ID ``f``, so regular ID sets (strides of 4, 16 or 64)
@@ -412,7 +416,9 @@ buckets of 16 bins. With ``base`` from the CONFIG register, bin 0 counts
 latencies below ``2^(base+1)`` ns, bin ``k`` from 1 to 14 counts latencies of at
 least ``2^(base+k)`` and below ``2^(base+k+1)`` ns, and bin 15 counts all
 latencies of at least ``2^(base+15)`` ns. Counters are 32 bits and saturate at
-``2^32 - 1``.
+``2^32 - 1``. The counter of bucket ``b`` and bin ``n`` lies in word
+``{b[7:2], n[3:2]}`` of histogram bank ``b[1:0] ^ n[1:0]``, four counters to a
+word.
 
 A counter read or write enters the histogram unit in a reserved slot, at most
 one every 8 cycles, beside the record taken in the same cycle and behind it.
@@ -493,7 +499,9 @@ write-back. A lane writes a context back in two cases:
 * the distributor asks for the connection. It does so when a beat of that
   connection finds the holding lane's slots full with beats of more than one
   connection, and another lane is spare, has a free slot and a free context,
-  and holds at least two connections fewer than the full lane.
+  and holds at least two connections fewer than the full lane, or one fewer
+  when the last three beats sent went to the full lane, so that the waiting
+  beat would be its fourth in a row.
   Connections are counted in the parse register and in contexts, except
   those that are stale or marked for write-back, so connections left idle
   by earlier traffic do not count. The beat then waits, as
@@ -502,8 +510,9 @@ write-back. A lane writes a context back in two cases:
   narrowed to the lanes that allowed the request. A connection that the lane
   parses is written back on this request once the lane has no beat left.
   Otherwise the connections stay where they are, because a move holds the
-  ingress for the state's round trip and a move to a lane that holds one
-  connection fewer only swaps the two lanes' loads.
+  ingress for the state's round trip, and a move to a lane that holds one
+  connection fewer only swaps the two lanes' loads unless the full lane was
+  sent more beats in a row than it holds.
 
 A context chosen for write-back is marked one cycle before its write-back
 starts, and from the mark on its connection's beats wait as under rule 2. A
@@ -548,9 +557,9 @@ Talc-HPE Implementation Plan, section 2.1.
 A queued request occupies one 64-bit entry: time in bits 47:0, bucket in 55:48,
 HEAD flag in 56, and 0 above. The entry of flow ``f`` and slot ``s`` lies in
 word ``f[9:2]``, half ``f[0]``, of bank ``{h, s ^ t}`` of RQ0 to RQ7, where
-``h = f[1] ^ f[2] ^ f[4] ^ f[5] ^ f[6] ^ f[7]`` and ``t = {f[2] ^ f[5] ^ f[7]
-^ f[8], f[3] ^ f[6] ^ f[7] ^ f[9]}``. The four slots of one connection lie in
-four banks of one half, RQ0 to RQ3 or RQ4 to RQ7.
+``h = f[1] ^ s[0] ^ f[2] ^ f[4] ^ f[5] ^ f[6] ^ f[7]`` and ``t = {f[2] ^ f[5]
+^ f[7] ^ f[8], f[3] ^ f[6] ^ f[7] ^ f[9]}``. The four slots of one connection
+lie in four banks, two in RQ0 to RQ3 and two in RQ4 to RQ7.
 
 10. Registers
 =============

@@ -520,32 +520,47 @@ for a connection's state to move, which section 9.1's rule that the state
 is in exactly one place would have to cover. Six lanes reach 32 on 6 and 8
 to 12 connections without moves, and 28 on 7.
 
+Moves do help where a lane's connections send their beats close together.
+Two connections of one lane whose bursts of two follow each other in the
+stream send it four beats in a row, one more than its copy register and
+slots hold, although the lane parses its beats in the time of the round.
+The distributor counts the beats that it sends in a row to one lane, and a
+fourth one lets the ask-back take a spare lane with one connection fewer,
+which separates the two bursts. Loads that differ by one are otherwise left
+alone, since there a move only swaps them. Four beats spread over six
+cycles fill the lane as well and are not counted, so such placements stay
+(run 27).
+
 2.3 Pairing unit
 ----------------
 
 The unit has two halves of four request queue banks, RQ0 to RQ3 and RQ4 to
-RQ7. Bank bit 2 depends on the flow alone (Interface Specification, section
-9.3), so every event of a connection goes to one half. Each half has its own
-request and response paths, and each path issues at most one event a cycle
-to its banks. A request reads the word of its entry, merges its entry with
-the other connection's half two cycles later and writes the word back, and
-the write holds its bank in that cycle. A response reads its entry and forms
-the record three cycles after the read. Both halves feed one record FIFO of
-six entries, which takes a record of each half in a cycle.
+RQ7. Bank bit 2 takes slot bit 0 (Interface Specification, section 9.3), so
+the slots of every connection alternate between the halves. Each half has
+its own request and response paths, and each path issues at most one event
+a cycle to its banks. A request reads the word of its entry, merges its
+entry with the other connection's half two cycles later and writes the word
+back, and the write holds its bank in that cycle. A response reads its entry
+and forms the record three cycles after the read. Both halves feed one
+record FIFO of eight entries, which takes a record of each half in a cycle.
 
 Dense exchanges, two 14-byte requests in a direction-0 beat and two 14-byte
 responses in a direction-1 beat, give one request and one response a cycle
 at 32 bytes a cycle. A single path of each kind then has no spare cycle, and
-every cycle in which its bank is held is lost for good. With two halves each
-path carries about half of that on regular ID sets, and the remaining bank
-conflicts are absorbed by three wait entries behind each s1 register. Each
-half takes one event of each kind a cycle from the lanes. The bank map turns
-the slot by parities of the word address, so connections whose slots
-advance together, and connections that share a flow state bank, spread over
-the banks.
+every cycle in which its bank is held is lost for good. With the slots of
+each connection in both halves, each path carries about half of that
+whatever the connection set, and the remaining bank conflicts are absorbed
+by three wait entries behind each s1 register. Each half takes one event of
+each kind a cycle from the lanes. The bank map turns the slot by parities of
+the word address, so connections whose slots advance together, and
+connections that share a flow state bank, spread over the banks. The record
+stream then carries one record a cycle with no spare cycle, and the eight
+FIFO entries, less the records in flight, absorb the cycles in which both
+halves issue a response.
 
-Events of one connection keep their parse order by the rules below, which
-hold across the two paths and their wait entries.
+Events of one connection keep their parse order, and its records the order
+of its responses, by the rules below, which hold across the two halves,
+their paths and their wait entries.
 
 ==========================================  ===================================
 Case                                        Rule
@@ -559,6 +574,10 @@ of its half writes                          taken from the newer of the last
                                             two written words
 request and response of one bank in s1      the one that reached s1 first
                                             issues, the request on a tie
+response taken while the other half holds   marked behind: issues only once
+an unissued response of its connection      the other half holds none, and
+                                            no response of its connection
+                                            enters the other half meanwhile
 ==========================================  ===================================
 
 2.4 Histogram unit
