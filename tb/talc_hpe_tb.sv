@@ -289,6 +289,8 @@ module talc_hpe_tb;
       31:      return "bytes_per_cycle_dense_half_8";
       32:      return "bytes_per_cycle_dense_uneven";
       33:      return "bytes_per_cycle_eight_pairs_after_four";
+      34:      return "bytes_per_cycle_pairs_no_gap";
+      35:      return "bytes_per_cycle_12_pairs";
       default: return "bytes_per_cycle_other";
     endcase
   endfunction

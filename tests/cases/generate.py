@@ -86,7 +86,8 @@ FIGURES = ["bytes_per_cycle", "bytes_per_cycle_8", "bytes_per_cycle_64",
            "bytes_per_cycle_16_body", "bytes_per_cycle_nine_after_ten",
            "bytes_per_cycle_dense_half_4", "bytes_per_cycle_dense_half_8",
            "bytes_per_cycle_dense_uneven",
-           "bytes_per_cycle_eight_pairs_after_four"]
+           "bytes_per_cycle_eight_pairs_after_four",
+           "bytes_per_cycle_pairs_no_gap", "bytes_per_cycle_12_pairs"]
 
 MARK_START = 0x01
 MARK_END   = 0x02
@@ -1025,12 +1026,20 @@ def whole_beat_exchanges(run, flow, count, open_=True):
     return beats
 
 
-def rate_pairs_after_four(run):
+def in_pairs(streams, rounds):
+    """Beats of the streams two at a time in turn, for rounds turns."""
+    return [stream[2 * turn + k] for turn in range(rounds)
+            for stream in streams for k in range(2)]
+
+
+def rate_pairs_after_four(run, gap=FOUR_GAP, figure=33, floor=True,
+                          name="rate eight in pairs after four"):
     """Four connections in turn from a core reset, a quiet gap, then eight
     connections two beats each in turn. The lanes still hold the four when
     the eight arrive, and the window holds 32 bytes a cycle, as from a
-    reset."""
-    run.note("rate eight in pairs after four")
+    reset. Without floor the window is measured only, and the stream
+    conditions are still checked."""
+    run.note(name)
     run.reset_core()
     pair_rounds = (STEADY_WARM + STEADY_WINDOW) // (2 * len(EIGHT_PAIR_FLOWS)) + 2
     four_rounds = FOUR_BEATS // len(FOUR_FLOWS)
@@ -1041,12 +1050,35 @@ def rate_pairs_after_four(run):
         streams.setdefault(flow, whole_beat_exchanges(run, flow, count))
     errors = run.engine.counters["ERRORS"]
     run.beats(round_robin([streams[f][:four_rounds] for f in FOUR_FLOWS]))
-    run.idle(FOUR_GAP)
-    pairs = [streams[f][-2 * pair_rounds:] for f in EIGHT_PAIR_FLOWS]
-    beats = [pair[2 * turn + k] for turn in range(pair_rounds)
-             for pair in pairs for k in range(2)]
-    run.beats(beats, (STEADY_WARM, STEADY_WARM + STEADY_WINDOW), figure=33,
-              check=True, held=True)
+    if gap:
+        run.idle(gap)
+    beats = in_pairs([streams[f][-2 * pair_rounds:] for f in EIGHT_PAIR_FLOWS],
+                     pair_rounds)
+    window = (STEADY_WARM, STEADY_WARM + STEADY_WINDOW)
+    run.check_window(beats, *window, check=True, held=True)
+    run.beats(beats, window, figure=figure, check=floor, held=True)
+    assert run.engine.counters["ERRORS"] == errors
+    settle(run)
+
+
+# Twelve connections, two beats each in turn. Twelve fit the lanes'
+# contexts, so neighbours may share a bank.
+TWELVE_PAIR_FLOWS = [0x130, 0x204, 0x2C7, 0x2E9, 0x3CB, 0x0FB, 0x0EC, 0x3E7,
+                     0x3BA, 0x3D7, 0x3DE, 0x27E]
+
+
+def rate_twelve_pairs(run):
+    """Twelve connections two beats each in turn from a core reset, whole
+    exchanges, measured only."""
+    run.note("rate 12 in pairs")
+    run.reset_core()
+    rounds = (STEADY_WARM + STEADY_WINDOW) // (2 * len(TWELVE_PAIR_FLOWS)) + 2
+    errors = run.engine.counters["ERRORS"]
+    beats = in_pairs([whole_beat_exchanges(run, f, 2 * rounds)
+                      for f in TWELVE_PAIR_FLOWS], rounds)
+    window = (STEADY_WARM, STEADY_WARM + STEADY_WINDOW)
+    run.check_window(beats, *window, check=True, held=True)
+    run.beats(beats, window, figure=35, held=True)
     assert run.engine.counters["ERRORS"] == errors
     settle(run)
 
@@ -2653,6 +2685,13 @@ def build_random():
         run.check_all()
     counters = run.engine.counters
     assert counters["ERRORS"] and counters["DROPPED"] and counters["RECORDS"] > 300, counters
+
+    # Rate streams that stay below 32 bytes a cycle, measured only. The
+    # rate run has no room left in the stimulus memory for them.
+    rate_pairs_after_four(run, gap=0, figure=34, floor=False,
+                          name="rate eight in pairs, no gap")
+    rate_twelve_pairs(run)
+    run.check_all()
     return run
 
 
