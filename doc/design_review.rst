@@ -549,11 +549,11 @@ hold the fixes below, and no RTL was changed for them.
        dense exchanges that half needs three bank accesses a cycle on four
        single-port banks and passes 74% of the events.
      - medium
-     - Section 3.2 states that dense exchanges also need their busy
-       connections in both halves, with this figure. A bank map with the
-       parity of the whole word address spreads every power-of-two stride
-       but leaves other one-half sets, so the condition stays.
-     - unit bench of the review only; no bench section
+     - Run 27 puts slot bit 0 into bank bit 2, so the slots of every
+       connection alternate between the halves and the condition is gone
+       from section 3.2.
+     - onebank sections 'dense exchanges, halves 4/0', '... 8/0' and
+       '... 2/6' (floor 32)
    * - M2
      - Four templates whose records take four words of one histogram bank
        in strict turn are counted at 0.50 records a cycle.
@@ -595,4 +595,89 @@ hold the fixes below, and no RTL was changed for them.
      - The plan's outline and cell figures predated the mended netlist.
      - low
      - Sections 2.2 and 5.1 give the netlist and outline of run 25.
+     - not applicable
+
+2.4 Review of the pairing halves by slot and the run ask-back
+-------------------------------------------------------------
+
+The changes of run 27 (bank bit 2 from slot bit 0 with the behind mark
+that keeps a connection's records in order, the eight-entry record FIFO,
+and the ask-back toward a lane with one connection fewer on the fourth beat
+in a row) were reviewed by a reader who had no part in them and who had
+the requirements, the plan and the specification. The reader worked the
+cases through the documents and checked them with benches of the review's
+own on the RTL, which are not part of the project: a unit bench of the
+pairing unit that checks every connection's record order and content (18
+runs of 200,000 cycles with word-sharing connections, four outstanding
+requests and back-pressure on the records), and the project's bench with
+streams of the review. The order rules, the behind mark and the bank map
+held, and no ask-back was repeated in a measured window.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Eight connections in pairs after four others with a quiet gap of 0
+       to 150 cycles run at 28.44, and other pair sets after earlier
+       traffic at 28.44 to 30.81 (15 of 40), where section 3.2 said that
+       the rates hold whatever came before.
+     - medium
+     - Section 3.2 states which placements stay after earlier traffic and
+       gives the figure. The binding is not changed further.
+     - rate figure ``bytes_per_cycle_pairs_no_gap`` (goal row, open)
+   * - R2
+     - Twelve connections in bursts of two beats run at 30.72 from a
+       reset, one wait a round, on every set tried.
+     - medium
+     - Section 3.2 states it, with the figure.
+     - rate figure ``bytes_per_cycle_12_pairs`` (goal row, open)
+   * - R3
+     - A one-fewer ask-back in the warm-up of a pair stream after earlier
+       traffic left a worse placement (28.44 against 30.12).
+     - medium
+     - Section 3.2 and plan 2.2 say that such a move can leave that
+       placement.
+     - review bench only
+   * - R4
+     - Dense exchanges on two of 30 random sets of twelve connections run
+       at 30.72 and 31.34 with every record on one counter, so the
+       histogram is not the limit. The previous pairing unit gave 30.72 and
+       25.59.
+     - medium
+     - Not isolated. Listed as open in the README.
+     - review bench only
+   * - R5
+     - Section 3.2 cited section 8 for the histogram bank queues, which
+       section 8 does not describe.
+     - low
+     - Section 3.2 names the queue of three items.
+     - not applicable
+   * - R6
+     - The table's ID sets were named loosely ("0x242 to 0x257", "one
+       half"), and no connection lies in one half any more.
+     - low
+     - The table lists the IDs and names the parity that they share.
+     - not applicable
+   * - R7
+     - The plan's memory table still gave the bank of run 25.
+     - low
+     - It refers to section 9.3 of the specification.
+     - not applicable
+   * - R8
+     - The plan did not say when the behind mark ends; a waiting entry
+       keeps it until it reaches s1.
+     - low
+     - The plan's order table says so.
+     - not applicable
+   * - R9
+     - The plan spoke of four beats over six cycles where the RTL counts
+       consecutive beats sent.
+     - low
+     - Reworded as four of six consecutive beats.
      - not applicable

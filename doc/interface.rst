@@ -112,9 +112,15 @@ A connection changes lanes only when the distributor asks for it (section
 9.1), and every move holds the ingress for the state's round trip through the
 flow state store, so a move is asked only under the rules of section 9.1,
 which weigh lanes by the connections that they hold and not by their beats.
-Connections left idle by earlier traffic are not counted, so the lanes reach
-the even assignment after any earlier traffic, at a lower rate while the
-moves take place, and the rates hold whatever came before.
+Connections left idle by earlier traffic are not counted, so after earlier
+traffic the lanes reach an even count of connections, at a lower rate while
+the moves take place. Which connections share a lane can still differ from
+the placement after a reset. Connections whose bursts of two beats follow
+each other so that one lane gets four of six consecutive beats stay so
+placed, and a move under the one-fewer rule of section 9.1 can leave such a
+placement. Twelve connections in bursts
+of two beats leave one wait a round in the same way from a reset. The
+table gives these figures, and its other rates are those from a reset.
 
 Minimum-size exchanges can bring one request and one response every cycle,
 and one record a cycle, and the two conditions above then do not suffice.
@@ -122,9 +128,9 @@ The pairing unit issues up to two requests and two responses a cycle, one of
 each in each half of the request queue banks, and the slots of every
 connection alternate between the halves (section 9.3), so any set of busy
 connections shares both halves. The histogram takes one record a cycle
-while its bank queues absorb the misses (section 8), so such streams also
-need their records to take no more than two words of one histogram bank in
-turn. Records that take more words of one bank in turn are counted at one
+while a queue of three items in front of each histogram bank absorbs the
+misses, so such streams also need their records to take no more than two
+words of one histogram bank in turn (section 8). Records that take more words of one bank in turn are counted at one
 record every second cycle or faster.
 
 The rates in the table below were measured at five lanes by the bench's rate
@@ -148,10 +154,11 @@ beat (0x100 to 0x107)
 8 connections sharing ``f[2:0]``, one minimum         32.00
 exchange in two beats (0x303 + 8i)
 4 or 8 connections, two minimum requests or           32.00
-responses a beat, all in one request queue half by
-flow ID (0x1C1, 0x059, 0x27B, 0x38A; 0x242 to 0x257)
+responses a beat, of one parity ``f[1] ^ f[2] ^ f[4]
+^ f[5] ^ f[6] ^ f[7]`` (0x1C1, 0x059, 0x27B, 0x38A;
+0x242 to 0x245, 0x250, 0x251, 0x256, 0x257)
 The same on 0x035, 0x081, 0x092, 0x332, 0x0B3,       32.00
-0x3DD, 0x288, 0x381
+0x3DD, 0x288, 0x381 (six of one parity)
 8 connections in pairs, after 4 others and 200        32.00
 quiet cycles
 8 in turn, then 6 after two stop                      24.25

@@ -527,8 +527,9 @@ slots hold, although the lane parses its beats in the time of the round.
 The distributor counts the beats that it sends in a row to one lane, and a
 fourth one lets the ask-back take a spare lane with one connection fewer,
 which separates the two bursts. Loads that differ by one are otherwise left
-alone, since there a move only swaps them. Four beats spread over six
-cycles fill the lane as well and are not counted, so such placements stay
+alone, since there a move only swaps them. Four of six consecutive beats to
+one lane fill it as well and are not counted, so such placements stay, and
+a move made under the rule can also leave a placement of that kind
 (run 27).
 
 2.3 Pairing unit
@@ -577,7 +578,9 @@ request and response of one bank in s1      the one that reached s1 first
 response taken while the other half holds   marked behind: issues only once
 an unissued response of its connection      the other half holds none, and
                                             no response of its connection
-                                            enters the other half meanwhile
+                                            enters the other half until the
+                                            marked one reaches s1 with the
+                                            other half empty, or issues
 ==========================================  ===================================
 
 2.4 Histogram unit
@@ -622,9 +625,9 @@ Macros     Kit macro        Count  Address               Use
 FS0-FS3    fakeram_256x128  4      ``f[9:2]``            flow state, bank by
                                                          XOR of flow ID pairs
 RQ0-RQ7    fakeram_256x128  8      ``f[9:2]``            request queue entries,
-                                                         bank ``{f[1], slot}``
-                                                         turned by parities of
-                                                         ``f[9:2]``
+                                                         bank as in section
+                                                         9.3 of the Interface
+                                                         Specification
 HG0-HG3    fakeram_256x128  4      ``{bucket[7:2],       histogram counters,
                                    bin[3:2]}``           bank
                                                          ``bucket[1:0]^bin[1:0]``

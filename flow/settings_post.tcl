@@ -53,10 +53,12 @@ set grt_clock_layers           M4-M7
 # request-queue macros and on M2 in the strip below the south row. Total use
 # was 30 to 34% and M2 only 20%, so the shares were lowered where the
 # misses were, and M2 keeps back none. M5 keeps back none either: it
-# overflowed by a track at the same FS2 corner as M6 (see macro_halo).
+# overflowed by a track at the same FS2 corner as M6 (see macro_halo). With
+# the wider core of the 0.54 um margin, two single M3 edges in the band
+# overflowed by a track at 32% use of M3, so M3 keeps back none.
 set grt_layer_adjustment {
   M2 0.00
-  M3 0.05
+  M3 0.00
   M4 0.05
   M5 0.00
   M6 0.10

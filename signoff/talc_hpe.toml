@@ -132,10 +132,12 @@ reason = "held stable while the acknowledge is high, and taken by the fabric onl
 
 # The full 32-byte beat every cycle across four or more connections, on each
 # stream of the bench's rate sweep, on sixteen connections of body beats, on
-# nine connections after ten, on the two dense-exchange streams and on the
-# two binding cases (the rate and onebank runs print both as
-# bytes_per_cycle_other, so the minimum over the runs covers both). Single-flow and one-bank figures have their own
-# limits in the specification and no goal here.
+# nine connections after ten, on the five dense-exchange streams, on eight
+# connections in pairs after four (with and without a quiet gap), on twelve
+# in pairs and on the two binding cases (the rate and onebank runs print both
+# as bytes_per_cycle_other, so the minimum over the runs covers both).
+# Single-flow and one-bank figures have their own limits in the
+# specification and no goal here.
 [[goal]]
 figure = "bench_bytes_per_cycle_4"
 min    = 32.0
@@ -218,6 +220,30 @@ min    = 32.0
 
 [[goal]]
 figure = "bench_bytes_per_cycle_nine_pairs"
+min    = 32.0
+
+[[goal]]
+figure = "bench_bytes_per_cycle_dense_half_4"
+min    = 32.0
+
+[[goal]]
+figure = "bench_bytes_per_cycle_dense_half_8"
+min    = 32.0
+
+[[goal]]
+figure = "bench_bytes_per_cycle_dense_uneven"
+min    = 32.0
+
+[[goal]]
+figure = "bench_bytes_per_cycle_eight_pairs_after_four"
+min    = 32.0
+
+[[goal]]
+figure = "bench_bytes_per_cycle_pairs_no_gap"
+min    = 32.0
+
+[[goal]]
+figure = "bench_bytes_per_cycle_12_pairs"
 min    = 32.0
 
 [[goal]]
