@@ -46,6 +46,10 @@ proc slack_summary {} {
   return $summary
 }
 
+proc worst_setup {} {
+  tcl::mathfunc::min {*}[lmap corner $::post_corners {sta::worst_slack -max -corner $corner}]
+}
+
 set before [slack_summary]
 set setup_worst [tcl::mathfunc::min {*}[lmap {setup hold} $before {set setup}]]
 set hold_worst  [tcl::mathfunc::min {*}[lmap {setup hold} $before {set hold}]]
@@ -66,8 +70,11 @@ proc net_signature {net} {
   lsort $pins
 }
 
+# Threshold twins share footprint and pins, so a change of flavour alone
+# keeps the cell's wires.
 proc cell_state {inst} {
-  list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]
+  regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {} footprint
+  list $footprint {*}[$inst getLocation] [$inst getOrient]
 }
 
 set inserted_hold 0
@@ -90,6 +97,37 @@ if {$needs_setup || $needs_hold} {
   # ---------------------------------------------------------------------------
 
   global_route -start_incremental
+
+  # Cells on the worst path into each end that misses by little take their
+  # SLVT twin first. The twin has the same footprint and pins, so only the
+  # cell's own delay changes, where sizing on the lanes' state loop gained
+  # 2 ps by estimate and lost 2.4 ps more once the changed nets were routed
+  # again. Repair then starts from the swapped netlist.
+  set eco_swap_window 5.0
+  if {$needs_setup} {
+    set vt_to_fast 0
+    foreach pin [all_registers -data_pins] {
+      set slack [get_property $pin slack_max]
+      if {![string is double -strict $slack] || $slack >= $eco_setup_margin + $eco_swap_window} continue
+      foreach path [find_timing_paths -to $pin -path_delay max -group_path_count 1] {
+        foreach point [get_property $path points] {
+          if {[catch {get_cells -of_objects [get_property $point pin]} cell] || $cell eq ""} continue
+          set inst [$block findInst [get_full_name $cell]]
+          if {$inst eq "NULL"} continue
+          set master [[$inst getMaster] getName]
+          if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $master -> base] || [cell_kind $master] in {fill tap}} continue
+          set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+          if {$twin eq "NULL"} continue
+          $inst swapMaster $twin
+          incr vt_to_fast
+        }
+      }
+    }
+    set setup_worst [worst_setup]
+    set needs_setup [expr {$setup_worst < $eco_setup_margin}]
+    puts [format "eco: %d cells on the worst paths took their SLVT twin, worst setup %.1f ps" \
+      $vt_to_fast $setup_worst]
+  }
 
   # Sizing and buffering only: no pin swaps, logic rebuilds or moves of
   # cells that meet timing, so that the wiring around them stays. Hold
@@ -195,10 +233,6 @@ proc logic_cell_count {} {
     incr count
   }
   return $count
-}
-
-proc worst_setup {} {
-  tcl::mathfunc::min {*}[lmap corner $::post_corners {sta::worst_slack -max -corner $corner}]
 }
 
 set slvt_cells {}
