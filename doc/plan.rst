@@ -705,8 +705,12 @@ it would need a die of about 63,800 um2, over the 63,400 um2 of the
 outline's limit. The die therefore went back to the largest outline within
 the limit, 212.780 x 297.892 um (63,386 um2, 1.4:1), with a core of 210.6 x
 295.65 um that the netlist fills to 66.42% at the start, within the flow's
-tolerance of 0.5 points. Placement raises that to 71.9% with taps and
-buffers (run 25).
+tolerance of 0.5 points. The netlist of run 27, with the pairing unit's
+order marks and eight-entry record FIFO, has 114,107 instances of 40,927.3
+um2 of cells and would start at 66.51% in that core. The core margin is
+therefore 0.54 um in place of 1.08, which gives a core of 211.68 x 296.73
+um (62,811.8 um2) in the same die, started at 65.93%. Placement raises that
+to 71.3% with taps and buffers (run 27).
 
 5.2 Macro rows
 --------------
@@ -714,7 +718,7 @@ buffers (run 25).
 Sixteen 256x128 macros stand in two rows of eight, one along the south edge
 and one along the north edge. Each macro has its pins on its west edge
 (orientation R0) and a channel of at least 7 um on that side, so a row needs
-8 x (16.72 + 7) = 190 um of the 210.6 um core width. The south row holds FS0
+8 x (16.72 + 7) = 190 um of the 211.68 um core width. The south row holds FS0
 to FS3 in its west half and RQ0 to RQ3 in its east half. The north row holds
 HG0 to HG3 in its west half and RQ4 to RQ7 in its east half. The band of
 about 127 um between the rows holds the logic. EX0 and EX1 stand at the east
