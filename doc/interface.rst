@@ -114,27 +114,29 @@ flow state store, so a move is asked only under the rules of section 9.1,
 which weigh lanes by the connections that they hold and not by their beats.
 Connections left idle by earlier traffic are not counted, so after earlier
 traffic the lanes reach an even count of connections, at a lower rate while
-the moves take place. Which connections share a lane can still differ from
-the placement after a reset. Connections whose bursts of two beats follow
-each other so that one lane gets four of six consecutive beats stay so
-placed, and a move under the one-fewer rule of section 9.1 can leave such a
-placement. Twelve connections in bursts
-of two beats leave one wait a round in the same way from a reset. The
-table gives these figures, and its other rates are those from a reset.
+the moves take place. Which connections share a lane can still differ from the
+placement after a reset. Connections whose bursts of two beats follow each
+other so that one lane gets four of six consecutive beats stay so placed, and
+a move under the one-fewer rule of section 9.1 can leave such a placement.
+From a reset, twelve connections in bursts of two beats leave two lanes with
+three connections each, whose six beats of every round of 24 take all of
+their parse cycles, so one beat a round waits a cycle. The table gives these
+figures.
 
-Minimum-size exchanges can bring one request and one response every cycle,
-and one record a cycle, and the two conditions above then do not suffice.
-The pairing unit issues up to two requests and two responses a cycle, one of
-each in each half of the request queue banks, and the slots of every
-connection alternate between the halves (section 9.3), so any set of busy
-connections shares both halves. The histogram takes one record a cycle
-while a queue of three items in front of each histogram bank absorbs the
-misses, so such streams also need their records to take no more than two
-words of one histogram bank in turn (section 8). Records that take more words of one bank in turn are counted at one
-record every second cycle or faster.
+Minimum-size exchanges can bring one request and one response every cycle, and
+one record a cycle, and the two conditions above then do not suffice. The
+pairing unit issues up to two requests and two responses a cycle, one of each
+in each half of the request queue banks, and the slots of every connection
+alternate between the halves (section 9.3), so any set of busy connections
+shares both halves. The histogram takes one record a cycle while a queue of
+three items in front of each histogram bank absorbs the misses, so such
+streams also need their records to take no more than two words of one
+histogram bank in turn (section 8). Records that take more words of one bank
+in turn are counted at one record every second cycle or faster.
 
-The rates in the table below were measured at five lanes by the bench's rate
-and onebank runs, as bytes accepted per cycle over the phase named (run 27).
+The rates in the table below were measured at five lanes by the bench's rate,
+onebank and random runs, as bytes accepted per cycle over the phase named
+(run 27).
 The windows of 16 connections, of nine after ten, of eight in pairs after
 four and of the dense exchanges are 2,000 beats after 1,000 of warm-up.
 
@@ -161,17 +163,19 @@ The same on 0x035, 0x081, 0x092, 0x332, 0x0B3,       32.00
 0x3DD, 0x288, 0x381 (six of one parity)
 8 connections in pairs, after 4 others and 200        32.00
 quiet cycles
+8 connections in pairs, after 4 others, no quiet gap  28.44
+12 connections in bursts of two beats                 30.72
 8 in turn, then 6 after two stop                      24.25
 The same 8 resuming                                   31.75
 4 to 16 active connections interleaved at random      23.15
 ====================================================  ========================
 
-Counts of 13 to 15, 17 to 19, 24 and 32 connections in turn were measured
-only with release 1.0's four lanes (runs 08 and 16) and are not given here.
-The bench holds the floor of 32 bytes a cycle on eight and sixty-four
-connections, on four after mixed traffic, on nine after ten, on eight in
-pairs after four and on the five dense-exchange streams, and a floor of
-30.11 on sixteen connections of body beats. Sign-off holds a goal of 32 on every rate figure.
+Counts of 13 to 15, 17 to 19, 24 and 32 connections in turn were measured only
+with release 1.0's four lanes (runs 08 and 16) and are not given here. The
+bench holds the floor of 32 bytes a cycle on eight and sixty-four connections,
+on four after mixed traffic, on nine after ten, on eight in pairs after four
+and on the five dense-exchange streams, and a floor of 30.11 on sixteen
+connections of body beats. Sign-off holds a goal of 32 on every rate figure.
 
 Flow state banks are selected by ``bank = f[1:0] ^ f[3:2] ^ f[5:4] ^ f[7:6] ^
 f[9:8]`` of the flow ID ``f``, so regular ID sets (strides of 4, 16 or 64)
