@@ -25,3 +25,4 @@ run,commit,stage,lanes,synth_cells,placed_instances,wns_ps,tns_ps,hold_ps,overfl
 25,e884df7,ECO,5,113803,125090,+0.2,0,+7.8,0,0,62263.9,71.85,six faults mended (reset edges; pairing halves and histogram bank queues for dense exchanges; fresh and old contexts and recent counts in the lane binding); outline back to 212.780 x 297.892; two rows cut at the macro rows' edges; make ci at THREADS=8 passes
 26,e884df7,sign-off,5,113785,125090,+11.4,0,+7.8,0,0,62263.9,71.85,whole sign-off of the mended build with --record: SIGNOFF OPEN; 27 checks passed; goals open on eight rate figures (6; 7; 11; 16; 16 body beats; interleaved; after a stop; resumed); IR 2.59%; power 97.52 mW
 27,dcc98ad,ECO,5,114107,125010,+0.7,0,+9.5,0,0,62811.8,71.32,pairing halves by slot with the behind mark and an eight-entry record FIFO; ask-back toward one connection fewer on the fourth beat in a row; core margin 0.54 um; M3 keeps back no global-route share; ECO swaps the worst paths to SLVT before sizing; make ci passes
+28,dcc98ad,sign-off,5,114089,125010,+14.2,0,+7.8,0,0,62811.8,71.32,make signoff from a clean checkout (own checks all pass; signoff run -j 4 --record): SIGNOFF OPEN; 27 checks passed; goals open on ten rate figures (6; 7; 11; 16; 16 body beats; interleaved; after a stop; resumed; pairs with no gap; twelve in pairs); IR 2.63%; power 97.39 mW
