@@ -25,7 +25,9 @@ module talc_pairing #(
 
   localparam int INDEX = (LANES > 1) ? $clog2(LANES) : 1;
   localparam int ENTRY = 57;
-  localparam int DEPTH = 8;
+  localparam int DEPTH = 16;
+  localparam int POINTER = $clog2(DEPTH);
+  localparam int COUNT = $clog2(DEPTH + 1);
   localparam int WAIT  = 3;
 
   // ===========================================================================
@@ -80,10 +82,10 @@ module talc_pairing #(
   logic             record_valid  [2];
   logic [63:0]      record_data   [2];
 
-  logic [3:0]       fifo_free;
-  logic [3:0]       in_flight;
+  logic [COUNT-1:0] fifo_free;
+  logic [COUNT-1:0] in_flight;
 
-  assign in_flight = 4'(half_flight[0]) + 4'(half_flight[1]);
+  assign in_flight = COUNT'(half_flight[0]) + COUNT'(half_flight[1]);
 
   // responses taken but not issued, in s1 or waiting
   logic             held_valid    [2][WAIT+1];
@@ -224,6 +226,19 @@ module talc_pairing #(
     logic [1:0]       response_wait_write;
     logic [2:0]       response_wait_count;
 
+    // oldest waiting events, which may issue while s1 waits
+    logic             rsp_head_valid;
+    logic [9:0]       rsp_head_flow;
+    logic [1:0]       rsp_head_slot;
+    logic [1:0]       rsp_head_bank;
+    logic [9:0]       rsp_head_status;
+    logic             rsp_head_drops;
+    logic [47:0]      rsp_head_time;
+    logic             rsp_head_behind;
+    logic [9:0]       req_head_flow;
+    logic [1:0]       req_head_bank;
+    logic [ENTRY-1:0] req_head_entry;
+
     // -------------------------------------------------------------------------
     // Lane arbitration
     // -------------------------------------------------------------------------
@@ -314,7 +329,7 @@ module talc_pairing #(
 
     // A record past its read always finds a FIFO entry. One entry is kept
     // back for the other half, which may issue in the same cycle.
-    assign credit = fifo_free > in_flight + 4'd1;
+    assign credit = fifo_free > in_flight + COUNT'(1);
 
     // An event whose word is written by the request in s2 or s3 reads no
     // bank, and takes the word from last or prior in its s3.
@@ -338,6 +353,42 @@ module talc_pairing #(
       end
     end
 
+    always_comb begin
+      rsp_head_flow   = response_wait_flow[0];
+      rsp_head_slot   = response_wait_slot[0];
+      rsp_head_bank   = response_wait_bank[0];
+      rsp_head_status = response_wait_status[0];
+      rsp_head_drops  = response_wait_drops[0];
+      rsp_head_time   = response_wait_time[0];
+      rsp_head_behind = response_wait_behind[0];
+      for (int k = 1; k < WAIT; k++) begin
+        if (response_wait_read == 2'(k)) begin
+          rsp_head_flow   = response_wait_flow[k];
+          rsp_head_slot   = response_wait_slot[k];
+          rsp_head_bank   = response_wait_bank[k];
+          rsp_head_status = response_wait_status[k];
+          rsp_head_drops  = response_wait_drops[k];
+          rsp_head_time   = response_wait_time[k];
+          rsp_head_behind = response_wait_behind[k];
+        end
+      end
+    end
+
+    assign rsp_head_valid = response_wait_count != 3'd0;
+
+    always_comb begin
+      req_head_flow  = request_wait_flow[0];
+      req_head_bank  = request_wait_bank[0];
+      req_head_entry = request_wait_entry[0];
+      for (int k = 1; k < WAIT; k++) begin
+        if (request_wait_read == 2'(k)) begin
+          req_head_flow  = request_wait_flow[k];
+          req_head_bank  = request_wait_bank[k];
+          req_head_entry = request_wait_entry[k];
+        end
+      end
+    end
+
     assign take_behind    = flow_held[1-h][response_lane];
     assign request_ready  = req_s1_valid && !request_held;
     assign response_ready = rsp_s1_valid && credit && !response_held && !request_before
@@ -347,18 +398,82 @@ module talc_pairing #(
     assign request_issue  = request_ready && !(response_ready && bank_clash && response_older);
 
     // -------------------------------------------------------------------------
+    // Issue past s1
+    // -------------------------------------------------------------------------
+    // When the response in s1 cannot issue, the oldest waiting response issues
+    // in its place if it belongs to another connection, so that a response
+    // held on a bank or behind the other half does not stop the half. It
+    // yields a shared bank to the request in s1. Records of one connection
+    // keep their order, since only the oldest waiting response can pass and
+    // never one of the connection in s1.
+    logic rsp_head_no_read;
+    logic rsp_head_held;
+    logic rsp_head_clash;
+    logic rsp_head_before;
+    logic rsp_head_other;
+    logic rsp_head_ready;
+    logic response_pass;
+
+    assign rsp_head_no_read = (req_s2_valid && req_s2_bank == rsp_head_bank && req_s2_flow[9:2] == rsp_head_flow[9:2])
+                         || (req_s3_valid && req_s3_bank == rsp_head_bank && req_s3_flow[9:2] == rsp_head_flow[9:2]);
+    assign rsp_head_held    = req_s3_valid && req_s3_bank == rsp_head_bank && !rsp_head_no_read;
+    assign rsp_head_clash   = req_s1_bank == rsp_head_bank && !request_no_read && !rsp_head_no_read;
+
+    always_comb begin
+      rsp_head_before = req_s1_valid && req_s1_flow == rsp_head_flow && req_s1_slot == rsp_head_slot;
+      for (int k = 0; k < WAIT; k++) begin
+        if (request_wait_valid[k] && request_wait_flow[k] == rsp_head_flow && request_wait_slot[k] == rsp_head_slot) begin
+          rsp_head_before = 1'b1;
+        end
+      end
+    end
+
+    always_comb begin
+      rsp_head_other = 1'b0;
+      for (int k = 0; k <= WAIT; k++) begin
+        if (held_valid[1-h][k] && held_flow[1-h][k] == rsp_head_flow) begin
+          rsp_head_other = 1'b1;
+        end
+      end
+    end
+
+    assign rsp_head_ready    = rsp_head_valid && credit && !rsp_head_held && !rsp_head_before
+                          && !(rsp_head_behind && rsp_head_other) && rsp_head_flow != rsp_s1_flow
+                          && !(request_ready && rsp_head_clash);
+    assign response_pass = rsp_s1_valid && !response_issue && rsp_head_ready;
+
+    // Likewise the oldest waiting request issues while the request in s1
+    // waits, on another bank that no write holds and no response reads.
+    logic req_head_no_read;
+    logic req_head_ready;
+    logic request_pass;
+
+    assign req_head_no_read = (req_s2_valid && req_s2_bank == req_head_bank && req_s2_flow[9:2] == req_head_flow[9:2])
+                       || (req_s3_valid && req_s3_bank == req_head_bank && req_s3_flow[9:2] == req_head_flow[9:2]);
+    assign req_head_ready   = request_wait_count != 3'd0 && req_head_bank != req_s1_bank
+                       && (req_head_no_read
+                           || (!(req_s3_valid && req_s3_bank == req_head_bank)
+                               && !(response_issue && !response_no_read && rsp_s1_bank == req_head_bank)
+                               && !(response_pass && !rsp_head_no_read && rsp_head_bank == req_head_bank)));
+    assign request_pass = req_s1_valid && !request_issue && req_head_ready;
+
+    // -------------------------------------------------------------------------
     // Bank ports
     // -------------------------------------------------------------------------
     for (genvar b = 0; b < 4; b++) begin : g_port
       assign bank_write[4*h+b]    = req_s3_valid && req_s3_bank == 2'(b);
-      assign bank_request[4*h+b]  = request_issue && !request_no_read && req_s1_bank == 2'(b);
-      assign bank_response[4*h+b] = response_issue && !response_no_read && rsp_s1_bank == 2'(b);
+      assign bank_request[4*h+b]  = (request_issue && !request_no_read && req_s1_bank == 2'(b))
+                                 || (request_pass && !req_head_no_read && req_head_bank == 2'(b));
+      assign bank_response[4*h+b] = (response_issue && !response_no_read && rsp_s1_bank == 2'(b))
+                                 || (response_pass && !rsp_head_no_read && rsp_head_bank == 2'(b));
 
       always_comb begin
         if (bank_write[4*h+b]) begin
           bank_addr[4*h+b] = req_s3_flow[9:2];
         end else if (bank_request[4*h+b]) begin
-          bank_addr[4*h+b] = req_s1_flow[9:2];
+          bank_addr[4*h+b] = request_pass ? req_head_flow[9:2] : req_s1_flow[9:2];
+        end else if (response_pass) begin
+          bank_addr[4*h+b] = rsp_head_flow[9:2];
         end else begin
           bank_addr[4*h+b] = rsp_s1_flow[9:2];
         end
@@ -428,13 +543,13 @@ module talc_pairing #(
         for (int i = 0; i < WAIT; i++) begin
           if (request_push && request_wait_write == 2'(i)) begin
             request_wait_valid[i] <= 1'b1;
-          end else if (request_from_wait && request_wait_read == 2'(i)) begin
+          end else if ((request_from_wait || request_pass) && request_wait_read == 2'(i)) begin
             request_wait_valid[i] <= 1'b0;
           end
         end
-        request_wait_read  <= wait_step(request_wait_read, 2'(request_from_wait));
+        request_wait_read  <= wait_step(request_wait_read, 2'(request_from_wait || request_pass));
         request_wait_write <= wait_step(request_wait_write, 2'(request_push));
-        request_wait_count <= request_wait_count + 3'(request_push) - 3'(request_from_wait);
+        request_wait_count <= request_wait_count + 3'(request_push) - 3'(request_from_wait || request_pass);
       end
     end
 
@@ -462,7 +577,7 @@ module talc_pairing #(
         end else if (request_issue) begin
           req_s1_valid <= 1'b0;
         end
-        req_s2_valid <= request_issue;
+        req_s2_valid <= request_issue || request_pass;
         req_s3_valid <= req_s2_valid;
         last_valid   <= req_s3_valid;
       end
@@ -489,6 +604,11 @@ module talc_pairing #(
         req_s2_bank    <= req_s1_bank;
         req_s2_entry   <= req_s1_entry;
         req_s2_no_read <= request_no_read;
+      end else if (request_pass) begin
+        req_s2_flow    <= req_head_flow;
+        req_s2_bank    <= req_head_bank;
+        req_s2_entry   <= req_head_entry;
+        req_s2_no_read <= req_head_no_read;
       end
       if (req_s2_valid) begin
         req_s3_flow       <= req_s2_flow;
@@ -548,13 +668,13 @@ module talc_pairing #(
         for (int i = 0; i < WAIT; i++) begin
           if (response_push && response_wait_write == 2'(i)) begin
             response_wait_valid[i] <= 1'b1;
-          end else if (response_from_wait && response_wait_read == 2'(i)) begin
+          end else if ((response_from_wait || response_pass) && response_wait_read == 2'(i)) begin
             response_wait_valid[i] <= 1'b0;
           end
         end
-        response_wait_read  <= wait_step(response_wait_read, 2'(response_from_wait));
+        response_wait_read  <= wait_step(response_wait_read, 2'(response_from_wait || response_pass));
         response_wait_write <= wait_step(response_wait_write, 2'(response_push));
-        response_wait_count <= response_wait_count + 3'(response_push) - 3'(response_from_wait);
+        response_wait_count <= response_wait_count + 3'(response_push) - 3'(response_from_wait || response_pass);
       end
     end
 
@@ -585,7 +705,7 @@ module talc_pairing #(
         end else if (response_issue) begin
           rsp_s1_valid <= 1'b0;
         end
-        rsp_s2_valid <= response_issue;
+        rsp_s2_valid <= response_issue || response_pass;
         rsp_s3_valid <= rsp_s2_valid;
         rsp_s4_valid <= rsp_s3_valid;
 
@@ -628,6 +748,13 @@ module talc_pairing #(
         rsp_s2_drops   <= rsp_s1_drops;
         rsp_s2_time    <= rsp_s1_time;
         rsp_s2_no_read <= response_no_read;
+      end else if (response_pass) begin
+        rsp_s2_flow    <= rsp_head_flow;
+        rsp_s2_bank    <= rsp_head_bank;
+        rsp_s2_status  <= rsp_head_status;
+        rsp_s2_drops   <= rsp_head_drops;
+        rsp_s2_time    <= rsp_head_time;
+        rsp_s2_no_read <= rsp_head_no_read;
       end
       if (rsp_s2_valid) begin
         rsp_s3_flow       <= rsp_s2_flow;
@@ -682,6 +809,10 @@ module talc_pairing #(
     // a response never issues ahead of a request to its own entry
     assert property (@(posedge clk) disable iff (rst !== 1'b0)
                      !(response_issue && req_s1_valid && req_s1_flow == rsp_s1_flow && req_s1_slot == rsp_s1_slot));
+
+    // a response issued past s1 passes no response of its connection nor a request to its entry
+    assert property (@(posedge clk) disable iff (rst !== 1'b0)
+                     !(response_pass && (rsp_head_flow == rsp_s1_flow || rsp_head_before)));
 
     // every event in the half belongs to it
     assert property (@(posedge clk) disable iff (rst !== 1'b0)
@@ -756,24 +887,29 @@ module talc_pairing #(
   // ===========================================================================
   // Both halves may push a record in one cycle, the record of half 0 first.
   // Records of the two halves in one cycle belong to different connections.
+  //
+  // Connections in turn that alternate request and response beats bring
+  // their responses in bursts, one burst of N beats every 2N cycles, while
+  // the FIFO drains one record a cycle. Sixteen entries carry the records
+  // over the request beats of up to fifteen connections.
   logic [63:0] fifo_data [DEPTH];
-  logic [2:0]  fifo_write;
-  logic [2:0]  fifo_read;
-  logic [3:0]  fifo_count;
-  logic [2:0]  fifo_second;
+  logic [POINTER-1:0] fifo_write;
+  logic [POINTER-1:0] fifo_read;
+  logic [COUNT-1:0]   fifo_count;
+  logic [POINTER-1:0] fifo_second;
   logic        record_taken;
 
-  function automatic logic [2:0] fifo_step(input logic [2:0] pointer, input logic [1:0] step);
-    logic [3:0] sum;
-    sum = 4'(pointer) + 4'(step);
-    return (sum >= 4'(DEPTH)) ? 3'(sum - 4'(DEPTH)) : sum[2:0];
+  function automatic logic [POINTER-1:0] fifo_step(input logic [POINTER-1:0] pointer, input logic [1:0] step);
+    logic [POINTER:0] sum;
+    sum = (POINTER+1)'(pointer) + (POINTER+1)'(step);
+    return (sum >= (POINTER+1)'(DEPTH)) ? POINTER'(sum - (POINTER+1)'(DEPTH)) : sum[POINTER-1:0];
   endfunction
 
   assign record_taken = rec_valid && rec_ready;
-  assign fifo_free    = 4'(DEPTH) - fifo_count + 4'(record_taken);
+  assign fifo_free    = COUNT'(DEPTH) - fifo_count + COUNT'(record_taken);
   assign fifo_second  = fifo_step(fifo_write, 2'(record_valid[0]));
 
-  assign rec_valid = fifo_count != 4'd0;
+  assign rec_valid = fifo_count != '0;
   assign rec_data  = fifo_data[fifo_read];
 
   always_ff @(posedge gclk) begin
@@ -784,22 +920,22 @@ module talc_pairing #(
     end else begin
       fifo_write <= fifo_step(fifo_write, 2'(record_valid[0]) + 2'(record_valid[1]));
       fifo_read  <= fifo_step(fifo_read, 2'(record_taken));
-      fifo_count <= fifo_count + 4'(record_valid[0]) + 4'(record_valid[1]) - 4'(record_taken);
+      fifo_count <= fifo_count + COUNT'(record_valid[0]) + COUNT'(record_valid[1]) - COUNT'(record_taken);
     end
   end
 
   always_ff @(posedge gclk) begin
     for (int i = 0; i < DEPTH; i++) begin
-      if (record_valid[0] && fifo_write == 3'(i)) begin
+      if (record_valid[0] && fifo_write == POINTER'(i)) begin
         fifo_data[i] <= record_data[0];
-      end else if (record_valid[1] && fifo_second == 3'(i)) begin
+      end else if (record_valid[1] && fifo_second == POINTER'(i)) begin
         fifo_data[i] <= record_data[1];
       end
     end
   end
 
   assert property (@(posedge clk) disable iff (rst !== 1'b0)
-                   fifo_count + 4'(record_valid[0]) + 4'(record_valid[1]) <= 4'(DEPTH) + 4'(record_taken));
+                   fifo_count + COUNT'(record_valid[0]) + COUNT'(record_valid[1]) <= COUNT'(DEPTH) + COUNT'(record_taken));
 
   // ===========================================================================
   // Activity
