@@ -291,6 +291,12 @@ module talc_hpe_tb;
       33:      return "bytes_per_cycle_eight_pairs_after_four";
       34:      return "bytes_per_cycle_pairs_no_gap";
       35:      return "bytes_per_cycle_12_pairs";
+      36:      return "bytes_per_cycle_dense_set_1";
+      37:      return "bytes_per_cycle_dense_set_2";
+      38:      return "bytes_per_cycle_dense_set_3";
+      39:      return "bytes_per_cycle_dense_set_4";
+      40:      return "bytes_per_cycle_nine_pairs_after_eight";
+      41:      return "bytes_per_cycle_sixteen_after_fifteen";
       default: return "bytes_per_cycle_other";
     endcase
   endfunction

@@ -87,7 +87,11 @@ FIGURES = ["bytes_per_cycle", "bytes_per_cycle_8", "bytes_per_cycle_64",
            "bytes_per_cycle_dense_half_4", "bytes_per_cycle_dense_half_8",
            "bytes_per_cycle_dense_uneven",
            "bytes_per_cycle_eight_pairs_after_four",
-           "bytes_per_cycle_pairs_no_gap", "bytes_per_cycle_12_pairs"]
+           "bytes_per_cycle_pairs_no_gap", "bytes_per_cycle_12_pairs",
+           "bytes_per_cycle_dense_set_1", "bytes_per_cycle_dense_set_2",
+           "bytes_per_cycle_dense_set_3", "bytes_per_cycle_dense_set_4",
+           "bytes_per_cycle_nine_pairs_after_eight",
+           "bytes_per_cycle_sixteen_after_fifteen"]
 
 MARK_START = 0x01
 MARK_END   = 0x02
@@ -769,6 +773,10 @@ def build_workload():
     assert run.engine.counters["DROPPED"] == 0
     assert run.engine.counters["UNPAIRED"] == 0
     run.check_all()
+
+    # Dense exchange sets give a record a beat, and the onebank run has no
+    # room left in its expected records for them.
+    dense_sets(run, DENSE_SETS[2:])
     return run
 
 
@@ -1026,39 +1034,51 @@ def whole_beat_exchanges(run, flow, count, open_=True):
     return beats
 
 
-def in_pairs(streams, rounds):
-    """Beats of the streams two at a time in turn, for rounds turns."""
-    return [stream[2 * turn + k] for turn in range(rounds)
-            for stream in streams for k in range(2)]
+def in_bursts(streams, rounds, size=2):
+    """Beats of the streams size at a time in turn, for rounds turns."""
+    return [stream[size * turn + k] for turn in range(rounds)
+            for stream in streams for k in range(size)]
 
 
-def rate_pairs_after_four(run, gap=FOUR_GAP, figure=33, floor=True,
-                          name="rate eight in pairs after four"):
-    """Four connections in turn from a core reset, a quiet gap, then eight
-    connections two beats each in turn. The lanes still hold the four when
-    the eight arrive, and the window holds 32 bytes a cycle, as from a
-    reset. Without floor the window is measured only, and the stream
-    conditions are still checked."""
+def rate_after_others(run, first_flows, first_beats, gap, later_flows, size,
+                      figure, floor=0, check=True, name=""):
+    """Connections in turn from a core reset, a quiet gap, then other
+    connections size beats each in turn, whole exchanges. A connection of
+    both sets goes on with its own exchanges. The lanes still hold the first
+    set when the second arrives, and the window holds the rate that the
+    second gives from a reset, 32 bytes a cycle or floor in hundredths.
+    Without check the window is measured only, and the stream conditions
+    are still checked."""
     run.note(name)
     run.reset_core()
-    pair_rounds = (STEADY_WARM + STEADY_WINDOW) // (2 * len(EIGHT_PAIR_FLOWS)) + 2
-    four_rounds = FOUR_BEATS // len(FOUR_FLOWS)
+    later_rounds = (STEADY_WARM + STEADY_WINDOW) // (size * len(later_flows)) + 2
+    first_rounds = first_beats // len(first_flows)
     streams = {}
-    for flow in FOUR_FLOWS + EIGHT_PAIR_FLOWS:
-        count = (flow in FOUR_FLOWS) * four_rounds \
-            + (flow in EIGHT_PAIR_FLOWS) * 2 * pair_rounds
+    for flow in first_flows + later_flows:
+        count = (flow in first_flows) * first_rounds \
+            + (flow in later_flows) * size * later_rounds
         streams.setdefault(flow, whole_beat_exchanges(run, flow, count))
     errors = run.engine.counters["ERRORS"]
-    run.beats(round_robin([streams[f][:four_rounds] for f in FOUR_FLOWS]))
+    run.beats(round_robin([streams[f][:first_rounds] for f in first_flows]))
     if gap:
         run.idle(gap)
-    beats = in_pairs([streams[f][-2 * pair_rounds:] for f in EIGHT_PAIR_FLOWS],
-                     pair_rounds)
+    beats = in_bursts([streams[f][-size * later_rounds:] for f in later_flows],
+                      later_rounds, size)
     window = (STEADY_WARM, STEADY_WARM + STEADY_WINDOW)
-    run.check_window(beats, *window, check=True, held=True)
-    run.beats(beats, window, figure=figure, check=floor, held=True)
+    held = len(later_flows) <= LANE_CONTEXTS
+    run.check_window(beats, *window, check=True, held=held)
+    run.beats(beats, window, figure=figure, check=check, floor=floor,
+              held=held)
     assert run.engine.counters["ERRORS"] == errors
     settle(run)
+
+
+def rate_pairs_after_four(run, gap=FOUR_GAP, figure=33,
+                          name="rate eight in pairs after four"):
+    """Four connections in turn, then eight in pairs, held at 32 bytes a
+    cycle with or without the quiet gap."""
+    rate_after_others(run, FOUR_FLOWS, FOUR_BEATS, gap, EIGHT_PAIR_FLOWS, 2,
+                      figure, name=name)
 
 
 # Twelve connections, two beats each in turn. Twelve fit the lanes'
@@ -1069,18 +1089,48 @@ TWELVE_PAIR_FLOWS = [0x130, 0x204, 0x2C7, 0x2E9, 0x3CB, 0x0FB, 0x0EC, 0x3E7,
 
 def rate_twelve_pairs(run):
     """Twelve connections two beats each in turn from a core reset, whole
-    exchanges, measured only."""
+    exchanges, held at 32 bytes a cycle."""
     run.note("rate 12 in pairs")
     run.reset_core()
     rounds = (STEADY_WARM + STEADY_WINDOW) // (2 * len(TWELVE_PAIR_FLOWS)) + 2
     errors = run.engine.counters["ERRORS"]
-    beats = in_pairs([whole_beat_exchanges(run, f, 2 * rounds)
-                      for f in TWELVE_PAIR_FLOWS], rounds)
+    beats = in_bursts([whole_beat_exchanges(run, f, 2 * rounds)
+                       for f in TWELVE_PAIR_FLOWS], rounds)
     window = (STEADY_WARM, STEADY_WARM + STEADY_WINDOW)
     run.check_window(beats, *window, check=True, held=True)
-    run.beats(beats, window, figure=35, held=True)
+    run.beats(beats, window, figure=35, check=True, held=True)
     assert run.engine.counters["ERRORS"] == errors
     settle(run)
+
+
+# Eight connections in turn, then after a quiet gap nine in pairs, of which
+# 0x049 was among the eight
+EIGHT_TURN_FLOWS = [0x239, 0x0F5, 0x049, 0x262, 0x3AD, 0x257, 0x382, 0x2D8]
+NINE_PAIR_FLOWS  = [0x02A, 0x049, 0x03E, 0x052, 0x022, 0x036, 0x062, 0x042,
+                    0x1A2]
+
+# Fifteen connections in turn, then after a quiet gap sixteen, one beat
+# each, of which 0x2FB was among the fifteen. The sixteen take banks 0 to 3
+# in turn.
+FIFTEEN_FLOWS       = [0x399, 0x2C8, 0x27C, 0x20E, 0x2C2, 0x344, 0x017, 0x3FA,
+                       0x22C, 0x180, 0x1F2, 0x2FB, 0x0AC, 0x1DF, 0x11C]
+SIXTEEN_AFTER_FLOWS = [0x2F8, 0x2F9, 0x2FA, 0x2FB, 0x2FD, 0x2FC, 0x2FF, 0x2FE,
+                       0x303, 0x302, 0x301, 0x300, 0x306, 0x307, 0x304, 0x305]
+SWITCH_GAP          = 210
+
+
+def rate_after_other_sets(run):
+    """Placements left by earlier connections: nine in pairs after eight,
+    held at 32 bytes a cycle, and sixteen in turn after fifteen, measured
+    only, since it stays below the 32 x 16 / 17 that the same sixteen give
+    from a reset."""
+    assert [bank_of(f) for f in SIXTEEN_AFTER_FLOWS] == [0, 1, 2, 3] * 4
+    rate_after_others(run, EIGHT_TURN_FLOWS, 3000, SWITCH_GAP,
+                      NINE_PAIR_FLOWS, 2, 40,
+                      name="rate nine in pairs after eight")
+    rate_after_others(run, FIFTEEN_FLOWS, 6000, SWITCH_GAP,
+                      SIXTEEN_AFTER_FLOWS, 1, 41, check=False,
+                      name="rate sixteen after fifteen")
 
 
 # The 16-connection entry of the sweep is measured over a steady window:
@@ -1586,6 +1636,10 @@ def build_drops():
     run.step = lambda: rng.randint(1, 64)
     drops_in_one_half(run, 8)
     run.check_all()
+
+    # Dense exchange sets give a record a beat, and the onebank run has no
+    # room left in its expected records for them.
+    dense_sets(run, DENSE_SETS[:2])
     return run
 
 
@@ -2370,7 +2424,7 @@ SHARED_F1_FLOWS = [0x303 + 8 * k for k in range(8)]
 
 
 def dense_exchanges(run, flows, messages, figure, seed, widest=16,
-                    held=False):
+                    held=False, warm=STEADY_WARM, window=STEADY_WINDOW):
     """Connections in turn from a core reset, each sending requests and
     responses in alternate beats, with in_time rising by powers of two up
     to 2^widest. The window after the warm-up holds 32 bytes a cycle."""
@@ -2379,13 +2433,12 @@ def dense_exchanges(run, flows, messages, figure, seed, widest=16,
     steps = random.Random(seed)
     run.step = lambda: 1 << steps.randrange(widest + 1)
     run.reset_core()
-    end = STEADY_WARM + STEADY_WINDOW
+    end = warm + window
     rounds = 2 * (end // (2 * len(flows)) + 1)
     beats = [(flow, turn % 2, messages[turn % 2], False, False)
              for turn in range(rounds) for flow in flows]
     errors = run.engine.counters["ERRORS"]
-    run.beats(beats, (STEADY_WARM, end), figure=figure, check=True,
-              held=held)
+    run.beats(beats, (warm, end), figure=figure, check=True, held=held)
     assert run.engine.counters["ERRORS"] == errors, (run.name, figure)
     run.step = saved_step
     settle(run)
@@ -2412,6 +2465,36 @@ def dense_one_half(run):
         run.note("dense exchanges, halves %d/%d" % split)
         dense_exchanges(run, flows, DENSE_TWO, figure, seed, widest=23,
                         held=True)
+    run.check_all()
+
+
+# Dense exchanges on sets of 13 to 15 connections, in this order, and the
+# figure index of each. With in_time rising by exactly 1 every record falls
+# on one histogram counter.
+DENSE_SETS = [
+    ([0x3EE, 0x3FE, 0x3F6, 0x3FA, 0x02E, 0x002, 0x04E, 0x00A, 0x00E, 0x07E,
+      0x016, 0x01A, 0x2EE, 0x32E], 36),
+    ([0x08D, 0x35D, 0x1CD, 0x205, 0x01D, 0x36D, 0x37D, 0x055, 0x31D, 0x0A5,
+      0x22D, 0x3B5, 0x385], 37),
+    ([0x25F, 0x30B, 0x07A, 0x356, 0x1DD, 0x332, 0x197, 0x357, 0x166, 0x30A,
+      0x0EB, 0x0A8, 0x0CA, 0x299], 38),
+    ([0x028, 0x029, 0x068, 0x229, 0x038, 0x039, 0x02E, 0x049, 0x128, 0x0A9,
+      0x022, 0x129, 0x018, 0x019, 0x010], 39),
+]
+DENSE_SET_WARM   = 3000
+DENSE_SET_WINDOW = 4000
+
+
+def dense_sets(run, sets):
+    """Dense exchanges of two a beat on each set, from a core reset, held
+    at 32 bytes a cycle. Every connection of a set stays in the lanes, so
+    neighbours may share a flow state bank."""
+    for flows, figure in sets:
+        number = figure - DENSE_SETS[0][1] + 1
+        run.note("dense exchanges, set %d" % number)
+        dense_exchanges(run, flows, DENSE_TWO, figure, 0, widest=0,
+                        held=True, warm=DENSE_SET_WARM,
+                        window=DENSE_SET_WINDOW)
     run.check_all()
 
 
@@ -2686,11 +2769,13 @@ def build_random():
     counters = run.engine.counters
     assert counters["ERRORS"] and counters["DROPPED"] and counters["RECORDS"] > 300, counters
 
-    # Rate streams that stay below 32 bytes a cycle, measured only. The
+    # Rate streams whose lanes are bound by earlier or paired traffic. The
     # rate run has no room left in the stimulus memory for them.
-    rate_pairs_after_four(run, gap=0, figure=34, floor=False,
+    rate_pairs_after_four(run, gap=0, figure=34,
                           name="rate eight in pairs, no gap")
     rate_twelve_pairs(run)
+    run.check_all()
+    rate_after_other_sets(run)
     run.check_all()
     return run
 
