@@ -84,11 +84,18 @@ module talc_distributor #(
     end
   end
 
-  // Pins go straight into the entry registers, whose enables come from flops
+  // Pins go straight into the entry registers, whose enables come from flops.
+  // Each entry also notes whether its beat is of the watched connection, so
+  // that the hold of that beat comes from a flop and not from a compare.
+  logic [1:0] skid_fit;
+  logic       head_fit;
+  logic [9:0] fit_flow_q;
+
   for (genvar k = 0; k < 2; k++) begin : g_skid
     always_ff @(posedge clk) begin
       if (in_ready_q && (skid_wr_ptr == 1'(k))) begin
         skid_beat[k] <= {in_time, in_fin, in_open, in_dir, in_flow, in_bytes, in_data};
+        skid_fit[k]  <= (in_flow == fit_flow_q);
       end
     end
   end
@@ -136,7 +143,8 @@ module talc_distributor #(
   logic              head_fin;
   logic [47:0]       head_time;
 
-  assign head = skid_beat[skid_rd_ptr];
+  assign head     = skid_beat[skid_rd_ptr];
+  assign head_fit = skid_fit[skid_rd_ptr];
 
   assign {head_time, head_fin, head_open, head_dir, head_flow, head_bytes_raw, head_data} = head;
 
@@ -297,9 +305,319 @@ module talc_distributor #(
 
   assign lighter = head_run ? one_fewer : two_fewer;
 
-  assign move_lane   = spare & has_room & ~keeps_head & lighter;
-  assign migrate_set = head_valid && !migrate_q && !pop && ((keeps_head & ~slot_free & queue_mixed) != '0)
-                       && (move_lane != '0);
+  // A placement can also crowd a lane whose connections together take no
+  // more than one beat in four, when their bursts follow each other within
+  // a few beats, and the ask-back above never fires for it because the lane
+  // holds no more connections than the others. Such a lane is repaired by
+  // a watched move, which puts one of the two crowded connections into the
+  // gap that another lane leaves at that connection's place in the round.
+  //
+  // A wait on a full lane that was crowded once before starts a watch of
+  // one connection, in turn the waiting one and the one sent to the lane
+  // before it. At the connection's next burst the watch keeps the lanes that
+  // were sent no beat in the four cycles before it, and drops those sent a
+  // beat in the FIT_WATCH cycles after it (FIT_WAIT). The round up to the
+  // next burst is counted (FIT_GAP), and a lane stays only if its beats and
+  // the connection's together are at most a quarter of the round's beats.
+  // The next round must repeat in length and beats, with the same gap at
+  // the lanes kept (FIT_SAME). The burst after that is held back one cycle,
+  // and the connection is asked for when a kept lane holds one recent
+  // connection fewer than its own lane, fewer than three, and was sent no
+  // beat in four cycles (FIT_HELD). Only a repeating stream passes these
+  // checks, and the move lands the bursts in a gap that the stream has
+  // kept for two rounds, so it removes a crowded pair and makes none.
+  localparam int FIT_WATCH = 5;
+  localparam int FIT_HOLD  = 63;
+  localparam int BUSY_MAX  = 3 * LANES - 2;
+
+  typedef enum logic [2:0] {
+    FIT_IDLE,
+    FIT_ARM,
+    FIT_WAIT,
+    FIT_GAP,
+    FIT_SAME,
+    FIT_HELD
+  } fit_state_t;
+
+  logic [LANES-1:0][3:0] sent_hist_q;
+  logic [LANES-1:0]      sent_recent;
+  logic [LANES-1:0][9:0] last_flow_q;
+  logic [LANES-1:0][9:0] prior_flow_q;
+  logic [LANES-1:0]      prior_valid_q;
+  logic [9:0]            crowd_last;
+  logic [9:0]            crowd_prior;
+  logic                  crowd_prior_valid;
+  logic [9:0]            crowd_other;
+  logic                  crowded;
+  logic                  crowded_q;
+  logic                  crowd_first;
+  logic                  crowd_again;
+  logic [4:0]            crowd_tick_q;
+  logic [LANES-1:0][1:0] crowd_age_q;
+  logic [LANES-1:0]      crowd_seen;
+  logic                  mixed;
+  logic [5:0]            busy_total;
+  logic                  busy_room_q;
+  logic [LANES-1:0]      below_three;
+  logic [2:0]            home_held;
+  logic                  fit_ready;
+  logic                  fit_head;
+  logic                  fit_burst;
+  logic                  fit_hold;
+  logic                  fit_match;
+  logic                  fit_start;
+  logic [LANES-1:0]      fit_lane;
+  logic [LANES-1:0]      fit_light;
+  fit_state_t            fit_state_q;
+  logic                  fit_turn_q;
+  logic                  fit_due_q;
+  logic [5:0]            fit_count_q;
+  logic [5:0]            fit_gap_q;
+  logic [LANES-1:0]      fit_lane_q;
+  logic [LANES-1:0]      fit_home_q;
+  logic [5:0]            fit_pops_q;
+  logic [5:0]            fit_round_q;
+  logic [5:0]            fit_own_q;
+  logic [LANES-1:0][5:0] fit_beats_q;
+
+  // Send history and the last two connections sent to each lane
+  for (genvar i = 0; i < LANES; i++) begin : g_sent_hist
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        sent_hist_q[i]   <= '0;
+        last_flow_q[i]   <= '0;
+        prior_flow_q[i]  <= '0;
+        prior_valid_q[i] <= 1'b0;
+      end else begin
+        sent_hist_q[i] <= {sent_hist_q[i][2:0], target[i]};
+        if (target[i]) begin
+          last_flow_q[i] <= head_flow;
+        end
+        if (target[i] && head_flow != last_flow_q[i]) begin
+          prior_flow_q[i]  <= last_flow_q[i];
+          prior_valid_q[i] <= 1'b1;
+        end
+      end
+    end
+
+    assign sent_recent[i] = (sent_hist_q[i] != '0);
+  end
+
+  // Other connection of the crowded lane
+  always_comb begin
+    crowd_last        = '0;
+    crowd_prior       = '0;
+    crowd_prior_valid = 1'b0;
+    for (int i = 0; i < LANES; i++) begin
+      if (keeps_head[i]) begin
+        crowd_last        = crowd_last | last_flow_q[i];
+        crowd_prior       = crowd_prior | prior_flow_q[i];
+        crowd_prior_valid = crowd_prior_valid | prior_valid_q[i];
+      end
+    end
+  end
+
+  assign crowd_other = (crowd_last != head_flow) ? crowd_last : crowd_prior;
+
+  // The lane's mixed flag lags a cycle behind the copy register, so a crowd
+  // is any wait on a full lane, while the ask-back above still needs the flag
+  assign crowded     = head_valid && !migrate_q && !pop && ((keeps_head & ~slot_free) != '0);
+  assign mixed       = (keeps_head & queue_mixed) != '0;
+  assign crowd_first = crowded && !crowded_q;
+  assign crowd_again = (keeps_head & crowd_seen) != '0;
+
+  // A move and its state fetch leave a round of waits behind them, so a
+  // watch starts only on a lane that was crowded 33 to 96 cycles before
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      crowded_q    <= 1'b0;
+      crowd_tick_q <= '0;
+      crowd_age_q  <= '0;
+    end else begin
+      crowded_q    <= crowded;
+      crowd_tick_q <= crowd_tick_q + 5'd1;
+      for (int i = 0; i < LANES; i++) begin
+        if (crowd_first && keeps_head[i]) begin
+          crowd_age_q[i] <= 2'd3;
+        end else if (crowd_tick_q == '1 && crowd_age_q[i] != '0) begin
+          crowd_age_q[i] <= crowd_age_q[i] - 2'd1;
+        end
+      end
+    end
+  end
+
+  for (genvar i = 0; i < LANES; i++) begin : g_crowd_seen
+    assign crowd_seen[i] = (crowd_age_q[i] != '0);
+  end
+
+  // With three busy connections in nearly every lane, connections pass
+  // through the lanes and are fetched afresh, and a move only changes which
+  // one passes, so no watched move is made then.
+  always_comb begin
+    busy_total = '0;
+    for (int i = 0; i < LANES; i++) begin
+      busy_total = busy_total + 6'(held_count[i]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      busy_room_q <= 1'b0;
+    end else begin
+      busy_room_q <= (busy_total <= 6'(BUSY_MAX));
+    end
+  end
+
+  for (genvar i = 0; i < LANES; i++) begin : g_below_three
+    assign below_three[i] = (held_count[i] < 3'd3) && busy_room_q;
+  end
+
+  // Whether a kept lane can take the connection, judged a cycle ahead of
+  // the hold so that the hold comes from a flop
+  always_comb begin
+    home_held = '0;
+    for (int i = 0; i < LANES; i++) begin
+      if (fit_home_q[i]) begin
+        home_held = home_held | held_count[i];
+      end
+    end
+    fit_ready = 1'b0;
+    for (int i = 0; i < LANES; i++) begin
+      if (fit_lane_q[i] && !fit_home_q[i] && has_room[i] && below_three[i]
+          && (4'(held_count[i]) + 4'd1 <= 4'(home_held))) begin
+        fit_ready = 1'b1;
+      end
+    end
+  end
+
+  assign fit_head  = (head_flow == fit_flow_q);
+  assign fit_burst = pop && fit_head && (sent_flow_q != fit_flow_q);
+  assign fit_hold  = fit_due_q && head_valid && head_fit && !migrate_q;
+  assign fit_match = fit_hold && fit_head;
+  assign fit_lane  = fit_match ? (fit_lane_q & one_fewer & below_three & ~sent_recent) : '0;
+
+  assign move_lane   = has_room & ~keeps_head & (((crowded && mixed) ? (spare & lighter) : '0) | fit_lane);
+  assign migrate_set = (crowded || fit_match) && (move_lane != '0);
+  assign fit_start   = crowd_first && crowd_again && !migrate_set && (fit_state_q == FIT_IDLE)
+                       && (!fit_turn_q || crowd_prior_valid || (crowd_last != head_flow));
+
+  // Watch, round count, repeat and hold
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fit_state_q <= FIT_IDLE;
+      fit_turn_q  <= 1'b0;
+      fit_due_q   <= 1'b0;
+      fit_count_q <= '0;
+      fit_gap_q   <= '0;
+      fit_flow_q  <= '0;
+      fit_lane_q  <= '0;
+      fit_home_q  <= '0;
+    end else if (fit_start) begin
+      fit_state_q <= FIT_ARM;
+      fit_turn_q  <= !fit_turn_q;
+      fit_due_q   <= 1'b0;
+      fit_count_q <= '0;
+      fit_flow_q  <= fit_turn_q ? crowd_other : head_flow;
+    end else if (fit_hold) begin
+      fit_state_q <= FIT_IDLE;
+      fit_due_q   <= 1'b0;
+    end else begin
+      fit_count_q <= fit_count_q + 6'd1;
+      fit_due_q   <= 1'b0;
+      case (fit_state_q)
+        FIT_ARM: begin
+          if (fit_burst) begin
+            fit_state_q <= FIT_WAIT;
+            fit_count_q <= '0;
+            fit_lane_q  <= ~target & ~sent_recent;
+            fit_home_q  <= target;
+          end else if (fit_count_q == 6'(FIT_HOLD - 1)) begin
+            fit_state_q <= FIT_IDLE;
+          end
+        end
+        FIT_WAIT: begin
+          fit_lane_q <= fit_lane_q & ~target;
+          if (fit_count_q == 6'(FIT_WATCH - 1)) begin
+            fit_state_q <= ((fit_lane_q & ~target) != '0) ? FIT_GAP : FIT_IDLE;
+          end
+        end
+        FIT_GAP: begin
+          if (fit_burst && fit_count_q < 6'(FIT_HOLD - 2)) begin
+            fit_state_q <= FIT_SAME;
+            fit_count_q <= '0;
+            fit_gap_q   <= fit_count_q;
+            fit_lane_q  <= fit_lane_q & fit_light & ~sent_recent;
+          end else if (fit_count_q == 6'(FIT_HOLD - 1)) begin
+            fit_state_q <= FIT_IDLE;
+          end
+        end
+        FIT_SAME: begin
+          if (fit_count_q < 6'(FIT_WATCH)) begin
+            fit_lane_q <= fit_lane_q & ~target;
+          end
+          if (fit_burst && (fit_count_q + 6'd1 >= fit_gap_q) && (fit_count_q <= fit_gap_q + 6'd1)
+              && (fit_pops_q == fit_round_q)) begin
+            fit_state_q <= FIT_HELD;
+            fit_count_q <= '0;
+            fit_lane_q  <= fit_lane_q & ~sent_recent;
+          end else if (fit_burst || fit_count_q > fit_gap_q + 6'd1) begin
+            fit_state_q <= FIT_IDLE;
+          end
+        end
+        FIT_HELD: begin
+          if (fit_count_q < 6'(FIT_WATCH)) begin
+            fit_lane_q <= fit_lane_q & ~target;
+          end
+          fit_due_q <= (fit_count_q + 6'd2 >= fit_gap_q) && (fit_count_q <= fit_gap_q) && fit_ready;
+          if (fit_count_q > fit_gap_q) begin
+            fit_state_q <= FIT_IDLE;
+          end
+        end
+        default: begin
+          fit_count_q <= '0;
+        end
+      endcase
+
+      // A beat sent under rule 3 shows that the lanes still take new
+      // connections, and a cycle with no beat at the head shows that the
+      // lanes keep up. Either ends the watch.
+      if (((pop && !bound) || (!head_valid && fit_state_q != FIT_ARM)) && fit_state_q != FIT_IDLE) begin
+        fit_lane_q <= '0;
+      end
+    end
+  end
+
+  // Beats of the round, of the watched connection and of each lane
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fit_pops_q  <= '0;
+      fit_round_q <= '0;
+      fit_own_q   <= '0;
+      fit_beats_q <= '0;
+    end else if (fit_state_q == FIT_ARM) begin
+      fit_pops_q  <= 6'd1;
+      fit_own_q   <= 6'd1;
+      fit_beats_q <= '0;
+    end else if (fit_state_q == FIT_GAP && fit_burst) begin
+      fit_round_q <= fit_pops_q;
+      fit_pops_q  <= 6'd1;
+    end else if (pop) begin
+      fit_pops_q <= fit_pops_q + 6'd1;
+      if (fit_head) begin
+        fit_own_q <= fit_own_q + 6'd1;
+      end
+      for (int i = 0; i < LANES; i++) begin
+        if (target[i]) begin
+          fit_beats_q[i] <= fit_beats_q[i] + 6'd1;
+        end
+      end
+    end
+  end
+
+  // A lane parses one beat in four
+  for (genvar i = 0; i < LANES; i++) begin : g_fit_light
+    assign fit_light[i] = ({1'b0, fit_beats_q[i] + fit_own_q, 2'b00} <= {3'b000, fit_pops_q});
+  end
 
   // Rule 3, five classes in order, lowest number first in each
   logic [LANES-1:0] class_empty;
@@ -316,7 +634,7 @@ module talc_distributor #(
 
   assign class_empty = has_room & ~holds_any;
   // An asked-back connection goes only to a lane that allowed the ask-back
-  assign class_spare = has_room & holds_any & spare & (migrate_q ? move_lane_q : '1);
+  assign class_spare = has_room & holds_any & (migrate_q ? move_lane_q : spare);
   assign class_idle  = has_room & holds_any & ~has_beat & ~spare;
   assign class_one   = has_room & one_beat;
   assign class_two   = has_room & has_beat & ~one_beat;
@@ -342,7 +660,7 @@ module talc_distributor #(
   end
 
   always_comb begin
-    if (!head_valid) begin
+    if (!head_valid || fit_hold) begin
       target = '0;
     end else if (bound) begin
       target = bound_lane;
@@ -432,14 +750,34 @@ module talc_distributor #(
   a_release_one : assert property (@(posedge clk) disable iff (rst !== 1'b0) (release_valid & (release_valid - 1'b1)) == '0);
 
   // A connection written back on request moves to another lane, to one that
-  // holds no connection or is spare, and then only to one that allowed the move
+  // holds no connection, and otherwise only to one that allowed the move
   a_release_moves : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(migrate_q && (target & release_lane_q) != '0));
-  a_release_spare : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(migrate_q && (target & ~spare & holds_any) != '0));
+  a_release_spare : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(migrate_q && (target & ~spare & ~move_lane_q & holds_any) != '0));
   // A move is asked only of a spare lane with two recent connections fewer,
-  // or one fewer for the fourth beat in a row to the full lane
-  a_release_lighter : assert property (@(posedge clk) disable iff (rst !== 1'b0) !migrate_set || ((move_lane & ~(spare & lighter)) == '0));
-  a_release_run : assert property (@(posedge clk) disable iff (rst !== 1'b0) !migrate_set || head_run || ((move_lane & ~two_fewer) == '0));
+  // or one fewer for the fourth beat in a row to the full lane, or of a lane
+  // with one fewer that the watch kept
+  a_release_lighter : assert property (@(posedge clk) disable iff (rst !== 1'b0) !migrate_set || ((move_lane & ~((spare & lighter) | fit_lane)) == '0));
+  a_release_mixed : assert property (@(posedge clk) disable iff (rst !== 1'b0) !migrate_set || mixed || fit_match);
+  a_release_run : assert property (@(posedge clk) disable iff (rst !== 1'b0) !migrate_set || head_run || fit_match || ((move_lane & ~two_fewer) == '0));
+  a_release_fewer : assert property (@(posedge clk) disable iff (rst !== 1'b0) !migrate_set || ((move_lane & ~one_fewer) == '0));
   a_run_one : assert property (@(posedge clk) disable iff (rst !== 1'b0) (run_lane_q & (run_lane_q - 1'b1)) == '0);
   a_release_allowed : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(migrate_q && (target & ~move_lane_q & holds_any) != '0));
+
+  // A lane that is not spare takes only the watched connection, after a
+  // repeated round, while the lanes have room for it, and never a lane that
+  // holds three recent connections or was sent a beat in four cycles
+  a_fit_flow : assert property (@(posedge clk) disable iff (rst !== 1'b0) !migrate_set || ((move_lane & ~spare) == '0) || (fit_match && head_flow == fit_flow_q));
+  a_fit_repeat : assert property (@(posedge clk) disable iff (rst !== 1'b0) !fit_hold || (fit_state_q == FIT_HELD));
+  a_fit_busy : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(fit_match && migrate_set && !busy_room_q && (move_lane & ~spare) != '0));
+  a_fit_three : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(fit_match && migrate_set && (move_lane & ~spare & ~below_three) != '0));
+  a_fit_recent : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(fit_match && migrate_set && (move_lane & ~spare & sent_recent) != '0));
+
+  // A lane sent a beat during the watch is dropped from it
+  a_fit_watch : assert property (@(posedge clk) disable iff (rst !== 1'b0) (fit_state_q == FIT_WAIT && !fit_start) |=> ((fit_lane_q & $past(target)) == '0));
+  a_fit_count : assert property (@(posedge clk) disable iff (rst !== 1'b0) (fit_state_q != FIT_IDLE) |-> (fit_count_q < 6'(FIT_HOLD)));
+
+  // The watched connection's beat is held one cycle at most
+  a_fit_hold : assert property (@(posedge clk) disable iff (rst !== 1'b0) !fit_hold || (target == '0));
+  a_fit_once : assert property (@(posedge clk) disable iff (rst !== 1'b0) fit_hold |=> !fit_hold);
 
 endmodule
