@@ -47,15 +47,64 @@ add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch $pdn_m6_m7_cut_pitch
 
 pdngen
 
-# -----------------------------------------------------------------------------
-# Added M7 straps over the macro rows
-# -----------------------------------------------------------------------------
-
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set tech  [ord::get_db_tech]
 set core  [$block getCoreArea]
 set die   [$block getDieArea]
+
+# -----------------------------------------------------------------------------
+# M6 strap ends clear of the side ports
+# -----------------------------------------------------------------------------
+
+set m6_layer  [$tech findLayer M6]
+set m6_left   [expr {[$die xMin] + round($pdn_m6_edge_gap * $units)}]
+set m6_right  [expr {[$die xMax] - round($pdn_m6_edge_gap * $units)}]
+set m6_trimmed 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    set trims {}
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M6"} continue
+      if {[$box xMin] >= $m6_left && [$box xMax] <= $m6_right} continue
+      lappend trims $box
+    }
+    foreach box $trims {
+      set x_lo [expr {max([$box xMin], $m6_left)}]
+      set x_hi [expr {min([$box xMax], $m6_right)}]
+      set y_lo [$box yMin]
+      set y_hi [$box yMax]
+      set shape [$box getWireShapeType]
+      odb::dbSBox_destroy $box
+      if {$x_hi > $x_lo} {
+        odb::dbSBox_create $swire $m6_layer $x_lo $y_lo $x_hi $y_hi $shape
+      }
+      incr m6_trimmed
+    }
+  }
+}
+# Port shapes that pdngen left on the strap ends at the die edge go too
+foreach net_name {VDD VSS} {
+  foreach bterm [[$block findNet $net_name] getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      set on_edge 0
+      foreach box [$bpin getBoxes] {
+        if {[[$box getTechLayer] getName] eq "M6" && ([$box xMax] <= $m6_left || [$box xMin] >= $m6_right)} {
+          set on_edge 1
+        }
+      }
+      if {$on_edge} {
+        odb::dbBPin_destroy $bpin
+        incr m6_trimmed
+      }
+    }
+  }
+}
+puts "pdn: $m6_trimmed M6 strap ends and ports cut back [format %.2f $pdn_m6_edge_gap] um inside the side edges"
+
+# -----------------------------------------------------------------------------
+# Added M7 straps over the macro rows
+# -----------------------------------------------------------------------------
 
 proc row_span {upper} {
   set mid [expr {([$::core yMin] + [$::core yMax]) / 2}]

@@ -12,7 +12,7 @@ set fp_utilisation_tol    0.005
 set fp_die_aspect         1.4
 set fp_die_width          212.780
 set fp_die_height         297.892
-set fp_core_margin        0.54
+set fp_core_margin        0.00
 set fp_row_height         0.27
 set fp_site_width         0.054
 
@@ -77,6 +77,10 @@ set pdn_m5_pitch          5.4
 set pdn_m6_width          0.544
 set pdn_m6_spacing        0.096
 set pdn_m6_pitch          5.4
+# M6 straps stop this far inside the west and east die edges. The core
+# reaches the die edge, and straps running to it broke M6 spacing beside
+# 14 of the west M6 ports.
+set pdn_m6_edge_gap       0.27
 set pdn_m7_width          0.544
 set pdn_m7_spacing        0.096
 set pdn_m7_pitch          4.9
