@@ -132,10 +132,11 @@ reason = "held stable while the acknowledge is high, and taken by the fabric onl
 
 # The full 32-byte beat every cycle across four or more connections, on each
 # stream of the bench's rate sweep, on sixteen connections of body beats, on
-# nine connections after ten, on the five dense-exchange streams, on eight
+# nine connections after ten, on the nine dense-exchange streams, on eight
 # connections in pairs after four (with and without a quiet gap), on twelve
-# in pairs and on the two binding cases (the rate and onebank runs print both
-# as bytes_per_cycle_other, so the minimum over the runs covers both).
+# in pairs, on nine in pairs after eight, on sixteen after fifteen and on the
+# two binding cases (the rate and onebank runs print both as
+# bytes_per_cycle_other, so the minimum over the runs covers both).
 # Single-flow and one-bank figures have their own limits in the
 # specification and no goal here.
 [[goal]]
@@ -244,6 +245,30 @@ min    = 32.0
 
 [[goal]]
 figure = "bench_bytes_per_cycle_12_pairs"
+min    = 32.0
+
+[[goal]]
+figure = "bench_bytes_per_cycle_dense_set_1"
+min    = 32.0
+
+[[goal]]
+figure = "bench_bytes_per_cycle_dense_set_2"
+min    = 32.0
+
+[[goal]]
+figure = "bench_bytes_per_cycle_dense_set_3"
+min    = 32.0
+
+[[goal]]
+figure = "bench_bytes_per_cycle_dense_set_4"
+min    = 32.0
+
+[[goal]]
+figure = "bench_bytes_per_cycle_nine_pairs_after_eight"
+min    = 32.0
+
+[[goal]]
+figure = "bench_bytes_per_cycle_sixteen_after_fifteen"
 min    = 32.0
 
 [[goal]]
