@@ -1701,7 +1701,71 @@ def build_order():
             run.out_ready(READY_HIGH)
             run.drain()
     run.check_all()
+
+    held_step(run)
+    run.check_all()
     return run
+
+
+# Held step register: four connections that take lanes 0, 1, 3 and 4 from a
+# core reset, and two that share lane 2
+HELD_STEP_OTHERS = [0x1A0, 0x1A1, 0x1A3, 0x1B0]
+HELD_STEP_SHARED = [0x1A2, 0x1B2]
+HELD_STEP_ROUNDS = 100
+
+
+def held_step_beats(flow, late):
+    """Endless beats of one connection, two requests on BANK_THREE_PATHS in
+    turn, then their two responses. With late, both start lines of every
+    beat end in its last two chunks, and the blank line that ends the
+    second request opens the next request beat."""
+    paths = iter(BANK_THREE_PATHS * HELD_STEP_ROUNDS)
+    first = True
+    while True:
+        data = b"".join(b"G %s HTTP/1.1\n\n" % next(paths).encode()
+                        for _ in range(2))
+        data = b"\n\r\n" + data[:-1] if late else data + b"\r\n"
+        yield flow, 0, data, first, False
+        first = False
+        if late:
+            data = b"\r\n\r\n" + b"HTTP/1.1 204\n\n" * 2
+        else:
+            data = b"HTTP/1.1 204\n\n" * 2 + b"\r\n\r\n"
+        yield flow, 1, data, False, False
+
+
+def held_step(run):
+    """Dense exchanges from a core reset, every record on histogram bank 3,
+    with two connections in lane 2 and one in each other lane."""
+    run.note("held step, lane 2 shared")
+    saved_step = run.step
+    run.step = lambda: 1
+    run.reset_core()
+    others = [held_step_beats(f, False) for f in HELD_STEP_OTHERS]
+    shared = [held_step_beats(f, True) for f in HELD_STEP_SHARED]
+    errors = run.engine.counters["ERRORS"]
+
+    # Connections opened back to back take lanes 0 to 4 in turn. Lane 2
+    # then stays quiet while the others keep a beat, so it turns spare and
+    # takes the second shared connection.
+    run.beats([next(s) for s in others[:2]] + [next(shared[0])]
+              + [next(s) for s in others[2:]])
+    run.beats([next(s) for _ in range(3) for s in others])
+    run.beats([next(shared[1])])
+
+    # Lane 2 takes a third of the beats and parses without a gap while the
+    # histogram's misses fill its event FIFO. An event in the last chunk
+    # of one shared connection then waits in the step register, with the
+    # first chunk of the other one behind it.
+    beats = []
+    for _ in range(HELD_STEP_ROUNDS):
+        beats += [next(others[0]), next(shared[0]), next(others[1]),
+                  next(others[2]), next(shared[1]), next(others[3])]
+    run.beats(beats)
+    run.beats([(flow, 0, b"\n", False, False) for flow in HELD_STEP_SHARED])
+    assert run.engine.counters["ERRORS"] == errors, run.name
+    run.step = saved_step
+    settle(run)
 
 
 def build_malformed():
