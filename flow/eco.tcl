@@ -55,7 +55,10 @@ set setup_worst [tcl::mathfunc::min {*}[lmap {setup hold} $before {set setup}]]
 set hold_worst  [tcl::mathfunc::min {*}[lmap {setup hold} $before {set hold}]]
 set needs_setup [expr {$setup_worst < $eco_setup_margin}]
 set needs_hold  [expr {$hold_worst < $eco_hold_margin}]
-puts [format "eco: worst setup %.1f ps, worst hold %.1f ps (%s)" $setup_worst $hold_worst $parasitics]
+set slew_before [sta::max_slew_violation_count]
+set needs_slew  [expr {$slew_before > 0}]
+puts [format "eco: worst setup %.1f ps, worst hold %.1f ps, %d pins over their slew limit (%s)" \
+  $setup_worst $hold_worst $slew_before $parasitics]
 
 # -----------------------------------------------------------------------------
 # Connections and places before the edit
@@ -80,7 +83,7 @@ proc cell_state {inst} {
 set inserted_hold 0
 set touched_nets {}
 set changed_cells {}
-if {$needs_setup || $needs_hold} {
+if {$needs_setup || $needs_hold || $needs_slew} {
   remove_fillers
   set net_before [dict create]
   foreach net [$block getNets] {
@@ -127,6 +130,16 @@ if {$needs_setup || $needs_hold} {
     set needs_setup [expr {$setup_worst < $eco_setup_margin}]
     puts [format "eco: %d cells on the worst paths took their SLVT twin, worst setup %.1f ps" \
       $vt_to_fast $setup_worst]
+  }
+
+  # Hold buffers that drive a macro pin far away can pass the slew limit at
+  # the slow corner. Their nets are repaired first, and hold is judged again
+  # after, since a stronger driver is faster.
+  if {$needs_slew} {
+    repair_design -slew_margin 0 -cap_margin 0
+    set needs_hold [expr {[tcl::mathfunc::min {*}[lmap corner $post_corners {sta::worst_slack -min -corner $corner}]] < $eco_hold_margin}]
+    set needs_setup [expr {[worst_setup] < $eco_setup_margin}]
+    puts [format "eco: %d pins over their slew limit after repair" [sta::max_slew_violation_count]]
   }
 
   # Sizing and buffering only: no pin swaps, logic rebuilds or moves of
@@ -342,6 +355,7 @@ foreach corner $post_corners {
   read_spef -corner $corner $build_dir/13_eco.spef
 }
 set after [slack_summary]
+set slew_after [sta::max_slew_violation_count]
 
 set file [open $build_dir/13_eco.rpt a]
 puts $file [format "%-15s %d" router_drc $markers]
@@ -352,6 +366,8 @@ puts $file [format "%-15s %d" changed_cells [llength $changed_cells]]
 puts $file [format "%-15s %d" hold_cells $inserted_hold]
 puts $file [format "%-15s %d" vt_swapped $swapped]
 puts $file [format "%-15s %d" rerouted_nets [dict size $touched_nets]]
+puts $file [format "%-15s %d" slew_over_before $slew_before]
+puts $file [format "%-15s %d" slew_over $slew_after]
 puts $file ""
 puts $file "Worst slack (ps)     before     after"
 foreach corner $post_corners {setup_before hold_before} $before {setup_after hold_after} $after {
