@@ -773,10 +773,6 @@ def build_workload():
     assert run.engine.counters["DROPPED"] == 0
     assert run.engine.counters["UNPAIRED"] == 0
     run.check_all()
-
-    # Dense exchange sets give a record a beat, and the onebank run has no
-    # room left in its expected records for them.
-    dense_sets(run, DENSE_SETS[2:])
     return run
 
 
@@ -2776,6 +2772,11 @@ def build_resets():
     beats = burst(6)
     run.beats(beats)
     run.check_all()
+
+    # Dense exchange sets give a record a beat, and the onebank run has no
+    # room left in its expected records for them. They stay out of the
+    # workload run, whose activity gives the sign-off's power and IR drop.
+    dense_sets(run, DENSE_SETS[2:])
     return run
 
 
