@@ -628,15 +628,16 @@ held, and no ask-back was repeated in a measured window.
        traffic at 28.44 to 30.81 (15 of 40), where section 3.2 said that
        the rates hold whatever came before.
      - medium
-     - Section 3.2 states which placements stay after earlier traffic and
-       gives the figure. The binding is not changed further.
-     - rate figure ``bytes_per_cycle_pairs_no_gap`` (goal row, open)
+     - Mended in run 29 by the watched move of section 9.1, which moves
+       one of the crowded connections into a lane that keeps a gap at its
+       place (32.00).
+     - random section 'rate eight in pairs, no gap' (floor 32)
    * - R2
      - Twelve connections in bursts of two beats run at 30.72 from a
        reset, one wait a round, on every set tried.
      - medium
-     - Section 3.2 states it, with the figure.
-     - rate figure ``bytes_per_cycle_12_pairs`` (goal row, open)
+     - Mended in run 29 by the watched move (32.00).
+     - random section 'rate 12 in pairs' (floor 32)
    * - R3
      - A one-fewer ask-back in the warm-up of a pair stream after earlier
        traffic left a worse placement (28.44 against 30.12).
@@ -650,8 +651,12 @@ held, and no ask-back was repeated in a measured window.
        histogram is not the limit. The previous pairing unit gave 30.72 and
        25.59.
      - medium
-     - Not isolated. Listed as open in the README.
-     - review bench only
+     - Run 29: a waiting s1 event no longer stops its path, and the record
+       FIFO holds 16 entries, which carry a burst of response beats through
+       the request beats of up to fifteen connections. The review's sets
+       were not run again.
+     - drops and workload sections 'dense exchanges, set 1' to 'set 4'
+       (floor 32)
    * - R5
      - Section 3.2 cited section 8 for the histogram bank queues, which
        section 8 does not describe.

@@ -115,12 +115,17 @@ which weigh lanes by the connections that they hold and not by their beats.
 Connections left idle by earlier traffic are not counted, so after earlier
 traffic the lanes reach an even count of connections, at a lower rate while
 the moves take place. Which connections share a lane can still differ from the
-placement after a reset. Connections whose bursts of two beats follow each
-other so that one lane gets four of six consecutive beats stay so placed, and
-a move under the one-fewer rule of section 9.1 can leave such a placement.
-From a reset, twelve connections in bursts of two beats leave two lanes with
-three connections each, whose six beats of every round of 24 take all of
-their parse cycles, so one beat a round waits a cycle. The table gives these
+placement after a reset. Where the bursts of a lane's connections follow each
+other so closely that a beat waits for the lane, although the lane parses
+all of its beats in the time of a round, the watched move of section 9.1
+places one of them in another lane's gap, so the rates of the table that
+follow other traffic equal those from a reset, after a few moves. Two kinds
+of placement are not so repaired. Sixteen connections in turn after fifteen
+others run at 29.04, against the 30.12 that the same sixteen give from a
+reset, where the connection that passes through a lane lands just ahead of
+that lane's own. Pair streams whose repair needs two connections moved at
+once stay below their rate from a reset (10 of 90 random streams of 8 to 10
+connections in pairs after 2 to 12 others, run 29). The table gives the
 figures.
 
 Minimum-size exchanges can bring one request and one response every cycle, and
@@ -128,17 +133,25 @@ one record a cycle, and the two conditions above then do not suffice. The
 pairing unit issues up to two requests and two responses a cycle, one of each
 in each half of the request queue banks, and the slots of every connection
 alternate between the halves (section 9.3), so any set of busy connections
-shares both halves. The histogram takes one record a cycle while a queue of
-three items in front of each histogram bank absorbs the misses, so such
-streams also need their records to take no more than two words of one
-histogram bank in turn (section 8). Records that take more words of one bank
-in turn are counted at one record every second cycle or faster.
+shares both halves, and an event that waits for its bank in either half
+does not hold the events behind it. For up to fifteen connections in turn,
+the record FIFO carries the records of each burst of response beats through
+the request beats that follow. The histogram takes one record a cycle while
+a queue of three items in front of each histogram bank absorbs the misses,
+so such streams also need their records to take no more than two words of
+one histogram bank in turn (section 8). Records that take more words of one
+bank in turn are counted at one record every second cycle or faster. One
+random set of twelve connections of 210 measured (run 29) runs at 29.54,
+where the request path of one half waits on held banks through the
+request beats.
 
 The rates in the table below were measured at five lanes by the bench's rate,
-onebank and random runs, as bytes accepted per cycle over the phase named
-(run 27).
-The windows of 16 connections, of nine after ten, of eight in pairs after
-four and of the dense exchanges are 2,000 beats after 1,000 of warm-up.
+onebank, drops, workload and random runs, as bytes accepted per cycle over
+the phase named (run 29).
+The windows of 16 connections, of nine after ten, of the streams in pairs
+and after other connections, and of the first five dense exchanges are 2,000
+beats after 1,000 of warm-up, and those of the four sets of 13 to 15
+connections 4,000 beats after 3,000.
 
 ====================================================  ========================
 Stream                                                Bytes a cycle
@@ -161,20 +174,27 @@ responses a beat, of one parity ``f[1] ^ f[2] ^ f[4]
 0x242 to 0x245, 0x250, 0x251, 0x256, 0x257)
 The same on 0x035, 0x081, 0x092, 0x332, 0x0B3,       32.00
 0x3DD, 0x288, 0x381 (six of one parity)
+13 to 15 connections, two minimum requests or         32.00
+responses a beat, ``in_time`` rising by 1 (four sets)
 8 connections in pairs, after 4 others and 200        32.00
 quiet cycles
-8 connections in pairs, after 4 others, no quiet gap  28.44
-12 connections in bursts of two beats                 30.72
+8 connections in pairs, after 4 others, no quiet gap  32.00
+12 connections in bursts of two beats                 32.00
+9 connections in pairs, after 8 others and 210 quiet  32.00
+cycles
+16 connections in turn, after 15 others and 210       29.04
+quiet cycles
 8 in turn, then 6 after two stop                      24.25
 The same 8 resuming                                   31.75
-4 to 16 active connections interleaved at random      23.15
+4 to 16 active connections interleaved at random      22.98
 ====================================================  ========================
 
 Counts of 13 to 15, 17 to 19, 24 and 32 connections in turn were measured only
 with release 1.0's four lanes (runs 08 and 16) and are not given here. The
 bench holds the floor of 32 bytes a cycle on eight and sixty-four connections,
 on four after mixed traffic, on nine after ten, on eight in pairs after four
-and on the five dense-exchange streams, and a floor of 30.11 on sixteen
+(with and without the quiet gap), on twelve in pairs, on nine in pairs after
+eight and on the nine dense-exchange streams, and a floor of 30.11 on sixteen
 connections of body beats. Sign-off holds a goal of 32 on every rate figure.
 
 Flow state banks are selected by ``bank = f[1:0] ^ f[3:2] ^ f[5:4] ^ f[7:6] ^
@@ -497,7 +517,7 @@ a context.
 
 When a lane turns to another connection, the state that it leaves takes the
 context that the new connection frees, so a turn never waits for a
-write-back. A lane writes a context back in two cases:
+write-back. A lane writes a context back in three cases:
 
 * all three contexts are taken. Of the contexts whose connection has no beat
   in the lane and is not being turned to, the lowest-numbered old one is
@@ -513,17 +533,33 @@ write-back. A lane writes a context back in two cases:
   and holds at least two connections fewer than the full lane, or one fewer
   when the last three beats sent went to the full lane, so that the waiting
   beat would be its fourth in a row.
-  Connections are counted in the parse register and in contexts, except
-  those that are stale or marked for write-back, so connections left idle
-  by earlier traffic do not count. The beat then waits, as
-  under rule 2, and takes rule 3 once the state is written back, among the
-  lanes other than the one that wrote it back and with the spare class
-  narrowed to the lanes that allowed the request. A connection that the lane
-  parses is written back on this request once the lane has no beat left.
-  Otherwise the connections stay where they are, because a move holds the
-  ingress for the state's round trip, and a move to a lane that holds one
-  connection fewer only swaps the two lanes' loads unless the full lane was
-  sent more beats in a row than it holds.
+* the distributor asks for the connection after a watch. A beat that waits
+  on a full lane on which a beat also waited 33 to 96 cycles before starts a
+  watch of one connection of that lane, in turn the waiting one and the one
+  sent to the lane before it. At the watched connection's next burst, the
+  watch keeps the lanes that are sent no beat in the four cycles before the
+  burst and the five after it, and whose beats together with the
+  connection's make at most a quarter of the beats up to its following
+  burst. When that burst follows a round of the same length, within a
+  cycle, and the same beat count, the connection's next burst is held back
+  one cycle and the connection is asked for, toward a kept lane that holds
+  one recent connection fewer than its own, fewer than three, and was sent
+  no beat in the four cycles before. No watch runs while a beat goes to a
+  lane under rule 3, once a cycle passes with no beat waiting, or while the
+  lanes hold more than ``3 * LANES - 2`` recent connections.
+
+In both ask-backs, connections are counted in the parse register and in
+contexts, except those that are stale or marked for write-back, so
+connections left idle by earlier traffic do not count. The beat then waits,
+as under rule 2, and takes rule 3 once the state is written back, among the
+lanes other than the one that wrote it back and with the spare class
+narrowed to the lanes that allowed the request. A connection that the lane
+parses is written back on this request once the lane has no beat left.
+Otherwise the connections stay where they are, because a move holds the
+ingress for the state's round trip, and a move to a lane that holds one
+connection fewer only swaps the two lanes' loads unless the full lane was
+sent more beats in a row than it holds, or the watched move puts the
+connection in a gap that the new lane kept for two rounds.
 
 A context chosen for write-back is marked one cycle before its write-back
 starts, and from the mark on its connection's beats wait as under rule 2. A

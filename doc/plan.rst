@@ -526,11 +526,19 @@ stream send it four beats in a row, one more than its copy register and
 slots hold, although the lane parses its beats in the time of the round.
 The distributor counts the beats that it sends in a row to one lane, and a
 fourth one lets the ask-back take a spare lane with one connection fewer,
-which separates the two bursts. Loads that differ by one are otherwise left
-alone, since there a move only swaps them. Four of six consecutive beats to
-one lane fill it as well and are not counted, so such placements stay, and
-a move made under the rule can also leave a placement of that kind
-(run 27).
+which separates the two bursts. Four of six consecutive beats to one lane
+fill it as well, and so do three connections whose bursts leave the lane
+idle after a long gap and short after a short one, where the lane must use
+every parse cycle (twelve connections in pairs, three to a lane). Such
+placements need no more connections in the lane than elsewhere, so loads
+alone do not show them. A second wait on the same lane within a few rounds
+starts a watch of one of its crowded connections, which finds the lanes
+that keep a gap at that connection's place in two rounds of equal length,
+and moves the connection into one of them that holds a connection fewer
+(Interface Specification, section 9.1). The move parts the crowded pair
+and makes none, so the moves end after two to five in the streams measured
+(run 29). Loads that differ by one are otherwise left alone, since there a
+move only swaps them.
 
 2.3 Pairing unit
 ----------------
@@ -543,7 +551,7 @@ a cycle to its banks. A request reads the word of its entry, merges its
 entry with the other connection's half two cycles later and writes the word
 back, and the write holds its bank in that cycle. A response reads its entry
 and forms the record three cycles after the read. Both halves feed one
-record FIFO of eight entries, which takes a record of each half in a cycle.
+record FIFO of sixteen entries, which takes a record of each half in a cycle.
 
 Dense exchanges, two 14-byte requests in a direction-0 beat and two 14-byte
 responses in a direction-1 beat, give one request and one response a cycle
@@ -552,12 +560,20 @@ every cycle in which its bank is held is lost for good. With the slots of
 each connection in both halves, each path carries about half of that
 whatever the connection set, and the remaining bank conflicts are absorbed
 by three wait entries behind each s1 register. Each half takes one event of
-each kind a cycle from the lanes. The bank map turns the slot by parities of
-the word address, so connections whose slots advance together, and
-connections that share a flow state bank, spread over the banks. The record
-stream then carries one record a cycle with no spare cycle, and the eight
-FIFO entries, less the records in flight, absorb the cycles in which both
-halves issue a response.
+each kind a cycle from the lanes. An event in s1 that waits for its bank, or
+for an older response of its connection in the other half, does not stop
+its path: the oldest wait entry of the same kind then issues in its place
+when its own bank is free and, for a response, when it belongs to another
+connection. The bank map turns the slot by parities of the word address, so
+connections whose slots advance together, and connections that share a flow
+state bank, spread over the banks.
+
+The record stream then carries one record a cycle with no spare cycle. With
+N connections in turn that alternate request and response beats, the
+responses come in bursts, one burst of N beats every 2N cycles, and the
+records of each burst must carry the stream through the next N request
+beats. The sixteen FIFO entries, less the records in flight and one kept
+back for the other half, hold them for up to fifteen connections.
 
 Events of one connection keep their parse order, and its records the order
 of its responses, by the rules below, which hold across the two halves,
@@ -575,6 +591,11 @@ of its half writes                          taken from the newer of the last
                                             two written words
 request and response of one bank in s1      the one that reached s1 first
                                             issues, the request on a tie
+oldest wait entry while s1 of its kind      issues in place of s1 on a free
+waits                                       bank, a response only if of
+                                            another connection than s1's, and
+                                            a response yields a shared bank
+                                            to the request in s1
 response taken while the other half holds   marked behind: issues only once
 an unissued response of its connection      the other half holds none, and
                                             no response of its connection
@@ -709,8 +730,13 @@ tolerance of 0.5 points. The netlist of run 27, with the pairing unit's
 order marks and eight-entry record FIFO, has 114,107 instances of 40,927.3
 um2 of cells and would start at 66.51% in that core. The core margin is
 therefore 0.54 um in place of 1.08, which gives a core of 211.68 x 296.73
-um (62,811.8 um2) in the same die, started at 65.93%. Placement raises that
-to 71.3% with taps and buffers (run 27).
+um (62,811.8 um2) in the same die, started at 65.93%. The netlist of run 29,
+with the sixteen-entry record FIFO and the watched move, has 118,131
+instances and would start at 66.78% in that core, so the core now fills the
+die, 212.76 x 297.81 um (63,362.1 um2), and the netlist starts at 66.34%.
+The M6 straps stop 0.27 um inside the west and east die edges, clear of the
+side ports. Placement raises the utilization to 71.7% with taps and buffers
+(run 29).
 
 5.2 Macro rows
 --------------

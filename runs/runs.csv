@@ -26,3 +26,5 @@ run,commit,stage,lanes,synth_cells,placed_instances,wns_ps,tns_ps,hold_ps,overfl
 26,e884df7,sign-off,5,113785,125090,+11.4,0,+7.8,0,0,62263.9,71.85,whole sign-off of the mended build with --record: SIGNOFF OPEN; 27 checks passed; goals open on eight rate figures (6; 7; 11; 16; 16 body beats; interleaved; after a stop; resumed); IR 2.59%; power 97.52 mW
 27,dcc98ad,ECO,5,114107,125010,+0.7,0,+9.5,0,0,62811.8,71.32,pairing halves by slot with the behind mark and an eight-entry record FIFO; ask-back toward one connection fewer on the fourth beat in a row; core margin 0.54 um; M3 keeps back no global-route share; ECO swaps the worst paths to SLVT before sizing; make ci passes
 28,dcc98ad,sign-off,5,114089,125010,+14.2,0,+7.8,0,0,62811.8,71.32,make signoff from a clean checkout (own checks all pass; signoff run -j 4 --record): SIGNOFF OPEN; 27 checks passed; goals open on ten rate figures (6; 7; 11; 16; 16 body beats; interleaved; after a stop; resumed; pairs with no gap; twelve in pairs); IR 2.63%; power 97.39 mW
+29,f478441,ECO,5,118131,128957,+5.8,0,+10.0,0,0,63362.1,71.66,pairing events issue past a waiting s1 and a sixteen-entry record FIFO; watched move in the distributor; core at the die edge with M6 straps cut back 0.27 um from the side ports; ECO slew repair added after (commit 638a981; four pins repaired on this build; same slack)
+30,ae82c6e,sign-off,5,118113,128957,+22.5,0,+4.3,0,0,63362.1,71.66,make signoff from a clean checkout (own checks all pass; signoff run -j 4 --record): SIGNOFF FAIL; 25 checks passed; electrical failed on four hold buffers over the slew limit; IR failed at 4.71% and 5.07% with the workload run made denser (power 151.52 mW); goals open on nine rate figures
