@@ -5,7 +5,7 @@
 Run 29: Pairing Issue Past s1, the Watched Move and the Core at the Die Edge
 ============================================================================
 
-Two rate faults reported against commit 444b880 (five lanes) were mended in
+Two rate faults of commit 444b880 (five lanes) were mended in
 the RTL and laid out once in a new run of the whole flow. Each has bench
 sections that fail on 444b880 and pass on the mended RTL, but for one input
 of the second fault, which stays open.

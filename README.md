@@ -173,7 +173,7 @@ What is closed and what is open:
 - Open: dense exchanges on one random set of twelve connections (of 210
   sets of 8 to 15 on the experiment bench of run 29) run at 29.54, where the
   request path of one pairing half waits on held banks through the request
-  beats. The histogram readout case reported with this fault was not
+  beats. A stream of this kind with back-to-back histogram reads was not
   reproduced (32.00 on 444b880 and after, with the read patterns tried).
   Records that take more than two words of one histogram bank in turn are
   counted at one record every second cycle or faster (Interface
